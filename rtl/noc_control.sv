@@ -1,0 +1,444 @@
+// Fabric control block
+
+module noc_control (
+  input  logic              clk,
+  input  logic [1:0]        log_clk,
+  input  logic              fab_rst_n,
+  input  logic              scan_en,
+
+  input  logic              ahb_hsel,
+  input  logic              ahb_hwrite,
+  input  logic              ahb_hready,
+  // Byte lanes, HTRANS[0] and HSIZE are not decoded
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0]       ahb_haddr,
+  input  logic [1:0]        ahb_htrans,
+  input  logic [2:0]        ahb_hsize,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0]       ahb_hwdata,
+  output logic [31:0]       ahb_hrdata,
+  output logic              ahb_hreadyout,
+  output logic              ahb_hresp,
+  output logic              irq_violation,
+
+  output logic [7:0]        tile_wr_en,
+  output logic [6:0]        north_wr_addr,
+  output logic [31:0]       north_wr_data,
+  output logic              north_epoch,
+  output logic [6:0]        south_wr_addr,
+  output logic [31:0]       south_wr_data,
+  output logic              south_epoch,
+
+  input  logic [7:0]        rec_valid,
+  input  logic [7:0][63:0]  rec_data,
+  output logic [7:0]        rec_ack
+);
+
+  localparam int LOG_DEPTH = 16;
+
+  logic rst_n;
+  logic rst;
+
+  // Synchronize the fabric reset
+  noc_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n_in(fab_rst_n),
+    .rst_n_out(rst_n)
+  );
+
+  assign rst = !rst_n;
+
+  // AHB address phase
+
+  logic        transfer;
+  logic        policy_hit;
+  logic        policy_all_hit;
+  logic        register_hit;
+  logic        ctrl_sel;
+  logic        status_sel;
+  logic        lost_sel;
+  logic        epoch_sel;
+  logic        log_lo_sel;
+  logic        log_hi_sel;
+  logic        read_now;
+  logic        write_now;
+
+  // Decode the word address
+  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign read_now = transfer && !ahb_hwrite;
+  assign write_now = transfer && ahb_hwrite;
+
+  assign policy_hit = ahb_haddr[15:12] == 4'h0;
+  assign policy_all_hit = ahb_haddr[15:9] == 7'h08;
+  assign register_hit = ahb_haddr[15:5] == 11'h100;
+
+  assign ctrl_sel = register_hit && ahb_haddr[4:2] == 3'd0;
+  assign status_sel = register_hit && ahb_haddr[4:2] == 3'd1;
+  assign lost_sel = register_hit && ahb_haddr[4:2] == 3'd2;
+  assign epoch_sel = register_hit && ahb_haddr[4:2] == 3'd3;
+  assign log_lo_sel = register_hit && ahb_haddr[4:2] == 3'd4;
+  assign log_hi_sel = register_hit && ahb_haddr[4:2] == 3'd5;
+
+  logic [7:0] policy_select;
+
+  // Choose one tile or all
+  always_comb begin
+    policy_select = '0;
+    if (write_now && policy_hit) begin
+      policy_select[ahb_haddr[11:9]] = 1'b1;
+    end
+    if (write_now && policy_all_hit) begin
+      policy_select = '1;
+    end
+  end
+
+  logic [7:0] pending_policy;
+  logic [6:0] pending_word;
+  logic       pending_ctrl;
+  logic       pending_lost;
+  logic       pending_epoch;
+
+  // Hold the write target for the data phase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_policy <= '0;
+      pending_word <= '0;
+      pending_ctrl <= 1'b0;
+      pending_lost <= 1'b0;
+      pending_epoch <= 1'b0;
+    end else begin
+      pending_policy <= policy_select;
+      pending_word <= ahb_haddr[8:2];
+      pending_ctrl <= write_now && ctrl_sel;
+      pending_lost <= write_now && lost_sel;
+      pending_epoch <= write_now && epoch_sel;
+    end
+  end
+
+  // Policy fan-out
+
+  logic [7:0]  stage_wr_en;
+  logic [6:0]  stage_wr_addr;
+  logic [31:0] stage_wr_data;
+  logic [3:0]  relay_wr_en;
+  logic [6:0]  relay_wr_addr;
+  logic [31:0] relay_wr_data;
+  logic        stage_clk;
+  logic        relay_clk;
+
+  // Register the strobes of every tile
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_wr_en <= '0;
+      relay_wr_en <= '0;
+    end else begin
+      stage_wr_en <= pending_policy;
+      relay_wr_en <= stage_wr_en[3:0];
+    end
+  end
+
+  // Load the write word only on a policy write
+  // Reset is in the gate's enable, so the word is cleared while the fabric is in reset.
+  noc_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(rst || pending_policy != '0),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_wr_addr <= rst ? '0 : pending_word;
+    stage_wr_data <= rst ? '0 : ahb_hwdata;
+  end
+
+  // Relay the south row's word one cycle later
+  noc_clock_gate u_relay_gate (
+    .clk(clk),
+    .enable(rst || stage_wr_en[3:0] != '0),
+    .test_enable(scan_en),
+    .gated_clk(relay_clk)
+  );
+
+  always_ff @(posedge relay_clk) begin
+    relay_wr_addr <= rst ? '0 : stage_wr_addr;
+    relay_wr_data <= rst ? '0 : stage_wr_data;
+  end
+
+  assign tile_wr_en = {stage_wr_en[7:4], relay_wr_en};
+  assign north_wr_addr = stage_wr_addr;
+  assign north_wr_data = stage_wr_data;
+  assign south_wr_addr = relay_wr_addr;
+  assign south_wr_data = relay_wr_data;
+
+  // Epoch timer
+
+  logic [31:0] epoch_period;
+  logic [31:0] epoch_count;
+  logic        epoch_pulse;
+  logic        epoch_relay;
+  logic        epoch_expired;
+
+  assign epoch_expired = epoch_period != '0 && epoch_count == '0;
+
+  // Restart the count on every write of the period
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_period <= '0;
+      epoch_count <= '0;
+      epoch_pulse <= 1'b0;
+      epoch_relay <= 1'b0;
+    end else begin
+      if (pending_epoch) begin
+        epoch_period <= ahb_hwdata;
+        epoch_count <= ahb_hwdata;
+      end else if (epoch_expired) begin
+        epoch_count <= epoch_period;
+      end else if (epoch_count != '0) begin
+        epoch_count <= epoch_count - 32'd1;
+      end
+      epoch_pulse <= epoch_expired && !pending_epoch;
+      epoch_relay <= epoch_pulse;
+    end
+  end
+
+  assign north_epoch = epoch_pulse;
+  assign south_epoch = epoch_relay;
+
+  // Record merge
+
+  logic [7:0] request;
+  logic [7:0] after_last;
+  logic [7:0] after_saved;
+  logic [7:0] request_after;
+  logic [7:0] grant;
+
+  // Find the tiles after the last grant, from registers only
+  always_comb begin
+    after_last = after_saved;
+    if (rec_ack != '0) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        after_last[tile] = (rec_ack & ((8'd1 << tile) - 8'd1)) != '0;
+      end
+    end
+  end
+
+  // Skip a tile acknowledged this cycle, since its next valid is not known yet
+  assign request = rec_valid & ~rec_ack;
+  assign request_after = request & after_last;
+
+  // Grant the first requester after the last grant, wrapping round
+  // The valid pins arrive late from the tiles, so they only meet the two priority picks.
+  assign grant = request_after != '0 ? request_after & (~request_after + 8'd1) : request & (~request + 8'd1);
+
+  // Acknowledge from a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_ack <= '0;
+      after_saved <= 8'hfe;
+    end else begin
+      rec_ack <= grant;
+      after_saved <= after_last;
+    end
+  end
+
+  logic [63:0] selected_record;
+  logic [2:0]  selected_tile;
+  logic        capture_valid;
+  logic [63:0] capture_record;
+  logic        capture_clk;
+
+  // Select the acknowledged tile's record
+  always_comb begin
+    selected_record = '0;
+    selected_tile = '0;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (rec_ack[tile]) begin
+        selected_record = selected_record | rec_data[tile];
+        selected_tile = selected_tile | tile[2:0];
+      end
+    end
+  end
+
+  // Capture the record with its tile number
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= (rec_ack & rec_valid) != '0;
+    end
+  end
+
+  // Load the record only when a tile is acknowledged
+  noc_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(rec_ack != '0),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_record <= {selected_tile, selected_record[60:0]};
+  end
+
+  // Violation log
+
+  logic [4:0]  log_count;
+  logic [3:0]  log_head;
+  logic [3:0]  log_tail;
+  logic        log_empty;
+  logic        log_full;
+  logic        log_pop;
+  logic        log_store;
+  logic        log_drop;
+
+  // Store unless full, or full and popped in the same cycle
+  assign log_empty = log_count == '0;
+  assign log_full = log_count == 5'(LOG_DEPTH);
+  assign log_pop = read_now && log_hi_sel && !log_empty;
+  assign log_store = capture_valid && (!log_full || log_pop);
+  assign log_drop = capture_valid && !log_store;
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_count <= '0;
+      log_head <= '0;
+      log_tail <= '0;
+    end else begin
+      log_count <= log_count + 5'(log_store) - 5'(log_pop);
+      log_head <= log_head + 4'(log_pop);
+      log_tail <= log_tail + 4'(log_store);
+    end
+  end
+
+  logic [LOG_DEPTH-1:0]        entry_clk;
+  logic [LOG_DEPTH-1:0][63:0]  entry;
+
+  // Write one gated entry per stored record
+  // Entries 0 to 7 and 8 to 15 run on separate scan group clocks to balance the groups.
+  for (genvar index = 0; index < LOG_DEPTH; index++) begin : g_entry
+    noc_clock_gate u_entry_gate (
+      .clk(log_clk[index / 8]),
+      .enable(log_store && log_tail == 4'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[index])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge entry_clk[index]) begin
+      stored <= capture_record;
+    end
+
+    assign entry[index] = stored;
+  end
+
+  logic [63:0] oldest;
+
+  // Read the oldest record, 0 when empty
+  assign oldest = log_empty ? '0 : entry[log_head];
+
+  // Lost count
+
+  logic [31:0] lost;
+  logic [7:0]  lost_at_tile;
+  logic [32:0] lost_sum;
+  logic [32:0] lost_sum_dropped;
+  logic [31:0] lost_next;
+
+  // Add the record's own count, and one more if the log drops it
+  // Both sums are formed ahead of the drop, which arrives late from the address decode.
+  assign lost_at_tile = capture_valid ? capture_record[60:53] : '0;
+  assign lost_sum = {1'b0, lost} + 33'(lost_at_tile);
+  assign lost_sum_dropped = {1'b0, lost} + 33'(lost_at_tile) + 33'd1;
+
+  // Saturate, and keep this cycle's additions over a clear
+  always_comb begin
+    if (pending_lost) begin
+      lost_next = 32'(lost_at_tile) + 32'(log_drop);
+    end else if (log_drop) begin
+      lost_next = lost_sum_dropped[32] ? '1 : lost_sum_dropped[31:0];
+    end else begin
+      lost_next = lost_sum[32] ? '1 : lost_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost <= '0;
+    end else begin
+      lost <= lost_next;
+    end
+  end
+
+  // Control register and interrupt
+
+  logic irq_enable;
+
+  // Raise the interrupt while enabled and the log holds a record
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq_enable <= 1'b0;
+      irq_violation <= 1'b0;
+    end else begin
+      if (pending_ctrl) begin
+        irq_enable <= ahb_hwdata[0];
+      end
+      irq_violation <= irq_enable && !log_empty;
+    end
+  end
+
+  // Read data
+
+  logic [31:0] read_data;
+
+  // Select the read word, seeing a write still in its data phase
+  always_comb begin
+    read_data = '0;
+    if (ctrl_sel) begin
+      read_data[0] = pending_ctrl ? ahb_hwdata[0] : irq_enable;
+    end
+    if (status_sel) begin
+      read_data[4:0] = log_count;
+    end
+    if (lost_sel) begin
+      read_data = pending_lost ? '0 : lost;
+    end
+    if (epoch_sel) begin
+      read_data = pending_epoch ? ahb_hwdata : epoch_period;
+    end
+    if (log_lo_sel) begin
+      read_data = oldest[31:0];
+    end
+    if (log_hi_sel) begin
+      read_data = oldest[63:32];
+    end
+  end
+
+  // Drive the word through the data phase, and 0 after any other transfer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahb_hrdata <= '0;
+    end else begin
+      ahb_hrdata <= read_now ? read_data : '0;
+    end
+  end
+
+  assign ahb_hreadyout = 1'b1;
+  assign ahb_hresp = 1'b0;
+
+  // Checks
+
+  // An acknowledgement only meets a valid record
+  ack_needs_valid : assert property (@(posedge clk) disable iff (rst)
+    (rec_ack & ~rec_valid) == '0);
+
+  // One tile at a time
+  ack_one_hot : assert property (@(posedge clk) disable iff (rst)
+    (rec_ack & (rec_ack - 8'd1)) == '0);
+
+  // The log never overfills
+  log_bounded : assert property (@(posedge clk) disable iff (rst)
+    log_count <= 5'(LOG_DEPTH));
+
+endmodule
