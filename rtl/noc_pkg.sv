@@ -55,4 +55,84 @@ package noc_pkg;
   localparam logic [2:0] REASON_NO_ENTRY = 3'd6;
   localparam logic [2:0] REASON_RATE = 3'd7;
 
+  // legal crossbar turns under XY routing, one bit per output port
+  function automatic logic [PORT_COUNT-1:0] turn_mask(int input_port);
+    case (input_port)
+      PORT_N: return 5'b10100;
+      PORT_E: return 5'b11101;
+      PORT_S: return 5'b10001;
+      PORT_W: return 5'b10111;
+      default: return 5'b01111;
+    endcase
+  endfunction
+
+  // turns numbered input by input, outputs in port order
+  function automatic int turn_base(int input_port);
+    int base;
+    base = 0;
+    for (int i = 0; i < input_port; i++) begin
+      base += $countones(turn_mask(i));
+    end
+    return base;
+  endfunction
+
+  localparam int TURN_COUNT = turn_base(PORT_COUNT);
+
+  function automatic int turn_input(int turn);
+    int input_port;
+    input_port = 0;
+    for (int i = 1; i < PORT_COUNT; i++) begin
+      if (turn >= turn_base(i)) begin
+        input_port = i;
+      end
+    end
+    return input_port;
+  endfunction
+
+  function automatic int turn_output(int turn);
+    logic [PORT_COUNT-1:0] mask;
+    int rank;
+    int output_port;
+    mask = turn_mask(turn_input(turn));
+    rank = turn - turn_base(turn_input(turn));
+    output_port = 0;
+    for (int o = 0; o < PORT_COUNT; o++) begin
+      if (mask[o]) begin
+        if (rank == 0) begin
+          output_port = o;
+        end
+        rank--;
+      end
+    end
+    return output_port;
+  endfunction
+
+  // turns that feed one output port
+  function automatic int feed_count(int output_port);
+    int count;
+    count = 0;
+    for (int t = 0; t < TURN_COUNT; t++) begin
+      if (turn_output(t) == output_port) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int feed_turn(int output_port, int feed);
+    int rank;
+    int turn;
+    rank = feed;
+    turn = 0;
+    for (int t = 0; t < TURN_COUNT; t++) begin
+      if (turn_output(t) == output_port) begin
+        if (rank == 0) begin
+          turn = t;
+        end
+        rank--;
+      end
+    end
+    return turn;
+  endfunction
+
 endpackage
