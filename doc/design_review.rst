@@ -1,0 +1,218 @@
+===========================
+Porthcawl-NOC design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pins against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every finding
+below was shown with a failing case and fixed in the plan. The later changes to
+the architecture were reviewed in the same way. The last column names the
+testbench run or the physical check that covers each fix.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The grant was registered before the crossbar, and the credit wires had a
+       register at the top. A credit came back in 6 cycles. One VC ran at 5/6
+       at depth 5 and 1/3 at depth 2, against 1 and 2/5.
+     - serious
+     - Allocation and crossbar traversal in one cycle. Credits registered at both
+       tiles and carried across the channel with no register.
+     - ``noc_tile_tb +test=vc_stream``, built at VC_DEPTH 6, 5 and 2
+   * - DR-2
+     - With a 40% input delay on the credit pins, wire from the outer edge and
+       derate, the allocator had about 370 ps against 350 to 420 ps of
+       arbitration.
+     - serious
+     - A credit input register beside each credit pin, and the allocator starts
+       from registers only.
+     - placed timing at SS (runs/)
+   * - DR-3
+     - A released credit reserved both a FIFO entry and a VC slot. A DRAM chiplet
+       that sends only responses ended with idle VC 0 credits holding FIFO entries,
+       and at VC_DEPTH 8 it could not return read data. The mesh stalled.
+     - serious
+     - Separate per-VC slot credits and FIFO credits. The FIFO credit was later
+       removed (R-6), and slot credits alone give every flit in the FIFO a slot.
+     - ``noc_tile_tb +test=local_stream`` with one class only, at every
+       VC_DEPTH built, and the message model (``make model``)
+   * - DR-4
+     - With a one-entry error register waiting for local output VC 1, two peers
+       that were each denied twice while answering each other's reads
+       deadlocked.
+     - serious
+     - An error queue of LOCAL_DEPTH entries, and the denied head keeps its VC 0
+       slot until its response leaves. The record path never stalls and counts
+       what it loses.
+     - ``noc_tile_tb +test=peer_deny`` and the message model
+   * - DR-5
+     - The ingress slot loop crosses both clocks and the monitor, about 10 ns,
+       against 6 slots, so one VC from a chiplet ran at about 60%. Read data from
+       the DRAM chiplets was capped there.
+     - serious
+     - The local input VCs get their own depth, LOCAL_DEPTH, which is 14 so
+       that it covers the loop of a chiplet behind its PHY.
+     - ``noc_tile_tb +test=local_stream``
+   * - DR-6
+     - An entry spans three writes, and a head checked between them could match a
+       mix of old and new fields. Gated entries kept random contents through
+       reset.
+     - serious
+     - Staged words commit in one cycle. Reset clears every valid bit, so the
+       table denies all after reset, and every gated register that must reset
+       has the reset in its gate's enable.
+     - ``noc_tile_tb +test=policy_move``, four-state simulation from reset, and
+       ``noc_top_tb +test=policy_ahb`` on the final netlist
+   * - DR-7
+     - Flits for a chiplet held in reset waited at the head of mesh input
+       buffers, and packets for other tiles queued behind them for as long as
+       the reset lasted.
+     - serious
+     - While the link is down the local output accepts and discards flits and
+       answers request heads with ERROR responses.
+     - ``noc_tile_tb +test=link_down``
+   * - DR-8
+     - After a chiplet reset alone the release logic offered credits for slots
+       still full, an open write never got its tail, and egress credits from
+       before the reset survived it.
+     - serious
+     - The boundary reset covers whole credit loops, credits follow live
+       occupancy, packet-open flags are reset only by their own domain, open
+       packets are closed with an error tail, and each reset pin reaches both
+       domains.
+     - ``noc_tile_tb +test=resets`` (each reset alone in mid-traffic, in each
+       cycle of a transfer between clocks, at the minimum length, together from
+       a random start, and an access in the first cycle after each)
+   * - DR-9
+     - The chiplet clock mux sat with the fabric muxes, and the chiplet clock
+       reached the FIFOs about 250 ps after the PHY, and all 560 ingress bits
+       missed hold at FF by about 75 ps.
+     - serious
+     - The chiplet mux sits at the ``cpl_clk`` pin, and each PHY clock is delayed
+       to the tile's chiplet insertion delay.
+     - flat timing script (PHY-to-tile hold at FF) and hold-buffer area at each
+       level
+   * - DR-10
+     - Four group trees built apart from a corner entry, with gated branches,
+       spread port registers by 55 to 85 ps against a window of 30 to 42 ps, and
+       the top's link paths have only about 30 ps of hold margin.
+     - serious
+     - One trunk to the notch corner with the muxes there, the four trees and
+       their gated branches balanced to one latency, and the groups interleaved
+       over the whole L.
+     - skew script at SS and FF, and the clocks check of sign-off
+   * - M-1
+     - Records from several tiles in one cycle collided at the log, and the lost
+       ones were not counted.
+     - minor
+     - Per-tile record registers merged round-robin, and every lost record
+       counted.
+     - ``noc_top_tb +test=log`` (denials at all tiles in one cycle)
+   * - M-2
+     - A record is two AHB words, so popping the log on every read lost the second
+       word.
+     - minor
+     - The log pops on the read of a record's last word (LOG_HI).
+     - ``noc_top_tb +test=log``
+   * - M-3
+     - The crossbar has no local-to-local pair, and a request to its own tile
+       blocked local input VC 0.
+     - minor
+     - The monitor denies it (SELF).
+     - ``noc_tile_tb +test=monitor``
+   * - M-4
+     - An AHB transfer in the first cycles after reset could complete OKAY while
+       the slave's synchronized reset was still held.
+     - minor
+     - The specification states that such a transfer is ignored, a read returns
+       0, and the response is OKAY.
+     - ``noc_top_tb +test=policy_ahb``
+   * - M-5
+     - The tile's own grid drop (about 0.2%) and the top's sparse bumps called for
+       a different split of the IR limit.
+     - minor
+     - 0.6% in the tile and 1.8% in the top. The drop along tile M6 straps between
+       top M7 straps is counted in the top's share, with that M7 pitch at 20 um or
+       less.
+     - IR script
+   * - M-6
+     - The 38,000-cell estimate is a placed count, and placement adds 8 to 24% to
+       the synthesized count.
+     - minor
+     - VC_DEPTH is set from the first placed count.
+     - first placed cell count (runs/)
+
+Later changes
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-1
+     - The range check used the first page only, so an 8-word WRITE that starts
+       16 bytes below the end of the last allowed page wrote into the next page.
+     - serious
+     - No request may cross a 4 KB page (BOUNDARY).
+     - ``noc_tile_tb +test=monitor``
+   * - R-2
+     - Only request heads on VC 0 were checked. A chiplet could send a WRITE on
+       VC 1 to any address unchecked.
+     - serious
+     - Every head is checked on both VCs. The opcode must belong to the VC
+       (CLASS), and VC 1 heads are also checked for SOURCE and SELF.
+     - ``noc_tile_tb +test=monitor``
+   * - R-3
+     - An entry that allowed a DRAM address range did not say which tile holds
+       it, so a chiplet could send the same address to any tile, including
+       another compute chiplet.
+     - serious
+     - Each entry carries a destination ID that the head must match.
+     - ``noc_tile_tb +test=monitor`` and ``noc_tile_tb +test=policy_move``
+   * - R-4
+     - The chiplet reset was asserted asynchronously in the fabric domain, so
+       boundary registers cleared in the middle of a cycle while the router,
+       which is not in reset, read them and could capture a half-cleared credit
+       count or flit.
+     - serious
+     - Each reset pin asserts asynchronously only in its own domain. The other
+       domain gets a plain two-flop synchronized copy.
+     - ``noc_tile_tb +test=resets`` and the clock-domain crossing check of sign-off
+   * - R-5
+     - A READ_DATA for a request made before a chiplet reset arrived after it and
+       was taken as the answer to a new request with the same tag.
+     - serious
+     - A 4-bit generation is stamped into request heads, echoed by responders,
+       and checked at the local output, which discards stale responses.
+     - ``noc_tile_tb +test=resets``
+   * - R-6
+     - The shared FIFO credit had its own loop of about 9.6 ns through both
+       clocks, so eight entries let a chiplet inject at only about 83% of the port
+       rate.
+     - serious
+     - The FIFO credit is removed. The fabric side reads the FIFO every cycle that
+       it holds a flit, which cannot overflow while ``fab_clk`` is at least as fast
+       as the chiplet clock. The testbench asserts that it never overflows.
+     - ``noc_tile_tb +test=local_stream``
+   * - C-1
+     - With 4 chains per group, each group of about 2,500 flops passed 600 flops
+       a chain, and group 3 needs 2 chains of its own for its 695 chiplet-domain
+       flops.
+     - minor
+     - 20 chains per tile, 5 per group, and 168 scan ports at the top.
+     - scan shift simulation through every chain, and the chain check in CI

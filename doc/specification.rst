@@ -1,0 +1,947 @@
+===========================
+Porthcawl-NOC specification
+===========================
+
+Porthcawl-NOC is the packet fabric of an active interposer that carries eight
+chiplets on a 2 x 4 mesh. Six chiplets are compute dies and two hold DRAM
+controllers. Each chiplet reaches the fabric through a die-to-die PHY and one
+router tile. The fabric runs on one 1.2 GHz fabric clock (``fab_clk``), and each
+chiplet port runs on its own 1.0 GHz chiplet clock, asynchronous to it. The
+design is built in ASAP7 at two levels. The tile is hardened once and placed
+eight times, and the top holds the tiles, the PHYs, the link registers between
+tiles, the control block and the test controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 22 26
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Signal layers
+   * - tile
+     - ``noc_tile``
+     - 8, ``u_tile_x{X}_y{Y}``
+     - 38,000 placed, at VC_DEPTH 6
+     - M1 to M6
+   * - top
+     - ``noc_top``
+     - 1
+     - 16,000 of its own
+     - M1 to M7 (M8 and M9 carry power)
+   * - PHY
+     - ``d2d_phy``
+     - 8, ``u_phy_x{X}_y{Y}``
+     - black box (LEF, Liberty, model)
+     - pins on M4 to M6
+
+Mesh coordinates run from x = 0 to 3 (west to east) and y = 0 to 1 (south to
+north). The tile number is N = 4y + x, and the tile ID on the wire is {y, x}.
+The DRAM chiplets attach to tiles (1,0) and (2,1). The fabric treats every tile
+alike, and this placement only shapes the testbench traffic.
+
+Every port, field and register named here is given bit by bit in
+*Porthcawl-NOC interface*. This document explains how the design works and
+derives its sizes and margins.
+
+Packets and flits
+=================
+
+Every link, mesh or local, moves at most one flit per cycle. A flit has a valid
+bit, a VC bit (0 request, 1 response), a two-bit type (body, head, tail,
+head-and-tail) and 64 data bits. A head flit carries the destination and source
+IDs, an opcode, a length, a tag, a 40-bit byte address and a 4-bit generation.
+Requests (READ, WRITE) travel on VC 0 and responses (READ_DATA, WRITE_ACK,
+ERROR) on VC 1, end to end, so a response never waits behind a request.
+
+A READ, WRITE_ACK or ERROR is one head-and-tail flit. A WRITE or READ_DATA is a
+head followed by 1 to 8 data flits, the last marked as a tail. The longest
+packet is therefore 9 flits. A packet occupies one VC of each link from head to tail, but
+the two VCs of a link may interleave flit by flit. A tail whose data bits are all
+ones is an error tail. It closes a packet that a reset cut short, and a receiver
+must discard the packet it ends.
+
+Links and credits
+=================
+
+A sender keeps one credit counter per VC of its receiver and sends a flit only
+while that counter is above zero. The receiver returns one credit pulse per
+freed buffer slot on the credit wire of that VC. Credit outputs are driven from
+registers, and every credit input is registered beside its pin (the credit
+input register). The allocator therefore starts from registers only. A mesh output's
+counters start at VC_DEPTH after reset.
+
+Mesh credit loop and VC_DEPTH
+-----------------------------
+
+A mesh input writes arriving flits straight into its VC buffer, because the
+top's link register has already retimed them. Credits cross the 10 um channel
+between tiles with no register at the top. One credit then makes this loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Mesh credit loop, one VC, no contention
+   * - c
+     - Upstream allocation and crossbar traversal. The credit is taken.
+   * - c+1
+     - The upstream output register drives the port.
+   * - c+2
+     - The top's link register holds the flit.
+   * - c+3
+     - The downstream VC buffer holds the flit, and downstream allocation reads it.
+   * - c+4
+     - The downstream credit output register drives the credit pin.
+   * - c+5
+     - The upstream credit input register holds the credit, and the upstream
+       allocator uses it in this cycle.
+
+A slot is reused every 5 cycles, so one VC with D entries moves min(1, D/5)
+flits per cycle. The planned VC_DEPTH of 6 covers the loop with one entry to
+spare. The accepted range is 2 to 8, and at 2 a VC runs at 2/5 of the port rate.
+Under contention the spare entry absorbs one cycle of allocation delay without
+a gap in the stream.
+
+Router
+======
+
+Each tile has five ports (N, E, S, W and local, indexed 0 to 4 in that order)
+with two VCs each. Every input VC buffer holds its entries in flip-flops behind
+one clock gate per entry. The mesh inputs hold VC_DEPTH entries per VC and the
+local input LOCAL_DEPTH.
+
+Routing is XY. The output port is computed from the destination ID when a head
+is written into a buffer and is stored beside it. A head goes east while the
+destination x is greater than the tile's x, west while it is smaller, then north
+or south while y differs, and to the local output when both match. An output VC
+is held by one input VC from head to tail.
+
+Allocation and crossbar
+-----------------------
+
+VC allocation, switch allocation, the credit update and the crossbar traversal
+happen in one cycle, from registered inputs only (the buffer heads, the credit
+counters and the credit input registers). Both allocators are separable and
+round-robin. At the end of that cycle the grants load the output registers, the
+buffer read pointers and the credit output registers together. The output
+register drives the port.
+
+Under XY routing the crossbar holds only the legal pairs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Inputs
+   * - E, W
+     - the opposite port and local
+   * - N, S
+     - the opposite port, E, W and local
+   * - local
+     - N, E, S, W and the monitor's error queue (on VC 1 only)
+
+There is no local-to-local pair. A request whose destination is its own tile is
+denied by the monitor.
+
+Allocation loop budget
+----------------------
+
+The allocation cycle is the tile's critical loop. It has the period less the
+register overheads, derate and uncertainty at SS (0.63 V, 100 C). The flop
+figures are read from the kit's Liberty for an LVT scan flop at 40 ps clock
+slew and about 3 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 833
+   * - Clock to output
+     - -77
+   * - Setup
+     - -30
+   * - Setup uncertainty
+     - -25
+   * - Derate, 5% of the period
+     - -42
+   * - Left for arbitration, crossbar and wire
+     - 659
+
+About 13 gate levels of arbitration take 350 to 420 ps, which leaves 240 to
+310 ps for the 64-bit crossbar and its wire from the allocator to the farthest
+output register. With RVT flops (105 ps and 37 ps) the remainder falls to
+624 ps. The port, buffer-head and output registers on this loop should
+therefore be LVT. The placed worst path of this loop is recorded with each run at SS.
+
+Local port and boundary FIFOs
+=============================
+
+The local port speaks the link protocol of the mesh on the chiplet clock. One
+asynchronous FIFO of eight flits runs each way, with Gray-coded pointers and
+two-flop synchronizers behind the synchronizer wrapper (``noc_sync``). Both FIFOs
+are shared by the two VCs, and every flit in either FIFO already owns a slot
+beyond it. On the fabric side the ingress FIFO feeds the local input register,
+and the router's local output feeds the egress FIFO through the egress control.
+
+Ingress credits
+---------------
+
+The chiplet sends a flit only while it holds a slot credit for that VC
+(``lcl_rx_credit[1:0]``). Each credit stands for one slot of the tile's local
+input VC buffer beyond the FIFO, and a blocked request never stops a response
+behind it. The fabric side promises a slot when the flits in the local input
+buffer, the flits on their way into it, the error-queue entries holding a
+request slot and the promises not yet taken add up to less than LOCAL_DEPTH. It
+makes the promise in the cycle in which the router's ``lin_credit`` pulse
+arrives. The count of promises crosses to the chiplet clock as a Gray counter
+per VC, and the chiplet side sends one ``lcl_rx_credit`` pulse per cycle and VC
+until it has released every promise. A flit that arrives on a VC with no
+promised slot, which only a chiplet that ignores its credits can send, is
+dropped without a record.
+
+There is no FIFO-entry credit. The fabric side reads the ingress FIFO in every
+cycle in which it holds a flit, and the monitor never stalls. The FIFO therefore
+can't fill while ``fab_clk`` runs at least as fast as the chiplet clock, which is
+a requirement on the system. At 1.2 GHz against 1.0 GHz a flit is read within
+2.5 ns of being written, and a freed entry is seen by the write side within
+2 ns, so the write side counts at most 5 of the 8 entries as used. An assertion
+on the write side checks that it never sees all 8, and it fires in simulation
+when ``fab_clk`` is slowed to 500 MHz.
+
+Ingress slot loop and LOCAL_DEPTH
+---------------------------------
+
+The ingress slot loop crosses both clocks and the monitor. It runs from the
+cycle in which the chiplet spends a slot credit to the cycle in which it can
+spend the same credit again. At each crossing the last register of the sending
+clock is seen by the first synchronizer stage after 0 to 1 period of the
+receiving clock, and the two synchronizer stages then take one period each. The
+chiplet is taken to send in the cycle in which it sees a credit, as the tile's
+allocator does with its credit input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Stage
+     - Clock
+     - Time (ns)
+   * - chiplet output register drives ``lcl_rx_*``
+     - chiplet
+     - 1.00
+   * - ingress FIFO entry and write pointer, until the next fabric edge
+     - phase
+     - 0 to 0.83
+   * - write-pointer synchronizer, two stages
+     - fabric
+     - 1.67
+   * - local input register, M1 register, M2 register
+     - fabric
+     - 2.50
+   * - local input VC buffer, allocation frees the slot
+     - fabric
+     - 0.83
+   * - router local credit register (``lin_credit``)
+     - fabric
+     - 0.83
+   * - promise Gray counter, until the next chiplet edge
+     - phase
+     - 0 to 1.00
+   * - count synchronizer, two stages
+     - chiplet
+     - 2.00
+   * - ``lcl_rx_credit`` register
+     - chiplet
+     - 1.00
+   * - Loop at the tile's pins, mean (at most)
+     -
+     - 10.75 (11.67)
+   * - PHY register each way
+     - chiplet
+     - 2.00
+   * - Loop seen by a chiplet behind its PHY, mean (at most)
+     -
+     - 12.75 (13.67)
+
+The chiplet sends at most one flit per nanosecond, so one VC fills the port when
+its depth covers the loop in nanoseconds. A chiplet reaches the tile through its
+PHY, so the loop that counts is the longer one. The clocks slip past each other
+every 5 ns, and a stream meets every phase. LOCAL_DEPTH is 14, which covers the
+longest loop (13.67 ns) with a third of a slot to spare and the mean loop with
+1.25 slots. At 12 the loop at the tile's pins would be covered, but a chiplet
+behind its PHY was measured in simulation at a loop of about 13 ns and ran at
+92.5% of the chiplet rate. At 13 and 14 it ran at 100%, for either VC alone and
+at seven phase offsets between the clocks. A chiplet that takes one more cycle to
+turn a credit into a flit needs one more slot.
+
+Egress
+------
+
+The router's local output sends a flit only with a credit from the egress
+control, and its local-output counters start at 0. The chiplet's
+``lcl_tx_credit`` pulses are counted on the chiplet side while the link is up and
+cross to the fabric clock as a six-bit Gray counter per VC, so the chiplet may
+hold back at most 32 free slots per VC. While the link is up the egress control
+gives the router at most one ``lout_credit`` pulse per cycle, alternating between
+the VCs when both are ready. A pulse needs a chiplet credit for its VC, a free
+egress FIFO entry after the credits already given, and fewer than four credits
+held by the router for that VC. A flit that the local output discards while the
+link is up returns its chiplet credit one cycle later.
+
+An egress entry is freed about 6.3 ns after the router takes its credit (output
+register, FIFO write, two chiplet synchronizer stages, the ``lcl_tx`` register,
+two fabric synchronizer stages and the credit pulse register), and at most 7.2 ns
+at the worst phase. Eight entries therefore carry one flit per chiplet cycle.
+
+Response filter
+---------------
+
+The fabric side keeps a 4-bit generation count. It advances in the first cycle of
+every boundary reset of the fabric side and returns to 0 at a fabric reset. The
+monitor stamps the current generation into every allowed request head, and every
+responder echoes it. The local output discards a response packet (a VC 1 head
+and the rest of its packet) whose generation is not the current one, and the
+rest of a packet that a boundary reset cut. A chiplet that was reset therefore
+never receives a response to a request made before its reset. ERROR responses
+from the error queue carry the current generation. Link-down ERROR responses
+echo the generation of the request they answer, as any responder does.
+
+Security monitor
+================
+
+The monitor sits on the local input between the local input register (the
+fabric-side output register of the ingress FIFO) and the router's local input
+VC buffers. It checks every head on both VCs and never stalls. A head takes
+4 fabric cycles from the local input register to a mesh output register without
+contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Cycle
+     - Register holding the flit
+     - Work done in the cycle
+   * - 0
+     - local input register
+     - The 16 range-table entries are compared in parallel, and the CLASS
+       (opcode and flit type), SOURCE, SELF and BOUNDARY (page and alignment)
+       checks are made.
+   * - 1
+     - M1 register (hit vector)
+     - FRAMING, packet length, the order of the reasons, the token bucket, the
+       error queue and the record.
+   * - 2
+     - M2 register (``lin_*``)
+     - The router writes its local VC buffer and computes the route of a head.
+   * - 3
+     - local VC buffer
+     - Allocation and crossbar traversal.
+   * - 4
+     - mesh output register
+     -
+
+The specification's limit is 7 cycles, so 3 cycles remain for stages that
+timing may need. M2 ends in a register that drives
+``lin_*``, like the link register in front of a mesh input, because the route
+computation from ``lin_data`` is among the router's longest input paths and can't
+also take the monitor's decision in the same cycle. Each further hop adds
+3 cycles (link register, VC buffer, output register).
+
+An entry hits when it is valid, its base page is at most the address page and
+the address page is at most its limit page, the source mask bit of the source ID
+is set, its destination ID equals the head's, and it has read enable for a READ
+or write enable for a WRITE.
+
+Checks and reason codes
+-----------------------
+
+The first check that fails gives the reason code. The codes are listed in the
+order in which they are applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Code
+     - Name
+     - Denied when
+   * - 1
+     - FRAMING
+     - a body or tail arrives with no open packet on its VC, or a head arrives
+       while a packet is open on its VC (the head is dropped and the open packet
+       continues)
+   * - 2
+     - CLASS
+     - the opcode is reserved, belongs to the other VC (a request on VC 1 or a
+       response on VC 0), or does not match the flit type (READ, WRITE_ACK and
+       ERROR heads must be head-and-tail, WRITE and READ_DATA heads must be head)
+   * - 3
+     - SOURCE
+     - the source ID is not the tile ID
+   * - 4
+     - SELF
+     - the destination ID is the tile ID
+   * - 5
+     - BOUNDARY
+     - a request's address[2:0] is not 0, or its words cross a 4 KB page, that is
+       address[11:3] + length > 511
+   * - 6
+     - NO_ENTRY
+     - a request hits no range-table entry
+   * - 7
+     - RATE
+     - a request finds the token bucket enabled and empty
+
+VC 1 heads are checked for FRAMING, CLASS, SOURCE and SELF only. An allowed
+request takes one token and gets its
+generation field overwritten with the current generation. A denied head and the
+rest of its packet are dropped and logged. A denied request head, FRAMING
+included, is answered with an ERROR response. A stray body or tail flit is
+logged with the fields of its data read as if it were a head, and gets no
+response.
+
+Packet length
+-------------
+
+Because of the CLASS check, every packet that the monitor lets open is a WRITE
+on VC 0 or a READ_DATA on VC 1. For such a packet the monitor loads the head's
+length and counts the data flits that follow on the same VC. Data flit number
+length + 1 is written into the local input buffer as a tail, whatever type it
+arrived with, and a packet whose tail comes earlier is forwarded as it is. When
+flit length + 1 arrives as a body flit, the packet stays open on the chiplet
+stream in drop state, and every further flit up to and including the chiplet's
+own tail is dropped. The first of them makes one FRAMING record with the
+address, IDs and VC of the packet's head and the opcode WRITE (VC 0) or
+READ_DATA (VC 1). A head that arrives during the overrun is a framing fault of
+its own and gets its own record. Every dropped flit frees its promised slot in
+the cycle in which it is dropped, so the chiplet gets its slot credit back at
+once.
+
+Configuration writes
+--------------------
+
+Configuration writes and ``cfg_epoch`` pass through an input register in the
+tile, because the port's half period is too short for the decode into the
+staging and bucket registers. A write seen on ``cfg_*`` in cycle t commits at the
+end of cycle t + 1. A head compared in cycle t + 1 sees the old entry, and heads
+from t + 2 on see the new one. Writes and epochs keep their order.
+
+Range table
+-----------
+
+Each of the 16 entries holds a base page and a limit page (28 bits each, 4 KB
+pages), an 8-bit source mask, a destination ID, a read enable, a write enable and
+a valid bit. An entry with base above limit matches nothing. The table stays in
+flops, because every head is compared against all entries at once.
+
+An entry changes atomically. Its base and limit words are written into staging
+registers that all entries share, and the whole entry commits in one cycle when
+the word holding the mask, destination, enables and valid bit is written. The
+fabric reset clears every valid bit and the staging registers, and the table
+then denies every request until software writes it. A clock-gated register that
+must reset has the reset in its gate's enable.
+
+Token bucket
+------------
+
+The bucket holds a count, a refill amount and a depth (16 bits each) and an
+enable. The refill and depth are staged in a register of their own, and one
+write commits them with the count and the enable. Every cycle the count becomes
+min(count - take + (``cfg_epoch`` ? refill : 0), depth), where take is 1 for an
+allowed request while the bucket is enabled. The RATE check reads the count as
+it stands at the start of the cycle. A disabled bucket passes every request and
+takes no token, but still refills. A commit discards the take and refill of its
+own cycle, and a committed count above the depth holds for one cycle and is then
+cut to the depth. The fabric reset disables the bucket and clears the count.
+
+Error responses and records
+---------------------------
+
+A denied request (VC 0) is answered with a single ERROR flit on VC 1, addressed
+to the request's source, from the request's destination, with the same tag and
+address, length 0 and the current generation. The response enters an error queue
+of LOCAL_DEPTH entries, which asks for the local output like a sixth input. The
+denied head keeps its VC 0 slot until its response leaves the queue, so the
+queue can't overflow, and the slot is promised again only then. A denied VC 1
+head gets no response, and its slot is freed at once.
+
+Every denial makes a 64-bit violation record. It goes to a one-entry record
+register (``cfg_rec_valid``, ``cfg_rec_data``) that the top empties. A denial that
+finds the register full is counted at the tile, saturating at 255, and the count
+travels in the next record that enters the register. A record that arrives in the
+cycle in which ``cfg_rec_ack`` empties the register takes it and is not counted
+as lost. At most one head reaches M1 per cycle, and a tile makes at most one
+record per cycle.
+
+Link-down sink
+--------------
+
+While the link is down, including the boundary reset and the credit-clear cycles,
+the egress control accepts every flit at the local output and discards it, so
+that traffic for other chiplets never waits for a chiplet in reset. Each request
+head that it discards goes to a link-down queue of four entries in the monitor.
+The monitor turns it into an ERROR response with length 0, the request's tag,
+address and generation, and its source and destination swapped. It writes the
+response into local input VC 1 when that VC has a free slot and nothing else
+writes the local input in that cycle. While the link is down the egress control
+gives the router up to four response credits, and request credits only while the
+request credits held by the router and the queued heads number fewer than two.
+Slot promises for VC 1 wait while the queue holds a head.
+
+A request that had already entered the egress FIFO or reached the chiplet when a
+boundary reset starts gets no response. Its requester must recover it by its own
+means.
+
+Resets and the boundary
+=======================
+
+Each tile has a fabric reset (``fab_rst_n``) and a chiplet reset (``cpl_rst_n``),
+both asynchronous and active low. Each pin is synchronized into its own domain
+with asynchronous assertion and synchronous release, and into the other domain
+with a plain two-flop synchronizer, so that the other domain's logic never
+resets in the middle of a cycle. Only the reset synchronizers have asynchronous
+resets, because no ASAP7 scan flop has one. Every other flop resets
+synchronously. The boundary reset of the fabric side is the fabric reset or the
+synchronized chiplet reset, and that of the chiplet side is the chiplet reset or
+the synchronized fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Fabric side
+     - Chiplet side
+   * - ``fab_rst_n`` alone
+     - The whole fabric domain is reset: router, monitor pipeline, range table
+       (all entries invalid), bucket (disabled, count 0), staging, record
+       register, error queues and generation.
+     - Boundary reset of the pointers, slot promises, chiplet credit count, ready
+       flag and ``lcl_link_up``. The open-packet flags on ``lcl_tx`` survive, and a
+       packet cut toward the chiplet is closed with an error tail.
+   * - ``cpl_rst_n`` alone
+     - Boundary reset of the FIFO pointers, local input register, M1 and M2, the
+       framing state of the chiplet stream, slot promises, egress credits and the
+       router's local-output credit counters. The generation advances. The router,
+       table, bucket, record register, error queues and the count of buffered
+       flits survive. A packet cut in the local input buffer is closed with an
+       error tail when its VC has a free slot, and the rest of a packet cut at the
+       local output is discarded.
+     - The whole chiplet domain is reset, including the open-packet flags on
+       ``lcl_tx``, so no tail is sent to the chiplet.
+   * - both
+     - Both domains are reset, and no tail is sent either way.
+     -
+
+Minimum reset length
+--------------------
+
+Both clocks must run during every reset. A two-flop synchronizer catches a level
+that spans two of its rising edges, and the far domain then clears its ready flag
+on the next edge, so the far side's flag is low at most four of its cycles after
+the pin falls. The near side leaves reset two of its own cycles after the pin
+rises, and the oldest value that its synchronizer then shows was sampled about
+one of its cycles before the pin rose. The pin must therefore stay low for four
+cycles of the far clock plus one of its own.
+
+The pointer clear (see Pointer hold) sets a second bound. The far side enters
+reset at most three of its cycles after the pin falls, the near side's
+synchronizer shows this at most three of its own cycles later, and the near
+side clears on its next edge. The far side's synchronizers must still be in
+reset then, and they sample again no earlier than two far cycles after the pin
+rises. The pin must therefore also stay low for four cycles of the near clock
+plus one of the far clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Reset
+     - Minimum low time
+     - At 1.2 and 1.0 GHz
+   * - ``fab_rst_n``
+     - 4 chiplet cycles and 1 fabric cycle (ready flag), 4 fabric cycles and
+       1 chiplet cycle (pointer clear)
+     - 4.83 ns and 4.33 ns
+   * - ``cpl_rst_n``
+     - 4 fabric cycles and 1 chiplet cycle (ready flag), 4 chiplet cycles and
+       1 fabric cycle (pointer clear)
+     - 4.33 ns and 4.83 ns
+
+Both pins therefore need 4.83 ns. Hold either pin low for at least 6 fabric
+cycles and 5 chiplet cycles. Both
+resets may be asserted together, in any order, from any state.
+
+Pointer hold
+------------
+
+Every count that crosses the boundary in Gray code (both pointers of both FIFOs,
+the slot promises and the chiplet credits, per VC where they are per VC) is
+cleared only while both sides are in reset. The side that enters its boundary
+reset first holds its counts at their last value, so the side that still runs
+never sees them change by more than one Gray bit. Each side learns that the far
+side is in reset from the two resets that make up the far side's boundary
+reset, each brought across by a two-flop synchronizer of its own. A side clears
+its counts on the first edge at which it is in reset and sees the far side in
+reset. A flag keeps the hold past the side's own reset if the far side is seen
+late, and a second flag keeps a side that has already cleared from holding again
+when the far side leaves reset first. Nothing counts in that time, because the
+link is still down.
+
+The side that still runs keeps working on the held pointers until its own
+boundary reset begins. After ``fab_rst_n`` falls, the chiplet side goes on
+sending the flits already in the egress FIFO, and goes on writing the ingress
+FIFO for the few cycles that ``lcl_link_up`` stays high. The fabric side never
+reads the flits written in those cycles, and they are discarded when the pointers
+clear, with the promises that they used. After ``cpl_rst_n`` falls, the fabric
+side likewise goes on reading the flits already in the ingress FIFO into the
+monitor, and writing the egress FIFO, until its own boundary reset. Because no
+pointer moves under a running reader, neither side reads an entry that was not
+written since its last reset.
+
+Drain and link-up
+-----------------
+
+Each side keeps a ready flag, reset by its own boundary reset and crossed to the
+other side by a two-flop synchronizer. After a reset the link comes up in this
+order:
+
+1. Each side leaves its boundary reset and closes the packets that the reset cut.
+2. The chiplet side raises its ready flag once its closing tails are sent.
+3. The fabric side waits until it has seen the chiplet side's flag low after its
+   own reset and then high, and until its closing tails are written.
+4. The fabric side clears the router's local-output credit counters for two
+   cycles, so that no credit given while the link was down survives, and then
+   raises its ready flag.
+5. The chiplet side raises ``lcl_link_up`` once it has seen the fabric side's flag
+   low after its own reset and then high.
+
+Each side ignores the other's flag until it has seen it low, because the other
+side may not yet have taken the same reset. The fabric side reads the ingress
+FIFO only from step 4 on, and the chiplet side writes it only while
+``lcl_link_up`` is high, so a flit presented at ``lcl_rx`` while ``lcl_link_up`` is
+low is discarded.
+
+Without contention ``lcl_link_up`` rises at most 8 chiplet cycles and 6 fabric
+cycles (13 ns) after the pin rises. That is two synchronizer crossings of at most
+3 cycles each, the ready flag, the wait, the two clear cycles and the
+``lcl_link_up`` register. A closing tail into the local input needs a free slot
+in its VC, so under mesh contention the fabric side can wait longer, and the
+chiplet must wait for ``lcl_link_up`` and not for a fixed time. In simulation
+``lcl_link_up`` rose 9 ns after the release of a chiplet reset and of a fabric
+reset of 4.83 ns each, at four phase offsets between the clocks.
+
+While ``lcl_link_up`` is low, the chiplet must clear its count of slot credits,
+send no flit and return no credit. It must take a closing error tail on
+``lcl_tx`` while the link is down, without a credit. After ``lcl_link_up`` rises it
+announces every free slot of its receive buffer with one ``lcl_tx_credit`` pulse
+each.
+
+A mesh port accepts a flit from the first fabric cycle after its synchronized
+reset ends, that is a flit sampled at the third ``fab_clk`` rising edge after
+``fab_rst_n`` rises (the fourth if the rise falls inside the synchronizer's
+setup window).
+
+Top level
+=========
+
+The top places the eight tiles and their PHYs and joins them with link
+registers. One register stage (``noc_link_reg``) sits on every flit wire of every
+mesh link in each direction, in the channel between the two tiles. Credit wires
+cross the channel unregistered. At the edges of the mesh the tile inputs are tied
+off (``rx_valid``, ``rx_vc``, ``rx_type``, ``rx_data`` and ``tx_credit`` at 0) and
+the edge outputs are left open. XY routing never sends a flit off the mesh,
+because every destination ID names a tile.
+
+Control block
+-------------
+
+The control block runs on ``fab_clk`` with ``fab_rst_n`` synchronized in the top.
+It holds a 32-bit AHB-Lite slave with zero wait states that always answers OKAY,
+and its register map is in *Porthcawl-NOC interface*. Policy writes go to one
+tile or to all eight over the tiles' ``cfg_*`` ports. The north row (y = 1) is
+reached through one register and the south row through two. A south-row
+write lands one cycle later. The ``cfg_epoch`` pulse takes the same path.
+
+The violation log is a 16-entry FIFO. It takes at most one record a cycle,
+round-robin over the eight tiles' record registers, and writes the tile number
+into bits [63:61]. Reading the high word of the oldest record pops it. A record
+that arrives at a full log is dropped and counted, and the log's lost counter
+also adds the count that each record carries from its tile. ``irq_violation`` is
+driven from a register and is high while the interrupt is enabled and the log
+holds a record.
+
+The epoch timer pulses ``cfg_epoch`` to every tile once every PERIOD + 1 cycles,
+where PERIOD is its programmed value, and 0 stops it. A write of the period
+restarts the count.
+
+Test controller
+---------------
+
+The test controller buffers ``test_mode``, ``scan_en`` and the four shift clocks
+to every tile, selects ``fab_clk`` or ``shift_clkG`` for each scan group of the
+top's own flops, and connects the scan chains to the top's scan ports.
+
+PHY
+---
+
+``d2d_phy`` is a black box in each tile's notch. It holds one register stage on
+the chiplet clock each way between its bump-side pins, which are the top's
+``cpl{N}_*`` ports, and the tile's ``lcl_*`` pins. Its registers have no reset.
+Its Liberty view gives setup, hold and clock-to-output arcs to its clock pin,
+and its LEF has signal pins on the two edges that face the tile and supply pins
+on M6.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 16 42
+
+   * - Clock
+     - Ports
+     - Period
+     - Reaches
+   * - ``fab_clk``
+     - ``fab_clk``
+     - 0.833 ns
+     - router, monitor, fabric side of the FIFOs, top logic
+   * - chiplet
+     - tile ``cpl_clk``, top ``cpl{N}_clk``
+     - 1.000 ns
+     - chiplet side of one tile's FIFOs, one PHY
+   * - shift phases
+     - ``shift_clk0`` to ``shift_clk3``
+     - 5.000 ns
+     - scan group G in shift mode, rising at 0, 1.25, 2.5 and 3.75 ns
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1). The tester drives the four phases, and their
+offsets are exact at every corner. Each chiplet clock is unrelated to the fabric
+clock, and the four phases are related to each other.
+
+Inside the tile, ``fab_clk`` runs as one trunk from its pin to the notch corner,
+where four clock muxes (``noc_clock_mux``) select ``fab_clk`` or ``shift_clkG`` for
+scan group G. A fifth mux, at the ``cpl_clk`` pin beside the FIFOs, selects
+``cpl_clk`` or ``shift_clk3`` for the chiplet domain. Every clock gate is an ICG
+(``noc_clock_gate``) whose test enable is ``scan_en``.
+
+The four group trees and their gated and ungated branches are balanced to one
+latency, because every register on a port path must lie within the sign-off
+window of the mean arrival of its clock. On ASAP7 that window is 5% of the
+period or 30 ps, and the skew script must hold the port registers to 30 ps. Keeping
+the chiplet mux at its pin keeps the chiplet insertion delay short, and the top
+delays each PHY clock to match it.
+
+Scan
+====
+
+Every flop is a scan flop except those of the reset synchronizers. Each tile's
+flops are split into four groups of equal size, interleaved over the whole L so
+that the four trees see the same geometry. A chain stays inside its group, and no
+lockup latch is needed, and no chain ends on the first stage of a synchronizer.
+The chiplet-domain flops form their own chains in group 3, because their tree
+starts at the ``cpl_clk`` pin and not at the notch corner. Flops are swapped and
+chains stitched by location after the first global placement.
+
+A tile has 20 chains, 5 per group, of at most 600 flops. A trial synthesis at
+VC_DEPTH 6 and LOCAL_DEPTH 12 gave these flops, counted by the clock that each
+unit starts on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Flops
+   * - router, fabric reset synchronizer
+     - 5,737
+   * - monitor without its range table
+     - 1,380
+   * - fabric side of the local port
+     - 734
+   * - range table
+     - 1,120
+   * - chiplet side of the local port (chiplet domain)
+     - 695
+   * - Tile at LOCAL_DEPTH 12
+     - 9,666
+   * - Two more entries per local input VC and in the error queue, at
+       LOCAL_DEPTH 14
+     - about 390
+   * - Tile at LOCAL_DEPTH 14
+     - about 10,050
+
+Placement reassigns the flops to four equal groups by location, about 2,510
+each. That is more than 4 chains of 600 can take (2,400), so every group needs
+5 chains, and 16 chains could hold at most 9,600 flops. Group 3 needs 2 chains for
+its 695 chiplet-domain flops and 3 for the rest. At equal groups the rest is about
+1,820 flops, 20 more than 3 chains hold, so group 3 is made about 20 flops
+smaller than the others, which keeps the groups within 1% of each other. Chains
+are added in fours to keep the groups alike. Recompute the count from the placed
+scan flops of each group (G) and of the chiplet domain (C) as
+max(ceil(G/600), ceil(C/600) + ceil((G - C)/600)) chains per group, with C counted
+in group 3 only. VC_DEPTH 7 would add about 550 flops and need 6 chains per group
+(24 chains).
+
+The top's own flops form 8 chains, 2 per group, by the same rules. Each chain has
+its own ``scan_in`` and ``scan_out`` port at the top, 168 in all.
+
+Floorplan
+=========
+
+The tile is an L. Its bounding box is square, and its south-west quarter is a
+notch for the PHY. The L holds the placed cells at 62% utilization, since the
+crossbar is bound by wiring. For N placed cells of mean area a:
+
+   L area = N a / 0.62, box area = 4/3 L area, box side = sqrt(4 N a / (3 x 0.62))
+
+At 38,000 cells of about 0.14 um2 this is 5,320 um2 of cells, an L of
+8,581 um2 and a box of 11,441 um2, with a side of 107.0 um and a notch of
+53.5 um.
+The side is rounded up until half of it is a whole number of rows (0.27 um),
+here to 107.46 um. A trial synthesis at LOCAL_DEPTH 12 gave 19,716 cells, about
+half the planned count, so the box is set from the first placed count and not
+from the estimate. The notch has no rows, no tile metal and no LEF obstruction,
+so the top can place the PHY and route there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Edge of the L
+     - Pins
+   * - north, east half
+     - ``mesh_n_*``, at the same x as ``mesh_s_*``
+   * - north, west half
+     - ``cfg_*``, ``scan_*``, ``test_mode``, ``fab_rst_n``, ``shift_clk*``, and
+       ``fab_clk`` at the middle of the box's width
+   * - east, north half
+     - ``mesh_e_*``, at the same y as ``mesh_w_*``
+   * - south, east half
+     - ``mesh_s_*``
+   * - west, north half
+     - ``mesh_w_*``
+   * - notch, inner north edge
+     - ``lcl_rx_*`` (flit in, slot credits out), ``cpl_rst_n``
+   * - notch, inner east edge
+     - ``lcl_tx_*`` (flit out, credits in), ``lcl_link_up``, ``cpl_clk``
+
+A mesh port has 140 pins on a half edge of about 54 um, which is one pin per
+0.38 um, and the north-west half edge carries about 160.
+
+Each input port's VC buffers sit by its pins and each output register by its
+own. The allocator and crossbar sit just north-east of the notch corner, where
+the four mesh paths and the local path meet. The monitor and range table sit
+along the notch's north edge, between the local port and the configuration pins,
+and the FIFOs sit at the notch's inner edges. The RTL and the flow keep this
+hierarchy so that the regions can be found by query.
+
+The top places the eight tiles unmirrored in a 4 x 2 array with plain 10 um
+channels, so the core is 4s + 30 um wide and 2s + 10 um high for a tile side s,
+plus a control strip along the north edge. The E and W link registers sit in the
+vertical channels and the N and S link registers in the middle horizontal
+channel. The strip holds the control block, the test controller and the AHB,
+test and clock ports. Wires to the south row cross the north row on M7.
+
+Power
+=====
+
+VDD and VSS bumps alternate on a 50 um array over the whole die. The top's grid
+is an M9 and M8 mesh under the bumps, with M7 straps down to the tiles' and
+PHYs' M6 supply pins and to the channel rows. The tile's grid has M1 and M2
+rails with M5 and M6 straps, and its supply pins are on M6.
+
+The limit is a static drop of 3% per rail at 1.25 times the peak-workload power.
+The drop scales with current, so at the workload's measured power the limit is
+3% / 1.25 = 2.4%. Because the drops of the two levels add, it is shared as 0.6% in
+the tile, fed at its M6 pins, and 1.8% in the top, fed at the bumps. The drop
+along a tile's M6 straps between two of the top's M7 straps is counted at
+neither level by its own analysis, so the M7 strap pitch over a tile must be
+20 um or less and that term is counted in the top's share. The peak workload is
+saturated uniform-random traffic with every port injecting every cycle and
+every head checked (the ``workload`` run of each level's bench). The shift
+workload is held to the same shares.
+
+Timing budgets
+==============
+
+All paths are timed at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for
+hold, with 5% OCV and an uncertainty of 25 ps for setup and 8 ps for hold in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 30 16
+
+   * - Ports
+     - Level
+     - Mode
+     - Input and output delay
+     - Left inside
+   * - ``mesh_*``
+     - tile
+     - func
+     - 40% of ``fab_clk``, 333 ps
+     - 500 ps
+   * - ``lcl_*``
+     - tile
+     - func
+     - 35% of the chiplet clock, 350 ps
+     - 650 ps
+   * - ``cfg_*``
+     - tile
+     - func
+     - 50% of ``fab_clk``, 417 ps
+     - 417 ps
+   * - ``scan_*``
+     - tile and top
+     - func, shift
+     - 50% of the clock of the flop they meet (2.5 ns in shift)
+     -
+   * - ``ahb_*``, ``irq_*``
+     - top
+     - func
+     - 50% of ``fab_clk``, 417 ps
+     - 417 ps
+
+Minimum delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
+with 10 fF. Budgets count from the mean clock arrival at the registers. Clock
+crossings and reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
+of at most 0.833 ns, with their hold checks removed. The top's ``cpl{N}_*`` data
+ports are the PHYs' bump-side pins and are timed as analog ports.
+
+A credit wire runs from a register in one tile to a register in the next with no
+register between them. The two tiles' budgets together leave 120% of the period
+inside the tiles, so the credit paths close only because both ends sit at their
+pins. The top checks them with the tiles' timing views, and the flat timing
+script checks them across the hierarchy.
+
+The tile's timing views are written from one merged SDC in which all six clocks
+are live and ``test_mode`` and ``scan_en`` are free, one session per corner, and
+without ``set_driving_cell``.
+
+Verification
+============
+
+A Python reference model (``model/``) gives the expected behaviour of the
+routing, the monitor with its tables, the control block and the credit timing,
+and writes the vectors in ``tests/cases/``. The link protocol is the fabric's
+main job, so it is model-checked before the router's RTL is written. One model
+covers the messages (both classes, credits, wormhole ownership, the boundary
+credits, the deny path and a reset of one side). A second covers the router's
+allocation pipeline cycle by cycle with its tables. ``make model`` runs them.
+
+The tile and the top each have a self-checking testbench written from this
+specification. Their runs are listed in *Porthcawl-NOC test plan*. The
+``workload`` run of each bench is the peak workload, which measures the stated
+throughput and gives the activity for power.
