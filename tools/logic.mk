@@ -1,0 +1,37 @@
+# Equivalence and simulation commands of the logic checks
+
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+
+# Slow-corner Liberty of the three flavors that synthesis maps to
+EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Prove a netlist against the RTL
+# Arguments: top, netlist, work folder, clocks, held inputs, black boxes, synthesis stages, expectation.
+# The scan outputs come off both sides, since the RTL ties them low and the layout drives them
+# from the chains.
+define equivalence_check
+$(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --work $(3) --clock $(4) \
+  $(if $(strip $(5)),--constant $(5)) $(if $(strip $(6)),--blackbox $(6)) \
+  $(if $(strip $(7)),--hints $(7)) --expect $(8) \
+  --rtl $(LOGIC_RTL) --lib $(EQUIV_LIBS) --remove-port scan_out \
+  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+  --reference-command "$(SYNTH) ref" --equiv-command "$(EQUIV)"
+endef
+
+# Four-state simulation of RTL with the kit's cell models
+# Arguments: bench top, cell model files, sources, log.
+define four_state_simulation
+$(SIM) --seed 1 --threads 1 $(addprefix -v ,$(2)) $(3) --top $(1) > $(4) 2>&1
+endef
+
+# Four-state simulation of a netlist, without the models' timing
+# Arguments: bench top, cell model files, sources, include folder, log.
+define netlist_simulation
+$(SIM) -nospecify --seed 1 --threads 1 $(addprefix -v ,$(2)) +incdir+$(4) $(3) --top $(1) > $(5) 2>&1
+endef

@@ -1,0 +1,27 @@
+# Tool commands and their fixed options
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy sim
+EQUIV := eqcheck
+
+PNR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
+
+# Results carry no version stamp, so that equal runs give equal files
+export EDA_NO_STAMP := 1
+
+# Synthesis of one level: top, output folder, RTL files, SDC, black boxes, macro Liberty,
+# modules that keep their borders
+define run_synthesis
+mkdir -p $(2)
+SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=/opt/signoff \
+SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_KEEP="$(7)" \
+$(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+endef
+
+# One layout stage: script, log
+define run_layout
+$(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
+endef
+
+include tools/logic.mk
