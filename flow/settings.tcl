@@ -1,0 +1,231 @@
+# Layout settings shared by both levels
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set rc_rules $platform/rcx_patterns.rules
+
+# Liberty by corner
+set corner_names(slow) SS
+set corner_names(fast) FF
+set lib_files(slow) {}
+set lib_files(fast) {}
+foreach corner {slow fast} {
+  set tag $corner_names($corner)
+  foreach vt {RVT LVT SLVT} {
+    lappend lib_files($corner) \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  }
+}
+
+# Cells kept out of repair and the tree
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7* DFFLQx4_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7* ICG*_ASAP7*
+}
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Fill of every flavor, so that each gap can match the implant of its neighbours
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# Tile grid straps
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# Top grid straps
+# M7 straps alternate VDD and VSS every half pitch, so each net comes every 10 um.
+set m7_strap_width 0.544
+set m7_strap_pitch 10.0
+set m7_strap_spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}]
+set m7_strap_offset 2.5
+
+# Open a saved stage with its timing
+# Both corners stay loaded, so that repair sees setup at SS and hold at FF; the views are
+# written one corner a session elsewhere. Behind the clock tree the port delays count from
+# the tree's mean arrival.
+proc open_stage {odb {tree_built 0}} {
+  global lib_files macro_libs
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+    if {[info exists macro_libs($corner)]} {
+      foreach lib $macro_libs($corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_db $odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC_FILE)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  apply_timing_settings
+}
+
+# Wire values and barred cells
+proc apply_timing_settings {} {
+  global platform dont_use_cells
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# Find the clock muxes from the clock ports
+# Each mux is an AO22 whose clk0 input is the port; its clk1 input leads back, through any
+# buffers, to the port of its shift phase.
+proc clock_muxes {port} {
+  set muxes {}
+  foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      set select_inverter [[[$inst findITerm A2] getNet] getFirstDriverInst]
+      set net [[$inst findITerm B1] getNet]
+      while {[llength [$net getBTerms]] == 0} {
+        set net [[[$net getFirstDriverInst] findITerm A] getNet]
+      }
+      lappend muxes [list $inst $select_inverter [[lindex [$net getBTerms] 0] getName]]
+    }
+  }
+  return $muxes
+}
+
+# Place a cell on the nearest free site of the nearest row and hold it there
+proc place_cell_near {inst x y} {
+  set block [ord::get_db_block]
+  set target_y [ord::microns_to_dbu $y]
+  set best_row ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [ord::microns_to_dbu $x] || [$box xMax] < [ord::microns_to_dbu $x]} {
+      continue
+    }
+    if {$best_row eq "" || abs([$box yMin] - $target_y) < abs([[$best_row getBBox] yMin] - $target_y)} {
+      set best_row $row
+    }
+  }
+  set row_box [$best_row getBBox]
+  set site_width [[$best_row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {[$other isPlaced] && [[$other getBBox] yMin] == [$row_box yMin]} {
+      lappend taken [list [[$other getBBox] xMin] [[$other getBBox] xMax]]
+    }
+  }
+  set origin_x [$row_box xMin]
+  set location_x [expr {$origin_x + int(round(double([ord::microns_to_dbu $x] - $origin_x) / $site_width)) * $site_width}]
+  while 1 {
+    set free 1
+    foreach range $taken {
+      if {$location_x < [lindex $range 1] && $location_x + $width > [lindex $range 0]} {
+        set free 0
+        set location_x [expr {$origin_x + int(ceil(double([lindex $range 1] - $origin_x) / $site_width)) * $site_width}]
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  $inst setOrient [$best_row getOrient]
+  $inst setLocation $location_x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  return [ord::dbu_to_microns [expr {$location_x + $width}]]
+}
+
+# Swap each plain flop for its scan twin
+# SDFH keeps D, CLK and QN and adds SE and SI; odb refuses a master with other pins, so each
+# flop is made anew under its old name. The reset synchronizers' flops have an asynchronous
+# reset, which no scan flop has, and stay as they are.
+proc swap_scan_flops {enable_port report_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [$block findNet $enable_port]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge size flavor]} {
+      if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master_name]} {
+        lappend kept [list [$inst getName] $master_name]
+      }
+      continue
+    }
+    set name [$inst getName]
+    set region [$inst getRegion]
+    set connections {}
+    foreach pin {D CLK QN} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    $inst rename ${name}_plain
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavor] $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    if {$region ne "NULL"} {
+      $region addInst $scan_flop
+    }
+    incr swapped
+  }
+
+  set report [open $report_file w]
+  puts $report "scan flops $swapped"
+  puts $report "non-scan flops [llength $kept]"
+  foreach entry $kept {
+    puts $report "  [join $entry {  }]"
+  }
+  close $report
+  puts "Scan swap: $swapped flops swapped, [llength $kept] left as they are"
+}
+
+# Count placed cells without taps and fill
+proc count_cells {} {
+  set count 0
+  set area 0.0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr count
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [list $count $area]
+}

@@ -1,0 +1,51 @@
+# Tile placement
+
+source $::env(FLOW_DIR)/settings.tcl
+
+open_stage $results/scan_stitch.odb
+set_routing_layers -signal M2-M6 -clock M4-M6
+estimate_parasitics -placement
+
+# Buffer scan enable, test mode and the long nets
+set_opt_config -default_max_fanout 32
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement
+
+save_stage place
+
+# Report cells and utilization of the L
+# The L's area is that of its rows; taps and fill are left out of the cells.
+lassign [count_cells] cell_count cell_area
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set report [open $reports/place_cells.rpt w]
+puts $report "placed_cells $cell_count"
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "row_area_um2 [format %.1f $row_area]"
+puts $report "utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]"
+close $report
+puts "Placement: $cell_count cells, [format %.1f $cell_area] um2, [format %.1f [expr {100.0 * $cell_area / $row_area}]]% of the L"
+
+# Report fanout of the test nets
+foreach port {scan_en test_mode} {
+  set net [[ord::get_db_block] findNet $port]
+  puts "$port drives [llength [$net getITerms]] pins after buffering"
+}
+
+# Report setup at the slow corner
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/place_timing.rpt
+report_wns -digits 1 > $reports/place_wns.rpt
+report_tns -digits 1 >> $reports/place_wns.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+
+# Route globally to measure congestion
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose

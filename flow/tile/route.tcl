@@ -1,0 +1,27 @@
+# Tile routing
+
+source $::env(FLOW_DIR)/settings.tcl
+
+open_stage $results/cts.odb 1
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# Route globally and repair on the routes
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+report_wns -digits 1 > $reports/route_wns.rpt
+report_tns -digits 1 >> $reports/route_wns.rpt
+report_worst_slack -min -digits 1 >> $reports/route_wns.rpt
+
+# Route in detail
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $reports/route_drc.rpt -verbose 1
+
+save_stage route

@@ -1,0 +1,231 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/top/settings.tcl
+
+# Read the netlist with the tile and PHY views
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $::env(TILE_RESULTS)/views/noc_tile.lef
+read_lef $::env(PHY_LEF)
+read_verilog $results/synth/noc_top.v
+link_design noc_top
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the sizes from the views
+set tile_side [ord::dbu_to_microns [[$db findMaster noc_tile] getWidth]]
+set tile_half [expr {$tile_side / 2.0}]
+set phy_side [ord::dbu_to_microns [[$db findMaster d2d_phy] getWidth]]
+set track 0.048
+set channel 9.984
+set edge $channel
+set margin 1.08
+
+# Size the control strip from the top's own cells
+# The strip takes what the channels leave of the own logic, at a utilization of 55%.
+set own_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set own_area [expr {$own_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set array_width [expr {4 * $tile_side + 3 * $channel}]
+set die_width [expr {2 * $edge + $array_width}]
+set strip_height [expr {max(10.8, ceil($own_area / 0.55 / $array_width / 1.08) * 1.08)}]
+# Leave a wide lane between the north row and the strip, where the test and configuration
+# wires of both rows turn down into the tiles' north edges.
+set lane 24.96
+set strip_bottom [expr {$edge + 2 * $tile_side + $channel + $lane}]
+set die_height [expr {ceil(($strip_bottom + $strip_height + $margin) / $track) * $track}]
+puts "Floorplan: own cells [format %.1f $own_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um, strip [format %.2f $strip_height] um"
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place each tile unmirrored in the 4 x 2 array, and its PHY in the notch
+# The PHY's inner edges face the notch's inner edges across a gap for the local port's wires.
+set phy_gap 4.0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(tile|phy)_x(\d)_y(\d)$} [$inst getName] -> kind x y]} {
+    continue
+  }
+  set tile_x [expr {$edge + $x * ($tile_side + $channel)}]
+  set tile_y [expr {$edge + $y * ($tile_side + $channel)}]
+  set tile_origin($x,$y) [list $tile_x $tile_y]
+  if {$kind eq "tile"} {
+    set location [list $tile_x $tile_y]
+  } else {
+    set phy_x [expr {floor(($tile_x + $tile_half - $phy_gap - $phy_side) / $track) * $track}]
+    set phy_y [expr {floor(($tile_y + $tile_half - $phy_gap - $phy_side) / $track) * $track}]
+    set location [list $phy_x $phy_y]
+  }
+  $inst setOrient R0
+  $inst setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+  $inst setPlacementStatus FIRM
+}
+
+# Cut rows around the blocks and insert taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0.54 -halo_width_y 0.54
+
+# Hold a group of instances inside a box
+# The box shrinks onto whole rows and sites, since the legalizer leaves a cell in a row that
+# the box only cuts.
+proc fence {name patterns box} {
+  global margin
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {$margin + ceil(($x0 - $margin) / 0.054 - 1e-6) * 0.054}]
+  set x1 [expr {$margin + floor(($x1 - $margin) / 0.054 + 1e-6) * 0.054}]
+  set y0 [expr {$margin + ceil(($y0 - $margin) / 0.27 - 1e-6) * 0.27}]
+  set y1 [expr {$margin + floor(($y1 - $margin) / 0.27 + 1e-6) * 0.27}]
+  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+  $region setRegionType INCLUSIVE
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "fence $name holds no instance of $patterns"
+  }
+  puts "Fence $name: $count cells"
+}
+
+# Fence the east and west link registers in the vertical channels
+for {set y 0} {$y < 2} {incr y} {
+  for {set x 0} {$x < 3} {incr x} {
+    lassign $tile_origin($x,$y) tile_x tile_y
+    set box [list [expr {$tile_x + $tile_side}] $tile_y [expr {$tile_x + $tile_side + $channel}] [expr {$tile_y + $tile_side}]]
+    fence link_h_x${x}_y$y u_link_h_x${x}_y${y}_*/* $box
+  }
+}
+
+# Fence the north and south link registers in the middle channel
+for {set x 0} {$x < 4} {incr x} {
+  lassign $tile_origin($x,0) tile_x tile_y
+  set box [list $tile_x [expr {$tile_y + $tile_side}] [expr {$tile_x + $tile_side}] [expr {$tile_y + $tile_side + $channel}]]
+  fence link_v_x$x u_link_v_x${x}_*/* $box
+}
+
+# Fence the south row's relay registers where the middle channels cross
+# They feed the four south tiles' configuration ports, which face the middle channel.
+lassign $tile_origin(1,0) tile_x tile_y
+set relay_box [list [expr {$tile_x + $tile_side}] [expr {$tile_y + $tile_side}] \
+  [expr {$tile_x + $tile_side + $channel}] [expr {$tile_y + $tile_side + $channel}]]
+fence relay {u_control/relay_* u_control/u_relay_gate/*} $relay_box
+
+# Fence the control block and test controller in the north strip
+# One fence holds both, since the legalizer gives a row to one region alone.
+set strip_box [list $margin $strip_bottom [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+fence control {u_control/* u_test_control/*} $strip_box
+
+# Place a row of pins along the north edge
+proc place_north_pins {ports from to} {
+  global die_height track
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($to - $from) / $count}]
+  if {$step < 2 * $track} {
+    error "$count pins do not fit between $from and $to"
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {0.012 + round(($from + ($i + 0.5) * $step - 0.012) / $track) * $track}]
+    place_pin -pin_name [lindex $ports $i] -layer M5 -location [list $x [expr {$die_height - 0.1}]] -pin_size {0.024 0.2}
+  }
+}
+
+# List the ports of one group by bit
+proc port_bits {patterns} {
+  set bits {}
+  foreach pattern $patterns {
+    set names {}
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+    lappend bits {*}[lsort -dictionary $names]
+  }
+  return $bits
+}
+
+# Place each tile's scan ports above its column
+# Tile N's chains follow on from bit N times the tile's chain count, and the top's own eight
+# come last. Both rows of a column share one half of its edge, the half away from the middle,
+# which holds the control ports and the clock.
+set own_chains 8
+set tile_chains [expr {([llength [get_ports scan_in*]] - $own_chains) / 8}]
+for {set x 0} {$x < 4} {incr x} {
+  set ports {}
+  foreach tile [list $x [expr {$x + 4}]] {
+    for {set chain 0} {$chain < $tile_chains} {incr chain} {
+      set bit [expr {$tile_chains * $tile + $chain}]
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  lassign $tile_origin($x,1) tile_x tile_y
+  if {$x < 2} {
+    place_north_pins $ports [expr {$tile_x + 2.0}] [expr {$tile_x + $tile_half - 4.0}]
+  } else {
+    place_north_pins $ports [expr {$tile_x + $tile_half + 4.0}] [expr {$tile_x + $tile_side - 2.0}]
+  }
+}
+
+# Place the control ports over the middle, either side of the clock
+set control_ports [port_bits {ahb_* irq_violation fab_rst_n test_mode scan_en shift_clk*}]
+for {set bit [expr {8 * $tile_chains}]} {$bit < 8 * $tile_chains + $own_chains} {incr bit} {
+  lappend control_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set middle [expr {$die_width / 2.0}]
+lassign $tile_origin(1,1) west_x tile_y
+lassign $tile_origin(2,1) east_x tile_y
+set half_count [expr {[llength $control_ports] / 2}]
+place_north_pins [lrange $control_ports 0 [expr {$half_count - 1}]] [expr {$west_x + $tile_half}] [expr {$middle - 1.0}]
+place_north_pins [lrange $control_ports $half_count end] [expr {$middle + 1.0}] [expr {$east_x + $tile_half}]
+place_north_pins fab_clk [expr {$middle - 0.2}] [expr {$middle + 0.2}]
+
+# Place each chiplet's ports over its PHY on M7
+# They stand in columns midway between the M7 straps, which run every half pitch.
+set strap_step [expr {$m7_strap_pitch / 2.0}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_phy_x(\d)_y(\d)$} [$inst getName] -> x y]} {
+    continue
+  }
+  set tile [expr {4 * $y + $x}]
+  set ports [port_bits "cpl${tile}_*"]
+  set box [$inst getBBox]
+  set low_x [expr {[ord::dbu_to_microns [$box xMin]] + 1.0}]
+  set high_x [expr {[ord::dbu_to_microns [$box xMax]] - 1.0}]
+  set low_y [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]
+  set high_y [expr {[ord::dbu_to_microns [$box yMax]] - 1.0}]
+  set columns {}
+  set first [expr {$margin + $m7_strap_offset + $m7_strap_width / 2.0 + $strap_step / 2.0}]
+  for {set k [expr {int(ceil(($low_x - $first) / $strap_step))}]} {$first + $k * $strap_step <= $high_x} {incr k} {
+    lappend columns [expr {0.016 + round(($first + $k * $strap_step - 0.016) / 0.064) * 0.064}]
+  }
+  set rows [expr {int(ceil([llength $ports] / double([llength $columns])))}]
+  set row_pitch [expr {($high_y - $low_y) / $rows}]
+  set i 0
+  foreach port $ports {
+    set px [lindex $columns [expr {$i % [llength $columns]}]]
+    set py [expr {$low_y + ($i / [llength $columns] + 0.5) * $row_pitch}]
+    place_pin -pin_name $port -layer M7 -location [list $px $py] -pin_size {0.032 0.2}
+    incr i
+  }
+}
+
+save_stage floorplan

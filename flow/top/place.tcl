@@ -1,0 +1,57 @@
+# Top placement
+
+source $::env(FLOW_DIR)/top/settings.tcl
+
+open_stage $results/scan_stitch.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# Buffer the test nets and the long wires across the tiles
+set_opt_config -default_max_fanout 32
+repair_design
+
+# Spread the new buffers inside their fences, then legalize
+# Repair puts a buffer beside its driver, which can leave it just outside the driver's fence.
+global_placement -incremental -density 0.60
+detailed_placement -report_file_name $reports/place_failed.rpt
+improve_placement
+
+# Check the placement, allowing each PHY inside its tile's notch alone
+# check_placement compares block outlines, so it reports every PHY as overlapping its tile.
+if {[catch {check_placement -verbose} message]} {
+  puts "check_placement: $message"
+}
+set block [ord::get_db_block]
+foreach phy [$block getInsts] {
+  if {![regexp {^u_phy_(x\d_y\d)$} [$phy getName] -> place]} {
+    continue
+  }
+  set tile_box [[$block findInst u_tile_$place] getBBox]
+  set phy_box [$phy getBBox]
+  set notch_x [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}]
+  set notch_y [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]
+  if {[$phy_box xMin] < [$tile_box xMin] || [$phy_box yMin] < [$tile_box yMin] ||
+      [$phy_box xMax] > $notch_x || [$phy_box yMax] > $notch_y} {
+    error "u_phy_$place is not inside the notch of u_tile_$place"
+  }
+}
+
+save_stage place
+
+# Report cells
+lassign [count_cells] cell_count cell_area
+set report [open $reports/place_cells.rpt w]
+puts $report "placed_cells $cell_count"
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+close $report
+puts "Placement: $cell_count cells of the top's own, [format %.1f $cell_area] um2"
+
+# Report setup at the slow corner
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/place_timing.rpt
+report_wns -digits 1 > $reports/place_wns.rpt
+report_tns -digits 1 >> $reports/place_wns.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+
+# Route globally to measure congestion
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose

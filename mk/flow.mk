@@ -1,0 +1,179 @@
+# Physical flow of the tile and the top
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+export FLOW_DIR := $(CURDIR)/flow
+
+TILE_BUILD := $(BUILD)/tile
+TOP_BUILD := $(BUILD)/top
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+RTL_FILES := rtl/noc_pkg.sv $(filter-out rtl/noc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_CHAINS := $(shell sed -n 's/.*TILE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/noc_pkg.sv)
+TILE_SDC := constraints/noc_tile_views.sdc
+TOP_SDC := constraints/noc_top_func.sdc
+
+# Synthesis reads functional mode alone
+# With test_mode free, the shift clocks reach every register through the muxes and synthesis
+# gives up on fab_clk (it then missed it by 880 ps); layout reads the merged views.
+TILE_SYNTH_SDC := constraints/noc_tile_func.sdc
+TOP_SYNTH_SDC := constraints/noc_top_func.sdc
+PHY_LEF := views/d2d_phy.lef
+PHY_LIB_SLOW := views/d2d_phy_ss.lib
+PHY_LIB_FAST := views/d2d_phy_ff.lib
+
+TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route finish
+TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route finish
+
+.PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture \
+        check-floorplan check-floorplan-bad FORCE
+
+flow: tile top
+
+flow-rebuild:
+	rm -rf $(TILE_BUILD) $(TOP_BUILD)
+	$(MAKE) flow
+
+# Keep content sums of a stage's inputs
+# The sum file is rewritten only when a sum changes, so a stage reruns on new content, never on
+# a new date alone.
+define input_sums
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+$(TILE_BUILD)/sums/synth.sum: FORCE
+	$(call input_sums,$(RTL_FILES) $(TILE_SYNTH_SDC) tools/synth.tcl tools/tools.mk)
+
+$(TILE_BUILD)/synth/noc_tile.v: $(TILE_BUILD)/sums/synth.sum
+	@echo "Synthesizing noc_tile"
+	$(call run_synthesis,noc_tile,$(TILE_BUILD)/synth,$(RTL_FILES),$(TILE_SYNTH_SDC),d2d_phy,,noc_crossbar)
+
+TOP_MACRO_LIBS := $(TILE_BUILD)/views/noc_tile_slow.lib $(PHY_LIB_SLOW)
+
+$(TOP_BUILD)/sums/synth.sum: FORCE $(TOP_MACRO_LIBS)
+	$(call input_sums,$(RTL_FILES) $(TOP_SYNTH_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
+
+$(TOP_BUILD)/synth/noc_top.v: $(TOP_BUILD)/sums/synth.sum
+	@echo "Synthesizing noc_top"
+	$(call run_synthesis,noc_top,$(TOP_BUILD)/synth,$(RTL_FILES),$(TOP_SYNTH_SDC),noc_tile d2d_phy,$(TOP_MACRO_LIBS),)
+
+tile-synth: $(TILE_BUILD)/synth/noc_tile.v
+top-synth: $(TOP_BUILD)/synth/noc_top.v
+
+# Layout stages: level, stage, input files
+define layout_stage
+$(BUILD)/$(1)/sums/$(2).sum: FORCE $(3)
+	$$(call input_sums,flow/settings.tcl flow/$(1)/$(2).tcl $(3))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/sums/$(2).sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); \
+	$$(call run_layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log) && \
+	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+$(TILE_BUILD)/%.odb: export RESULTS := $(abspath $(TILE_BUILD))
+$(TILE_BUILD)/%.odb: export SDC_FILE := $(abspath $(TILE_SDC))
+$(TOP_BUILD)/%.odb: export RESULTS := $(abspath $(TOP_BUILD))
+$(TOP_BUILD)/%.odb: export SDC_FILE := $(abspath $(TOP_SDC))
+$(TOP_BUILD)/%.odb: export TILE_RESULTS := $(abspath $(TILE_BUILD))
+$(TOP_BUILD)/%.odb: export PHY_LEF := $(abspath $(PHY_LEF))
+$(TOP_BUILD)/%.odb: export PHY_LIB_SLOW := $(abspath $(PHY_LIB_SLOW))
+$(TOP_BUILD)/%.odb: export PHY_LIB_FAST := $(abspath $(PHY_LIB_FAST))
+
+# Chain the stages of a level: level, stages, first input, inputs of every stage
+layout_chain = $(eval $(call layout_stage,$(1),$(firstword $(2)),$(3) $(4)))$(if $(word 2,$(2)),$(call layout_chain,$(1),$(wordlist 2,99,$(2)),$(BUILD)/$(1)/$(firstword $(2)).odb,$(4)))
+
+$(call layout_chain,tile,$(TILE_STAGES),$(TILE_BUILD)/synth/noc_tile.v,$(TILE_SDC))
+
+# Tile views for the top: LEF over the L, and Liberty a corner a session
+$(TILE_BUILD)/views/noc_tile.lef: $(TILE_BUILD)/finish.odb scripts/tile_lef.py
+	$(PYTHON) scripts/tile_lef.py $(TILE_BUILD)/views/noc_tile_abstract.lef $@
+
+$(TILE_BUILD)/views/noc_tile_%.lib: $(TILE_BUILD)/finish.odb flow/tile/views.tcl
+	VIEW_CORNER=$* RESULTS=$(abspath $(TILE_BUILD)) SDC_FILE=$(abspath $(TILE_SDC)) \
+	  $(call run_layout,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+
+$(TILE_BUILD)/noc_tile.gds: $(TILE_BUILD)/finish.odb scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py $(TILE_BUILD)/finish.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  $(foreach flavor,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+TILE_VIEWS := $(TILE_BUILD)/views/noc_tile.lef $(TILE_BUILD)/views/noc_tile_slow.lib \
+  $(TILE_BUILD)/views/noc_tile_fast.lib
+
+tile-views: $(TILE_VIEWS)
+
+$(call layout_chain,top,$(TOP_STAGES),$(TOP_BUILD)/synth/noc_top.v,$(TOP_SDC) flow/top/settings.tcl \
+  $(TILE_VIEWS) $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_FAST))
+
+# The PHY is a black box with no layout of its own
+$(TOP_BUILD)/noc_top.gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/noc_tile.gds scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py $(TOP_BUILD)/finish.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(PLATFORM_LEFS) $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF),--lef $(lef)) \
+	  $(foreach flavor,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --gds $(TILE_BUILD)/noc_tile.gds --allow-empty '^d2d_phy$$'
+
+top: top-finish $(TOP_BUILD)/noc_top.gds
+tile: tile-finish tile-views $(TILE_BUILD)/noc_tile.gds
+.PHONY: tile-views
+
+# Chain check behind the stitch
+# Placement goes on past unequal groups, which check-floorplan still reports.
+$(TILE_BUILD)/reports/scan_chains.ok: $(TILE_BUILD)/scan_stitch.odb scripts/check_scan_chains.py
+	$(PYTHON) scripts/check_scan_chains.py $(TILE_BUILD)/reports/scan_chains.tsv \
+	  $(TILE_BUILD)/reports/scan_chains.rpt $(TILE_BUILD)/scan_stitch.def --balance 1 \
+	  --chains-per-group $$(($(TILE_CHAINS) / 4)) --chiplet-chains $$(($(TILE_CHAINS) - 2)) $$(($(TILE_CHAINS) - 1))
+	touch $@
+
+$(TILE_BUILD)/place.odb: | $(TILE_BUILD)/reports/scan_chains.ok
+
+$(TOP_BUILD)/reports/scan_chains.ok: $(TOP_BUILD)/scan_stitch.odb scripts/check_scan_chains.py
+	$(PYTHON) scripts/check_scan_chains.py $(TOP_BUILD)/reports/scan_chains.tsv \
+	  $(TOP_BUILD)/reports/scan_chains.rpt $(TOP_BUILD)/scan_stitch.def --balance 1 \
+	  --chains-per-group 2 --chiplet-chains --first-port $$((8 * $(TILE_CHAINS)))
+	touch $@
+
+$(TOP_BUILD)/place.odb: | $(TOP_BUILD)/reports/scan_chains.ok
+
+# Pictures of the placed layouts
+OPENROAD := openroad
+
+$(TILE_BUILD)/reports/place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE_BUILD)/place.def \
+	  PICTURE_OUT=$(TILE_BUILD)/reports/place $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(TILE_BUILD)/logs/picture.log 2>&1
+
+$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF)" \
+	  PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_OUT=$(TOP_BUILD)/reports/place \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+tile-picture: $(TILE_BUILD)/reports/place.png
+top-picture: $(TOP_BUILD)/reports/place.png
+
+# Floorplan and scan targets
+check-floorplan: $(TILE_BUILD)/place.odb $(TILE_BUILD)/reports/scan_chains.ok \
+                 $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/scan_chains.ok
+	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/place.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --flow flow/tile --chains $(TILE_BUILD)/reports/scan_chains.tsv $(TILE_BUILD)/reports/scan_chains.rpt \
+	  --tile-chains-per-group $$(($(TILE_CHAINS) / 4))
+	$(PYTHON) scripts/check_floorplan.py $(TOP_BUILD)/place.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --lef $(TILE_BUILD)/views/noc_tile.lef --lef $(PHY_LEF) --level top --top-layer M7 \
+	  --flow flow/top --chains $(TOP_BUILD)/reports/scan_chains.tsv $(TOP_BUILD)/reports/scan_chains.rpt \
+	  --tile-chains-per-group $$(($(TILE_CHAINS) / 4))
+
+# Show the check failing on a floorplan that breaks each rule
+check-floorplan-bad:
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/tile_floorplan_bad.def \
+	    $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)); then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else echo "check-floorplan-bad: the check failed as it should"; fi
