@@ -8,12 +8,16 @@ module noc_async_fifo #(
 ) (
   input  logic               write_clk,
   input  logic               write_rst,
+  input  logic               write_hold,
+  input  logic               write_clear,
   input  logic               test_enable,
   input  logic               write,
   input  logic [WIDTH-1:0]   write_data,
   output logic [COUNT_W-1:0] write_used,
   input  logic               read_clk,
   input  logic               read_rst,
+  input  logic               read_hold,
+  input  logic               read_clear,
   input  logic               read,
   output logic               read_ready,
   output logic [WIDTH-1:0]   read_data
@@ -30,7 +34,8 @@ module noc_async_fifo #(
     .WIDTH(COUNT_W)
   ) u_write_pointer (
     .source_clk(write_clk),
-    .source_rst(write_rst),
+    .source_hold(write_hold),
+    .source_clear(write_clear),
     .increment(write),
     .source_count(write_count),
     .target_clk(read_clk),
@@ -42,7 +47,8 @@ module noc_async_fifo #(
     .WIDTH(COUNT_W)
   ) u_read_pointer (
     .source_clk(read_clk),
-    .source_rst(read_rst),
+    .source_hold(read_hold),
+    .source_clear(read_clear),
     .increment(read),
     .source_count(read_count),
     .target_clk(write_clk),

@@ -4,7 +4,8 @@ module noc_gray_count #(
   parameter int WIDTH = 4
 ) (
   input  logic             source_clk,
-  input  logic             source_rst,
+  input  logic             source_hold,
+  input  logic             source_clear,
   input  logic             increment,
   output logic [WIDTH-1:0] source_count,
   input  logic             target_clk,
@@ -20,10 +21,10 @@ module noc_gray_count #(
 
   // Count in binary and register the Gray code of the same value
   always_ff @(posedge source_clk) begin
-    if (source_rst) begin
+    if (source_clear) begin
       source_count <= '0;
       source_gray <= '0;
-    end else begin
+    end else if (!source_hold) begin
       source_count <= next_count;
       source_gray <= next_count ^ (next_count >> 1);
     end

@@ -59,6 +59,10 @@ module noc_local_port
   localparam int CHIPLET_W = 6;
 
   logic chiplet_boundary_rst;
+  logic fabric_hold;
+  logic fabric_clear;
+  logic chiplet_hold;
+  logic chiplet_clear;
   logic link_clear;
   logic accept;
   logic chiplet_closing;
@@ -78,6 +82,23 @@ module noc_local_port
   // Combine each domain's own reset with the far domain's
   assign boundary_rst = fabric_rst || chiplet_rst_at_fabric;
   assign chiplet_boundary_rst = chiplet_rst || fabric_rst_at_chiplet;
+
+  // Clear the pointers of each side only once the other side is in reset too
+  noc_pointer_reset u_fabric_pointer_reset (
+    .clk(fabric_clk),
+    .rst(boundary_rst),
+    .far_rst({chiplet_rst, fabric_rst_at_chiplet}),
+    .hold(fabric_hold),
+    .clear(fabric_clear)
+  );
+
+  noc_pointer_reset u_chiplet_pointer_reset (
+    .clk(chiplet_clk),
+    .rst(chiplet_boundary_rst),
+    .far_rst({fabric_rst, chiplet_rst_at_fabric}),
+    .hold(chiplet_hold),
+    .clear(chiplet_clear)
+  );
 
   noc_link_control u_link (
     .fabric_clk(fabric_clk),
@@ -101,12 +122,16 @@ module noc_local_port
   ) u_ingress_fifo (
     .write_clk(chiplet_clk),
     .write_rst(chiplet_boundary_rst),
+    .write_hold(chiplet_hold),
+    .write_clear(chiplet_clear),
     .test_enable(test_enable),
     .write(ingress_write),
     .write_data({lcl_rx_vc, lcl_rx_type, lcl_rx_data}),
     .write_used(ingress_used),
     .read_clk(fabric_clk),
     .read_rst(boundary_rst),
+    .read_hold(fabric_hold),
+    .read_clear(fabric_clear),
     .read(ingress_read),
     .read_ready(ingress_ready),
     .read_data(ingress_data)
@@ -162,7 +187,8 @@ module noc_local_port
       .WIDTH(SLOT_W)
     ) u_granted (
       .source_clk(fabric_clk),
-      .source_rst(boundary_rst),
+      .source_hold(fabric_hold),
+      .source_clear(fabric_clear),
       .increment(grant[v]),
       .source_count(granted),
       .target_clk(chiplet_clk),
@@ -187,7 +213,8 @@ module noc_local_port
       .WIDTH(CHIPLET_W)
     ) u_chiplet_credit (
       .source_clk(chiplet_clk),
-      .source_rst(chiplet_boundary_rst),
+      .source_hold(chiplet_hold),
+      .source_clear(chiplet_clear),
       .increment(lcl_tx_credit[v] && lcl_link_up),
       .source_count(chiplet_sent),
       .target_clk(fabric_clk),
@@ -227,12 +254,16 @@ module noc_local_port
   ) u_egress_fifo (
     .write_clk(fabric_clk),
     .write_rst(boundary_rst),
+    .write_hold(fabric_hold),
+    .write_clear(fabric_clear),
     .test_enable(test_enable),
     .write(egress_write),
     .write_data({lout_vc, lout_type, lout_data}),
     .write_used(egress_used),
     .read_clk(chiplet_clk),
     .read_rst(chiplet_boundary_rst),
+    .read_hold(chiplet_hold),
+    .read_clear(chiplet_clear),
     .read(egress_read),
     .read_ready(egress_ready),
     .read_data(egress_data)

@@ -47,6 +47,7 @@ module noc_monitor
 
   localparam int ENTRIES = 16;
   localparam int ERROR_W = GEN_W + ADDR_W + 8 + 3 + 3;
+  localparam int HEAD_FIELDS_W = ADDR_W + 3 + 3;
 
   // Keep the response fields of a request head, with source and destination swapped
   function automatic logic [ERROR_W-1:0] error_fields(logic [FLIT_W-1:0] request, logic [GEN_W-1:0] stamp);
@@ -136,6 +137,7 @@ module noc_monitor
   // M1: compare the header in the local input register with every entry
   logic [ENTRIES-1:0] hit;
   logic [2:0] lir_opcode;
+  logic lir_single;
   logic lir_class_bad;
   logic lir_boundary_bad;
 
@@ -163,10 +165,16 @@ module noc_monitor
     .hit(hit)
   );
 
-  assign lir_class_bad = lir_vc == VC_REQUEST
+  // Check the opcode against the VC, and the head's tail bit against the opcode
+  assign lir_single = lir_opcode == OP_READ || lir_opcode == OP_WRITE_ACK || lir_opcode == OP_ERROR;
+  assign lir_class_bad = (lir_vc == VC_REQUEST
       ? !(lir_opcode == OP_READ || lir_opcode == OP_WRITE)
-      : !(lir_opcode == OP_READ_DATA || lir_opcode == OP_WRITE_ACK || lir_opcode == OP_ERROR);
-  assign lir_boundary_bad = 10'(lir_data[HEAD_ADDR_LSB + 3 +: 9]) + 10'(lir_data[HEAD_LENGTH_LSB +: 3]) > 10'd511;
+      : !(lir_opcode == OP_READ_DATA || lir_opcode == OP_WRITE_ACK || lir_opcode == OP_ERROR))
+      || lir_type[1] != lir_single;
+
+  // Check the page crossing and the word alignment
+  assign lir_boundary_bad = 10'(lir_data[HEAD_ADDR_LSB + 3 +: 9]) + 10'(lir_data[HEAD_LENGTH_LSB +: 3]) > 10'd511
+      || lir_data[HEAD_ADDR_LSB +: 3] != 3'd0;
 
   logic m1_valid;
   logic m1_vc;
@@ -207,12 +215,20 @@ module noc_monitor
   logic rate_empty;
   logic [VC_COUNT-1:0] packet_open;
   logic [VC_COUNT-1:0] packet_drop;
+  logic [VC_COUNT-1:0] overrun;
+  logic [VC_COUNT-1:0][2:0] words_left;
+  logic [VC_COUNT-1:0][HEAD_FIELDS_W-1:0] open_head;
   logic framing_bad;
+  logic overrun_first;
+  logic last_word;
   logic [2:0] reason;
   logic deny;
   logic pass;
   logic take_token;
   logic errq_push;
+  logic [1:0] pass_type;
+  logic [2:0] record_opcode;
+  logic [HEAD_FIELDS_W-1:0] record_fields;
 
   assign m2_flit = m1_valid && !boundary_rst && slot_credited[m1_vc];
   assign m2_head = m1_type[0];
@@ -220,9 +236,13 @@ module noc_monitor
   assign m2_request = m1_vc == VC_REQUEST;
   assign framing_bad = m2_head == packet_open[m1_vc];
 
+  // Find the last data word of an open packet, and the first flit beyond it
+  assign last_word = packet_open[m1_vc] && !packet_drop[m1_vc] && words_left[m1_vc] == '0;
+  assign overrun_first = !m2_head && overrun[m1_vc];
+
   always_comb begin
     reason = '0;
-    if (framing_bad) begin
+    if (framing_bad || overrun_first) begin
       reason = REASON_FRAMING;
     end else if (m2_head) begin
       if (m1_class_bad) begin
@@ -253,20 +273,44 @@ module noc_monitor
 
   // Follow each VC's packet on the chiplet stream
   // A denied head opens its packet in drop state, a framing fault leaves the state alone.
+  // Only WRITE and READ_DATA heads pass the class check as HEAD, so every allowed packet
+  // is counted. The word after the last one puts the packet in drop state up to the
+  // chiplet's own tail, and the first flit dropped that way is logged.
   always_ff @(posedge clk) begin
     if (rst || boundary_rst) begin
       packet_open <= '0;
       packet_drop <= '0;
+      overrun <= '0;
+      words_left <= '0;
     end else if (m2_flit && !framing_bad) begin
       if (m2_head && !m2_tail) begin
         packet_open[m1_vc] <= 1'b1;
         packet_drop[m1_vc] <= deny;
+        words_left[m1_vc] <= m1_data[HEAD_LENGTH_LSB +: 3];
       end else if (m2_tail) begin
         packet_open[m1_vc] <= 1'b0;
         packet_drop[m1_vc] <= 1'b0;
+        overrun[m1_vc] <= 1'b0;
+      end else if (packet_drop[m1_vc]) begin
+        overrun[m1_vc] <= 1'b0;
+      end else if (last_word) begin
+        packet_drop[m1_vc] <= 1'b1;
+        overrun[m1_vc] <= 1'b1;
+      end else begin
+        words_left[m1_vc] <= words_left[m1_vc] - 3'd1;
       end
     end
   end
+
+  // Keep the head fields of each open packet for its overrun record
+  always_ff @(posedge clk) begin
+    if (m2_flit && m2_head && !m2_tail && !packet_open[m1_vc]) begin
+      open_head[m1_vc] <= {m1_data[HEAD_ADDR_LSB +: ADDR_W], m1_data[HEAD_SRC_LSB +: 3], m1_data[HEAD_DEST_LSB +: 3]};
+    end
+  end
+
+  // Cut the packet at its length
+  assign pass_type = last_word ? TYPE_TAIL : m1_type;
 
   noc_token_bucket u_bucket (
     .clk(clk),
@@ -302,14 +346,25 @@ module noc_monitor
 
   assign errq_data = error_flit(errq_front);
 
-  // Log every denial
+  // Log every denial, an overrun with the fields of its packet's head
+  // The opcode of an overrun follows from its VC, since only WRITE and READ_DATA are counted.
+  always_comb begin
+    if (overrun_first) begin
+      record_opcode = m2_request ? OP_WRITE : OP_READ_DATA;
+      record_fields = open_head[m1_vc];
+    end else begin
+      record_opcode = m1_data[HEAD_OPCODE_LSB +: 3];
+      record_fields = {m1_data[HEAD_ADDR_LSB +: ADDR_W], m1_data[HEAD_SRC_LSB +: 3], m1_data[HEAD_DEST_LSB +: 3]};
+    end
+  end
+
   noc_violation_record u_record (
     .clk(clk),
     .rst(rst),
     .test_enable(test_enable),
     .log_valid(deny),
-    .log_data({reason, m1_vc, m1_data[HEAD_OPCODE_LSB +: 3], m1_data[HEAD_SRC_LSB +: 3],
-        m1_data[HEAD_DEST_LSB +: 3], m1_data[HEAD_ADDR_LSB +: ADDR_W]}),
+    .log_data({reason, m1_vc, record_opcode, record_fields[5:3], record_fields[2:0],
+        record_fields[HEAD_FIELDS_W-1 -: ADDR_W]}),
     .ack(cfg_rec_ack),
     .record_valid(cfg_rec_valid),
     .record_data(cfg_rec_data)
@@ -358,7 +413,7 @@ module noc_monitor
   always_comb begin
     if (pass) begin
       write_vc = m1_vc;
-      write_type = m1_type;
+      write_type = pass_type;
       write_data = m1_data;
       if (m2_head && m2_request) begin
         write_data[HEAD_GEN_LSB +: GEN_W] = generation;

@@ -6,7 +6,7 @@ package noc_pkg;
   localparam int FLIT_W = 64;
   localparam int VC_COUNT = 2;
   localparam int PORT_COUNT = 5;
-  localparam int TILE_SCAN_CHAINS = 20;
+  localparam int TILE_SCAN_CHAINS = 24;
   localparam int TOP_OWN_SCAN_CHAINS = 8;
   localparam int TILE_COUNT = 8;
 

@@ -12,9 +12,9 @@ module noc_top
   input  logic          test_mode,
   input  logic          scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [167:0]  scan_in,
+  input  logic [199:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [167:0]  scan_out,
+  output logic [199:0]  scan_out,
 
   input  logic          ahb_hsel,
   input  logic          ahb_hwrite,
@@ -164,7 +164,7 @@ module noc_top
   );
 
   // Leave the top's own chains to scan insertion
-  assign scan_out[167:160] = '0;
+  assign scan_out[199:192] = '0;
 
   logic [TILES-1:0]        tile_wr_en;
   logic [6:0]              north_wr_addr;
@@ -244,8 +244,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[19:0]),
-    .scan_out(scan_out[19:0]),
+    .scan_in(scan_in[23:0]),
+    .scan_out(scan_out[23:0]),
     .mesh_n_rx_valid(mesh_rx_valid[0][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[0][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[0][PORT_N]),
@@ -318,8 +318,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[39:20]),
-    .scan_out(scan_out[39:20]),
+    .scan_in(scan_in[47:24]),
+    .scan_out(scan_out[47:24]),
     .mesh_n_rx_valid(mesh_rx_valid[1][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[1][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[1][PORT_N]),
@@ -392,8 +392,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[59:40]),
-    .scan_out(scan_out[59:40]),
+    .scan_in(scan_in[71:48]),
+    .scan_out(scan_out[71:48]),
     .mesh_n_rx_valid(mesh_rx_valid[2][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[2][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[2][PORT_N]),
@@ -466,8 +466,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[79:60]),
-    .scan_out(scan_out[79:60]),
+    .scan_in(scan_in[95:72]),
+    .scan_out(scan_out[95:72]),
     .mesh_n_rx_valid(mesh_rx_valid[3][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[3][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[3][PORT_N]),
@@ -540,8 +540,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[99:80]),
-    .scan_out(scan_out[99:80]),
+    .scan_in(scan_in[119:96]),
+    .scan_out(scan_out[119:96]),
     .mesh_n_rx_valid(mesh_rx_valid[4][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[4][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[4][PORT_N]),
@@ -614,8 +614,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[119:100]),
-    .scan_out(scan_out[119:100]),
+    .scan_in(scan_in[143:120]),
+    .scan_out(scan_out[143:120]),
     .mesh_n_rx_valid(mesh_rx_valid[5][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[5][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[5][PORT_N]),
@@ -688,8 +688,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[139:120]),
-    .scan_out(scan_out[139:120]),
+    .scan_in(scan_in[167:144]),
+    .scan_out(scan_out[167:144]),
     .mesh_n_rx_valid(mesh_rx_valid[6][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[6][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[6][PORT_N]),
@@ -762,8 +762,8 @@ module noc_top
     .shift_clk3(tile_shift_clk[3]),
     .test_mode(tile_test_mode),
     .scan_en(tile_scan_en),
-    .scan_in(scan_in[159:140]),
-    .scan_out(scan_out[159:140]),
+    .scan_in(scan_in[191:168]),
+    .scan_out(scan_out[191:168]),
     .mesh_n_rx_valid(mesh_rx_valid[7][PORT_N]),
     .mesh_n_rx_vc(mesh_rx_vc[7][PORT_N]),
     .mesh_n_rx_type(mesh_rx_type[7][PORT_N]),
