@@ -1,0 +1,49 @@
+# Continuous integration
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+# Stage that each level reaches in CI: the top runs through placement until it first routes clean
+CI_TILE_STAGE ?= finish
+CI_TOP_STAGE ?= place
+
+.PHONY: ci ci-function ci-flow ci-early ci-logic ci-checks
+
+ci: ci-function ci-flow ci-early ci-logic ci-checks
+	@echo "ci: every step passed"
+
+# Run the benches on the RTL
+ci-function:
+	@echo "ci: benches of both levels"
+	$(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+
+# Lay out every level at full size
+ci-flow:
+	@echo "ci: tile layout through $(CI_TILE_STAGE), top through $(CI_TOP_STAGE)"
+	$(MAKE) tile
+	$(PYTHON) scripts/flow_gate.py --level tile --build $(BUILD)/tile --stage $(CI_TILE_STAGE)
+	$(MAKE) top-$(CI_TOP_STAGE)
+	$(PYTHON) scripts/flow_gate.py --level top --build $(BUILD)/top --stage $(CI_TOP_STAGE)
+
+# Hold each level's constraints to its limits on the placed layout
+ci-early: ci-flow
+	@echo "ci: early sign-off of both levels"
+	$(SIGNOFF) run signoff/noc_tile.toml --early $(BUILD)/tile/place.def --out $(CI_OUT)/tile_early
+	$(SIGNOFF) run signoff/noc_top.toml --early $(BUILD)/top/place.def --out $(CI_OUT)/top_early
+
+# Prove the last tile netlist equal to the RTL and hold the layout to its targets
+ci-logic: ci-flow
+	@echo "ci: equivalence, four-state run, floorplan and chain checks"
+	$(MAKE) equiv-tile xprop check-floorplan
+
+# Show every own check failing on its bad input
+ci-checks:
+	@echo "ci: own checks on bad inputs"
+	$(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad
+
+.PHONY: flow-gate-bad
+flow-gate-bad:
+	@echo "Flow gate on a layout with unlisted misses, expected to fail"
+	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad --stage route --pending /dev/null; then \
+	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi
