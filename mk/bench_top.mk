@@ -1,0 +1,62 @@
+# Top-level testbench
+
+TOP_BENCH_BUILD := $(BUILD)/bench_top
+TOP_BENCH_TESTS := workload stream routes policy_ahb log epoch reset_ahb chiplet_reset monitor
+TOP_BENCH_RTL := rtl/noc_pkg.sv $(filter-out rtl/noc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_BENCH_FILES := tb/noc_top_tb_pkg.sv tb/noc_top_tb.sv
+TOP_BENCH_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+TOP_BENCH_CELLS := $(addprefix -v $(TOP_BENCH_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+TOP_BENCH_PERIOD_NS := 0.833
+TOP_BENCH_THREADS ?= 4
+TOP_BENCH_BINARY := $(TOP_BENCH_BUILD)/obj/Vnoc_top_tb
+
+.PHONY: bench-top bench-top-build bench-top-sim
+
+# Build as the sign-off bench check does
+$(TOP_BENCH_BINARY): $(TOP_BENCH_RTL) $(TOP_BENCH_FILES)
+	@mkdir -p $(TOP_BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module noc_top_tb -j $(TOP_BENCH_THREADS) -Mdir $(TOP_BENCH_BUILD)/obj \
+	  $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) > $(TOP_BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -E "%Error" $(TOP_BENCH_BUILD)/build.log | head -20; exit 1; }
+
+bench-top-build: $(TOP_BENCH_BINARY)
+
+# Run every test from the project root and keep one log each; lines that begin with "- " are
+# the simulator's own report after $finish
+bench-top: $(TOP_BENCH_BINARY)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for test in $(TOP_BENCH_TESTS); do \
+	  log=$(TOP_BENCH_BUILD)/$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $(TOP_BENCH_BINARY) +test=$$test +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf "%-14s PASS %6.1f s\n" $$test $$seconds; \
+	  else \
+	    printf "%-14s FAIL %6.1f s\n" $$test $$seconds; \
+	    grep -m 5 "BENCH FAIL" $$log | sed 's/^/    /'; \
+	    failed=1; \
+	  fi; \
+	done; \
+	printf "all runs %.1f s\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+# The same tests in the simulator
+bench-top-sim:
+	@mkdir -p $(TOP_BENCH_BUILD)/sim
+	@failed=0; \
+	for test in $(TOP_BENCH_TESTS); do \
+	  log=$(TOP_BENCH_BUILD)/sim/$$test.log; \
+	  $(SIM) $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) --top-module noc_top_tb \
+	    +test=$$test +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$test PASS"; \
+	  else \
+	    echo "$$test FAIL (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
