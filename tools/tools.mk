@@ -19,6 +19,9 @@ SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_KEEP="$(7)" \
 $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 endef
 
+# Settings of the layout tool's own for the top, which its floorplan keeps in the database
+export LAYOUT_TOOL_TOP := $(CURDIR)/tools/layout_top.tcl
+
 # One layout stage: script, log
 define run_layout
 $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
