@@ -13,12 +13,13 @@ set cell_lefs [list \
 set rc_rules $platform/rcx_patterns.rules
 
 # Liberty by corner
+# The typical corner serves only the tile's timing view, which the top's sign-off reads.
 set corner_names(slow) SS
+set corner_names(typical) TT
 set corner_names(fast) FF
-set lib_files(slow) {}
-set lib_files(fast) {}
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set tag $corner_names($corner)
+  set lib_files($corner) {}
   foreach vt {RVT LVT SLVT} {
     lappend lib_files($corner) \
       $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
@@ -57,9 +58,11 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 
 # Top grid straps
-# M7 straps alternate VDD and VSS every half pitch, so each net comes every 10 um.
+# M7 straps alternate VDD and VSS every half pitch, so each net comes every 20 um. Over a tile
+# M7 is the top's only signal layer, and 20 um is the widest pitch that keeps the drop along the
+# tile's M6 straps within the top's share.
 set m7_strap_width 0.544
-set m7_strap_pitch 10.0
+set m7_strap_pitch 20.0
 set m7_strap_spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}]
 set m7_strap_offset 2.5
 

@@ -108,12 +108,12 @@ $(TILE_BUILD)/noc_tile.gds: $(TILE_BUILD)/finish.odb scripts/def_to_gds.py
 	  $(foreach flavor,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 TILE_VIEWS := $(TILE_BUILD)/views/noc_tile.lef $(TILE_BUILD)/views/noc_tile_slow.lib \
-  $(TILE_BUILD)/views/noc_tile_fast.lib
+  $(TILE_BUILD)/views/noc_tile_typical.lib $(TILE_BUILD)/views/noc_tile_fast.lib
 
 tile-views: $(TILE_VIEWS)
 
 $(call layout_chain,top,$(TOP_STAGES),$(TOP_BUILD)/synth/noc_top.v,$(TOP_SDC) flow/top/settings.tcl \
-  $(TILE_VIEWS) $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_FAST))
+  $(TILE_VIEWS) $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_FAST) $(LAYOUT_TOOL_TOP))
 
 # The PHY is a black box with no layout of its own
 $(TOP_BUILD)/noc_top.gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/noc_tile.gds scripts/def_to_gds.py

@@ -15,6 +15,10 @@ PIN_WIDTH = 0.024
 PIN_DEPTH = 0.192
 EDGE_MARGIN = 1.0
 
+# Room left open around each pin in the obstructions, in um. The router takes an obstruction
+# for wide metal, which wants 72 nm to a minimum wire on M4 and M5.
+PIN_CLEARANCE = 0.080
+
 # Supply straps on M6, VDD and VSS alternating
 STRAP_WIDTH = 0.288
 STRAP_PITCH = 4.32
@@ -135,6 +139,45 @@ def strap_shapes(width, height):
     return straps
 
 
+def obstruction_boxes(layer, shapes, width, height):
+    """Cover the box on one layer, leaving each pin of that layer open with room beside it."""
+    openings = sorted((x0 - PIN_CLEARANCE, y0 - PIN_CLEARANCE, x1 + PIN_CLEARANCE, y1 + PIN_CLEARANCE)
+                      for pin_layer, x0, y0, x1, y1 in shapes.values() if pin_layer == layer)
+    if not openings:
+        return [(0.0, 0.0, width, height)]
+    # Keep a strip along each edge that holds pins, cut into pieces between the openings
+    depth = max(max(x1 - x0, y1 - y0) for x0, y0, x1, y1 in openings)
+    edges = {
+        "south": [o for o in openings if o[1] < 0], "north": [o for o in openings if o[3] > height],
+        "west": [o for o in openings if o[0] < 0], "east": [o for o in openings if o[2] > width],
+    }
+    low_x = depth if edges["west"] else 0.0
+    high_x = width - depth if edges["east"] else width
+    low_y = depth if edges["south"] else 0.0
+    high_y = height - depth if edges["north"] else height
+    boxes = [(low_x, low_y, high_x, high_y)]
+    for edge, pins in edges.items():
+        if not pins:
+            continue
+        if edge in ("south", "north"):
+            y0, y1 = (0.0, low_y) if edge == "south" else (high_y, height)
+            cuts = [(o[0], o[2]) for o in sorted(pins)]
+            start, end = 0.0, width
+        else:
+            x0, x1 = (0.0, low_x) if edge == "west" else (high_x, width)
+            cuts = [(o[1], o[3]) for o in sorted(pins, key=lambda o: o[1])]
+            start, end = 0.0, height
+        position = start
+        for cut_low, cut_high in cuts + [(end, end)]:
+            if cut_low > position + 1e-6:
+                if edge in ("south", "north"):
+                    boxes.append((position, y0, cut_low, y1))
+                else:
+                    boxes.append((x0, position, x1, cut_low))
+            position = max(position, cut_high)
+    return [(max(0.0, x0), max(0.0, y0), min(width, x1), min(height, y1)) for x0, y0, x1, y1 in boxes]
+
+
 def check_pins():
     names = [name for name, width, _ in PORTS for name in ([name] if width == 1 else bus(name, width))]
     placed = NORTH_PINS + EAST_PINS + SOUTH_PINS + WEST_PINS
@@ -186,7 +229,9 @@ def write_lef(path, width, height, command):
         lines += ["    END", f"  END {net}"]
     lines.append("  OBS")
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
-        lines += [f"    LAYER {layer} ;", f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;"]
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;"
+                  for x0, y0, x1, y1 in obstruction_boxes(layer, shapes, width, height)]
     lines += ["  END", "END d2d_phy", "", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
 

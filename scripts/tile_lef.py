@@ -9,7 +9,9 @@ from pathlib import Path
 import klayout.db as db
 
 CHECK = "tile_lef"
-PIN_CLEARANCE = 30
+# Room left open around each pin, in nm. The router takes an obstruction for wide metal, which
+# wants 72 nm to a minimum wire on M4 and M5.
+PIN_CLEARANCE = 80
 
 
 def fail(message):

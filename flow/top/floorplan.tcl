@@ -11,6 +11,7 @@ read_lef $::env(TILE_RESULTS)/views/noc_tile.lef
 read_lef $::env(PHY_LEF)
 read_verilog $results/synth/noc_top.v
 link_design noc_top
+source $::env(LAYOUT_TOOL_TOP)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -199,33 +200,64 @@ place_north_pins [lrange $control_ports $half_count end] [expr {$middle + 1.0}] 
 place_north_pins fab_clk [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 
 # Place each chiplet's ports over its PHY on M7
-# They stand in columns midway between the M7 straps, which run every half pitch.
+# Over the PHY only M7 is free, and it runs north to south, so each port takes a track of its
+# own and its wire drops straight off the PHY's south edge. The ports stand in a row near that
+# edge, clear of the straps, in the order of their PHY pins round the south-west corner: the
+# west edge from south to north, then the south edge from west to east.
 set strap_step [expr {$m7_strap_pitch / 2.0}]
+set strap_first [expr {$margin + $m7_strap_offset + $m7_strap_width / 2.0}]
+# Wide straps want more room than a signal wire beside them
+set strap_keepout [expr {$m7_strap_width / 2.0 + 0.35}]
 foreach inst [$block getInsts] {
   if {![regexp {^u_phy_x(\d)_y(\d)$} [$inst getName] -> x y]} {
     continue
   }
   set tile [expr {4 * $y + $x}]
-  set ports [port_bits "cpl${tile}_*"]
+  set west_ports {}
+  set south_ports {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {![string match bump_* [$mterm getName]] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    set pin_box [$mterm getBBox]
+    if {[$pin_box xMin] == 0} {
+      lappend west_ports [list $port [$pin_box yMin]]
+    } else {
+      lappend south_ports [list $port [$pin_box xMin]]
+    }
+  }
+  set ports [concat \
+    [lmap entry [lsort -integer -index 1 $west_ports] {lindex $entry 0}] \
+    [lmap entry [lsort -integer -index 1 $south_ports] {lindex $entry 0}] \
+    cpl${tile}_rst_n cpl${tile}_clk]
+  if {[llength $ports] != [llength [get_ports cpl${tile}_*]]} {
+    error "u_phy_x${x}_y$y: [llength $ports] ports found for [llength [get_ports cpl${tile}_*]] chiplet ports"
+  }
   set box [$inst getBBox]
   set low_x [expr {[ord::dbu_to_microns [$box xMin]] + 1.0}]
   set high_x [expr {[ord::dbu_to_microns [$box xMax]] - 1.0}]
-  set low_y [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]
-  set high_y [expr {[ord::dbu_to_microns [$box yMax]] - 1.0}]
-  set columns {}
-  set first [expr {$margin + $m7_strap_offset + $m7_strap_width / 2.0 + $strap_step / 2.0}]
-  for {set k [expr {int(ceil(($low_x - $first) / $strap_step))}]} {$first + $k * $strap_step <= $high_x} {incr k} {
-    lappend columns [expr {0.016 + round(($first + $k * $strap_step - 0.016) / 0.064) * 0.064}]
+  set tracks {}
+  for {set track_x [expr {0.016 + ceil(($low_x - 0.016) / 0.064) * 0.064}]} {$track_x <= $high_x} {set track_x [expr {$track_x + 0.064}]} {
+    set strap_distance [expr {abs(fmod($track_x - $strap_first + 100 * $strap_step, $strap_step))}]
+    if {min($strap_distance, $strap_step - $strap_distance) > $strap_keepout} {
+      lappend tracks $track_x
+    }
   }
-  set rows [expr {int(ceil([llength $ports] / double([llength $columns])))}]
-  set row_pitch [expr {($high_y - $low_y) / $rows}]
+  set step [expr {[llength $tracks] / [llength $ports]}]
+  if {$step < 2} {
+    error "u_phy_x${x}_y$y: [llength $ports] ports do not fit on [llength $tracks] M7 tracks"
+  }
+  set port_y [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]
   set i 0
   foreach port $ports {
-    set px [lindex $columns [expr {$i % [llength $columns]}]]
-    set py [expr {$low_y + ($i / [llength $columns] + 0.5) * $row_pitch}]
-    place_pin -pin_name $port -layer M7 -location [list $px $py] -pin_size {0.032 0.2}
+    set px [lindex $tracks [expr {$i * $step + $step / 2}]]
+    place_pin -pin_name $port -layer M7 -location [list $px $port_y] -pin_size {0.032 0.2}
     incr i
   }
+  puts "Chiplet $tile: [llength $ports] ports over u_phy_x${x}_y$y, one M7 track in $step"
 }
 
 save_stage floorplan

@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the mesh under the bumps and the straps down to the rows
 # Bump columns stand 50 um apart and alternate VDD and VSS, so each M9 strap lies under one
-# column; M8 crosses them every 25 um. M7 comes every 10 um for each net, which holds the drop
+# column; M8 crosses them every 25 um. M7 comes every 20 um for each net, which holds the drop
 # along the tiles' M6 straps between two M7 straps small.
 set bump_pitch 50.0
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
