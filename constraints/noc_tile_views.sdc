@@ -62,26 +62,36 @@ set_input_delay {*}$fab_outside -min 0 $cfg_inputs
 set_output_delay {*}$fab_outside -max $cfg_delay $cfg_outputs
 set_output_delay {*}$fab_outside -min 0 $cfg_outputs
 
-# fab_clk and cpl_clk: test controls
-# These hold still while the shift phases run, so they are timed against the functional clocks
-# only. Ports with several clocks take -add_delay throughout, so that sourcing the file again
-# after the clock tree replaces each clock's delay instead of dropping the others.
-set cpl_outside [at_mean_arrival cpl_clk]
-set scan_enable [get_ports scan_en]
-set_input_delay {*}$fab_outside -max $scan_fab_delay $scan_enable -add_delay
-set_input_delay {*}$fab_outside -min 0 $scan_enable -add_delay
-set_input_delay {*}$cpl_outside -max $scan_cpl_delay $scan_enable -add_delay
-set_input_delay {*}$cpl_outside -min 0 $scan_enable -add_delay
+# Clear the delays of the ports with several clocks
+# The flow reads this file again once the tree is built. -add_delay would keep the first read's
+# delays, which count from the ideal edge, beside the new ones, and hold repair then padded every
+# scan input by up to 180 ps against a clock edge that no register sees.
+set multi_clock_inputs [get_ports {test_mode scan_en scan_in*}]
+set multi_clock_outputs [get_ports scan_out*]
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock $multi_clock_inputs
+  unset_output_delay -clock $clock $multi_clock_outputs
+}
 
+# fab_clk and cpl_clk: mode pin
 # test_mode selects the clock ahead of every register, so a reference pin would close a loop
 # through the clock muxes, and the timer's path search from the port would not end. It is
-# timed against the clock's ideal edge instead.
+# timed against the clock's ideal edge instead. Ports with several clocks take -add_delay
+# throughout, so that sourcing the file again after the clock tree replaces each clock's delay
+# instead of dropping the others.
 set_input_delay -clock fab_clk -max $scan_fab_delay [get_ports test_mode] -add_delay
 set_input_delay -clock fab_clk -min 0 [get_ports test_mode] -add_delay
 set_input_delay -clock cpl_clk -max $scan_cpl_delay [get_ports test_mode] -add_delay
 set_input_delay -clock cpl_clk -min 0 [get_ports test_mode] -add_delay
 
+# Drop the clock-gating checks on the five clock muxes' selects. test_mode is a static mode pin
+# that the tester sets with every clock stopped, and the mode files hold it by case analysis.
+# Here it must stay free for the shift clocks to reach the registers, and the inferred checks
+# then timed the select against both clocks, so hold repair padded it by 500 ps.
+set_disable_inferred_clock_gating [get_cells *clock_mux/u_mux]
+
 # cpl_clk: local port
+set cpl_outside [at_mean_arrival cpl_clk]
 set lcl_inputs [get_ports {lcl_rx_valid lcl_rx_vc lcl_rx_type* lcl_rx_data* lcl_tx_credit*}]
 set lcl_outputs [get_ports {lcl_tx_valid lcl_tx_vc lcl_tx_type* lcl_tx_data* lcl_rx_credit* lcl_link_up}]
 set_input_delay {*}$cpl_outside -max $lcl_delay $lcl_inputs
@@ -112,6 +122,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set_output_delay {*}$func_outside -min 0 $scan_output -add_delay
   set_output_delay {*}$shift_outside -max $scan_shift_delay $scan_output -add_delay
   set_output_delay {*}$shift_outside -min 0 $scan_output -add_delay
+}
+
+# shift_clk0 to shift_clk3: scan enable
+# scan_en is held low in functional mode, so it is timed in shift alone, against the phase of
+# each group with half the shift period.
+set scan_enable [get_ports scan_en]
+foreach group {0 1 2 3} {
+  set_input_delay {*}$phase_outside($group) -max $scan_shift_delay $scan_enable -add_delay
+  set_input_delay {*}$phase_outside($group) -min 0 $scan_enable -add_delay
+}
+
+# Drop setup from one phase's scan_en delay into the other groups. Each group's budget counts
+# from its own phase, and a launch from one phase read by the next group a quarter period later
+# is an artefact of giving one pin four references. Hold stays checked between all phases.
+foreach launch {0 1 2 3} {
+  foreach capture {0 1 2 3} {
+    if {$launch != $capture} {
+      set_false_path -setup -from [get_clocks shift_clk$launch] -through [get_nets scan_en] \
+        -to [get_clocks shift_clk$capture]
+    }
+  }
 }
 
 # Asynchronous inputs

@@ -107,7 +107,11 @@ set_output_delay {*}$phase_outside(0) -min 0 $ahb_outputs
 # far die's register and the bump are given half the chiplet period.
 set bump_delay [expr {ceil(0.50 * $cpl_period)}]
 foreach tile $tiles {
-  set bump_outside [at_mean_arrival cpl${tile}_clk]
+  # Count each bump budget from the chiplet clock as it reaches the PHY's clock pin. The top
+  # delays that clock to match the tile's chiplet insertion, and the chiplet clocks no
+  # register of the top's own, so the mean arrival would fall back on the undelayed port.
+  set phy_pin [get_pins "u_phy_x[expr {$tile % 4}]_y[expr {$tile / 4}]/clk"]
+  set bump_outside [list -clock cpl${tile}_clk -reference_pin $phy_pin]
   set bump_inputs [get_ports "cpl${tile}_rx_valid cpl${tile}_rx_vc cpl${tile}_rx_type* cpl${tile}_rx_data* cpl${tile}_tx_credit*"]
   set bump_outputs [get_ports "cpl${tile}_tx_valid cpl${tile}_tx_vc cpl${tile}_tx_type* cpl${tile}_tx_data* cpl${tile}_rx_credit* cpl${tile}_link_up"]
   set_input_delay {*}$bump_outside -max $bump_delay $bump_inputs

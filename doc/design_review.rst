@@ -6,8 +6,9 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every finding
 below was shown with a failing case and fixed in the plan. The later changes to
-the architecture were reviewed in the same way. The last column names the
-testbench run or the physical check that covers each fix.
+the architecture were reviewed in the same way, and the changed plan then got a
+third review of the plan. The last column names the testbench run or the
+physical check that covers each fix.
 
 Plan review
 ===========
@@ -28,7 +29,8 @@ Plan review
      - serious
      - Allocation and crossbar traversal in one cycle. Credits registered at both
        tiles and carried across the channel with no register.
-     - ``noc_tile_tb +test=vc_stream``, built at VC_DEPTH 6, 5 and 2
+     - ``noc_tile_tb +test=vc_stream``, built at VC_DEPTH 8, 5 and 2, and
+       ``noc_top_tb +test=stream``
    * - DR-2
      - With a 40% input delay on the credit pins, wire from the outer edge and
        derate, the allocator had about 370 ps against 350 to 420 ps of
@@ -80,7 +82,7 @@ Plan review
      - serious
      - While the link is down the local output accepts and discards flits and
        answers request heads with ERROR responses.
-     - ``noc_tile_tb +test=link_down``
+     - ``noc_tile_tb +test=link_down`` and ``noc_top_tb +test=chiplet_reset``
    * - DR-8
      - After a chiplet reset alone the release logic offered credits for slots
        still full, an open write never got its tail, and egress credits from
@@ -136,7 +138,7 @@ Plan review
      - minor
      - The specification states that such a transfer is ignored, a read returns
        0, and the response is OKAY.
-     - ``noc_top_tb +test=policy_ahb``
+     - ``noc_top_tb +test=reset_ahb``
    * - M-5
      - The tile's own grid drop (about 0.2%) and the top's sparse bumps called for
        a different split of the IR limit.
@@ -214,5 +216,87 @@ Later changes
        a chain, and group 3 needs 2 chains of its own for its 695 chiplet-domain
        flops.
      - minor
-     - 20 chains per tile, 5 per group, and 168 scan ports at the top.
+     - 20 chains per tile, 5 per group, and 168 scan ports at the top. This was
+       raised to 24 chains by F5.
      - scan shift simulation through every chain, and the chain check in CI
+
+Third review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A fabric reset returns the generation to 0, so a response that a chiplet
+       held as responder across a fabric reset carried the current generation and
+       matched a new request with the same tag. After 16 quick chiplet resets of
+       one tile the 4-bit generation wraps, and a stale response passes the
+       filter in the same way.
+     - serious
+     - Chiplet rules in the specification. Every fabric reset takes every link
+       down, and a chiplet whose link falls drops the requests that it holds as
+       responder and abandons its own outstanding requests. The filter is stated
+       to cover fewer than 16 chiplet resets of one tile.
+     - ``noc_top_tb +test=chiplet_reset`` and ``noc_tile_tb +test=link_down``
+   * - F2
+     - The monitor tied neither the flit type nor the count of data flits to the
+       opcode and length. A WRITE of length 0 followed by 8 data flits wrote past
+       its page, a READ sent as a head was followed by body flits, and a long
+       packet took only one token.
+     - serious
+     - CLASS covers the flit type (READ, WRITE_ACK and ERROR heads are
+       head-and-tail, WRITE and READ_DATA heads are heads). The monitor counts
+       data flits, forwards flit length + 1 as the tail and drops the rest with
+       one FRAMING record. A chiplet that stops in mid-packet still holds its
+       VCs. This is not fixed, because a slow chiplet looks the same.
+     - ``noc_tile_tb +test=monitor``
+   * - F3
+     - An unaligned request (address offset 0xFFF, length 0) passed BOUNDARY and
+       crossed into the next page.
+     - serious
+     - BOUNDARY also denies a request whose address[2:0] is not 0.
+     - ``noc_tile_tb +test=monitor``
+   * - F4
+     - The other domain's copy of a reset asserts synchronously, so the side that
+       reset first cleared its Gray pointer while the far side still ran. The far
+       side saw the pointer jump and sent a stale egress flit on ``lcl_tx`` with
+       valid high.
+     - serious
+     - The side that resets first holds its Gray counts until it sees the far
+       side in reset too. Flits that the chiplet side accepts before it learns
+       of a fabric reset are discarded.
+     - ``noc_tile_tb +test=resets`` (each cycle of a transfer between the
+       clocks)
+   * - F5
+     - At VC_DEPTH 8 and LOCAL_DEPTH 14 the tile has about 11,100 flops, and with
+       20 chains the fabric chains of group 3 reach about 695 flops, past 600.
+     - serious
+     - 24 chains per tile, 6 per group, and 200 scan ports at the top.
+     - chain check after scan stitching (24 chains, longest 546 flops)
+   * - M1
+     - With an empty log, a LOG_LO read followed by an arrival and a LOG_HI read
+       paired a low word of 0 with the new record's high word and popped it.
+     - minor
+     - Software reads STATUS first, and reads LOG_LO and LOG_HI only while it is
+       not 0.
+     - ``noc_top_tb +test=log``
+   * - M2
+     - Same-cycle outcomes were not stated for a LOST clear against a new loss,
+       or for a read of CTRL or EPOCH_PERIOD just after a write to it.
+     - minor
+     - The interface states them. The loss of that cycle is kept after the clear,
+       and the read returns the new value.
+     - ``noc_top_tb +test=log`` and ``noc_top_tb +test=reset_ahb``
+   * - M3
+     - A responder could answer with any tag, so a chiplet that matched responses
+       on the tag alone took a forged response.
+     - minor
+     - The monitor checks SOURCE on VC 1 heads, and the chiplet rules make a
+       chiplet match responses on source ID and tag.
+     - ``noc_tile_tb +test=monitor`` (SOURCE on VC 1)

@@ -12,12 +12,15 @@ Assembly
 ========
 
 The tile ``noc_tile`` is hardened once and placed eight times, unmirrored, in a
-4 x 2 array with plain channels of 10 um between tiles. Instance
+4 x 2 array with plain channels of 9.984 um between tiles. Its box is a square of
+118.80 um (*Porthcawl-NOC specification*, section Floorplan), and its side is a multiple of 2.16 um so that
+every placed tile lands on the top's sites, rows and tracks. Instance
 ``u_tile_x{X}_y{Y}`` sits in column X (west to east) and row Y (south to north)
 and drives tile number N = 4Y + X. For a tile box side s, the array is
-4s + 30 um wide and 2s + 10 um high. A control strip along the north edge of the
-die holds the control block, the test controller and the AHB, test and clock
-ports.
+4s + 3 x 9.984 um wide and 2s + 9.984 um high, with a margin of one channel at
+the die's edges. A lane above the north row and a control strip along the north
+edge of the die hold the test and configuration wiring, the control block, the
+test controller and the AHB, test and clock ports.
 
 The link registers sit in the channels, E and W links in the three vertical
 channels and N and S links in the middle horizontal channel. Credit wires cross
@@ -83,12 +86,14 @@ Any chiplet may be reset alone while the rest of the fabric runs. Its tile then
 lowers ``cpl{N}_link_up``, discards traffic addressed to it, and answers requests
 to it with ERROR responses.
 
-A chiplet must follow the local port's rules, given in *Porthcawl-NOC
-specification*, section Drain and link-up. While ``cpl{N}_link_up`` is low, it
-clears its credit counters, sends nothing, and accepts the error tail that closes
-a packet cut short by a fabric reset. After the link comes up, it announces its
-free receive slots with ``cpl{N}_tx_credit`` pulses and sends only with the slot
-credits it receives.
+A chiplet must follow the rules given in *Porthcawl-NOC specification*, section
+Chiplet rules. When ``cpl{N}_link_up`` falls, which every fabric reset causes,
+it drops the requests that it holds as responder and abandons its own
+outstanding requests. While the link is low it clears its credit counters,
+sends nothing, and accepts the error tail that closes a packet cut short by a
+fabric reset. After the link comes up, it announces its free receive slots with
+``cpl{N}_tx_credit`` pulses and sends only with the slot credits it receives. It
+matches responses on source ID and tag.
 
 Scan and modes
 ==============
@@ -110,8 +115,8 @@ Scan and modes
      - 1
      - ``shift_clk0`` to ``shift_clk3``, one per scan group
 
-The top has 168 scan chains, each with its own ``scan_in`` and ``scan_out`` bit.
-Bits [20N+19:20N] are tile N's chains, 5 per scan group, and bits [167:160] are
+The top has 200 scan chains, each with its own ``scan_in`` and ``scan_out`` bit.
+Bits [24N+23:24N] are tile N's chains, 6 per scan group, and bits [199:192] are
 the top's own, 2 per group. Every chain holds at most 600 flops and stays inside
 one group, and each chain is shifted by one phase. In a tile the
 chiplet-domain flops are in group 3 and shift on ``shift_clk3``. Drive the four

@@ -28,7 +28,7 @@ testbenches assert that none is sent.
      - Credits after reset
      - Receiver's depth per VC
    * - mesh output
-     - VC_DEPTH (6)
+     - VC_DEPTH (8)
      - mesh input, VC_DEPTH
    * - tile local output
      - 0, then the chiplet's pulses
@@ -171,13 +171,14 @@ Clocks, resets and test
      - in
      - 1
      - scan enable and test enable of every clock gate
-   * - ``scan_in[19:0]``
+   * - ``scan_in[23:0]``
      - in
-     - 20
-     - chain inputs (chains 5G to 5G + 4 belong to scan group G)
-   * - ``scan_out[19:0]``
+     - 24
+     - chain inputs. Chains 6G to 6G + 5 belong to scan group G, and chains 22
+       and 23 hold the chiplet-domain flops.
+   * - ``scan_out[23:0]``
      - out
-     - 20
+     - 24
      - chain outputs, on the shift clock of their group
 
 Mesh ports
@@ -247,7 +248,10 @@ All local ports are on ``cpl_clk``.
    * - ``lcl_link_up``
      - out
      - 1
-     - high while the boundary is out of reset and drained [0]
+     - high while the boundary is out of reset and drained [0]. When it falls the
+       chiplet drops the requests that it holds as responder and abandons its
+       own outstanding requests (*Porthcawl-NOC specification*, section Chiplet
+       rules).
 
 Configuration port
 ------------------
@@ -402,8 +406,8 @@ N runs from 0 to 7 and names tile N = 4Y + X.
      - as at the tile, buffered to every tile
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 168 each
-     - bits [20N+19:20N] are tile N's chains, and bits [160+2G+1:160+2G] are
+     - 200 each
+     - bits [24N+23:24N] are tile N's chains, and bits [192+2G+1:192+2G] are
        the top's own chains of group G
    * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
      - in
@@ -653,6 +657,20 @@ When requests meet
        is one sent with a credit released after ``lcl_link_up`` rose.
    * - A response whose generation is not the current one
      - The local output discards the whole response packet. It is not logged.
+       The generation tells responses apart over fewer than 16 chiplet resets of
+       one tile, and it returns to 0 at a fabric reset.
+   * - A response that reaches a chiplet for a request made before its
+       ``lcl_link_up`` last fell, or whose source ID and tag match none of its
+       outstanding requests
+     - The chiplet discards it. It matches responses on source ID and tag, and
+       it abandoned every outstanding request when its link fell.
+   * - A fabric reset while flits wait in the egress FIFO or arrive at
+       ``lcl_rx``
+     - Until its own boundary reset, a few chiplet cycles later, the chiplet
+       side goes on sending the flits already in the egress FIFO on ``lcl_tx``
+       and goes on taking flits at ``lcl_rx`` while ``lcl_link_up`` is high.
+       The flits taken in those cycles are discarded without a response. A packet
+       cut toward the chiplet is then closed with an error tail.
    * - A request for a chiplet whose link is down
      - The local output discards the packet and answers the head with an ERROR
        response carrying the request's tag, address and generation.

@@ -42,11 +42,12 @@ register without contention. The limit is 7.
 =====  ==========================  ==================================================
 cycle  register holding the flit   work done in the cycle
 =====  ==========================  ==================================================
-0      local input register        16-entry parallel compare, class (opcode and
-                                   flit type), source, self, page-boundary and
-                                   alignment checks
-1      M1 register (hit vector)    framing, packet length, reason priority, token
-                                   bucket, error queue and record
+0      local input register        16-entry parallel compare of the two page
+                                   bounds and the rest of each entry, class
+                                   (opcode and flit type), source, self,
+                                   page-boundary and alignment checks
+1      M1 register (three 16-bit   range hit, framing, packet length, reason
+       compare vectors)            priority, token bucket, error queue and record
 2      M2 register (``lin_*``)     router writes its local VC buffer and routes the head
 3      local VC buffer             allocation and crossbar
 4      mesh output register
@@ -56,6 +57,18 @@ M2 ends in a register that drives ``lin_*``, like the link register in front of
 a mesh input. This adds one cycle to the three of the plan. The
 router's route computation from ``lin_data`` is already among its longest input
 paths, so it cannot also take the monitor's decision in the same cycle.
+
+The range compare and the token bucket are written for speed. M1 holds, for
+every entry, base <= page, page <= limit and the match of source mask,
+destination and access in three separate bits, and M2 joins them into the range
+hit. Each page bound is compared in a balanced tree of bit pairs, because
+synthesis builds a plain compare as a carry chain. The local input register
+keeps four extra copies of the page bits, each of which drives the bounds of four
+entries, because a single copy drove some 70 loads. The bucket loads depth - refill,
+refill - 1 and a few flags together with its configuration. Its update then
+compares the count against a register and adds in prefix trees, and a flag
+register tells whether the count is zero, so that the take decision in M2 needs
+no zero test of the count. These changes leave the header latency at four cycles.
 
 Configuration writes pass through an input register, because the port's half
 cycle is too short for the decode into the staging and bucket registers. A write
@@ -159,18 +172,27 @@ other side by a two-flop synchronizer. The sequence after a reset is as follows:
 
 1. Each side leaves its boundary reset and closes the packets that the reset cut
    (see `Resets`_).
-2. The chiplet side raises its ready flag once its closing tails are sent.
+2. The chiplet side raises its ready flag once its closing tails are sent and it
+   has seen the fabric side leave the same reset.
 3. The fabric side waits until it has seen the chiplet side's flag low after
-   its own reset, then high, and until its closing tails are written.
+   its own reset, then high, until it has seen the chiplet side leave the same
+   reset, and until its closing tails are written.
 4. The fabric side asserts ``lout_credit_clear`` for two cycles, so that no
    credit given while the link was down survives, and then raises its ready flag.
 5. The chiplet side raises ``lcl_link_up`` once it has seen the fabric side's
    flag low after its own reset, then high.
 
 Each side ignores the other's flag until it has seen it low, because the other
-side may not yet have taken the same reset. The fabric side reads the ingress
-FIFO only from step 4 on, and the chiplet side writes it only while
-``lcl_link_up`` is high.
+side may not yet have taken the same reset. A side learns that the far side has
+left the reset from the same synchronized reset states that the pointer hold
+uses (see `Pointer hold`_). It must first have seen the far side in reset since
+its own reset began, and then out of it. Because no flag rises before the far
+side has left its reset, the low of each flag lasts until after the far side is
+out of reset and can watch it. Without this rule, a fabric copy of ``cpl_rst_n``
+that resolved one cycle late could let the chiplet side's low pass while the
+fabric side was still in reset, and the link stayed down until the next reset.
+The fabric side reads the ingress FIFO only from step 4 on, and the chiplet side
+writes it only while ``lcl_link_up`` is high.
 
 While ``lcl_link_up`` is low, the chiplet must clear its count of slot
 credits, send no flit, and return no credit. After ``lcl_link_up`` rises it
@@ -270,42 +292,38 @@ reader, neither side reads an entry that was not written since its last reset.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Both clocks must run during every reset. A two-flop synchronizer catches a level
-that spans two of its rising edges, and the far domain then clears its ready flag
-on the next edge, so the far side's flag is low at most four of its cycles after
-the pin falls. The near side leaves reset two of its own cycles after the pin
-rises, and the oldest value its synchronizer then shows was sampled about one of
-its cycles before the pin rose. The pin must therefore stay low for four cycles
-of the far clock plus one of its own.
-
-The pointer clear sets a second bound. The far side enters reset at most three of
+Both clocks must run during every reset. The bound is set by the pointer clear,
+which the ready flags also wait for. The far side enters reset at most three of
 its cycles after the pin falls, the near side's synchronizer shows this at most
 three of its own cycles later, and the near side clears on its next edge. The far
 side's synchronizers must still be in reset then, and they sample again no
 earlier than two far cycles after the pin rises. The pin must therefore stay low
 for four cycles of the near clock plus one of the far clock.
 
+The ready flags need no bound of their own. A side's flag stays low until that
+side has seen the far side in reset and out again, so the far side always finds
+it low after its own release whenever the pointer clear bound is met.
+
 ===============  ===========================================  ==========================
 reset            minimum low time                             at 1.2 and 1.0 GHz
 ===============  ===========================================  ==========================
-``fab_rst_n``    4 ``cpl_clk`` + 1 ``fab_clk`` cycles (ready  4.83 ns and 4.33 ns
-                 flag), 4 ``fab_clk`` + 1 ``cpl_clk`` cycles
-                 (pointer clear)
-``cpl_rst_n``    4 ``fab_clk`` + 1 ``cpl_clk`` cycles (ready  4.33 ns and 4.83 ns
-                 flag), 4 ``cpl_clk`` + 1 ``fab_clk`` cycles
-                 (pointer clear)
+``fab_rst_n``    4 ``fab_clk`` + 1 ``cpl_clk`` cycles          4.33 ns
+``cpl_rst_n``    4 ``cpl_clk`` + 1 ``fab_clk`` cycles          4.83 ns
 ===============  ===========================================  ==========================
 
-Both pins therefore need 4.83 ns. Hold each pin low for at least 6 fabric cycles
-and 5 chiplet cycles.
+Hold each pin low for at least 6 fabric cycles and 5 chiplet cycles, which covers
+both.
 
-Without contention ``lcl_link_up`` rises at most 8 chiplet cycles and 6 fabric
-cycles after the pin rises (13 ns). That is two synchronizer crossings of at most
-3 cycles each, the ready flag, the wait-to-clear step, the two clear cycles and the
-``lcl_link_up`` register. A closing tail into the local input needs a free slot
-in its VC, so under mesh contention the fabric side can wait longer. The
-simulation measured 9 ns from release to ``lcl_link_up`` for a chiplet reset and
-for a fabric reset of 4.83 ns each, at four phase offsets between the clocks.
+Without contention ``lcl_link_up`` rises at most 8 chiplet cycles and 9 fabric
+cycles after the pin rises (15.5 ns). The longest case is a chiplet reset: the
+fabric copy of the pin, the chiplet side's view of the fabric side's release and
+the two ready-flag crossings take at most 3 cycles each, and the chiplet ready
+flag, the wait-to-clear step, the two clear cycles and the ``lcl_link_up``
+register take the rest. A closing tail into the local input needs a free slot in
+its VC, so under mesh contention the fabric side can wait longer. The simulation
+measured at most 11.3 ns from the last pin release to ``lcl_link_up``, and 13.0 ns
+with both far reset copies resolving one cycle late, over fabric, chiplet and
+joint resets of 4.85 and 5 ns at four phase offsets between the clocks.
 
 Clock ratio
 -----------

@@ -18,17 +18,17 @@ tiles, the control block and the test controller.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells
      - Signal layers
    * - tile
      - ``noc_tile``
      - 8, ``u_tile_x{X}_y{Y}``
-     - 38,000 placed, at VC_DEPTH 6
+     - about 25,000 placed, at VC_DEPTH 8
      - M1 to M6
    * - top
      - ``noc_top``
      - 1
-     - 16,000 of its own
+     - about 6,000 of its own at synthesis, 12,000 placed
      - M1 to M7 (M8 and M9 carry power)
    * - PHY
      - ``d2d_phy``
@@ -42,8 +42,7 @@ The DRAM chiplets attach to tiles (1,0) and (2,1). The fabric treats every tile
 alike, and this placement only shapes the testbench traffic.
 
 Every port, field and register named here is given bit by bit in
-*Porthcawl-NOC interface*. This document explains how the design works and
-derives its sizes and margins.
+*Porthcawl-NOC interface*.
 
 Packets and flits
 =================
@@ -100,10 +99,25 @@ between tiles with no register at the top. One credit then makes this loop:
        allocator uses it in this cycle.
 
 A slot is reused every 5 cycles, so one VC with D entries moves min(1, D/5)
-flits per cycle. The planned VC_DEPTH of 6 covers the loop with one entry to
-spare. The accepted range is 2 to 8, and at 2 a VC runs at 2/5 of the port rate.
-Under contention the spare entry absorbs one cycle of allocation delay without
-a gap in the stream.
+flits per cycle. The accepted range of VC_DEPTH is 2 to 8, and at 2 a VC runs at
+2/5 of the port rate. VC_DEPTH is 8 (see Size), which covers the loop with three
+entries to spare. Under contention the spare entries absorb up to three cycles of
+allocation delay without a gap in the stream.
+
+Size
+----
+
+VC_DEPTH is the sizing parameter. It is set within 2 to 8 to bring the placed
+tile nearest the planned 38,000 cells. The tile's placement gave 21,460 cells
+at VC_DEPTH 6 and 25,329 at VC_DEPTH 8, so VC_DEPTH is 8. Even at 8 the tile is a third below the estimate, so the planned
+tile size is corrected to about 25,000 placed cells and is not padded. The
+floorplan, the power figures and the scan chains are derived from the placed
+count at VC_DEPTH 8.
+
+The top's own logic (link registers, control block, relay registers and test
+controller) came to 5,898 cells in the top's synthesis and 12,100 in its
+placement, where tap cells, end caps, tie buffers and repair are added. The
+planned 16,000 is corrected to about 12,000 placed cells.
 
 Router
 ======
@@ -308,10 +322,18 @@ every boundary reset of the fabric side and returns to 0 at a fabric reset. The
 monitor stamps the current generation into every allowed request head, and every
 responder echoes it. The local output discards a response packet (a VC 1 head
 and the rest of its packet) whose generation is not the current one, and the
-rest of a packet that a boundary reset cut. A chiplet that was reset therefore
-never receives a response to a request made before its reset. ERROR responses
-from the error queue carry the current generation. Link-down ERROR responses
-echo the generation of the request they answer, as any responder does.
+rest of a packet that a boundary reset cut. ERROR responses from the error queue
+carry the current generation. Link-down ERROR responses echo the generation of
+the request they answer, as any responder does.
+
+The filter has two limits. A 4-bit count wraps, so it only covers a response
+that stays outstanding over fewer than 16 chiplet resets of its tile. A fabric
+reset returns the count to 0, so a response from before a fabric reset can carry
+the current generation again. The chiplet rules (see Chiplet rules) close the
+second case. A fabric reset takes every link down, a chiplet whose link falls
+drops the requests that it holds as a responder, and the fabric reset empties
+every buffer in between, so no response to a request from before the reset is
+left to arrive.
 
 Security monitor
 ================
@@ -331,13 +353,14 @@ contention:
      - Work done in the cycle
    * - 0
      - local input register
-     - The 16 range-table entries are compared in parallel, and the CLASS
-       (opcode and flit type), SOURCE, SELF and BOUNDARY (page and alignment)
-       checks are made.
+     - The page is compared with both bounds of the 16 range-table entries in
+       parallel, and the rest of each entry is matched. The CLASS (opcode and
+       flit type), SOURCE, SELF and BOUNDARY (page and alignment) checks are
+       made.
    * - 1
-     - M1 register (hit vector)
-     - FRAMING, packet length, the order of the reasons, the token bucket, the
-       error queue and the record.
+     - M1 register (three 16-bit compare vectors)
+     - The range hit, FRAMING, packet length, the order of the reasons, the
+       token bucket, the error queue and the record.
    * - 2
      - M2 register (``lin_*``)
      - The router writes its local VC buffer and computes the route of a head.
@@ -354,6 +377,15 @@ timing may need. M2 ends in a register that drives
 computation from ``lin_data`` is among the router's longest input paths and can't
 also take the monitor's decision in the same cycle. Each further hop adds
 3 cycles (link register, VC buffer, output register).
+
+M1 holds three bits per entry (base at most page, page at most limit, and the
+match of source mask, destination and access), which M2 joins into the range
+hit. Each page bound is compared in a balanced tree of bit pairs, because
+synthesis builds a plain compare as a carry chain, and the local input register
+keeps four extra copies of the page bits, each driving the bounds of four
+entries. The token bucket loads depth - refill, refill - 1 and a few flags with
+its configuration, and keeps a flag that tells whether the count is zero, so
+that the take decision in M2 needs no compare of the count.
 
 An entry hits when it is valid, its base page is at most the address page and
 the address page is at most its limit page, the source mask bit of the source ID
@@ -544,21 +576,18 @@ the synchronized fabric reset.
 Minimum reset length
 --------------------
 
-Both clocks must run during every reset. A two-flop synchronizer catches a level
-that spans two of its rising edges, and the far domain then clears its ready flag
-on the next edge, so the far side's flag is low at most four of its cycles after
-the pin falls. The near side leaves reset two of its own cycles after the pin
-rises, and the oldest value that its synchronizer then shows was sampled about
-one of its cycles before the pin rose. The pin must therefore stay low for four
-cycles of the far clock plus one of its own.
-
-The pointer clear (see Pointer hold) sets a second bound. The far side enters
+Both clocks must run during every reset. The bound is set by the pointer clear
+(see Pointer hold), which the ready flags also wait for. The far side enters
 reset at most three of its cycles after the pin falls, the near side's
 synchronizer shows this at most three of its own cycles later, and the near
 side clears on its next edge. The far side's synchronizers must still be in
 reset then, and they sample again no earlier than two far cycles after the pin
-rises. The pin must therefore also stay low for four cycles of the near clock
-plus one of the far clock.
+rises. The pin must therefore stay low for four cycles of the near clock plus
+one of the far clock.
+
+The ready flags need no bound of their own. A side's flag stays low until that
+side has seen the far side in reset and out again, so the far side always finds
+it low after its own release, however short the reset was.
 
 .. list-table::
    :header-rows: 1
@@ -568,25 +597,48 @@ plus one of the far clock.
      - Minimum low time
      - At 1.2 and 1.0 GHz
    * - ``fab_rst_n``
-     - 4 chiplet cycles and 1 fabric cycle (ready flag), 4 fabric cycles and
-       1 chiplet cycle (pointer clear)
-     - 4.83 ns and 4.33 ns
+     - 4 fabric cycles and 1 chiplet cycle
+     - 4.33 ns
    * - ``cpl_rst_n``
-     - 4 fabric cycles and 1 chiplet cycle (ready flag), 4 chiplet cycles and
-       1 fabric cycle (pointer clear)
-     - 4.33 ns and 4.83 ns
+     - 4 chiplet cycles and 1 fabric cycle
+     - 4.83 ns
 
-Both pins therefore need 4.83 ns. Hold either pin low for at least 6 fabric
-cycles and 5 chiplet cycles. Both
-resets may be asserted together, in any order, from any state.
+Hold either pin low for at least 6 fabric cycles and 5 chiplet cycles, which
+covers both. Both resets may be asserted together, in any order, from any state.
 
 Pointer hold
 ------------
 
-Every count that crosses the boundary in Gray code (both pointers of both FIFOs,
-the slot promises and the chiplet credits, per VC where they are per VC) is
-cleared only while both sides are in reset. The side that enters its boundary
-reset first holds its counts at their last value, so the side that still runs
+Every count that crosses the boundary in Gray code is cleared only while both
+sides are in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Count
+     - Counted on
+     - Read on
+   * - ingress write pointer
+     - chiplet
+     - fabric
+   * - ingress read pointer
+     - fabric
+     - chiplet
+   * - egress write pointer
+     - fabric
+     - chiplet
+   * - egress read pointer
+     - chiplet
+     - fabric
+   * - slot promises, per VC
+     - fabric
+     - chiplet
+   * - chiplet credits, per VC
+     - chiplet
+     - fabric
+
+The side that enters its boundary reset first holds its counts at their last value, so the side that still runs
 never sees them change by more than one Gray bit. Each side learns that the far
 side is in reset from the two resets that make up the far side's boundary
 reset, each brought across by a two-flop synchronizer of its own. A side clears
@@ -615,9 +667,11 @@ other side by a two-flop synchronizer. After a reset the link comes up in this
 order:
 
 1. Each side leaves its boundary reset and closes the packets that the reset cut.
-2. The chiplet side raises its ready flag once its closing tails are sent.
+2. The chiplet side raises its ready flag once its closing tails are sent and it
+   has seen the fabric side leave the same reset.
 3. The fabric side waits until it has seen the chiplet side's flag low after its
-   own reset and then high, and until its closing tails are written.
+   own reset and then high, until it has seen the chiplet side leave the same
+   reset, and until its closing tails are written.
 4. The fabric side clears the router's local-output credit counters for two
    cycles, so that no credit given while the link was down survives, and then
    raises its ready flag.
@@ -625,30 +679,56 @@ order:
    low after its own reset and then high.
 
 Each side ignores the other's flag until it has seen it low, because the other
-side may not yet have taken the same reset. The fabric side reads the ingress
-FIFO only from step 4 on, and the chiplet side writes it only while
+side may not yet have taken the same reset. A side learns that the far side has
+left the reset from the same synchronized reset states that the pointer hold
+uses (see Pointer hold). It must first have seen the far side in reset since its
+own reset began, and then out of it. No flag rises before the far side has left
+its reset, so the far side always finds the flag low after its own release.
+Without this rule, a fabric copy of ``cpl_rst_n`` that resolved one cycle late
+could let the chiplet side's low flag pass while the fabric side was still in
+reset, and the link stayed down until the next reset. The fabric side reads the
+ingress FIFO only from step 4 on, and the chiplet side writes it only while
 ``lcl_link_up`` is high, so a flit presented at ``lcl_rx`` while ``lcl_link_up`` is
 low is discarded.
 
-Without contention ``lcl_link_up`` rises at most 8 chiplet cycles and 6 fabric
-cycles (13 ns) after the pin rises. That is two synchronizer crossings of at most
-3 cycles each, the ready flag, the wait, the two clear cycles and the
-``lcl_link_up`` register. A closing tail into the local input needs a free slot
-in its VC, so under mesh contention the fabric side can wait longer, and the
-chiplet must wait for ``lcl_link_up`` and not for a fixed time. In simulation
-``lcl_link_up`` rose 9 ns after the release of a chiplet reset and of a fabric
-reset of 4.83 ns each, at four phase offsets between the clocks.
-
-While ``lcl_link_up`` is low, the chiplet must clear its count of slot credits,
-send no flit and return no credit. It must take a closing error tail on
-``lcl_tx`` while the link is down, without a credit. After ``lcl_link_up`` rises it
-announces every free slot of its receive buffer with one ``lcl_tx_credit`` pulse
-each.
+Without contention ``lcl_link_up`` rises at most 8 chiplet cycles and 9 fabric
+cycles (15.5 ns) after the pin rises. The longest case is a chiplet reset. The
+fabric copy of the pin, the chiplet side's view of the fabric side's release and
+the two ready-flag crossings take at most 3 cycles each, and the chiplet ready
+flag, the wait, the two clear cycles and the ``lcl_link_up`` register take the
+rest. A closing tail into the local input needs a free slot in its VC, so under
+mesh contention the fabric side can wait longer, and the chiplet must wait for
+``lcl_link_up`` and not for a fixed time. In the local port's simulation
+``lcl_link_up`` rose at most 11.3 ns after the last pin release, and 13.0 ns with
+both far reset copies resolving one cycle late, over fabric, chiplet and joint
+resets of 4.85 and 5 ns at four phase offsets between the clocks.
 
 A mesh port accepts a flit from the first fabric cycle after its synchronized
 reset ends, that is a flit sampled at the third ``fab_clk`` rising edge after
 ``fab_rst_n`` rises (the fourth if the rise falls inside the synchronizer's
 setup window).
+
+Chiplet rules
+-------------
+
+The tile can only keep the fabric safe if every chiplet follows these rules at
+its local port. The testbenches' chiplet models follow them, and a PHY or
+chiplet design must be checked against them.
+
+- A chiplet sends a flit on a VC only while it holds a slot credit for that VC,
+  and announces each free slot of its receive buffer with one ``lcl_tx_credit``
+  pulse. At most 32 free slots per VC may be announced and not yet used.
+- When ``lcl_link_up`` falls, which every fabric reset causes, the chiplet clears its count of slot credits, drops
+  every request that it holds as a responder without answering it, and abandons
+  its own outstanding requests. It gets no answer to them.
+- While ``lcl_link_up`` is low, it sends no flit and returns no credit, and it
+  takes a closing error tail on ``lcl_tx`` without a credit.
+- After ``lcl_link_up`` rises, it announces every free slot of its receive
+  buffer again and sends only with the slot credits that it then receives.
+- It matches each response to its request on the response's source ID and tag.
+  The monitor checks SOURCE on VC 1 heads too, so the source ID of a response
+  is true, while its tag is whatever the responder chose.
+- Its clock runs no faster than ``fab_clk`` (see Ingress credits).
 
 Top level
 =========
@@ -672,8 +752,12 @@ reached through one register and the south row through two. A south-row
 write lands one cycle later. The ``cfg_epoch`` pulse takes the same path.
 
 The violation log is a 16-entry FIFO. It takes at most one record a cycle,
-round-robin over the eight tiles' record registers, and writes the tile number
-into bits [63:61]. Reading the high word of the oldest record pops it. A record
+round-robin over the eight tiles' record registers, and at most one every
+2 cycles from one tile, because ``cfg_rec_ack`` is driven from a register. It writes the tile number
+into bits [63:61]. Reading the high word of the oldest record pops it.
+Software reads STATUS first, and then LOG_LO and LOG_HI only while STATUS is not
+0. Without the STATUS read, a LOG_LO read of an empty log followed by an arrival
+would pair a low word of 0 with the high word of the new record. A record
 that arrives at a full log is dropped and counted, and the log's lost counter
 also adds the count that each record carries from its tile. ``irq_violation`` is
 driven from a register and is high while the interrupt is enabled and the log
@@ -729,8 +813,8 @@ The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
 offsets are exact at every corner. Each chiplet clock is unrelated to the fabric
 clock, and the four phases are related to each other.
 
-Inside the tile, ``fab_clk`` runs as one trunk from its pin to the notch corner,
-where four clock muxes (``noc_clock_mux``) select ``fab_clk`` or ``shift_clkG`` for
+Inside the tile, ``fab_clk`` runs as one trunk of buffers on M5, in a straight
+line from its pin on the north edge to the notch corner, where four clock muxes (``noc_clock_mux``) select ``fab_clk`` or ``shift_clkG`` for
 scan group G. A fifth mux, at the ``cpl_clk`` pin beside the FIFOs, selects
 ``cpl_clk`` or ``shift_clk3`` for the chiplet domain. Every clock gate is an ICG
 (``noc_clock_gate``) whose test enable is ``scan_en``.
@@ -742,77 +826,122 @@ period or 30 ps, and the skew script must hold the port registers to 30 ps. Keep
 the chiplet mux at its pin keeps the chiplet insertion delay short, and the top
 delays each PHY clock to match it.
 
+Top clock structure
+-------------------
+
+``fab_clk`` enters at the middle of the north edge and reaches the eight tiles'
+``fab_clk`` pins through a balanced H-tree. Its root stands under the port, one
+branch feeds each half of the array and one each column, from the lane above the
+north row. Each tile pin has a last buffer of its own, the north row's in the
+lane and the south row's in the middle channel, reached on M7 across the north
+tile. The top's own registers have their trees below their clock muxes and
+gates, and are balanced against the tiles' insertion delay, with delay cells
+ahead of the muxes where the top's registers come early and ahead of the tiles'
+pins where they come late.
+
+Each ``cpl{N}_clk`` reaches tile N's ``cpl_clk`` pin directly and PHY N's clock
+pin through a delay chain matched, at each corner, to the tile's chiplet-domain
+insertion delay from its Liberty view. The PHY and the tile's chiplet registers
+then take each edge together, and the PHY-to-tile paths hold at FF without a
+buffer on every bit. The top's clock tree stage reported these arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Clock pin
+     - SS, late (ps)
+     - FF, early (ps)
+   * - tile ``fab_clk`` pins
+     - 266 to 289
+     - 139 to 157
+   * - tile ``fab_clk`` insertion (timing view)
+     - 294
+     -
+   * - tile ``cpl_clk`` pins
+     - 22 to 26
+     - 10 to 12
+   * - tile ``cpl_clk`` insertion (timing view)
+     - 216
+     - 124
+   * - PHY ``clk`` pins
+     - 236 to 241
+     - 112 to 115
+   * - top registers, mean
+     - 575
+     - 297
+
+At SS a tile's chiplet registers take the clock at 22 + 216 = 238 ps, within
+3 ps of their PHY. The top's registers come at 575 ps on average against 583 ps
+at the tiles' fabric registers (289 + 294), and range from 285 to 869 ps, so the
+balance of the top's own trees is still open.
+
 Scan
 ====
 
-Every flop is a scan flop except those of the reset synchronizers. Each tile's
-flops are split into four groups of equal size, interleaved over the whole L so
-that the four trees see the same geometry. A chain stays inside its group, and no
-lockup latch is needed, and no chain ends on the first stage of a synchronizer.
-The chiplet-domain flops form their own chains in group 3, because their tree
-starts at the ``cpl_clk`` pin and not at the notch corner. Flops are swapped and
-chains stitched by location after the first global placement.
+Every flop is a scan flop except the four of the reset synchronizers. Each
+tile's flops are split into four groups of equal size, interleaved over the
+whole L so that the four trees see the same geometry. A chain stays inside its
+group, so no lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. The chiplet-domain flops form their own chains in group 3, because
+their tree starts at the ``cpl_clk`` pin and not at the notch corner. Flops are
+swapped and chains stitched by location after the first global placement.
 
-A tile has 20 chains, 5 per group, of at most 600 flops. A trial synthesis at
-VC_DEPTH 6 and LOCAL_DEPTH 12 gave these flops, counted by the clock that each
-unit starts on:
+A tile has 24 chains, 6 per group, of at most 600 flops. The count follows from
+the flops at VC_DEPTH 8 and LOCAL_DEPTH 14. A trial synthesis at VC_DEPTH 6 and
+LOCAL_DEPTH 12 gave 9,666 flops (695 of them in the chiplet domain), and the
+larger buffers add to it:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Unit
-     - Flops
-   * - router, fabric reset synchronizer
-     - 5,737
-   * - monitor without its range table
-     - 1,380
-   * - fabric side of the local port
-     - 734
-   * - range table
-     - 1,120
-   * - chiplet side of the local port (chiplet domain)
-     - 695
-   * - Tile at LOCAL_DEPTH 12
+   * - Flops
+     - Count
+   * - Tile at VC_DEPTH 6 and LOCAL_DEPTH 12 (trial synthesis)
      - 9,666
-   * - Two more entries per local input VC and in the error queue, at
-       LOCAL_DEPTH 14
+   * - Two more entries in each of the 8 mesh input VCs, about 70 flops each
+     - about 1,120
+   * - Two more entries in each local input VC and in the error queue
      - about 390
-   * - Tile at LOCAL_DEPTH 14
-     - about 10,050
+   * - Tile at VC_DEPTH 8 and LOCAL_DEPTH 14, estimate
+     - about 11,200
+   * - Tile's scan stitching at VC_DEPTH 8 and LOCAL_DEPTH 14
+     - 11,539, 700 in the chiplet domain
 
-Placement reassigns the flops to four equal groups by location, about 2,510
-each. That is more than 4 chains of 600 can take (2,400), so every group needs
-5 chains, and 16 chains could hold at most 9,600 flops. Group 3 needs 2 chains for
-its 695 chiplet-domain flops and 3 for the rest. At equal groups the rest is about
-1,820 flops, 20 more than 3 chains hold, so group 3 is made about 20 flops
-smaller than the others, which keeps the groups within 1% of each other. Chains
-are added in fours to keep the groups alike. Recompute the count from the placed
-scan flops of each group (G) and of the chiplet domain (C) as
-max(ceil(G/600), ceil(C/600) + ceil((G - C)/600)) chains per group, with C counted
-in group 3 only. VC_DEPTH 7 would add about 550 flops and need 6 chains per group
-(24 chains).
+The groups then hold about 2,885 flops each. Groups 0 to 2 need 5 chains each.
+Group 3 needs 2 chains for its 700 chiplet-domain flops and 4 for the other
+2,184, since 3 chains would have to carry about 730 flops each. Chains are added
+in fours to keep the groups alike, so every group has 6. Recompute the count
+from the placed scan flops of each group (G) and of the chiplet domain (C) as
+max(ceil(G/600), ceil(C/600) + ceil((G - C)/600)) chains per group, with C
+counted in group 3 only. The tile's scan stitching gives chains of 480 to 546
+flops in the fabric domain and 350 in the chiplet domain.
 
 The top's own flops form 8 chains, 2 per group, by the same rules. Each chain has
-its own ``scan_in`` and ``scan_out`` port at the top, 168 in all.
+its own ``scan_in`` and ``scan_out`` port at the top, 8 x 24 + 8 = 200 in all.
 
 Floorplan
 =========
 
 The tile is an L. Its bounding box is square, and its south-west quarter is a
-notch for the PHY. The L holds the placed cells at 62% utilization, since the
-crossbar is bound by wiring. For N placed cells of mean area a:
+notch for the PHY. The L holds the finished layout's cells at 62% utilization,
+since the crossbar is bound by wiring. The tile's floorplan stage sizes the box
+from the synthesized netlist in four steps:
 
-   L area = N a / 0.62, box area = 4/3 L area, box side = sqrt(4 N a / (3 x 0.62))
+1. It sums the cell area, counting each plain flop as the scan flop that
+   replaces it. This gives 5,672.6 um2.
+2. It grows the sum by 1.11, which is what placement, the clock tree and repair
+   added in the last routed run (5,668 um2 of netlist became 6,308 um2 at
+   finish).
+3. It divides by 0.62, which gives an L of 10,156 um2 on its rows.
+4. It takes the smallest side, in steps of 2.16 um, whose rows hold that L
+   inside a margin of 0.54 um and outside the notch. The step keeps the placed
+   tiles on the sites, rows and M4 and M5 tracks of the top.
 
-At 38,000 cells of about 0.14 um2 this is 5,320 um2 of cells, an L of
-8,581 um2 and a box of 11,441 um2, with a side of 107.0 um and a notch of
-53.5 um.
-The side is rounded up until half of it is a whole number of rows (0.27 um),
-here to 107.46 um. A trial synthesis at LOCAL_DEPTH 12 gave 19,716 cells, about
-half the planned count, so the box is set from the first placed count and not
-from the estimate. The notch has no rows, no tile metal and no LEF obstruction,
-so the top can place the PHY and route there.
+The box is therefore 118.80 um square with a notch of 59.40 um, and the L has
+10,330 um2 of rows. The notch has no rows, no tile metal and no LEF
+obstruction, so the top can place the PHY and route there.
 
 .. list-table::
    :header-rows: 1
@@ -836,8 +965,8 @@ so the top can place the PHY and route there.
    * - notch, inner east edge
      - ``lcl_tx_*`` (flit out, credits in), ``lcl_link_up``, ``cpl_clk``
 
-A mesh port has 140 pins on a half edge of about 54 um, which is one pin per
-0.38 um, and the north-west half edge carries about 160.
+A mesh port has 140 pins on a half edge of 59.4 um, which is one pin per
+0.42 um, and the north-west half edge carries about 160.
 
 Each input port's VC buffers sit by its pins and each output register by its
 own. The allocator and crossbar sit just north-east of the notch corner, where
@@ -846,28 +975,34 @@ along the notch's north edge, between the local port and the configuration pins,
 and the FIFOs sit at the notch's inner edges. The RTL and the flow keep this
 hierarchy so that the regions can be found by query.
 
-The top places the eight tiles unmirrored in a 4 x 2 array with plain 10 um
-channels, so the core is 4s + 30 um wide and 2s + 10 um high for a tile side s,
-plus a control strip along the north edge. The E and W link registers sit in the
-vertical channels and the N and S link registers in the middle horizontal
-channel. The strip holds the control block, the test controller and the AHB,
-test and clock ports. Wires to the south row cross the north row on M7.
+The top places the eight tiles unmirrored in a 4 x 2 array with plain channels
+of 9.984 um, under the 10 um limit, and keeps the same width at the die's
+edges. For a tile side s the die is 4s + 5 x 9.984 um
+wide. Above the north row a lane of 24.96 um takes the test and configuration
+wires of both rows as they turn down into the tiles' north edges, and above it a
+control strip holds the control block, the test controller and the AHB, test
+and clock ports. The strip is sized for the top's own cells at 55%
+utilization. The E and W link registers sit in the vertical channels, the N and
+S link registers in the middle horizontal channel, and the south row's relay
+registers where the middle channels cross. Wires to the south row cross the
+north row on M7.
 
 Power
 =====
 
 VDD and VSS bumps alternate on a 50 um array over the whole die. The top's grid
 is an M9 and M8 mesh under the bumps, with M7 straps down to the tiles' and
-PHYs' M6 supply pins and to the channel rows. The tile's grid has M1 and M2
-rails with M5 and M6 straps, and its supply pins are on M6.
+PHYs' M6 supply pins and to the channel rows. The M7 straps run at a pitch of
+20 um for each net. The tile's grid has M1 and M2 rails with M5 and M6 straps,
+and its supply pins are on M6.
 
 The limit is a static drop of 3% per rail at 1.25 times the peak-workload power.
 The drop scales with current, so at the workload's measured power the limit is
 3% / 1.25 = 2.4%. Because the drops of the two levels add, it is shared as 0.6% in
 the tile, fed at its M6 pins, and 1.8% in the top, fed at the bumps. The drop
 along a tile's M6 straps between two of the top's M7 straps is counted at
-neither level by its own analysis, so the M7 strap pitch over a tile must be
-20 um or less and that term is counted in the top's share. The peak workload is
+neither level by its own analysis. The 20 um pitch of the M7 straps keeps it
+small, and it is counted in the top's share. The peak workload is
 saturated uniform-random traffic with every port injecting every cycle and
 every head checked (the ``workload`` run of each level's bench). The shift
 workload is held to the same shares.

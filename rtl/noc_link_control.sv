@@ -6,12 +6,14 @@ module noc_link_control #(
   input  logic fabric_clk,
   input  logic fabric_boundary_rst,
   input  logic fabric_closing,
+  input  logic fabric_far_released,
   output logic fabric_link_up,
   output logic fabric_link_clear,
   output logic fabric_accept,
   input  logic chiplet_clk,
   input  logic chiplet_boundary_rst,
   input  logic chiplet_closing,
+  input  logic chiplet_far_released,
   output logic chiplet_link_up
 );
 
@@ -53,7 +55,9 @@ module noc_link_control #(
 
   // Step the fabric side through wait, credit clear and up
   // The far side's flag must be seen low after this reset before its high is trusted,
-  // because the far side may not have taken the same reset yet.
+  // because the far side may not have taken the same reset yet. Each flag rises only
+  // after its side has seen the far side leave the reset, so its low outlasts the far
+  // side's release and cannot slip past the far synchronizer unseen.
   always_ff @(posedge fabric_clk) begin
     if (fabric_boundary_rst) begin
       state <= LINK_WAIT;
@@ -66,7 +70,7 @@ module noc_link_control #(
       end
       case (state)
         LINK_WAIT: begin
-          if (!fabric_closing && chiplet_seen_down && chiplet_ready_at_fabric) begin
+          if (!fabric_closing && fabric_far_released && chiplet_seen_down && chiplet_ready_at_fabric) begin
             state <= LINK_CLEAR;
           end
         end
@@ -87,14 +91,14 @@ module noc_link_control #(
   assign fabric_link_clear = state == LINK_CLEAR;
   assign fabric_accept = state != LINK_WAIT && !fabric_boundary_rst;
 
-  // Raise the chiplet side once its tails are out and the fabric side is up
+  // Raise the chiplet side once its tails are out and the fabric side has left reset
   always_ff @(posedge chiplet_clk) begin
     if (chiplet_boundary_rst) begin
       chiplet_ready <= 1'b0;
       fabric_seen_down <= 1'b0;
       chiplet_link_up <= 1'b0;
     end else begin
-      if (!chiplet_closing) begin
+      if (!chiplet_closing && chiplet_far_released) begin
         chiplet_ready <= 1'b1;
       end
       if (!fabric_ready_at_chiplet) begin

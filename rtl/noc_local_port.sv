@@ -6,6 +6,7 @@ module noc_local_port
   parameter int LOCAL_DEPTH = 14,
   parameter int FIFO_DEPTH = 8,
   parameter int SINK_DEPTH = 4,
+  parameter int PAGE_COPIES = 4,
   localparam int HELD_W = $clog2(LOCAL_DEPTH + 1),
   localparam int SINK_COUNT_W = $clog2(SINK_DEPTH + 1)
 ) (
@@ -43,6 +44,7 @@ module noc_local_port
   output logic                    lir_vc,
   output logic [1:0]              lir_type,
   output logic [FLIT_W-1:0]       lir_data,
+  output logic [PAGE_COPIES-1:0][PAGE_W-1:0] lir_page,
   output logic [VC_COUNT-1:0]     slot_free,
   output logic [VC_COUNT-1:0]     slot_credited,
   input  logic [VC_COUNT-1:0]     slot_taken,
@@ -63,6 +65,8 @@ module noc_local_port
   logic fabric_clear;
   logic chiplet_hold;
   logic chiplet_clear;
+  logic fabric_far_released;
+  logic chiplet_far_released;
   logic link_clear;
   logic accept;
   logic chiplet_closing;
@@ -89,7 +93,8 @@ module noc_local_port
     .rst(boundary_rst),
     .far_rst({chiplet_rst, fabric_rst_at_chiplet}),
     .hold(fabric_hold),
-    .clear(fabric_clear)
+    .clear(fabric_clear),
+    .far_released(fabric_far_released)
   );
 
   noc_pointer_reset u_chiplet_pointer_reset (
@@ -97,19 +102,22 @@ module noc_local_port
     .rst(chiplet_boundary_rst),
     .far_rst({fabric_rst, chiplet_rst_at_fabric}),
     .hold(chiplet_hold),
-    .clear(chiplet_clear)
+    .clear(chiplet_clear),
+    .far_released(chiplet_far_released)
   );
 
   noc_link_control u_link (
     .fabric_clk(fabric_clk),
     .fabric_boundary_rst(boundary_rst),
     .fabric_closing(closing),
+    .fabric_far_released(fabric_far_released),
     .fabric_link_up(link_up),
     .fabric_link_clear(link_clear),
     .fabric_accept(accept),
     .chiplet_clk(chiplet_clk),
     .chiplet_boundary_rst(chiplet_boundary_rst),
     .chiplet_closing(chiplet_closing),
+    .chiplet_far_released(chiplet_far_released),
     .chiplet_link_up(lcl_link_up)
   );
 
@@ -151,6 +159,15 @@ module noc_local_port
   always_ff @(posedge fabric_clk) begin
     if (ingress_read) begin
       {lir_vc, lir_type, lir_data} <= ingress_data;
+    end
+  end
+
+  // Copy the page bits for the range table
+  // Each copy drives the bounds of a few entries. One register for all 32 bounds made the
+  // page compare wait behind a net of some 70 loads.
+  always_ff @(posedge fabric_clk) begin
+    if (ingress_read) begin
+      lir_page <= {PAGE_COPIES{ingress_data[HEAD_ADDR_LSB + 12 +: PAGE_W]}};
     end
   end
 
@@ -237,6 +254,7 @@ module noc_local_port
     .lout_valid(lout_valid),
     .lout_vc(lout_vc),
     .lout_type(lout_type),
+    .lout_length(lout_data[HEAD_LENGTH_LSB +: 3]),
     .lout_generation(lout_data[HEAD_GEN_LSB +: GEN_W]),
     .lout_credit(lout_credit),
     .lout_credit_clear(lout_credit_clear),

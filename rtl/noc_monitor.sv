@@ -5,6 +5,7 @@ module noc_monitor
 #(
   parameter int LOCAL_DEPTH = 14,
   parameter int SINK_DEPTH = 4,
+  parameter int PAGE_COPIES = 4,
   localparam int HELD_W = $clog2(LOCAL_DEPTH + 1),
   localparam int SINK_COUNT_W = $clog2(SINK_DEPTH + 1)
 ) (
@@ -20,6 +21,7 @@ module noc_monitor
   input  logic                    lir_vc,
   input  logic [1:0]              lir_type,
   input  logic [FLIT_W-1:0]       lir_data,
+  input  logic [PAGE_COPIES-1:0][PAGE_W-1:0] lir_page,
   input  logic [VC_COUNT-1:0]     slot_free,
   input  logic [VC_COUNT-1:0]     slot_credited,
   output logic [VC_COUNT-1:0]     slot_taken,
@@ -135,7 +137,11 @@ module noc_monitor
   end
 
   // M1: compare the header in the local input register with every entry
-  logic [ENTRIES-1:0] hit;
+  // The page bounds and the rest of each entry are registered apart and joined in M2, as
+  // one compare of all three would not fit the cycle behind the page bits' fan-out.
+  logic [ENTRIES-1:0] above_base;
+  logic [ENTRIES-1:0] below_limit;
+  logic [ENTRIES-1:0] rule_match;
   logic [2:0] lir_opcode;
   logic lir_single;
   logic lir_class_bad;
@@ -144,7 +150,8 @@ module noc_monitor
   assign lir_opcode = lir_data[HEAD_OPCODE_LSB +: 3];
 
   noc_range_table #(
-    .ENTRIES(ENTRIES)
+    .ENTRIES(ENTRIES),
+    .PAGE_COPIES(PAGE_COPIES)
   ) u_table (
     .clk(table_clk),
     .rst(rst),
@@ -158,11 +165,13 @@ module noc_monitor
     .commit_read(write_word[16]),
     .commit_write(write_word[17]),
     .commit_valid(write_word[31]),
-    .page(lir_data[HEAD_ADDR_LSB + 12 +: PAGE_W]),
+    .page(lir_page),
     .source(lir_data[HEAD_SRC_LSB +: 3]),
     .destination(lir_data[HEAD_DEST_LSB +: 3]),
     .write_request(lir_opcode == OP_WRITE),
-    .hit(hit)
+    .above_base(above_base),
+    .below_limit(below_limit),
+    .rule_match(rule_match)
   );
 
   // Check the opcode against the VC, and the head's tail bit against the opcode
@@ -180,7 +189,9 @@ module noc_monitor
   logic m1_vc;
   logic [1:0] m1_type;
   logic [FLIT_W-1:0] m1_data;
-  logic [ENTRIES-1:0] m1_hit;
+  logic [ENTRIES-1:0] m1_above_base;
+  logic [ENTRIES-1:0] m1_below_limit;
+  logic [ENTRIES-1:0] m1_rule_match;
   logic m1_class_bad;
   logic m1_source_bad;
   logic m1_self_bad;
@@ -199,7 +210,9 @@ module noc_monitor
       m1_vc <= lir_vc;
       m1_type <= lir_type;
       m1_data <= lir_data;
-      m1_hit <= hit;
+      m1_above_base <= above_base;
+      m1_below_limit <= below_limit;
+      m1_rule_match <= rule_match;
       m1_class_bad <= lir_class_bad;
       m1_source_bad <= lir_data[HEAD_SRC_LSB +: 3] != tile_id;
       m1_self_bad <= lir_data[HEAD_DEST_LSB +: 3] == tile_id;
@@ -212,6 +225,7 @@ module noc_monitor
   logic m2_head;
   logic m2_tail;
   logic m2_request;
+  logic range_hit;
   logic rate_empty;
   logic [VC_COUNT-1:0] packet_open;
   logic [VC_COUNT-1:0] packet_drop;
@@ -235,6 +249,7 @@ module noc_monitor
   assign m2_tail = m1_type[1];
   assign m2_request = m1_vc == VC_REQUEST;
   assign framing_bad = m2_head == packet_open[m1_vc];
+  assign range_hit = |(m1_above_base & m1_below_limit & m1_rule_match);
 
   // Find the last data word of an open packet, and the first flit beyond it
   assign last_word = packet_open[m1_vc] && !packet_drop[m1_vc] && words_left[m1_vc] == '0;
@@ -253,7 +268,7 @@ module noc_monitor
         reason = REASON_SELF;
       end else if (m2_request && m1_boundary_bad) begin
         reason = REASON_BOUNDARY;
-      end else if (m2_request && !(|m1_hit)) begin
+      end else if (m2_request && !range_hit) begin
         reason = REASON_NO_ENTRY;
       end else if (m2_request && rate_empty) begin
         reason = REASON_RATE;

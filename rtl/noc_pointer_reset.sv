@@ -5,13 +5,15 @@ module noc_pointer_reset (
   input  logic       rst,
   input  logic [1:0] far_rst,
   output logic       hold,
-  output logic       clear
+  output logic       clear,
+  output logic       far_released
 );
 
   logic [1:0] far_rst_here;
   logic far_down;
   logic waiting;
   logic cleared;
+  logic far_seen;
 
   // Bring the far side's two reset sources across, each from its own flop
   for (genvar i = 0; i < 2; i++) begin : g_far
@@ -44,5 +46,18 @@ module noc_pointer_reset (
       cleared <= 1'b0;
     end
   end
+
+  // Note each far reset seen since this side's reset began
+  // The flag survives this side's reset, so that the link control learns when the far side
+  // has left the same reset and not an earlier one.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      far_seen <= 1'b1;
+    end else if (rst && !cleared) begin
+      far_seen <= 1'b0;
+    end
+  end
+
+  assign far_released = far_seen && !far_down;
 
 endmodule

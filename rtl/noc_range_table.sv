@@ -4,7 +4,9 @@ module noc_range_table
   import noc_pkg::*;
 #(
   parameter int ENTRIES = 16,
-  localparam int INDEX_W = $clog2(ENTRIES)
+  parameter int PAGE_COPIES = 4,
+  localparam int INDEX_W = $clog2(ENTRIES),
+  localparam int TREE_W = 2 ** $clog2(PAGE_W)
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -18,14 +20,37 @@ module noc_range_table
   input  logic               commit_read,
   input  logic               commit_write,
   input  logic               commit_valid,
-  input  logic [PAGE_W-1:0]  page,
+  input  logic [PAGE_COPIES-1:0][PAGE_W-1:0] page,
   input  logic [2:0]         source,
   input  logic [2:0]         destination,
   input  logic               write_request,
-  output logic [ENTRIES-1:0] hit
+  output logic [ENTRIES-1:0] above_base,
+  output logic [ENTRIES-1:0] below_limit,
+  output logic [ENTRIES-1:0] rule_match
 );
 
   logic [7:0] source_select;
+
+  // Compare two pages in a balanced tree of bit pairs
+  // Synthesis builds a plain compare as a carry chain, which is too slow behind the
+  // fan-out of the page bits to all entries.
+  function automatic logic at_most(logic [PAGE_W-1:0] low, logic [PAGE_W-1:0] high);
+    logic [TREE_W-1:0] greater;
+    logic [TREE_W-1:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int i = 0; i < PAGE_W; i++) begin
+      greater[i] = low[i] && !high[i];
+      equal[i] = low[i] == high[i];
+    end
+    for (int width = 1; width < TREE_W; width *= 2) begin
+      for (int i = 0; i < TREE_W; i += 2 * width) begin
+        greater[i] = greater[i + width] || equal[i + width] && greater[i];
+        equal[i] = equal[i + width] && equal[i];
+      end
+    end
+    return !greater[0];
+  endfunction
 
   // Decode the source once for every entry's mask
   always_comb begin
@@ -61,10 +86,10 @@ module noc_range_table
       valid <= commit_valid && !rst;
     end
 
-    // Compare the header against this entry
-    assign hit[k] = valid
-        && base <= page
-        && page <= limit
+    // Compare the header against this entry, the two page bounds apart
+    assign above_base[k] = at_most(base, page[k * PAGE_COPIES / ENTRIES]);
+    assign below_limit[k] = at_most(page[k * PAGE_COPIES / ENTRIES], limit);
+    assign rule_match[k] = valid
         && |(source_mask & source_select)
         && entry_destination == destination
         && (write_request ? write_enable : read_enable);

@@ -86,6 +86,7 @@ module noc_tile
   localparam int SINK_DEPTH = 4;
   localparam int HELD_W = $clog2(LOCAL_DEPTH + 1);
   localparam int SINK_COUNT_W = $clog2(SINK_DEPTH + 1);
+  localparam int PAGE_COPIES = 4;
 
   logic [3:0] shift_clk;
   logic [3:0] group_clk;
@@ -239,6 +240,7 @@ module noc_tile
   logic                    lir_vc;
   logic [1:0]              lir_type;
   logic [FLIT_W-1:0]       lir_data;
+  logic [PAGE_COPIES-1:0][PAGE_W-1:0] lir_page;
   logic [VC_COUNT-1:0]     slot_free;
   logic [VC_COUNT-1:0]     slot_credited;
   logic [VC_COUNT-1:0]     slot_taken;
@@ -250,7 +252,8 @@ module noc_tile
 
   noc_local_port #(
     .LOCAL_DEPTH(LOCAL_DEPTH),
-    .SINK_DEPTH(SINK_DEPTH)
+    .SINK_DEPTH(SINK_DEPTH),
+    .PAGE_COPIES(PAGE_COPIES)
   ) u_local_port (
     .fabric_clk(group_clk[2]),
     .fabric_rst(fabric_rst),
@@ -286,6 +289,7 @@ module noc_tile
     .lir_vc(lir_vc),
     .lir_type(lir_type),
     .lir_data(lir_data),
+    .lir_page(lir_page),
     .slot_free(slot_free),
     .slot_credited(slot_credited),
     .slot_taken(slot_taken),
@@ -299,7 +303,8 @@ module noc_tile
   // Monitor on group 1, its range table on group 3
   noc_monitor #(
     .LOCAL_DEPTH(LOCAL_DEPTH),
-    .SINK_DEPTH(SINK_DEPTH)
+    .SINK_DEPTH(SINK_DEPTH),
+    .PAGE_COPIES(PAGE_COPIES)
   ) u_monitor (
     .clk(group_clk[1]),
     .table_clk(group_clk[3]),
@@ -313,6 +318,7 @@ module noc_tile
     .lir_vc(lir_vc),
     .lir_type(lir_type),
     .lir_data(lir_data),
+    .lir_page(lir_page),
     .slot_free(slot_free),
     .slot_credited(slot_credited),
     .slot_taken(slot_taken),

@@ -25,12 +25,15 @@ foreach inst [$block getInsts] {
 }
 
 # Size the square box from the area of the L
-# The L's area is counted on its rows: the box less the notch and a margin all round. Repair
-# buffers add to the netlist's area before utilization is judged at placement. The side is a
-# multiple of 2.16 um, which keeps the placed tiles on the sites, rows and M4/M5 tracks of the top.
-set placement_growth 1.02
+# The L's area is counted on its rows: the box less the notch and a margin all round. The side
+# is a multiple of 2.16 um, which keeps the placed tiles on the sites, rows and M4/M5 tracks of
+# the top. Utilization is judged on the finished layout, so the netlist's area is grown by what
+# placement, the tree and repair added in the last routed run: 5,668 um2 here became 6,308 um2
+# at finish, a growth of 1.11. The side steps by 2.16 um, about 3.5% of the L's area, so the
+# box is the smallest that holds the grown area at 62%.
+set layout_growth 1.11
 set utilization 0.62
-set l_area [expr {$cell_area * $placement_growth / $utilization}]
+set l_area [expr {$cell_area * $layout_growth / $utilization}]
 set margin 0.54
 set side_step 2.16
 set side $side_step

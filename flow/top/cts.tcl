@@ -112,10 +112,129 @@ for {set half 0} {$half < 2} {incr half} {
 }
 set_dont_touch [get_cells $tree_cells]
 puts "Clock H-tree: [llength $tree_cells] buffers from fab_clk to [llength $tile_pins] tile pins"
+# Cut each group's registers into local taps
+# A tap holds one group's registers in one fence, or the clock gates of one group, and is
+# driven from a buffer at their centre. Each tap has a repeated trunk of its own from its
+# group mux, along the lane above the north row and down the channels, so that the tree
+# builder works inside a channel and no tree spans the die.
+set trunk_spacing 60.0
+set trunk_y [expr {$north_y + 16.0}]
+set columns_x {}
+set middle_y 0
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set centre_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set centre_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match link_h_* [$region getName]]} {
+    lappend columns_x [format %.3f $centre_x]
+  } elseif {[string match link_v_* [$region getName]]} {
+    set middle_y $centre_y
+  }
+}
+set columns_x [lsort -real -unique $columns_x]
 
-# Build the trees of the top's registers below their clock muxes and gates
-# Only these nets are listed, so that the H-tree, the shift clocks' pins and the chiplet clocks
-# keep the structure built here.
+# Walk a path of corner points and repeat the clock every trunk_spacing along it
+# The first repeater stands at the mux, so that the mux drives no long wire.
+proc build_trunk {name source_net points} {
+  global tree_buffer trunk_spacing
+  set net $source_net
+  set cells {}
+  set travelled 0.0
+  set next 1.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$length > 0 && $next <= $travelled + $length - 5.0} {
+      set share [expr {($next - $travelled) / $length}]
+      set cell ${name}_repeater[llength $cells]
+      set net [tree_buffer $tree_buffer $cell $net [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      lappend cells $cell
+      set next [expr {$next + $trunk_spacing}]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  return [list $net $cells]
+}
+
+set taps {}
+set trunk_cells {}
+foreach mux [clock_muxes fab_clk] {
+  lassign $mux mux_inst select_inverter shift_clock
+  set group [string index $shift_clock end]
+  set group_net [[$mux_inst findITerm Y] getNet]
+  lassign [pin_centre [$mux_inst findITerm Y]] mux_x mux_y
+
+  # Sort the group's loads by fence, and its clock gates apart
+  array unset tap_loads
+  foreach iterm [$group_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set region [$inst getRegion]
+    set key [expr {$region eq "NULL" ? "free" : [$region getName]}]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set key ${key}_gates
+    }
+    lappend tap_loads($key) $iterm
+  }
+
+  foreach key [lsort [array names tap_loads]] {
+    set loads $tap_loads($key)
+    set sum_x 0.0
+    set sum_y 0.0
+    set registers {}
+    foreach iterm $loads {
+      lassign [pin_centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+          if {[[$gated getMTerm] getName] eq "CLK" && [$gated isInputSignal]} {
+            lappend registers [[$gated getInst] getName]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [$inst getName]
+      }
+    }
+    set tap_x [expr {$sum_x / [llength $loads]}]
+    set tap_y [expr {$sum_y / [llength $loads]}]
+
+    # Route the trunk along the lane, then down a channel, then along the middle channel
+    if {[string match control* $key] || $key eq "free"} {
+      set points [list [list $mux_x $mux_y] [list $tap_x $mux_y] [list $tap_x $tap_y]]
+    } elseif {[string match link_v_* $key]} {
+      set column_x [lindex $columns_x 0]
+      foreach candidate $columns_x {
+        if {abs($candidate - $tap_x) + abs($candidate - $mux_x) < abs($column_x - $tap_x) + abs($column_x - $mux_x)} {
+          set column_x $candidate
+        }
+      }
+      set points [list [list $mux_x $mux_y] [list $mux_x $trunk_y] [list $column_x $trunk_y] \
+        [list $column_x $middle_y] [list $tap_x $middle_y] [list $tap_x $tap_y]]
+    } else {
+      set points [list [list $mux_x $mux_y] [list $mux_x $trunk_y] [list $tap_x $trunk_y] [list $tap_x $tap_y]]
+    }
+    set name clock_g${group}_$key
+    lassign [build_trunk $name $group_net $points] trunk_net cells
+    set tap_net [tree_buffer $tree_buffer ${name}_tap $trunk_net $tap_x $tap_y]
+    lappend cells ${name}_tap
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend trunk_cells {*}$cells
+    lappend taps [list $name $group [lindex $cells 0] $registers]
+  }
+}
+puts "Clock taps: [llength $taps] taps, [llength $trunk_cells] trunk and tap buffers"
+
+# Build the trees inside the taps, below the clock gates and to the tiles' shift pins
+# Only these nets are listed, so that the H-tree, the trunks and the chiplet clocks keep the
+# structure built here.
 set register_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -133,7 +252,8 @@ foreach net [$block getNets] {
 }
 puts "Register clock nets: [llength $register_nets]"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -clk_nets $register_nets
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -clk_nets $register_nets \
+  -max_skew 15
 
 # Re-read the constraints behind the tree
 set ::clock_tree_built 1
@@ -173,76 +293,135 @@ foreach phy [get_cells u_phy_*] {
 }
 set_dont_touch [get_cells $chain_cells]
 
-# Balance the top's register trees against the tiles' fabric insertion
+# Bring the north row's clock pins level with the south row's
+# The south row's last buffers stand in the middle channel, at the end of an M7 wire across
+# the north tile, so delay cells go ahead of each north leaf while the gap is over half of one.
+# The chiplet chains above give the first measure of a delay cell.
+set delay_cells {}
+unset_dont_touch [get_cells clock_tile_north*]
+foreach leaf [get_cells clock_tile_north*] {
+  set leaf_name [get_name $leaf]
+  regexp {(\d+)$} $leaf_name -> column
+  set north_pin [get_full_name [get_pins -of_objects [get_nets ${leaf_name}_out] -filter "direction == input"]]
+  set south_pin [get_full_name [get_pins -of_objects [get_nets clock_tile_south${column}_out] -filter "direction == input"]]
+  lassign [pin_centre [[ord::get_db_block] findITerm $leaf_name/A]] leaf_x leaf_y
+  set count 0
+  while {$count < 6} {
+    set gap [expr {[slow_arrival $south_pin] - [slow_arrival $north_pin]}]
+    if {$gap <= $step / 2.0} {
+      break
+    }
+    set before [slow_arrival $north_pin]
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $leaf_name/A] \
+      -buffer_name row_delay_$column -net_name row_clock_$column]
+    place_cell_near [$block findInst [get_name $buffer]] [expr {$leaf_x + 1.0}] $leaf_y
+    lappend delay_cells [get_name $buffer]
+    estimate_parasitics -placement
+    set step [expr {[slow_arrival $north_pin] - $before}]
+    incr count
+  }
+  puts "Row balance column $column: $count delay cells, north [format %.1f [slow_arrival $north_pin]] ps, south [format %.1f [slow_arrival $south_pin]] ps"
+}
+set_dont_touch [get_cells clock_tile_north*]
+
+# Balance every tap against the tiles' fabric insertion
 # The tiles' registers take fab_clk at their pin's arrival plus the view's insertion, and the
-# link and configuration registers face them. Delay cells go in ahead of the clock muxes where
-# the top's registers come early, and ahead of the tiles' pins where they come late.
+# link and configuration registers face them. A shared chain of delay cells goes ahead of the
+# four muxes until the latest tap reaches that time, and each tap's trunk then gets its own
+# cells up to it.
 set fab_insertion [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_slow.lib fab_clk]
-proc mean_arrival {pins} {
+proc mean_arrival {pins {kind arrival_max_rise}} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin $kind]}]
   }
   return [expr {$total / [llength $pins]}]
 }
+proc tap_mean {tap {kind arrival_max_rise}} {
+  return [mean_arrival [lmap name [lindex $tap 3] {get_pins $name/CLK}] $kind]
+}
 set tile_clock_pins [get_pins u_tile_*/fab_clk]
+set target [expr {[mean_arrival $tile_clock_pins] + $fab_insertion}]
+set mux_pins [lmap mux [clock_muxes fab_clk] {get_pins [[lindex $mux 0] getName]/A1}]
+lassign [pin_centre [[lindex [clock_muxes fab_clk] 0 0] findITerm A1]] shared_x shared_y
+
+set shared_delays 0
+while {$shared_delays < 60} {
+  set latest [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]
+  if {$latest + $step / 2.0 >= $target} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $mux_pins \
+    -buffer_name register_delay -net_name register_clock -load_pins_on_diff_nets]
+  place_cell_near [$block findInst [get_name $buffer]] [expr {$shared_x - 1.0}] $shared_y
+  lappend delay_cells [get_name $buffer]
+  estimate_parasitics -placement
+  set step [expr {[tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]] - $latest}]
+  incr shared_delays
+}
+puts "Shared delay: $shared_delays cells ahead of the muxes, latest tap [format %.1f [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]] ps against [format %.1f $target] ps"
+
+# Trim each tap at the start of its trunk
+# Legalizing the tree's own buffers moves the taps' arrivals by up to 30 ps, so a second pass
+# follows the first behind a legalization.
+set trim_total 0
+foreach pass {1 2} {
+  foreach tap $taps {
+    lassign $tap name group first_cell registers
+    set first_pin [get_pins $first_cell/A]
+    lassign [pin_centre [$block findITerm $first_cell/A]] trim_x trim_y
+    set count 0
+    while {$count < 40 && $target - [tap_mean $tap] > $step / 2.0} {
+      set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $first_pin \
+        -buffer_name tap_delay -net_name tap_clock]
+      place_cell_near [$block findInst [get_name $buffer]] [expr {$trim_x - 1.0}] $trim_y
+      lappend delay_cells [get_name $buffer]
+      estimate_parasitics -placement
+      incr count
+    }
+    puts "Tap $name, pass $pass: $count delay cells, registers at [format %.1f [tap_mean $tap]] ps"
+    incr trim_total $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Hold the trunks and every delay cell against repair
+set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
+puts "Tap trim: $trim_total delay cells over [llength $taps] taps"
+
+# Report the latencies at the tiles, the PHYs, the taps and the top's registers
+estimate_parasitics -placement
 set register_clock_pins {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     lappend register_clock_pins [get_pins [$inst getName]/CLK]
   }
 }
-set muxes [lmap mux [clock_muxes fab_clk] {lindex $mux 0}]
-set register_delays 0
-set tile_delays 0
-for {set count 0} {$count < 30} {incr count} {
-  set gap [expr {[mean_arrival $register_clock_pins] - [mean_arrival $tile_clock_pins] - $fab_insertion}]
-  if {$count > 0 && abs($gap) <= $step / 2.0} {
-    break
-  }
-  set before [mean_arrival [expr {$gap < 0 ? $register_clock_pins : $tile_clock_pins}]]
-  if {$gap < 0} {
-    foreach mux $muxes {
-      lassign [pin_centre [$mux findITerm A1]] delay_x delay_y
-      set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$mux getName]/A1] \
-        -buffer_name register_delay -net_name register_clock]
-      place_cell_near [$block findInst [get_name $buffer]] [expr {$delay_x - 1.0}] $delay_y
-      set_dont_touch $buffer
-    }
-    incr register_delays
-  } else {
-    foreach pin $tile_clock_pins {
-      set leaf [[[$block findITerm [get_full_name $pin]] getNet] getFirstDriverInst]
-      lassign [$leaf getLocation] delay_x delay_y
-      set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-        -buffer_name tile_clock_delay -net_name tile_clock]
-      place_cell_near [$block findInst [get_name $buffer]] [ord::dbu_to_microns $delay_x] [ord::dbu_to_microns $delay_y]
-      set_dont_touch $buffer
-    }
-    incr tile_delays
-  }
-  estimate_parasitics -placement
-  set step [expr {abs([mean_arrival [expr {$gap < 0 ? $register_clock_pins : $tile_clock_pins}]] - $before)}]
-}
-puts "Fabric balance: $register_delays delay cells ahead of each mux, $tile_delays ahead of each tile pin, registers at [format %.1f [mean_arrival $register_clock_pins]] ps, tiles' pins at [format %.1f [mean_arrival $tile_clock_pins]] ps plus [format %.1f $fab_insertion] ps"
-detailed_placement
-
-# Report the latencies at the tiles, the PHYs and the top's registers
+set fab_insertion_fast [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_fast.lib fab_clk]
 set report [open $reports/cts_latency.rpt w]
-puts $report [format "%-28s %10s %10s" pin slow_late fast_early]
+puts $report [format "%-36s %10s %10s" pin slow_late fast_early]
 foreach pin [concat [get_pins u_tile_*/fab_clk] [get_pins u_tile_*/cpl_clk] [get_pins u_phy_*/clk]] {
-  puts $report [format "%-28s %10.1f %10.1f" [get_full_name $pin] [slow_arrival [get_full_name $pin]] [fast_arrival [get_full_name $pin]]]
+  puts $report [format "%-36s %10.1f %10.1f" [get_full_name $pin] [slow_arrival [get_full_name $pin]] [fast_arrival [get_full_name $pin]]]
+}
+puts $report [format "%-36s %10.1f %10.1f" "tile registers, mean" $target \
+  [expr {[mean_arrival $tile_clock_pins arrival_min_rise] + $fab_insertion_fast}]]
+foreach tap $taps {
+  set pins [lmap name [lindex $tap 3] {get_pins $name/CLK}]
+  set slow_values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  puts $report [format "%-36s %10.1f %10.1f  spread %5.1f  %d registers" "tap [lindex $tap 0]" [tap_mean $tap] \
+    [tap_mean $tap arrival_min_rise] [expr {[tcl::mathfunc::max {*}$slow_values] - [tcl::mathfunc::min {*}$slow_values]}] [llength $pins]]
 }
 set slow_values [lmap pin $register_clock_pins {get_property $pin arrival_max_rise}]
 set fast_values [lmap pin $register_clock_pins {get_property $pin arrival_min_rise}]
-puts $report [format "%-28s %10.1f %10.1f" "top registers, mean" [mean_arrival $register_clock_pins] \
-  [expr {[tcl::mathop::+ {*}$fast_values] / [llength $fast_values]}]]
-puts $report [format "%-28s %10.1f %10.1f" "top registers, least" [tcl::mathfunc::min {*}$slow_values] [tcl::mathfunc::min {*}$fast_values]]
-puts $report [format "%-28s %10.1f %10.1f" "top registers, most" [tcl::mathfunc::max {*}$slow_values] [tcl::mathfunc::max {*}$fast_values]]
-puts $report "tile insertion fab_clk [format %.1f $fab_insertion] slow, cpl_clk [format %.1f $cpl_insertion(slow)] slow, [format %.1f $cpl_insertion(fast)] fast"
+puts $report [format "%-36s %10.1f %10.1f" "top registers, mean" [mean_arrival $register_clock_pins] \
+  [mean_arrival $register_clock_pins arrival_min_rise]]
+puts $report [format "%-36s %10.1f %10.1f" "top registers, least" [tcl::mathfunc::min {*}$slow_values] [tcl::mathfunc::min {*}$fast_values]]
+puts $report [format "%-36s %10.1f %10.1f" "top registers, most" [tcl::mathfunc::max {*}$slow_values] [tcl::mathfunc::max {*}$fast_values]]
+puts $report "tile insertion fab_clk [format %.1f $fab_insertion] slow, [format %.1f $fab_insertion_fast] fast, cpl_clk [format %.1f $cpl_insertion(slow)] slow, [format %.1f $cpl_insertion(fast)] fast"
+puts $report "delay cells: $shared_delays shared ahead of the muxes, $trim_total in the taps, [llength $delay_cells] in all with the row balance"
 close $report
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
-
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
