@@ -83,7 +83,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/monitor_cases.hex",
+      "tests/cases/record_cases.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
