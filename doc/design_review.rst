@@ -300,3 +300,7 @@ Third review
      - The monitor checks SOURCE on VC 1 heads, and the chiplet rules make a
        chiplet match responses on source ID and tag.
      - ``noc_tile_tb +test=monitor`` (SOURCE on VC 1)
+
+The tile bench runs named in these tables have not yet been run on the RTL that
+carries the fixes of the third review (see *Porthcawl-NOC test plan*, section
+Results).

@@ -53,20 +53,21 @@ def read_def(path):
 
 
 def bump_sites(box, pitch, pad):
-    """Bump centres on the array, VDD and VSS alternating in both directions."""
+    """Bump centres on the array, VDD and VSS alternating from column to column.
+
+    Each M9 strap of the top's grid runs under one column of bumps, so a column holds one net.
+    """
     x_low, y_low, x_high, y_high = box
     sites = []
-    row = 0
     y = y_low + pitch / 2
     while y + pad / 2 <= y_high:
         column = 0
         x = x_low + pitch / 2
         while x + pad / 2 <= x_high:
-            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            net = "VDD" if column % 2 == 0 else "VSS"
             sites.append((net, round(x, 3), round(y, 3)))
             column += 1
             x += pitch
-        row += 1
         y += pitch
     return sites
 
