@@ -304,15 +304,21 @@ control, and its local-output counters start at 0. The chiplet's
 cross to the fabric clock as a six-bit Gray counter per VC, so the chiplet may
 hold back at most 32 free slots per VC. While the link is up the egress control
 gives the router at most one ``lout_credit`` pulse per cycle, alternating between
-the VCs when both are ready. A pulse needs a chiplet credit for its VC, a free
-egress FIFO entry after the credits already given, and fewer than four credits
-held by the router for that VC. A flit that the local output discards while the
-link is up returns its chiplet credit one cycle later.
+the VCs when both are ready. A pulse needs a chiplet credit for its VC and a
+free egress FIFO entry after the credits already given. A credit that an idle VC
+holds keeps its FIFO entry from the other VC, so a VC also holds no more credits
+than the flits known to be coming, which are the rest of its open packet and one
+next head. The egress control follows each open packet's length for this. A
+flit that the local output discards while the link is up returns its chiplet
+credit one cycle later.
 
-An egress entry is freed about 6.3 ns after the router takes its credit (output
-register, FIFO write, two chiplet synchronizer stages, the ``lcl_tx`` register,
-two fabric synchronizer stages and the credit pulse register), and at most 7.2 ns
-at the worst phase. Eight entries therefore carry one flit per chiplet cycle.
+Eight entries carry one flit per chiplet cycle only while an entry is freed
+within 8 ns of the router taking its credit, through the output register, the
+FIFO write, two chiplet synchronizer stages, the ``lcl_tx`` register and two
+fabric synchronizer stages, at every phase. The credit pulses therefore leave
+the egress control without a register, because a register stage made the loop
+longer than eight entries cover. The top bench's ``stream`` run measured 99.9%
+of the chiplet rate for requests and 100% for responses.
 
 Response filter
 ---------------
