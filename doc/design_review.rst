@@ -29,7 +29,7 @@ Plan review
      - serious
      - Allocation and crossbar traversal in one cycle. Credits registered at both
        tiles and carried across the channel with no register.
-     - ``noc_tile_tb +test=vc_stream``, built at VC_DEPTH 8, 5 and 2, and
+     - ``noc_tile_tb +test=vc_stream`` (fails on the current RTL), built at VC_DEPTH 8, 5 and 2, and
        ``noc_top_tb +test=stream``
    * - DR-2
      - With a 40% input delay on the credit pins, wire from the outer edge and
@@ -46,7 +46,7 @@ Plan review
      - serious
      - Separate per-VC slot credits and FIFO credits. The FIFO credit was later
        removed (R-6), and slot credits alone give every flit in the FIFO a slot.
-     - ``noc_tile_tb +test=local_stream`` with one class only, at every
+     - ``noc_tile_tb +test=local_stream`` (fails on the current RTL) with one class only, at every
        VC_DEPTH built, and the message model (``make model``)
    * - DR-4
      - With a one-entry error register waiting for local output VC 1, two peers
@@ -56,7 +56,7 @@ Plan review
      - An error queue of LOCAL_DEPTH entries, and the denied head keeps its VC 0
        slot until its response leaves. The record path never stalls and counts
        what it loses.
-     - ``noc_tile_tb +test=peer_deny`` and the message model
+     - ``noc_tile_tb +test=peer_deny`` (fails on the current RTL) and the message model
    * - DR-5
      - The ingress slot loop crosses both clocks and the monitor, about 10 ns,
        against 6 slots, so one VC from a chiplet ran at about 60%. Read data from
@@ -64,7 +64,7 @@ Plan review
      - serious
      - The local input VCs get their own depth, LOCAL_DEPTH, which is 14 so
        that it covers the loop of a chiplet behind its PHY.
-     - ``noc_tile_tb +test=local_stream``
+     - ``noc_tile_tb +test=local_stream`` (fails on the current RTL)
    * - DR-6
      - An entry spans three writes, and a head checked between them could match a
        mix of old and new fields. Gated entries kept random contents through
@@ -73,7 +73,7 @@ Plan review
      - Staged words commit in one cycle. Reset clears every valid bit, so the
        table denies all after reset, and every gated register that must reset
        has the reset in its gate's enable.
-     - ``noc_tile_tb +test=policy_move``, four-state simulation from reset, and
+     - ``noc_tile_tb +test=policy_move`` (fails on the current RTL), four-state simulation from reset, and
        ``noc_top_tb +test=policy_ahb`` on the final netlist
    * - DR-7
      - Flits for a chiplet held in reset waited at the head of mesh input
@@ -82,7 +82,7 @@ Plan review
      - serious
      - While the link is down the local output accepts and discards flits and
        answers request heads with ERROR responses.
-     - ``noc_tile_tb +test=link_down`` and ``noc_top_tb +test=chiplet_reset``
+     - ``noc_tile_tb +test=link_down`` (fails on the current RTL) and ``noc_top_tb +test=chiplet_reset``
    * - DR-8
      - After a chiplet reset alone the release logic offered credits for slots
        still full, an open write never got its tail, and egress credits from
@@ -92,9 +92,9 @@ Plan review
        occupancy, packet-open flags are reset only by their own domain, open
        packets are closed with an error tail, and each reset pin reaches both
        domains.
-     - ``noc_tile_tb +test=resets`` (each reset alone in mid-traffic, in each
+     - ``noc_tile_tb +test=resets`` (fails on the current RTL), with each reset alone in mid-traffic, in each
        cycle of a transfer between clocks, at the minimum length, together from
-       a random start, and an access in the first cycle after each)
+       a random start, and an access in the first cycle after each
    * - DR-9
      - The chiplet clock mux sat with the fabric muxes, and the chiplet clock
        reached the FIFOs about 250 ps after the PHY, and all 560 ingress bits
@@ -131,7 +131,7 @@ Plan review
        blocked local input VC 0.
      - minor
      - The monitor denies it (SELF).
-     - ``noc_tile_tb +test=monitor``
+     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
    * - M-4
      - An AHB transfer in the first cycles after reset could complete OKAY while
        the slave's synchronized reset was still held.
@@ -171,21 +171,21 @@ Later changes
        16 bytes below the end of the last allowed page wrote into the next page.
      - serious
      - No request may cross a 4 KB page (BOUNDARY).
-     - ``noc_tile_tb +test=monitor``
+     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
    * - R-2
      - Only request heads on VC 0 were checked. A chiplet could send a WRITE on
        VC 1 to any address unchecked.
      - serious
      - Every head is checked on both VCs. The opcode must belong to the VC
        (CLASS), and VC 1 heads are also checked for SOURCE and SELF.
-     - ``noc_tile_tb +test=monitor``
+     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
    * - R-3
      - An entry that allowed a DRAM address range did not say which tile holds
        it, so a chiplet could send the same address to any tile, including
        another compute chiplet.
      - serious
      - Each entry carries a destination ID that the head must match.
-     - ``noc_tile_tb +test=monitor`` and ``noc_tile_tb +test=policy_move``
+     - ``noc_tile_tb +test=monitor`` (fails on the current RTL) and ``noc_tile_tb +test=policy_move`` (fails on the current RTL)
    * - R-4
      - The chiplet reset was asserted asynchronously in the fabric domain, so
        boundary registers cleared in the middle of a cycle while the router,
@@ -194,14 +194,14 @@ Later changes
      - serious
      - Each reset pin asserts asynchronously only in its own domain. The other
        domain gets a plain two-flop synchronized copy.
-     - ``noc_tile_tb +test=resets`` and the clock-domain crossing check of sign-off
+     - ``noc_tile_tb +test=resets`` (fails on the current RTL) and the clock-domain crossing check of sign-off
    * - R-5
      - A READ_DATA for a request made before a chiplet reset arrived after it and
        was taken as the answer to a new request with the same tag.
      - serious
      - A 4-bit generation is stamped into request heads, echoed by responders,
        and checked at the local output, which discards stale responses.
-     - ``noc_tile_tb +test=resets``
+     - ``noc_tile_tb +test=resets`` (fails on the current RTL)
    * - R-6
      - The shared FIFO credit had its own loop of about 9.6 ns through both
        clocks, so eight entries let a chiplet inject at only about 83% of the port
@@ -210,7 +210,7 @@ Later changes
      - The FIFO credit is removed. The fabric side reads the FIFO every cycle that
        it holds a flit, which cannot overflow while ``fab_clk`` is at least as fast
        as the chiplet clock. The testbench asserts that it never overflows.
-     - ``noc_tile_tb +test=local_stream``
+     - ``noc_tile_tb +test=local_stream`` (fails on the current RTL)
    * - C-1
      - With 4 chains per group, each group of about 2,500 flops passed 600 flops
        a chain, and group 3 needs 2 chains of its own for its 695 chiplet-domain
@@ -243,7 +243,7 @@ Third review
        down, and a chiplet whose link falls drops the requests that it holds as
        responder and abandons its own outstanding requests. The filter is stated
        to cover fewer than 16 chiplet resets of one tile.
-     - ``noc_top_tb +test=chiplet_reset`` and ``noc_tile_tb +test=link_down``
+     - ``noc_top_tb +test=chiplet_reset`` and ``noc_tile_tb +test=link_down`` (fails on the current RTL)
    * - F2
      - The monitor tied neither the flit type nor the count of data flits to the
        opcode and length. A WRITE of length 0 followed by 8 data flits wrote past
@@ -255,13 +255,13 @@ Third review
        data flits, forwards flit length + 1 as the tail and drops the rest with
        one FRAMING record. A chiplet that stops in mid-packet still holds its
        VCs. This is not fixed, because a slow chiplet looks the same.
-     - ``noc_tile_tb +test=monitor``
+     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
    * - F3
      - An unaligned request (address offset 0xFFF, length 0) passed BOUNDARY and
        crossed into the next page.
      - serious
      - BOUNDARY also denies a request whose address[2:0] is not 0.
-     - ``noc_tile_tb +test=monitor``
+     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
    * - F4
      - The other domain's copy of a reset asserts synchronously, so the side that
        reset first cleared its Gray pointer while the far side still ran. The far
@@ -272,7 +272,7 @@ Third review
        side in reset too. Flits that the chiplet side accepts before it learns
        of a fabric reset are discarded.
      - ``noc_tile_tb +test=resets`` (each cycle of a transfer between the
-       clocks)
+       clocks, fails on the current RTL)
    * - F5
      - At VC_DEPTH 8 and LOCAL_DEPTH 14 the tile has about 11,100 flops, and with
        20 chains the fabric chains of group 3 reach about 695 flops, past 600.
@@ -299,8 +299,10 @@ Third review
      - minor
      - The monitor checks SOURCE on VC 1 heads, and the chiplet rules make a
        chiplet match responses on source ID and tag.
-     - ``noc_tile_tb +test=monitor`` (SOURCE on VC 1)
+     - ``noc_tile_tb +test=monitor`` (SOURCE on VC 1, fails on the current RTL)
 
-The tile bench runs named in these tables have not yet been run on the RTL that
-carries the fixes of the third review (see *Porthcawl-NOC test plan*, section
-Results).
+Every run of the tile bench fails on the current RTL. The bench still expects
+VC_DEPTH 6 and LOCAL_DEPTH 12, so it counts the chiplet's 13th slot credit and a
+mesh output's seventh flit as errors, and the model's monitor vectors predate
+the alignment and flit-type rules. The top bench's runs named here pass (see
+*Porthcawl-NOC test plan*, section Results).

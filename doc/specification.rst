@@ -109,13 +109,14 @@ Size
 
 VC_DEPTH is the sizing parameter. It is set within 2 to 8 to bring the placed
 tile nearest the planned 38,000 cells. The tile's placement gave 21,460 cells
-at VC_DEPTH 6 and 25,329 at VC_DEPTH 8, so VC_DEPTH is 8. Even at 8 the tile is a third below the estimate, so the planned
-tile size is corrected to about 25,000 placed cells and is not padded. The
-floorplan, the power figures and the scan chains are derived from the placed
-count at VC_DEPTH 8.
+at VC_DEPTH 6 and 25,329 at VC_DEPTH 8, so VC_DEPTH is 8. Even at 8 the tile is
+a third below the estimate, so the planned tile size is corrected to about
+25,000 placed cells and is not padded. The retimed monitor has since brought the
+tile's placement to 27,273 cells. The floorplan, the power figures and the scan
+chains are derived from the netlist at VC_DEPTH 8.
 
 The top's own logic (link registers, control block, relay registers and test
-controller) came to 5,898 cells in the top's synthesis and 12,100 in its
+controller) came to 5,898 cells in the top's synthesis and 11,954 in its
 placement, where tap cells, end caps, tie buffers and repair are added. The
 planned 16,000 is corrected to about 12,000 placed cells.
 
@@ -377,16 +378,15 @@ contention:
      - mesh output register
      -
 
-The specification's limit is 7 cycles, so 3 cycles remain for stages that
-timing may need. M2 ends in a register that drives
-``lin_*``, like the link register in front of a mesh input, because the route
+The limit is 7 cycles, so 3 cycles remain for stages that timing may need. M2
+ends in a register that drives ``lin_*``, like the link register in front of a mesh input, because the route
 computation from ``lin_data`` is among the router's longest input paths and can't
 also take the monitor's decision in the same cycle. Each further hop adds
 3 cycles (link register, VC buffer, output register).
 
 M1 holds three bits per entry (base at most page, page at most limit, and the
-match of source mask, destination and access), which M2 joins into the range
-hit. Each page bound is compared in a balanced tree of bit pairs, because
+match of source mask, destination and access), and these are joined into the
+range hit in the next cycle. Each page bound is compared in a balanced tree of bit pairs, because
 synthesis builds a plain compare as a carry chain, and the local input register
 keeps four extra copies of the page bits, each driving the bounds of four
 entries. The token bucket loads depth - refill, refill - 1 and a few flags with
@@ -840,10 +840,17 @@ Top clock structure
 branch feeds each half of the array and one each column, from the lane above the
 north row. Each tile pin has a last buffer of its own, the north row's in the
 lane and the south row's in the middle channel, reached on M7 across the north
-tile. The top's own registers have their trees below their clock muxes and
-gates, and are balanced against the tiles' insertion delay, with delay cells
-ahead of the muxes where the top's registers come early and ahead of the tiles'
-pins where they come late.
+tile. Delay cells ahead of the north row's last buffers bring its pins level
+with the south row's.
+
+The top's own registers are cut into local taps. A tap holds the registers of
+one scan group in one fence (a link channel, the relay or the control block), or
+the clock gates of one group, and is driven from a buffer at its centre. Each
+tap has a repeated trunk of its own from its group mux, along the lane and down
+the channels, so that no tree spans the die. Every tap is balanced against the
+tiles' fabric insertion (the pin's arrival plus the insertion in the tile's
+timing view) with delay cells on its trunk, because the link and configuration
+registers face the tiles' registers.
 
 Each ``cpl{N}_clk`` reaches tile N's ``cpl_clk`` pin directly and PHY N's clock
 pin through a delay chain matched, at each corner, to the tile's chiplet-domain
@@ -855,32 +862,39 @@ buffer on every bit. The top's clock tree stage reported these arrivals:
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Clock pin
+   * - Clock pin or register
      - SS, late (ps)
      - FF, early (ps)
    * - tile ``fab_clk`` pins
-     - 266 to 289
-     - 139 to 157
+     - 250 to 257
+     - 130 to 136
    * - tile ``fab_clk`` insertion (timing view)
-     - 294
-     -
+     - 307
+     - 177
+   * - tile fabric registers, mean
+     - 561
+     - 310
+   * - top registers, mean
+     - 570
+     - 299
+   * - top registers, range
+     - 528 to 708
+     - 272 to 379
    * - tile ``cpl_clk`` pins
      - 22 to 26
      - 10 to 12
    * - tile ``cpl_clk`` insertion (timing view)
-     - 216
-     - 124
+     - 214
+     - 123
    * - PHY ``clk`` pins
-     - 236 to 241
-     - 112 to 115
-   * - top registers, mean
-     - 575
-     - 297
+     - 239 to 251
+     - 114 to 120
 
-At SS a tile's chiplet registers take the clock at 22 + 216 = 238 ps, within
-3 ps of their PHY. The top's registers come at 575 ps on average against 583 ps
-at the tiles' fabric registers (289 + 294), and range from 285 to 869 ps, so the
-balance of the top's own trees is still open.
+At SS a tile's chiplet registers take the clock at about 22 + 214 = 236 ps, and
+their PHY's registers at 239 to 251 ps. The top's registers come 9 ps after the
+tiles' fabric registers on average. The link registers are within 2 ps of each
+other in each channel, and the spread that remains lies in the control block's
+gated branches (up to 92 ps).
 
 Scan
 ====
@@ -936,11 +950,11 @@ since the crossbar is bound by wiring. The tile's floorplan stage sizes the box
 from the synthesized netlist in four steps:
 
 1. It sums the cell area, counting each plain flop as the scan flop that
-   replaces it. This gives 5,672.6 um2.
+   replaces it. This gives 5,716.1 um2.
 2. It grows the sum by 1.11, which is what placement, the clock tree and repair
    added in the last routed run (5,668 um2 of netlist became 6,308 um2 at
    finish).
-3. It divides by 0.62, which gives an L of 10,156 um2 on its rows.
+3. It divides by 0.62, which gives an L of 10,234 um2 on its rows.
 4. It takes the smallest side, in steps of 2.16 um, whose rows hold that L
    inside a margin of 0.54 um and outside the notch. The step keeps the placed
    tiles on the sites, rows and M4 and M5 tracks of the top.
@@ -983,8 +997,9 @@ hierarchy so that the regions can be found by query.
 
 The top places the eight tiles unmirrored in a 4 x 2 array with plain channels
 of 9.984 um, under the 10 um limit, and keeps the same width at the die's
-edges. For a tile side s the die is 4s + 5 x 9.984 um
-wide. Above the north row a lane of 24.96 um takes the test and configuration
+edges. For a tile side s the die is 4s + 5 x 9.984 um wide, which is
+525.12 um at s = 118.80 um, and the top's floorplan makes it 294.43 um high.
+Above the north row a lane of 24.96 um takes the test and configuration
 wires of both rows as they turn down into the tiles' north edges, and above it a
 control strip holds the control block, the test controller and the AHB, test
 and clock ports. The strip is sized for the top's own cells at 55%

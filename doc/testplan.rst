@@ -56,8 +56,10 @@ Clocks and resets
 ``fab_clk`` takes its period from ``+period_ns`` (0.833 ns by default, rounded
 to whole picoseconds), and ``cpl_clk`` runs at 1.000 ns with an odd-picosecond
 phase, so no chiplet edge meets a fabric edge. Each reset pin is held low for
-the specified minimum, 4 chiplet cycles and 5 fabric cycles, and its edges are
-kept 60 ps or more from every clock edge. Outputs are judged only after the
+4 chiplet cycles and 5 fabric cycles (4.17 ns), and its edges are kept 60 ps or
+more from every clock edge. This is below the specified minimum (4.33 ns for
+``fab_rst_n`` and 4.83 ns for ``cpl_rst_n``), and the bench is to be brought up
+to it. Outputs are judged only after the
 reset has acted, so the bench holds on netlists from a random start.
 
 Runs
@@ -159,7 +161,9 @@ sign-off list and then runs them in the simulator. Results and logs are in
 Results
 -------
 
-The bench was run against the first tile RTL at VC_DEPTH 6.
+The bench, which still declares VC_DEPTH 6 and LOCAL_DEPTH 12, was run in
+Verilator against the tile RTL at VC_DEPTH 8 and LOCAL_DEPTH 14. Every run fails
+on this pairing.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +174,7 @@ The bench was run against the first tile RTL at VC_DEPTH 6.
      - Figures and failing checks
    * - workload
      - fail
-     - 1.89 mesh flits per cycle; 13 slot credits per VC after link-up
+     - 1.905 mesh flits per cycle; 13 slot credits per VC after link-up
    * - vc_stream
      - fail
      - ``vc_stream_pct`` 100.0, ``mesh_hop_cycles`` 2; 8 flits in a held
@@ -199,7 +203,7 @@ The bench was run against the first tile RTL at VC_DEPTH 6.
      - all reset cases drained; mesh output over its credits under stalls
    * - link_down
      - fail
-     - ``link_down_mesh_flits_per_cycle`` 1.62; mesh output over its credits
+     - ``link_down_mesh_flits_per_cycle`` 1.601; mesh output over its credits
        under stalls
    * - vc_stream, VC_DEPTH 5 and 2
      - fail
@@ -389,7 +393,8 @@ with the fixes of the third review of the plan.
      - Figures and failures
    * - ``workload``
      - pass
-     -
+     - ``fabric_flits_per_cycle`` 4.31, ``ingress_pct`` 65.7, ``egress_pct``
+       64.8
    * - ``stream``
      - pass
      - ``request_stream_pct`` 99.9, ``response_stream_pct`` 100.0
@@ -413,7 +418,8 @@ with the fixes of the third review of the plan.
      -
    * - ``monitor``
      - fail
-     - Five checks fail. An unaligned request is denied with BOUNDARY, and a
-       head whose type does not match its opcode with CLASS, where the
-       model's vectors still expect the head to pass. The vectors predate these
-       two rules and must be regenerated.
+     - Five checks fail. An unaligned request (address 0x1fffff) is denied with
+       BOUNDARY and a head whose type does not match its opcode with CLASS,
+       where the model's vectors expect them to pass, because the vectors
+       predate these two rules. One record then counts 0 lost against 2
+       expected. The vectors must be regenerated.
