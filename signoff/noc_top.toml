@@ -73,145 +73,190 @@ stage = "layout"
 reason = "the top's own scan flops are swapped in and its chains stitched by location after the first global placement"
 
 # Bump feed points, written by scripts/bump_sources.py
-# from a placeholder die of 480 x 280 um; rerun the script after the top's floorplan changes
+# from build/top/power_grid.def; rerun the script after the top's floorplan changes
 [power]
 sources.VDD = [
-  ["M9", 25.0, 21.0],
-  ["M9", 25.0, 25.0],
-  ["M9", 25.0, 29.0],
-  ["M9", 125.0, 21.0],
-  ["M9", 125.0, 25.0],
-  ["M9", 125.0, 29.0],
-  ["M9", 225.0, 21.0],
-  ["M9", 225.0, 25.0],
-  ["M9", 225.0, 29.0],
-  ["M9", 325.0, 21.0],
-  ["M9", 325.0, 25.0],
-  ["M9", 325.0, 29.0],
-  ["M9", 425.0, 21.0],
-  ["M9", 425.0, 25.0],
-  ["M9", 425.0, 29.0],
-  ["M9", 75.0, 71.0],
-  ["M9", 75.0, 75.0],
-  ["M9", 75.0, 79.0],
-  ["M9", 175.0, 71.0],
-  ["M9", 175.0, 75.0],
-  ["M9", 175.0, 79.0],
-  ["M9", 275.0, 71.0],
-  ["M9", 275.0, 75.0],
-  ["M9", 275.0, 79.0],
-  ["M9", 375.0, 71.0],
-  ["M9", 375.0, 75.0],
-  ["M9", 375.0, 79.0],
-  ["M9", 25.0, 121.0],
-  ["M9", 25.0, 125.0],
-  ["M9", 25.0, 129.0],
-  ["M9", 125.0, 121.0],
-  ["M9", 125.0, 125.0],
-  ["M9", 125.0, 129.0],
-  ["M9", 225.0, 121.0],
-  ["M9", 225.0, 125.0],
-  ["M9", 225.0, 129.0],
-  ["M9", 325.0, 121.0],
-  ["M9", 325.0, 125.0],
-  ["M9", 325.0, 129.0],
-  ["M9", 425.0, 121.0],
-  ["M9", 425.0, 125.0],
-  ["M9", 425.0, 129.0],
-  ["M9", 75.0, 171.0],
-  ["M9", 75.0, 175.0],
-  ["M9", 75.0, 179.0],
-  ["M9", 175.0, 171.0],
-  ["M9", 175.0, 175.0],
-  ["M9", 175.0, 179.0],
-  ["M9", 275.0, 171.0],
-  ["M9", 275.0, 175.0],
-  ["M9", 275.0, 179.0],
-  ["M9", 375.0, 171.0],
-  ["M9", 375.0, 175.0],
-  ["M9", 375.0, 179.0],
-  ["M9", 25.0, 221.0],
-  ["M9", 25.0, 225.0],
-  ["M9", 25.0, 229.0],
-  ["M9", 125.0, 221.0],
-  ["M9", 125.0, 225.0],
-  ["M9", 125.0, 229.0],
-  ["M9", 225.0, 221.0],
-  ["M9", 225.0, 225.0],
-  ["M9", 225.0, 229.0],
-  ["M9", 325.0, 221.0],
-  ["M9", 325.0, 225.0],
-  ["M9", 325.0, 229.0],
-  ["M9", 425.0, 221.0],
-  ["M9", 425.0, 225.0],
-  ["M9", 425.0, 229.0],
+  ["M9", 25.28, 21.0],
+  ["M9", 25.28, 25.0],
+  ["M9", 25.28, 29.0],
+  ["M9", 125.28, 21.0],
+  ["M9", 125.28, 25.0],
+  ["M9", 125.28, 29.0],
+  ["M9", 225.28, 21.0],
+  ["M9", 225.28, 25.0],
+  ["M9", 225.28, 29.0],
+  ["M9", 325.28, 21.0],
+  ["M9", 325.28, 25.0],
+  ["M9", 325.28, 29.0],
+  ["M9", 425.28, 21.0],
+  ["M9", 425.28, 25.0],
+  ["M9", 425.28, 29.0],
+  ["M9", 25.28, 71.0],
+  ["M9", 25.28, 75.0],
+  ["M9", 25.28, 79.0],
+  ["M9", 125.28, 71.0],
+  ["M9", 125.28, 75.0],
+  ["M9", 125.28, 79.0],
+  ["M9", 225.28, 71.0],
+  ["M9", 225.28, 75.0],
+  ["M9", 225.28, 79.0],
+  ["M9", 325.28, 71.0],
+  ["M9", 325.28, 75.0],
+  ["M9", 325.28, 79.0],
+  ["M9", 425.28, 71.0],
+  ["M9", 425.28, 75.0],
+  ["M9", 425.28, 79.0],
+  ["M9", 25.28, 121.0],
+  ["M9", 25.28, 125.0],
+  ["M9", 25.28, 129.0],
+  ["M9", 125.28, 121.0],
+  ["M9", 125.28, 125.0],
+  ["M9", 125.28, 129.0],
+  ["M9", 225.28, 121.0],
+  ["M9", 225.28, 125.0],
+  ["M9", 225.28, 129.0],
+  ["M9", 325.28, 121.0],
+  ["M9", 325.28, 125.0],
+  ["M9", 325.28, 129.0],
+  ["M9", 425.28, 121.0],
+  ["M9", 425.28, 125.0],
+  ["M9", 425.28, 129.0],
+  ["M9", 25.28, 171.0],
+  ["M9", 25.28, 175.0],
+  ["M9", 25.28, 179.0],
+  ["M9", 125.28, 171.0],
+  ["M9", 125.28, 175.0],
+  ["M9", 125.28, 179.0],
+  ["M9", 225.28, 171.0],
+  ["M9", 225.28, 175.0],
+  ["M9", 225.28, 179.0],
+  ["M9", 325.28, 171.0],
+  ["M9", 325.28, 175.0],
+  ["M9", 325.28, 179.0],
+  ["M9", 425.28, 171.0],
+  ["M9", 425.28, 175.0],
+  ["M9", 425.28, 179.0],
+  ["M9", 25.28, 221.0],
+  ["M9", 25.28, 225.0],
+  ["M9", 25.28, 229.0],
+  ["M9", 125.28, 221.0],
+  ["M9", 125.28, 225.0],
+  ["M9", 125.28, 229.0],
+  ["M9", 225.28, 221.0],
+  ["M9", 225.28, 225.0],
+  ["M9", 225.28, 229.0],
+  ["M9", 325.28, 221.0],
+  ["M9", 325.28, 225.0],
+  ["M9", 325.28, 229.0],
+  ["M9", 425.28, 221.0],
+  ["M9", 425.28, 225.0],
+  ["M9", 425.28, 229.0],
+  ["M9", 25.28, 271.0],
+  ["M9", 25.28, 275.0],
+  ["M9", 25.28, 279.0],
+  ["M9", 125.28, 271.0],
+  ["M9", 125.28, 275.0],
+  ["M9", 125.28, 279.0],
+  ["M9", 225.28, 271.0],
+  ["M9", 225.28, 275.0],
+  ["M9", 225.28, 279.0],
+  ["M9", 325.28, 271.0],
+  ["M9", 325.28, 275.0],
+  ["M9", 325.28, 279.0],
+  ["M9", 425.28, 271.0],
+  ["M9", 425.28, 275.0],
+  ["M9", 425.28, 279.0],
 ]
 sources.VSS = [
-  ["M9", 75.0, 21.0],
-  ["M9", 75.0, 25.0],
-  ["M9", 75.0, 29.0],
-  ["M9", 175.0, 21.0],
-  ["M9", 175.0, 25.0],
-  ["M9", 175.0, 29.0],
-  ["M9", 275.0, 21.0],
-  ["M9", 275.0, 25.0],
-  ["M9", 275.0, 29.0],
-  ["M9", 375.0, 21.0],
-  ["M9", 375.0, 25.0],
-  ["M9", 375.0, 29.0],
-  ["M9", 25.0, 71.0],
-  ["M9", 25.0, 75.0],
-  ["M9", 25.0, 79.0],
-  ["M9", 125.0, 71.0],
-  ["M9", 125.0, 75.0],
-  ["M9", 125.0, 79.0],
-  ["M9", 225.0, 71.0],
-  ["M9", 225.0, 75.0],
-  ["M9", 225.0, 79.0],
-  ["M9", 325.0, 71.0],
-  ["M9", 325.0, 75.0],
-  ["M9", 325.0, 79.0],
-  ["M9", 425.0, 71.0],
-  ["M9", 425.0, 75.0],
-  ["M9", 425.0, 79.0],
-  ["M9", 75.0, 121.0],
-  ["M9", 75.0, 125.0],
-  ["M9", 75.0, 129.0],
-  ["M9", 175.0, 121.0],
-  ["M9", 175.0, 125.0],
-  ["M9", 175.0, 129.0],
-  ["M9", 275.0, 121.0],
-  ["M9", 275.0, 125.0],
-  ["M9", 275.0, 129.0],
-  ["M9", 375.0, 121.0],
-  ["M9", 375.0, 125.0],
-  ["M9", 375.0, 129.0],
-  ["M9", 25.0, 171.0],
-  ["M9", 25.0, 175.0],
-  ["M9", 25.0, 179.0],
-  ["M9", 125.0, 171.0],
-  ["M9", 125.0, 175.0],
-  ["M9", 125.0, 179.0],
-  ["M9", 225.0, 171.0],
-  ["M9", 225.0, 175.0],
-  ["M9", 225.0, 179.0],
-  ["M9", 325.0, 171.0],
-  ["M9", 325.0, 175.0],
-  ["M9", 325.0, 179.0],
-  ["M9", 425.0, 171.0],
-  ["M9", 425.0, 175.0],
-  ["M9", 425.0, 179.0],
-  ["M9", 75.0, 221.0],
-  ["M9", 75.0, 225.0],
-  ["M9", 75.0, 229.0],
-  ["M9", 175.0, 221.0],
-  ["M9", 175.0, 225.0],
-  ["M9", 175.0, 229.0],
-  ["M9", 275.0, 221.0],
-  ["M9", 275.0, 225.0],
-  ["M9", 275.0, 229.0],
-  ["M9", 375.0, 221.0],
-  ["M9", 375.0, 225.0],
-  ["M9", 375.0, 229.0],
+  ["M9", 75.28, 21.0],
+  ["M9", 75.28, 25.0],
+  ["M9", 75.28, 29.0],
+  ["M9", 175.28, 21.0],
+  ["M9", 175.28, 25.0],
+  ["M9", 175.28, 29.0],
+  ["M9", 275.28, 21.0],
+  ["M9", 275.28, 25.0],
+  ["M9", 275.28, 29.0],
+  ["M9", 375.28, 21.0],
+  ["M9", 375.28, 25.0],
+  ["M9", 375.28, 29.0],
+  ["M9", 475.28, 21.0],
+  ["M9", 475.28, 25.0],
+  ["M9", 475.28, 29.0],
+  ["M9", 75.28, 71.0],
+  ["M9", 75.28, 75.0],
+  ["M9", 75.28, 79.0],
+  ["M9", 175.28, 71.0],
+  ["M9", 175.28, 75.0],
+  ["M9", 175.28, 79.0],
+  ["M9", 275.28, 71.0],
+  ["M9", 275.28, 75.0],
+  ["M9", 275.28, 79.0],
+  ["M9", 375.28, 71.0],
+  ["M9", 375.28, 75.0],
+  ["M9", 375.28, 79.0],
+  ["M9", 475.28, 71.0],
+  ["M9", 475.28, 75.0],
+  ["M9", 475.28, 79.0],
+  ["M9", 75.28, 121.0],
+  ["M9", 75.28, 125.0],
+  ["M9", 75.28, 129.0],
+  ["M9", 175.28, 121.0],
+  ["M9", 175.28, 125.0],
+  ["M9", 175.28, 129.0],
+  ["M9", 275.28, 121.0],
+  ["M9", 275.28, 125.0],
+  ["M9", 275.28, 129.0],
+  ["M9", 375.28, 121.0],
+  ["M9", 375.28, 125.0],
+  ["M9", 375.28, 129.0],
+  ["M9", 475.28, 121.0],
+  ["M9", 475.28, 125.0],
+  ["M9", 475.28, 129.0],
+  ["M9", 75.28, 171.0],
+  ["M9", 75.28, 175.0],
+  ["M9", 75.28, 179.0],
+  ["M9", 175.28, 171.0],
+  ["M9", 175.28, 175.0],
+  ["M9", 175.28, 179.0],
+  ["M9", 275.28, 171.0],
+  ["M9", 275.28, 175.0],
+  ["M9", 275.28, 179.0],
+  ["M9", 375.28, 171.0],
+  ["M9", 375.28, 175.0],
+  ["M9", 375.28, 179.0],
+  ["M9", 475.28, 171.0],
+  ["M9", 475.28, 175.0],
+  ["M9", 475.28, 179.0],
+  ["M9", 75.28, 221.0],
+  ["M9", 75.28, 225.0],
+  ["M9", 75.28, 229.0],
+  ["M9", 175.28, 221.0],
+  ["M9", 175.28, 225.0],
+  ["M9", 175.28, 229.0],
+  ["M9", 275.28, 221.0],
+  ["M9", 275.28, 225.0],
+  ["M9", 275.28, 229.0],
+  ["M9", 375.28, 221.0],
+  ["M9", 375.28, 225.0],
+  ["M9", 375.28, 229.0],
+  ["M9", 475.28, 221.0],
+  ["M9", 475.28, 225.0],
+  ["M9", 475.28, 229.0],
+  ["M9", 75.28, 271.0],
+  ["M9", 75.28, 275.0],
+  ["M9", 75.28, 279.0],
+  ["M9", 175.28, 271.0],
+  ["M9", 175.28, 275.0],
+  ["M9", 175.28, 279.0],
+  ["M9", 275.28, 271.0],
+  ["M9", 275.28, 275.0],
+  ["M9", 275.28, 279.0],
+  ["M9", 375.28, 271.0],
+  ["M9", 375.28, 275.0],
+  ["M9", 375.28, 279.0],
+  ["M9", 475.28, 271.0],
+  ["M9", 475.28, 275.0],
+  ["M9", 475.28, 279.0],
 ]
 # End of bump feed points

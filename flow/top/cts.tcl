@@ -386,8 +386,13 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
-# Hold the trunks and every delay cell against repair
-set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
+# Hold the trunks and every delay cell against repair, and let the legalizer settle them
+# A cell put on the nearest free site can still crowd a neighbour's pins, which the router
+# then cannot reach.
+set_dont_touch [get_cells [concat $trunk_cells $delay_cells $chain_cells]]
+foreach name [concat $trunk_cells $delay_cells $chain_cells] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 puts "Tap trim: $trim_total delay cells over [llength $taps] taps"
 
 # Report the latencies at the tiles, the PHYs, the taps and the top's registers
