@@ -50,3 +50,21 @@ figure of -27.7 ps, no router violation, 31,260 cells and 6,327.3 um2 (61.3% of 
      - 6,327.3
      - 0.0
      - -27.7
+
+Whole sign-off of run 06
+------------------------
+
+``signoff run signoff/noc_tile.toml`` on run 06 gave SIGNOFF FAIL. Slack (setup +7.0 ps, hold
++7.0 ps), electrical, clocks, corners, parasitics, sdc, constrained, exceptions, routing,
+placement, grid, drc and lvs passed. These failed:
+
+* rtl and equiv, item clocks: 8,246 of 11,315 registers' clocks differ from the RTL, and 8,427 of
+  11,543 from the synthesized netlist. The scan stitch moves clock gates and flops between the four
+  group muxes by location, and the check compares clock sources with only scan_en held.
+* crossings: four reset-synchronizer outputs reach the pointer-reset synchronizers of the other
+  domain without a ``[[crossing]]`` entry.
+* structure: cfg_rec_data[63:61] are constant and not listed under ``[[allow]]``.
+* gatesim, coverage, mutants, power and ir: the bench stops at cycle 35 on the RTL and on both
+  netlists (``chiplet holds 13 slot credits on VC0, above LOCAL_DEPTH``), so no activity was
+  measured. bench reports stale pending rows. goals has no bench_vc_stream_pct for that reason,
+  and record has no row in runs/signoff.csv.

@@ -6,6 +6,9 @@ open_stage $results/scan_stitch.odb
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
+# Buffer every port
+buffer_ports -inputs -outputs
+
 # Buffer scan enable, test mode and the long nets
 set_opt_config -default_max_fanout 32
 repair_design
