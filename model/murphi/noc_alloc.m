@@ -14,6 +14,8 @@ const
   NONE: VCS;
   LOOP: 5;
   WAIT_LIMIT: 24;
+  WATCH_INPUT: 0;
+  WATCH_VC: 0;
 
   -- arrival choices at one input: none, or (VC, new packet kind, route)
   CHOICES: 1 + VCS * 4;
@@ -67,8 +69,7 @@ var
   up_credit: array[in_t] of array[vc_t] of count_t;
   up_open: array[in_t] of array[vc_t] of boolean;
 
-  -- Cycles that the front flit of input 0 VC 0 has waited. The arbiters
-  -- rotate, so the other input VCs are the same case with the pointers moved.
+  -- cycles that the front flit of the watched input VC has waited
   waited: wait_t;
 
 function is_head(k: kind_t): boolean;
@@ -108,35 +109,37 @@ begin
   return o;
 end;
 
--- Upstream sends the rest of an open packet whenever it holds a credit for
--- it, as the neighbouring router does. Without this a packet held open
--- upstream blocks its output VC for ever.
-function must_continue(i: in_t): boolean;
-begin
-  return exists v: vc_t do up_open[i][v] & up_credit[i][v] > 0 end;
-end;
-
--- Input 0 sends on VC 0 only and input 2 on VC 1 only, so that each output
--- VC has two inputs to choose from and input 1 alone arbitrates between VCs.
+-- Traffic. Input 0 sends on VC 0 and input 2 on VC 1, both to output 0;
+-- input 1 sends on both VCs to either output. Output 0 then has three
+-- inputs to choose from, each of its VCs has two, and input 1 alone
+-- arbitrates between VCs. Every input sends whenever it holds a credit, and
+-- the rest of an open packet goes before a new packet, as the neighbouring
+-- router would send it.
 function uses_vc(i: in_t; v: vc_t): boolean;
 begin
   return (i != 0 | v = 0) & (i != 2 | v = 1);
+end;
+
+function must_continue(i: in_t): boolean;
+begin
+  return exists v: vc_t do up_open[i][v] & up_credit[i][v] > 0 end;
 end;
 
 function arrival_ok(i: in_t; c: choice_t): boolean;
 var v: vc_t;
 begin
   if c = 0 then
-    return !must_continue(i);
+    return !exists v: vc_t do uses_vc(i, v) & up_credit[i][v] > 0 end;
   end;
   v := (c - 1) / 4;
   if !uses_vc(i, v) | up_credit[i][v] = 0 then
     return false;
   end;
-
-  -- an open packet continues with the only choice of its VC
   if up_open[i][v] then
     return (c - 1) % 4 = 0;
+  end;
+  if i != 1 & (c - 1) % 2 = 1 then
+    return false;
   end;
   return !must_continue(i);
 end;
@@ -298,7 +301,7 @@ ruleset a0: choice_t; a1: choice_t; a2: choice_t do
     arrive(2, a2);
 
     -- waiting time of the watched front flit
-    if granted[0][0] | buf[0][0].count = 0 then
+    if granted[WATCH_INPUT][WATCH_VC] | buf[WATCH_INPUT][WATCH_VC].count = 0 then
       waited := 0;
     else
       assert waited < WAIT_LIMIT "input VC starved";
