@@ -68,6 +68,13 @@ modes = ["func"]
 reason = "each reset pin is synchronized into both clock domains by noc_reset_sync and noc_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_chiplet_reset.second_stage", "u_chiplet_reset_at_fabric.second_stage", "u_fabric_reset.second_stage",
+        "u_fabric_reset_at_chiplet.second_stage"]
+modes = ["func"]
+reason = "each domain's synchronized reset tells the other side's pointer-reset logic, through a two-flop noc_sync, that the far side is in reset"
+
+[[crossing]]
 scheme = "other"
 from = ["fab_rst_n", "cpl_rst_n"]
 modes = ["shift"]
@@ -90,7 +97,13 @@ reason = "tied to the tile's coordinates at the top, so it never changes while a
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after the first global placement"
+reason = "scan flops are swapped in and the chains stitched by location after the first global placement, which moves registers between the four group clock muxes; in functional mode test_mode is low and every mux passes fab_clk"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["cfg_rec_data[61]", "cfg_rec_data[62]", "cfg_rec_data[63]"]
+reason = "the record's tile field is filled in by the top's log merge, so the tile drives it low"
