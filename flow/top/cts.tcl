@@ -382,6 +382,7 @@ foreach pass {1 2} {
     puts "Tap $name, pass $pass: $count delay cells, registers at [format %.1f [tap_mean $tap]] ps"
     incr trim_total $count
   }
+  adopt_channel_cells
   detailed_placement
   estimate_parasitics -placement
 }
@@ -430,6 +431,7 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+adopt_channel_cells
 detailed_placement
 
 save_stage cts

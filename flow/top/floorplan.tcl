@@ -76,7 +76,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_wi
 # Hold a group of instances inside a box
 # The box shrinks onto whole rows and sites, since the legalizer leaves a cell in a row that
 # the box only cuts.
-proc fence {name patterns box} {
+proc fence {name patterns box {type INCLUSIVE}} {
   global margin
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -86,7 +86,7 @@ proc fence {name patterns box} {
   set y0 [expr {$margin + ceil(($y0 - $margin) / 0.27 - 1e-6) * 0.27}]
   set y1 [expr {$margin + floor(($y1 - $margin) / 0.27 + 1e-6) * 0.27}]
   odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
-  $region setRegionType INCLUSIVE
+  $region setRegionType $type
   set count 0
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} {
@@ -106,28 +106,31 @@ proc fence {name patterns box} {
   puts "Fence $name: $count cells"
 }
 
-# Fence the east and west link registers in the vertical channels
+# Mark the east and west link registers' channels
+# The channel regions only suggest: an inclusive region's rows take no other cell, and the
+# legalizer then pushed every inverter and repair buffer on a link out to the die's edge.
+# Global placement sets each link register level with its pins instead.
 for {set y 0} {$y < 2} {incr y} {
   for {set x 0} {$x < 3} {incr x} {
     lassign $tile_origin($x,$y) tile_x tile_y
     set box [list [expr {$tile_x + $tile_side}] $tile_y [expr {$tile_x + $tile_side + $channel}] [expr {$tile_y + $tile_side}]]
-    fence link_h_x${x}_y$y u_link_h_x${x}_y${y}_*/* $box
+    fence link_h_x${x}_y$y u_link_h_x${x}_y${y}_*/* $box SUGGESTED
   }
 }
 
-# Fence the north and south link registers in the middle channel
+# Mark the north and south link registers' channel
 for {set x 0} {$x < 4} {incr x} {
   lassign $tile_origin($x,0) tile_x tile_y
   set box [list $tile_x [expr {$tile_y + $tile_side}] [expr {$tile_x + $tile_side}] [expr {$tile_y + $tile_side + $channel}]]
-  fence link_v_x$x u_link_v_x${x}_*/* $box
+  fence link_v_x$x u_link_v_x${x}_*/* $box SUGGESTED
 }
 
-# Fence the south row's relay registers where the middle channels cross
+# Mark the south row's relay registers where the middle channels cross
 # They feed the four south tiles' configuration ports, which face the middle channel.
 lassign $tile_origin(1,0) tile_x tile_y
 set relay_box [list [expr {$tile_x + $tile_side}] [expr {$tile_y + $tile_side}] \
   [expr {$tile_x + $tile_side + $channel}] [expr {$tile_y + $tile_side + $channel}]]
-fence relay {u_control/relay_* u_control/u_relay_gate/*} $relay_box
+fence relay {u_control/relay_* u_control/u_relay_gate/*} $relay_box SUGGESTED
 
 # Fence the control block and test controller in the north strip
 # One fence holds both, since the legalizer gives a row to one region alone.

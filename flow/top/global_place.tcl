@@ -8,4 +8,59 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Place for timing within the fences
 global_placement -timing_driven -density 0.60
 
+# Move each link register level with the tile pin that drives it
+# The placer pulled whole links 30 to 50 um up their channels, toward the scan enable and clock
+# ports, so that each register drove a long wire back to its neighbour's pin. The two tiles'
+# pins of one link face each other, so the driving pin's place along the channel serves both.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_link_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] x y
+    set half_height [expr {[[$inst getMaster] getHeight] / 2}]
+    if {[string match u_link_h_* [$inst getName]]} {
+      $inst setLocation $x [expr {$pin_y - $half_height}]
+    } else {
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+    }
+    incr moved
+    break
+  }
+}
+
+# Bring each link register's output inverter beside it
+# Synthesis leaves an inverter after each register's QN outside the fence, and the placer had
+# left some of them at the far side of a tile.
+set followers 0
+foreach inst [$block getInsts] {
+  if {![string match u_link_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    set follower [$iterm getInst]
+    if {[$follower getRegion] ne "NULL" || [[$follower getMaster] isBlock] || ![$iterm isInputSignal]} {
+      continue
+    }
+    $follower setLocation $x $y
+    incr followers
+  }
+}
+puts "Link registers moved level with their driving pins: $moved, with $followers output cells"
+
 save_stage global_place

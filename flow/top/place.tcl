@@ -10,9 +10,10 @@ estimate_parasitics -placement
 set_opt_config -default_max_fanout 32
 repair_design
 
-# Spread the new buffers inside their fences, then legalize
-# Repair puts a buffer beside its driver, which can leave it just outside the driver's fence.
-global_placement -incremental -density 0.60
+# Legalize the new buffers where repair put them
+# An incremental global placement here counted the tiles' halos against the channels' bins
+# and pushed link cells out of the channels to the die's edge, 60 to 120 um from their pins.
+adopt_channel_cells
 detailed_placement -report_file_name $reports/place_failed.rpt
 improve_placement
 

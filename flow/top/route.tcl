@@ -13,6 +13,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+adopt_channel_cells
 detailed_placement
 global_route -end_incremental
 

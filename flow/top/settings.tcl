@@ -5,3 +5,39 @@ source $::env(FLOW_DIR)/settings.tcl
 # Views of the tile and the PHY
 set macro_libs(slow) [list $::env(TILE_RESULTS)/views/noc_tile_slow.lib $::env(PHY_LIB_SLOW)]
 set macro_libs(fast) [list $::env(TILE_RESULTS)/views/noc_tile_fast.lib $::env(PHY_LIB_FAST)]
+
+# Estimate the top's wires on M5
+# Its nets run tens to hundreds of microns on M4 to M7; the platform's mixed value, fitted to
+# small blocks, made those wires about three times slower than routed and stopped repair early.
+proc apply_timing_settings {} {
+  global platform dont_use_cells
+  source $platform/setRC.tcl
+  set_wire_rc -signal -layer M5
+  set_dont_use $dont_use_cells
+}
+
+# Let the cells that stand in a channel's region join it
+# The legalizer keeps a region's rows for its members, so an inverter or buffer placed beside a
+# link register would otherwise be moved out of the channel. Run before each legalization.
+proc adopt_channel_cells {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "control"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getRegion] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+        incr adopted
+      }
+    }
+  }
+  puts "Channel regions: $adopted cells joined"
+}
