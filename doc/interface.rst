@@ -535,7 +535,9 @@ AHB registers
 The slave runs on ``fab_clk``. A transfer starts when ``ahb_hsel``, ``ahb_hready``
 and ``ahb_htrans[1]`` are 1 at the end of its address phase. A write takes
 ``ahb_hwdata`` in the following cycle (the data phase), and a read returns
-``ahb_hrdata`` in that cycle. ``ahb_haddr[1:0]`` is not decoded.
+``ahb_hrdata`` in that cycle. ``ahb_haddr[1:0]`` is not decoded. The slave
+registers the address phase, with a read's register already decoded, and drives
+``ahb_hrdata`` in the data phase from the selected register, with no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +629,7 @@ When requests meet
        cycles of entering its tile's record register. The others stay in their tiles' record registers, and
        denials there meanwhile are counted as lost at the tile.
    * - An AHB read of the log while a record arrives
-     - The read returns the log as it stood in its address phase, and a LOG_HI
+     - The read returns the log as it stands in its data phase, and a LOG_HI
        read pops at the end of that phase. The arriving record is stored at the
        same edge and is visible to later reads. It is stored if the log is not
        full or is popped in that cycle, and otherwise dropped and counted in LOST.

@@ -51,46 +51,56 @@ module noc_control (
   // AHB address phase
 
   logic        transfer;
-  logic        policy_hit;
-  logic        policy_all_hit;
   logic        register_hit;
-  logic        ctrl_sel;
-  logic        status_sel;
-  logic        lost_sel;
-  logic        epoch_sel;
-  logic        log_lo_sel;
-  logic        log_hi_sel;
-  logic        read_now;
-  logic        write_now;
+  logic [5:0]  register_select;
+  logic        data_write;
+  logic [15:2] data_address;
+  logic [5:0]  read_select;
 
-  // Decode the word address
+  // Decode the register word of a read
+  // Bits are CTRL, STATUS, LOST, EPOCH_PERIOD, LOG_LO and LOG_HI.
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign read_now = transfer && !ahb_hwrite;
-  assign write_now = transfer && ahb_hwrite;
-
-  assign policy_hit = ahb_haddr[15:12] == 4'h0;
-  assign policy_all_hit = ahb_haddr[15:9] == 7'h08;
   assign register_hit = ahb_haddr[15:5] == 11'h100;
 
-  assign ctrl_sel = register_hit && ahb_haddr[4:2] == 3'd0;
-  assign status_sel = register_hit && ahb_haddr[4:2] == 3'd1;
-  assign lost_sel = register_hit && ahb_haddr[4:2] == 3'd2;
-  assign epoch_sel = register_hit && ahb_haddr[4:2] == 3'd3;
-  assign log_lo_sel = register_hit && ahb_haddr[4:2] == 3'd4;
-  assign log_hi_sel = register_hit && ahb_haddr[4:2] == 3'd5;
-
-  logic [7:0] policy_select;
-
-  // Choose one tile or all
   always_comb begin
-    policy_select = '0;
-    if (write_now && policy_hit) begin
-      policy_select[ahb_haddr[11:9]] = 1'b1;
-    end
-    if (write_now && policy_all_hit) begin
-      policy_select = '1;
+    register_select = '0;
+    if (register_hit && ahb_haddr[4:2] <= 3'd5) begin
+      register_select[ahb_haddr[4:2]] = 1'b1;
     end
   end
+
+  // Hold the address phase for the data phase
+  // The AHB-Lite inputs meet a register within a few gates, and the read multiplexer runs
+  // from registered selects.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_write <= 1'b0;
+      data_address <= '0;
+      read_select <= '0;
+    end else begin
+      data_write <= transfer && ahb_hwrite;
+      data_address <= ahb_haddr[15:2];
+      read_select <= transfer && !ahb_hwrite ? register_select : '0;
+    end
+  end
+
+  // AHB data phase
+
+  logic        policy_hit;
+  logic        policy_all_hit;
+  logic        data_register_hit;
+  logic        ctrl_sel;
+  logic        lost_sel;
+  logic        epoch_sel;
+
+  // Decode the word address of a write
+  assign policy_hit = data_address[15:12] == 4'h0;
+  assign policy_all_hit = data_address[15:9] == 7'h08;
+  assign data_register_hit = data_address[15:5] == 11'h100;
+
+  assign ctrl_sel = data_register_hit && data_address[4:2] == 3'd0;
+  assign lost_sel = data_register_hit && data_address[4:2] == 3'd2;
+  assign epoch_sel = data_register_hit && data_address[4:2] == 3'd3;
 
   logic [7:0] pending_policy;
   logic [6:0] pending_word;
@@ -98,22 +108,21 @@ module noc_control (
   logic       pending_lost;
   logic       pending_epoch;
 
-  // Hold the write target for the data phase
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_policy <= '0;
-      pending_word <= '0;
-      pending_ctrl <= 1'b0;
-      pending_lost <= 1'b0;
-      pending_epoch <= 1'b0;
-    end else begin
-      pending_policy <= policy_select;
-      pending_word <= ahb_haddr[8:2];
-      pending_ctrl <= write_now && ctrl_sel;
-      pending_lost <= write_now && lost_sel;
-      pending_epoch <= write_now && epoch_sel;
+  // Choose one tile or all
+  always_comb begin
+    pending_policy = '0;
+    if (data_write && policy_hit) begin
+      pending_policy[data_address[11:9]] = 1'b1;
+    end
+    if (data_write && policy_all_hit) begin
+      pending_policy = '1;
     end
   end
+
+  assign pending_word = data_address[8:2];
+  assign pending_ctrl = data_write && ctrl_sel;
+  assign pending_lost = data_write && lost_sel;
+  assign pending_epoch = data_write && epoch_sel;
 
   // Policy fan-out
 
@@ -294,7 +303,7 @@ module noc_control (
   // Store unless full, or full and popped in the same cycle
   assign log_empty = log_count == '0;
   assign log_full = log_count == 5'(LOG_DEPTH);
-  assign log_pop = read_now && log_hi_sel && !log_empty;
+  assign log_pop = read_select[5] && !log_empty;
   assign log_store = capture_valid && (!log_full || log_pop);
   assign log_drop = capture_valid && !log_store;
 
@@ -334,9 +343,24 @@ module noc_control (
   end
 
   logic [63:0] oldest;
+  logic [4:0]  count_after_pop;
+  logic [4:0]  count_next;
 
-  // Read the oldest record, 0 when empty
-  assign oldest = log_empty ? '0 : entry[log_head];
+  // Keep the oldest record in a register, 0 when empty
+  // It is loaded with what the log's head will hold after this cycle's pop and store, so that
+  // the read multiplexer in the data phase starts from registers alone.
+  assign count_after_pop = log_count - 5'(log_pop);
+  assign count_next = count_after_pop + 5'(log_store);
+
+  always_ff @(posedge clk) begin
+    if (rst || count_next == '0) begin
+      oldest <= '0;
+    end else if (count_after_pop == '0) begin
+      oldest <= capture_record;
+    end else begin
+      oldest <= entry[log_head + 4'(log_pop)];
+    end
+  end
 
   // Lost count
 
@@ -390,39 +414,14 @@ module noc_control (
 
   // Read data
 
-  logic [31:0] read_data;
-
-  // Select the read word, seeing a write still in its data phase
-  always_comb begin
-    read_data = '0;
-    if (ctrl_sel) begin
-      read_data[0] = pending_ctrl ? ahb_hwdata[0] : irq_enable;
-    end
-    if (status_sel) begin
-      read_data[4:0] = log_count;
-    end
-    if (lost_sel) begin
-      read_data = pending_lost ? '0 : lost;
-    end
-    if (epoch_sel) begin
-      read_data = pending_epoch ? ahb_hwdata : epoch_period;
-    end
-    if (log_lo_sel) begin
-      read_data = oldest[31:0];
-    end
-    if (log_hi_sel) begin
-      read_data = oldest[63:32];
-    end
-  end
-
-  // Drive the word through the data phase, and 0 after any other transfer
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ahb_hrdata <= '0;
-    end else begin
-      ahb_hrdata <= read_now ? read_data : '0;
-    end
-  end
+  // Drive the selected word in the data phase, and 0 in any other
+  // A write in the previous data phase has already reached its register.
+  assign ahb_hrdata = ({32{read_select[0]}} & {31'b0, irq_enable})
+                    | ({32{read_select[1]}} & {27'b0, log_count})
+                    | ({32{read_select[2]}} & lost)
+                    | ({32{read_select[3]}} & epoch_period)
+                    | ({32{read_select[4]}} & oldest[31:0])
+                    | ({32{read_select[5]}} & oldest[63:32]);
 
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
