@@ -218,6 +218,25 @@ proc toward_pins {chain} {
   return $chain
 }
 
+# Fold each chain so that it ends beside its start
+# Even places lead away from the pins and odd places come back, so both the first and the
+# last flop stand at the chain's end nearer the north edge. The scan output then leaves the
+# tile within the budget that the top gives it.
+proc fold {chain} {
+  set out {}
+  set back {}
+  set index 0
+  foreach flop $chain {
+    if {$index % 2 == 0} {
+      lappend out $flop
+    } else {
+      set back [linsert $back 0 $flop]
+    }
+    incr index
+  }
+  return [concat $out $back]
+}
+
 # Stitch each chain from its scan input to its scan output
 set report [open $reports/scan_chains.rpt w]
 set order [open $reports/scan_chains.tsv w]
@@ -226,7 +245,7 @@ puts $order "chain\tposition\tgroup\tdomain\tflop\tx\ty"
 set chain_index 0
 foreach planned $chain_plan {
   lassign $planned group domain chain
-  set chain [move_off_end [toward_pins $chain] $sync_first_stage]
+  set chain [move_off_end [fold [toward_pins $chain]] $sync_first_stage]
   if {[llength $chain] > $chain_limit} {
     error "chain $chain_index holds [llength $chain] flops, over $chain_limit"
   }
