@@ -8,6 +8,7 @@ from pathlib import Path
 
 CHECK = "scan_chains"
 SCAN_MASTER = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
+STAGE_MASTER = re.compile(r"^DFF[HL]QNx\d_ASAP7_75t_\w+$")
 PASS_THROUGH = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 
 
@@ -151,19 +152,23 @@ def check_chains(order_path, summary_path, def_path, chains_per_group=6, groups=
                 faults.append(f"{flop} is on chains {on_chains[flop]} and {index}")
             on_chains[flop] = index
     scan_flops = {name for name, master in masters.items() if SCAN_MASTER.match(master)}
+    stages = {chain["flops"][-1] for chain in chains.values()
+              if chain["flops"] and STAGE_MASTER.match(masters.get(chain["flops"][-1], ""))}
     for flop in sorted(scan_flops - set(on_chains))[:20]:
         faults.append(f"scan flop {flop} is on no chain")
-    for flop in sorted(set(on_chains) - scan_flops)[:20]:
+    for flop in sorted(set(on_chains) - scan_flops - stages)[:20]:
         faults.append(f"{flop} is on chain {on_chains[flop]} but is no scan flop in the layout")
-    print(f"{CHECK}: {len(scan_flops)} scan flops in the layout, {len(on_chains)} on chains")
+    print(f"{CHECK}: {len(scan_flops)} scan flops in the layout, {len(on_chains)} on chains, "
+          f"{len(stages)} of them output stages")
 
     # Wiring from each scan input through the chain to its scan output
     for index, chain in sorted(chains.items()):
         port = first_port + index
         source = pin_net.get(("PIN", f"scan_in[{port}]"))
         for flop in chain["flops"]:
-            if source is None or (flop, "SI") not in follow(source, net_ends, pin_net, masters):
-                faults.append(f"chain {index}: {flop}/SI is not wired to the stage before it")
+            data_pin = "D" if flop in stages else "SI"
+            if source is None or (flop, data_pin) not in follow(source, net_ends, pin_net, masters):
+                faults.append(f"chain {index}: {flop}/{data_pin} is not wired to the stage before it")
                 break
             source = pin_net.get((flop, "QN"))
         else:

@@ -9,6 +9,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+STAGE_FLOP = re.compile(r"^\s*(DFF[HL]QN\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([\w$]+)\s*;", re.M)
 
 
@@ -92,7 +93,10 @@ def main():
     report_flops = [flop.replace("\\", "") for _, _, _, flops in table for flop in flops]
     if len(set(report_flops)) != len(report_flops):
         fail("a flop stands in the chain report twice")
-    missing = set(report_flops) - netlist_flops
+    # A chain may end on a plain output stage beside its pin
+    stage_flops = {name.replace("\\", "") for _, name in STAGE_FLOP.findall(module)}
+    last_flops = {flops[-1].replace("\\", "") for _, _, _, flops in table}
+    missing = set(report_flops) - netlist_flops - (stage_flops & last_flops)
     unchained = netlist_flops - set(report_flops)
     if missing or unchained:
         for name in sorted(missing)[:5]:

@@ -7,7 +7,11 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
 # Buffer every port
-buffer_ports -inputs -outputs
+# Outputs drive the top's channel and M7 wires, so they get a stronger buffer than the inputs,
+# held against later downsizing, since the tile's own port budgets ask nothing of them.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
+set_dont_touch [get_cells output*]
 
 # Buffer scan enable, test mode and the long nets
 set_opt_config -default_max_fanout 32

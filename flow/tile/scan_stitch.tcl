@@ -22,7 +22,10 @@ foreach mux [clock_muxes fab_clk] {
 }
 foreach mux [clock_muxes cpl_clk] {
   set root_domain([[lindex $mux 0] getName]) chiplet
+  set chiplet_net [[[lindex $mux 0] findITerm Y] getNet]
 }
+set db [ord::get_db]
+set stage_master DFFHQNx3_ASAP7_75t_R
 
 # Trace a clock pin back through buffers to a gate or a mux
 proc clock_source {iterm} {
@@ -272,12 +275,30 @@ foreach planned $chain_plan {
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
+
+  # End the chain on an output stage beside its pin
+  # The top's scan output budget leaves the tile too little time for a wire from deep inside
+  # it. The stage runs on the chain's own clock and adds one bit to the chain.
+  set stage_name "scan_out_stage_$chain_index"
+  set stage [odb::dbInst_create $block [$db findMaster $stage_master] $stage_name]
+  [$stage findITerm CLK] connect [expr {$domain eq "chiplet" ? $chiplet_net : $group_net($group)}]
+  [$stage findITerm D] connect $net
+  set stage_net [odb::dbNet_create $block "scan_out_stage_${chain_index}_q"]
+  [$stage findITerm QN] connect $stage_net
+  $scan_out connect $stage_net
+  set pin_box [$scan_out getBBox]
+  set stage_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set stage_y [expr {[$pin_box yMin] - [[$stage getMaster] getHeight]}]
+  $stage setLocation $stage_x $stage_y
+  $stage setPlacementStatus PLACED
+  puts $order "$chain_index\t$position\t$group\t$domain\t$stage_name\t[ord::dbu_to_microns $stage_x]\t[ord::dbu_to_microns $stage_y]"
+  lappend chain [list $stage_name]
+
   puts $report [format "%-6d %-6d %-8s %-7d %-50s %s" $chain_index $group $domain [llength $chain] \
     [lindex $chain 0 0] [lindex $chain end 0]]
   incr chain_index

@@ -169,10 +169,19 @@ proc port_bits {patterns} {
 
 # Place each tile's scan ports above its column
 # Tile N's chains follow on from bit N times the tile's chain count, and the top's own eight
-# come last. Both rows of a column share one half of its edge, the half away from the middle,
-# which holds the control ports and the clock.
+# come last. Both rows of a column share a span centred over the tiles' scan pins, so that a
+# south tile's scan output runs straight up across the north tile.
 set own_chains 8
 set tile_chains [expr {([llength [get_ports scan_in*]] - $own_chains) / 8}]
+set scan_span 40.0
+set scan_pin_centre 0.0
+foreach mterm [[$db findMaster noc_tile] getMTerms] {
+  if {[string match scan_in* [$mterm getName]] || [string match scan_out* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set scan_pin_centre [expr {$scan_pin_centre + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  }
+}
+set scan_pin_centre [expr {$scan_pin_centre / (2 * $tile_chains)}]
 for {set x 0} {$x < 4} {incr x} {
   set ports {}
   foreach tile [list $x [expr {$x + 4}]] {
@@ -182,11 +191,8 @@ for {set x 0} {$x < 4} {incr x} {
     }
   }
   lassign $tile_origin($x,1) tile_x tile_y
-  if {$x < 2} {
-    place_north_pins $ports [expr {$tile_x + 2.0}] [expr {$tile_x + $tile_half - 4.0}]
-  } else {
-    place_north_pins $ports [expr {$tile_x + $tile_half + 4.0}] [expr {$tile_x + $tile_side - 2.0}]
-  }
+  place_north_pins $ports [expr {$tile_x + $scan_pin_centre - $scan_span / 2.0}] \
+    [expr {$tile_x + $scan_pin_centre + $scan_span / 2.0}]
 }
 
 # Place the control ports over the middle, either side of the clock
@@ -194,12 +200,15 @@ set control_ports [port_bits {ahb_* irq_violation fab_rst_n test_mode scan_en sh
 for {set bit [expr {8 * $tile_chains}]} {$bit < 8 * $tile_chains + $own_chains} {incr bit} {
   lappend control_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
+# They take what the scan spans of columns 1 and 2 leave free.
 set middle [expr {$die_width / 2.0}]
 lassign $tile_origin(1,1) west_x tile_y
 lassign $tile_origin(2,1) east_x tile_y
+set control_west [expr {$west_x + $scan_pin_centre + $scan_span / 2.0 + 2.0}]
+set control_east [expr {$east_x + $scan_pin_centre - $scan_span / 2.0 - 2.0}]
 set half_count [expr {[llength $control_ports] / 2}]
-place_north_pins [lrange $control_ports 0 [expr {$half_count - 1}]] [expr {$west_x + $tile_half}] [expr {$middle - 1.0}]
-place_north_pins [lrange $control_ports $half_count end] [expr {$middle + 1.0}] [expr {$east_x + $tile_half}]
+place_north_pins [lrange $control_ports 0 [expr {$half_count - 1}]] $control_west [expr {$middle - 1.0}]
+place_north_pins [lrange $control_ports $half_count end] [expr {$middle + 1.0}] $control_east
 place_north_pins fab_clk [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 
 # Place each chiplet's ports over its PHY on M7
