@@ -70,7 +70,7 @@ set m7_strap_offset 2.5
 # Both corners stay loaded, so that repair sees setup at SS and hold at FF; the views are
 # written one corner a session elsewhere. Behind the clock tree the port delays count from
 # the tree's mean arrival.
-proc open_stage {odb {tree_built 0}} {
+proc open_stage {odb {tree_built 0} {sdc ""}} {
   global lib_files macro_libs
   define_corners slow fast
   foreach corner {slow fast} {
@@ -85,7 +85,7 @@ proc open_stage {odb {tree_built 0}} {
   }
   read_db $odb
   set ::clock_tree_built $tree_built
-  read_sdc $::env(SDC_FILE)
+  read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }

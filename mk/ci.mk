@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-# Stage that each level reaches in CI: the top runs through placement until it first routes clean
+# Stage that each level reaches in CI: both route in full
 CI_TILE_STAGE ?= finish
-CI_TOP_STAGE ?= place
+CI_TOP_STAGE ?= finish
 
 .PHONY: ci ci-function ci-flow ci-early ci-logic ci-checks
 
@@ -32,10 +32,10 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/noc_tile.toml --early $(BUILD)/tile/place.def --out $(CI_OUT)/tile_early
 	$(SIGNOFF) run signoff/noc_top.toml --early $(BUILD)/top/place.def --out $(CI_OUT)/top_early
 
-# Prove the last tile netlist equal to the RTL and hold the layout to its targets
+# Prove each level's last netlist equal to the RTL and hold the layout to its targets
 ci-logic: ci-flow
 	@echo "ci: equivalence, four-state run, floorplan and chain checks"
-	$(MAKE) equiv-tile xprop check-floorplan
+	$(MAKE) equiv-tile equiv-top xprop check-floorplan
 
 # Show every own check failing on its bad input
 ci-checks:

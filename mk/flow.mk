@@ -24,7 +24,7 @@ PHY_LIB_SLOW := views/d2d_phy_ss.lib
 PHY_LIB_FAST := views/d2d_phy_ff.lib
 
 TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route finish
-TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route finish
+TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_func finish
 
 .PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture \
         check-floorplan check-floorplan-bad FORCE
@@ -84,6 +84,7 @@ $(TILE_BUILD)/%.odb: export RESULTS := $(abspath $(TILE_BUILD))
 $(TILE_BUILD)/%.odb: export SDC_FILE := $(abspath $(TILE_SDC))
 $(TOP_BUILD)/%.odb: export RESULTS := $(abspath $(TOP_BUILD))
 $(TOP_BUILD)/%.odb: export SDC_FILE := $(abspath $(TOP_SDC))
+$(TOP_BUILD)/%.odb: export SHIFT_SDC_FILE := $(abspath constraints/noc_top_shift.sdc)
 $(TOP_BUILD)/%.odb: export TILE_RESULTS := $(abspath $(TILE_BUILD))
 $(TOP_BUILD)/%.odb: export PHY_LEF := $(abspath $(PHY_LEF))
 $(TOP_BUILD)/%.odb: export PHY_LIB_SLOW := $(abspath $(PHY_LIB_SLOW))
@@ -112,7 +113,7 @@ TILE_VIEWS := $(TILE_BUILD)/views/noc_tile.lef $(TILE_BUILD)/views/noc_tile_slow
 
 tile-views: $(TILE_VIEWS)
 
-$(call layout_chain,top,$(TOP_STAGES),$(TOP_BUILD)/synth/noc_top.v,$(TOP_SDC) flow/top/settings.tcl \
+$(call layout_chain,top,$(TOP_STAGES),$(TOP_BUILD)/synth/noc_top.v,$(TOP_SDC) constraints/noc_top_shift.sdc flow/top/settings.tcl \
   $(TILE_VIEWS) $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_FAST) $(LAYOUT_TOOL_TOP))
 
 # The PHY is a black box with no layout of its own

@@ -47,11 +47,6 @@ modes = ["func", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-[[timing.analog_port]]
-name = ["cpl*_rx_valid", "cpl*_rx_vc", "cpl*_rx_type", "cpl*_rx_data", "cpl*_rx_credit",
-        "cpl*_tx_valid", "cpl*_tx_vc", "cpl*_tx_type", "cpl*_tx_data", "cpl*_tx_credit", "cpl*_link_up"]
-reason = "bump-side pins of the die-to-die PHY, wired straight to its pins and timed by its own Liberty"
-
 # Crossings
 [[crossing]]
 scheme = "reset"

@@ -56,62 +56,76 @@ proc pin_centre {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Build fab_clk's H-tree to the eight tiles' clock pins
+# Build a clock's H-tree to the eight tiles' pins of the same name
 # The root stands under the port, one branch feeds each half of the array and one each column,
 # from the lane above the north row. Each tile pin has a last buffer of its own: the north
 # row's in the lane, the south row's in the middle channel, reached on M7 across the north tile.
-set clock_net [$block findNet fab_clk]
-set tile_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getMaster] eq [$db findMaster noc_tile] && [[$iterm getMTerm] getName] eq "fab_clk"} {
-    lappend tile_pins $iterm
-  }
-}
-if {[llength $tile_pins] != 8} {
-  error "fab_clk reaches [llength $tile_pins] tile clock pins, not 8"
-}
-set columns {}
-set north_y 0
-set south_y 1e9
-foreach iterm $tile_pins {
-  lassign [pin_centre $iterm] x y
-  lappend columns [format %.3f $x]
-  set north_y [expr {max($north_y, $y)}]
-  set south_y [expr {min($south_y, $y)}]
-}
-set columns [lsort -real -unique $columns]
-set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
-set port_x [ord::dbu_to_microns [$port_box xMin]]
-set port_y [ord::dbu_to_microns [$port_box yMin]]
-set lane_y [expr {$north_y + 6.0}]
-
-set root_net [tree_buffer $tree_buffer clock_root $clock_net $port_x [expr {$port_y - 4.0}]]
-set tree_cells [list clock_root]
-for {set half 0} {$half < 2} {incr half} {
-  set half_x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2.0}]
-  set half_net [tree_buffer $tree_buffer clock_half$half $root_net $half_x [expr {$lane_y + 6.0}]]
-  lappend tree_cells clock_half$half
-  for {set c [expr {2 * $half}]} {$c < 2 * $half + 2} {incr c} {
-    set column_x [lindex $columns $c]
-    set column_net [tree_buffer $tree_buffer clock_column$c $half_net $column_x $lane_y]
-    lappend tree_cells clock_column$c
-    foreach iterm $tile_pins {
-      lassign [pin_centre $iterm] x y
-      if {abs($x - $column_x) > 0.01} {
-        continue
-      }
-      set row [expr {$y > ($north_y + $south_y) / 2.0 ? "north" : "south"}]
-      set leaf_y [expr {$row eq "north" ? $north_y + 2.0 : $south_y + 4.0}]
-      set name clock_tile_${row}$c
-      set leaf_net [tree_buffer $tree_buffer $name $column_net $x $leaf_y]
-      lappend tree_cells $name
-      $iterm disconnect
-      $iterm connect $leaf_net
+proc build_h_tree {port prefix} {
+  global tree_buffer north_y south_y
+  set block [ord::get_db_block]
+  set clock_net [$block findNet $port]
+  set tile_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "noc_tile" && [[$iterm getMTerm] getName] eq $port} {
+      lappend tile_pins $iterm
     }
   }
+  if {[llength $tile_pins] != 8} {
+    error "$port reaches [llength $tile_pins] tile pins, not 8"
+  }
+  set columns {}
+  set north_y 0
+  set south_y 1e9
+  foreach iterm $tile_pins {
+    lassign [pin_centre $iterm] x y
+    lappend columns [format %.3f $x]
+    set north_y [expr {max($north_y, $y)}]
+    set south_y [expr {min($south_y, $y)}]
+  }
+  set columns [lsort -real -unique $columns]
+  set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+  set port_x [ord::dbu_to_microns [$port_box xMin]]
+  set port_y [ord::dbu_to_microns [$port_box yMin]]
+  set lane_y [expr {$north_y + 6.0}]
+
+  set root_net [tree_buffer $tree_buffer ${prefix}_root $clock_net $port_x [expr {$port_y - 4.0}]]
+  set cells [list ${prefix}_root]
+  for {set half 0} {$half < 2} {incr half} {
+    set half_x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2.0}]
+    set half_net [tree_buffer $tree_buffer ${prefix}_half$half $root_net $half_x [expr {$lane_y + 6.0}]]
+    lappend cells ${prefix}_half$half
+    for {set c [expr {2 * $half}]} {$c < 2 * $half + 2} {incr c} {
+      set column_x [lindex $columns $c]
+      set column_net [tree_buffer $tree_buffer ${prefix}_column$c $half_net $column_x $lane_y]
+      lappend cells ${prefix}_column$c
+      foreach iterm $tile_pins {
+        lassign [pin_centre $iterm] x y
+        if {abs($x - $column_x) > 0.01} {
+          continue
+        }
+        set row [expr {$y > ($north_y + $south_y) / 2.0 ? "north" : "south"}]
+        set leaf_y [expr {$row eq "north" ? $north_y + 2.0 : $south_y + 4.0}]
+        set name ${prefix}_tile_${row}$c
+        set leaf_net [tree_buffer $tree_buffer $name $column_net $x $leaf_y]
+        lappend cells $name
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+  }
+  set_dont_touch [get_cells $cells]
+  puts "Clock H-tree: [llength $cells] buffers from $port to [llength $tile_pins] tile pins"
+  return $cells
 }
-set_dont_touch [get_cells $tree_cells]
-puts "Clock H-tree: [llength $tree_cells] buffers from fab_clk to [llength $tile_pins] tile pins"
+
+# Build the fabric clock's tree, and one for each shift clock
+# In shift mode a tile's registers then take each edge with the top's own, as they do on
+# fab_clk; the tree builder's own trees to the tiles' shift pins had come 270 ps late.
+unset_dont_touch [get_nets shift_clk*]
+set tree_cells [build_h_tree fab_clk clock]
+foreach port {shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+  build_h_tree $port $port
+}
 # Cut each group's registers into local taps
 # A tap holds one group's registers in one fence, or the clock gates of one group, and is
 # driven from a buffer at their centre. Each tap has a repeated trunk of its own from its
@@ -243,8 +257,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {(![$master isBlock] && $pin eq "CLK" && [$iterm isInputSignal]) ||
-        ([$master getName] eq "noc_tile" && [string match shift_clk* $pin])} {
+    if {![$master isBlock] && $pin eq "CLK" && [$iterm isInputSignal]} {
       lappend register_nets [$net getName]
       break
     }

@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/top/settings.tcl
 open_stage $results/scan_swap.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Hold the shift clocks' nets for the clock tree stage
+# The functional constraints make no clock of them, so timing-driven placement and repair
+# would buffer them as data; the clock tree stage builds their trees to the tiles.
+set_dont_touch [get_nets shift_clk*]
+
 # Place for timing within the fences
 global_placement -timing_driven -density 0.60
 

@@ -6,9 +6,15 @@ open_stage $results/scan_stitch.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
-# Buffer the test nets and the long wires across the tiles
+# Buffer every port, the test nets and the long wires across the tiles
+# The slew margin keeps the scan enable tree's last nets under the limit after routing. The
+# functional constraints hold scan_en and test_mode constant, which hides their nets' slew
+# from repair, so the case analysis is lifted around it.
+buffer_ports -inputs -outputs
 set_opt_config -default_max_fanout 32
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize the new buffers where repair put them
 # An incremental global placement here counted the tiles' halos against the channels' bins
