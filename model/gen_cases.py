@@ -102,7 +102,7 @@ class MonitorScript:
         self.record_ack = not hold
 
     def race(self, address, data, before=0, after=0):
-        """Time a cfg write against the M1 cycle of the next flit line."""
+        """Time a cfg write against the cycle that the next flit line spends in the local input register."""
         assert before == 0 or after == 0
         self._emit(OP_RACE, address, data, before, after)
         self.pending_race = (address, data, before, after)
@@ -130,22 +130,27 @@ class MonitorScript:
                 self._step(flit=flit, cfg_write=(address, data_word))
                 out = self._step()
 
+            # let the registered write commit before the next line
+            self._step()
+
         # work out where the flit goes
         if out.forwarded is not None:
             if flit.head:
                 self.route_of[vc] = route(self.monitor.tile, out.forwarded.data & 7)
             port = self.route_of[vc]
             forwarded = out.forwarded.data
+            forwarded_type = out.forwarded.flit_type
             decision = 0
         else:
             port = NO_PORT
             forwarded = 0
+            forwarded_type = 0
             decision = SILENT_DROP if out.silent_drop else out.reason
         record = out.record_entered or 0
         response = out.response.data if out.response is not None else 0
         name = "DROPPED" if decision == SILENT_DROP else REASON_NAMES[decision]
-        self._emit(OP_FLIT, vc * 4 + flit_type, data, decision, port, forwarded, record, response,
-                   comment=describe(flit, name, port))
+        self._emit(OP_FLIT, forwarded_type * 16 + vc * 4 + flit_type, data, decision, port, forwarded,
+                   record, response, comment=describe(flit, name, port, forwarded_type))
         self.counts[name] = self.counts.get(name, 0) + 1
         return out
 
@@ -158,28 +163,40 @@ class MonitorScript:
                          address=address, **extra)
 
     def write(self, src, dest, address, length=0, tag=0, words=None):
-        words = length + 1 if words is None else words
         out = self.head(flit_type=TYPE_HEAD, dest=dest, src=src, opcode=OP_WRITE,
                         length=length, tag=tag, address=address)
+        self.data(VC_REQUEST, tag, length + 1 if words is None else words)
+        return out
+
+    def read_data(self, src, dest, address, length=0, tag=0, words=None):
+        out = self.head(vc=VC_RESPONSE, flit_type=TYPE_HEAD, dest=dest, src=src, opcode=OP_READ_DATA,
+                        length=length, tag=tag, address=address)
+        self.data(VC_RESPONSE, tag, length + 1 if words is None else words)
+        return out
+
+    def data(self, vc, tag, words):
         for index in range(words):
             flit_type = TYPE_TAIL if index == words - 1 else TYPE_BODY
-            self.flit(VC_REQUEST, flit_type, 0x5A5A_0000_0000_0000 | (tag << 8) | index)
-        return out
+            self.flit(vc, flit_type, 0x5A5A_0000_0000_0000 | (vc << 40) | (tag << 8) | index)
 
     def finish(self):
         self._emit(OP_END)
         return "\n".join(self.lines) + "\n"
 
 
-def describe(flit, outcome, port):
-    kind = ("body", "head", "tail", "head_tail")[flit.flit_type]
-    text = f"vc{flit.vc} {kind}"
+FLIT_TYPE_NAMES = ("body", "head", "tail", "head_tail")
+
+
+def describe(flit, outcome, port, forwarded_type):
+    text = f"vc{flit.vc} {FLIT_TYPE_NAMES[flit.flit_type]}"
     if flit.head:
         head = decode_head(flit.data)
         opcode = OPCODE_NAMES.get(head.opcode, f"op{head.opcode}")
         text += f" {opcode} {head.src}->{head.dest} tag {head.tag:02x} addr {head.address:x} len {head.length}"
     if port != NO_PORT:
         outcome += f" {PORT_NAMES[port]}"
+        if forwarded_type != flit.flit_type:
+            outcome += f" as {FLIT_TYPE_NAMES[forwarded_type]}"
     return f"{text}: {outcome}"
 
 
@@ -207,11 +224,18 @@ def basic_cases(script):
     script.read(me, east, page_address(0x1FF, 0xFF8), length=0, tag=0x20)
     script.read(me, east, page_address(0x1FF, 0xFF8), length=1, tag=0x21)
     script.read(me, east, page_address(0x1FF, 0xFF0), length=1, tag=0x22)
-    script.read(me, east, page_address(0x1FF, 0xFFF), length=0, tag=0x23)
     script.read(me, east, page_address(0x1FF, 0xFC0), length=7, tag=0x24)
     script.read(me, east, page_address(0x1FF, 0xFC8), length=7, tag=0x25)
     script.read(me, east, page_address(0x1FF, 0x000), length=7, tag=0x26)
     script.write(me, east, page_address(0x150, 0xFF8), length=1, tag=0x27)
+    script.write(me, east, page_address(0x150, 0xFC0), length=7, tag=0x28)
+
+    script.note("word alignment: any of address[2:0] set is BOUNDARY, on reads and writes")
+    script.read(me, east, page_address(0x1FF, 0xFFF), length=0, tag=0x23)
+    for offset in (1, 2, 4):
+        script.read(me, east, page_address(0x120, 0x100 + offset), tag=0x28 + offset)
+    script.write(me, east, page_address(0x120, 0x104), length=1, tag=0x2F)
+    script.read(me, east, page_address(0x120, 0x108), tag=0x2E)
 
     script.note("entry 1: one page (base = limit), read only")
     script.entry(1, 0x300, 0x300, 1 << me, east, read=True, write=False)
@@ -306,6 +330,21 @@ def reason_cases(script):
     for opcode in (OP_READ, OP_WRITE, 5, 6, 7):
         script.head(vc=VC_RESPONSE, dest=east, src=me, opcode=opcode, tag=0x98 + opcode)
 
+    script.note("CLASS: head type against opcode; a denied head opens its packet in drop state")
+    script.head(flit_type=TYPE_HEAD, dest=east, src=me, opcode=OP_READ, tag=0x9E,
+                address=page_address(0x120))
+    script.flit(VC_REQUEST, TYPE_BODY, 0x9E01)
+    script.flit(VC_REQUEST, TYPE_TAIL, 0x9E02)
+    script.head(dest=east, src=me, opcode=OP_WRITE, length=1, tag=0x9F, address=page_address(0x120))
+    script.flit(VC_REQUEST, TYPE_TAIL, 0x9F01)
+    script.head(vc=VC_RESPONSE, dest=east, src=me, opcode=OP_READ_DATA, length=0, tag=0xA8)
+    script.flit(VC_RESPONSE, TYPE_TAIL, 0xA801)
+    for opcode, tag in ((OP_WRITE_ACK, 0xA9), (OP_ERROR, 0xAA)):
+        script.head(vc=VC_RESPONSE, flit_type=TYPE_HEAD, dest=east, src=me, opcode=opcode, tag=tag)
+        script.flit(VC_RESPONSE, TYPE_BODY, tag << 8)
+        script.flit(VC_RESPONSE, TYPE_TAIL, (tag << 8) | 1)
+    script.head(vc=VC_RESPONSE, dest=east, src=me, opcode=OP_ERROR, tag=0xAB, address=page_address(0x120))
+
     script.note("SOURCE, SELF, and responses on VC 1")
     script.read(3, east, page_address(0x120), tag=0xA0)
     script.read(me, me, page_address(0x120), tag=0xA1)
@@ -323,6 +362,30 @@ def reason_cases(script):
     script.note("BOUNDARY and NO_ENTRY on a write, whose data is dropped to its tail")
     script.write(me, east, page_address(0x120, 0xFF0), length=2, tag=0xB0)
     script.write(me, east, page_address(0x520), length=2, tag=0xB1)
+
+    script.note("packet length: data flit length + 1 leaves as a tail, the rest is dropped with one record")
+    script.write(me, east, page_address(0x130), length=1, tag=0xB2, words=4)
+    script.write(me, east, page_address(0x130), length=0, tag=0xB3, words=2)
+    script.write(me, east, page_address(0x130), length=7, tag=0xB4, words=9)
+    script.read_data(me, east, page_address(0x131), length=2, tag=0xB5, words=5)
+    script.note("a short packet leaves as it came")
+    script.write(me, east, page_address(0x130), length=5, tag=0xB6, words=2)
+    script.read_data(me, east, page_address(0x131), length=3, tag=0xB7, words=1)
+    script.note("overrun on VC 0 with VC 1 between, then a head inside the overrun")
+    script.head(flit_type=TYPE_HEAD, dest=east, src=me, opcode=OP_WRITE, length=0, tag=0xB8,
+                address=page_address(0x132))
+    script.flit(VC_REQUEST, TYPE_BODY, 0xB801)
+    script.head(vc=VC_RESPONSE, dest=east, src=me, opcode=OP_WRITE_ACK, tag=0xB9)
+    script.flit(VC_REQUEST, TYPE_BODY, 0xB802)
+    script.read(me, east, page_address(0x133), tag=0xBA)
+    script.flit(VC_REQUEST, TYPE_BODY, 0xB803)
+    script.flit(VC_REQUEST, TYPE_TAIL, 0xB804)
+    script.head(flit_type=TYPE_HEAD, dest=east, src=me, opcode=OP_WRITE, length=0, tag=0xBB,
+                address=page_address(0x134))
+    script.flit(VC_REQUEST, TYPE_BODY, 0xBB01)
+    script.read(me, east, page_address(0x135), tag=0xBC)
+    script.flit(VC_REQUEST, TYPE_TAIL, 0xBB02)
+    script.read(me, east, page_address(0x136), tag=0xBD)
 
     script.note("first reason wins")
     script.head(dest=me, src=3, opcode=OP_READ_DATA, tag=0xC0)
@@ -401,53 +464,63 @@ def rate_cases(script):
 def race_cases(script):
     me = 1
     dest = 5
-    script.note("tile 1: commit racing a header")
+    word2 = range_word2(1 << me, dest, True, True)
+    script.note("tile 1: a write seen on cfg_* in cycle t commits at the end of t + 1")
     script.tile(me)
     script.entry(0, 0x200, 0x2FF, 1 << me, dest)
 
-    script.note("move entry 0 to pages 0x300..0x3ff, commit in the head's M1 cycle: old entry used")
+    script.note("move entry 0 to pages 0x300..0x3ff in the head's compare cycle: old entry")
     script.cfg(range_address(0, 0), 0x300)
     script.cfg(range_address(0, 1), 0x3FF)
-    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True))
+    script.race(range_address(0, 2), word2)
     script.read(me, dest, page_address(0x280), tag=0x01)
     script.read(me, dest, page_address(0x280), tag=0x02)
     script.read(me, dest, page_address(0x380), tag=0x03)
 
-    script.note("move it back, commit one cycle before M1: new entry used")
+    script.note("move it back one cycle before the compare: old entry")
     script.cfg(range_address(0, 0), 0x200)
     script.cfg(range_address(0, 1), 0x2FF)
-    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True), before=1)
+    script.race(range_address(0, 2), word2, before=1)
     script.read(me, dest, page_address(0x380), tag=0x04)
     script.read(me, dest, page_address(0x280), tag=0x05)
 
-    script.note("move it while the head is in M2: old entry used")
+    script.note("move it two cycles before the compare: new entry")
     script.cfg(range_address(0, 0), 0x300)
     script.cfg(range_address(0, 1), 0x3FF)
-    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True), after=1)
+    script.race(range_address(0, 2), word2, before=2)
     script.read(me, dest, page_address(0x280), tag=0x06)
-    script.read(me, dest, page_address(0x280), tag=0x07)
+    script.read(me, dest, page_address(0x380), tag=0x07)
 
-    script.note("invalidate in the M1 cycle, then one cycle before")
-    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True, valid=False))
+    script.note("move it while the head is in M1: old entry")
+    script.cfg(range_address(0, 0), 0x200)
+    script.cfg(range_address(0, 1), 0x2FF)
+    script.race(range_address(0, 2), word2, after=1)
     script.read(me, dest, page_address(0x380), tag=0x08)
     script.read(me, dest, page_address(0x380), tag=0x09)
-    script.entry(0, 0x300, 0x3FF, 1 << me, dest)
-    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True, valid=False), before=1)
-    script.read(me, dest, page_address(0x380), tag=0x0A)
 
-    script.note("bucket commit: the rate check is in M2, so a commit in M1 already applies")
+    script.note("invalidate one cycle, then two cycles before the compare")
+    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True, valid=False), before=1)
+    script.read(me, dest, page_address(0x280), tag=0x0A)
+    script.read(me, dest, page_address(0x280), tag=0x0B)
+    script.entry(0, 0x200, 0x2FF, 1 << me, dest)
+    script.race(range_address(0, 2), range_word2(1 << me, dest, True, True, valid=False), before=2)
+    script.read(me, dest, page_address(0x280), tag=0x0C)
+
+    script.note("bucket: the rate check is made in M1, a cycle after the compare")
     script.entry(0, 0x300, 0x3FF, 1 << me, dest)
     script.cfg(bucket_address(0), bucket_word0(0, 4))
-    script.race(bucket_address(1), bucket_word1(0, True))
+    script.race(bucket_address(1), bucket_word1(0, True), before=1)
     script.read(me, dest, page_address(0x300), tag=0x10)
     script.cfg(bucket_address(1), bucket_word1(1, True))
-    script.race(bucket_address(1), bucket_word1(0, True), after=1)
+    script.race(bucket_address(1), bucket_word1(0, True))
     script.read(me, dest, page_address(0x300), tag=0x11)
     script.read(me, dest, page_address(0x300), tag=0x12)
     script.cfg(bucket_address(1), bucket_word1(1, True))
     script.race(bucket_address(1), bucket_word1(1, True), after=1)
     script.read(me, dest, page_address(0x300), tag=0x13)
     script.read(me, dest, page_address(0x300), tag=0x14)
+
+    script.bucket(refill=0, depth=0, count=0, enable=False)
 
 
 def record_hold_cases(script):
@@ -463,6 +536,15 @@ def record_hold_cases(script):
     script.hold_records(False)
     script.read(me, dest, page_address(0x005), tag=0x05)
     script.read(me, dest, page_address(0x006), tag=0x06)
+
+    script.note("an overrun record is counted as lost like any other")
+    script.entry(0, 0x010, 0x01F, 1 << me, dest)
+    script.hold_records(True)
+    script.read(me, dest, page_address(0x009), tag=0x09)
+    script.write(me, dest, page_address(0x010), length=0, tag=0x0A, words=3)
+    script.read_data(me, dest, page_address(0x011), length=0, tag=0x0B, words=2)
+    script.hold_records(False)
+    script.read(me, dest, page_address(0x00C), tag=0x0C)
 
     script.note("lost count saturates at 255")
     script.hold_records(True)

@@ -4,15 +4,16 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from noc_fields import (
-    ERROR_TAIL_DATA, GENERATION_MASK, LOST_MAX, OP_ERROR, OP_READ, OP_WRITE,
+    ERROR_TAIL_DATA, GENERATION_MASK, LOST_MAX, OP_ERROR, OP_READ, OP_READ_DATA, OP_WRITE,
     REASON_BOUNDARY, REASON_CLASS, REASON_FRAMING, REASON_NO_ENTRY, REASON_NONE,
     REASON_RATE, REASON_SELF, REASON_SOURCE, REQUEST_OPCODES, RESPONSE_OPCODES,
-    TYPE_HEAD_TAIL, TYPE_TAIL, VC_REQUEST, VC_RESPONSE, Flit, Head, decode_head,
-    encode_head, encode_record, error_response, record_for, stamp_generation,
+    SINGLE_FLIT_OPCODES, TYPE_HEAD_TAIL, TYPE_TAIL, VC_REQUEST, VC_RESPONSE, Flit, Head,
+    Record, decode_head, encode_head, encode_record, error_response, is_tail, record_for,
+    stamp_generation,
 )
 
 ENTRY_COUNT = 16
-LOCAL_DEPTH = 12
+LOCAL_DEPTH = 14
 PAGE_WORDS = 512
 
 
@@ -126,13 +127,24 @@ def crosses_page(head):
     return ((head.address >> 3) & (PAGE_WORDS - 1)) + head.length > PAGE_WORDS - 1
 
 
-def head_reason(vc, head, tile, packet_open, table_allows, bucket_blocks):
+def misaligned(head):
+    return head.address & 7 != 0
+
+
+def class_fault(vc, flit_type, head):
+    """Opcode of the other VC or reserved, or a head type that does not fit the opcode."""
+    if vc == VC_REQUEST and head.opcode not in REQUEST_OPCODES:
+        return True
+    if vc == VC_RESPONSE and head.opcode not in RESPONSE_OPCODES:
+        return True
+    return is_tail(flit_type) != (head.opcode in SINGLE_FLIT_OPCODES)
+
+
+def head_reason(vc, flit_type, head, tile, packet_open, table_allows, bucket_blocks):
     """Reason for a head flit, first match wins; REASON_NONE when allowed."""
     if packet_open:
         return REASON_FRAMING
-    if vc == VC_REQUEST and head.opcode not in REQUEST_OPCODES:
-        return REASON_CLASS
-    if vc == VC_RESPONSE and head.opcode not in RESPONSE_OPCODES:
+    if class_fault(vc, flit_type, head):
         return REASON_CLASS
     if head.src != tile:
         return REASON_SOURCE
@@ -140,7 +152,7 @@ def head_reason(vc, head, tile, packet_open, table_allows, bucket_blocks):
         return REASON_SELF
     if vc == VC_RESPONSE:
         return REASON_NONE
-    if crosses_page(head):
+    if misaligned(head) or crosses_page(head):
         return REASON_BOUNDARY
     if not table_allows:
         return REASON_NO_ENTRY
@@ -184,20 +196,29 @@ class RecordRegister:
 
 
 class Monitor:
-    """One tile's monitor, cycle by cycle: M1 compares the table, M2 decides."""
+    """One tile's monitor, cycle by cycle.
+
+    The table is compared while a head is in the local input register and the flit is
+    decided a cycle later in M1. A cfg write or epoch seen in cycle t applies at the end
+    of cycle t + 1, behind the tile's configuration input register.
+    """
 
     def __init__(self, tile, local_depth=LOCAL_DEPTH):
         self.tile = tile
         self.local_depth = local_depth
         self.tables = PolicyTables()
         self.generation = 0
+        self.cfg_input = (None, False)
         self.reset_pipeline()
         self.record_register = RecordRegister()
 
     def reset_pipeline(self):
-        self.m2 = None
+        self.m1 = None
         self.packet_open = [False, False]
         self.dropping = [False, False]
+        self.words_left = [0, 0]
+        self.overrun = [False, False]
+        self.open_head = [None, None]
         self.error_queue = deque()
 
     def boundary_reset(self):
@@ -216,30 +237,59 @@ class Monitor:
     def pop_error(self):
         return self.error_queue.popleft() if self.error_queue else None
 
+    def _close(self, vc):
+        self.packet_open[vc] = False
+        self.dropping[vc] = False
+        self.overrun[vc] = False
+
+    def _data_flit(self, flit, out):
+        vc = flit.vc
+        if not self.packet_open[vc]:
+            out.reason = REASON_FRAMING
+            out.record = encode_record(record_for(flit, REASON_FRAMING))
+            return out
+
+        # drop the rest of a denied packet, or of one that ran past its length
+        if self.dropping[vc]:
+            if self.overrun[vc]:
+                head = self.open_head[vc]
+                out.reason = REASON_FRAMING
+                out.record = encode_record(Record(
+                    address=head.address, dest=head.dest, src=head.src,
+                    opcode=OP_WRITE if vc == VC_REQUEST else OP_READ_DATA,
+                    vc=vc, reason=REASON_FRAMING))
+                self.overrun[vc] = False
+            else:
+                out.silent_drop = True
+            if flit.tail:
+                self._close(vc)
+            return out
+
+        # forward, and end the packet at data flit number length + 1
+        if self.words_left[vc] == 0:
+            out.forwarded = Flit(vc, TYPE_TAIL, flit.data)
+            if flit.tail:
+                self._close(vc)
+            else:
+                self.dropping[vc] = True
+                self.overrun[vc] = True
+            return out
+        self.words_left[vc] -= 1
+        out.forwarded = flit
+        if flit.tail:
+            self._close(vc)
+        return out
+
     def _decide(self, flit, table_allows):
         vc = flit.vc
         out = MonitorOutput(flit)
-
-        # body and tail flits
         if not flit.head:
-            if not self.packet_open[vc]:
-                out.reason = REASON_FRAMING
-                out.record = encode_record(record_for(flit, REASON_FRAMING))
-                return out
-            if flit.tail:
-                self.packet_open[vc] = False
-            if self.dropping[vc]:
-                out.silent_drop = True
-                if flit.tail:
-                    self.dropping[vc] = False
-            else:
-                out.forwarded = flit
-            return out
+            return self._data_flit(flit, out)
 
-        # head flits
+        # a head inside an open packet is dropped and leaves the packet as it is
         head = decode_head(flit.data)
-        out.reason = head_reason(vc, head, self.tile, self.packet_open[vc], table_allows,
-                                 self.tables.bucket.blocks())
+        out.reason = head_reason(vc, flit.flit_type, head, self.tile, self.packet_open[vc],
+                                 table_allows, self.tables.bucket.blocks())
         if out.reason == REASON_NONE:
             data = flit.data
             if vc == VC_REQUEST:
@@ -253,17 +303,20 @@ class Monitor:
         if out.reason != REASON_FRAMING and not flit.tail:
             self.packet_open[vc] = True
             self.dropping[vc] = out.reason != REASON_NONE
+            self.overrun[vc] = False
+            self.words_left[vc] = head.length
+            self.open_head[vc] = head
         return out
 
     def step(self, flit=None, cfg_write=None, epoch=False, record_ack=False):
         """One fabric cycle; `flit` is the local input register's contents."""
 
-        # decide the flit in M2
+        # decide the flit in the M1 register
         out = None
         take = False
         new_record = None
-        if self.m2 is not None:
-            held_flit, table_allows = self.m2
+        if self.m1 is not None:
+            held_flit, table_allows = self.m1
             out = self._decide(held_flit, table_allows)
             take = (out.forwarded is not None and held_flit.head and held_flit.vc == VC_REQUEST
                     and self.tables.bucket.enable)
@@ -272,17 +325,19 @@ class Monitor:
                 assert len(self.error_queue) < self.local_depth
                 self.error_queue.append(out.response)
 
-        # compare the table in M1
+        # compare the table while the flit is in the local input register
         if flit is not None:
             allows = flit.head and self.tables.table_allows(decode_head(flit.data))
-            self.m2 = (flit, allows)
+            self.m1 = (flit, allows)
         else:
-            self.m2 = None
+            self.m1 = None
 
-        # update the bucket, then apply the write
-        self.tables.bucket.count = self.tables.bucket.next_count(take, epoch)
-        if cfg_write is not None:
-            self.tables.write(*cfg_write)
+        # update the bucket, then apply the write registered in the cycle before
+        registered_write, registered_epoch = self.cfg_input
+        self.cfg_input = (cfg_write, epoch)
+        self.tables.bucket.count = self.tables.bucket.next_count(take, registered_epoch)
+        if registered_write is not None:
+            self.tables.write(*registered_write)
 
         lost = self.record_register.step(new_record, record_ack)
         if new_record is not None and not lost:

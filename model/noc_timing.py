@@ -5,7 +5,7 @@ from collections import deque
 from noc_route import hop_count
 
 CREDIT_LOOP_CYCLES = 5
-MONITOR_STAGES = 2
+MONITOR_STAGES = 3
 HOP_CYCLES = 3
 HEADER_LIMIT_CYCLES = 7
 
@@ -26,13 +26,14 @@ class Path:
         self.credit_out = [0] * hops
         self.out_reg = [None] * hops
         self.link_reg = [None] * hops
+        self.m1 = None
         self.m2 = None
         self.cycle = 0
         self.delivered = []
         self.peak_occupancy = [0] * (hops + 1)
 
     def step(self, inject=None):
-        """One fabric cycle; `inject` is held in the local input register (M1) this cycle."""
+        """One fabric cycle; `inject` is held in the local input register this cycle."""
         credits_next = list(self.credits)
         out_next = [None] * self.hops
         credit_out_next = [0] * self.hops
@@ -59,12 +60,13 @@ class Path:
                 self.buffers[link + 1].append(self.link_reg[link])
                 assert len(self.buffers[link + 1]) <= self.depth, "buffer overflow"
 
-        # monitor M2 writes the local input buffer
+        # the M2 register writes the local input buffer
         if self.m2 is not None:
             self.buffers[0].append(self.m2)
 
         # clock edge
-        self.m2 = inject
+        self.m2 = self.m1
+        self.m1 = inject
         self.link_reg = self.out_reg
         self.out_reg = out_next
         self.credit_in = self.credit_out
@@ -87,7 +89,7 @@ def first_mesh_output_latency():
     return MONITOR_STAGES + 1
 
 
-def simulate_latency(hops, depth=6):
+def simulate_latency(hops, depth=8):
     path = Path(hops, depth)
     path.step(inject="head")
     while not path.delivered:

@@ -3,8 +3,8 @@
 import unittest
 
 from noc_fields import (
-    ERROR_TAIL_DATA, OP_ERROR, OP_READ, OP_READ_DATA, OP_WRITE, REASON_BOUNDARY, REASON_CLASS,
-    REASON_FRAMING, REASON_NO_ENTRY, REASON_NONE, REASON_RATE, REASON_SELF, REASON_SOURCE,
+    ERROR_TAIL_DATA, OP_ERROR, OP_READ, OP_READ_DATA, OP_WRITE, OP_WRITE_ACK, REASON_BOUNDARY,
+    REASON_CLASS, REASON_FRAMING, REASON_NO_ENTRY, REASON_NONE, REASON_RATE, REASON_SELF, REASON_SOURCE,
     TYPE_BODY, TYPE_HEAD, TYPE_HEAD_TAIL, TYPE_TAIL, VC_REQUEST, VC_RESPONSE, Flit, Head,
     decode_head, decode_record, encode_head,
 )
@@ -35,10 +35,13 @@ def send(monitor, flit, **kwargs):
 
 
 class OrderTest(unittest.TestCase):
-    def reason(self, vc=VC_REQUEST, opened=False, allows=True, blocks=False, **fields):
+    def reason(self, vc=VC_REQUEST, flit_type=None, opened=False, allows=True, blocks=False,
+               **fields):
         values = dict(dest=PEER, src=ME, opcode=OP_READ if vc == VC_REQUEST else OP_READ_DATA)
         values.update(fields)
-        return head_reason(vc, Head(**values), ME, opened, allows, blocks)
+        if flit_type is None:
+            flit_type = TYPE_HEAD if values["opcode"] in (OP_WRITE, OP_READ_DATA) else TYPE_HEAD_TAIL
+        return head_reason(vc, flit_type, Head(**values), ME, opened, allows, blocks)
 
     def test_first_reason_wins(self):
         self.assertEqual(self.reason(opened=True, opcode=7, src=1, dest=ME), REASON_FRAMING)
@@ -54,6 +57,23 @@ class OrderTest(unittest.TestCase):
         self.assertEqual(self.reason(vc=VC_RESPONSE, allows=False, blocks=True,
                                      address=0xFF8, length=7), REASON_NONE)
         self.assertEqual(self.reason(vc=VC_RESPONSE, opcode=OP_WRITE), REASON_CLASS)
+
+    def test_class_covers_flit_type(self):
+        self.assertEqual(self.reason(flit_type=TYPE_HEAD), REASON_CLASS)
+        self.assertEqual(self.reason(opcode=OP_WRITE, flit_type=TYPE_HEAD_TAIL), REASON_CLASS)
+        self.assertEqual(self.reason(opcode=OP_WRITE), REASON_NONE)
+        self.assertEqual(self.reason(vc=VC_RESPONSE, flit_type=TYPE_HEAD_TAIL), REASON_CLASS)
+        self.assertEqual(self.reason(vc=VC_RESPONSE, opcode=OP_WRITE_ACK, flit_type=TYPE_HEAD),
+                         REASON_CLASS)
+        self.assertEqual(self.reason(vc=VC_RESPONSE, opcode=OP_ERROR, flit_type=TYPE_HEAD),
+                         REASON_CLASS)
+        self.assertEqual(self.reason(vc=VC_RESPONSE, opcode=OP_ERROR), REASON_NONE)
+
+    def test_alignment(self):
+        self.assertEqual(self.reason(address=0x1004), REASON_BOUNDARY)
+        self.assertEqual(self.reason(address=0x1001, allows=False), REASON_BOUNDARY)
+        self.assertEqual(self.reason(address=0x1008), REASON_NONE)
+        self.assertEqual(self.reason(vc=VC_RESPONSE, address=0x1001), REASON_NONE)
 
     def test_page_crossing(self):
         self.assertFalse(crosses_page(Head(0, 0, OP_READ, length=0, address=0xFF8)))
@@ -108,21 +128,21 @@ class MonitorTest(unittest.TestCase):
         self.assertEqual(out.forwarded.data >> 60, 0)
 
     def test_denied_request_is_answered_and_recorded(self):
-        out = send(self.monitor, read_flit(0x900123, tag=0x77))
+        out = send(self.monitor, read_flit(0x900120, tag=0x77))
         self.assertEqual(out.reason, REASON_NO_ENTRY)
         answer = decode_head(out.response.data)
         self.assertEqual((answer.dest, answer.src, answer.opcode, answer.tag, answer.address),
-                         (ME, PEER, OP_ERROR, 0x77, 0x900123))
+                         (ME, PEER, OP_ERROR, 0x77, 0x900120))
         self.assertEqual(out.response.flit_type, TYPE_HEAD_TAIL)
         self.assertEqual(out.response.vc, VC_RESPONSE)
         record = decode_record(out.record_entered)
-        self.assertEqual((record.reason, record.address, record.vc), (REASON_NO_ENTRY, 0x900123, 0))
+        self.assertEqual((record.reason, record.address, record.vc), (REASON_NO_ENTRY, 0x900120, 0))
         self.assertEqual(self.monitor.held_slots(), 1)
         self.monitor.pop_error()
         self.assertEqual(self.monitor.held_slots(), 0)
 
     def test_denied_response_is_not_answered(self):
-        head = Head(dest=PEER, src=2, opcode=OP_READ_DATA)
+        head = Head(dest=PEER, src=2, opcode=OP_WRITE_ACK)
         out = send(self.monitor, Flit(VC_RESPONSE, TYPE_HEAD_TAIL, encode_head(head)))
         self.assertEqual(out.reason, REASON_SOURCE)
         self.assertIsNone(out.response)
@@ -136,18 +156,28 @@ class MonitorTest(unittest.TestCase):
         self.assertTrue(send(self.monitor, Flit(0, TYPE_TAIL, 2)).silent_drop)
         self.assertEqual(send(self.monitor, Flit(0, TYPE_BODY, 3)).reason, REASON_FRAMING)
 
-    def test_commit_in_m1_cycle_uses_old_entry(self):
+    def move_entry(self, cycles_before):
         self.monitor.tables.write(range_address(0, 0), 0x300)
         self.monitor.tables.write(range_address(0, 1), 0x3FF)
         commit = (range_address(0, 2), range_word2(1 << ME, PEER, True, True))
-        self.monitor.step(flit=read_flit(0x100000), cfg_write=commit)
-        self.assertEqual(self.monitor.step().reason, REASON_NONE)
+        if cycles_before == 0:
+            self.monitor.step(flit=read_flit(0x100000), cfg_write=commit)
+        else:
+            self.monitor.step(cfg_write=commit)
+            for _ in range(cycles_before - 1):
+                self.monitor.step()
+            self.monitor.step(flit=read_flit(0x100000))
+        return self.monitor.step().reason
+
+    def test_write_in_compare_cycle_leaves_old_entry(self):
+        self.assertEqual(self.move_entry(0), REASON_NONE)
         self.assertEqual(send(self.monitor, read_flit(0x100000)).reason, REASON_NO_ENTRY)
 
-    def test_commit_before_m1_uses_new_entry(self):
-        self.monitor.tables.write(range_address(0, 0), 0x300)
-        self.monitor.tables.write(range_address(0, 1), 0x3FF)
-        self.monitor.step(cfg_write=(range_address(0, 2), range_word2(1 << ME, PEER, True, True)))
+    def test_write_one_cycle_before_compare_leaves_old_entry(self):
+        self.assertEqual(self.move_entry(1), REASON_NONE)
+
+    def test_write_two_cycles_before_compare_takes_new_entry(self):
+        self.assertEqual(self.move_entry(2), REASON_NO_ENTRY)
         self.assertEqual(send(self.monitor, read_flit(0x300000)).reason, REASON_NONE)
 
     def test_rate_and_refill(self):
@@ -157,6 +187,54 @@ class MonitorTest(unittest.TestCase):
         self.assertEqual(send(self.monitor, read_flit(0x100000)).reason, REASON_RATE)
         self.monitor.step(epoch=True)
         self.assertEqual(send(self.monitor, read_flit(0x100000)).reason, REASON_NONE)
+
+    def write_packet(self, length, words, tag=0x31):
+        head = Head(dest=PEER, src=ME, opcode=OP_WRITE, length=length, tag=tag, address=0x100040)
+        outs = [send(self.monitor, Flit(0, TYPE_HEAD, encode_head(head)))]
+        for index in range(words):
+            flit_type = TYPE_TAIL if index == words - 1 else TYPE_BODY
+            outs.append(send(self.monitor, Flit(0, flit_type, 0x100 + index)))
+        return outs
+
+    def test_packet_cut_at_its_length(self):
+        outs = self.write_packet(length=1, words=5)
+        self.assertEqual([out.forwarded.flit_type for out in outs[:3]], [TYPE_HEAD, TYPE_BODY, TYPE_TAIL])
+        self.assertEqual(outs[2].forwarded.data, 0x101)
+        self.assertEqual(outs[3].reason, REASON_FRAMING)
+        self.assertIsNone(outs[3].forwarded)
+        self.assertIsNone(outs[3].response)
+        record = decode_record(outs[3].record_entered)
+        self.assertEqual((record.reason, record.opcode, record.address, record.src, record.dest),
+                         (REASON_FRAMING, OP_WRITE, 0x100040, ME, PEER))
+        self.assertTrue(outs[4].silent_drop)
+        self.assertTrue(outs[5].silent_drop)
+        self.assertFalse(self.monitor.packet_open[0])
+        self.assertEqual(send(self.monitor, read_flit(0x100000)).reason, REASON_NONE)
+
+    def test_overrun_by_its_tail_alone(self):
+        outs = self.write_packet(length=0, words=2)
+        self.assertEqual(outs[1].forwarded.flit_type, TYPE_TAIL)
+        self.assertEqual(outs[2].reason, REASON_FRAMING)
+        self.assertFalse(self.monitor.packet_open[0])
+
+    def test_short_packet_forwarded(self):
+        outs = self.write_packet(length=5, words=2)
+        self.assertEqual([out.forwarded.flit_type for out in outs], [TYPE_HEAD, TYPE_BODY, TYPE_TAIL])
+        self.assertFalse(self.monitor.packet_open[0])
+
+    def test_head_during_overrun(self):
+        self.write_packet(length=0, words=1)
+        head = Head(dest=PEER, src=ME, opcode=OP_WRITE, length=0, tag=0x40, address=0x100080)
+        send(self.monitor, Flit(0, TYPE_HEAD, encode_head(head)))
+        send(self.monitor, Flit(0, TYPE_BODY, 1))
+        out = send(self.monitor, read_flit(0x100000, tag=0x41))
+        self.assertEqual(out.reason, REASON_FRAMING)
+        self.assertEqual(decode_record(out.record_entered).opcode, OP_READ)
+        self.assertIsNotNone(out.response)
+        out = send(self.monitor, Flit(0, TYPE_BODY, 2))
+        record = decode_record(out.record_entered)
+        self.assertEqual((record.reason, record.opcode, record.address), (REASON_FRAMING, OP_WRITE, 0x100080))
+        self.assertTrue(send(self.monitor, Flit(0, TYPE_TAIL, 3)).silent_drop)
 
     def test_lost_records_counted(self):
         register = self.monitor.record_register

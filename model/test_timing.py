@@ -17,17 +17,17 @@ class TimingTest(unittest.TestCase):
 
     def test_rate_over_several_hops(self):
         self.assertAlmostEqual(stream_rate(2, hops=4), 0.4, places=2)
-        self.assertAlmostEqual(stream_rate(6, hops=4), 1.0, places=2)
+        self.assertAlmostEqual(stream_rate(8, hops=4), 1.0, places=2)
 
     def test_header_latency(self):
-        self.assertEqual(first_mesh_output_latency(), 3)
+        self.assertEqual(first_mesh_output_latency(), 4)
         self.assertLessEqual(first_mesh_output_latency(), HEADER_LIMIT_CYCLES)
         for hops in range(1, 5):
-            self.assertEqual(simulate_latency(hops), 3 + 3 * hops)
+            self.assertEqual(simulate_latency(hops), 4 + 3 * hops)
         for src in range(8):
             for dest in range(8):
                 if src != dest:
-                    self.assertEqual(header_latency(src, dest), 3 + 3 * hop_count(src, dest))
+                    self.assertEqual(header_latency(src, dest), 4 + 3 * hop_count(src, dest))
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
   import noc_pkg::*;
   import noc_tile_tb_pkg::*;
 
-  localparam int LOCAL_DEPTH = 12;
+  localparam int LOCAL_DEPTH = 14;
   localparam int CHIPLET_DEPTH = 8;
   localparam int CPL_HALF_PS = 500;
   localparam int CPL_PHASE_PS = 311;
@@ -20,8 +20,8 @@
   logic shift_clk3;
   logic test_mode;
   logic scan_en;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
 
   logic mesh_n_rx_valid, mesh_e_rx_valid, mesh_s_rx_valid, mesh_w_rx_valid;
   logic mesh_n_rx_vc, mesh_e_rx_vc, mesh_s_rx_vc, mesh_w_rx_vc;
@@ -54,6 +54,17 @@
   logic cfg_rec_valid;
   logic [63:0] cfg_rec_data;
   logic cfg_rec_ack;
+
+  // every output, to check that none moves while the tile's clocks are stopped
+  localparam int OUTPUT_BITS = 4 * 70 + 68 + 2 + 1 + 65;
+  logic [OUTPUT_BITS-1:0] tile_outputs;
+
+  assign tile_outputs = {mesh_n_tx_valid, mesh_n_tx_vc, mesh_n_tx_type, mesh_n_tx_data, mesh_n_rx_credit,
+                         mesh_e_tx_valid, mesh_e_tx_vc, mesh_e_tx_type, mesh_e_tx_data, mesh_e_rx_credit,
+                         mesh_s_tx_valid, mesh_s_tx_vc, mesh_s_tx_type, mesh_s_tx_data, mesh_s_rx_credit,
+                         mesh_w_tx_valid, mesh_w_tx_vc, mesh_w_tx_type, mesh_w_tx_data, mesh_w_rx_credit,
+                         lcl_tx_valid, lcl_tx_vc, lcl_tx_type, lcl_tx_data, lcl_rx_credit, lcl_link_up,
+                         cfg_rec_valid, cfg_rec_data};
 
   // mesh ports as arrays, index = port number
   logic rx_valid [4];
@@ -121,25 +132,34 @@
   // clocks
   // The fabric half period is a whole number of picoseconds and the chiplet clock starts on an odd
   // picosecond, so no chiplet edge ever coincides with a fabric edge and crossing times are exact.
+  logic tile_fab_clk;
+  logic tile_cpl_clk;
+  bit frozen;
+
   initial begin
     real period;
     if (!$value$plusargs("period_ns=%f", period)) period = 0.833;
     fab_half_ps = $rtoi(period * 500.0 + 0.5);
-    fab_clk = 1'b0;
+    tile_fab_clk = 1'b0;
     forever begin
       #(fab_half_ps / 1000.0);
-      fab_clk = ~fab_clk;
+      tile_fab_clk = ~tile_fab_clk;
     end
   end
 
   initial begin
-    cpl_clk = 1'b0;
+    tile_cpl_clk = 1'b0;
     #(CPL_PHASE_PS / 1000.0);
     forever begin
       #(CPL_HALF_PS / 1000.0);
-      cpl_clk = ~cpl_clk;
+      tile_cpl_clk = ~tile_cpl_clk;
     end
   end
+
+  // Run the bench's models on copies of the tile's clocks that stop while the tile is frozen,
+  // so that the models pause with it.
+  assign fab_clk = tile_fab_clk && !frozen;
+  assign cpl_clk = tile_cpl_clk && !frozen;
 
   always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
   always @(posedge cpl_clk) cpl_cycle <= cpl_cycle + 1;
@@ -159,7 +179,7 @@
     end
   end
 
-  always @(posedge fab_clk) fab_reset_at_edge <= !fab_sync_second;
+  always @(posedge fab_clk) fab_reset_at_edge <= fab_sync_second !== 1'b1;
 
   always @(posedge cpl_clk or negedge cpl_rst_n) begin
     if (!cpl_rst_n) begin
@@ -172,7 +192,7 @@
   end
 
   always @(posedge cpl_clk) begin
-    cpl_reset_at_edge <= !cpl_sync_second;
+    cpl_reset_at_edge <= cpl_sync_second !== 1'b1;
     fab_pin_low_cpl_edges <= fab_rst_n ? 0 : fab_pin_low_cpl_edges + 1;
   end
 
@@ -189,6 +209,7 @@
   int mesh_vc_mode [4];
   bit mesh_long [4];
   bit mesh_first_access [4];
+  bit mesh_early_access [4];
   int sink_stall_pct [4];
   bit sink_hold [4];
 
@@ -221,7 +242,6 @@
 
   // record sink
   bit record_ack_enable;
-  assign cfg_rec_ack = cfg_rec_valid & record_ack_enable;
 
   // hop timing probe
   longint hop_sent_cycle;
@@ -257,7 +277,7 @@
 
   // build one packet at a mesh input and its expectation
   function automatic packet mesh_packet(int port, logic vc, logic [2:0] dest, logic [2:0] opcode, int length,
-                                        logic [3:0] head_generation, bit expected);
+                                        logic [3:0] head_generation, bit expected, int extra_words = 0);
     packet e;
     flit_item f;
     int serial;
@@ -268,7 +288,7 @@
     e.source = port;
     e.vc = vc;
     e.output_port = route(sb.tile_id, dest);
-    flits = (opcode == OP_WRITE || opcode == OP_READ_DATA) ? length + 2 : 1;
+    flits = (opcode == OP_WRITE || opcode == OP_READ_DATA) ? length + 2 + extra_words : 1;
     for (int i = 0; i < flits; i++) begin
       f = new();
       f.vc = vc;
@@ -323,7 +343,7 @@
   // fabric-side models, one step per fabric cycle at the falling edge
   always @(negedge fab_clk) begin
     logic in_reset;
-    in_reset = !fab_sync_second;
+    in_reset = fab_sync_second !== 1'b1;
     sb.cycle = fab_cycle;
 
     // forget what the fabric reset wiped, before new traffic is made
@@ -344,10 +364,26 @@
         end
       end
       rx_valid[p] = up_link_valid[p];
-      rx_vc[p] = up_link_valid[p] ? up_link[p].vc : 1'b0;
-      rx_type[p] = up_link_valid[p] ? up_link[p].flit_type : 2'd0;
-      rx_data[p] = up_link_valid[p] ? up_link[p].data : 64'd0;
+      rx_vc[p] = 1'b0;
+      rx_type[p] = 2'd0;
+      rx_data[p] = 64'd0;
+      if (up_link_valid[p]) begin
+        rx_vc[p] = up_link[p].vc;
+        rx_type[p] = up_link[p].flit_type;
+        rx_data[p] = up_link[p].data;
+      end
       tx_credit[p] = sink_credit_reg[p];
+
+      // offer a flit and a credit in the last cycle of the synchronized reset, which the tile ignores
+      if (in_reset && fab_sync_first === 1'b1 && mesh_early_access[p]) begin
+        rx_valid[p] = 1'b1;
+        rx_vc[p] = 1'b0;
+        rx_type[p] = TYPE_HEAD_TAIL;
+        rx_data[p] = make_head(pick_dest(p), other_tile(), OP_READ, 3'd0, 8'hee, 40'hee_eeee_e000, 4'd0);
+        tx_credit[p] = 2'b11;
+        mesh_early_access[p] = 1'b0;
+        sb.note($sformatf("mesh %s: flit and credits in the last cycle of the fabric reset", port_name(p)));
+      end
       if (up_link_valid[p]) begin
         flits_in[p]++;
         if (up_link[p].data == hop_head && up_link[p].flit_type[0]) hop_sent_cycle = fab_cycle;
@@ -379,8 +415,12 @@
     end
 
     // take a record
-    if (judge && !fab_reset_at_edge && cfg_rec_valid === 1'b1 && cfg_rec_ack === 1'b1) begin
-      sb.check_record(cfg_rec_data);
+    // The acknowledge is decided here with the check, because a test that changes
+    // record_ack_enable at this edge would otherwise let a record go unchecked.
+    cfg_rec_ack = 1'b0;
+    if (cfg_rec_valid === 1'b1 && record_ack_enable) begin
+      cfg_rec_ack = 1'b1;
+      if (judge && !fab_reset_at_edge) sb.check_record(cfg_rec_data);
     end
 
     // step the neighbour models
@@ -504,6 +544,7 @@
 
   // timed configuration write against a head in the local input register
   bit race_pending;
+  bit race_epoch;
   longint race_cycle;
   logic [6:0] race_addr;
   logic [31:0] race_data;
@@ -563,13 +604,18 @@
   always @(negedge cpl_clk) begin
     bit link_up;
     bit in_reset;
-    in_reset = !cpl_rst_n || !cpl_sync_second;
+    in_reset = cpl_rst_n !== 1'b1 || cpl_sync_second !== 1'b1;
 
     // drive the local port for this cycle
     lcl_rx_valid = cpl_out_valid;
-    lcl_rx_vc = cpl_out_valid ? cpl_out.vc : 1'b0;
-    lcl_rx_type = cpl_out_valid ? cpl_out.flit_type : 2'd0;
-    lcl_rx_data = cpl_out_valid ? cpl_out.data : 64'd0;
+    lcl_rx_vc = 1'b0;
+    lcl_rx_type = 2'd0;
+    lcl_rx_data = 64'd0;
+    if (cpl_out_valid) begin
+      lcl_rx_vc = cpl_out.vc;
+      lcl_rx_type = cpl_out.flit_type;
+      lcl_rx_data = cpl_out.data;
+    end
     lcl_tx_credit = cpl_tx_credit_reg;
     cpl_write_armed = cpl_out_valid;
     cpl_pending_write = cpl_out;
@@ -725,6 +771,7 @@
         race_cycle = fab_cycle + 1 + 2 - cpl_pending_write.race_before + cpl_pending_write.race_after;
         race_addr = cpl_pending_write.race_addr;
         race_data = cpl_pending_write.race_data;
+        race_epoch = cpl_pending_write.race_epoch;
         race_pending = 1'b1;
       end
       cpl_write_armed = 1'b0;
@@ -753,14 +800,20 @@
   always @(negedge fab_clk) begin
     if (race_strobe) begin
       cfg_wr_en = 1'b0;
+      cfg_epoch = 1'b0;
       race_strobe = 1'b0;
     end
     if (race_pending && fab_cycle >= race_cycle) begin
       if (fab_cycle > race_cycle) sb.fail("timed configuration write came too late");
-      cfg_wr_en = 1'b1;
-      cfg_wr_addr = race_addr;
-      cfg_wr_data = race_data;
-      sb.shadow_write(race_addr, race_data);
+      if (race_epoch) begin
+        cfg_epoch = 1'b1;
+        sb.bucket_refill_epoch();
+      end else begin
+        cfg_wr_en = 1'b1;
+        cfg_wr_addr = race_addr;
+        cfg_wr_data = race_data;
+        sb.shadow_write(race_addr, race_data);
+      end
       race_pending = 1'b0;
       race_strobe = 1'b1;
     end
@@ -795,9 +848,7 @@
   task automatic epoch_pulse();
     @(negedge fab_clk);
     cfg_epoch = 1'b1;
-    if (sb.bucket_enable) begin
-      sb.bucket_count = sb.bucket_count + sb.bucket_refill > sb.bucket_depth ? sb.bucket_depth : sb.bucket_count + sb.bucket_refill;
-    end
+    sb.bucket_refill_epoch();
     @(negedge fab_clk);
     cfg_epoch = 1'b0;
   endtask
@@ -843,12 +894,16 @@
   endfunction
 
   // keep pin edges away from both clocks' edges
+  // $realtime is copied into a real before the cast, because Verilator truncates it to whole
+  // nanoseconds inside longint'().
   task automatic clear_of_edges();
+    real now_ns;
     longint now_ps;
     int fab_phase;
     int cpl_phase;
     for (int i = 0; i < 60; i++) begin
-      now_ps = longint'($realtime * 1000.0);
+      now_ns = $realtime;
+      now_ps = longint'(now_ns * 1000.0);
       fab_phase = int'((now_ps + 4 * fab_half_ps - fab_half_ps) % (2 * fab_half_ps));
       cpl_phase = int'((now_ps + 4000 - CPL_PHASE_PS - CPL_HALF_PS) % (2 * CPL_HALF_PS));
       if (fab_phase > 60 && fab_phase < 2 * fab_half_ps - 60 && cpl_phase > 60 && cpl_phase < 2 * CPL_HALF_PS - 60) begin
@@ -870,6 +925,47 @@
     if (fabric) fab_rst_n = 1'b1;
     if (chiplet) cpl_rst_n = 1'b1;
   endtask
+
+  // wait until both clocks are low and at least 60 ps from their edges
+  task automatic both_clocks_low();
+    real now_ns;
+    longint now_ps;
+    int fab_phase;
+    int cpl_phase;
+    for (int i = 0; i < 2000; i++) begin
+      now_ns = $realtime;
+      now_ps = longint'(now_ns * 1000.0);
+      fab_phase = int'((now_ps + fab_half_ps) % (2 * fab_half_ps));
+      cpl_phase = int'((now_ps + 4000 - CPL_PHASE_PS - CPL_HALF_PS) % (2 * CPL_HALF_PS));
+      if (fab_phase > fab_half_ps + 60 && fab_phase < 2 * fab_half_ps - 60 && cpl_phase > CPL_HALF_PS + 60
+          && cpl_phase < 2 * CPL_HALF_PS - 60) begin
+        return;
+      end
+      #0.011;
+    end
+    sb.fail("found no time at which both clocks are low");
+  endtask
+
+  // select the shift clocks, held low, while both functional clocks run: no flop may move
+  logic [OUTPUT_BITS-1:0] frozen_outputs;
+
+  task automatic freeze_tile(real hold_ns);
+    both_clocks_low();
+    frozen = 1'b1;
+    test_mode = 1'b1;
+    frozen_outputs = tile_outputs;
+    sb.note($sformatf("test_mode high with the shift clocks low for %0.1f ns", hold_ns));
+    #(hold_ns);
+    both_clocks_low();
+    test_mode = 1'b0;
+    frozen = 1'b0;
+  endtask
+
+  always @(negedge tile_fab_clk or negedge tile_cpl_clk) begin
+    if (frozen && judge && tile_outputs !== frozen_outputs) begin
+      sb.fail_kind("frozen", "a tile output moved while test_mode selected the stopped shift clocks");
+    end
+  end
 
   task automatic wait_fab(int cycles);
     repeat (cycles) @(negedge fab_clk);
@@ -909,10 +1005,30 @@
       sb.report_pending();
       return;
     end
-    wait_fab(40);
+
+    // Packets made optional by a reset may still be on their way out, so wait until the
+    // outputs have been quiet for a while and every credit is back before judging.
+    while (waited < limit && !(tile_quiet() && fab_cycle - sb.last_flit_cycle >= 40)) begin
+      @(negedge fab_clk);
+      waited++;
+    end
     if (sb.pending_required() != 0) sb.report_pending();
     if (check_credits) check_idle_credits();
   endtask
+
+  function automatic bit tile_quiet();
+    for (int p = 0; p < 4; p++) begin
+      for (int v = 0; v < 2; v++) begin
+        if (up_count[p][v] != VC_DEPTH || sink_occupancy[p][v] != 0) return 1'b0;
+        if (sb.open_packet[p][v] != null || sb.open_unknown[p][v]) return 1'b0;
+      end
+    end
+    for (int v = 0; v < 2; v++) begin
+      if (sb.open_packet[PORT_L][v] != null || sb.open_unknown[PORT_L][v]) return 1'b0;
+      if (lcl_link_up === 1'b1 && cpl_credit[v] != LOCAL_DEPTH) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // every credit is back once the tile is idle
   task automatic check_idle_credits();
@@ -940,6 +1056,7 @@
   task automatic init_bench();
     sb.errors = 0;
     judge = 1'b0;
+    frozen = 1'b0;
     fab_cycle = 0;
     cpl_cycle = 0;
     sb.serial_next = 0;
@@ -956,9 +1073,11 @@
     probe_latency_max = -1;
     probe_first_edge = 0;
     race_pending = 1'b0;
+    race_epoch = 1'b0;
     race_strobe = 1'b0;
     race_cycle = -10;
     record_ack_enable = 1'b1;
+    cfg_rec_ack = 1'b0;
     fab_was_reset = 1'b1;
     cpl_out_valid = 1'b0;
     cpl_write_armed = 1'b0;
@@ -996,6 +1115,7 @@
       mesh_vc_mode[p] = 0;
       mesh_long[p] = 1'b0;
       mesh_first_access[p] = 1'b0;
+      mesh_early_access[p] = 1'b0;
       sink_stall_pct[p] = 0;
       sink_hold[p] = 1'b0;
       up_credit_in[p] = 2'b00;

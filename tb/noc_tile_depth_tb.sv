@@ -9,6 +9,6 @@ module noc_tile_depth_tb #(
   `include "noc_tile_bench.svh"
   `include "noc_tile_tests.svh"
 
-  noc_tile #(.VC_DEPTH(VC_DEPTH)) dut (.*);
+  noc_tile #(.VC_DEPTH(VC_DEPTH)) dut (.*, .fab_clk(tile_fab_clk), .cpl_clk(tile_cpl_clk));
 
 endmodule

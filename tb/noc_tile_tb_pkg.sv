@@ -65,6 +65,7 @@ package noc_tile_tb_pkg;
     logic [6:0] race_addr;
     logic [31:0] race_data;
     bit has_race;
+    bit race_epoch;
     bit latency_probe;
     bit uncertain;
     int group;
@@ -72,6 +73,7 @@ package noc_tile_tb_pkg;
     bit use_vector;
     int vector_outcome;
     int vector_port;
+    logic [1:0] vector_forward_type;
     logic [63:0] vector_forward;
     logic [63:0] vector_record;
     logic [63:0] vector_error;
@@ -92,8 +94,11 @@ package noc_tile_tb_pkg;
     return {generation, address, tag, length, opcode, source, dest};
   endfunction
 
+  // spread the packet number over the upper half, so that every data bit toggles
   function automatic logic [63:0] body_data(int serial, int index);
-    return {serial[31:0], 16'h5a5a, index[15:0]};
+    logic [31:0] mixed;
+    mixed = 32'(serial) * 32'h9e37_79b1 + 32'(index) * 32'h85eb_ca77;
+    return {mixed, serial[15:0], index[15:0]};
   endfunction
 
   function automatic string port_name(int port);
@@ -172,6 +177,8 @@ package noc_tile_tb_pkg;
     bit local_window;
     bit answer_certain;
     longint flits_out [5];
+    longint last_flit_cycle;
+    longint heads_from [SOURCE_COUNT][5];
     longint records_taken;
     longint stamped_heads;
 
@@ -226,6 +233,7 @@ package noc_tile_tb_pkg;
       packet e;
       int index;
       flits_out[port]++;
+      last_flit_cycle = cycle;
       if (flit_type[0]) begin
         if (open_packet[port][vc] != null || open_unknown[port][vc]) begin
           fail($sformatf("%s VC%0d: head %h while a packet is still open", port_name(port), vc, data));
@@ -247,6 +255,7 @@ package noc_tile_tb_pkg;
           return;
         end
         e.seen = 1'b1;
+        if (e.source < SOURCE_COUNT) heads_from[e.source][port]++;
         if (e.partner != null && e.partner.seen) begin
           fail($sformatf("%s VC%0d: request %h both delivered and answered", port_name(port), vc, data));
         end
@@ -515,12 +524,17 @@ package noc_tile_tb_pkg;
     bit bucket_enable;
     bit monitor_open [2];
     bit monitor_drop [2];
+    bit monitor_overrun [2];
+    int monitor_words [2];
+    logic [63:0] monitor_head [2];
     packet monitor_current [2];
 
     function void reset_monitor_state(bit fabric_reset);
       for (int v = 0; v < 2; v++) begin
         monitor_open[v] = 1'b0;
         monitor_drop[v] = 1'b0;
+        monitor_overrun[v] = 1'b0;
+        monitor_words[v] = 0;
         monitor_current[v] = null;
       end
       if (fabric_reset) begin
@@ -567,6 +581,11 @@ package noc_tile_tb_pkg;
       end
     endfunction
 
+    // a disabled bucket refills too
+    function void bucket_refill_epoch();
+      bucket_count = bucket_count + bucket_refill > bucket_depth ? bucket_depth : bucket_count + bucket_refill;
+    endfunction
+
     function int table_hit(logic [63:0] head);
       logic [27:0] page;
       page = head[59:32];
@@ -581,16 +600,19 @@ package noc_tile_tb_pkg;
     endfunction
 
     // reason code for a head with no packet open on its VC
-    function int head_reason(logic vc, logic [63:0] head, bit take_token);
+    function int head_reason(logic vc, logic [1:0] flit_type, logic [63:0] head, bit take_token);
       logic [2:0] opcode;
+      bit single;
       opcode = head[8:6];
+      single = opcode == OP_READ || opcode == OP_WRITE_ACK || opcode == OP_ERROR;
       if (opcode > OP_ERROR) return REASON_CLASS;
       if (vc == 1'b0 && opcode > OP_WRITE) return REASON_CLASS;
       if (vc == 1'b1 && opcode < OP_READ_DATA) return REASON_CLASS;
+      if (flit_type[1] != single) return REASON_CLASS;
       if (head[5:3] != tile_id) return REASON_SOURCE;
       if (head[2:0] == tile_id) return REASON_SELF;
       if (vc == 1'b1) return 0;
-      if (int'(head[31:23]) + int'(head[11:9]) > 511) return REASON_BOUNDARY;
+      if (head[22:20] != 3'd0 || int'(head[31:23]) + int'(head[11:9]) > 511) return REASON_BOUNDARY;
       if (!table_hit(head)) return REASON_NO_ENTRY;
       if (bucket_enable && bucket_count == 0) return REASON_RATE;
       if (bucket_enable && take_token) bucket_count--;
@@ -628,7 +650,7 @@ package noc_tile_tb_pkg;
         if (monitor_open[f.vc]) begin
           reason = REASON_FRAMING;
         end else begin
-          reason = head_reason(f.vc, data, 1'b1);
+          reason = head_reason(f.vc, f.flit_type, data, 1'b1);
         end
         if (f.uncertain && f.vc == 1'b0) begin
           forward = new();
@@ -653,6 +675,9 @@ package noc_tile_tb_pkg;
           push_record(record_of(f.vc, data, REASON_NO_ENTRY), LOST_MASK & ~(64'h7 << 50), 1'b1, 1'b0);
           monitor_open[f.vc] = !f.flit_type[1];
           monitor_drop[f.vc] = 1'b0;
+          monitor_overrun[f.vc] = 1'b0;
+          monitor_words[f.vc] = data[11:9];
+          monitor_head[f.vc] = data;
           monitor_current[f.vc] = null;
           f.expected = forward;
           return;
@@ -675,6 +700,9 @@ package noc_tile_tb_pkg;
           f.expected = forward;
           monitor_current[f.vc] = forward;
           monitor_drop[f.vc] = 1'b0;
+          monitor_overrun[f.vc] = 1'b0;
+          monitor_words[f.vc] = data[11:9];
+          monitor_head[f.vc] = data;
           monitor_open[f.vc] = !f.flit_type[1];
         end else begin
           push_record(record_of(f.vc, data, reason), LOST_MASK, optional, 1'b1);
@@ -684,6 +712,7 @@ package noc_tile_tb_pkg;
           if (!monitor_open[f.vc]) begin
             monitor_current[f.vc] = null;
             monitor_drop[f.vc] = 1'b1;
+            monitor_overrun[f.vc] = 1'b0;
             monitor_open[f.vc] = !f.flit_type[1];
           end
         end
@@ -694,15 +723,38 @@ package noc_tile_tb_pkg;
         push_record(record_of(f.vc, data, REASON_FRAMING), LOST_MASK, optional, 1'b1);
         return;
       end
-      if (!monitor_drop[f.vc] && monitor_current[f.vc] != null) begin
-        forward = monitor_current[f.vc];
-        forward.flit_type.push_back(f.flit_type);
-        forward.flit_data.push_back(data);
-        f.expected = monitor_current[f.vc];
+
+      // drop the rest of a denied packet, logging the first flit beyond a packet's length
+      if (monitor_drop[f.vc]) begin
+        if (monitor_overrun[f.vc]) begin
+          logic [63:0] head;
+          head = monitor_head[f.vc];
+          head[8:6] = f.vc ? OP_READ_DATA : OP_WRITE;
+          push_record(record_of(f.vc, head, REASON_FRAMING), LOST_MASK, optional, 1'b1);
+          monitor_overrun[f.vc] = 1'b0;
+        end
+      end else begin
+        logic [1:0] forward_type;
+        forward_type = f.flit_type;
+        if (monitor_words[f.vc] == 0) begin
+          forward_type = TYPE_TAIL;
+          monitor_drop[f.vc] = !f.flit_type[1];
+          monitor_overrun[f.vc] = !f.flit_type[1];
+        end else begin
+          monitor_words[f.vc]--;
+        end
+        if (monitor_current[f.vc] != null) begin
+          forward = monitor_current[f.vc];
+          forward.flit_type.push_back(forward_type);
+          forward.flit_data.push_back(data);
+          f.expected = forward;
+        end
+        if (forward_type[1]) monitor_current[f.vc] = null;
       end
       if (f.flit_type[1]) begin
         monitor_open[f.vc] = 1'b0;
         monitor_drop[f.vc] = 1'b0;
+        monitor_overrun[f.vc] = 1'b0;
         monitor_current[f.vc] = null;
       end
     endfunction
@@ -718,15 +770,15 @@ package noc_tile_tb_pkg;
           forward.source = SOURCE_LOCAL;
           forward.vc = f.vc;
           forward.output_port = f.vector_port;
-          forward.flit_type.push_back(f.flit_type);
+          forward.flit_type.push_back(f.vector_forward_type);
           forward.flit_data.push_back(f.vector_forward);
           push_expect(forward);
-          monitor_current[f.vc] = f.flit_type[1] ? null : forward;
+          monitor_current[f.vc] = f.vector_forward_type[1] ? null : forward;
         end else if (monitor_current[f.vc] != null) begin
           forward = monitor_current[f.vc];
-          forward.flit_type.push_back(f.flit_type);
+          forward.flit_type.push_back(f.vector_forward_type);
           forward.flit_data.push_back(f.vector_forward);
-          if (f.flit_type[1]) monitor_current[f.vc] = null;
+          if (f.vector_forward_type[1]) monitor_current[f.vc] = null;
         end else begin
           fail($sformatf("vector flit %h forwarded with no open packet in the vectors", f.data));
         end

@@ -115,7 +115,12 @@
     sink_hold[PORT_E] = 1'b1;
     out_start = sb.flits_out[PORT_E];
     wait_fab(100);
-    sb.note($sformatf("%0d flits sent into a held neighbour buffer of %0d", sb.flits_out[PORT_E] - out_start, VC_DEPTH));
+    sb.note($sformatf("%0d flits sent into a held neighbour buffer, which now holds %0d of %0d",
+                      sb.flits_out[PORT_E] - out_start, sink_occupancy[PORT_E][0], VC_DEPTH));
+    if (sink_occupancy[PORT_E][0] != VC_DEPTH) begin
+      sb.fail($sformatf("held neighbour buffer holds %0d flits, expected VC_DEPTH %0d", sink_occupancy[PORT_E][0],
+                        VC_DEPTH));
+    end
     sink_hold[PORT_E] = 1'b0;
     drain(2000, 1'b1);
   endtask
@@ -200,6 +205,7 @@
           f.use_vector = 1'b1;
           f.vector_outcome = int'(vectors[line * 8 + 3]);
           f.vector_port = int'(vectors[line * 8 + 4]);
+          f.vector_forward_type = vectors[line * 8 + 1][5:4];
           f.vector_forward = vectors[line * 8 + 5];
           f.vector_record = vectors[line * 8 + 6];
           f.vector_error = vectors[line * 8 + 7];
@@ -238,6 +244,10 @@
   task automatic run_monitor();
     int sent;
     longint start;
+    flit_item f;
+    flit_item bound_checks [300];
+    logic [27:0] base_page [16];
+    logic [27:0] limit_page [16];
     power_up(3'd5);
     apply_vectors("tests/cases/monitor_cases.hex");
     drain(2000, 1'b0);
@@ -264,6 +274,74 @@
     cpl_drain_hold[1] = 1'b0;
     drain(3000, 1'b1);
 
+    // compare random entry bounds with pages at and next to them
+    // A page that carries or borrows across bit k of a bound checks each level of the compare trees.
+    sb.note("random entry bounds against neighbouring pages");
+    for (int entry = 0; entry < 16; entry++) begin
+      logic [28:0] top;
+      base_page[entry] = 28'($urandom());
+      top = 29'(base_page[entry]) + 29'($urandom()) % (29'd1 << $urandom_range(28));
+      limit_page[entry] = top[28] ? 28'hfff_ffff : top[27:0];
+      if ($urandom_range(7) == 0) limit_page[entry] = 28'($urandom());
+      cfg_entry(entry, base_page[entry], limit_page[entry], 8'($urandom()) | 8'h20, other_tile(), 1'b1,
+                1'($urandom()), 1'b1);
+    end
+    for (int i = 0; i < 300; i++) begin
+      int entry;
+      logic [27:0] page;
+      logic [27:0] low_bits;
+      entry = $urandom_range(15);
+      low_bits = (28'd1 << $urandom_range(1, 27)) - 28'd1;
+      case ($urandom_range(7))
+        0: page = base_page[entry] - 28'd1;
+        1: page = base_page[entry];
+        2: page = limit_page[entry];
+        3: page = limit_page[entry] + 28'd1;
+        4: page = base_page[entry] ^ (28'd1 << $urandom_range(27));
+        5: page = limit_page[entry] ^ (28'd1 << $urandom_range(27));
+        6: page = (base_page[entry] | low_bits) + 28'd1;
+        default: page = (limit_page[entry] & ~low_bits) - 28'd1;
+      endcase
+      bound_checks[i] = local_flit(1'b0, TYPE_HEAD_TAIL, local_read(sb.table_dest[entry], page, 8'(i)));
+    end
+    wait_local_sent();
+    sent = 0;
+    foreach (bound_checks[i]) if (bound_checks[i].expected != null) sent++;
+    sb.note($sformatf("%0d of 300 requests inside an entry, the rest denied", sent));
+    for (int entry = 0; entry < 16; entry++) cfg_entry(entry, 28'h0, 28'h0, 8'h0, 3'd0, 1'b0, 1'b0, 1'b0);
+    drain(3000, 1'b1);
+
+    // walk each entry alone through pages just inside its bounds
+    // For each bit k the page differs from the bound first at bit k, on the inside, and then
+    // matches it down to a random bit below which it lies on the outside. A random bound and its
+    // complement give each k both ways, so every node of the compare trees decides some page.
+    sb.note("pages just inside each entry's bounds, first differing at every bit");
+    for (int entry = 0; entry < 16; entry++) begin
+      logic [27:0] pattern;
+      pattern = 28'($urandom());
+      for (int pass = 0; pass < 4; pass++) begin
+        logic [27:0] bound;
+        bound = pass[0] ? ~pattern : pattern;
+        if (pass < 2) cfg_entry(entry, bound, 28'hfff_ffff, 8'h20, 3'd6, 1'b1, 1'b0, 1'b1);
+        else cfg_entry(entry, 28'h0, bound, 8'h20, 3'd6, 1'b1, 1'b0, 1'b1);
+        for (int k = 1; k < 28; k++) begin
+          logic [27:0] low_bits;
+          logic [27:0] page;
+          low_bits = (28'd1 << $urandom_range(k)) - 28'd1;
+          if (pass < 2) begin
+            page = bound[k] ? (bound | ((28'd1 << k) - 28'd1)) + 28'd1 : (bound | (28'd1 << k)) & ~low_bits;
+          end else begin
+            page = !bound[k] ? (bound & ~((28'd1 << k) - 28'd1)) - 28'd1 : (bound & ~(28'd1 << k)) | low_bits;
+          end
+          void'(local_flit(1'b0, TYPE_HEAD_TAIL, local_read(3'd6, page, 8'(k))));
+        end
+        wait_local_sent();
+      end
+      cfg_entry(entry, 28'h0, 28'h0, 8'h0, 3'd0, 1'b0, 1'b0, 1'b0);
+    end
+    allow_all();
+    drain(3000, 1'b1);
+
     // token bucket against the own reference, with epochs between bursts
     sb.note("token bucket with epochs");
     cfg_bucket(3, 5, 2, 1'b1);
@@ -274,6 +352,23 @@
       wait_local_sent();
       repeat (round + 1) epoch_pulse();
       wait_fab(4);
+    end
+
+    // time an epoch to land in the take cycle of a request, from counts 0, 1 and 2
+    // The next four requests show min(count - take + refill, depth), and the request
+    // that finds the count at 0 is denied in the cycle of the refill.
+    sb.note("epoch in the cycle of a token take");
+    for (int count = 0; count < 3; count++) begin
+      cfg_bucket(2, 3, count, 1'b1);
+      wait_fab(4);
+      f = local_flit(1'b0, TYPE_HEAD_TAIL, local_read(3'd6, 28'h180, 8'(8'h40 + count * 8)));
+      f.has_race = 1'b1;
+      f.race_epoch = 1'b1;
+      wait_local_sent();
+      for (int i = 1; i < 5; i++) begin
+        void'(local_flit(1'b0, TYPE_HEAD_TAIL, local_read(3'd6, 28'h180, 8'(8'h40 + count * 8 + i))));
+      end
+      wait_local_sent();
     end
     cfg_bucket(0, 0, 0, 1'b0);
     drain(2000, 1'b1);
@@ -426,6 +521,8 @@
   endtask
 
   task automatic run_local_stream();
+    longint heads_start [4];
+    int heads [4];
     power_up(3'd6);
     allow_all();
     mesh_rate[PORT_E] = 30;
@@ -436,6 +533,46 @@
     mesh_vc_mode[PORT_W] = 1;
     measure_local(1'b1, "local_stream_pct");
     measure_local(1'b0, "local_stream_request_pct");
+
+    // hold the chiplet's request buffer under the neighbours' requests: the tile stops at its credits
+    cpl_drain_hold[0] = 1'b1;
+    wait_fab(300);
+    sb.note($sformatf("held chiplet request buffer holds %0d of %0d flits", cpl_buffer[0], CHIPLET_DEPTH));
+    if (cpl_buffer[0] != CHIPLET_DEPTH) begin
+      sb.fail($sformatf("held chiplet request buffer holds %0d flits, expected %0d", cpl_buffer[0], CHIPLET_DEPTH));
+    end
+    cpl_drain_hold[0] = 1'b0;
+
+    // stream long requests from two neighbours to the chiplet: round robin gives each half
+    drain(4000, 1'b1);
+    for (int p = PORT_E; p <= PORT_W; p += 2) begin
+      heads_start[p] = sb.heads_from[p][PORT_L];
+      mesh_rate[p] = 100;
+      mesh_long[p] = 1'b1;
+    end
+    cpl_vc_mode = 0;
+    cpl_long = 1'b0;
+    cpl_rate = 50;
+    wait_fab(600);
+
+    // stop every flop in mid-traffic through test_mode, then carry on as if nothing happened
+    freeze_tile(60.0);
+    wait_fab(600);
+    cpl_rate = 0;
+    for (int p = PORT_E; p <= PORT_W; p += 2) begin
+      heads[p] = int'(sb.heads_from[p][PORT_L] - heads_start[p]);
+      mesh_rate[p] = 0;
+      mesh_long[p] = 1'b0;
+    end
+    sb.note($sformatf("packets to the chiplet from E and W: %0d and %0d", heads[PORT_E], heads[PORT_W]));
+    if (heads[PORT_E] < 40 || heads[PORT_W] < 40 || heads[PORT_E] > heads[PORT_W] + 2 || heads[PORT_W] > heads[PORT_E] + 2) begin
+      sb.fail("the local output does not alternate between two streaming inputs");
+    end
+
+    // send packets that run past their length from a neighbour: the router passes them whole
+    sb.note("packets longer than their length from a neighbour to the chiplet");
+    void'(mesh_packet(PORT_E, 1'b1, sb.tile_id, OP_READ_DATA, 1, sb.generation, 1'b1, 4));
+    void'(mesh_packet(PORT_W, 1'b0, sb.tile_id, OP_WRITE, 0, 4'd0, 1'b1, 3));
     drain(4000, 1'b1);
   endtask
 
@@ -455,7 +592,7 @@
   // wait for the first cycle after the fabric's synchronized reset ends
   task automatic wait_fabric_release();
     @(negedge fab_clk);
-    while (!fab_sync_second) @(negedge fab_clk);
+    while (fab_sync_second !== 1'b1) @(negedge fab_clk);
   endtask
 
   // The reference decides a request when the chiplet sends it, so the chiplet waits while the
@@ -474,10 +611,20 @@
   task automatic fabric_reset_first_access();
     flit_item f;
     packet e;
-    for (int p = 0; p < 4; p++) mesh_first_access[p] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      mesh_first_access[p] = 1'b1;
+      mesh_early_access[p] = 1'b1;
+    end
     pulse_reset(1'b1, 1'b0, reset_min_ns);
 
-    // configuration write in the first cycle after the reset ends: commit entry 0 for page 0 of tile 0
+    // write in the last cycle of the synchronized reset, which must be ignored: entry 1 for tile 1
+    while (!(fab_sync_first === 1'b1 && fab_sync_second !== 1'b1)) @(negedge fab_clk);
+    cfg_wr_en = 1'b1;
+    cfg_wr_addr = 7'h6;
+    cfg_wr_data = {1'b1, 13'd0, 1'b1, 1'b1, 5'd0, 3'd1, 8'hff};
+    sb.note("configuration write in the last cycle of the fabric reset");
+
+    // write in the first cycle after the reset ends: commit entry 0 for page 0 of tile 0
     wait_fabric_release();
     cfg_wr_en = 1'b1;
     cfg_wr_addr = 7'h2;
@@ -492,6 +639,18 @@
     wait_local_sent();
     e = f.expected;
     if (e == null) sb.fail("request to page 0 was not allowed after the first-cycle configuration write");
+    f = local_flit(1'b0, TYPE_HEAD_TAIL, local_read(3'd1, 28'h0, 8'h78));
+    wait_local_sent();
+    if (f.expected != null) sb.fail("the bench expected the request to tile 1 to pass");
+
+    // hold every neighbour buffer, so that a credit taken during the reset overflows one
+    for (int p = 0; p < 4; p++) sink_hold[p] = 1'b1;
+    wait_fab(200);
+    for (int p = 0; p < 4; p++) begin
+      sb.note($sformatf("held neighbour %s holds %0d and %0d flits", port_name(p), sink_occupancy[p][0],
+                        sink_occupancy[p][1]));
+      sink_hold[p] = 1'b0;
+    end
     allow_all();
     drain(4000, 1'b1);
   endtask
@@ -515,6 +674,42 @@
     end
     pulse_reset(fabric, !fabric, reset_min_ns);
     after_reset(fabric);
+  endtask
+
+  // The generation after two resets that may overlap is learnt from the next stamped head.
+  task automatic staggered_resets(bit fabric_first, real offset_ns, real first_ns, real second_ns);
+    fork
+      begin
+        clear_of_edges();
+        if (fabric_first) begin
+          fab_rst_n = 1'b0;
+          on_fabric_reset();
+        end else begin
+          cpl_rst_n = 1'b0;
+          on_chiplet_reset();
+        end
+        #(first_ns);
+        clear_of_edges();
+        if (fabric_first) fab_rst_n = 1'b1;
+        else cpl_rst_n = 1'b1;
+      end
+      begin
+        #(offset_ns);
+        clear_of_edges();
+        if (fabric_first) begin
+          cpl_rst_n = 1'b0;
+          on_chiplet_reset();
+        end else begin
+          fab_rst_n = 1'b0;
+          on_fabric_reset();
+        end
+        #(second_ns);
+        clear_of_edges();
+        if (fabric_first) cpl_rst_n = 1'b1;
+        else fab_rst_n = 1'b1;
+      end
+    join
+    sb.generation_known = 1'b0;
   endtask
 
   task automatic run_resets();
@@ -562,6 +757,21 @@
       after_reset(1'b1);
     end
 
+    // both resets in either order, overlapping or just apart, each at least the minimum
+    for (int round = 0; round < 6; round++) begin
+      real offset_ns;
+      real first_ns;
+      real second_ns;
+      offset_ns = real'($urandom_range(9000)) / 1000.0;
+      first_ns = reset_min_ns + real'($urandom_range(3000)) / 1000.0;
+      second_ns = reset_min_ns + real'($urandom_range(3000)) / 1000.0;
+      sb.note($sformatf("%s reset first, the other %0.3f ns later", round[0] ? "chiplet" : "fabric", offset_ns));
+      restart_traffic();
+      wait_fab($urandom_range(100, 300));
+      staggered_resets(!round[0], offset_ns, first_ns, second_ns);
+      after_reset(1'b1);
+    end
+
     restart_traffic();
     wait_fab(300);
     drain(4000, 1'b1);
@@ -595,6 +805,17 @@
     on_chiplet_reset();
     sb.note("chiplet held in reset");
     wait_fab(60);
+
+    // send long responses for the chiplet from an idle mesh, and one for tile 0 behind them
+    // The local output must sink them at once, however many credits it gathered while idle.
+    drain(2000, 1'b0);
+    wait_fab(40);
+    for (int i = 0; i < 6; i++) void'(mesh_packet(PORT_E, 1'b1, sb.tile_id, OP_READ_DATA, 7, sb.generation, 1'b1));
+    e = mesh_packet(PORT_E, 1'b1, 3'd0, OP_READ_DATA, 3, 4'd0, 1'b1);
+    wait_fab(150);
+    if (!e.seen) sb.fail("a response for tile 0 waited behind responses for the chiplet whose link is down");
+    restart_traffic();
+    wait_fab(100);
     sb.answer_certain = 1'b1;
     out_start = sb.flits_out[PORT_N] + sb.flits_out[PORT_E] + sb.flits_out[PORT_S] + sb.flits_out[PORT_W];
     start = fab_cycle;
@@ -639,8 +860,8 @@
     if (!$value$plusargs("stall=%d", stall_pct)) stall_pct = 10;
     if (!$value$plusargs("period_ns=%f", period)) period = 0.833;
     void'($urandom(seed));
-    reset_min_ns = 4.0 * (2 * CPL_HALF_PS) / 1000.0;
-    fabric_low = 5.0 * $rtoi(period * 500.0 + 0.5) / 500.0;
+    reset_min_ns = 5.0 * (2 * CPL_HALF_PS) / 1000.0;
+    fabric_low = 6.0 * $rtoi(period * 500.0 + 0.5) / 500.0;
     if (fabric_low > reset_min_ns) reset_min_ns = fabric_low;
     $display("noc_tile_tb: test %s, seed %0d, fab_clk %0.3f ns, cpl_clk 1.000 ns, VC_DEPTH %0d, reset %0.3f ns",
              test_name, seed, period, VC_DEPTH, reset_min_ns);
