@@ -73,7 +73,9 @@ set_input_delay {*}$cpl_outside -min 0 $lcl_inputs
 set_output_delay {*}$cpl_outside -max $lcl_delay $lcl_outputs
 set_output_delay {*}$cpl_outside -min 0 $lcl_outputs
 
-# Scan ports, against the clock of the chain's own flops
+# Scan ports, against the clock of the flops they meet
+# Every chain ends on an output stage on its group's fabric clock, the chiplet chains too, so
+# each scan_out counts from fab_clk and a chiplet chain's scan_in from cpl_clk.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$chain in $chiplet_chains} {
     set outside $cpl_outside
@@ -84,8 +86,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set_input_delay {*}$outside -max $delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max $delay [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$fab_outside -max $scan_fab_delay [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$fab_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # Asynchronous inputs

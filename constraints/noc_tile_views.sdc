@@ -100,6 +100,8 @@ set_output_delay {*}$cpl_outside -max $lcl_delay $lcl_outputs
 set_output_delay {*}$cpl_outside -min 0 $lcl_outputs
 
 # Scan ports, against the functional clock and the shift phase of their group
+# Every chain ends on an output stage on its group's fabric clock, so each scan_out counts from
+# fab_clk in the functional mode, and a chiplet chain's scan_in from cpl_clk.
 foreach group {0 1 2 3} {
   set phase_outside($group) [at_mean_arrival shift_clk$group]
 }
@@ -118,8 +120,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set_input_delay {*}$func_outside -min 0 $scan_input -add_delay
   set_input_delay {*}$shift_outside -max $scan_shift_delay $scan_input -add_delay
   set_input_delay {*}$shift_outside -min 0 $scan_input -add_delay
-  set_output_delay {*}$func_outside -max $func_delay $scan_output -add_delay
-  set_output_delay {*}$func_outside -min 0 $scan_output -add_delay
+  set_output_delay {*}$fab_outside -max $scan_fab_delay $scan_output -add_delay
+  set_output_delay {*}$fab_outside -min 0 $scan_output -add_delay
   set_output_delay {*}$shift_outside -max $scan_shift_delay $scan_output -add_delay
   set_output_delay {*}$shift_outside -min 0 $scan_output -add_delay
 }

@@ -68,7 +68,9 @@ set_input_delay {*}$fab_outside -min 0 [get_ports scan_en]
 set_input_delay -clock fab_clk -max $scan_fab_delay [get_ports test_mode]
 set_input_delay -clock fab_clk -min 0 [get_ports test_mode]
 
-# fab_clk and chiplet clocks: tile scan ports, against the clock of each chain's flops
+# fab_clk and chiplet clocks: tile scan ports, against the clock of the flops they meet
+# Each tile chain ends on an output stage on its group's fabric clock, so every tile scan_out
+# counts from fab_clk, and a chiplet chain's scan_in from its chiplet clock.
 foreach tile $tiles {
   set cpl_outside [at_mean_arrival cpl${tile}_clk]
   for {set chain 0} {$chain < $tile_chains} {incr chain} {
@@ -82,8 +84,8 @@ foreach tile $tiles {
     }
     set_input_delay {*}$outside -max $delay [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$outside -max $delay [get_ports "scan_out\[$bit\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$fab_outside -max $scan_fab_delay [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$fab_outside -min 0 [get_ports "scan_out\[$bit\]"]
   }
 }
 

@@ -86,6 +86,13 @@ from = ["u_local_port.*.source_gray", "u_local_port.u_link.chiplet_ready", "u_lo
 reason = "Gray-coded FIFO pointers and slot-credit counts, one bit changing a step, and the link's ready flags, each into a two-flop noc_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out_stage_22", "scan_out_stage_23"]
+modes = ["func"]
+reason = "the chiplet chains' output stages run on group 3's fabric clock; in the functional mode they feed only scan_out, which nothing in the fabric captures, and while the chains shift both sides run on shift_clk3"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_local_port.u_ingress_fifo.g_entry[*].entry_data", "u_local_port.u_egress_fifo.g_entry[*].entry_data"]
 reason = "boundary FIFO words, held from their write until the read side has seen the Gray write pointer, and picked by the read pointer"

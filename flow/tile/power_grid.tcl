@@ -14,9 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Keep the straps out of the notch
 # pdngen cuts straps at obstructions; these are removed again once the grid stands, so the
-# notch carries neither metal nor blockage.
+# notch carries neither metal nor blockage. The blockage ends on the notch's edge: ended a
+# margin beyond it, the west arm's lowest rail got no strap via and dropped 3.3% on VSS.
 set half [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
-set notch_edge [ord::microns_to_dbu [expr {$half + [ord::dbu_to_microns [[$block getCoreArea] xMin]]}]]
+set notch_edge [ord::microns_to_dbu $half]
 set notch_blockages {}
 foreach layer {M5 M6} {
   lappend notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $notch_edge $notch_edge]

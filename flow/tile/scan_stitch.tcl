@@ -22,7 +22,6 @@ foreach mux [clock_muxes fab_clk] {
 }
 foreach mux [clock_muxes cpl_clk] {
   set root_domain([[lindex $mux 0] getName]) chiplet
-  set chiplet_net [[[lindex $mux 0] findITerm Y] getNet]
 }
 set db [ord::get_db]
 set stage_master DFFHQNx3_ASAP7_75t_R
@@ -283,10 +282,12 @@ foreach planned $chain_plan {
 
   # End the chain on an output stage beside its pin
   # The top's scan output budget leaves the tile too little time for a wire from deep inside
-  # it. The stage runs on the chain's own clock and adds one bit to the chain.
+  # it. The stage runs on the group's fabric clock and adds one bit to the chain. A chiplet
+  # chain's stage takes its last flop's bit across to fab_clk: in the functional mode that bit
+  # reaches only scan_out, and the top has no chiplet-clock register to count its budget from.
   set stage_name "scan_out_stage_$chain_index"
   set stage [odb::dbInst_create $block [$db findMaster $stage_master] $stage_name]
-  [$stage findITerm CLK] connect [expr {$domain eq "chiplet" ? $chiplet_net : $group_net($group)}]
+  [$stage findITerm CLK] connect $group_net($group)
   [$stage findITerm D] connect $net
   set stage_net [odb::dbNet_create $block "scan_out_stage_${chain_index}_q"]
   [$stage findITerm QN] connect $stage_net
