@@ -152,15 +152,26 @@
   "bench": {
     "top": "noc_top_tb",
     "files": [
+      "tb/noc_top_tb_pkg.sv",
       "tb/noc_top_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/monitor_cases.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream",
+      "+test=routes",
+      "+test=policy_ahb",
+      "+test=log",
+      "+test=epoch",
+      "+test=reset_ahb",
+      "+test=chiplet_reset",
+      "+test=monitor"
     ]
   },
   "spec": "doc/specification.rst",

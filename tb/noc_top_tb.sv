@@ -38,8 +38,8 @@ module noc_top_tb;
   logic shift_clk3;
   logic test_mode;
   logic scan_en;
-  logic [167:0] scan_in;
-  logic [167:0] scan_out;
+  logic [199:0] scan_in;
+  logic [199:0] scan_out;
 
   // AHB-Lite
   logic ahb_hsel;
@@ -123,6 +123,12 @@ module noc_top_tb;
   bit ahb_armed;
   int link_falls[CHIPLETS];
 
+  // last rising edge and period of each clock as simulated
+  realtime fab_rise_ns;
+  realtime fab_measured_ns;
+  realtime cpl_rise_ns[CHIPLETS];
+  realtime cpl_measured_ns[CHIPLETS];
+
   // Drive every input and build the models before any clock edge
   initial begin
     fab_clk = 1'b0;
@@ -143,6 +149,8 @@ module noc_top_tb;
     ahb_hwdata = '0;
     ahb_armed = 1'b0;
     watchdog_ns = 20000.0;
+    fab_rise_ns = -1.0;
+    fab_measured_ns = 0.0;
     sb = new();
     for (int c = 0; c < CHIPLETS; c++) begin
       cpl_clk[c] = 1'b0;
@@ -152,6 +160,8 @@ module noc_top_tb;
       cpl_rx_type[c] = '0;
       cpl_rx_data[c] = '0;
       cpl_tx_credit[c] = '0;
+      cpl_rise_ns[c] = -1.0;
+      cpl_measured_ns[c] = 0.0;
       link_falls[c] = 0;
       models[c] = new(c, sb);
     end
@@ -200,6 +210,8 @@ module noc_top_tb;
 
     // Chiplet model on its own clock
     always @(posedge cpl_clk[n]) begin
+      if (cpl_rise_ns[n] >= 0.0) cpl_measured_ns[n] = $realtime - cpl_rise_ns[n];
+      cpl_rise_ns[n] = $realtime;
       models[n].cycle(cpl_rst_n[n], cpl_link_up[n], cpl_rx_credit[n], cpl_tx_valid[n], cpl_tx_vc[n],
                       cpl_tx_type[n], cpl_tx_data[n]);
 
@@ -214,6 +226,11 @@ module noc_top_tb;
         seen_up = 1'b0;
       end
     end
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_rise_ns >= 0.0) fab_measured_ns = $realtime - fab_rise_ns;
+    fab_rise_ns = $realtime;
   end
 
   // Print the AHB pins at each edge with +trace_ahb
@@ -394,6 +411,37 @@ module noc_top_tb;
       end
       #1;
     end
+  endtask
+
+  // Shortest reset that the specification allows: 6 fabric and 5 chiplet cycles
+  function automatic realtime reset_low_ns();
+    realtime low;
+    low = 6.0 * fab_measured_ns;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      if (5.0 * cpl_measured_ns[c] > low) low = 5.0 * cpl_measured_ns[c];
+    end
+    return low;
+  endfunction
+
+  // Present a request in the chiplet's first cycle out of reset, while its link is still
+  // down. The tile must discard it, so it is neither delivered nor logged.
+  task automatic arm_rogue(int chiplet_id);
+    models[chiplet_id].rogue_vc = VC_REQUEST;
+    models[chiplet_id].rogue_type = TYPE_HEAD_TAIL;
+    models[chiplet_id].rogue_data = make_head((chiplet_id + 3) % CHIPLETS, chiplet_id, OP_READ, 0, 8'hee,
+                                              {chiplet_id[2:0], 37'h0bad000}, 4'h0);
+    models[chiplet_id].rogue_armed = 1'b1;
+  endtask
+
+  // Hold one chiplet reset low, with the destination's link state the scoreboard assumes
+  task automatic chiplet_reset_pulse(int chiplet_id, realtime low_ns, int link_state);
+    cpl_rst_n[chiplet_id] = 1'b0;
+    sb.chiplet_reset(chiplet_id);
+    for (int c = 0; c < CHIPLETS; c++) models[c].relax_open(chiplet_id);
+    sb.down[chiplet_id] = link_state;
+    #(low_ns);
+    cpl_rst_n[chiplet_id] = 1'b1;
+    arm_rogue(chiplet_id);
   endtask
 
   task automatic set_traffic(int chiplet_id, int percent, int dest_mode, bit answer);
@@ -657,10 +705,10 @@ module noc_top_tb;
     models[source].max_length = 7;
     models[source].write_percent = 100;
     models[source].responses_only = responses;
-    #150;
+    #100;
     received_before = models[dest].received_flits;
     cycles_before = models[dest].cycles;
-    #700;
+    #500;
     rate = real'(models[dest].received_flits - received_before) / real'(models[dest].cycles - cycles_before);
     note($sformatf("%s: chiplet %0d to %0d on VC %0d alone, %0.1f%% of chiplet cycles (floor %0.1f%%)", what,
                    source, dest, responses, 100.0 * rate, 100.0 * STREAM_FLOOR));
@@ -779,6 +827,12 @@ module noc_top_tb;
     p = request(5, DRAM_EAST, OP_READ, 0, 40'h0002803000);
     p.vc = VC_RESPONSE;
     send_alone(5, p);
+    send_alone(5, request(5, DRAM_EAST, OP_WRITE, 0, 40'h0002804004));
+    p = request(5, DRAM_EAST, OP_WRITE, 0, 40'h0002805000);
+    p.types[0] = TYPE_HEAD_TAIL;
+    p.types.delete(1);
+    p.data.delete(1);
+    send_alone(5, p);
     wait_idle(600.0, "reasons");
     ahb_write(ADDR_CTRL, 32'h0);
     wait_irq(1'b0, 4, "interrupt disabled with records in the log");
@@ -831,7 +885,38 @@ module noc_top_tb;
   //--------------------------------------------------------------------------
   // log: records colliding, a full log, pops in order, STATUS and LOST
 
+  // Queue one packet at every chiplet on a falling edge, which all chiplet clocks share. Each
+  // is written into its ingress FIFO at the third rising edge after it, so pick an edge whose
+  // eight writes lie between the same two fabric edges: the heads then reach M1 together.
+  task automatic send_in_one_cycle(packet burst[CHIPLETS]);
+    realtime first;
+    realtime last;
+    realtime rise;
+    bit clear;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      @(negedge cpl_clk[0]);
+      first = 1.0e9;
+      last = 0.0;
+      for (int c = 0; c < CHIPLETS; c++) begin
+        rise = cpl_rise_ns[c] + 3.0 * cpl_measured_ns[c];
+        if (rise < first) first = rise;
+        if (rise > last) last = rise;
+      end
+      clear = 1'b1;
+      for (rise = fab_rise_ns; rise < last + 0.1; rise += fab_measured_ns) begin
+        if (rise > first - 0.03 && rise < last + 0.03) clear = 1'b0;
+      end
+      if (clear) begin
+        note($sformatf("log: ingress writes from %0.3f to %0.3f ns, within one fabric cycle", first, last));
+        for (int c = 0; c < CHIPLETS; c++) send(c, burst[c]);
+        return;
+      end
+    end
+    sb.fail("log: no chiplet cycle puts the eight ingress writes into one fabric cycle");
+  endtask
+
   task automatic test_log();
+    packet burst[CHIPLETS];
     int denials;
     logic [31:0] first_low;
     logic [31:0] again_low;
@@ -839,11 +924,12 @@ module noc_top_tb;
     watchdog_ns = 8000.0;
     start_bench();
 
-    // one denial at every tile at once
-    note("log: a denied read at all eight tiles together");
+    // one denial at every tile in the same fabric cycle
+    note("log: a denied read at all eight tiles in one cycle");
     for (int c = 0; c < CHIPLETS; c++) begin
-      send(c, request(c, (c + 1) % CHIPLETS, OP_READ, 0, models[c].fresh_address()));
+      burst[c] = request(c, (c + 1) % CHIPLETS, OP_READ, 0, models[c].fresh_address());
     end
+    send_in_one_cycle(burst);
     wait_idle(400.0, "eight tiles");
     ahb_expect(ADDR_STATUS, 32'd8, "STATUS after eight denials");
     check_log("eight tiles", 1'b0);
@@ -975,16 +1061,36 @@ module noc_top_tb;
     for (int k = 0; k < 3; k++) send(source, request(source, dest, OP_READ, 0, models[source].fresh_address()));
     wait_idle(400.0, "back-to-back bucket");
     check_log("back-to-back bucket", 1'b0);
+
+    // Refill 2 every fourth cycle under back-to-back requests, so that pulses and takes meet,
+    // both at a full bucket and below it. A request comes at most every 1.2 fabric cycles, so
+    // a full bucket of 16 never empties in 20 requests, and the scoreboard's count is raised
+    // for the burst.
+    note("epoch: pulses every fourth cycle under 20 back-to-back requests, then 17 from a full bucket");
+    program_bucket(source, 2, 16, 16, 1'b1);
+    ahb_write(ADDR_EPOCH_PERIOD, 32'd3);
+    sb.tables[source].count = 1000;
+    for (int k = 0; k < 20; k++) send(source, request(source, dest, OP_READ, 0, models[source].fresh_address()));
+    wait_idle(400.0, "pulses under requests");
+    ahb_write(ADDR_EPOCH_PERIOD, 32'd0);
+    wait_fab(4);
+    sb.tables[source].count = 16;
+    for (int k = 0; k < 17; k++) send(source, request(source, dest, OP_READ, 0, models[source].fresh_address()));
+    wait_idle(400.0, "full bucket");
+    check_log("full bucket", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------
   // reset_ahb: transfers in the first cycles after fab_rst_n rises
 
-  // Three writes whose address phases end at the first, second and third edge after the release
+  // Release at a falling edge with three writes whose address phases end at the first, second
+  // and third edge after it. Every chiplet presents a rogue flit in its first cycle after it.
   task automatic release_with_writes(logic [15:0] first, logic [31:0] first_value, logic [15:0] second,
                                      logic [31:0] second_value, logic [15:0] third, logic [31:0] third_value);
     @(negedge fab_clk);
+    for (int c = 0; c < CHIPLETS; c++) cpl_rst_n[c] = 1'b1;
     fab_rst_n = 1'b1;
+    for (int c = 0; c < CHIPLETS; c++) arm_rogue(c);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b1;
@@ -1004,6 +1110,29 @@ module noc_top_tb;
     ahb_hwdata <= #(DRIVE_DELAY_NS) 32'h0;
     wait_fab(2);
     ahb_armed = 1'b1;
+  endtask
+
+  // Assert fab_rst_n, and every chiplet reset with it when asked, so that the following
+  // falling edge of fab_clk ends the minimum reset length
+  task automatic assert_fabric_reset(bit with_chiplets);
+    realtime low_ns;
+    int cycles;
+    low_ns = reset_low_ns();
+    cycles = int'($ceil(low_ns / fab_measured_ns - 0.001));
+    @(negedge fab_clk);
+    #(cycles * fab_measured_ns - low_ns);
+    fab_rst_n = 1'b0;
+    ahb_armed = 1'b0;
+    if (with_chiplets) begin
+      for (int c = 0; c < CHIPLETS; c++) begin
+        cpl_rst_n[c] = 1'b0;
+        sb.chiplet_reset(c);
+      end
+    end
+    stop_traffic();
+    sb.fabric_reset();
+    for (int c = 0; c < CHIPLETS; c++) models[c].relax_open(-1);
+    repeat (cycles - 1) @(negedge fab_clk);
   endtask
 
   task automatic test_reset_ahb();
@@ -1045,15 +1174,10 @@ module noc_top_tb;
     ahb_write(ADDR_CTRL, 32'h1);
     ahb_write(ADDR_EPOCH_PERIOD, 32'h40);
     for (int c = 0; c < CHIPLETS; c++) set_traffic(c, 60, 0, 1'b1);
-    #611.7;
-    note("reset_ahb: fabric reset in mid-traffic");
+    #311.7;
+    note($sformatf("reset_ahb: fabric reset of %0.3f ns in mid-traffic", reset_low_ns()));
     for (int c = 0; c < CHIPLETS; c++) falls_before[c] = link_falls[c];
-    fab_rst_n = 1'b0;
-    ahb_armed = 1'b0;
-    stop_traffic();
-    sb.fabric_reset();
-    for (int c = 0; c < CHIPLETS; c++) models[c].relax_open(-1);
-    #(6.0 * fab_period_ns);
+    assert_fabric_reset(1'b0);
     release_with_writes(ADDR_CTRL, 32'h1, ADDR_POLICY_ALL + 16'(4 * 2), entry_word(8'hff, DRAM_EAST, 1'b1, 1'b1),
                         ADDR_EPOCH_PERIOD, 32'h55);
     ahb_expect(ADDR_CTRL, 32'h0, "CTRL after the fabric reset");
@@ -1079,98 +1203,301 @@ module noc_top_tb;
     // traffic again after reprogramming
     program_allow_all();
     for (int c = 0; c < CHIPLETS; c++) set_traffic(c, 60, 0, 1'b1);
-    #600;
+    #300;
     stop_traffic();
     wait_idle(2000.0, "traffic after the fabric reset");
     check_log("traffic after the fabric reset", 1'b0);
+    for (int c = 0; c < CHIPLETS; c++) set_traffic(c, 60, 0, 1'b1);
+    #200;
+
+    // every reset together, at the minimum length, in mid-traffic
+    note($sformatf("reset_ahb: fabric and chiplet resets together for %0.3f ns in mid-traffic", reset_low_ns()));
+    for (int c = 0; c < CHIPLETS; c++) falls_before[c] = link_falls[c];
+    assert_fabric_reset(1'b1);
+    release_with_writes(ADDR_EPOCH_PERIOD, 32'h77, ADDR_CTRL, 32'h1, ADDR_LOST, 32'h0);
+    ahb_expect(ADDR_EPOCH_PERIOD, 32'h0, "EPOCH_PERIOD written at the first edge after the joint reset");
+    ahb_expect(ADDR_CTRL, 32'h0, "CTRL written at the second edge after the joint reset");
+    wait_links_up(800.0);
+    for (int c = 0; c < CHIPLETS; c++) begin
+      if (link_falls[c] == falls_before[c]) sb.fail($sformatf("link of chiplet %0d did not drop in the joint reset", c));
+    end
+    #100;
+    sb.purge_optional();
+    program_allow_all();
+    for (int c = 0; c < CHIPLETS; c++) set_traffic(c, 60, 0, 1'b1);
+    #250;
+    stop_traffic();
+    wait_idle(2000.0, "traffic after the joint reset");
+    check_log("traffic after the joint reset", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------
-  // chiplet_reset: one chiplet reset mid-traffic while the others keep moving
+  // chiplet_reset: one chiplet held in reset under uniform traffic, then short resets
+
+  // Responses still owed to a chiplet, queued at a responder or on their way
+  function automatic int responses_owed(int chiplet_id);
+    int owed;
+    owed = 0;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      foreach (models[c].out_q[1][i]) begin
+        if (head_dest(models[c].out_q[1][i].data[0]) == chiplet_id) owed++;
+      end
+    end
+    for (int s = 1; s < STREAMS; s += 2) owed += sb.expected[chiplet_id * STREAMS + s].items.size();
+    return owed;
+  endfunction
 
   task automatic test_chiplet_reset();
     int victim;
-    int prober;
     int delivered_before[CHIPLETS];
+    int answers_before;
     int stale_before;
+    int resets;
+    packet reads[4];
+    realtime low_ns;
     realtime start;
-    watchdog_ns = 9000.0;
+    watchdog_ns = 12000.0;
     victim = 5;
-    prober = 0;
     start_bench();
     program_allow_all();
+    low_ns = reset_low_ns();
 
-    // compute chiplets read and write the DRAM chiplets, which answer late
+    // every chiplet sends uniform-random requests and answers, the DRAM chiplets late
+    note("chiplet_reset: uniform requests from every chiplet, each answered");
     for (int c = 0; c < CHIPLETS; c++) begin
-      if (c == DRAM_WEST || c == DRAM_EAST) begin
-        set_traffic(c, 0, 1, 1'b1);
-        models[c].latency_ns = 300.0;
-        models[c].response_limit = 4000;
-      end else begin
-        set_traffic(c, 6, 1, 1'b0);
-      end
+      set_traffic(c, 8, 0, 1'b1);
+      models[c].latency_ns = (c == DRAM_WEST || c == DRAM_EAST) ? 250.0 : 40.0;
+      models[c].response_limit = 4000;
     end
-    #400;
+    #200;
 
-    // long reset, with requests to the chiplet while its link is down
+    // give the DRAM chiplets reads to answer after the link is up again
+    for (int k = 0; k < 4; k++) begin
+      reads[k] = request(victim, k % 2 == 0 ? DRAM_WEST : DRAM_EAST, OP_READ, 1, models[victim].fresh_address());
+      send(victim, reads[k]);
+    end
+    start = $realtime;
+    while (reads[3].sent == 0 && $realtime - start < 200.0) #1;
+    #20;
+
+    // Hold the chiplet in reset. Requests that reach it in the last 60 ns may meet the link
+    // down or up, so the scoreboard takes either outcome for them.
     note($sformatf("chiplet_reset: chiplet %0d held in reset for 200 ns", victim));
     for (int c = 0; c < CHIPLETS; c++) delivered_before[c] = sb.delivered[c];
+    answers_before = sb.answers_expected;
     cpl_rst_n[victim] = 1'b0;
     sb.chiplet_reset(victim);
     for (int c = 0; c < CHIPLETS; c++) models[c].relax_open(victim);
-    sb.down[victim] = 1'b1;
-    start = $realtime;
-    #20;
-    for (int k = 0; k < 6; k++) begin
-      send(prober, request(prober, victim, k % 3 == 2 ? OP_WRITE : OP_READ, k, models[prober].fresh_address()));
-      #20;
-    end
-    #(200.0 - ($realtime - start));
+    sb.down[victim] = LINK_DOWN;
+    resets = 1;
+    #140;
+    sb.down[victim] = LINK_CHANGING;
+    #60;
     for (int c = 0; c < CHIPLETS; c++) begin
       if (c != victim && sb.delivered[c] == delivered_before[c]) begin
         sb.fail($sformatf("chiplet %0d received nothing while chiplet %0d was in reset", c, victim));
       end
     end
+    if (sb.answers_expected == answers_before) sb.fail("no request met the chiplet while its link was down");
+    note($sformatf("chiplet_reset: %0d requests met the link down", sb.answers_expected - answers_before));
+
+    // the rogue flit goes in the first cycle, the first credited flit is a write
     cpl_rst_n[victim] = 1'b1;
+    arm_rogue(victim);
+    send(victim, request(victim, DRAM_WEST, OP_WRITE, 3, models[victim].fresh_address()));
     wait_link_up(victim, 600.0);
-    sb.down[victim] = 1'b0;
     stale_before = sb.stale_sent[victim];
     note($sformatf("chiplet_reset: link of chiplet %0d up again", victim));
-    #350;
+    #150;
+    sb.down[victim] = LINK_UP;
     if (sb.stale_sent[victim] == stale_before) begin
       sb.fail("no stale response was sent toward the reset chiplet after its link came up, so the filter went untested");
     end
     note($sformatf("chiplet_reset: %0d stale responses sent toward chiplet %0d after its link came up",
                    sb.stale_sent[victim] - stale_before, victim));
 
-    // reset of minimum length
-    note($sformatf("chiplet_reset: chiplet %0d reset for 4 chiplet cycles", victim));
-    cpl_rst_n[victim] = 1'b0;
-    sb.chiplet_reset(victim);
-    for (int c = 0; c < CHIPLETS; c++) models[c].relax_open(victim);
-    sb.down[victim] = 1'b1;
-    #4.2;
-    cpl_rst_n[victim] = 1'b1;
-    wait_link_up(victim, 600.0);
-    sb.down[victim] = 1'b0;
+    // resets of the minimum length, each starting a quarter of a fabric cycle later
+    for (int k = 0; k < 4; k++) begin
+      @(posedge fab_clk);
+      #(0.05 + k * fab_measured_ns / 4.0);
+      note($sformatf("chiplet_reset: chiplet %0d reset for %0.3f ns", victim, low_ns));
+      chiplet_reset_pulse(victim, low_ns, LINK_CHANGING);
+      resets++;
+      wait_link_up(victim, 600.0);
+      #100;
+      sb.down[victim] = LINK_UP;
+    end
+
+    // Let nothing be owed to the chiplet, since a 4-bit generation tells responses apart over
+    // fewer than 16 resets only. Then reset it until the count wraps to 0.
+    models[victim].enabled = 1'b0;
+    start = $realtime;
+    while (responses_owed(victim) > 0 && $realtime - start < 1500.0) #10;
+    if (responses_owed(victim) > 0) sb.fail($sformatf("%0d responses still owed to chiplet %0d", responses_owed(victim), victim));
+    note($sformatf("chiplet_reset: resetting chiplet %0d from generation %0h until it wraps", victim,
+                   sb.generation[victim]));
+    do begin
+      chiplet_reset_pulse(victim, low_ns, LINK_CHANGING);
+      resets++;
+      wait_link_up(victim, 600.0);
+      #10;
+    end while (sb.generation[victim] != 4'h0);
+    #150;
+    sb.down[victim] = LINK_UP;
+    models[victim].enabled = 1'b1;
+    note($sformatf("chiplet_reset: %0d resets of chiplet %0d, requests now carry generation 0", resets, victim));
+    if (link_falls[victim] != resets) begin
+      sb.fail($sformatf("link of chiplet %0d fell %0d times in %0d resets", victim, link_falls[victim], resets));
+    end
     #200;
-    if (link_falls[victim] < 2) sb.fail($sformatf("link of chiplet %0d fell %0d times in two resets", victim,
-                                                  link_falls[victim]));
+
     stop_traffic();
     wait_idle(3000.0, "chiplet_reset drain");
-    if (sb.answers_expected == 0) sb.fail("no request met the chiplet while it was down");
     check_log("chiplet_reset", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------
-  // monitor: the reference model's monitor cases through chiplet and AHB
+  // monitor: flit type, alignment, packet length and framing, generation stamp, then the
+  // stimulus of the reference model's monitor cases, judged by the scoreboard's own monitor
 
   logic [63:0] cases[0:8191];
-  packet replay_open[2];
-  int replay_records;
   bit replay_dirty;
 
-  // Let earlier flits leave M2, then compare the records they made
+  // Send one flit as given, then leave the monitor a few cycles before the next
+  task automatic flit_alone(int tile, logic vc, logic [1:0] flit_type, logic [63:0] data);
+    packet p;
+    p = new();
+    p.serial = sb.next_serial();
+    p.origin = tile;
+    p.raw = 1'b1;
+    p.vc = vc;
+    p.types.push_back(flit_type);
+    p.data.push_back(data);
+    send(tile, p);
+    while (!models[tile].idle()) #1;
+    #2;
+  endtask
+
+  function automatic logic [63:0] word(int tile, int index);
+    return {16'hd47a, 8'(tile), 8'(index), 32'(sb.next_serial())};
+  endfunction
+
+  // Directed cases at one tile whose table allows every request
+  task automatic monitor_rules(int tile, int dest);
+    logic [63:0] head;
+    note($sformatf("monitor: flit type, alignment and length at tile %0d", tile));
+
+    // READ sent as a head with data, WRITE as a single flit: CLASS, rest dropped
+    head = make_head(dest, tile, OP_READ, 1, 8'h01, {tile[2:0], 37'h0010000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 1));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 2));
+    head = make_head(dest, tile, OP_WRITE, 0, 8'h02, {tile[2:0], 37'h0011000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD_TAIL, head);
+
+    // responses of the wrong type: CLASS, no ERROR response
+    head = make_head(dest, tile, OP_WRITE_ACK, 0, 8'h03, {tile[2:0], 37'h0012000}, 4'h0);
+    flit_alone(tile, VC_RESPONSE, TYPE_HEAD, head);
+    flit_alone(tile, VC_RESPONSE, TYPE_TAIL, word(tile, 3));
+    head = make_head(dest, tile, OP_READ_DATA, 0, 8'h04, {tile[2:0], 37'h0013000}, 4'h0);
+    flit_alone(tile, VC_RESPONSE, TYPE_HEAD_TAIL, head);
+    head = make_head(dest, tile, OP_ERROR, 0, 8'h05, {tile[2:0], 37'h0014000}, 4'h0);
+    flit_alone(tile, VC_RESPONSE, TYPE_HEAD, head);
+    flit_alone(tile, VC_RESPONSE, TYPE_TAIL, word(tile, 4));
+
+    // unaligned requests: BOUNDARY
+    head = make_head(dest, tile, OP_READ, 0, 8'h06, {tile[2:0], 37'h0015104}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD_TAIL, head);
+    head = make_head(dest, tile, OP_WRITE, 1, 8'h07, {tile[2:0], 37'h0016001}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 5));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 6));
+
+    // WRITE of two words sent with four: the second leaves as the tail, one FRAMING record
+    head = make_head(dest, tile, OP_WRITE, 1, 8'h08, {tile[2:0], 37'h0017000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 7));
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 8));
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 9));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 10));
+
+    // WRITE of four words whose tail comes second: forwarded short
+    head = make_head(dest, tile, OP_WRITE, 3, 8'h09, {tile[2:0], 37'h0018000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 11));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 12));
+
+    // READ_DATA of one word sent with three
+    head = make_head(dest, tile, OP_READ_DATA, 0, 8'h0a, {tile[2:0], 37'h0019000}, sb.generation[dest]);
+    flit_alone(tile, VC_RESPONSE, TYPE_HEAD, head);
+    flit_alone(tile, VC_RESPONSE, TYPE_BODY, word(tile, 13));
+    flit_alone(tile, VC_RESPONSE, TYPE_BODY, word(tile, 14));
+    flit_alone(tile, VC_RESPONSE, TYPE_TAIL, word(tile, 15));
+
+    // a head during an overrun is a fault of its own, and the overrun still makes its record
+    head = make_head(dest, tile, OP_WRITE, 0, 8'h0b, {tile[2:0], 37'h001a000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 16));
+    head = make_head(dest, tile, OP_READ, 0, 8'h0c, {tile[2:0], 37'h001b000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD_TAIL, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 17));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 18));
+
+    // stray body and tail flits
+    flit_alone(tile, VC_RESPONSE, TYPE_BODY, make_head(dest, tile, OP_READ_DATA, 2, 8'h0d, {tile[2:0], 37'h001c000}, 4'h0));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 19));
+
+    // a head inside an open WRITE is dropped, and the WRITE goes on whole
+    head = make_head(dest, tile, OP_WRITE, 2, 8'h0e, {tile[2:0], 37'h001d000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 20));
+    head = make_head(dest, tile, OP_READ, 0, 8'h0f, {tile[2:0], 37'h001e000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD_TAIL, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 21));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 22));
+
+    // both VCs open at once, the response overruns and the request ends on time
+    head = make_head(dest, tile, OP_WRITE, 1, 8'h10, {tile[2:0], 37'h001f000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD, head);
+    head = make_head(dest, tile, OP_READ_DATA, 0, 8'h11, {tile[2:0], 37'h0020000}, sb.generation[dest]);
+    flit_alone(tile, VC_RESPONSE, TYPE_HEAD, head);
+    flit_alone(tile, VC_REQUEST, TYPE_BODY, word(tile, 23));
+    flit_alone(tile, VC_RESPONSE, TYPE_BODY, word(tile, 24));
+    flit_alone(tile, VC_REQUEST, TYPE_TAIL, word(tile, 25));
+    flit_alone(tile, VC_RESPONSE, TYPE_TAIL, word(tile, 26));
+
+    // a plain READ afterwards passes
+    head = make_head(dest, tile, OP_READ, 7, 8'h12, {tile[2:0], 37'h0021000}, 4'h5);
+    flit_alone(tile, VC_REQUEST, TYPE_HEAD_TAIL, head);
+    wait_idle(600.0, "monitor rules");
+    check_log("monitor rules", 1'b0);
+  endtask
+
+  // The monitor stamps its current generation into request heads, and the local output
+  // passes only responses of the current generation
+  task automatic monitor_generation(int tile, int peer);
+    packet p;
+    logic [3:0] old_generation;
+    note($sformatf("monitor: generation at tile %0d across a chiplet reset", tile));
+    old_generation = sb.generation[tile];
+    chiplet_reset_pulse(tile, reset_low_ns(), LINK_DOWN);
+    wait_link_up(tile, 600.0);
+    sb.down[tile] = LINK_UP;
+    #20;
+    if (sb.generation[tile] != old_generation + 4'd1) sb.fail("monitor: the generation did not advance");
+    send(tile, request(tile, peer, OP_WRITE, 2, models[tile].fresh_address()));
+    p = request(peer, tile, OP_READ_DATA, 1, models[peer].fresh_address());
+    p.vc = VC_RESPONSE;
+    p.data[0][63:60] = old_generation;
+    send(peer, p);
+    p = request(peer, tile, OP_WRITE_ACK, 0, models[peer].fresh_address());
+    p.vc = VC_RESPONSE;
+    send(peer, p);
+    wait_idle(600.0, "generation");
+    check_log("generation", 1'b0);
+  endtask
+
+  // Wait until the chiplet has sent its flits, then compare the records they made
   task automatic replay_settle(int tile);
     realtime start;
     if (!replay_dirty) return;
@@ -1178,83 +1505,22 @@ module noc_top_tb;
     start = $realtime;
     while (!models[tile].idle() && $realtime - start < 1000.0) #5;
     if (!models[tile].idle()) sb.fail($sformatf("monitor: chiplet %0d could not send its flits", tile));
-    #30;
-    if (replay_records > 0) check_log("monitor", 1'b1);
-    replay_records = 0;
+    #20;
+    if (sb.records_waiting() > 0) check_log("monitor cases", 1'b1);
   endtask
 
-  task automatic replay_flit(int tile, logic [63:0] column[8]);
-    packet p;
-    packet e;
-    logic vc;
-    logic [1:0] flit_type;
-    vc = column[1][2];
-    flit_type = column[1][1:0];
-
-    // flit as the chiplet sends it
-    p = new();
-    p.serial = sb.next_serial();
-    p.origin = tile;
-    p.raw = 1'b1;
-    p.vc = vc;
-    p.types.push_back(flit_type);
-    p.data.push_back(column[2]);
-
-    // forwarded flits build packets toward their destination
-    if (column[4] != 64'hf) begin
-      if (flit_type[0]) begin
-        replay_open[vc] = null;
-        if (!(vc == VC_RESPONSE && column[5][63:60] != sb.generation[head_dest(column[5])])) begin
-          e = new();
-          e.serial = p.serial;
-          e.origin = tile;
-          e.dest = head_dest(column[5]);
-          e.vc = vc;
-          replay_open[vc] = e;
-          sb.expect_packet(e);
-        end
-      end
-      if (replay_open[vc] != null) begin
-        replay_open[vc].types.push_back(flit_type);
-        replay_open[vc].data.push_back(column[5]);
-      end
-    end
-    if (column[6] != 64'h0) begin
-      sb.expect_record_data(tile, column[6] | (64'(tile) << 61));
-      replay_records++;
-    end
-    if (column[7] != 64'h0) begin
-      e = new();
-      e.serial = sb.next_serial();
-      e.origin = ORIGIN_MONITOR + tile;
-      e.dest = tile;
-      e.vc = VC_RESPONSE;
-      e.types.push_back(TYPE_HEAD_TAIL);
-      e.data.push_back(column[7]);
-      sb.expect_packet(e);
-    end
-    send(tile, p);
-    replay_dirty = 1'b1;
-    if (replay_records >= 12) replay_settle(tile);
-  endtask
-
-  task automatic test_monitor();
+  // Replay the cases' writes, epochs and flits. Their outcome columns are not read: the
+  // scoreboard decides each flit from the specification's rules.
+  task automatic monitor_cases();
     logic [63:0] column[8];
+    packet p;
     int tile;
-    int race_pending;
-    logic [63:0] race[8];
     int flits;
-    watchdog_ns = 15000.0;
     $readmemh("tests/cases/monitor_cases.hex", cases);
-    start_bench();
     tile = 0;
-    race_pending = 0;
-    replay_records = 0;
-    replay_dirty = 1'b0;
     flits = 0;
-    replay_open[0] = null;
-    replay_open[1] = null;
-
+    replay_dirty = 1'b0;
+    ahb_gap = 0;
     for (int line = 0; line < 1024; line++) begin
       for (int k = 0; k < 8; k++) column[k] = cases[8 * line + k];
       if (column[0] == 64'd0 || $isunknown(column[0])) break;
@@ -1264,39 +1530,50 @@ module noc_top_tb;
           tile = int'(column[1]);
           note($sformatf("monitor: cases at tile %0d", tile));
         end
-        2: begin
+        2, 5: begin
           replay_settle(tile);
-          ahb_write(16'(16'h200 * tile + 4 * int'(column[1])), column[2][31:0]);
+          policy_write(tile, int'(column[1]), column[2][31:0]);
         end
         3: begin
           replay_settle(tile);
           epoch_pulses(1);
         end
         4: begin
-          replay_flit(tile, column);
+          p = new();
+          p.serial = sb.next_serial();
+          p.origin = tile;
+          p.raw = 1'b1;
+          p.vc = column[1][2];
+          p.types.push_back(column[1][1:0]);
+          p.data.push_back(column[2]);
+          send(tile, p);
           flits++;
-          if (race_pending) begin
-            replay_settle(tile);
-            ahb_write(16'(16'h200 * tile + 4 * int'(race[1])), race[2][31:0]);
-            race_pending = 0;
-          end
+          replay_dirty = 1'b1;
+
+          // keep a few flits queued, so that they leave back to back, and read the log
+          // before it can fill
+          while (models[tile].out_q[0].size() > 2) #1;
+          if (sb.records_waiting() >= 12) replay_settle(tile);
         end
-        5: begin
-          // a write one cycle before M1 (or, for the bucket, in the M1 cycle) applies to the flit
-          race = column;
-          replay_settle(tile);
-          if (column[3] != 64'd0 || (column[1][6] && column[4] == 64'd0)) begin
-            ahb_write(16'(16'h200 * tile + 4 * int'(column[1])), column[2][31:0]);
-          end else begin
-            race_pending = 1;
-          end
-        end
+        6: ;
         default: sb.fail($sformatf("monitor: unknown operation %0h on case line %0d", column[0], line));
       endcase
     end
     replay_settle(tile);
-    note($sformatf("monitor: %0d flits replayed", flits));
+    ahb_gap = 1;
+    if (flits == 0) sb.fail("monitor: no flit in the cases");
+    note($sformatf("monitor: %0d flits of the cases replayed", flits));
+  endtask
+
+  task automatic test_monitor();
+    watchdog_ns = 15000.0;
+    start_bench();
+    program_allow_all();
+    monitor_rules(2, 7);
+    monitor_generation(2, 6);
+    monitor_cases();
     wait_idle(1000.0, "monitor");
+    check_log("monitor", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------

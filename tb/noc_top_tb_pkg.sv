@@ -29,6 +29,17 @@ package noc_top_tb_pkg;
   // monitor outcome that only the token bucket decides
   localparam int OUTCOME_EITHER = -1;
 
+  // link of a destination chiplet as the scoreboard sees it
+  localparam int LINK_UP = 0;
+  localparam int LINK_DOWN = 1;
+  localparam int LINK_CHANGING = 2;
+
+  // framing state of one VC of a chiplet stream at its monitor
+  localparam int FRAME_IDLE = 0;
+  localparam int FRAME_FORWARD = 1;
+  localparam int FRAME_DROP = 2;
+  localparam int FRAME_OVERRUN = 3;
+
   localparam string REASON_NAME[8] = '{"ALLOWED", "FRAMING", "CLASS", "SOURCE", "SELF", "BOUNDARY",
                                        "NO_ENTRY", "RATE"};
 
@@ -106,18 +117,6 @@ package noc_top_tb_pkg;
     function string describe();
       return $sformatf("packet %0d from origin %0d on VC %0d, head %016h", serial, origin, vc,
                        data.size() > 0 ? data[0] : 64'h0);
-    endfunction
-
-    function packet copy();
-      packet other;
-      other = new();
-      other.serial = serial;
-      other.origin = origin;
-      other.dest = dest;
-      other.vc = vc;
-      other.types = types;
-      other.data = data;
-      return other;
     endfunction
   endclass
 
@@ -216,23 +215,26 @@ package noc_top_tb_pkg;
       if (count > depth) count = depth;
     endfunction
 
-    // Reason code of a well-framed head, taking a token when allowed
-    function int check(logic [63:0] head, logic vc);
+    // Reason code of a head that opens no framing fault, taking a token when allowed
+    function int check(logic [63:0] head, logic vc, logic [1:0] flit_type);
       logic [2:0] opcode;
       logic [27:0] page;
       bit request_op;
       bit response_op;
+      bit single;
       bit hit;
       opcode = head[8:6];
       page = head[59:32];
       request_op = opcode == OP_READ || opcode == OP_WRITE;
       response_op = opcode == OP_READ_DATA || opcode == OP_WRITE_ACK || opcode == OP_ERROR;
+      single = opcode == OP_READ || opcode == OP_WRITE_ACK || opcode == OP_ERROR;
       if (vc == VC_REQUEST && !request_op) return int'(REASON_CLASS);
       if (vc == VC_RESPONSE && !response_op) return int'(REASON_CLASS);
+      if (flit_type != (single ? TYPE_HEAD_TAIL : TYPE_HEAD)) return int'(REASON_CLASS);
       if (head_source(head) != tile) return int'(REASON_SOURCE);
       if (head_dest(head) == tile) return int'(REASON_SELF);
       if (vc == VC_RESPONSE) return 0;
-      if (int'(head[31:23]) + head_length(head) > 511) return int'(REASON_BOUNDARY);
+      if (head[22:20] != 3'd0 || int'(head[31:23]) + head_length(head) > 511) return int'(REASON_BOUNDARY);
       hit = 0;
       for (int e = 0; e < 16; e++) begin
         if (valid[e] && base[e] <= page && page <= limit[e] && mask[e][head_source(head)]
@@ -258,7 +260,7 @@ package noc_top_tb_pkg;
     record_entry records[CHIPLETS][$];
     policy tables[CHIPLETS];
     logic [3:0] generation[CHIPLETS];
-    bit down[CHIPLETS];
+    int down[CHIPLETS];
     int serial;
     int failures;
     int denials;
@@ -271,6 +273,13 @@ package noc_top_tb_pkg;
     int carried[CHIPLETS];
     int lost_total;
 
+    // chiplet stream at each tile's monitor, per VC
+    int frame[CHIPLETS][2];
+    int words_left[CHIPLETS][2];
+    logic [63:0] open_head[CHIPLETS][2];
+    bit overrun_logged[CHIPLETS][2];
+    packet building[CHIPLETS][2];
+
     function new();
       foreach (expected[q]) expected[q] = new();
       for (int c = 0; c < CHIPLETS; c++) begin
@@ -281,6 +290,7 @@ package noc_top_tb_pkg;
         stale_sent[c] = 0;
         carried[c] = 0;
         limbo[c] = 0;
+        clear_frames(c);
       end
       serial = 0;
       lost_total = 0;
@@ -354,57 +364,149 @@ package noc_top_tb_pkg;
       expect_packet(answer);
     endfunction
 
-    // Work out what the fabric does with a packet whose head chiplet id just sent
-    function void injected(int id, packet p);
-      logic [63:0] head;
+    function void clear_frames(int id);
+      for (int v = 0; v < 2; v++) begin
+        frame[id][v] = FRAME_IDLE;
+        words_left[id][v] = 0;
+        open_head[id][v] = '0;
+        overrun_logged[id][v] = 0;
+        building[id][v] = null;
+      end
+    endfunction
+
+    // Denial at the source tile: a record, and an ERROR response to a request head
+    function void deny(int id, logic [63:0] fields, logic vc, int reason, bit head);
+      denials++;
+      void'(expect_record(id, fields, vc, reason, 0));
+      if (head && vc == VC_REQUEST) expect_error(id, ORIGIN_MONITOR + id, fields, generation[id]);
+      if (debug) $display("    tile %0d denies %016h on VC %0d: %s", id, fields, vc, REASON_NAME[reason]);
+    endfunction
+
+    // Work out what the fabric does with flit number index of packet p, which chiplet id just sent
+    function void flit_sent(int id, packet p, int index);
+      logic vc;
+      logic [1:0] flit_type;
+      logic [63:0] data;
+      vc = p.vc;
+      flit_type = p.types[index];
+      data = p.data[index];
+
+      // flits taken after a fabric reset began are never read
+      if (limbo[id]) return;
+      if (debug) $display("    chiplet %0d sends type %0d %016h on VC %0d", id, flit_type, data, vc);
+
+      if (flit_type[0]) begin
+        head_sent(id, p, flit_type, data);
+        return;
+      end
+
+      case (frame[id][vc])
+        FRAME_IDLE: deny(id, data, vc, int'(REASON_FRAMING), 1'b0);
+        FRAME_DROP: if (flit_type[1]) frame[id][vc] = FRAME_IDLE;
+        FRAME_FORWARD: begin
+          // data word length + 1 leaves as the tail whatever it arrived as
+          if (words_left[id][vc] == 0) begin
+            forward(id, vc, TYPE_TAIL, data);
+            if (flit_type[1]) begin
+              frame[id][vc] = FRAME_IDLE;
+            end else begin
+              frame[id][vc] = FRAME_OVERRUN;
+              overrun_logged[id][vc] = 0;
+            end
+          end else begin
+            words_left[id][vc]--;
+            forward(id, vc, flit_type, data);
+            if (flit_type[1]) frame[id][vc] = FRAME_IDLE;
+          end
+        end
+        default: begin
+          // one record for the words beyond the length, with the fields of the packet's head
+          if (!overrun_logged[id][vc]) begin
+            logic [63:0] fields;
+            fields = open_head[id][vc];
+            fields[8:6] = vc == VC_REQUEST ? OP_WRITE : OP_READ_DATA;
+            deny(id, fields, vc, int'(REASON_FRAMING), 1'b0);
+            overrun_logged[id][vc] = 1;
+          end
+          if (flit_type[1]) frame[id][vc] = FRAME_IDLE;
+        end
+      endcase
+      if (frame[id][vc] == FRAME_IDLE) building[id][vc] = null;
+    endfunction
+
+    function void forward(int id, logic vc, logic [1:0] flit_type, logic [63:0] data);
+      if (building[id][vc] != null) begin
+        building[id][vc].types.push_back(flit_type);
+        building[id][vc].data.push_back(data);
+      end
+    endfunction
+
+    function void head_sent(int id, packet p, logic [1:0] flit_type, logic [63:0] head);
+      logic vc;
       logic [63:0] stamped;
       int reason;
       int dest;
       packet delivery;
       packet answer;
-        if (p.raw) return;
-      head = p.data[0];
-      if (debug) $display("    chiplet %0d injects %s", id, p.describe());
-      dest = head_dest(head);
-      reason = tables[id].check(head, p.vc);
-      if (p.either_reason != 0) reason = OUTCOME_EITHER;
-      if (debug) $display("    decision %0d for %s", reason, p.describe());
+      vc = p.vc;
 
-      // denied at the source tile
-      if (reason > 0 && limbo[id]) return;
+      // a head inside an open packet is dropped, and the packet goes on
+      if (frame[id][vc] != FRAME_IDLE) begin
+        deny(id, head, vc, int'(REASON_FRAMING), 1'b1);
+        return;
+      end
+      reason = tables[id].check(head, vc, flit_type);
+      if (p.either_reason != 0) reason = OUTCOME_EITHER;
       if (reason > 0) begin
-        denials++;
-        void'(expect_record(id, head, p.vc, reason, 0));
-        if (p.vc == VC_REQUEST) expect_error(id, ORIGIN_MONITOR + id, head, generation[id]);
+        deny(id, head, vc, reason, 1'b1);
+        if (!flit_type[1]) frame[id][vc] = FRAME_DROP;
         return;
       end
 
-      delivery = p.copy();
+      dest = head_dest(head);
+      delivery = new();
+      delivery.serial = p.serial;
       delivery.origin = id;
       delivery.dest = dest;
-
-      // sent after a fabric reset began but before the chiplet saw its link drop: may be lost
-      if (limbo[id]) begin
-        delivery.optional = 1;
-        delivery.may_cut = 1;
+      delivery.vc = vc;
+      delivery.types.push_back(flit_type);
+      delivery.data.push_back(head);
+      if (!flit_type[1]) begin
+        frame[id][vc] = FRAME_FORWARD;
+        words_left[id][vc] = head_length(head);
+        open_head[id][vc] = head;
       end
+      if (debug) $display("    tile %0d passes %s", id, delivery.describe());
 
       // requests carry the source tile's generation
-      if (p.vc == VC_REQUEST) begin
+      if (vc == VC_REQUEST) begin
         stamped = head;
         stamped[63:60] = generation[id];
         delivery.data[0] = stamped;
-        if (down[dest]) begin
+        if (down[dest] == LINK_DOWN) begin
           answers_expected++;
-          expect_error(id, ORIGIN_ANSWER + dest, stamped, generation[id]);
+          expect_error(id, ORIGIN_ANSWER + dest, stamped, stamped[63:60]);
           return;
         end
-      end else if (down[dest] || head[63:60] != generation[dest]) begin
+        if (down[dest] == LINK_CHANGING) begin
+          answer = new();
+          answer.serial = next_serial();
+          answer.origin = ORIGIN_ANSWER + dest;
+          answer.dest = id;
+          answer.vc = VC_RESPONSE;
+          answer.types.push_back(TYPE_HEAD_TAIL);
+          answer.data.push_back(error_head(stamped, stamped[63:60]));
+          delivery.partner = answer;
+          answer.partner = delivery;
+          pairs.push_back(delivery);
+          expect_packet(answer);
+        end
+      end else if (down[dest] == LINK_DOWN || head[63:60] != generation[dest]) begin
         stale_sent[dest]++;
         return;
       end
 
-      // a request that the token bucket alone decides
+      // a request that the token bucket or a moving entry alone decides
       if (reason == OUTCOME_EITHER) begin
         answer = new();
         answer.serial = next_serial();
@@ -413,7 +515,7 @@ package noc_top_tb_pkg;
         answer.vc = VC_RESPONSE;
         answer.types.push_back(TYPE_HEAD_TAIL);
         answer.data.push_back(error_head(head, generation[id]));
-        answer.record = expect_record(id, head, p.vc, p.either_reason != 0 ? p.either_reason : int'(REASON_RATE), 1);
+        answer.record = expect_record(id, head, vc, p.either_reason != 0 ? p.either_reason : int'(REASON_RATE), 1);
         delivery.record = answer.record;
         delivery.partner = answer;
         answer.partner = delivery;
@@ -421,6 +523,7 @@ package noc_top_tb_pkg;
         expect_packet(answer);
       end
       expect_packet(delivery);
+      if (!flit_type[1]) building[id][vc] = delivery;
     endfunction
 
     // Match a head arriving at chiplet dest with the oldest packet of its stream
@@ -491,13 +594,17 @@ package noc_top_tb_pkg;
       return p;
     endfunction
 
-    // Chiplet reset: nothing old reaches it, and its own packets may be cut
+    // Chiplet reset: no old response reaches it, an old request may still arrive or be
+    // answered by the link-down sink, and its own packets may be cut
     function void chiplet_reset(int id);
       generation[id] = generation[id] + 4'd1;
+      clear_frames(id);
       for (int s = 0; s < STREAMS; s++) begin
         int q;
         q = id * STREAMS + s;
-        for (int i = 0; i < expected[q].items.size(); i++) begin
+
+        // go forward, since the answers of one origin come back in the order of its requests
+        foreach (expected[q].items[i]) begin
           packet p;
           p = expected[q].items[i];
           if (p.partner != null) begin
@@ -505,8 +612,28 @@ package noc_top_tb_pkg;
             p.partner.cancelled = 1;
             p.partner.optional = 1;
           end
+          if (p.vc == VC_REQUEST && is_request(p.data[0])) begin
+            p.optional = 1;
+            p.may_cut = 1;
+            if (p.partner == null) begin
+              packet answer;
+              answer = new();
+              answer.serial = next_serial();
+              answer.origin = ORIGIN_ANSWER + id;
+              answer.dest = p.origin;
+              answer.vc = VC_RESPONSE;
+              answer.optional = 1;
+              answer.types.push_back(TYPE_HEAD_TAIL);
+              answer.data.push_back(error_head(p.data[0], p.data[0][63:60]));
+              expect_packet(answer);
+            end
+          end
         end
-        expected[q].items.delete();
+        for (int i = expected[q].items.size() - 1; i >= 0; i--) begin
+          if (!(expected[q].items[i].vc == VC_REQUEST && is_request(expected[q].items[i].data[0]))) begin
+            expected[q].items.delete(i);
+          end
+        end
       end
       foreach (expected[q]) begin
         foreach (expected[q].items[i]) begin
@@ -533,6 +660,7 @@ package noc_top_tb_pkg;
         records[c].delete();
         carried[c] = 0;
         limbo[c] = 1;
+        clear_frames(c);
       end
       denials = 0;
       lost_total = 0;
@@ -640,6 +768,12 @@ package noc_top_tb_pkg;
     logic [63:0] send_data;
     logic [1:0] send_credit;
 
+    // flit presented against the rules in the next cycle out of reset
+    bit rogue_armed;
+    logic rogue_vc;
+    logic [1:0] rogue_type;
+    logic [63:0] rogue_data;
+
     bit trace;
     bit excess_reported[2];
 
@@ -669,6 +803,7 @@ package noc_top_tb_pkg;
       sent_flits = 0;
       received_flits = 0;
       cut_packets = 0;
+      rogue_armed = 0;
       trace = 0;
       excess_reported[0] = 0;
       excess_reported[1] = 0;
@@ -709,10 +844,21 @@ package noc_top_tb_pkg;
       send_data = '0;
       send_credit = '0;
       if (!rst_n) begin
+        sb.limbo[id] = 0;
         reset_state();
         return;
       end
       cycles++;
+
+      // drive the rogue flit while the link is still down
+      if (rogue_armed) begin
+        rogue_armed = 0;
+        send_valid = 1;
+        send_vc = rogue_vc;
+        send_type = rogue_type;
+        send_data = rogue_data;
+        if (link_up) fail("the link was already up in the first cycle out of reset");
+      end
 
       // link down: only error tails, no credits
       if (!link_up) begin
@@ -992,7 +1138,7 @@ package noc_top_tb_pkg;
       else return;
 
       p = out_q[pick][0];
-      if (p.sent == 0) sb.injected(id, p);
+      sb.flit_sent(id, p, p.sent);
       send_valid = 1;
       send_vc = p.vc;
       send_type = p.types[p.sent];

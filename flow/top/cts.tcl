@@ -400,6 +400,59 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
+# Bring each shift clock level with fab_clk, at the tiles and at the group muxes
+# In shift mode the chains run across both levels, so a tile's registers and the top's own must
+# take a shift edge as they take a fabric edge. The shift trees came 76 ps early at the tiles
+# and 36 ps early at the muxes, and the tiles' scan outputs then missed hold at the top's ports.
+proc level_with {pins insert_pin target name net_name x y} {
+  global delay_buffer delay_cells
+  set block [ord::get_db_block]
+  set count 0
+  set step 20.0
+  while {$count < 20} {
+    set now [mean_arrival $pins]
+    if {$now + $step / 2.0 >= $target} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $insert_pin -buffer_name $name -net_name $net_name]
+    place_cell_near [$block findInst [get_name $buffer]] $x $y
+    lappend delay_cells [get_name $buffer]
+    estimate_parasitics -placement
+    set step [expr {max(1.0, [mean_arrival $pins] - $now)}]
+    incr count
+  }
+  return $count
+}
+
+# The functional constraints tie the shift clocks low, so each is made a clock for the
+# measurement alone, and tied again after it.
+set fab_tile_target [mean_arrival [get_pins u_tile_*/fab_clk]]
+foreach port {shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+  unset_case_analysis [get_ports $port]
+  create_clock -name measure_$port -period 5000 [get_ports $port]
+  set_propagated_clock [get_clocks measure_$port]
+}
+estimate_parasitics -placement
+foreach mux [clock_muxes fab_clk] {
+  lassign $mux mux_inst select_inverter shift_clock
+  set group [string index $shift_clock end]
+  set root [$block findInst ${shift_clock}_root]
+  lassign [pin_centre [$root findITerm A]] root_x root_y
+  unset_dont_touch [get_cells ${shift_clock}_root]
+  set tile_count [level_with [get_pins u_tile_*/$shift_clock] [get_pins ${shift_clock}_root/A] $fab_tile_target ${shift_clock}_tile_delay \
+    ${shift_clock}_tile_clock [expr {$root_x + 1.0}] $root_y]
+  set_dont_touch [get_cells ${shift_clock}_root]
+  set mux_pin [get_pins [$mux_inst getName]/B1]
+  lassign [pin_centre [$mux_inst findITerm B1]] mux_x mux_y
+  set mux_count [level_with [list $mux_pin] $mux_pin [slow_arrival [$mux_inst getName]/A1] ${shift_clock}_mux_delay \
+    ${shift_clock}_mux_clock [expr {$mux_x - 1.0}] $mux_y]
+  puts "Shift clock $shift_clock: $tile_count delay cells to the tiles, tiles at [format %.1f [mean_arrival [get_pins u_tile_*/$shift_clock]]] ps against [format %.1f $fab_tile_target] ps; $mux_count to its mux"
+}
+foreach port {shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+  delete_clock [get_clocks measure_$port]
+  set_case_analysis 0 [get_ports $port]
+}
+
 # Hold the trunks and every delay cell against repair, and let the legalizer settle them
 # A cell put on the nearest free site can still crowd a neighbour's pins, which the router
 # then cannot reach.
@@ -442,8 +495,9 @@ puts $report "delay cells: $shared_delays shared ahead of the muxes, $trim_total
 close $report
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 # Repair setup, then hold at the fast corner
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+# Repair keeps every buffer, so that each port keeps the buffer that sign-off asks for.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 0
 adopt_channel_cells
 detailed_placement
 

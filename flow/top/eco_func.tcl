@@ -19,8 +19,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+repair_timing -hold -hold_margin 2
 adopt_channel_cells
 detailed_placement
 route_changes $locations $reports/eco_func_drc.rpt

@@ -5,10 +5,11 @@ source $::env(FLOW_DIR)/top/settings.tcl
 open_stage $results/scan_swap.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Hold the shift clocks' nets for the clock tree stage
-# The functional constraints make no clock of them, so timing-driven placement and repair
-# would buffer them as data; the clock tree stage builds their trees to the tiles.
-set_dont_touch [get_nets shift_clk*]
+# Hold the shift clocks' and the scan enable's nets
+# The functional constraints make no clock of the shift clocks and hold scan_en constant, so
+# timing-driven placement would buffer them blindly. The clock tree stage builds the shift
+# clocks' trees to the tiles, and placement buffers scan_en with its case analysis lifted.
+set_dont_touch [get_nets {shift_clk* scan_en}]
 
 # Place for timing within the fences
 global_placement -timing_driven -density 0.60

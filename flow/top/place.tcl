@@ -10,6 +10,7 @@ estimate_parasitics -placement
 # The slew margin keeps the scan enable tree's last nets under the limit after routing. The
 # functional constraints hold scan_en and test_mode constant, which hides their nets' slew
 # from repair, so the case analysis is lifted around it.
+unset_dont_touch [get_nets scan_en]
 buffer_ports -inputs -outputs
 set_opt_config -default_max_fanout 32
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -6,13 +6,15 @@ open_stage $results/cts.odb 1
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Route globally and repair on the routes
+# Route globally and repair setup on the routes
+# Repair keeps every buffer, so that each port keeps the buffer that sign-off asks for.
+# Hold is left to the ECO stages on extracted wires: on global routes the links' clock wires
+# read long, and hold repair here put some 3,000 buffers on tile-to-link paths.
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 adopt_channel_cells
 detailed_placement
 global_route -end_incremental

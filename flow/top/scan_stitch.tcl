@@ -44,6 +44,27 @@ proc clock_group {iterm} {
   return ""
 }
 
+# Find the clock gate nearest a clock pin, or nothing for an ungated flop
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Collect the scan flops of each group
 for {set g 0} {$g < 4} {incr g} {
   set group_flops($g) {}
@@ -59,22 +80,49 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set region [$inst getRegion]
   set fence [expr {$region eq "NULL" ? "" : [$region getName]}]
-  lappend group_flops($group) [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $fence]
+  lappend group_flops($group) [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $fence \
+    [clock_gate [$inst findITerm CLK]]]
 }
 
-# Order flops fence by fence, and along bands within each
+# Order flops fence by fence, gate by gate, and along bands within each
 # A group's flops lie in several channels, so a chain finishes one channel before the next.
+# The flops behind one clock gate stay together: their clock comes some 100 ps after an
+# ungated flop's, and each step between the two needed hold buffers (639 chains of them
+# into the log's entries when the chains went by place alone).
+proc band_key {x y band_height} {
+  set band [expr {int($y / $band_height)}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
 proc serpentine {flops band_height} {
+  array set sum_x {}
+  array set sum_y {}
+  array set count {}
+  foreach flop $flops {
+    set cluster [list [lindex $flop 3] [lindex $flop 4]]
+    if {![info exists count($cluster)]} {
+      set sum_x($cluster) 0.0
+      set sum_y($cluster) 0.0
+      set count($cluster) 0
+    }
+    set sum_x($cluster) [expr {$sum_x($cluster) + [lindex $flop 1]}]
+    set sum_y($cluster) [expr {$sum_y($cluster) + [lindex $flop 2]}]
+    incr count($cluster)
+  }
   set keyed {}
   foreach flop $flops {
-    set band [expr {int([lindex $flop 2] / $band_height)}]
-    set along [expr {$band % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
-    lappend keyed [list [lindex $flop 3] $band $along $flop]
+    set cluster [list [lindex $flop 3] [lindex $flop 4]]
+    lassign [band_key [expr {$sum_x($cluster) / $count($cluster)}] [expr {$sum_y($cluster) / $count($cluster)}] \
+      [expr {4 * $band_height}]] cluster_band cluster_along
+    lassign [band_key [lindex $flop 1] [lindex $flop 2] $band_height] band along
+    lappend keyed [list [lindex $flop 3] $cluster_band $cluster_along [lindex $flop 4] $band $along $flop]
   }
+  set keyed [lsort -real -index 5 $keyed]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -dictionary -index 3 $keyed]
   set keyed [lsort -real -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -dictionary -index 0 $keyed]
-  return [lmap entry $keyed {lindex $entry 3}]
+  return [lmap entry $keyed {lindex $entry 6}]
 }
 
 # Stitch each chain from its scan input to its scan output
