@@ -1092,12 +1092,125 @@ Verification
 A Python reference model (``model/``) gives the expected behaviour of the
 routing, the monitor with its tables, the control block and the credit timing,
 and writes the vectors in ``tests/cases/``. The link protocol is the fabric's
-main job, so it is model-checked before the router's RTL is written. One model
-covers the messages (both classes, credits, wormhole ownership, the boundary
-credits, the deny path and a reset of one side). A second covers the router's
-allocation pipeline cycle by cycle with its tables. ``make model`` runs them.
+main job, so it is also model-checked (see Model checking).
 
 The tile and the top each have a self-checking testbench written from this
 specification. Their runs are listed in *Porthcawl-NOC test plan*. The
 ``workload`` run of each bench is the peak workload, which measures the stated
 throughput and gives the activity for power.
+
+Model checking
+--------------
+
+Two Murphi models check the link protocol at the smallest size at which
+requests collide. ``make model`` translates them with rumur, compiles each
+checker with ``-O2 -mcx16`` and runs it with four threads under a limit of five
+minutes. A run fails when it reports an error, passes the limit or leaves a log
+without a result. ``make model-bad`` builds six broken copies of the models and
+passes only when each checker reports the error that its change must cause, so
+a model that can't fail is seen. ``make model-drain`` checks the drain property,
+which takes longer than the limit.
+
+The message model puts chiplet A on tile 0, a shared target on tile 1 and
+chiplet B on tile 2 of one row. A and B read from each other and read and write
+the target. A keeps up to two requests open and B one. Every move is one flit
+or one credit, and the moves may come in any order. The model holds both VCs,
+the wormhole owner of every output, the mesh credits (1 per VC), the local slot
+promises (2 per VC), the chiplet's credits at the local output (1 per VC), the
+error queue, the link-down sink, the generation filter and one chiplet reset of
+B with its closing tails. The requests of one chiplet
+to the target may be denied at any time. It runs twice, with the denials at A
+and at B, so that a denial and a reset also meet at one tile. The checker
+asserts these properties:
+
+- No buffer is written without a credit or a slot promise, and every credit
+  and promise is conserved.
+- Every VC stream stays framed (no tail without an open packet and no head
+  inside one), and an owned output always has its packet under way.
+- Every response reaches the chiplet and the request that it answers, with the
+  right kind and the current generation, and no response comes to a request
+  that the reset destroyed.
+- Some move is always possible.
+
+The allocation model is one router, stepped once per fabric cycle, with three
+inputs of two VCs each, two outputs, 2 entries per VC and a credit loop of 5
+cycles. It holds the owner, credit and round-robin pointer tables, the credit
+input and output registers and the stages of each credit loop, with the credit
+input register bypassed into the counter as the only bypass. Input 0 sends to
+output 0 on VC 0 and input 2 on VC 1, and input 1 sends on both VCs to either
+output, so output 0 chooses among three inputs and input 1 between its VCs. The
+checker asserts that each output VC carries whole packets one after another,
+that every credit is conserved on both sides, that no input VC owns two outputs,
+and that the front flit of input 0, VC 0, is granted within 24 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 12 16
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - message, denials at A
+     - 7,242,803
+     - 38,660,559
+     - 231
+     - no error
+   * - message, denials at B
+     - 7,319,032
+     - 38,651,694
+     - 220
+     - no error
+   * - allocation
+     - 1,591,833
+     - 4,546,694
+     - 138
+     - no error
+   * - message with the drain property (``make model-drain``)
+     - 7,242,803
+     - 38,660,559
+     - 697
+     - no error
+
+The figures are those of the run recorded in *Model run 01: first results of
+the Murphi models* (in ``runs/``). No run found a counterexample. Each broken
+copy was rejected within 1 s, except the starved arbiter at 97 s. Without the
+generation filter, for example, the READ_DATA head that answers B's read of the
+target reaches B's new chiplet after B's reset, in a trace of 11 moves.
+
+Writing the message model settled three rules that the sections above leave
+open:
+
+- A packet that a chiplet reset cut in local input VC 1 gets its closing tail
+  before any link-down ERROR response is written into that VC, because an
+  ERROR head inside the open packet would break its framing.
+- A packet whose head reached the local output while the link was down is
+  discarded to its tail, even when the link comes up before the tail arrives.
+- An ERROR response that is still in the error queue when its chiplet resets
+  stays there, and its denied head keeps its slot until it leaves. It carries
+  the old generation, so the local output discards it.
+
+The models leave out these parts of the design:
+
+- The north and south ports, so no packet turns, and packets longer than a
+  head and a tail, so there are no body flits and no length check.
+- The monitor's checks, range table, token bucket and records. A denial is a
+  free choice.
+- The boundary FIFOs, the monitor pipeline and every delay on the message
+  path. A slot promise is made in the move that frees the slot, and a credit
+  lands in the move that frees it, except at the local output of B.
+- The link-down queue's four entries and its pacing of request credits. The
+  sink writes its ERROR straight into local input VC 1 when that VC has room.
+- The fabric reset, a second reset, the pointer hold, the ready flags and the
+  minimum reset lengths. The chiplet reset of B is one move, and the generation
+  count has two values.
+- In the allocation model, the local port, the error queue and the egress
+  credits. Its inputs and outputs stand for no particular ports, so the
+  crossbar's legal pairs are not modelled. The upstream gets its credit back
+  one cycle after the grant, and the wait bound is checked for one input VC
+  only.
+
+``make model`` finds a deadlock only as a state in which no move is possible.
+That every state can still reach one with no work left (the drain property) is
+checked by ``make model-drain`` alone.

@@ -6,17 +6,28 @@ MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
 MODEL_CFLAGS := -O2 -mcx16
-MURPHI_MODELS := noc_message noc_alloc
+MURPHI_MODELS := noc_message noc_message_reset_deny noc_alloc
+RUMUR_FOUND := command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install -y rumur)"; exit 1; }
 
-.PHONY: model model-drain model-unit model-cases model-cases-check
+.PHONY: model model-bad model-drain model-unit model-cases model-cases-check
 
-# check both Murphi models, each within the time limit
+# check both Murphi models, the message model twice, each run within the time limit
 model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.checker)
 	@status=0; \
 	for name in $(MURPHI_MODELS); do \
 	  model/murphi/check.sh $(MODEL_BUILD)/$$name.checker $(MODEL_BUILD)/$$name.log $(MODEL_TIME_LIMIT) || status=1; \
 	done; \
 	exit $$status
+
+# message model with the denials at the reset tile
+$(MODEL_BUILD)/noc_message_reset_deny.m: model/murphi/noc_message.m
+	@mkdir -p $(@D)
+	sed 's/^  DENY_TILE: 0;$$/  DENY_TILE: RESET_TILE;/' $< > $@
+	@if cmp -s $< $@; then echo "model: the sed left $@ unchanged"; rm -f $@; exit 1; fi
+
+$(MODEL_BUILD)/noc_message_reset_deny.c: $(MODEL_BUILD)/noc_message_reset_deny.m
+	@$(RUMUR_FOUND)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 # message model with the drain property, which takes longer than the limit
 model-drain: $(MODEL_BUILD)/noc_message_drain.checker
@@ -28,15 +39,68 @@ $(MODEL_BUILD)/noc_message_drain.m: model/murphi/noc_message.m model/murphi/noc_
 
 $(MODEL_BUILD)/%.c: model/murphi/%.m
 	@mkdir -p $(@D)
-	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install -y rumur)"; exit 1; }
+	@$(RUMUR_FOUND)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/noc_message_drain.c: $(MODEL_BUILD)/noc_message_drain.m
-	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install -y rumur)"; exit 1; }
+	@$(RUMUR_FOUND)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Broken variants. Each is a sed on a copy of one model, and its checker must
+# report the error given beside it, so that a model which can't fail is seen.
+MODEL_BAD_BUILD := $(MODEL_BUILD)/bad
+MODEL_BAD := noc_message_credit noc_message_generation noc_message_deadlock \
+             noc_alloc_credit noc_alloc_owner noc_alloc_starve
+
+# mesh and chiplet credits returned twice
+bad_noc_message_credit_model := noc_message
+bad_noc_message_credit_sed := /^procedure give_credit/,/^end;/s/ + 1;/ + 2;/
+bad_noc_message_credit_error := credits conserved
+
+# local output without the generation filter
+bad_noc_message_generation_model := noc_message
+bad_noc_message_generation_sed := s/f\.gen != gen\[t\]/false/
+bad_noc_message_generation_error := stale response passed the generation filter
+
+# local output that waits for two chiplet credits
+bad_noc_message_deadlock_model := noc_message
+bad_noc_message_deadlock_sed := s/return credit\[t\]\[LOCAL\]\[v\] > 0;/return credit[t][LOCAL][v] > 1;/
+bad_noc_message_deadlock_error := deadlock
+
+# returned credit counted twice
+bad_noc_alloc_credit_model := noc_alloc
+bad_noc_alloc_credit_sed := s/(credit_in\[o\]\[y\] ? 1 : 0)/(credit_in[o][y] ? 2 : 0)/
+bad_noc_alloc_credit_error := output credits conserved
+
+# head granted an output VC that another packet holds
+bad_noc_alloc_owner_model := noc_alloc
+bad_noc_alloc_owner_sed := s/^    if owner\[o\]\[v\] != FREE then$$/    if false then/
+bad_noc_alloc_owner_error := packet tail lost, repeated or interleaved
+
+# output arbiter that always puts input 0 last
+bad_noc_alloc_starve_model := noc_alloc
+bad_noc_alloc_starve_sed := s/out_pointer\[o\] := (i + 1) % INPUTS;/out_pointer[o] := 1;/
+bad_noc_alloc_starve_error := input VC starved
+
+model-bad: $(MODEL_BAD:%=$(MODEL_BAD_BUILD)/%.checker)
+	@status=0; \
+	$(foreach name,$(MODEL_BAD),model/murphi/check.sh $(MODEL_BAD_BUILD)/$(name).checker $(MODEL_BAD_BUILD)/$(name).log $(MODEL_TIME_LIMIT) '$(bad_$(name)_error)' || status=1; ) \
+	exit $$status
+
+# keep each variant's source beside its log
+.SECONDARY: $(MODEL_BAD:%=$(MODEL_BAD_BUILD)/%.m)
+
+$(MODEL_BAD_BUILD)/%.m: model/murphi/noc_message.m model/murphi/noc_alloc.m mk/model.mk
+	@mkdir -p $(@D)
+	sed '$(bad_$*_sed)' model/murphi/$(bad_$*_model).m > $@
+	@if cmp -s model/murphi/$(bad_$*_model).m $@; then echo "model-bad: the sed left $* unchanged"; rm -f $@; exit 1; fi
+
+$(MODEL_BAD_BUILD)/%.c: $(MODEL_BAD_BUILD)/%.m
+	@$(RUMUR_FOUND)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 # Python reference model
 model-unit:

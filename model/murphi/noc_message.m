@@ -9,6 +9,7 @@ const
   TARGET: 1;
   RESET_TILE: 2;
   DENY_TILE: 0;
+  TWO_REQUEST_TILE: 0;
   MESH_DEPTH: 1;
   LOCAL_DEPTH: 2;
   CHIPLET_DEPTH: 1;
@@ -433,8 +434,9 @@ begin
 end;
 
 -- The chiplets write only to the target and read from each other, and only
--- A's requests to the target are denied. The other choices add no new
--- meeting of packets and would take the model past five minutes.
+-- the requests of DENY_TILE to the target are denied. make model checks one
+-- copy with DENY_TILE at A and one with it at B, the reset tile. Other
+-- choices would take a run past five minutes.
 function allowed_request(t: tile_t; d: tile_t; write: boolean; deny: boolean): boolean;
 begin
   if d != TARGET then
@@ -443,10 +445,10 @@ begin
   return deny -> t = DENY_TILE;
 end;
 
--- only A keeps two requests open; B and the target stay at one
+-- only A keeps two requests open, B and the target stay at one
 function has_free_tag(t: tile_t): boolean;
 begin
-  if t != DENY_TILE then
+  if t != TWO_REQUEST_TILE then
     return forall i: tag_t do !chiplet[t].out[i].valid end;
   end;
   return exists i: tag_t do !chiplet[t].out[i].valid end;
@@ -602,8 +604,7 @@ begin
     empty(egress[t][v]);
   end;
 
-  -- fabric side of the boundary
-  empty(errq[t]);
+  -- fabric side of the boundary (the error queue survives)
   for v: vc_t do
     outstanding[t][v] := 0;
     credit[t][LOCAL][v] := 0;
@@ -705,7 +706,7 @@ invariant "chiplet credits conserved while the link is up"
 
 invariant "link down only at the reset tile, with nothing sent"
   forall t: tile_t do
-    !link_up[t] -> (t = RESET_TILE & outstanding[t][0] = 0 & outstanding[t][1] = 0 & errq[t].count = 0)
+    !link_up[t] -> (t = RESET_TILE & outstanding[t][0] = 0 & outstanding[t][1] = 0)
   end;
 
 -- ownership
