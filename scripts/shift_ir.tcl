@@ -1,0 +1,327 @@
+# Static IR drop at shift activity
+
+# Settings of the run
+# Every IR_ variable must be set, empty where it does not apply.
+foreach name {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT} {
+  if {![info exists ::env($name)]} {
+    puts "IR FAIL: $name is not set"
+    exit 1
+  }
+}
+set platform $::env(PLATFORM_DIR)
+set level $::env(IR_LEVEL)
+set out $::env(IR_OUT)
+set supply_volts 0.7
+set share_pct $::env(IR_SHARE_PCT)
+file mkdir $out
+
+proc ir_fail {message} {
+  puts "IR FAIL $::level: $message"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file readable $path] || [file size $path] == 0} {
+    ir_fail "cannot read $path"
+  }
+}
+
+# Read the routed layout
+puts "shift_ir: $level from $::env(IR_DEF)"
+need_file $::env(IR_DEF)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef $::env(IR_MACRO_LEFS) {
+  need_file $lef
+  read_lef $lef
+}
+read_def $::env(IR_DEF)
+set block [ord::get_db_block]
+
+# Read the typical corner, which sign-off takes for power
+foreach vt {RVT LVT SLVT} {
+  foreach lib [list asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+                 asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+                 asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz] {
+    read_liberty $platform/lib/NLDM/$lib
+  }
+}
+foreach lib $::env(IR_MACRO_LIBS) {
+  need_file $lib
+  read_liberty $lib
+}
+
+# Load each net with its extracted wire capacitance
+# read_spef can't bind this layout's flat names, which hold the hierarchy divider, to the
+# database read from DEF, so the total capacitance of every D_NET is set on its net instead.
+# The SPEF carries no pin capacitance, so each total is wire alone.
+set spef_file $::env(IR_SPEF)
+need_file $spef_file
+foreach net [get_nets *] {
+  set net_by_name([string map {\\ {}} [get_full_name $net]]) $net
+}
+set spef [open $spef_file]
+set name_map [dict create]
+set cap_scale ""
+set annotated 0
+set wire_cap 0.0
+while {[gets $spef line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+    set unit_farads [dict get {FF 1e-15 PF 1e-12 NF 1e-9} [string toupper $unit]]
+    set cap_scale [sta::capacitance_sta_ui [expr {$value * $unit_farads}]]
+  } elseif {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
+    dict set name_map $index $name
+  } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> name total]} {
+    if {[regexp {^\*(\d+)$} $name -> index]} {
+      set name [dict get $name_map $index]
+    }
+    set name [string map {\\ {}} $name]
+    if {![info exists net_by_name($name)]} {
+      close $spef
+      ir_fail "SPEF net $name is not in the layout"
+    }
+    if {$cap_scale eq ""} {
+      close $spef
+      ir_fail "$spef_file has no *C_UNIT before its first net"
+    }
+    set_load [expr {$total * $cap_scale}] $net_by_name($name)
+    set wire_cap [expr {$wire_cap + $total * $cap_scale}]
+    incr annotated
+  }
+}
+close $spef
+if {$annotated == 0} {
+  ir_fail "$spef_file holds no D_NET"
+}
+puts "shift_ir: $annotated of [array size net_by_name] nets loaded, [format %.1f [expr {[sta::capacitance_ui_sta $wire_cap] * 1e12}]] pF of wire"
+
+# Run the shift phases with every clock gate open
+# The tester stops fab_clk and the chiplet clocks while the chains shift, so neither is defined
+# and their nets carry no activity.
+set shift_period 5000
+foreach group {0 1 2 3} {
+  set rise [expr {$group * $shift_period / 4}]
+  create_clock -name shift_clk$group -period $shift_period -waveform [list $rise [expr {$rise + $shift_period / 2}]] \
+    [get_ports shift_clk$group]
+}
+set_propagated_clock [all_clocks]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_load [sta::capacitance_sta_ui 10e-15] [all_outputs]
+
+# Toggle every scan flop on every shift edge
+# This is the worst pattern, alternating ones and zeros along each chain, so each scan flop's
+# output and every scan input change once a shift period. Other inputs hold still. Flops that
+# are not in a chain (the reset synchronizers) hold their state, and the logic behind the
+# flops takes the activity that the timer propagates from them.
+set_power_activity -input -activity 0.0
+set_power_activity -input_ports [get_ports scan_in*] -activity 1.0 -duty 0.5 -clock shift_clk0
+set scan_flops 0
+set held_flops 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[string match SDF* $master]} {
+    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 1.0 -duty 0.5 \
+      -clock shift_clk0
+    incr scan_flops
+  } elseif {[string match DFF* $master] || [string match ASYNC* $master]} {
+    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 0.0
+    incr held_flops
+  }
+}
+puts "shift_ir: $scan_flops scan flops toggling at 200 MHz, $held_flops other flops held"
+
+# Add the hardened blocks' own shift power
+# Their timing views carry no power, so each tile instance gets the power that the tile's own
+# run of this script found.
+set block_mw 0.0
+if {$::env(IR_BLOCK_POWER) ne ""} {
+  need_file $::env(IR_BLOCK_POWER)
+  set report [open $::env(IR_BLOCK_POWER)]
+  set text [read $report]
+  close $report
+  if {![regexp {power_mw\s+([\d.eE+-]+)} $text -> block_mw] || ![regexp {design\s+(\S+)} $text -> block_master]} {
+    ir_fail "$::env(IR_BLOCK_POWER) has no design and power_mw line"
+  }
+  set blocks 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$block_mw / 1000.0}]
+      incr blocks
+    }
+  }
+  if {$blocks == 0} {
+    ir_fail "no instance of $block_master"
+  }
+  puts "shift_ir: $blocks $block_master instances at [format %.3f $block_mw] mW each"
+}
+
+# Report the power
+report_power -digits 5 > $out/power.rpt
+set total_mw ""
+set report [open $out/power.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> total_w]} {
+    set total_mw [expr {$total_w * 1000.0}]
+  }
+}
+close $report
+if {$total_mw eq ""} {
+  ir_fail "no total in $out/power.rpt"
+}
+if {$level ne "top"} {
+  set summary [open $out/power.txt w]
+  puts $summary "design [$block getName]"
+  puts $summary "power_mw $total_mw"
+  close $summary
+}
+puts "shift_ir: cell power [format %.3f $total_mw] mW at TT"
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Write the feed points of each rail
+# A level without sources is fed over its supply pins, which analyze_power_grid takes by itself.
+# Sources are points on the nets' wires, each a square of source_size um.
+set source_size 1.0
+set sources_file $::env(IR_SOURCES)
+set volts(VDD) $supply_volts
+set volts(VSS) 0.0
+foreach net {VDD VSS} {
+  set vsrc($net) ""
+  if {$sources_file eq ""} {
+    continue
+  }
+  need_file $sources_file
+  set toml [open $sources_file]
+  set text [read $toml]
+  close $toml
+  set start [string first "sources.$net =" $text]
+  if {$start < 0} {
+    ir_fail "$sources_file has no sources.$net list"
+  }
+  set end [string first "\n\]" $text $start]
+  if {$end < 0} {
+    ir_fail "the sources.$net list in $sources_file does not end"
+  }
+  set points [string range $text $start $end]
+
+  # Find the net's wires on its top layer, which every feed point must lie on
+  set top_level 0
+  set top_boxes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set box_level [[$box getTechLayer] getRoutingLevel]
+      if {$box_level > $top_level} {
+        set top_level $box_level
+        set top_layer [[$box getTechLayer] getName]
+        set top_boxes {}
+      }
+      if {$box_level == $top_level} {
+        lappend top_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {$top_level == 0} {
+    ir_fail "$net has no special wires"
+  }
+
+  set vsrc($net) $out/$net.vsrc
+  set feed [open $vsrc($net) w]
+  set count 0
+  foreach {all layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $points] {
+    if {$layer ne $top_layer} {
+      close $feed
+      ir_fail "source of $net on $layer at ($x, $y), but the net's top layer is $top_layer"
+    }
+    set point_x [ord::microns_to_dbu $x]
+    set point_y [ord::microns_to_dbu $y]
+    set on_wire 0
+    foreach box $top_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$point_x >= $x1 && $point_x <= $x2 && $point_y >= $y1 && $point_y <= $y2} {
+        set on_wire 1
+        break
+      }
+    }
+    if {!$on_wire} {
+      close $feed
+      ir_fail "source of $net at ($x, $y) is on no $top_layer wire of the net"
+    }
+    puts $feed "$x, $y, $source_size, $volts($net)"
+    incr count
+  }
+  close $feed
+  if {$count == 0} {
+    ir_fail "sources.$net in $sources_file holds no point"
+  }
+  puts "shift_ir: $net fed at $count points from $sources_file"
+}
+
+# Solve each rail
+set verdict PASS
+set figures {}
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage $volts($net)
+  set options [list -net $net -voltage_file $out/$net.voltage.csv]
+  if {$vsrc($net) ne ""} {
+    lappend options -vsrc $vsrc($net)
+  }
+  analyze_power_grid {*}$options
+
+  # Find the worst drop at any instance pin
+  need_file $out/$net.voltage.csv
+  set csv [open $out/$net.voltage.csv]
+  gets $csv header
+  set worst 0.0
+  set worst_at ""
+  set pins 0
+  while {[gets $csv line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      close $csv
+      ir_fail "unreadable line in $out/$net.voltage.csv: $line"
+    }
+    lassign $fields inst term layer x y voltage
+    set drop [expr {abs($volts($net) - $voltage)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_at "$inst $term at ($x, $y)"
+    }
+    incr pins
+  }
+  close $csv
+  if {$pins == 0} {
+    ir_fail "no pin voltage in $out/$net.voltage.csv"
+  }
+  set pct [expr {100.0 * $worst / $supply_volts}]
+  puts [format "shift_ir: %s worst drop %.2f mV (%.3f%% of %.2f V) at %s, over %d pins" \
+    $net [expr {$worst * 1000.0}] $pct $supply_volts $worst_at $pins]
+  if {$pct > $share_pct} {
+    set verdict FAIL
+  }
+  lappend figures [format "%s %.3f%%" $net $pct]
+}
+
+# Judge against the level's share
+if {$block_mw > 0.0} {
+  set load [format "%.3f mW in own cells and %d x %.3f mW in %s" $total_mw $blocks $block_mw $block_master]
+} else {
+  set load [format "%.3f mW" $total_mw]
+}
+set summary [format "IR %s %s: %s against a share of %.2f%%, %s at shift" $verdict $level [join $figures ", "] \
+  $share_pct $load]
+puts $summary
+set result [open $out/ir.rpt w]
+puts $result $summary
+close $result
+if {$verdict ne "PASS"} {
+  exit 1
+}
