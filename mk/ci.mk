@@ -12,11 +12,11 @@ CI_TOP_STAGE ?= finish
 ci: ci-function ci-flow ci-early ci-logic ci-checks
 	@echo "ci: every step passed"
 
-# Run the benches on the RTL
+# Run the benches, their coverage and mutants on the RTL
 ci-function:
-	@echo "ci: benches of both levels"
-	$(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_function
-	$(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+	@echo "ci: benches, coverage and mutants of both levels"
+	$(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
 # Lay out every level at full size
 ci-flow:
@@ -35,12 +35,12 @@ ci-early: ci-flow
 # Prove each level's last netlist equal to the RTL and hold the layout to its targets
 ci-logic: ci-flow
 	@echo "ci: equivalence, four-state run, floorplan and chain checks"
-	$(MAKE) equiv-tile equiv-top xprop check-floorplan
+	$(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros
 
 # Show every own check failing on its bad input
 ci-checks:
 	@echo "ci: own checks on bad inputs"
-	$(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad
+	$(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:
