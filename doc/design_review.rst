@@ -6,9 +6,11 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every finding
 below was shown with a failing case and fixed in the plan. The later changes to
-the architecture were reviewed in the same way, and the changed plan then got a
-third review of the plan. The last column names the testbench run or the
-physical check that covers each fix.
+the architecture got a second review in the same way, and the changed plan then
+got a third. The last column of each table names the testbench run or the
+physical check that covers the fix. A run named ``tile`` belongs to
+``noc_tile_tb`` and one named ``top`` to ``noc_top_tb``, and every such run
+passes in the last results of *Porthcawl-NOC test plan*.
 
 Plan review
 ===========
@@ -29,8 +31,8 @@ Plan review
      - serious
      - Allocation and crossbar traversal in one cycle. Credits registered at both
        tiles and carried across the channel with no register.
-     - ``noc_tile_tb +test=vc_stream`` (fails on the current RTL), built at VC_DEPTH 8, 5 and 2, and
-       ``noc_top_tb +test=stream``
+     - tile ``+test=vc_stream`` at VC_DEPTH 8 (100%), ``make bench-depth`` at
+       VC_DEPTH 5 (100%) and 2 (40%), and top ``+test=stream``
    * - DR-2
      - With a 40% input delay on the credit pins, wire from the outer edge and
        derate, the allocator had about 370 ps against 350 to 420 ps of
@@ -38,16 +40,20 @@ Plan review
      - serious
      - A credit input register beside each credit pin, and the allocator starts
        from registers only.
-     - placed timing at SS (runs/)
+     - setup sign-off of the routed tile at SS, recorded in *Tile runs 05 and
+       06: timing sign-off and port buffers*
    * - DR-3
      - A released credit reserved both a FIFO entry and a VC slot. A DRAM chiplet
        that sends only responses ended with idle VC 0 credits holding FIFO entries,
        and at VC_DEPTH 8 it could not return read data. The mesh stalled.
      - serious
      - Separate per-VC slot credits and FIFO credits. The FIFO credit was later
-       removed (R-6), and slot credits alone give every flit in the FIFO a slot.
-     - ``noc_tile_tb +test=local_stream`` (fails on the current RTL) with one class only, at every
-       VC_DEPTH built, and the message model (``make model``)
+       removed (R-6), so slot credits alone pace the chiplet and every flit in
+       the FIFO already owns a slot beyond it.
+     - tile ``+test=local_stream`` (each class alone, 100% on both VCs), top
+       ``+test=stream``, and the write-side assertion that the ingress FIFO
+       never fills. The Murphi message model has no boundary FIFO and does not
+       cover this case.
    * - DR-4
      - With a one-entry error register waiting for local output VC 1, two peers
        that were each denied twice while answering each other's reads
@@ -56,7 +62,8 @@ Plan review
      - An error queue of LOCAL_DEPTH entries, and the denied head keeps its VC 0
        slot until its response leaves. The record path never stalls and counts
        what it loses.
-     - ``noc_tile_tb +test=peer_deny`` (fails on the current RTL) and the message model
+     - tile ``+test=peer_deny``, and the message model with denials at either
+       chiplet (``make model``)
    * - DR-5
      - The ingress slot loop crosses both clocks and the monitor, about 10 ns,
        against 6 slots, so one VC from a chiplet ran at about 60%. Read data from
@@ -64,7 +71,8 @@ Plan review
      - serious
      - The local input VCs get their own depth, LOCAL_DEPTH, which is 14 so
        that it covers the loop of a chiplet behind its PHY.
-     - ``noc_tile_tb +test=local_stream`` (fails on the current RTL)
+     - tile ``+test=local_stream`` (100% on each VC alone) and top
+       ``+test=stream`` (99.8% for requests, 100% for responses)
    * - DR-6
      - An entry spans three writes, and a head checked between them could match a
        mix of old and new fields. Gated entries kept random contents through
@@ -73,8 +81,8 @@ Plan review
      - Staged words commit in one cycle. Reset clears every valid bit, so the
        table denies all after reset, and every gated register that must reset
        has the reset in its gate's enable.
-     - ``noc_tile_tb +test=policy_move`` (fails on the current RTL), four-state simulation from reset, and
-       ``noc_top_tb +test=policy_ahb`` on the final netlist
+     - tile ``+test=policy_move``, the four-state simulation from reset, top
+       ``+test=policy_ahb``, and ``make policy-gate`` on the final netlists
    * - DR-7
      - Flits for a chiplet held in reset waited at the head of mesh input
        buffers, and packets for other tiles queued behind them for as long as
@@ -82,7 +90,8 @@ Plan review
      - serious
      - While the link is down the local output accepts and discards flits and
        answers request heads with ERROR responses.
-     - ``noc_tile_tb +test=link_down`` (fails on the current RTL) and ``noc_top_tb +test=chiplet_reset``
+     - tile ``+test=link_down`` (1.59 mesh flits per cycle while the chiplet is
+       held) and top ``+test=chiplet_reset``
    * - DR-8
      - After a chiplet reset alone the release logic offered credits for slots
        still full, an open write never got its tail, and egress credits from
@@ -92,9 +101,10 @@ Plan review
        occupancy, packet-open flags are reset only by their own domain, open
        packets are closed with an error tail, and each reset pin reaches both
        domains.
-     - ``noc_tile_tb +test=resets`` (fails on the current RTL), with each reset alone in mid-traffic, in each
-       cycle of a transfer between clocks, at the minimum length, together from
-       a random start, and an access in the first cycle after each
+     - tile ``+test=resets`` (each reset alone in mid-traffic, in each cycle of
+       a transfer between the clocks, at the minimum length, both together from
+       random states, and an access in the first cycle after each), top
+       ``+test=chiplet_reset`` and top ``+test=reset_ahb``
    * - DR-9
      - The chiplet clock mux sat with the fabric muxes, and the chiplet clock
        reached the FIFOs about 250 ps after the PHY, and all 560 ingress bits
@@ -102,8 +112,8 @@ Plan review
      - serious
      - The chiplet mux sits at the ``cpl_clk`` pin, and each PHY clock is delayed
        to the tile's chiplet insertion delay.
-     - flat timing script (PHY-to-tile hold at FF) and hold-buffer area at each
-       level
+     - flat timing, PHY-to-tile hold met by 30 ps at FF in *Flat run 01: timing
+       across the hierarchy*, and the hold-buffer area at each level
    * - DR-10
      - Four group trees built apart from a corner entry, with gated branches,
        spread port registers by 55 to 85 ps against a window of 30 to 42 ps, and
@@ -112,33 +122,34 @@ Plan review
      - One trunk to the notch corner with the muxes there, the four trees and
        their gated branches balanced to one latency, and the groups interleaved
        over the whole L.
-     - skew script at SS and FF, and the clocks check of sign-off
+     - skew report at SS and FF (``make clock-report``), and the clocks check
+       of sign-off
    * - M-1
      - Records from several tiles in one cycle collided at the log, and the lost
        ones were not counted.
      - minor
      - Per-tile record registers merged round-robin, and every lost record
        counted.
-     - ``noc_top_tb +test=log`` (denials at all tiles in one cycle)
+     - top ``+test=log`` (denials at all eight tiles in one fabric cycle)
    * - M-2
      - A record is two AHB words, so popping the log on every read lost the second
        word.
      - minor
      - The log pops on the read of a record's last word (LOG_HI).
-     - ``noc_top_tb +test=log``
+     - top ``+test=log``
    * - M-3
      - The crossbar has no local-to-local pair, and a request to its own tile
        blocked local input VC 0.
      - minor
      - The monitor denies it (SELF).
-     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
+     - tile ``+test=monitor`` and top ``+test=routes``
    * - M-4
      - An AHB transfer in the first cycles after reset could complete OKAY while
        the slave's synchronized reset was still held.
      - minor
      - The specification states that such a transfer is ignored, a read returns
        0, and the response is OKAY.
-     - ``noc_top_tb +test=reset_ahb``
+     - top ``+test=reset_ahb``
    * - M-5
      - The tile's own grid drop (about 0.2%) and the top's sparse bumps called for
        a different split of the IR limit.
@@ -146,13 +157,95 @@ Plan review
      - 0.6% in the tile and 1.8% in the top. The drop along tile M6 straps between
        top M7 straps is counted in the top's share, with that M7 pitch at 20 um or
        less.
-     - IR script
+     - the IR script at each level (``make ir``)
    * - M-6
      - The 38,000-cell estimate is a placed count, and placement adds 8 to 24% to
        the synthesized count.
      - minor
      - VC_DEPTH is set from the first placed count.
-     - first placed cell count (runs/)
+     - the placed counts at VC_DEPTH 6 and 8 in *Porthcawl-NOC specification*,
+       section Size
+
+Second review
+=============
+
+These cases came from the review of the architecture changes. A status of
+fixed means that the design was changed for the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R-1
+     - The range check looked at a request's first page only. An 8-word WRITE
+       starting 16 bytes below the end of the last allowed page put its last six
+       words in the next page, which no entry allowed.
+     - serious
+     - BOUNDARY denies a request whose words cross a 4 KB page
+       (address[11:3] + length > 511). F3 added the alignment check.
+     - tile ``+test=monitor`` and top ``+test=monitor``
+     - fixed
+   * - R-2
+     - The monitor checked request heads on VC 0 only, so a WRITE sent on VC 1
+       reached any address unchecked.
+     - serious
+     - Every head on both VCs is checked. CLASS ties the opcode to the VC, and
+       VC 1 heads are also checked for SOURCE and SELF. F2 tied the flit type
+       and the data count to the opcode and length.
+     - tile ``+test=monitor`` and top ``+test=monitor``
+     - fixed
+   * - R-3
+     - An entry gave an address range without the tile that holds it. A chiplet
+       allowed to reach a DRAM range could send the same addresses to any tile,
+       including another compute chiplet.
+     - serious
+     - Each entry carries a destination ID, and a request hits only an entry
+       whose ID equals its destination.
+     - tile ``+test=monitor`` (NO_ENTRY for each wrong destination) and top
+       ``+test=policy_ahb``
+     - fixed
+   * - R-4
+     - The chiplet reset reached the fabric-side boundary registers
+       asynchronously. They cleared in the middle of a cycle while the router,
+       still running, read them and could take a half-cleared credit count or
+       flit.
+     - serious
+     - Each reset pin asserts asynchronously only in its own domain, and the
+       other domain takes a two-flop synchronized copy. Because that copy let a
+       stale pointer be seen (F4), the side that resets first holds its
+       pointers until the far side is in reset too.
+     - tile ``+test=resets`` (each reset alone, both orders, staggered and
+       overlapping, in each cycle of a transfer), the message model's chiplet
+       reset of one side, and the clock-domain crossing check of sign-off
+     - fixed
+   * - R-5
+     - A READ_DATA for a request made before a chiplet reset arrived after it and
+       was taken as the answer to a new request with the same tag.
+     - serious
+     - A 4-bit generation is stamped into request heads, echoed by responders
+       and checked at the local output, which discards stale responses. F1 adds
+       the chiplet rules that cover the filter's limits.
+     - top ``+test=chiplet_reset`` (stale responses filtered, 16 resets wrap the
+       count), tile ``+test=link_down`` and ``+test=resets``, and the message
+       model
+     - fixed
+   * - R-6
+     - The FIFO-entry credit added for DR-3 was a second pool that an idle VC
+       could still hold. Its own loop through both clocks, about 9.6 ns, let
+       eight entries carry only about 83% of the port rate.
+     - serious
+     - The FIFO credit is removed, and slot credits alone pace the chiplet. The
+       fabric side reads the FIFO in every cycle that it holds a flit, which
+       cannot overflow while ``fab_clk`` is at least as fast as the chiplet
+       clock. An assertion on the write side checks it.
+     - tile ``+test=local_stream`` and top ``+test=stream``
+     - fixed
 
 Later changes
 =============
@@ -166,51 +259,6 @@ Later changes
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - R-1
-     - The range check used the first page only, so an 8-word WRITE that starts
-       16 bytes below the end of the last allowed page wrote into the next page.
-     - serious
-     - No request may cross a 4 KB page (BOUNDARY).
-     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
-   * - R-2
-     - Only request heads on VC 0 were checked. A chiplet could send a WRITE on
-       VC 1 to any address unchecked.
-     - serious
-     - Every head is checked on both VCs. The opcode must belong to the VC
-       (CLASS), and VC 1 heads are also checked for SOURCE and SELF.
-     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
-   * - R-3
-     - An entry that allowed a DRAM address range did not say which tile holds
-       it, so a chiplet could send the same address to any tile, including
-       another compute chiplet.
-     - serious
-     - Each entry carries a destination ID that the head must match.
-     - ``noc_tile_tb +test=monitor`` (fails on the current RTL) and ``noc_tile_tb +test=policy_move`` (fails on the current RTL)
-   * - R-4
-     - The chiplet reset was asserted asynchronously in the fabric domain, so
-       boundary registers cleared in the middle of a cycle while the router,
-       which is not in reset, read them and could capture a half-cleared credit
-       count or flit.
-     - serious
-     - Each reset pin asserts asynchronously only in its own domain. The other
-       domain gets a plain two-flop synchronized copy.
-     - ``noc_tile_tb +test=resets`` (fails on the current RTL) and the clock-domain crossing check of sign-off
-   * - R-5
-     - A READ_DATA for a request made before a chiplet reset arrived after it and
-       was taken as the answer to a new request with the same tag.
-     - serious
-     - A 4-bit generation is stamped into request heads, echoed by responders,
-       and checked at the local output, which discards stale responses.
-     - ``noc_tile_tb +test=resets`` (fails on the current RTL)
-   * - R-6
-     - The shared FIFO credit had its own loop of about 9.6 ns through both
-       clocks, so eight entries let a chiplet inject at only about 83% of the port
-       rate.
-     - serious
-     - The FIFO credit is removed. The fabric side reads the FIFO every cycle that
-       it holds a flit, which cannot overflow while ``fab_clk`` is at least as fast
-       as the chiplet clock. The testbench asserts that it never overflows.
-     - ``noc_tile_tb +test=local_stream`` (fails on the current RTL)
    * - C-1
      - With 4 chains per group, each group of about 2,500 flops passed 600 flops
        a chain, and group 3 needs 2 chains of its own for its 695 chiplet-domain
@@ -243,7 +291,8 @@ Third review
        down, and a chiplet whose link falls drops the requests that it holds as
        responder and abandons its own outstanding requests. The filter is stated
        to cover fewer than 16 chiplet resets of one tile.
-     - ``noc_top_tb +test=chiplet_reset`` and ``noc_tile_tb +test=link_down`` (fails on the current RTL)
+     - top ``+test=chiplet_reset`` (16 resets wrap the generation) and tile
+       ``+test=link_down``
    * - F2
      - The monitor tied neither the flit type nor the count of data flits to the
        opcode and length. A WRITE of length 0 followed by 8 data flits wrote past
@@ -255,13 +304,16 @@ Third review
        data flits, forwards flit length + 1 as the tail and drops the rest with
        one FRAMING record. A chiplet that stops in mid-packet still holds its
        VCs. This is not fixed, because a slow chiplet looks the same.
-     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
+     - tile ``+test=monitor`` and top ``+test=monitor`` (CLASS by flit type, an
+       over-length packet cut with one FRAMING record, a head during the
+       overrun)
    * - F3
      - An unaligned request (address offset 0xFFF, length 0) passed BOUNDARY and
        crossed into the next page.
      - serious
      - BOUNDARY also denies a request whose address[2:0] is not 0.
-     - ``noc_tile_tb +test=monitor`` (fails on the current RTL)
+     - tile ``+test=monitor``, top ``+test=monitor`` and top
+       ``+test=policy_ahb`` (misaligned requests)
    * - F4
      - The other domain's copy of a reset asserts synchronously, so the side that
        reset first cleared its Gray pointer while the far side still ran. The far
@@ -271,38 +323,37 @@ Third review
      - The side that resets first holds its Gray counts until it sees the far
        side in reset too. Flits that the chiplet side accepts before it learns
        of a fabric reset are discarded.
-     - ``noc_tile_tb +test=resets`` (each cycle of a transfer between the
-       clocks, fails on the current RTL)
+     - tile ``+test=resets`` (each cycle of a transfer between the clocks, and
+       the two resets staggered and overlapping in both orders)
    * - F5
      - At VC_DEPTH 8 and LOCAL_DEPTH 14 the tile has about 11,100 flops, and with
        20 chains the fabric chains of group 3 reach about 695 flops, past 600.
      - serious
      - 24 chains per tile, 6 per group, and 200 scan ports at the top.
-     - chain check after scan stitching (24 chains, longest 546 flops)
+     - chain check after scan stitching (24 chains, longest 546 flops) and the
+       scan shift simulation
    * - M1
      - With an empty log, a LOG_LO read followed by an arrival and a LOG_HI read
        paired a low word of 0 with the new record's high word and popped it.
      - minor
      - Software reads STATUS first, and reads LOG_LO and LOG_HI only while it is
        not 0.
-     - ``noc_top_tb +test=log``
+     - top ``+test=log``
    * - M2
      - Same-cycle outcomes were not stated for a LOST clear against a new loss,
        or for a read of CTRL or EPOCH_PERIOD just after a write to it.
      - minor
      - The interface states them. The loss of that cycle is kept after the clear,
        and the read returns the new value.
-     - ``noc_top_tb +test=log`` and ``noc_top_tb +test=reset_ahb``
+     - top ``+test=log`` and top ``+test=reset_ahb``
    * - M3
      - A responder could answer with any tag, so a chiplet that matched responses
        on the tag alone took a forged response.
      - minor
      - The monitor checks SOURCE on VC 1 heads, and the chiplet rules make a
        chiplet match responses on source ID and tag.
-     - ``noc_tile_tb +test=monitor`` (SOURCE on VC 1, fails on the current RTL)
+     - tile ``+test=monitor`` (SOURCE on VC 1)
 
-Every run of the tile bench fails on the current RTL. The bench still expects
-VC_DEPTH 6 and LOCAL_DEPTH 12, so it counts the chiplet's 13th slot credit and a
-mesh output's seventh flit as errors, and the model's monitor vectors predate
-the alignment and flit-type rules. The top bench's runs named here pass (see
-*Porthcawl-NOC test plan*, section Results).
+The physical covers (DR-2, DR-9, DR-10, M-5, F5) are judged by sign-off and the
+project's own scripts on each rebuild. Their current figures and open misses
+are kept with the run records and the sign-off list of pending items, not here.

@@ -324,14 +324,17 @@ of the chiplet rate for requests and 100% for responses.
 Response filter
 ---------------
 
-The fabric side keeps a 4-bit generation count. It advances in the first cycle of
-every boundary reset of the fabric side and returns to 0 at a fabric reset. The
-monitor stamps the current generation into every allowed request head, and every
-responder echoes it. The local output discards a response packet (a VC 1 head
+The fabric side keeps a 4-bit generation count. It returns to 0 at a fabric
+reset, and it advances in the first cycle of a boundary reset of the fabric side
+that follows at least one cycle out of reset. The monitor stamps the current
+generation into every allowed request head, and every responder echoes it. The local output discards a response packet (a VC 1 head
 and the rest of its packet) whose generation is not the current one, and the
 rest of a packet that a boundary reset cut. ERROR responses from the error queue
-carry the current generation. Link-down ERROR responses echo the generation of
-the request they answer, as any responder does.
+carry the generation that was current when they were queued. An ERROR response
+that is still in the error queue when its chiplet resets stays there, and its
+denied head keeps its slot until it leaves. It then carries an old generation,
+so the local output discards it. Link-down ERROR responses echo the generation
+of the request they answer, as any responder does.
 
 The filter has two limits. A 4-bit count wraps, so it only covers a response
 that stays outstanding over fewer than 16 chiplet resets of its tile. A fabric
@@ -456,12 +459,14 @@ length + 1 is written into the local input buffer as a tail, whatever type it
 arrived with, and a packet whose tail comes earlier is forwarded as it is. When
 flit length + 1 arrives as a body flit, the packet stays open on the chiplet
 stream in drop state, and every further flit up to and including the chiplet's
-own tail is dropped. The first of them makes one FRAMING record with the
-address, IDs and VC of the packet's head and the opcode WRITE (VC 0) or
-READ_DATA (VC 1). A head that arrives during the overrun is a framing fault of
-its own and gets its own record. Every dropped flit frees its promised slot in
-the cycle in which it is dropped, so the chiplet gets its slot credit back at
-once.
+own tail is dropped. The first dropped body or tail flit makes one FRAMING
+record with the address, IDs and VC of the packet's head and the opcode WRITE
+(VC 0) or READ_DATA (VC 1). A head never makes that record. A head that arrives
+during the overrun is a framing fault of its own. It gets its own FRAMING
+record with its own fields and, on VC 0, an ERROR response, and the overrun is
+then recorded by the next body or tail flit. Every dropped flit frees its
+promised slot in the cycle in which it is dropped, so the chiplet gets its slot
+credit back at once.
 
 Configuration writes
 --------------------
@@ -529,10 +534,16 @@ head that it discards goes to a link-down queue of four entries in the monitor.
 The monitor turns it into an ERROR response with length 0, the request's tag,
 address and generation, and its source and destination swapped. It writes the
 response into local input VC 1 when that VC has a free slot and nothing else
-writes the local input in that cycle. While the link is down the egress control
-gives the router up to four response credits, and request credits only while the
+writes the local input in that cycle. A packet that the chiplet reset cut in
+local input VC 1 gets its closing tail before any link-down ERROR response is
+written into that VC, because an ERROR head inside the open packet would break
+its framing. While the link is down the egress control gives the router up to
+four response credits, and request credits only while the
 request credits held by the router and the queued heads number fewer than two.
 Slot promises for VC 1 wait while the queue holds a head.
+
+A packet whose head reached the local output while the link was down is
+discarded to its tail, even when the link comes up before the tail arrives.
 
 A request that had already entered the egress FIFO or reached the chiplet when a
 boundary reset starts gets no response. Its requester must recover it by its own
@@ -578,6 +589,13 @@ the synchronized fabric reset.
    * - both
      - Both domains are reset, and no tail is sent either way.
      -
+
+When both pins are asserted and released together, the fabric reset wins and
+the generation is 0 after them. When the two resets overlap without being
+simultaneous, the generation after them is 0 or 1, because the fabric side may
+spend a cycle out of reset between the end of its fabric reset and the start
+of the synchronized chiplet reset. A testbench must accept either value and
+take it from the next stamped request head.
 
 Minimum reset length
 --------------------
@@ -751,16 +769,23 @@ Control block
 -------------
 
 The control block runs on ``fab_clk`` with ``fab_rst_n`` synchronized in the top.
-It holds a 32-bit AHB-Lite slave with zero wait states that always answers OKAY,
-and its register map is in *Porthcawl-NOC interface*. Policy writes go to one
-tile or to all eight over the tiles' ``cfg_*`` ports. The north row (y = 1) is
-reached through one register and the south row through two. A south-row
-write lands one cycle later. The ``cfg_epoch`` pulse takes the same path.
+It holds a 32-bit AHB-Lite slave that always answers OKAY, and its register map
+is in *Porthcawl-NOC interface* with the timing of a transfer. The slave
+registers the address phase and serves every transfer in its data phase with no
+wait state. It does so because the top's clock tree stage missed setup by 104 ps
+on the AHB inputs through the decode, and then by 216 ps on ``ahb_hrdata``. For
+the same reason the oldest log record is kept in a register loaded one cycle
+ahead, so that a read starts from registers alone.
+
+Policy writes go to one tile or to all eight over the tiles' ``cfg_*`` ports.
+The north row (y = 1) is reached through one register and the south row
+through two. A south-row write lands one cycle later. The ``cfg_epoch`` pulse takes the same path.
 
 The violation log is a 16-entry FIFO. It takes at most one record a cycle,
 round-robin over the eight tiles' record registers, and at most one every
 2 cycles from one tile, because ``cfg_rec_ack`` is driven from a register. It writes the tile number
-into bits [63:61]. Reading the high word of the oldest record pops it.
+into bits [63:61]. A read of the high word of the oldest record (LOG_HI) pops
+it at the end of its data phase.
 Software reads STATUS first, and then LOG_LO and LOG_HI only while STATUS is not
 0. Without the STATUS read, a LOG_LO read of an empty log followed by an arrival
 would pair a low word of 0 with the high word of the new record. A record
@@ -1179,17 +1204,11 @@ copy was rejected within 1 s, except the starved arbiter at 97 s. Without the
 generation filter, for example, the READ_DATA head that answers B's read of the
 target reaches B's new chiplet after B's reset, in a trace of 11 moves.
 
-Writing the message model settled three rules that the sections above leave
-open:
-
-- A packet that a chiplet reset cut in local input VC 1 gets its closing tail
-  before any link-down ERROR response is written into that VC, because an
-  ERROR head inside the open packet would break its framing.
-- A packet whose head reached the local output while the link was down is
-  discarded to its tail, even when the link comes up before the tail arrives.
-- An ERROR response that is still in the error queue when its chiplet resets
-  stays there, and its denied head keeps its slot until it leaves. It carries
-  the old generation, so the local output discards it.
+Writing the message model settled three rules, which are stated where they
+apply: the order of a closing tail and a link-down ERROR response in local
+input VC 1 and the discard of a packet whose head met the link down (see
+Link-down sink), and the fate of an ERROR response queued across a chiplet
+reset (see Response filter).
 
 The models leave out these parts of the design:
 

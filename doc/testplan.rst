@@ -5,18 +5,21 @@ Porthcawl-NOC test plan
 Each level has a self-checking testbench written from *Porthcawl-NOC
 specification* and *Porthcawl-NOC interface* by someone other than the RTL's
 author, one for the tile (``noc_tile_tb``) and one for the top
-(``noc_top_tb``). The ``workload``
-run of each bench is the peak workload. It measures the stated throughput and
-gives the activity for power. The Python reference model in ``model/`` writes the
-vectors in ``tests/cases/`` that both benches replay.
+(``noc_top_tb``). The ``workload`` run of each bench is the peak workload. It
+measures the stated throughput and gives the activity for power. The Python
+reference model in ``model/`` writes the vectors in ``tests/cases/`` that both
+benches replay. Sign-off measures line and branch coverage on both benches and
+runs mutants on the tile bench, and ``make policy-gate`` repeats the policy test
+over AHB-Lite on the final netlists.
 
 Tile bench
 ==========
 
 ``noc_tile_tb`` drives every port of one ``noc_tile`` and checks what leaves
-it against its own models. It never looks inside the tile. Every run is selected with ``+test=NAME`` (and ``+seed=N``),
-prints its progress, any ``FIGURE`` lines and ends with ``BENCH PASS`` or
-``BENCH FAIL``. A watchdog ends a run that hangs.
+it against its own models. It never looks inside the tile. You select a run with
+``+test=NAME`` (and ``+seed=N``). Each run prints its progress and any
+``FIGURE`` lines, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
+ends a run that hangs.
 
 Bench models
 ------------
@@ -35,17 +38,17 @@ Around the tile stand these models, each stepped once per cycle of its clock:
        on the port in cycle t + 3 (the five-cycle loop of the specification)
    * - mesh neighbour, receiving
      - link register, a buffer of VC_DEPTH entries per VC and a credit output
-       register; it fails a run when its buffer overflows, that is when the
-       tile sends without a credit
+       register. It fails a run when its buffer overflows, that is when the
+       tile sends without a credit.
    * - chiplet
      - counts ``lcl_rx_credit`` pulses and clears them while ``lcl_link_up``
        is low, sends with a credit in the cycle after it sees it, returns
        ``lcl_tx_credit`` pulses for a buffer of 8 flits per VC, accepts an
        error tail while the link is down, and can answer READ requests
    * - scoreboard
-     - one queue of expected packets per source, VC and output; XY routing,
-       packet order per input VC, every flit's data, generation stamps,
-       error tails and link-down answers
+     - one queue of expected packets per source, VC and output. It checks XY
+       routing, packet order per input VC, every flit's data, generation
+       stamps, error tails and link-down answers.
    * - monitor reference
      - the range table, staging, token bucket, packet-open flags and reason
        order of the specification, applied when the chiplet sends each flit
@@ -56,11 +59,10 @@ Clocks and resets
 ``fab_clk`` takes its period from ``+period_ns`` (0.833 ns by default, rounded
 to whole picoseconds), and ``cpl_clk`` runs at 1.000 ns with an odd-picosecond
 phase, so no chiplet edge meets a fabric edge. Each reset pin is held low for
-4 chiplet cycles and 5 fabric cycles (4.17 ns), and its edges are kept 60 ps or
-more from every clock edge. This is below the specified minimum (4.33 ns for
-``fab_rst_n`` and 4.83 ns for ``cpl_rst_n``), and the bench is to be brought up
-to it. Outputs are judged only after the
-reset has acted, so the bench holds on netlists from a random start.
+5.004 ns, which is 6 fabric and 5 chiplet cycles, the length that the
+specification asks for. Reset edges are kept 60 ps or more from every clock
+edge. Outputs are judged only after the reset has acted, so the bench holds on
+netlists from a random start.
 
 Runs
 ----
@@ -75,13 +77,14 @@ Runs
    * - ``workload``
      - Every input injects every cycle, uniform destinations, every head through
        the monitor, for 12,000 fabric cycles, then a full drain with all
-       credits back. It gives the activity for power.
-     - DR-3 (shared FIFO, both classes at once)
+       credits back. It gives the activity for power
+       (``workload_mesh_flits_per_cycle``).
+     -
    * - ``vc_stream``
      - One VC streams 9-flit packets from W to E. Prints ``vc_stream_pct`` (99 or
        more at VC_DEPTH 5 or above, 100 x VC_DEPTH / 5 below) and
        ``mesh_hop_cycles`` (2: buffer write, then allocation). A held neighbour
-       buffer must stop the output after VC_DEPTH flits.
+       buffer must stop the output after exactly VC_DEPTH flits.
      - DR-1, DR-2
    * - ``latency``
      - Single request heads from the chiplet to E, W and N without contention.
@@ -89,12 +92,14 @@ Runs
      - header latency requirement
    * - ``monitor``
      - The reference model's vectors (``monitor_cases.hex`` and
-       ``record_cases.hex``): every reason code, page crossing, an opcode on
-       the wrong VC, the destination ID, a request to its own tile, a write on
-       VC 1, staging and commit, commits racing a head in M1, the token
-       bucket with ``cfg_epoch``, and lost records. Then denials while the
-       chiplet holds its response buffer, and bucket refills against the
-       bench's own reference.
+       ``record_cases.hex``): every reason code, page crossing, alignment,
+       flit type against opcode, packet length, an opcode on the wrong VC, the
+       destination ID, a request to its own tile, SOURCE on VC 1, staging and
+       commit, commits racing a head in M1, the token bucket with
+       ``cfg_epoch``, and lost records. Then denials while the chiplet holds
+       its response buffer, random entry bounds against pages that differ from
+       a bound first at each bit, and the bucket against the bench's own
+       reference, with an epoch timed into the cycle of a token take.
      - DR-4, DR-6, M-3, R-1, R-2, R-3, F2, F3, M3
    * - ``policy_move``
      - An entry is moved, one word at a time 20 cycles apart, under a stream of
@@ -105,32 +110,42 @@ Runs
    * - ``peer_deny``
      - Peers read the chiplet, which answers, while two of every three of its
        own reads are denied. For 600 cycles the chiplet takes no responses and
-       the records are not acknowledged; its responses must keep flowing and the
+       the records are not acknowledged. Its responses must keep flowing and the
        lost count must match the denials.
      - DR-4
    * - ``local_stream``
      - The chiplet sends one class alone, responses and then requests, while
        peers read it. Prints ``local_stream_pct`` and
-       ``local_stream_request_pct``, 99 or more.
+       ``local_stream_request_pct``, 99 or more. Then a held chiplet request
+       buffer must stop the tile at its credits, two neighbours streaming to
+       the chiplet must share the local output round-robin, ``test_mode``
+       raised in mid-traffic with the shift clocks low must move no output,
+       and packets longer than their length from a neighbour pass whole.
      - DR-3, DR-5, R-6
    * - ``resets``
-     - Each reset alone in mid-traffic, a configuration write and a flit on every
-       mesh input in the first cycle after the fabric reset ends, a flit offered
-       while ``lcl_link_up`` is low, each reset at 10 offsets across a transfer
-       in each direction between the clocks, and both resets together from three
-       random traffic states. After each, every expected packet arrives, cut
-       packets end with an error tail, the generation is 0 after a fabric reset
-       and one higher after a chiplet reset, and all credits come back.
+     - Each reset alone in mid-traffic. A configuration write in the last cycle
+       of the fabric reset is ignored, and one in the first cycle after it,
+       with a flit on every mesh input, is taken. A flit is offered while
+       ``lcl_link_up`` is low. Each reset is placed at 10 offsets across a
+       transfer in each direction between the clocks, both resets come
+       together from three random traffic states, and six pairs are staggered
+       or overlapping in both orders. After each, every expected packet
+       arrives, cut packets end with an error tail, the generation is 0 after
+       a fabric reset and one higher after a chiplet reset, and all credits
+       come back. After a staggered pair the bench takes the generation from
+       the next stamped head.
      - DR-8, R-4, R-5, F4
    * - ``link_down``
      - The chiplet is held in reset under uniform traffic. Every request for it
        must be answered with exactly one ERROR, while other traffic keeps moving
-       (``link_down_mesh_flits_per_cycle``). After the link comes back a response
-       carrying the old generation is discarded and a current one delivered.
+       (``link_down_mesh_flits_per_cycle``). Long responses for the chiplet are
+       sunk at once, and a response for another tile behind them is not held
+       up. After the link comes back a response carrying the old generation is
+       discarded and a current one delivered.
      - DR-7, R-5, F1
 
 The bench also checks throughout that no port accepts a transfer while the
-logic behind it is in reset: mesh outputs, credits and ``cfg_rec_valid`` are
+logic behind it is in reset. Mesh outputs, credits and ``cfg_rec_valid`` are
 quiet in every fabric cycle of a fabric reset, the local port is quiet in every
 chiplet cycle of a chiplet reset, ``lcl_link_up`` falls within 4 chiplet cycles
 of a fabric reset, and no slot credit is released while the link is down.
@@ -161,55 +176,52 @@ sign-off list and then runs them in the simulator. Results and logs are in
 Results
 -------
 
-The bench, which still declares VC_DEPTH 6 and LOCAL_DEPTH 12, was run in
-Verilator against the tile RTL at VC_DEPTH 8 and LOCAL_DEPTH 14. Every run fails
-on this pairing.
+Every run passed in Verilator and in the four-state simulator, against the tile
+at VC_DEPTH 8 and LOCAL_DEPTH 14. The nine runs took 3.1 s together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 70
+   :widths: 22 12 66
 
    * - Run
-     - Verdict
-     - Figures and failing checks
-   * - workload
-     - fail
-     - 1.905 mesh flits per cycle; 13 slot credits per VC after link-up
-   * - vc_stream
-     - fail
-     - ``vc_stream_pct`` 100.0, ``mesh_hop_cycles`` 2; 8 flits in a held
-       neighbour buffer of 6
-   * - latency
-     - fail
-     - ``latency_cycles`` 4; 13 slot credits
-   * - monitor
-     - fail
-     - BOUNDARY on address 0x1fffff with length 0; CLASS instead of SOURCE for a
-       head-and-tail READ_DATA; commits timed against M1 decided one cycle
-       later than the vectors expect
-   * - policy_move
-     - fail
-     - 107 requests saw the old entry and 253 the new one in each move, with one
-       switch point; 13 slot credits
-   * - peer_deny
-     - fail
-     - responses kept flowing (141 flits while held); one lost count short
-   * - local_stream
-     - fail
-     - ``local_stream_pct`` 100.0, ``local_stream_request_pct`` 100.0; 13 slot
-       credits
-   * - resets
-     - fail
-     - all reset cases drained; mesh output over its credits under stalls
-   * - link_down
-     - fail
-     - ``link_down_mesh_flits_per_cycle`` 1.601; mesh output over its credits
-       under stalls
-   * - vc_stream, VC_DEPTH 5 and 2
-     - fail
-     - 100.0 and 40.0 as expected; 13 slot credits
+     - Result
+     - Figures
+   * - ``workload``
+     - pass
+     - 12,365 fabric cycles, 1.89 mesh flits per cycle
+   * - ``vc_stream``
+     - pass
+     - ``vc_stream_pct`` 100, ``mesh_hop_cycles`` 2, the held neighbour buffer
+       ends at 8 flits
+   * - ``latency``
+     - pass
+     - ``latency_cycles`` 4 (limit 7)
+   * - ``monitor``
+     - pass
+     -
+   * - ``policy_move``
+     - pass
+     -
+   * - ``peer_deny``
+     - pass
+     -
+   * - ``local_stream``
+     - pass
+     - ``local_stream_pct`` 100, ``local_stream_request_pct`` 100
+   * - ``resets``
+     - pass
+     -
+   * - ``link_down``
+     - pass
+     - ``link_down_mesh_flits_per_cycle`` 1.59
+   * - ``vc_stream`` at VC_DEPTH 5 and 2
+     - pass
+     - ``vc_stream_pct`` 100 and 40
 
-The runs in the simulator were not yet made.
+The failures of the earlier runs were faults of the bench. Its receiving
+neighbour model had a buffer of 6 entries in place of VC_DEPTH (8), and the
+record acknowledge was driven and checked in two processes that raced on one
+clock edge, which showed as a lost-count mismatch.
 
 Top bench
 =========
@@ -267,23 +279,29 @@ These checks run in every test:
    * - watchdog
      - a run is still going at its time limit
 
-Clocks and runs
----------------
+Clocks and resets
+-----------------
 
 ``fab_clk`` runs at the period given by ``+period_ns`` (0.833 ns). Each
 ``cpl{N}_clk`` runs at 1.0 ns and rises 0.037 N ns after chiplet 0, so every
 chiplet has its own phase against the fabric. The chiplet clocks fall together,
 which halves the simulator's events. Their duty cycles then lie between 37% and
 63%, which the fabric does not see, because it registers only on rising edges
-and its clock gates close at the rising edge. All tests together must run in
-under 40 s.
+and its clock gates close at the rising edge. The bench measures the clock
+periods and holds each reset low for 6 fabric or 5 chiplet cycles, whichever
+is longer. In its first cycle out of every reset, each chiplet presents a
+request while its link is still down, and the tile must discard it.
+
+Running
+-------
 
 Build and run every test with ``make bench-top``. It builds the bench with
 Verilator as sign-off does, under ``build/bench_top/``, and prints each run's
 result and time. ``make bench-top-sim`` runs the same tests in the simulator.
 Run one test with ``build/bench_top/obj/Vnoc_top_tb +test=NAME +period_ns=0.833``.
 Add ``+trace=N`` to print chiplet N's pins, ``+trace_ahb`` for the AHB pins and
-``+debug`` for the scoreboard's decisions.
+``+debug`` for the scoreboard's decisions. All tests together must run in under
+40 s.
 
 Tests
 -----
@@ -308,7 +326,7 @@ Tests
        then DRAM chiplet 1 sends READ_DATA only on VC 1 to chiplet 4. Each stream
        must move at least 99% of a flit per chiplet cycle
        (``FIGURE request_stream_pct`` and ``response_stream_pct``).
-     - DR-1, DR-3, DR-5 (one class only)
+     - DR-1, DR-3, DR-5, R-6
    * - ``routes``
      - Three requests from every chiplet to every other, each answered, so that
        every route is used both ways through the link registers, in order per
@@ -320,18 +338,19 @@ Tests
        block a denied write, which is answered with an ERROR response, logged
        with the right record and tile number, and raises ``irq_violation``
        while CTRL enables it. One request each is denied with CLASS (both VCs),
-       SOURCE, SELF, BOUNDARY and NO_ENTRY. Two entries written with
-       back-to-back transfers pass and deny as written. An entry moved six
-       times between two regions under traffic never passes a request to the
-       pages between them.
-     - DR-6
+       SOURCE, SELF, BOUNDARY and NO_ENTRY, and misaligned and wrong-type
+       requests are denied. Two entries written with back-to-back transfers
+       pass and deny as written. An entry moved six times between two regions
+       under traffic never passes a request to the pages between them.
+     - DR-6, R-3, F3
    * - ``log``
-     - One denial at each of the eight tiles together gives eight records, one
-       per tile and none lost. Forty denials fill the log: STATUS reads 16, the
-       records read plus LOST equal the denials, and each record counts no more
-       losses than it passed over. LOG_LO reads do not pop, LOG_HI reads pop in
-       order, STATUS falls by one per pop, an empty log reads 0, and a write
-       clears LOST.
+     - A denial at each of the eight tiles, with the heads placed so that all
+       eight reach M1 in one fabric cycle, gives eight records, one per tile
+       and none lost. Forty denials fill the log: STATUS reads 16, the records
+       read plus LOST equal the denials, and each record counts no more losses
+       than it passed over. LOG_LO reads do not pop, LOG_HI reads pop in order,
+       STATUS falls by one per pop, an empty log reads 0, and a write clears
+       LOST.
      - M-1, M-2, M1, M2
    * - ``epoch``
      - An empty bucket denies with RATE. One ``cfg_epoch`` pulse gives the
@@ -344,45 +363,49 @@ Tests
      - Writes whose address phases end at the first and second ``fab_clk`` edge
        after ``fab_rst_n`` rises are ignored, and the one at the third edge is
        served. A read in the cycle after a write returns the new value, and the
-       write stays. A fabric reset of 6 cycles in mid-traffic drops every link,
-       clears the registers and the policy, and the same three edges are checked
-       after it. Traffic then runs again after the policy is written.
+       write stays. A fabric reset of the minimum length in mid-traffic drops
+       every link, clears the registers and the policy, and the same three
+       edges are checked after it. Traffic then runs again after the policy is
+       written. Last, the fabric and every chiplet reset together, at the
+       minimum length, in mid-traffic.
      - M-4, DR-8 (fabric reset), M2
    * - ``chiplet_reset``
-     - Compute chiplets read and write the DRAM chiplets, which answer after
-       300 ns. Chiplet 5 is held in reset for 200 ns. Every other chiplet must
-       keep receiving meanwhile, requests sent to chiplet 5 while its link is
-       down must come back as ERROR responses, and no response to a request
-       made before the reset may reach it afterwards. The run checks that such
-       stale responses were sent after the link came up, so that the
-       generation filter is used. A second reset of 4.2 ns follows in
-       mid-traffic. It is shorter than the specified minimum (4.83 ns for
-       ``cpl_rst_n``), and the bench is to be brought up to that length.
-     - DR-7, DR-8 (chiplet reset), F1
+     - Every chiplet sends uniform-random requests and answers them, the DRAM
+       chiplets after 250 ns and the others after 40 ns. Chiplet 5 is held in
+       reset for 200 ns. Every other chiplet must keep receiving meanwhile,
+       requests that meet its link down must come back as ERROR responses in
+       the order in which they were sent, and no response to a request made
+       before the reset may reach it afterwards. The run checks that stale
+       responses were sent after the link came up, so that the generation
+       filter is used. Four resets of the minimum length follow, each a quarter
+       of a fabric cycle later in phase, and then 16 resets wrap the 4-bit
+       generation back to 0.
+     - DR-7, DR-8 (chiplet reset), R-5, F1
    * - ``monitor``
-     - The reference model's monitor cases (``tests/cases/monitor_cases.hex``)
-       are sent through chiplet T and POLICY[T]. Forwarded flits must arrive at
-       their destination chiplet, ERROR responses at chiplet T, and records in
-       the log in order. A configuration write that races a head is placed
-       before or after it, as the case's outcome needs. Responses whose
-       generation is not 0 are discarded at their destination and not expected.
-     - DR-6
+     - Directed cases at one tile: CLASS by flit type (a READ sent as a head,
+       a WRITE as one flit, responses of the wrong type), misaligned requests
+       (BOUNDARY), packets longer than their length cut with one FRAMING
+       record, a short packet forwarded as it is, a head during an overrun,
+       stray body and tail flits, a head inside an open WRITE, both VCs open
+       at once, and the generation stamp across a chiplet reset. Then the
+       reference model's monitor cases are sent as stimulus through chiplet T
+       and POLICY[T], and the scoreboard decides each flit by its own rules.
+       The cases' outcome columns are not read.
+     - DR-6, R-1, R-2, F2, F3
 
 What the bench does not see
 ---------------------------
 
-The ports do not show when a head reaches M2, so records from several tiles
-arrive within a few cycles of each other and not in one cycle, and a denial in
-the same cycle as a commit is tested only in the tile bench. The ingress FIFO's
-overflow assertion and the credit counters inside the tiles are checked there
-too. The tiles and the PHYs are built as the design builds them, at VC_DEPTH 8
-and LOCAL_DEPTH 14.
+The ports do not show when a head reaches M2, so a denial in the same cycle as
+a commit is tested only in the tile bench. The ingress FIFO's overflow
+assertion and the credit counters inside the tiles are checked there too. The
+tiles and the PHYs are built as the design builds them, at VC_DEPTH 8 and
+LOCAL_DEPTH 14.
 
 Results
 -------
 
-The bench was run in the simulator with ``make bench-top-sim`` on the RTL
-with the fixes of the third review of the plan.
+All nine tests passed, in 26.5 s together.
 
 .. list-table::
    :header-rows: 1
@@ -390,14 +413,14 @@ with the fixes of the third review of the plan.
 
    * - Test
      - Result
-     - Figures and failures
+     - Figures
    * - ``workload``
      - pass
-     - ``fabric_flits_per_cycle`` 4.31, ``ingress_pct`` 65.7, ``egress_pct``
-       64.8
+     - 1,801 fabric cycles, ``fabric_flits_per_cycle`` 4.27, ``ingress_pct``
+       64.5, ``egress_pct`` 64.2
    * - ``stream``
      - pass
-     - ``request_stream_pct`` 99.9, ``response_stream_pct`` 100.0
+     - ``request_stream_pct`` 99.8, ``response_stream_pct`` 100
    * - ``routes``
      - pass
      -
@@ -417,9 +440,113 @@ with the fixes of the third review of the plan.
      - pass
      -
    * - ``monitor``
-     - fail
-     - Five checks fail. An unaligned request (address 0x1fffff) is denied with
-       BOUNDARY and a head whose type does not match its opcode with CLASS,
-       where the model's vectors expect them to pass, because the vectors
-       predate these two rules. One record then counts 0 lost against 2
-       expected. The vectors must be regenerated.
+     - pass
+     -
+
+Coverage and mutants
+====================
+
+Coverage is measured over all the runs of each bench. The top's figures count
+the tile's modules too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bench
+     - Lines
+     - Branches
+   * - tile
+     - 100% (608)
+     - 100% (252)
+   * - top
+     - 100% (741)
+     - 98.7% (304 of 308)
+
+The tile bench reaches every line and branch with no exclusion. The top bench
+leaves four branches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Branch
+     - Count
+     - Reason
+   * - saturation of the 32-bit LOST counter
+     - 2
+     - no run lasts long enough to lose 2\ :sup:`32` records
+   * - a body flit after the packet's length at the egress control
+     - 1
+     - the source tile's monitor cuts every packet at its length, so none
+       reaches the egress control
+   * - ``cfg_epoch`` meeting a request at a full bucket
+     - 1
+     - the ``epoch`` test aims stimulus at it, and it was not hit
+
+The mutant check of sign-off killed 29 of 30 mutants over all the logic and
+18 of 20 in the control logic. The three survivors change only what a reset
+shorter than the minimum, or a synchronizer that resolves a cycle late, would
+show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Mutant
+   * - ``noc_pointer_reset``
+     - the ``cleared`` term of the ``waiting`` flag inverted
+   * - ``noc_pointer_reset``
+     - the next value of ``waiting`` stuck at 0
+   * - ``noc_link_control``
+     - the fabric side's view of the far side's release
+       (``fabric_far_released``) stuck at 1
+
+Both benches hold every reset for at least the minimum length, and in
+simulation each synchronizer resolves in its nominal cycle, so no run can tell
+these mutants from the design.
+
+Policy test on the final netlists
+=================================
+
+``make policy-gate`` runs ``noc_top_policy_gate_tb`` on the final tile and top
+netlists with the kit's cell models. Over AHB-Lite it writes entry 2 of tile 0,
+which lets chiplet 0 read pages 0x120 to 0x12f of tile 1. An allowed read must
+arrive at chiplet 1. A read of page 0x130 must come back to chiplet 0 as an
+ERROR response, raise ``irq_violation``, show in STATUS, and leave its record
+in the log, which the test reads and pops. ``make policy-gate-bad`` shows the
+test failing twice, once when it expects the denied read to pass and once on a
+copy of the tile netlist whose range check takes every page as below the
+limit.
+
+Its last recorded result is a pass, with both bad cases failing as they must,
+on the netlists of *IR run 01: static drop at shift activity*.
+
+Model checking
+==============
+
+The Murphi models of the link protocol run with ``make model``. Their scope,
+results and what they leave out are given in *Porthcawl-NOC specification*,
+section Model checking. No run found an error.
+
+What is not covered
+===================
+
+- The Murphi message model has no boundary FIFO, so it does not cover a VC
+  hoarding FIFO entries (DR-3, R-6). That rests on the ``local_stream`` and
+  ``stream`` runs and on the write-side assertion that the ingress FIFO never
+  fills while ``fab_clk`` is at least as fast as the chiplet clock.
+- No run holds a reset below its minimum length or makes a synchronizer
+  resolve late, which leaves the three mutant survivors above.
+- The four branches of the top listed above are not reached.
+- The bench results above are on RTL. Sign-off repeats the benches on the
+  netlists, and those results stay with each sign-off run. The policy test is
+  the only netlist run recorded here.
+- Neither bench shifts the scan chains. The scan shift simulation covers that
+  mode.
+- Each bench runs at the specified 0.833 ns fabric period only. The ingress
+  FIFO's limit for a slower ``fab_clk`` is checked by its assertion, not by a
+  run.
+- The drain property of the message model is checked by ``make model-drain``
+  alone, outside ``make model``.

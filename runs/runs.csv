@@ -9,3 +9,7 @@ top_01,top,cts,-374.7,-43882.5,1.4,,,1674.7,11954,local clock taps per group and
 top_02,top,cts,-347.2,-43343.4,5.3,,,1674.7,11954,first trunk repeater beside each group mux; the mux had driven 60 um wires (233 ps through it)
 top_03,top,cts,-295.2,-45876.7,5.3,,,1674.7,11954,second trim pass after legalization; west taps still 45 to 65 ps late
 top_04,top,route,-447.0,-64475.6,-187.7,104,1053,1674.7,11954,new tile views (box grew); route 530 s left 1053 violations and extraction stopped (RCX-0577); sign-off not run
+tile_07,tile,finish,0.0,0.0,-20.9,0,0,6328.2,30979,chains end on output stages at their pins; output ports on BUFx6f; notch blockage on the notch edge; whole sign-off PASS (setup +17.4 ps hold +6.1 ps IR 0.26%)
+top_05,top,cts,-103.9,-14236.2,6.1,,,1674.7,11954,link registers set level with their pins; channel regions only guide and adopt their cells; wires estimated on M5
+top_06,top,finish,-8.2,-38.1,5.2,0,0,2096.3,14869,AHB-Lite address phase registered; tile scan output stages; sign-off slack +11.1 ps setup +2.2 ps hold after two ECO stages; hold buffers 12.5% of area
+top_07,top,finish,-34.4,-250.7,4.1,0,0,2074.6,14121,shift clocks levelled with fab_clk; hold repair moved to the ECO stages (hold buffers 2.7%); sign-off setup -34.4 ps on 16 scan input paths

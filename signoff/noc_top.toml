@@ -49,10 +49,10 @@ output_pct = [0.0, 50.0]
 
 # Crossings
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["fab_rst_n", "cpl*_rst_n"]
 modes = ["func"]
-reason = "fab_rst_n is synchronized in the control block, and each tile synchronizes its own pins"
+reason = "fab_rst_n reaches the control block's reset synchronizer and each tile's reset pin, and each cpl*_rst_n only its tile's pin; every tile synchronizes both reset pins into both of its domains, as the tile's own crossing check shows, and the top's check does not see inside the tiles"
 
 [[crossing]]
 scheme = "other"
@@ -71,187 +71,288 @@ reason = "the top's own scan flops are swapped in and its chains stitched by loc
 # from build/top/power_grid.def; rerun the script after the top's floorplan changes
 [power]
 sources.VDD = [
-  ["M9", 25.28, 21.0],
-  ["M9", 25.28, 25.0],
-  ["M9", 25.28, 29.0],
-  ["M9", 125.28, 21.0],
-  ["M9", 125.28, 25.0],
-  ["M9", 125.28, 29.0],
-  ["M9", 225.28, 21.0],
-  ["M9", 225.28, 25.0],
-  ["M9", 225.28, 29.0],
-  ["M9", 325.28, 21.0],
-  ["M9", 325.28, 25.0],
-  ["M9", 325.28, 29.0],
-  ["M9", 425.28, 21.0],
-  ["M9", 425.28, 25.0],
-  ["M9", 425.28, 29.0],
-  ["M9", 25.28, 71.0],
-  ["M9", 25.28, 75.0],
-  ["M9", 25.28, 79.0],
-  ["M9", 125.28, 71.0],
-  ["M9", 125.28, 75.0],
-  ["M9", 125.28, 79.0],
-  ["M9", 225.28, 71.0],
-  ["M9", 225.28, 75.0],
-  ["M9", 225.28, 79.0],
-  ["M9", 325.28, 71.0],
-  ["M9", 325.28, 75.0],
-  ["M9", 325.28, 79.0],
-  ["M9", 425.28, 71.0],
-  ["M9", 425.28, 75.0],
-  ["M9", 425.28, 79.0],
-  ["M9", 25.28, 121.0],
-  ["M9", 25.28, 125.0],
-  ["M9", 25.28, 129.0],
-  ["M9", 125.28, 121.0],
-  ["M9", 125.28, 125.0],
-  ["M9", 125.28, 129.0],
-  ["M9", 225.28, 121.0],
-  ["M9", 225.28, 125.0],
-  ["M9", 225.28, 129.0],
-  ["M9", 325.28, 121.0],
-  ["M9", 325.28, 125.0],
-  ["M9", 325.28, 129.0],
-  ["M9", 425.28, 121.0],
-  ["M9", 425.28, 125.0],
-  ["M9", 425.28, 129.0],
-  ["M9", 25.28, 171.0],
-  ["M9", 25.28, 175.0],
-  ["M9", 25.28, 179.0],
-  ["M9", 125.28, 171.0],
-  ["M9", 125.28, 175.0],
-  ["M9", 125.28, 179.0],
-  ["M9", 225.28, 171.0],
-  ["M9", 225.28, 175.0],
-  ["M9", 225.28, 179.0],
-  ["M9", 325.28, 171.0],
-  ["M9", 325.28, 175.0],
-  ["M9", 325.28, 179.0],
-  ["M9", 425.28, 171.0],
-  ["M9", 425.28, 175.0],
-  ["M9", 425.28, 179.0],
-  ["M9", 25.28, 221.0],
-  ["M9", 25.28, 225.0],
-  ["M9", 25.28, 229.0],
-  ["M9", 125.28, 221.0],
-  ["M9", 125.28, 225.0],
-  ["M9", 125.28, 229.0],
-  ["M9", 225.28, 221.0],
-  ["M9", 225.28, 225.0],
-  ["M9", 225.28, 229.0],
-  ["M9", 325.28, 221.0],
-  ["M9", 325.28, 225.0],
-  ["M9", 325.28, 229.0],
-  ["M9", 425.28, 221.0],
-  ["M9", 425.28, 225.0],
-  ["M9", 425.28, 229.0],
-  ["M9", 25.28, 271.0],
-  ["M9", 25.28, 275.0],
-  ["M9", 25.28, 279.0],
-  ["M9", 125.28, 271.0],
-  ["M9", 125.28, 275.0],
-  ["M9", 125.28, 279.0],
-  ["M9", 225.28, 271.0],
-  ["M9", 225.28, 275.0],
-  ["M9", 225.28, 279.0],
-  ["M9", 325.28, 271.0],
-  ["M9", 325.28, 275.0],
-  ["M9", 325.28, 279.0],
-  ["M9", 425.28, 271.0],
-  ["M9", 425.28, 275.0],
-  ["M9", 425.28, 279.0],
+  ["M9", 23.58, 21.0],
+  ["M9", 23.58, 25.0],
+  ["M9", 23.58, 29.0],
+  ["M9", 123.58, 21.0],
+  ["M9", 123.58, 25.0],
+  ["M9", 123.58, 29.0],
+  ["M9", 223.58, 21.0],
+  ["M9", 223.58, 25.0],
+  ["M9", 223.58, 29.0],
+  ["M9", 323.58, 21.0],
+  ["M9", 323.58, 25.0],
+  ["M9", 323.58, 29.0],
+  ["M9", 423.58, 21.0],
+  ["M9", 423.58, 25.0],
+  ["M9", 423.58, 29.0],
+  ["M9", 23.58, 71.0],
+  ["M9", 23.58, 75.0],
+  ["M9", 23.58, 79.0],
+  ["M9", 123.58, 71.0],
+  ["M9", 123.58, 75.0],
+  ["M9", 123.58, 79.0],
+  ["M9", 223.58, 71.0],
+  ["M9", 223.58, 75.0],
+  ["M9", 223.58, 79.0],
+  ["M9", 323.58, 71.0],
+  ["M9", 323.58, 75.0],
+  ["M9", 323.58, 79.0],
+  ["M9", 423.58, 71.0],
+  ["M9", 423.58, 75.0],
+  ["M9", 423.58, 79.0],
+  ["M9", 23.58, 121.0],
+  ["M9", 23.58, 125.0],
+  ["M9", 23.58, 129.0],
+  ["M9", 123.58, 121.0],
+  ["M9", 123.58, 125.0],
+  ["M9", 123.58, 129.0],
+  ["M9", 223.58, 121.0],
+  ["M9", 223.58, 125.0],
+  ["M9", 223.58, 129.0],
+  ["M9", 323.58, 121.0],
+  ["M9", 323.58, 125.0],
+  ["M9", 323.58, 129.0],
+  ["M9", 423.58, 121.0],
+  ["M9", 423.58, 125.0],
+  ["M9", 423.58, 129.0],
+  ["M9", 23.58, 171.0],
+  ["M9", 23.58, 175.0],
+  ["M9", 23.58, 179.0],
+  ["M9", 123.58, 171.0],
+  ["M9", 123.58, 175.0],
+  ["M9", 123.58, 179.0],
+  ["M9", 223.58, 171.0],
+  ["M9", 223.58, 175.0],
+  ["M9", 223.58, 179.0],
+  ["M9", 323.58, 171.0],
+  ["M9", 323.58, 175.0],
+  ["M9", 323.58, 179.0],
+  ["M9", 423.58, 171.0],
+  ["M9", 423.58, 175.0],
+  ["M9", 423.58, 179.0],
+  ["M9", 23.58, 221.0],
+  ["M9", 23.58, 225.0],
+  ["M9", 23.58, 229.0],
+  ["M9", 123.58, 221.0],
+  ["M9", 123.58, 225.0],
+  ["M9", 123.58, 229.0],
+  ["M9", 223.58, 221.0],
+  ["M9", 223.58, 225.0],
+  ["M9", 223.58, 229.0],
+  ["M9", 323.58, 221.0],
+  ["M9", 323.58, 225.0],
+  ["M9", 323.58, 229.0],
+  ["M9", 423.58, 221.0],
+  ["M9", 423.58, 225.0],
+  ["M9", 423.58, 229.0],
+  ["M9", 23.58, 271.0],
+  ["M9", 23.58, 275.0],
+  ["M9", 23.58, 279.0],
+  ["M9", 123.58, 271.0],
+  ["M9", 123.58, 275.0],
+  ["M9", 123.58, 279.0],
+  ["M9", 223.58, 271.0],
+  ["M9", 223.58, 275.0],
+  ["M9", 223.58, 279.0],
+  ["M9", 323.58, 271.0],
+  ["M9", 323.58, 275.0],
+  ["M9", 323.58, 279.0],
+  ["M9", 423.58, 271.0],
+  ["M9", 423.58, 275.0],
+  ["M9", 423.58, 279.0],
 ]
 sources.VSS = [
-  ["M9", 75.28, 21.0],
-  ["M9", 75.28, 25.0],
-  ["M9", 75.28, 29.0],
-  ["M9", 175.28, 21.0],
-  ["M9", 175.28, 25.0],
-  ["M9", 175.28, 29.0],
-  ["M9", 275.28, 21.0],
-  ["M9", 275.28, 25.0],
-  ["M9", 275.28, 29.0],
-  ["M9", 375.28, 21.0],
-  ["M9", 375.28, 25.0],
-  ["M9", 375.28, 29.0],
-  ["M9", 475.28, 21.0],
-  ["M9", 475.28, 25.0],
-  ["M9", 475.28, 29.0],
-  ["M9", 75.28, 71.0],
-  ["M9", 75.28, 75.0],
-  ["M9", 75.28, 79.0],
-  ["M9", 175.28, 71.0],
-  ["M9", 175.28, 75.0],
-  ["M9", 175.28, 79.0],
-  ["M9", 275.28, 71.0],
-  ["M9", 275.28, 75.0],
-  ["M9", 275.28, 79.0],
-  ["M9", 375.28, 71.0],
-  ["M9", 375.28, 75.0],
-  ["M9", 375.28, 79.0],
-  ["M9", 475.28, 71.0],
-  ["M9", 475.28, 75.0],
-  ["M9", 475.28, 79.0],
-  ["M9", 75.28, 121.0],
-  ["M9", 75.28, 125.0],
-  ["M9", 75.28, 129.0],
-  ["M9", 175.28, 121.0],
-  ["M9", 175.28, 125.0],
-  ["M9", 175.28, 129.0],
-  ["M9", 275.28, 121.0],
-  ["M9", 275.28, 125.0],
-  ["M9", 275.28, 129.0],
-  ["M9", 375.28, 121.0],
-  ["M9", 375.28, 125.0],
-  ["M9", 375.28, 129.0],
-  ["M9", 475.28, 121.0],
-  ["M9", 475.28, 125.0],
-  ["M9", 475.28, 129.0],
-  ["M9", 75.28, 171.0],
-  ["M9", 75.28, 175.0],
-  ["M9", 75.28, 179.0],
-  ["M9", 175.28, 171.0],
-  ["M9", 175.28, 175.0],
-  ["M9", 175.28, 179.0],
-  ["M9", 275.28, 171.0],
-  ["M9", 275.28, 175.0],
-  ["M9", 275.28, 179.0],
-  ["M9", 375.28, 171.0],
-  ["M9", 375.28, 175.0],
-  ["M9", 375.28, 179.0],
-  ["M9", 475.28, 171.0],
-  ["M9", 475.28, 175.0],
-  ["M9", 475.28, 179.0],
-  ["M9", 75.28, 221.0],
-  ["M9", 75.28, 225.0],
-  ["M9", 75.28, 229.0],
-  ["M9", 175.28, 221.0],
-  ["M9", 175.28, 225.0],
-  ["M9", 175.28, 229.0],
-  ["M9", 275.28, 221.0],
-  ["M9", 275.28, 225.0],
-  ["M9", 275.28, 229.0],
-  ["M9", 375.28, 221.0],
-  ["M9", 375.28, 225.0],
-  ["M9", 375.28, 229.0],
-  ["M9", 475.28, 221.0],
-  ["M9", 475.28, 225.0],
-  ["M9", 475.28, 229.0],
-  ["M9", 75.28, 271.0],
-  ["M9", 75.28, 275.0],
-  ["M9", 75.28, 279.0],
-  ["M9", 175.28, 271.0],
-  ["M9", 175.28, 275.0],
-  ["M9", 175.28, 279.0],
-  ["M9", 275.28, 271.0],
-  ["M9", 275.28, 275.0],
-  ["M9", 275.28, 279.0],
-  ["M9", 375.28, 271.0],
-  ["M9", 375.28, 275.0],
-  ["M9", 375.28, 279.0],
-  ["M9", 475.28, 271.0],
-  ["M9", 475.28, 275.0],
-  ["M9", 475.28, 279.0],
+  ["M9", 78.58, 21.0],
+  ["M9", 78.58, 25.0],
+  ["M9", 78.58, 29.0],
+  ["M9", 68.58, 21.0],
+  ["M9", 68.58, 25.0],
+  ["M9", 68.58, 29.0],
+  ["M9", 178.58, 21.0],
+  ["M9", 178.58, 25.0],
+  ["M9", 178.58, 29.0],
+  ["M9", 168.58, 21.0],
+  ["M9", 168.58, 25.0],
+  ["M9", 168.58, 29.0],
+  ["M9", 278.58, 21.0],
+  ["M9", 278.58, 25.0],
+  ["M9", 278.58, 29.0],
+  ["M9", 268.58, 21.0],
+  ["M9", 268.58, 25.0],
+  ["M9", 268.58, 29.0],
+  ["M9", 378.58, 21.0],
+  ["M9", 378.58, 25.0],
+  ["M9", 378.58, 29.0],
+  ["M9", 368.58, 21.0],
+  ["M9", 368.58, 25.0],
+  ["M9", 368.58, 29.0],
+  ["M9", 478.58, 21.0],
+  ["M9", 478.58, 25.0],
+  ["M9", 478.58, 29.0],
+  ["M9", 468.58, 21.0],
+  ["M9", 468.58, 25.0],
+  ["M9", 468.58, 29.0],
+  ["M9", 78.58, 71.0],
+  ["M9", 78.58, 75.0],
+  ["M9", 78.58, 79.0],
+  ["M9", 68.58, 71.0],
+  ["M9", 68.58, 75.0],
+  ["M9", 68.58, 79.0],
+  ["M9", 178.58, 71.0],
+  ["M9", 178.58, 75.0],
+  ["M9", 178.58, 79.0],
+  ["M9", 168.58, 71.0],
+  ["M9", 168.58, 75.0],
+  ["M9", 168.58, 79.0],
+  ["M9", 278.58, 71.0],
+  ["M9", 278.58, 75.0],
+  ["M9", 278.58, 79.0],
+  ["M9", 268.58, 71.0],
+  ["M9", 268.58, 75.0],
+  ["M9", 268.58, 79.0],
+  ["M9", 378.58, 71.0],
+  ["M9", 378.58, 75.0],
+  ["M9", 378.58, 79.0],
+  ["M9", 368.58, 71.0],
+  ["M9", 368.58, 75.0],
+  ["M9", 368.58, 79.0],
+  ["M9", 478.58, 71.0],
+  ["M9", 478.58, 75.0],
+  ["M9", 478.58, 79.0],
+  ["M9", 468.58, 71.0],
+  ["M9", 468.58, 75.0],
+  ["M9", 468.58, 79.0],
+  ["M9", 78.58, 121.0],
+  ["M9", 78.58, 125.0],
+  ["M9", 78.58, 129.0],
+  ["M9", 68.58, 121.0],
+  ["M9", 68.58, 125.0],
+  ["M9", 68.58, 129.0],
+  ["M9", 178.58, 121.0],
+  ["M9", 178.58, 125.0],
+  ["M9", 178.58, 129.0],
+  ["M9", 168.58, 121.0],
+  ["M9", 168.58, 125.0],
+  ["M9", 168.58, 129.0],
+  ["M9", 278.58, 121.0],
+  ["M9", 278.58, 125.0],
+  ["M9", 278.58, 129.0],
+  ["M9", 268.58, 121.0],
+  ["M9", 268.58, 125.0],
+  ["M9", 268.58, 129.0],
+  ["M9", 378.58, 121.0],
+  ["M9", 378.58, 125.0],
+  ["M9", 378.58, 129.0],
+  ["M9", 368.58, 121.0],
+  ["M9", 368.58, 125.0],
+  ["M9", 368.58, 129.0],
+  ["M9", 478.58, 121.0],
+  ["M9", 478.58, 125.0],
+  ["M9", 478.58, 129.0],
+  ["M9", 468.58, 121.0],
+  ["M9", 468.58, 125.0],
+  ["M9", 468.58, 129.0],
+  ["M9", 78.58, 171.0],
+  ["M9", 78.58, 175.0],
+  ["M9", 78.58, 179.0],
+  ["M9", 68.58, 171.0],
+  ["M9", 68.58, 175.0],
+  ["M9", 68.58, 179.0],
+  ["M9", 178.58, 171.0],
+  ["M9", 178.58, 175.0],
+  ["M9", 178.58, 179.0],
+  ["M9", 168.58, 171.0],
+  ["M9", 168.58, 175.0],
+  ["M9", 168.58, 179.0],
+  ["M9", 278.58, 171.0],
+  ["M9", 278.58, 175.0],
+  ["M9", 278.58, 179.0],
+  ["M9", 268.58, 171.0],
+  ["M9", 268.58, 175.0],
+  ["M9", 268.58, 179.0],
+  ["M9", 378.58, 171.0],
+  ["M9", 378.58, 175.0],
+  ["M9", 378.58, 179.0],
+  ["M9", 368.58, 171.0],
+  ["M9", 368.58, 175.0],
+  ["M9", 368.58, 179.0],
+  ["M9", 478.58, 171.0],
+  ["M9", 478.58, 175.0],
+  ["M9", 478.58, 179.0],
+  ["M9", 468.58, 171.0],
+  ["M9", 468.58, 175.0],
+  ["M9", 468.58, 179.0],
+  ["M9", 78.58, 221.0],
+  ["M9", 78.58, 225.0],
+  ["M9", 78.58, 229.0],
+  ["M9", 68.58, 221.0],
+  ["M9", 68.58, 225.0],
+  ["M9", 68.58, 229.0],
+  ["M9", 178.58, 221.0],
+  ["M9", 178.58, 225.0],
+  ["M9", 178.58, 229.0],
+  ["M9", 168.58, 221.0],
+  ["M9", 168.58, 225.0],
+  ["M9", 168.58, 229.0],
+  ["M9", 278.58, 221.0],
+  ["M9", 278.58, 225.0],
+  ["M9", 278.58, 229.0],
+  ["M9", 268.58, 221.0],
+  ["M9", 268.58, 225.0],
+  ["M9", 268.58, 229.0],
+  ["M9", 378.58, 221.0],
+  ["M9", 378.58, 225.0],
+  ["M9", 378.58, 229.0],
+  ["M9", 368.58, 221.0],
+  ["M9", 368.58, 225.0],
+  ["M9", 368.58, 229.0],
+  ["M9", 478.58, 221.0],
+  ["M9", 478.58, 225.0],
+  ["M9", 478.58, 229.0],
+  ["M9", 468.58, 221.0],
+  ["M9", 468.58, 225.0],
+  ["M9", 468.58, 229.0],
+  ["M9", 78.58, 271.0],
+  ["M9", 78.58, 275.0],
+  ["M9", 78.58, 279.0],
+  ["M9", 68.58, 271.0],
+  ["M9", 68.58, 275.0],
+  ["M9", 68.58, 279.0],
+  ["M9", 178.58, 271.0],
+  ["M9", 178.58, 275.0],
+  ["M9", 178.58, 279.0],
+  ["M9", 168.58, 271.0],
+  ["M9", 168.58, 275.0],
+  ["M9", 168.58, 279.0],
+  ["M9", 278.58, 271.0],
+  ["M9", 278.58, 275.0],
+  ["M9", 278.58, 279.0],
+  ["M9", 268.58, 271.0],
+  ["M9", 268.58, 275.0],
+  ["M9", 268.58, 279.0],
+  ["M9", 378.58, 271.0],
+  ["M9", 378.58, 275.0],
+  ["M9", 378.58, 279.0],
+  ["M9", 368.58, 271.0],
+  ["M9", 368.58, 275.0],
+  ["M9", 368.58, 279.0],
+  ["M9", 478.58, 271.0],
+  ["M9", 478.58, 275.0],
+  ["M9", 478.58, 279.0],
+  ["M9", 468.58, 271.0],
+  ["M9", 468.58, 275.0],
+  ["M9", 468.58, 279.0],
 ]
 # End of bump feed points
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave serves every transfer without wait states and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "registers are 32-bit words: byte lanes, HSIZE and the SEQ/NONSEQ difference are not decoded"

@@ -11,21 +11,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the mesh under the bumps and the straps down to the rows
-# Bump columns stand 50 um apart and alternate VDD and VSS, so each M9 strap lies under one
-# column; M8 crosses them every 25 um. M7 comes every 20 um for each net, which holds the drop
+# Bump columns stand 50 um apart and alternate VDD and VSS. M9 and M8 carry no signal, so each
+# is a dense mesh of the widest straps the layers allow, a net every 10 um, and every bump pad
+# covers straps of its own net. With one 1.6 um M9 strap under each bump column and M8 every
+# 25 um, sign-off read 14.8% of drop on VDD, most of it along the thin M9 (0.4 ohm a square).
+# M7 comes every 20 um for each net, which holds the drop
 # along the tiles' M6 straps between two M7 straps small.
-set bump_pitch 50.0
+set mesh_width 2.0
+set mesh_pitch 10.0
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 4.0}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2.0 - 0.8}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Space the V6 cuts of the stacks from the rails, which the default array packs too close
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts, which pdngen packs closer than the layout rules allow
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
