@@ -162,9 +162,10 @@ tile-picture: $(TILE_BUILD)/reports/place.png
 top-picture: $(TOP_BUILD)/reports/place.png
 
 # Floorplan and scan targets
-check-floorplan: $(TILE_BUILD)/place.odb $(TILE_BUILD)/reports/scan_chains.ok \
+# The tile's utilization counts the finished layout's cells, as the specification sets it.
+check-floorplan: $(TILE_BUILD)/place.odb $(TILE_BUILD)/finish.odb $(TILE_BUILD)/reports/scan_chains.ok \
                  $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/scan_chains.ok
-	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/place.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/place.def --finished-def $(TILE_BUILD)/finish.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
 	  --flow flow/tile --chains $(TILE_BUILD)/reports/scan_chains.tsv $(TILE_BUILD)/reports/scan_chains.rpt \
 	  --tile-chains-per-group $$(($(TILE_CHAINS) / 4))
 	$(PYTHON) scripts/check_floorplan.py $(TOP_BUILD)/place.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \

@@ -177,6 +177,19 @@ def check_tile(args, text, layout, macros, faults):
                                  text.split("END COMPONENTS")[0], re.M):
         if int(x) / layout["scale"] < x0 + half and int(y) / layout["scale"] < y0 + half:
             faults.append(f"cell {name} stands in the notch")
+    # The specification sets the finished layout's cells, so a finished DEF may give them
+    if args.finished_def:
+        cell_area = 0.0
+        cells = 0
+        for component in read_def(args.finished_def)["components"]:
+            if component["master"] not in macros:
+                faults.append(f"no LEF for {component['master']} in {args.finished_def}")
+                continue
+            cell_width, cell_height, kind = macros[component["master"]]
+            if kind not in LEFT_OUT:
+                cell_area += cell_width * cell_height
+                cells += 1
+        print(f"{CHECK}: cells counted in {args.finished_def}")
     utilization = 100.0 * cell_area / row_area if row_area else 0.0
     print(f"{CHECK}: {cells} cells, {cell_area:.1f} um2, {utilization:.1f}% of the L")
     if abs(utilization - args.utilization) > args.tolerance:
@@ -313,6 +326,7 @@ def main():
     parser.add_argument("--flow", help="the level's folder of flow scripts")
     parser.add_argument("--chains", nargs=2, metavar=("ORDER", "SUMMARY"), help="chain order file and summary")
     parser.add_argument("--utilization", type=float, default=62.0, help="planned utilization of the L in percent")
+    parser.add_argument("--finished-def", help="finished DEF whose cells count for the utilization")
     parser.add_argument("--tolerance", type=float, default=2.0, help="allowed distance from it in points")
     parser.add_argument("--top-layer", default="M6", help="highest signal layer")
     parser.add_argument("--supply-layer", default="M6", help="layer of the supply pins")

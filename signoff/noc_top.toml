@@ -345,7 +345,6 @@ sources.VSS = [
   ["M9", 468.58, 279.0],
 ]
 # End of bump feed points
-
 # Structure
 [[allow]]
 what = "constant_output"

@@ -14,13 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Keep the straps out of the notch
 # pdngen cuts straps at obstructions; these are removed again once the grid stands, so the
-# notch carries neither metal nor blockage. The blockage ends on the notch's edge: ended a
-# margin beyond it, the west arm's lowest rail got no strap via and dropped 3.3% on VSS.
+# notch carries neither metal nor blockage. The M5 blockage ends on the notch's edge: ended a
+# margin beyond it, the west arm's lowest rail got no strap via and dropped 3.3% on VSS. The
+# M6 blockage keeps that margin, since M6 straps cut on the edge reached 72 nm into the notch.
 set half [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
-set notch_edge [ord::microns_to_dbu $half]
+set notch_margin [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set notch_blockages {}
-foreach layer {M5 M6} {
-  lappend notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $notch_edge $notch_edge]
+foreach layer {M5 M6} edge [list $half [expr {$half + $notch_margin}]] {
+  set edge [ord::microns_to_dbu $edge]
+  lappend notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $edge $edge]
 }
 
 # Build rails and straps over the L
