@@ -171,7 +171,8 @@
       "+test=epoch",
       "+test=reset_ahb",
       "+test=chiplet_reset",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

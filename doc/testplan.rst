@@ -292,6 +292,12 @@ periods and holds each reset low for 6 fabric or 5 chiplet cycles, whichever
 is longer. In its first cycle out of every reset, each chiplet presents a
 request while its link is still down, and the tile must discard it.
 
+Every reset pin is driven high and then low again within time 0, before any
+clock edge. A gate-level run starts the bench's variables at random, and a pin
+that starts at 0 would otherwise give the asynchronous reset synchronizers no
+falling edge, so they would keep their random state until the first clock edge
+while the flops behind them already sample it.
+
 Running
 -------
 
@@ -364,7 +370,8 @@ Tests
        after ``fab_rst_n`` rises are ignored, and the one at the third edge is
        served. A read in the cycle after a write returns the new value, and the
        write stays. A fabric reset of the minimum length in mid-traffic drops
-       every link, clears the registers and the policy, and the same three
+       every link, clears the registers and the policy of every tile (one
+       request from each chiplet is denied with NO_ENTRY), and the same three
        edges are checked after it. Traffic then runs again after the policy is
        written. Last, the fabric and every chiplet reset together, at the
        minimum length, in mid-traffic.
@@ -392,6 +399,18 @@ Tests
        and POLICY[T], and the scoreboard decides each flit by its own rules.
        The cases' outcome columns are not read.
      - DR-6, R-1, R-2, F2, F3
+   * - ``edges``
+     - Every chiplet frees no buffer slot after link-up while 27 flits on each
+       VC are sent toward it, and must take exactly its 16 credits per VC
+       before the rest wait. All 16 entries of every tile then hold the range
+       of page 0, and a request to each of the 28 single-bit pages must be
+       denied with NO_ENTRY, whichever bit decides the limit compare. A limit
+       staged without a commit and a write of the unused word 3 must change no
+       entry. Last, one ``cfg_epoch`` pulse refills a 129-deep bucket from 16
+       to 17 tokens (refill 1). The full test against 128 then differs at bit 7
+       and is decided below bit 6, the sum has no carry, and the 18th request
+       at every tile is denied with RATE.
+     -
 
 What the bench does not see
 ---------------------------
@@ -405,7 +424,8 @@ LOCAL_DEPTH 14.
 Results
 -------
 
-All nine tests passed, in 26.5 s together.
+All ten tests passed. The sign-off bench check timed the runs at 19.0 s
+together on a loaded machine, 2.6 s of them for ``edges``.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +460,9 @@ All nine tests passed, in 26.5 s together.
      - pass
      -
    * - ``monitor``
+     - pass
+     -
+   * - ``edges``
      - pass
      -
 
@@ -484,28 +507,48 @@ leaves four branches:
      - 1
      - the ``epoch`` test aims stimulus at it, and it was not hit
 
-The mutant check of sign-off killed 29 of 30 mutants over all the logic and
-18 of 20 in the control logic. The three survivors change only what a reset
-shorter than the minimum, or a synchronizer that resolves a cycle late, would
-show:
+The mutant check of sign-off caught 24 of 30 mutants over all the logic (26
+are needed) and 16 of 20 in the control logic (14 are needed), with the
+``edges`` test and the check of every tile's policy after the fabric reset in
+``reset_ahb``. That run had the bucket refill from 64 tokens, which left the
+bit 7 compare mutant of the bucket alive. The refill from 16 replaced it and
+aims at that mutant, and it has not yet been through the mutant check.
+
+The survivors below change nothing that a port shows within the
+specification:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Module
-     - Mutant
-   * - ``noc_pointer_reset``
-     - the ``cleared`` term of the ``waiting`` flag inverted
-   * - ``noc_pointer_reset``
-     - the next value of ``waiting`` stuck at 0
-   * - ``noc_link_control``
-     - the fabric side's view of the far side's release
-       (``fabric_far_released``) stuck at 1
-
-Both benches hold every reset for at least the minimum length, and in
-simulation each synchronizer resolves in its nominal cycle, so no run can tell
-these mutants from the design.
+   * - Mutant
+     - Why no test reaches it
+   * - ``noc_vc_buffer``, route of the next packet kept at the south input
+       of tile 6, VC 1
+     - a flit that enters a north-row tile from the south can only turn to
+       the local output, so the kept route is always the right one
+   * - ``noc_slot_ledger``, ``credited[1]`` stuck at 1 in tile 7
+     - it lets through only a response flit sent without a slot credit, which
+       is a protocol error that no chiplet may commit
+   * - ``noc_reset_sync``, second stage of tile 6's fabric reset not reset
+     - the tile's fabric logic enters reset one fabric cycle later, and every
+       reset is held for at least its minimum length, so the same state is
+       cleared
+   * - ``noc_link_control``, chiplet ready flag inverted in the wait step;
+       ``noc_pointer_reset``, ``far_released`` stuck at 1 and ``!far_down``
+       stuck at 1; ``fabric_seen_down`` stuck at 1
+     - each removes one of two conditions that cover the same event (the far
+       side out of reset and its ready flag seen low since), so they differ
+       only when a reset is shorter than the synchronizer delay that the
+       minimum length covers
+   * - ``noc_pointer_reset``, ``clear`` stuck at 1 in tile 1
+     - the pointers are then held only during the side's own reset, which
+       differs only when the far side enters reset after this side has left
+       it, that is with a reset shorter than the minimum
+   * - ``noc_egress_control``, ``remaining`` reset to 8
+     - until its first packet an idle VC may hold four router credits instead
+       of one, which takes egress FIFO entries but changes no order or data,
+       and the stream rates stay above the floor
 
 Policy test on the final netlists
 =================================

@@ -165,6 +165,15 @@ module noc_top_tb;
       link_falls[c] = 0;
       models[c] = new(c, sb);
     end
+
+    // Pull every reset pin high and low again within time 0. A pin that starts at a random 0
+    // gives no falling edge, and the asynchronous synchronizers would then wait for a clock
+    // edge to clear, while the flops that they reset have already sampled it.
+    fab_rst_n = 1'b1;
+    for (int c = 0; c < CHIPLETS; c++) cpl_rst_n[c] = 1'b1;
+    #0;
+    fab_rst_n = 1'b0;
+    for (int c = 0; c < CHIPLETS; c++) cpl_rst_n[c] = 1'b0;
   end
 
   // Fabric clock at the period given by the run
@@ -1195,8 +1204,8 @@ module noc_top_tb;
     #100;
     sb.purge_optional();
 
-    // the table was cleared: queued requests are denied
-    send(2, request(2, DRAM_EAST, OP_READ, 0, 40'h0));
+    // the table was cleared at every tile: queued requests are denied
+    for (int c = 0; c < CHIPLETS; c++) send(c, request(c, (c + 5) % CHIPLETS, OP_READ, 0, 40'h0));
     wait_idle(1500.0, "after the fabric reset");
     check_log("after the fabric reset", 1'b1);
 
@@ -1577,6 +1586,103 @@ module noc_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // edges: buffer credits after link-up, range bounds bit by bit, bucket refill below the depth
+
+  // Stop every chiplet from freeing its buffer right after link-up, so that each holds
+  // exactly the RECEIVE_DEPTH credits it gave, then send each more flits than that
+  task automatic edges_buffer_credits();
+    longint received_before[CHIPLETS];
+    note("edges: 27 flits on each VC toward every chiplet that frees no buffer slot");
+    for (int c = 0; c < CHIPLETS; c++) begin
+      received_before[c] = models[c].received_flits;
+      for (int k = 0; k < 3; k++) begin
+        send(c, request(c, (c + 1) % CHIPLETS, OP_WRITE, 7, models[c].fresh_address()));
+        send(c, request(c, (c + 1) % CHIPLETS, OP_READ_DATA, 7, models[c].fresh_address()));
+      end
+    end
+    #250;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      if (models[c].received_flits - received_before[c] != longint'(2 * RECEIVE_DEPTH)) begin
+        sb.fail($sformatf("edges: chiplet %0d took %0d flits on %0d buffer credits", c,
+                          models[c].received_flits - received_before[c], 2 * RECEIVE_DEPTH));
+      end
+    end
+    for (int c = 0; c < CHIPLETS; c++) models[c].consume_percent = 100;
+    wait_idle(800.0, "buffer credits");
+    check_log("buffer credits", 1'b0);
+  endtask
+
+  // Deny one more request at each sending tile after a pause, so that the lost count
+  // still held at the tile reaches the log, then compare the log and clear LOST. With
+  // dest -1 every tile sends to the next tile number.
+  task automatic edges_flush(int dest, bit only_tile, int tile, int denials, string what);
+    #40;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      if (c == dest || only_tile && c != tile) continue;
+      send(c, request(c, dest < 0 ? (c + 1) % CHIPLETS : dest, OP_READ, 0, {28'h3, 12'h000}));
+      denials++;
+    end
+    wait_idle(600.0, what);
+    check_log_lossy(what, denials);
+    ahb_write(ADDR_LOST, 32'hffffffff);
+    sb.lost_total = 0;
+  endtask
+
+  // Fill all 16 entries with the range of page 0 toward one destination, then request
+  // every single-bit page. Each entry must find the page above its limit, whichever bit
+  // decides. The limit staged last and a write of the unused word 3 must not commit.
+  task automatic edges_range_bits(int dest, bit only_tile, int tile);
+    int denials;
+    note($sformatf("edges: single-bit pages against limit 0, destination %0d", dest));
+    policy_write(-1, 0, 32'h0);
+    policy_write(-1, 1, 32'h0);
+    for (int e = 0; e < 16; e++) policy_write(-1, 4 * e + 2, entry_word(8'hff, dest, 1'b1, 1'b1));
+    policy_write(-1, 1, 32'h0fffffff);
+    policy_write(-1, 3, entry_word(8'hff, dest, 1'b1, 1'b1));
+    wait_fab(4);
+    denials = 0;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      if (c == dest || only_tile && c != tile) continue;
+      send(c, request(c, dest, OP_READ, 0, 40'h0));
+      for (int b = 0; b < PAGE_W; b++) begin
+        send(c, request(c, dest, OP_READ, 0, {28'h1 << b, 12'h000}));
+        denials++;
+      end
+    end
+    wait_idle(1500.0, "range bits");
+    edges_flush(dest, only_tile, tile, denials, "range bits");
+  endtask
+
+  // Refill 1 into 16 tokens of a 129-deep bucket leaves 17. The full test (count above
+  // depth - refill = 128) then differs at bit 7 and is decided below bit 6, and the sum
+  // has no carry.
+  task automatic edges_bucket_refill();
+    note("edges: one pulse refills 16 tokens to 17, then 18 requests at every tile");
+    program_allow_all();
+    program_bucket(-1, 1, 129, 16, 1'b1);
+    epoch_pulses(1);
+    for (int c = 0; c < CHIPLETS; c++) begin
+      for (int k = 0; k < 18; k++) begin
+        send(c, request(c, (c + 1) % CHIPLETS, OP_READ, 0, models[c].fresh_address()));
+      end
+    end
+    wait_idle(1500.0, "bucket refill");
+    edges_flush(-1, 1'b0, 0, CHIPLETS, "bucket refill");
+    program_bucket(-1, 0, 0, 0, 1'b0);
+  endtask
+
+  task automatic test_edges();
+    watchdog_ns = 9000.0;
+    for (int c = 0; c < CHIPLETS; c++) models[c].consume_percent = 0;
+    start_bench();
+    program_allow_all();
+    edges_buffer_credits();
+    edges_range_bits(7, 1'b0, 0);
+    edges_range_bits(0, 1'b1, 7);
+    edges_bucket_refill();
+  endtask
+
+  //--------------------------------------------------------------------------
 
   task automatic finish_bench();
     sb.final_check();
@@ -1612,6 +1718,7 @@ module noc_top_tb;
       "reset_ahb": test_reset_ahb();
       "chiplet_reset": test_chiplet_reset();
       "monitor": test_monitor();
+      "edges": test_edges();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
