@@ -28,16 +28,16 @@ noc_top,bench_load_end_ns,1781
 noc_top,bench_load_start_ns,281
 noc_top,bench_request_stream_pct,99.8
 noc_top,bench_response_stream_pct,100
-noc_top,cell_area_um2,2074.56
+noc_top,cell_area_um2,1939.36
 noc_top,core_area_um2,152771
 noc_top,die_area_um2,154612
 noc_top,excepted_endpoints,2328
 noc_top,exceptions,15
-noc_top,hold_slack_ns,0.004103
+noc_top,hold_slack_ns,0.002373
 noc_top,max_delays_ns,0.833
 noc_top,period_ns,0.833
-noc_top,power_mw,105.041
-noc_top,setup_slack_ns,-0.034377
-noc_top,synth_cells,6063
+noc_top,power_mw,104.022
+noc_top,setup_slack_ns,-0.105963
+noc_top,synth_cells,6042
 noc_top,timed_endpoints,19922
-noc_top,wire_length_um,674221
+noc_top,wire_length_um,557186

@@ -6,27 +6,28 @@ Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interp
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed databases of commit 975b788 and scaled down.
+The pictures are drawn by flow/picture.tcl from the routed databases of commit 975b788 and scaled down with ImageMagick.
 
 ## Status
 
-**The tile is signed off; the top is not.** `signoff run signoff/noc_tile.toml` gave SIGNOFF PASS (27 checks) on the layout of commit 21696c9, which commit 975b788 leaves unchanged; its lines are in runs/signoff/noc_tile.txt and its figures in runs/signoff.csv. The top's whole run on the layout before commit 975b788 failed slack, clocks, macros (a fault of the command, see below), gatesim, mutants, lvs, ir and drc; the later partial runs named in the table are on the layout of commit 975b788. Every miss stands in signoff/pending with its figure and cause.
+**The tile is signed off; the top is not.** `signoff run signoff/noc_tile.toml` gave SIGNOFF PASS (27 checks) on the layout of commit fc66e9c; its lines are in runs/signoff/noc_tile.txt and its figures in runs/signoff.csv. The top's whole run on the layout of the same commit passed 20 checks (lock, design, bench, coverage, size, structure, equiv, rtl, crossings, placement, grid, routing, power, drc, lvs, corners, parasitics, electrical, clocks, levels and the sdc group) and missed slack, ir, mutants and gatesim; macros fails on a fault of the command (below). Its lines are in runs/signoff/noc_top.txt. The top bench's reset fix landed after that run and clears gatesim (sign-off `--only ...,gatesim`), and its edges run raises the mutants to 24 of 30. Every miss stands in signoff/pending with its figure and cause.
 
 | target | specification | tile | top | run |
 |---|---|---|---|---|
-| setup at SS, 0.833 ns | slack >= 0 | +17.4 ps | -13.7 ps (5 scan-input paths) | tile whole run; top `--only ir,slack,electrical,grid` |
-| hold, every corner and mode | slack >= 0 | +6.1 ps | +3.2 ps | same |
-| static IR drop at the workload | 0.6% tile, 1.8% top | 0.26% | VDD 3.0%, VSS 5.4% | same |
+| setup at SS, 0.833 ns | slack >= 0 | +10.3 ps | -106.0 ps (42 relay paths) | whole runs |
+| hold, every corner and mode | slack >= 0 | +5.0 ps | +2.4 ps | whole runs |
+| static IR drop at the workload | 0.6% tile, 1.8% top | 0.26% | VDD 2.65%, VSS 3.04% | whole runs |
+| static IR drop at shift activity | same shares | 0.13% | VDD 1.59%, VSS 1.02% | `make ir` |
 | router DRC | 0 | 0 | 0 | flow route and ECO stages |
-| deck DRC, LVS | as a stock block | pass | fail (see pending) | tile whole run; top whole run |
-| cells | tile ~25,000, top ~12,000 own | 30,979 placed, 24,997 synthesized | 14,121 own placed | flow finish |
-| L utilization | 62% | 61.3% | | `make check-util-l` |
+| deck DRC, LVS | as a stock block | pass | pass | whole runs |
+| cells | tile ~25,000, top ~12,000 own | 30,976 placed, 24,997 synthesized | 14,121 own placed | flow finish |
+| L utilization | 62% | 61.2% | | `make check-floorplan` |
 | SLVT share | <= 35% of cells | 1.3% | 24.4% | `make check-slvt` |
 | hold buffers | < 7% of cell area | 2.64% | 2.74% (run top_07) | `make check-hold-buffers` |
 | one VC stream | >= 99% | 100% (VC_DEPTH 8; 100% at 5, 40% at 2) | request 99.8%, response 100% | benches |
 | header latency | <= 7 cycles | 4 | | tile bench `latency` |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 20 of 30, 13 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 24 of 30, 16 of 20 | sign-off mutants (top: with the edges run) |
 | power at the workload | | 11.9 mW | | tile whole run |
 
 Signoff's macros check compares bounding boxes, so it reports every PHY in its tile's notch as an overlap. That item is listed with a reason starting `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for it and passes.
