@@ -333,6 +333,7 @@ def main():
     parser.add_argument("--level", choices=("tile", "top"), default="tile", help="level of the layout")
     parser.add_argument("--channel", type=float, default=10.0, help="widest channel between tiles, top only")
     parser.add_argument("--tile-chains-per-group", type=int, default=6, help="scan chains in each group of a tile")
+    parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
     args = parser.parse_args()
 
     faults = []
@@ -357,10 +358,31 @@ def main():
     except (ReadError, ChainError, KeyError, ValueError) as error:
         print(f"{CHECK}: FAIL: {error}")
         sys.exit(1)
+    # Hold a listed miss to its pending row
+    # Only the scan groups' balance can be listed, under floorplan_LEVEL_scan_groups.
+    pending = read_pending(args.pending)
+    listed = []
+    for fault in faults:
+        key = f"floorplan_{args.level}_scan_groups"
+        if fault.startswith("group sizes") and key in pending:
+            print(f"{CHECK}: listed: {key}: {fault} ({pending[key]})")
+            listed.append(fault)
+    faults = [fault for fault in faults if fault not in listed]
     for fault in faults[:60]:
         print(f"{CHECK}: {fault}")
-    print(f"{CHECK}: {'FAIL' if faults else 'PASS'}: {len(faults)} faults")
+    print(f"{CHECK}: {'FAIL' if faults else 'PASS'}: {len(faults)} faults, {len(listed)} listed")
     sys.exit(1 if faults else 0)
+
+
+def read_pending(path):
+    """Rows of the pending list by key; none if the file is absent."""
+    rows = {}
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            key, _, reason = line.strip().partition(" ")
+            if key and not key.startswith("#"):
+                rows[key] = reason.strip()
+    return rows
 
 
 if __name__ == "__main__":
