@@ -43,3 +43,11 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_vc_stream_pct"
 min = 99.0
+
+# Outline at RTL freeze: the L holds the frozen netlist's cells at 62% utilization. The
+# specification sizes the square box in 2.16 um steps, and 118.80 um gives 61.3%; the next
+# step down, 116.64 um, gives about 63.6%. The bounding box stays between those two outlines.
+[[goal]]
+figure = "die_area_um2"
+min = 13605.0
+max = 14114.0
