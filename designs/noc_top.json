@@ -32,6 +32,7 @@
     "rtl/noc_link_reg.sv",
     "rtl/noc_test_control.sv",
     "rtl/noc_control.sv",
+    "rtl/noc_config_relay.sv",
     "rtl/noc_top.sv"
   ],
   "inc": [],

@@ -21,13 +21,11 @@ module noc_control (
   output logic              ahb_hresp,
   output logic              irq_violation,
 
+  output logic              rst,
   output logic [7:0]        tile_wr_en,
-  output logic [6:0]        north_wr_addr,
-  output logic [31:0]       north_wr_data,
-  output logic              north_epoch,
-  output logic [6:0]        south_wr_addr,
-  output logic [31:0]       south_wr_data,
-  output logic              south_epoch,
+  output logic [6:0]        tile_wr_addr,
+  output logic [31:0]       tile_wr_data,
+  output logic              tile_epoch,
 
   input  logic [7:0]        rec_valid,
   input  logic [7:0][63:0]  rec_data,
@@ -37,7 +35,6 @@ module noc_control (
   localparam int LOG_DEPTH = 16;
 
   logic rst_n;
-  logic rst;
 
   // Synchronize the fabric reset
   noc_reset_sync u_reset_sync (
@@ -129,20 +126,15 @@ module noc_control (
   logic [7:0]  stage_wr_en;
   logic [6:0]  stage_wr_addr;
   logic [31:0] stage_wr_data;
-  logic [3:0]  relay_wr_en;
-  logic [6:0]  relay_wr_addr;
-  logic [31:0] relay_wr_data;
   logic        stage_clk;
-  logic        relay_clk;
 
   // Register the strobes of every tile
+  // The south row's relays, one beside each tile, add the second stage.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_wr_en <= '0;
-      relay_wr_en <= '0;
     end else begin
       stage_wr_en <= pending_policy;
-      relay_wr_en <= stage_wr_en[3:0];
     end
   end
 
@@ -160,31 +152,15 @@ module noc_control (
     stage_wr_data <= rst ? '0 : ahb_hwdata;
   end
 
-  // Relay the south row's word one cycle later
-  noc_clock_gate u_relay_gate (
-    .clk(clk),
-    .enable(rst || stage_wr_en[3:0] != '0),
-    .test_enable(scan_en),
-    .gated_clk(relay_clk)
-  );
-
-  always_ff @(posedge relay_clk) begin
-    relay_wr_addr <= rst ? '0 : stage_wr_addr;
-    relay_wr_data <= rst ? '0 : stage_wr_data;
-  end
-
-  assign tile_wr_en = {stage_wr_en[7:4], relay_wr_en};
-  assign north_wr_addr = stage_wr_addr;
-  assign north_wr_data = stage_wr_data;
-  assign south_wr_addr = relay_wr_addr;
-  assign south_wr_data = relay_wr_data;
+  assign tile_wr_en = stage_wr_en;
+  assign tile_wr_addr = stage_wr_addr;
+  assign tile_wr_data = stage_wr_data;
 
   // Epoch timer
 
   logic [31:0] epoch_period;
   logic [31:0] epoch_count;
   logic        epoch_pulse;
-  logic        epoch_relay;
   logic        epoch_expired;
 
   assign epoch_expired = epoch_period != '0 && epoch_count == '0;
@@ -195,7 +171,6 @@ module noc_control (
       epoch_period <= '0;
       epoch_count <= '0;
       epoch_pulse <= 1'b0;
-      epoch_relay <= 1'b0;
     end else begin
       if (pending_epoch) begin
         epoch_period <= ahb_hwdata;
@@ -206,12 +181,10 @@ module noc_control (
         epoch_count <= epoch_count - 32'd1;
       end
       epoch_pulse <= epoch_expired && !pending_epoch;
-      epoch_relay <= epoch_pulse;
     end
   end
 
-  assign north_epoch = epoch_pulse;
-  assign south_epoch = epoch_relay;
+  assign tile_epoch = epoch_pulse;
 
   // Record merge
 

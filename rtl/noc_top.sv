@@ -166,13 +166,11 @@ module noc_top
   // Leave the top's own chains to scan insertion
   assign scan_out[199:192] = '0;
 
+  logic                    control_rst;
   logic [TILES-1:0]        tile_wr_en;
-  logic [6:0]              north_wr_addr;
-  logic [31:0]             north_wr_data;
-  logic                    north_epoch;
-  logic [6:0]              south_wr_addr;
-  logic [31:0]             south_wr_data;
-  logic                    south_epoch;
+  logic [6:0]              tile_wr_addr;
+  logic [31:0]             tile_wr_data;
+  logic                    tile_epoch;
   logic [TILES-1:0]        rec_valid;
   logic [TILES-1:0][63:0]  rec_data;
   logic [TILES-1:0]        rec_ack;
@@ -194,16 +192,78 @@ module noc_top
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .irq_violation(irq_violation),
+    .rst(control_rst),
     .tile_wr_en(tile_wr_en),
-    .north_wr_addr(north_wr_addr),
-    .north_wr_data(north_wr_data),
-    .north_epoch(north_epoch),
-    .south_wr_addr(south_wr_addr),
-    .south_wr_data(south_wr_data),
-    .south_epoch(south_epoch),
+    .tile_wr_addr(tile_wr_addr),
+    .tile_wr_data(tile_wr_data),
+    .tile_epoch(tile_epoch),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
     .rec_ack(rec_ack)
+  );
+
+  // Configuration relays of the south row
+  // Each stands in the middle channel at its tile's configuration pins. The scan groups
+  // keep the top's four groups near one size.
+  logic        relay_wr_en [4];
+  logic [6:0]  relay_wr_addr [4];
+  logic [31:0] relay_wr_data [4];
+  logic        relay_epoch [4];
+
+  noc_config_relay u_relay_x0 (
+    .clk(group_clk[0]),
+    .rst(control_rst),
+    .scan_en(top_scan_en),
+    .in_wr_en(tile_wr_en[0]),
+    .in_wr_addr(tile_wr_addr),
+    .in_wr_data(tile_wr_data),
+    .in_epoch(tile_epoch),
+    .out_wr_en(relay_wr_en[0]),
+    .out_wr_addr(relay_wr_addr[0]),
+    .out_wr_data(relay_wr_data[0]),
+    .out_epoch(relay_epoch[0])
+  );
+
+  noc_config_relay u_relay_x1 (
+    .clk(group_clk[0]),
+    .rst(control_rst),
+    .scan_en(top_scan_en),
+    .in_wr_en(tile_wr_en[1]),
+    .in_wr_addr(tile_wr_addr),
+    .in_wr_data(tile_wr_data),
+    .in_epoch(tile_epoch),
+    .out_wr_en(relay_wr_en[1]),
+    .out_wr_addr(relay_wr_addr[1]),
+    .out_wr_data(relay_wr_data[1]),
+    .out_epoch(relay_epoch[1])
+  );
+
+  noc_config_relay u_relay_x2 (
+    .clk(group_clk[0]),
+    .rst(control_rst),
+    .scan_en(top_scan_en),
+    .in_wr_en(tile_wr_en[2]),
+    .in_wr_addr(tile_wr_addr),
+    .in_wr_data(tile_wr_data),
+    .in_epoch(tile_epoch),
+    .out_wr_en(relay_wr_en[2]),
+    .out_wr_addr(relay_wr_addr[2]),
+    .out_wr_data(relay_wr_data[2]),
+    .out_epoch(relay_epoch[2])
+  );
+
+  noc_config_relay u_relay_x3 (
+    .clk(group_clk[3]),
+    .rst(control_rst),
+    .scan_en(top_scan_en),
+    .in_wr_en(tile_wr_en[3]),
+    .in_wr_addr(tile_wr_addr),
+    .in_wr_data(tile_wr_data),
+    .in_epoch(tile_epoch),
+    .out_wr_en(relay_wr_en[3]),
+    .out_wr_addr(relay_wr_addr[3]),
+    .out_wr_data(relay_wr_data[3]),
+    .out_epoch(relay_epoch[3])
   );
 
   // Mesh ports of every tile, indexed by tile number and port
@@ -298,10 +358,10 @@ module noc_top
     .lcl_tx_credit(phy_tx_credit[0]),
     .lcl_link_up(phy_link_up[0]),
     .cfg_tile_id(3'b000),
-    .cfg_wr_en(tile_wr_en[0]),
-    .cfg_wr_addr(south_wr_addr),
-    .cfg_wr_data(south_wr_data),
-    .cfg_epoch(south_epoch),
+    .cfg_wr_en(relay_wr_en[0]),
+    .cfg_wr_addr(relay_wr_addr[0]),
+    .cfg_wr_data(relay_wr_data[0]),
+    .cfg_epoch(relay_epoch[0]),
     .cfg_rec_valid(rec_valid[0]),
     .cfg_rec_data(rec_data[0]),
     .cfg_rec_ack(rec_ack[0])
@@ -372,10 +432,10 @@ module noc_top
     .lcl_tx_credit(phy_tx_credit[1]),
     .lcl_link_up(phy_link_up[1]),
     .cfg_tile_id(3'b001),
-    .cfg_wr_en(tile_wr_en[1]),
-    .cfg_wr_addr(south_wr_addr),
-    .cfg_wr_data(south_wr_data),
-    .cfg_epoch(south_epoch),
+    .cfg_wr_en(relay_wr_en[1]),
+    .cfg_wr_addr(relay_wr_addr[1]),
+    .cfg_wr_data(relay_wr_data[1]),
+    .cfg_epoch(relay_epoch[1]),
     .cfg_rec_valid(rec_valid[1]),
     .cfg_rec_data(rec_data[1]),
     .cfg_rec_ack(rec_ack[1])
@@ -446,10 +506,10 @@ module noc_top
     .lcl_tx_credit(phy_tx_credit[2]),
     .lcl_link_up(phy_link_up[2]),
     .cfg_tile_id(3'b010),
-    .cfg_wr_en(tile_wr_en[2]),
-    .cfg_wr_addr(south_wr_addr),
-    .cfg_wr_data(south_wr_data),
-    .cfg_epoch(south_epoch),
+    .cfg_wr_en(relay_wr_en[2]),
+    .cfg_wr_addr(relay_wr_addr[2]),
+    .cfg_wr_data(relay_wr_data[2]),
+    .cfg_epoch(relay_epoch[2]),
     .cfg_rec_valid(rec_valid[2]),
     .cfg_rec_data(rec_data[2]),
     .cfg_rec_ack(rec_ack[2])
@@ -520,10 +580,10 @@ module noc_top
     .lcl_tx_credit(phy_tx_credit[3]),
     .lcl_link_up(phy_link_up[3]),
     .cfg_tile_id(3'b011),
-    .cfg_wr_en(tile_wr_en[3]),
-    .cfg_wr_addr(south_wr_addr),
-    .cfg_wr_data(south_wr_data),
-    .cfg_epoch(south_epoch),
+    .cfg_wr_en(relay_wr_en[3]),
+    .cfg_wr_addr(relay_wr_addr[3]),
+    .cfg_wr_data(relay_wr_data[3]),
+    .cfg_epoch(relay_epoch[3]),
     .cfg_rec_valid(rec_valid[3]),
     .cfg_rec_data(rec_data[3]),
     .cfg_rec_ack(rec_ack[3])
@@ -595,9 +655,9 @@ module noc_top
     .lcl_link_up(phy_link_up[4]),
     .cfg_tile_id(3'b100),
     .cfg_wr_en(tile_wr_en[4]),
-    .cfg_wr_addr(north_wr_addr),
-    .cfg_wr_data(north_wr_data),
-    .cfg_epoch(north_epoch),
+    .cfg_wr_addr(tile_wr_addr),
+    .cfg_wr_data(tile_wr_data),
+    .cfg_epoch(tile_epoch),
     .cfg_rec_valid(rec_valid[4]),
     .cfg_rec_data(rec_data[4]),
     .cfg_rec_ack(rec_ack[4])
@@ -669,9 +729,9 @@ module noc_top
     .lcl_link_up(phy_link_up[5]),
     .cfg_tile_id(3'b101),
     .cfg_wr_en(tile_wr_en[5]),
-    .cfg_wr_addr(north_wr_addr),
-    .cfg_wr_data(north_wr_data),
-    .cfg_epoch(north_epoch),
+    .cfg_wr_addr(tile_wr_addr),
+    .cfg_wr_data(tile_wr_data),
+    .cfg_epoch(tile_epoch),
     .cfg_rec_valid(rec_valid[5]),
     .cfg_rec_data(rec_data[5]),
     .cfg_rec_ack(rec_ack[5])
@@ -743,9 +803,9 @@ module noc_top
     .lcl_link_up(phy_link_up[6]),
     .cfg_tile_id(3'b110),
     .cfg_wr_en(tile_wr_en[6]),
-    .cfg_wr_addr(north_wr_addr),
-    .cfg_wr_data(north_wr_data),
-    .cfg_epoch(north_epoch),
+    .cfg_wr_addr(tile_wr_addr),
+    .cfg_wr_data(tile_wr_data),
+    .cfg_epoch(tile_epoch),
     .cfg_rec_valid(rec_valid[6]),
     .cfg_rec_data(rec_data[6]),
     .cfg_rec_ack(rec_ack[6])
@@ -817,9 +877,9 @@ module noc_top
     .lcl_link_up(phy_link_up[7]),
     .cfg_tile_id(3'b111),
     .cfg_wr_en(tile_wr_en[7]),
-    .cfg_wr_addr(north_wr_addr),
-    .cfg_wr_data(north_wr_data),
-    .cfg_epoch(north_epoch),
+    .cfg_wr_addr(tile_wr_addr),
+    .cfg_wr_data(tile_wr_data),
+    .cfg_epoch(tile_epoch),
     .cfg_rec_valid(rec_valid[7]),
     .cfg_rec_data(rec_data[7]),
     .cfg_rec_ack(rec_ack[7])
@@ -1098,7 +1158,7 @@ module noc_top
   );
 
   noc_link_reg u_link_h_x2_y0_west (
-    .clk(group_clk[0]),
+    .clk(group_clk[2]),
     .in_valid(mesh_tx_valid[3][PORT_W]),
     .in_vc(mesh_tx_vc[3][PORT_W]),
     .in_type(mesh_tx_type[3][PORT_W]),

@@ -118,19 +118,22 @@ for {set y 0} {$y < 2} {incr y} {
   }
 }
 
-# Mark the north and south link registers' channel
+# Mark each south tile's relay and link registers in the middle channel
+# The relay stands over the tile's configuration pins, at the west end of its north edge, and
+# the north and south link registers over the mesh pins east of them.
+set relay_width 0.0
+foreach mterm [[$db findMaster noc_tile] getMTerms] {
+  if {[string match cfg_* [$mterm getName]]} {
+    set relay_width [expr {max($relay_width, [ord::dbu_to_microns [[$mterm getBBox] xMax]] + 2.0)}]
+  }
+}
 for {set x 0} {$x < 4} {incr x} {
   lassign $tile_origin($x,0) tile_x tile_y
-  set box [list $tile_x [expr {$tile_y + $tile_side}] [expr {$tile_x + $tile_side}] [expr {$tile_y + $tile_side + $channel}]]
-  fence link_v_x$x u_link_v_x${x}_*/* $box SUGGESTED
+  set channel_y0 [expr {$tile_y + $tile_side}]
+  set channel_y1 [expr {$channel_y0 + $channel}]
+  fence relay_x$x u_relay_x$x/* [list $tile_x $channel_y0 [expr {$tile_x + $relay_width}] $channel_y1] SUGGESTED
+  fence link_v_x$x u_link_v_x${x}_*/* [list [expr {$tile_x + $relay_width}] $channel_y0 [expr {$tile_x + $tile_side}] $channel_y1] SUGGESTED
 }
-
-# Mark the south row's relay registers where the middle channels cross
-# They feed the four south tiles' configuration ports, which face the middle channel.
-lassign $tile_origin(1,0) tile_x tile_y
-set relay_box [list [expr {$tile_x + $tile_side}] [expr {$tile_y + $tile_side}] \
-  [expr {$tile_x + $tile_side + $channel}] [expr {$tile_y + $tile_side + $channel}]]
-fence relay {u_control/relay_* u_control/u_relay_gate/*} $relay_box SUGGESTED
 
 # Fence the control block and test controller in the north strip
 # One fence holds both, since the legalizer gives a row to one region alone.

@@ -69,4 +69,50 @@ foreach inst [$block getInsts] {
 }
 puts "Link registers moved level with their driving pins: $moved, with $followers output cells"
 
+# Move each relay register over the tile pin that it drives
+# The relay's word and strobe go to one south tile's configuration pins, so each register
+# stands in its fence at the pin's place along the channel, and the long wire is the one
+# from the control block, which has the whole cycle.
+proc driven_tile_pin {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $iterm
+    }
+    if {$depth > 0 && [llength [$inst getITerms]] <= 4} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set found [driven_tile_pin [$output getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+set relays 0
+foreach inst [$block getInsts] {
+  if {![string match u_relay_x* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin [driven_tile_pin $net 2]
+  if {$pin eq "" || [$inst getRegion] eq "NULL"} {
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [lindex [[$inst getRegion] getBoundaries] 0]
+  set y [expr {([$box yMin] + [$box yMax] - [[$inst getMaster] getHeight]) / 2}]
+  $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+  incr relays
+}
+puts "Relay registers moved over their tile pins: $relays"
+
 save_stage global_place
