@@ -23,8 +23,9 @@ ci-flow:
 	@echo "ci: tile layout through $(CI_TILE_STAGE), top through $(CI_TOP_STAGE)"
 	$(MAKE) tile
 	$(PYTHON) scripts/flow_gate.py --level tile --build $(BUILD)/tile --stage $(CI_TILE_STAGE)
-	$(MAKE) top-$(CI_TOP_STAGE)
-	$(PYTHON) scripts/flow_gate.py --level top --build $(BUILD)/top --stage $(CI_TOP_STAGE)
+	$(MAKE) $(if $(filter finish,$(CI_TOP_STAGE)),top,top-$(CI_TOP_STAGE))
+	$(PYTHON) scripts/flow_gate.py --level top --build $(BUILD)/top --stage $(CI_TOP_STAGE) \
+	  --routed-stages route balance eco
 
 # Hold each level's constraints to its limits on the placed layout
 ci-early: ci-flow
@@ -46,4 +47,8 @@ ci-checks:
 flow-gate-bad:
 	@echo "Flow gate on a layout with unlisted misses, expected to fail"
 	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad --stage route --pending /dev/null; then \
+	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi
+	@echo "Flow gate on a layout whose ECO route left violations, expected to fail"
+	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad_eco --stage finish \
+	    --routed-stages route eco --pending /dev/null; then \
 	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi

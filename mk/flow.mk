@@ -24,7 +24,7 @@ PHY_LIB_SLOW := views/d2d_phy_ss.lib
 PHY_LIB_FAST := views/d2d_phy_ff.lib
 
 TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route finish
-TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_func finish
+TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route balance eco finish
 
 .PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture \
         check-floorplan check-floorplan-bad FORCE
@@ -123,7 +123,30 @@ $(TOP_BUILD)/noc_top.gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/noc_tile.gds scr
 	  $(foreach flavor,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
 	  --gds $(TILE_BUILD)/noc_tile.gds --allow-empty '^d2d_phy$$'
 
-top: top-finish $(TOP_BUILD)/noc_top.gds
+# Extract as sign-off does, and time both modes at both corners
+$(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/finish.odb flow/extract.tcl $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF)
+	MACRO_LEFS="$(abspath $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF))" DEF_FILE=$(TOP_BUILD)/finish.def SPEF_FILE=$@ \
+	  $(OPENROAD) -no_init -exit flow/extract.tcl > $(TOP_BUILD)/logs/extract.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/logs/extract.log; exit 1; }
+
+$(TOP_BUILD)/reports/finish_scenes.rpt: export RESULTS := $(abspath $(TOP_BUILD))
+$(TOP_BUILD)/reports/finish_scenes.rpt: export SDC_FILE := $(abspath $(TOP_SDC))
+$(TOP_BUILD)/reports/finish_scenes.rpt: export SHIFT_SDC_FILE := $(abspath constraints/noc_top_shift.sdc)
+$(TOP_BUILD)/reports/finish_scenes.rpt: export TILE_RESULTS := $(abspath $(TILE_BUILD))
+$(TOP_BUILD)/reports/finish_scenes.rpt: export PHY_LIB_SLOW := $(abspath $(PHY_LIB_SLOW))
+$(TOP_BUILD)/reports/finish_scenes.rpt: export PHY_LIB_FAST := $(abspath $(PHY_LIB_FAST))
+$(TOP_BUILD)/reports/finish_scenes.rpt: $(TOP_BUILD)/noc_top.spef flow/top/report.tcl flow/top/settings.tcl \
+  $(TOP_SDC) constraints/noc_top_shift.sdc
+	@for mode in func shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    $(call run_layout,flow/top/report.tcl,$(TOP_BUILD)/logs/report_$${mode}_$$corner.log); \
+	done; done
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_BUILD)/reports/finish_$(mode)_$(corner).rpt)) > $@
+	awk '$$3 == "setup" {s = (s == "" || $$4 < s) ? $$4 : s} $$3 == "hold" {h = (h == "" || $$4 < h) ? $$4 : h} \
+	  END {print "wns max " s; print "worst slack min " h}' $@ > $(TOP_BUILD)/reports/finish_wns.rpt
+	cat $@
+
+top: top-finish $(TOP_BUILD)/noc_top.gds $(TOP_BUILD)/reports/finish_scenes.rpt
 tile: tile-finish tile-views $(TILE_BUILD)/noc_tile.gds
 .PHONY: tile-views
 

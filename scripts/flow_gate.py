@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--stage", required=True, help="last stage reached: place, cts, route or finish")
+    parser.add_argument("--routed-stages", nargs="+", default=["route"],
+                        help="stages that route, whose last router violation count must be zero")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
@@ -58,10 +60,12 @@ def main():
 
     # Count the router's violations
     if args.stage in ("route", "finish"):
-        violations = read_router_violations(args.build / "logs" / "route.log")
-        print(f"{args.level} route: {violations} router violations")
-        if violations:
-            misses.append((f"flow_{args.level}_drc", f"{violations} router violations"))
+        stages = args.routed_stages if args.stage == "finish" else ["route"]
+        for stage in stages:
+            violations = read_router_violations(args.build / "logs" / f"{stage}.log")
+            print(f"{args.level} {stage}: {violations} router violations")
+            if violations:
+                misses.append((f"flow_{args.level}_drc", f"{violations} router violations after {stage}"))
 
     # Hold each miss to the pending list
     failed = False

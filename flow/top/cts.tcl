@@ -10,23 +10,6 @@ set db [ord::get_db]
 set tree_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 
-# Read a tile clock pin's insertion delay from a timing view
-# Takes the middle of the view's shortest and longest rising paths at a 20 ps input slew.
-proc tile_insertion {lib pin} {
-  set text [read [set file [open $lib]]]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  set block_text [string range $text $start [string first "pin(" $text [expr {$start + 5}]]]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"" $block_text -> row]} {
-      error "$lib: no $kind on pin $pin"
-    }
-    lappend values [lindex [split $row ,] 3]
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
 # Late arrival at the slow corner and early arrival at the fast corner
 proc slow_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -47,13 +30,6 @@ proc tree_buffer {master name input_net x y} {
   [$inst findITerm VSS] connect [$block findNet VSS]
   place_cell_near $inst $x $y
   return $output_net
-}
-
-# Centre of a pin in microns
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # Build a clock's H-tree to the eight tiles' pins of the same name
@@ -220,7 +196,7 @@ foreach mux [clock_muxes fab_clk] {
     # Route the trunk along the lane, then down a channel, then along the middle channel
     if {[string match control* $key] || $key eq "free"} {
       set points [list [list $mux_x $mux_y] [list $tap_x $mux_y] [list $tap_x $tap_y]]
-    } elseif {[string match link_v_* $key]} {
+    } elseif {[string match link_v_* $key] || [string match relay_* $key]} {
       set column_x [lindex $columns_x 0]
       foreach candidate $columns_x {
         if {abs($candidate - $tap_x) + abs($candidate - $mux_x) < abs($column_x - $tap_x) + abs($column_x - $mux_x)} {
@@ -374,15 +350,17 @@ while {$shared_delays < 60} {
 }
 puts "Shared delay: $shared_delays cells ahead of the muxes, latest tap [format %.1f [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]] ps against [format %.1f $target] ps"
 
-# Trim each tap at the start of its trunk
-# Legalizing the tree's own buffers moves the taps' arrivals by up to 30 ps, so a second pass
-# follows the first behind a legalization.
+# Trim each tap ahead of its tap buffer
+# The delay cells then stand beside the registers that they serve, spread over the die. Put at
+# the start of each trunk, some 160 of them had stood with the trunks' first repeaters around
+# the group muxes and set the strip's worst static drop. Legalizing the tree's own buffers moves
+# the taps' arrivals by up to 30 ps, so a second pass follows the first behind a legalization.
 set trim_total 0
 foreach pass {1 2} {
   foreach tap $taps {
     lassign $tap name group first_cell registers
-    set first_pin [get_pins $first_cell/A]
-    lassign [pin_centre [$block findITerm $first_cell/A]] trim_x trim_y
+    set first_pin [get_pins ${name}_tap/A]
+    lassign [pin_centre [$block findITerm ${name}_tap/A]] trim_x trim_y
     set count 0
     while {$count < 40 && $target - [tap_mean $tap] > $step / 2.0} {
       set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $first_pin \

@@ -1,23 +1,26 @@
-# Top shift-mode hold repair on the routed layout
+# Top repair on the routed layout
 
 source $::env(FLOW_DIR)/top/settings.tcl
 
-# Open the routed layout with the shift constraints alone
-# The layout stages repair against the functional constraints. In shift mode the tiles' mesh
-# outputs reach the link registers some 10 ps inside the hold window, so those paths are
-# padded here on extracted wires and routed again. The margin is kept small, because the
-# same paths carry functional setup budgets.
-open_stage $results/route.odb 1 $::env(SHIFT_SDC_FILE)
+open_modes $results/balance.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
-extract_parasitics -ext_model_file $rc_rules -for_timing
-report_worst_slack -min -digits 1 > $reports/eco_before.rpt
+report_scenes $reports/eco_before.rpt
 
-# Pad the hold paths, legalize and route them
+# Repair slew, setup and hold in both modes, legalize and route the changes
+# Buffers are kept, so that each port keeps the buffer that sign-off asks for. The case
+# analysis on scan_en and test_mode is lifted around the slew repair, which it would hide
+# their nets from.
 set locations [note_locations]
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
 repair_timing -hold -hold_margin 2
 adopt_channel_cells
 detailed_placement
 route_changes $locations $reports/eco_drc.rpt
 
 save_stage eco
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_scenes $reports/eco_after.rpt

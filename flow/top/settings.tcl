@@ -78,3 +78,81 @@ proc route_changes {locations drc_report} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1200 \
     -output_drc $drc_report -verbose 1
 }
+
+# Open a routed stage with both modes at both corners
+# One repair then sees functional setup and shift-mode hold together, so that padding a shift
+# path never takes the setup slack that its functional budget needs. The constraints are read
+# behind the parasitics, because their port budgets count from the tree's mean arrival. Without a
+# SPEF file, the routed layout is extracted here.
+proc open_modes {odb {spef ""}} {
+  global lib_files macro_libs rc_rules
+  foreach corner {slow fast} {
+    foreach lib [concat $lib_files($corner) $macro_libs($corner)] {
+      read_liberty $lib
+    }
+  }
+  read_db $odb
+  set_mode func
+  set_mode shift
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $lib_files($corner) $macro_libs($corner)]
+    }
+  }
+  apply_timing_settings
+  if {$spef eq ""} {
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+  } else {
+    read_spef $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_mode func
+}
+
+# Report the worst setup and hold slack of each mode and corner
+proc report_scenes {file} {
+  set report [open $file w]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach {side kind} {max setup min hold} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
+      }
+      if {$worst eq ""} {
+        error "report_scenes: no $kind path in $scene"
+      }
+      puts $report [format "%-11s %-6s %8.1f  %s" $scene $kind $worst $endpoint]
+    }
+  }
+  close $report
+}
+
+# Read a tile clock pin's insertion delay from a timing view
+# Takes the middle of the view's shortest and longest rising paths at a 20 ps input slew.
+proc tile_insertion {lib pin} {
+  set text [read [set file [open $lib]]]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set block_text [string range $text $start [string first "pin(" $text [expr {$start + 5}]]]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"" $block_text -> row]} {
+      error "$lib: no $kind on pin $pin"
+    }
+    lappend values [lindex [split $row ,] 3]
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Centre of a pin in microns
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
