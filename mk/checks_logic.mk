@@ -29,8 +29,8 @@ NETLIST_CELL_MODELS := $(foreach name,$(CELL_MODEL_NAMES),$(CELL_MODEL_DIR)/$(na
 .PHONY: equiv-tile equiv-tile-synth equiv-top equiv-top-synth equiv-bad \
         xprop xprop-tile xprop-top xprop-bad scan-sim-tile scan-sim-bad logic-checks logic-checks-bad
 
-logic-checks: equiv-tile equiv-top xprop scan-sim-tile
-logic-checks-bad: equiv-bad xprop-bad scan-sim-bad
+logic-checks: equiv-tile equiv-top xprop scan-sim-tile scan-sim-top
+logic-checks-bad: equiv-bad xprop-bad scan-sim-bad scan-sim-top-bad
 
 # Equivalence of each level, tile first
 equiv-tile: $(TILE_FINAL_NETLIST) $(TILE_SYNTH_NETLIST)

@@ -26,7 +26,7 @@ signoff-top:
 own-checks:
 	@status=0; \
 	for target in checks check-floorplan check-macros flat-timing clock-report ir policy-gate \
-	              xprop scan-sim-tile equiv-tile equiv-top; do \
+	              xprop scan-sim-tile scan-sim-top equiv-tile equiv-top; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
