@@ -66,8 +66,8 @@ top-synth: $(TOP_BUILD)/synth/noc_top.v
 
 # Layout stages: level, stage, input files
 define layout_stage
-$(BUILD)/$(1)/sums/$(2).sum: FORCE $(3)
-	$$(call input_sums,flow/settings.tcl flow/$(1)/$(2).tcl $(3))
+$(BUILD)/$(1)/sums/$(2).sum: FORCE $(3) $($(1)_$(2)_inputs)
+	$$(call input_sums,flow/settings.tcl flow/$(1)/$(2).tcl $(3) $($(1)_$(2)_inputs))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/sums/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -92,6 +92,9 @@ $(TOP_BUILD)/%.odb: export PHY_LIB_FAST := $(abspath $(PHY_LIB_FAST))
 
 # Chain the stages of a level: level, stages, first input, inputs of every stage
 layout_chain = $(eval $(call layout_stage,$(1),$(firstword $(2)),$(3) $(4)))$(if $(word 2,$(2)),$(call layout_chain,$(1),$(wordlist 2,99,$(2)),$(BUILD)/$(1)/$(firstword $(2)).odb,$(4)))
+
+# The finish stage times each mode at each corner in sessions of its own
+tile_finish_inputs := flow/tile/report.tcl constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc
 
 $(call layout_chain,tile,$(TILE_STAGES),$(TILE_BUILD)/synth/noc_tile.v,$(TILE_SDC))
 
@@ -186,9 +189,10 @@ top-picture: $(TOP_BUILD)/reports/place.png
 
 # Floorplan and scan targets
 # The tile's utilization counts the finished layout's cells, as the specification sets it.
-check-floorplan: $(TILE_BUILD)/place.odb $(TILE_BUILD)/finish.odb $(TILE_BUILD)/reports/scan_chains.ok \
+check-floorplan: $(TILE_BUILD)/place.odb $(TILE_BUILD)/finish.odb $(TILE_BUILD)/noc_tile.gds $(TILE_BUILD)/reports/scan_chains.ok \
                  $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/scan_chains.ok
-	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/place.def --finished-def $(TILE_BUILD)/finish.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/place.def --finished-def $(TILE_BUILD)/finish.def \
+	  --gds $(TILE_BUILD)/noc_tile.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
 	  --flow flow/tile --chains $(TILE_BUILD)/reports/scan_chains.tsv $(TILE_BUILD)/reports/scan_chains.rpt \
 	  --tile-chains-per-group $$(($(TILE_CHAINS) / 4))
 	$(PYTHON) scripts/check_floorplan.py $(TOP_BUILD)/place.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
@@ -202,3 +206,9 @@ check-floorplan-bad:
 	    $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)); then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	else echo "check-floorplan-bad: the check failed as it should"; fi
+	@out=$$($(PYTHON) scripts/check_floorplan.py tests/cases/tile_notch_wires.def \
+	    $(foreach lef,$(PLATFORM_LEFS),--lef $(lef))); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed wires in the notch"; exit 1; fi; \
+	if ! grep -q "M2 shape .* enters the notch" <<< "$$out"; then \
+	  echo "check-floorplan-bad: the check failed without naming the wires in the notch"; exit 1; fi; \
+	echo "check-floorplan-bad: the check found the wires in the notch"

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import klayout.db as db
+
 from layout_files import ReadError, read_def, read_lef
 from check_scan_chains import ChainError, check_chains
 
@@ -84,6 +86,81 @@ def read_wires(text, scale, section_name):
 def inside_notch(shape, half, x0, y0):
     _, x1, y1, x2, y2 = shape
     return x1 < x0 + half - EDGE_TOLERANCE and y1 < y0 + half - EDGE_TOLERANCE and x2 > x0 and y2 > y0
+
+
+def read_def_layout(path, lefs):
+    """Every shape of a DEF as KLayout builds it from the LEFs, cells included, on layers named as in the LEF."""
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    # Draw each cell from its LEF macro, not as an empty stand-in for the cell's own layout
+    config.macro_resolution_mode = 1
+    outline_layer = config.cell_outline_layer
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.read(path, options)
+    return layout, outline_layer
+
+
+def read_gds_layout(path, technology_file):
+    """A GDS with its layers named by the technology's layer map."""
+    technology = db.Technology()
+    technology.load(technology_file)
+    names = {}
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    for line in config.layer_map.to_string().splitlines():
+        name, _, target = line.partition(":")
+        layer, _, datatype = target.strip().partition("/")
+        if layer.isdigit() and datatype.isdigit():
+            names[(int(layer), int(datatype))] = name.strip()
+    if "DIEAREA" not in names.values():
+        raise ReadError(f"{technology_file} maps no DIEAREA layer")
+    layout = db.Layout()
+    layout.read(path)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = names.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")
+        layout.set_info(index, db.LayerInfo(info.layer, info.datatype, name))
+    return layout, "DIEAREA"
+
+
+def notch_shapes(layout, outline_layer, notch):
+    """Shapes of any layer and any cell that enter the notch, as (layer, box in um).
+
+    The only shape that may cover the notch is the layout's own outline. A shape that touches
+    the notch's edges from outside does not enter it."""
+    top = layout.top_cell()
+    notch_box = db.DBox(*notch).to_itype(layout.dbu)
+    notch_region = db.Region(notch_box)
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = info.name or f"{info.layer}/{info.datatype}"
+        shapes = top.begin_shapes_rec_overlapping(index, notch_box)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            own_outline = name == outline_layer and shapes.cell_index() == top.cell_index()
+            if not shape.is_text() and not own_outline:
+                polygon = shape.polygon.transformed(shapes.trans())
+                if not (db.Region(polygon) & notch_region).is_empty():
+                    found.append((name, polygon.bbox().to_dtype(layout.dbu)))
+            shapes.next()
+    return found
+
+
+def check_notch(label, layout, outline_layer, notch, faults):
+    """Nothing of the tile in the notch, where the top places the PHY and routes to it."""
+    found = notch_shapes(layout, outline_layer, notch)
+    layers = sorted({name for name, _ in found})
+    print(f"{CHECK}: {label}: {len(found)} shapes in the notch" + (f" on {', '.join(layers)}" if layers else ""))
+    for name, box in found[:10]:
+        depth = min(notch[2] - box.left, notch[3] - box.bottom) * 1000
+        faults.append(f"{label}: {name} shape {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f} "
+                      f"enters the notch by {depth:.0f} nm")
+    if len(found) > 10:
+        faults.append(f"{label}: {len(found) - 10} more shapes in the notch")
 
 
 def check_pin_sides(pins, box, faults):
@@ -196,17 +273,18 @@ def check_tile(args, text, layout, macros, faults):
         faults.append(f"utilization of the L is {utilization:.1f}%, not {args.utilization:g}% "
                       f"within {args.tolerance:g} points")
 
-    # No metal in the notch
+    # Nothing of the tile in the notch, in every layout given
+    notch = (x0, y0, x0 + half, y0 + half)
+    for path in [args.def_file] + ([args.finished_def] if args.finished_def else []):
+        check_notch(path, *read_def_layout(path, args.lef), notch, faults)
+    if args.gds:
+        check_notch(args.gds, *read_gds_layout(args.gds, args.tech), notch, faults)
+
+    # Layers of wires and pins
     pins = read_pins(text, layout["scale"])
     shapes = read_wires(text, layout["scale"], "SPECIALNETS") + read_wires(text, layout["scale"], "NETS")
     for name, pin_shapes in pins.items():
         shapes += pin_shapes
-    in_notch = [shape for shape in shapes if inside_notch(shape, half, x0, y0)]
-    for shape in in_notch[:10]:
-        faults.append(f"metal in the notch: {shape[0]} at ({shape[1]:.3f}, {shape[2]:.3f})")
-    print(f"{CHECK}: {len(shapes)} shapes read, {len(in_notch)} in the notch")
-
-    # Layers of wires and pins
     for shape in shapes:
         if layer_index(shape[0]) > layer_index(args.top_layer):
             faults.append(f"{shape[0]} shape above {args.top_layer} at ({shape[1]:.3f}, {shape[2]:.3f})")
@@ -328,6 +406,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=62.0, help="planned utilization of the L in percent")
     parser.add_argument("--finished-def", help="finished DEF whose cells count for the utilization")
     parser.add_argument("--tolerance", type=float, default=2.0, help="allowed distance from it in points")
+    parser.add_argument("--gds", help="tile GDS to hold to the notch as well")
+    parser.add_argument("--tech", help="KLayout technology file whose layer map names the GDS layers")
     parser.add_argument("--top-layer", default="M6", help="highest signal layer")
     parser.add_argument("--supply-layer", default="M6", help="layer of the supply pins")
     parser.add_argument("--level", choices=("tile", "top"), default="tile", help="level of the layout")
@@ -335,6 +415,8 @@ def main():
     parser.add_argument("--tile-chains-per-group", type=int, default=6, help="scan chains in each group of a tile")
     parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
     args = parser.parse_args()
+    if args.gds and not args.tech:
+        parser.error("--gds needs --tech")
 
     faults = []
     try:
@@ -355,7 +437,7 @@ def main():
         elif args.chains:
             faults += check_chains(args.chains[0], args.chains[1], args.def_file, chains_per_group=2,
                                    chiplet_chains=(), first_port=32 * args.tile_chains_per_group)
-    except (ReadError, ChainError, KeyError, ValueError) as error:
+    except (ReadError, ChainError, KeyError, ValueError, RuntimeError) as error:
         print(f"{CHECK}: FAIL: {error}")
         sys.exit(1)
     # Hold a listed miss to its pending row

@@ -6,16 +6,24 @@ open_stage $results/cts.odb 1
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
-# Keep every routing layer out of the notch
-# The router reached up to 1.2 um into it to get at the local port's pins on its edges. The
-# tile's LEF shows the notch free for the top's wires to the PHY, so the wires must keep out.
-# The obstructions stop 80 nm short of the edge, where the pins stand, for the spacing rules.
-# The obstructions go again after routing, so that the database carries none.
+# Keep the router out of the notch
+# The top places the PHY and routes in the notch, so no wire or via of the tile may enter it.
+# M1 to M3 and the cuts are obstructed up to the notch's edges: M2 and M3 keep only 18 nm from
+# an obstruction, and stopped 80 nm short, they left wire ends 45 nm inside. The router keeps
+# M4 to M6 72 nm from an obstruction, as from wide metal, so their obstructions stop that far
+# short. Their wires can then reach the edges but not cross them, and the local port's pins on
+# the edges keep their spacing. The obstructions go again after routing, so that the database
+# carries none.
 set block [ord::get_db_block]
-set half [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0 - 0.08}]]
+set tech [ord::get_db_tech]
+set notch_edge [expr {[[$block getDieArea] xMax] / 2}]
+set wide_edge [expr {$notch_edge - [ord::microns_to_dbu 0.072]}]
 set notch_obstructions {}
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  lappend notch_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $half $half]
+foreach layer {M1 V1 M2 V2 M3 V3 V4 V5} {
+  lappend notch_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $notch_edge $notch_edge]
+}
+foreach layer {M4 M5 M6} {
+  lappend notch_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $wide_edge $wide_edge]
 }
 
 # Route globally and repair on the routes
