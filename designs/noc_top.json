@@ -173,7 +173,8 @@
       "+test=reset_ahb",
       "+test=chiplet_reset",
       "+test=monitor",
-      "+test=edges"
+      "+test=edges",
+      "+test=credits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,7 @@ author, one for the tile (``noc_tile_tb``) and one for the top
 measures the stated throughput and gives the activity for power. The Python
 reference model in ``model/`` writes the vectors in ``tests/cases/`` that both
 benches replay. Sign-off measures line and branch coverage on both benches and
-runs mutants on the tile bench, and ``make policy-gate`` repeats the policy test
+runs mutants on both, and ``make policy-gate`` repeats the policy test
 over AHB-Lite on the final netlists.
 
 Tile bench
@@ -411,6 +411,22 @@ Tests
        and is decided below bit 6, the sum has no carry, and the 18th request
        at every tile is denied with RATE.
      -
+   * - ``credits``
+     - Right after the fabric reset, before any request has reached a local
+       output, the chiplets of each pair (0 and 1, 2 and 3, 4 and 5, 6 and 7)
+       stream 9-flit READ_DATA packets to each other. The idle request VC may
+       then hold one router credit of the egress FIFO, and every stream must
+       still move at least 99% of a flit per chiplet cycle. Then no chiplet
+       frees its buffer, and each sends five 9-flit WRITEs and five 9-flit
+       READ_DATAs to its partner, more than the slots, the mesh buffer and the
+       chiplet buffer on the way hold. Once every chiplet has spent all its
+       slot credits with packets still queued, each sends a WRITE_ACK on VC 1
+       and a READ on VC 0 without a credit. Both must be dropped without a
+       record, and every credited packet must arrive whole once the partners
+       free their buffers. The bench switches assertions off with
+       ``$assertoff`` for the 30 ns in which these two flits pass M1, because
+       the monitor asserts that every flit there holds a slot promise.
+     -
 
 What the bench does not see
 ---------------------------
@@ -424,8 +440,11 @@ LOCAL_DEPTH 14.
 Results
 -------
 
-All ten tests passed. The sign-off bench check timed the runs at 19.0 s
-together on a loaded machine, 2.6 s of them for ``edges``.
+All eleven tests passed in the sign-off bench check of run
+``build/h_mut/sig_bench1``, which timed them at 18.8 s together, 1.5 s of them
+for ``credits``. ``make bench-top`` took 41.4 s for the same tests. Its build
+differs from sign-off's, since it reads the kit's cell models where sign-off
+uses plain models of the few cells that the RTL holds.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +484,9 @@ together on a loaded machine, 2.6 s of them for ``edges``.
    * - ``edges``
      - pass
      -
+   * - ``credits``
+     - pass
+     - every response stream 100% of chiplet cycles
 
 Coverage and mutants
 ====================
@@ -507,12 +529,17 @@ leaves four branches:
      - 1
      - the ``epoch`` test aims stimulus at it, and it was not hit
 
-The mutant check of sign-off caught 24 of 30 mutants over all the logic (26
-are needed) and 16 of 20 in the control logic (14 are needed), with the
-``edges`` test and the check of every tile's policy after the fabric reset in
-``reset_ahb``. That run had the bucket refill from 64 tokens, which left the
-bit 7 compare mutant of the bucket alive. The refill from 16 replaced it and
-aims at that mutant, and it has not yet been through the mutant check.
+The mutant check of sign-off in run ``build/h_mut/sig_mut1`` caught 26 of 30
+mutants over all the logic (26 are needed) and 17 of 20 in the control logic
+(14 are needed). Two more mutants over all the logic and one in the control
+logic were proved equivalent and replaced. The ``credits`` test catches two mutants that no
+earlier test reached. With the ledger's ``credited[1]`` stuck at 1 in tile 7, a
+response flit sent without a slot credit enters the full local input VC, so it
+overwrites the front entry and the promise count wraps, and the chiplet's
+responses stall. With the egress control's ``remaining`` reset to 8 in tile 0,
+the idle request VC holds four router credits instead of one, and the response
+stream into chiplet 0 falls below the floor. The ``edges`` test catches the
+bit 7 compare of the bucket with its refill from 16 tokens.
 
 The survivors below change nothing that a port shows within the
 specification:
@@ -527,28 +554,32 @@ specification:
        of tile 6, VC 1
      - a flit that enters a north-row tile from the south can only turn to
        the local output, so the kept route is always the right one
-   * - ``noc_slot_ledger``, ``credited[1]`` stuck at 1 in tile 7
-     - it lets through only a response flit sent without a slot credit, which
-       is a protocol error that no chiplet may commit
    * - ``noc_reset_sync``, second stage of tile 6's fabric reset not reset
-     - the tile's fabric logic enters reset one fabric cycle later, and every
-       reset is held for at least its minimum length, so the same state is
-       cleared
-   * - ``noc_link_control``, chiplet ready flag inverted in the wait step;
-       ``noc_pointer_reset``, ``far_released`` stuck at 1 and ``!far_down``
-       stuck at 1; ``fabric_seen_down`` stuck at 1
+     - the tile's fabric logic enters reset one fabric cycle after the rest of
+       the fabric. What it sends in that cycle goes to neighbours and a control
+       block that are already in reset, and the chiplet side, which takes the
+       pin through its own two-flop synchronizer, stops reading the egress
+       FIFO before a flit written in that cycle can cross. Every reset is held
+       for at least its minimum length, so the same state is cleared.
+   * - ``noc_link_control``, chiplet ready flag inverted in the wait step of
+       tile 1
+     - the fabric side then leaves the wait step once it has seen the chiplet
+       side leave the reset, without waiting for the chiplet's ready flag.
+       ``lcl_link_up`` still waits for both flags, so the link comes up
+       earlier after each reset with the same order and data. The
+       specification bounds the link-up time only from above.
+   * - ``noc_pointer_reset``, ``far_released`` stuck at 1 on the fabric side
+       and ``!far_down`` stuck at 1 on the chiplet side of tile 4;
+       ``noc_link_control``, ``fabric_seen_down`` stuck at 1 in tile 0
      - each removes one of two conditions that cover the same event (the far
        side out of reset and its ready flag seen low since), so they differ
        only when a reset is shorter than the synchronizer delay that the
        minimum length covers
-   * - ``noc_pointer_reset``, ``clear`` stuck at 1 in tile 1
+   * - ``noc_pointer_reset``, ``clear`` stuck at 1 on the chiplet side of
+       tile 1
      - the pointers are then held only during the side's own reset, which
        differs only when the far side enters reset after this side has left
        it, that is with a reset shorter than the minimum
-   * - ``noc_egress_control``, ``remaining`` reset to 8
-     - until its first packet an idle VC may hold four router credits instead
-       of one, which takes egress FIFO entries but changes no order or data,
-       and the stream rates stay above the floor
 
 Policy test on the final netlists
 =================================
@@ -566,6 +597,144 @@ limit.
 Its last recorded result is a pass, with both bad cases failing as they must,
 on the netlists of *IR run 01: static drop at shift activity*.
 
+Scan shift of the assembled top
+===============================
+
+``make scan-sim-top`` shifts all 200 chains of the top's final netlist, with
+the tile's final netlist in its eight places and the PHY's model, in the
+simulator with the kit's cell models and without timing. ``make scan-sim-tile``
+does the same for the tile alone. Each top chain runs from ``scan_in[i]`` to
+``scan_out[i]``, through tile N for bits 24N to 24N + 23 and through the top's
+own flops for bits 192 to 199.
+
+Stimulus
+--------
+
+The testbench holds the top in shift mode and lets only the shift clocks run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Port
+     - Driven
+   * - ``test_mode``, ``scan_en``
+     - 1 throughout
+   * - ``fab_rst_n``, ``cpl{N}_rst_n``
+     - 1 (inactive) throughout
+   * - ``fab_clk``, ``cpl{N}_clk``, functional inputs
+     - 0 throughout
+   * - ``shift_clk0`` to ``shift_clk3``
+     - 5 ns period, rising at 0, 1.25, 2.5 and 3.75 ns, for twice the longest
+       chain plus 8 cycles, then each phase alone for 16 rounds
+   * - ``scan_in[i]``
+     - a pseudo-random pattern of its own, changed on the falling edge of the
+       chain's phase
+
+The solo rounds are there because a chain clocked on a neighbouring phase
+still moves one bit a period while all four phases run, and so passes the
+staggered part.
+
+Expected chains
+---------------
+
+The script ``scan_top_bench.py`` reads the scan stitching report of each level
+(``reports/scan_chains.tsv`` in the level's build folder) and traces the top's
+netlist from every scan port to the chain behind it. It gives each top chain
+the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Value
+     - Source
+   * - Length
+     - the tile report's chain, plus any flop on the top's path between the
+       ports and the tile pins, or the top report's chain
+   * - Group
+     - the report's group, which names the phase that must move the chain
+   * - Polarity
+     - one inversion for every flop, since the scan flop and the tile's output
+       stage have only QN, and one for every inverter found on the top's paths
+       between the ports, the tile pins and the top's own flops
+
+The run must find each tile pin on the port of its own bit, and each top
+chain's first flop on its ``scan_in`` port. Names inside the chains are not
+matched, because the shift judges the length.
+
+Judgement
+---------
+
+On each falling edge of its phase, the bench compares a chain's output with
+the bit shifted in L edges before, inverted where the path inverts. An unknown
+value counts as a mismatch. During the solo rounds, a chain output that
+changes on another phase's edge counts as moved. A chain passes when every
+compared bit matches, nothing moved and at least L bits were compared. The log
+lists each failing chain, then one line per group and the verdict ``SCAN PASS``
+or ``SCAN FAIL``.
+
+The target fails on a mismatch and also when it cannot run: a missing netlist
+or report, a report line that does not parse, a port that does not reach the
+expected tile pin or flop, a cell other than a buffer, an inverter or a flop
+on those paths, an error from the simulator, or a log without ``SCAN PASS``.
+Set ``SCAN_TOP_BUILD`` to move its folder (``build/checks/scan_top`` by
+default).
+
+``make scan-sim-top-bad`` shows the check failing twice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Change
+     - Result
+   * - ``wrong_phase``
+     - ``shift_clk1`` is driven from the phase of group 2
+     - group 1 fails, all 50 chains, each mismatched and moved in the solo
+       rounds (shift 1104 on)
+   * - ``short_chain``
+     - the top's report leaves out the middle flop of its chain 5 (323 of 324)
+     - group 2 fails, chain 197 alone, 393 of 798 bits mismatched
+
+Results
+-------
+
+The last run read the final netlists of the current layouts, 95,257 flops in
+all. The trace found 204 inverters and no flop between the ports and the
+chains, and every chain's polarity equals the parity of its length. The
+simulation took 2 s for each run at one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - Group
+     - Chains
+     - Flops
+     - Result
+   * - 0 (``shift_clk0``)
+     - 50
+     - 23,837
+     - pass
+   * - 1 (``shift_clk1``)
+     - 50
+     - 23,844
+     - pass
+   * - 2 (``shift_clk2``)
+     - 50
+     - 23,768
+     - pass
+   * - 3 (``shift_clk3``)
+     - 50
+     - 23,808
+     - pass
+
+The shift runs without timing, so hold between the phases rests on the shift
+mode's timing at sign-off. Capture with ``scan_en`` low is not simulated, and
+the PHYs hold no scan flops.
+
 Model checking
 ==============
 
@@ -581,7 +750,7 @@ What is not covered
   ``stream`` runs and on the write-side assertion that the ingress FIFO never
   fills while ``fab_clk`` is at least as fast as the chiplet clock.
 - No run holds a reset below its minimum length or makes a synchronizer
-  resolve late, which leaves the three mutant survivors above.
+  resolve late, which leaves four of the mutant survivors above.
 - The four branches of the top listed above are not reached.
 - The bench results above are on RTL. Sign-off repeats the benches on the
   netlists, and those results stay with each sign-off run. The policy test is

@@ -1,7 +1,7 @@
 # Top-level testbench
 
 TOP_BENCH_BUILD := $(BUILD)/bench_top
-TOP_BENCH_TESTS := workload stream routes policy_ahb log epoch reset_ahb chiplet_reset monitor edges
+TOP_BENCH_TESTS := workload stream routes policy_ahb log epoch reset_ahb chiplet_reset monitor edges credits
 TOP_BENCH_RTL := rtl/noc_pkg.sv $(filter-out rtl/noc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_BENCH_FILES := tb/noc_top_tb_pkg.sv tb/noc_top_tb.sv
 TOP_BENCH_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

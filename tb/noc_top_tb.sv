@@ -1683,6 +1683,114 @@ module noc_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // credits: response streams with the request VC idle since reset, and flits sent
+  // without a slot credit into a full local input
+
+  // Stream READ_DATA between the chiplets of each pair (0 and 1, 2 and 3, and so on) before
+  // any request has reached a local output since the fabric reset. The idle request VC may
+  // hold one router credit of the egress FIFO, so the response stream must still keep up.
+  task automatic credits_idle_request_vc();
+    longint received_before[CHIPLETS];
+    longint cycles_before[CHIPLETS];
+    real rate;
+    note("credits: response streams between pairs, no request since the fabric reset");
+    for (int c = 0; c < CHIPLETS; c++) begin
+      set_traffic(c, 100, 2, 1'b0);
+      models[c].fixed_dest = c ^ 1;
+      models[c].queue_limit = 3;
+      models[c].min_length = 7;
+      models[c].max_length = 7;
+      models[c].responses_only = 1'b1;
+    end
+    #100;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      received_before[c] = models[c].received_flits;
+      cycles_before[c] = models[c].cycles;
+    end
+    #400;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      rate = real'(models[c].received_flits - received_before[c]) / real'(models[c].cycles - cycles_before[c]);
+      note($sformatf("credits: chiplet %0d received %0.1f%% of its cycles", c, 100.0 * rate));
+      if (rate < STREAM_FLOOR) begin
+        sb.fail($sformatf("credits: response stream to chiplet %0d moved %0.1f%% of chiplet cycles, below %0.1f%%",
+                          c, 100.0 * rate, 100.0 * STREAM_FLOOR));
+      end
+    end
+    stop_traffic();
+    for (int c = 0; c < CHIPLETS; c++) models[c].responses_only = 1'b0;
+    wait_idle(1500.0, "response streams");
+  endtask
+
+  // Arm one flit that the scoreboard does not follow, sent in the chiplet's next cycle
+  task automatic arm_stray(int chiplet_id, logic vc, logic [63:0] head);
+    models[chiplet_id].stray_vc = vc;
+    models[chiplet_id].stray_type = TYPE_HEAD_TAIL;
+    models[chiplet_id].stray_data = head;
+    models[chiplet_id].stray_armed = 1'b1;
+  endtask
+
+  task automatic wait_strays_sent();
+    for (int c = 0; c < CHIPLETS; c++) begin
+      while (models[c].stray_armed) #1;
+    end
+  endtask
+
+  // Fill the local input of every tile on both VCs behind a partner that frees no buffer
+  // slot, until the chiplet has spent every slot credit. One flit on each VC sent without
+  // a credit must then be dropped without a record, and all credited traffic must arrive
+  // whole once the partners free their buffers.
+  task automatic credits_uncredited_flits();
+    int partner;
+    note("credits: local inputs filled on both VCs toward partners that free no buffer slot");
+    for (int c = 0; c < CHIPLETS; c++) models[c].consume_percent = 0;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      for (int k = 0; k < 5; k++) begin
+        send(c, request(c, c ^ 1, OP_WRITE, 7, models[c].fresh_address()));
+        send(c, request(c, c ^ 1, OP_READ_DATA, 7, models[c].fresh_address()));
+      end
+    end
+    #400;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      for (int v = 0; v < 2; v++) begin
+        if (models[c].credits[v] != 0 || models[c].out_q[v].size() == 0) begin
+          sb.fail($sformatf("credits: chiplet %0d holds %0d slot credits on VC %0d with %0d packets queued", c,
+                            models[c].credits[v], v, models[c].out_q[v].size()));
+        end
+      end
+    end
+
+    // Switch assertions off while the flits pass M1, because the monitor asserts that every
+    // flit there holds a slot promise, and these break the chiplet rules on purpose. Nothing
+    // else moves meanwhile.
+    note("credits: one flit on each VC without a slot credit at every tile");
+    $assertoff;
+    for (int c = 0; c < CHIPLETS; c++) begin
+      partner = c ^ 1;
+      arm_stray(c, VC_RESPONSE, make_head(partner, c, OP_WRITE_ACK, 0, 8'hc5, {c[2:0], 37'h00c5000},
+                                          sb.generation[partner]));
+    end
+    wait_strays_sent();
+    for (int c = 0; c < CHIPLETS; c++) begin
+      arm_stray(c, VC_REQUEST, make_head(c ^ 1, c, OP_READ, 0, 8'hc6, {c[2:0], 37'h00c6000}, 4'h0));
+    end
+    wait_strays_sent();
+    #30;
+    $asserton;
+    #70;
+    for (int c = 0; c < CHIPLETS; c++) models[c].consume_percent = 100;
+    wait_idle(2000.0, "uncredited flits");
+    check_log("uncredited flits", 1'b0);
+  endtask
+
+  task automatic test_credits();
+    watchdog_ns = 6000.0;
+    start_bench();
+    credits_idle_request_vc();
+    program_allow_all();
+    credits_uncredited_flits();
+  endtask
+
+  //--------------------------------------------------------------------------
 
   task automatic finish_bench();
     sb.final_check();
@@ -1719,6 +1827,7 @@ module noc_top_tb;
       "chiplet_reset": test_chiplet_reset();
       "monitor": test_monitor();
       "edges": test_edges();
+      "credits": test_credits();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -774,6 +774,12 @@ package noc_top_tb_pkg;
     logic [1:0] rogue_type;
     logic [63:0] rogue_data;
 
+    // flit sent in the next cycle of an up link without a slot credit, unknown to the scoreboard
+    bit stray_armed;
+    logic stray_vc;
+    logic [1:0] stray_type;
+    logic [63:0] stray_data;
+
     bit trace;
     bit excess_reported[2];
 
@@ -804,6 +810,7 @@ package noc_top_tb_pkg;
       received_flits = 0;
       cut_packets = 0;
       rogue_armed = 0;
+      stray_armed = 0;
       trace = 0;
       excess_reported[0] = 0;
       excess_reported[1] = 0;
@@ -888,7 +895,15 @@ package noc_top_tb_pkg;
       if (valid_in) receive(vc_in, type_in, data_in);
       consume();
       make_traffic();
-      send();
+      if (stray_armed) begin
+        stray_armed = 0;
+        send_valid = 1;
+        send_vc = stray_vc;
+        send_type = stray_type;
+        send_data = stray_data;
+      end else begin
+        send();
+      end
 
       // return buffer credits
       for (int v = 0; v < 2; v++) begin
