@@ -31,7 +31,15 @@ set mesh_delay [expr {ceil(0.40 * $fab_period)}]
 set cfg_delay [expr {ceil(0.50 * $fab_period)}]
 set lcl_delay [expr {ceil(0.35 * $cpl_period)}]
 set scan_fab_delay [expr {ceil(0.50 * $fab_period)}]
-set scan_cpl_delay [expr {ceil(0.50 * $cpl_period)}]
+# The top's wires and buffers from its scan ports to a tile's pins take at least this long at
+# the fast corner, so the tile pads its scan inputs for hold only beyond it.
+set scan_fab_min [expr {floor(0.06 * $fab_period)}]
+set scan_cpl_min [expr {floor(0.06 * $cpl_period)}]
+# Of the top's half period ahead of a scan input, its port buffer and the wires across the
+# lane and the north row take up to a quarter, so the tile takes its scan inputs at three
+# quarters of the period.
+set scan_fab_in_delay [expr {ceil(0.75 * $fab_period)}]
+set scan_cpl_in_delay [expr {ceil(0.75 * $cpl_period)}]
 
 # Scan chains: an equal share a group, the chiplet domain on the last two of group 3
 set chain_count [llength [get_ports scan_in*]]
@@ -79,13 +87,15 @@ set_output_delay {*}$cpl_outside -min 0 $lcl_outputs
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$chain in $chiplet_chains} {
     set outside $cpl_outside
-    set delay $scan_cpl_delay
+    set delay $scan_cpl_in_delay
+    set min_delay $scan_cpl_min
   } else {
     set outside $fab_outside
-    set delay $scan_fab_delay
+    set delay $scan_fab_in_delay
+    set min_delay $scan_fab_min
   }
   set_input_delay {*}$outside -max $delay [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min $min_delay [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$fab_outside -max $scan_fab_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$fab_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

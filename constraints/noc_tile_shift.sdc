@@ -31,6 +31,9 @@ source /opt/signoff/sdc.tcl
 # Budgets
 set scan_delay [expr {ceil(0.50 * $shift_period)}]
 set port_delay [expr {ceil(0.10 * $shift_period)}]
+# The top's wires and buffers from its scan ports to a tile's pins take at least this long at
+# the fast corner, so the tile pads its scan inputs for hold only beyond it.
+set scan_min [expr {floor(0.01 * $shift_period)}]
 set chain_count [llength [get_ports scan_in*]]
 set chains_per_group [expr {$chain_count / 4}]
 
@@ -43,7 +46,7 @@ foreach group {0 1 2 3} {
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set outside $phase_outside([expr {$chain / $chains_per_group}])
   set_input_delay {*}$outside -max $scan_delay [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min $scan_min [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $scan_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -39,6 +39,16 @@ set lcl_delay [expr {ceil(0.35 * $cpl_period)}]
 set scan_fab_delay [expr {ceil(0.50 * $fab_period)}]
 set scan_cpl_delay [expr {ceil(0.50 * $cpl_period)}]
 set scan_shift_delay [expr {ceil(0.50 * $shift_period)}]
+# The top's wires and buffers from its scan ports to a tile's pins take at least this long at
+# the fast corner, so the tile pads its scan inputs for hold only beyond it.
+set scan_fab_min [expr {floor(0.06 * $fab_period)}]
+set scan_cpl_min [expr {floor(0.06 * $cpl_period)}]
+# Of the top's half period ahead of a scan input, its port buffer and the wires across the
+# lane and the north row take up to a quarter, so the tile takes its scan inputs at three
+# quarters of the period.
+set scan_fab_in_delay [expr {ceil(0.75 * $fab_period)}]
+set scan_cpl_in_delay [expr {ceil(0.75 * $cpl_period)}]
+set scan_shift_min [expr {floor(0.01 * $shift_period)}]
 
 # Scan chains: an equal share a group, the chiplet domain on the last two of group 3
 set chain_count [llength [get_ports scan_in*]]
@@ -109,17 +119,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set shift_outside $phase_outside([expr {$chain / $chains_per_group}])
   if {$chain in $chiplet_chains} {
     set func_outside $cpl_outside
-    set func_delay $scan_cpl_delay
+    set func_delay $scan_cpl_in_delay
+    set func_min $scan_cpl_min
   } else {
     set func_outside $fab_outside
-    set func_delay $scan_fab_delay
+    set func_delay $scan_fab_in_delay
+    set func_min $scan_fab_min
   }
   set scan_input [get_ports "scan_in\[$chain\]"]
   set scan_output [get_ports "scan_out\[$chain\]"]
   set_input_delay {*}$func_outside -max $func_delay $scan_input -add_delay
-  set_input_delay {*}$func_outside -min 0 $scan_input -add_delay
+  set_input_delay {*}$func_outside -min $func_min $scan_input -add_delay
   set_input_delay {*}$shift_outside -max $scan_shift_delay $scan_input -add_delay
-  set_input_delay {*}$shift_outside -min 0 $scan_input -add_delay
+  set_input_delay {*}$shift_outside -min $scan_shift_min $scan_input -add_delay
   set_output_delay {*}$fab_outside -max $scan_fab_delay $scan_output -add_delay
   set_output_delay {*}$fab_outside -min 0 $scan_output -add_delay
   set_output_delay {*}$shift_outside -max $scan_shift_delay $scan_output -add_delay

@@ -42,10 +42,24 @@ output_pct = [0.0, 50.0]
 # Scan ports, against the clock of the flops they meet. test_mode drives only the clock muxes'
 # selects and is held by case analysis in every mode, so it carries no budget.
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_out*", "scan_en"]
 modes = ["func", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# A scan input is reached over the top's port buffer and its wires across the lane and the
+# north row. They take up to a quarter of the period at the slow corner, on top of the top's
+# half, and at least 6% of the fabric period at the fast corner (1% of the shift period);
+# the top's own checks hold both.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [6.0, 75.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [1.0, 50.0]
 
 # Nothing is captured from the functional ports while the chains shift. A tenth of the shift
 # period leaves the path most of the quarter period between neighbouring phases.

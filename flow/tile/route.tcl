@@ -27,11 +27,13 @@ foreach layer {M4 M5 M6} {
 }
 
 # Route globally and repair on the routes
+# The setup margin covers what detailed routing and extraction take from the global routes,
+# up to 15 ps on the mesh input paths, which a margin of 5 ps had left 9 ps short.
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
