@@ -15,10 +15,19 @@ module noc_config_relay (
 );
 
   logic word_clk;
+  logic relay_rst;
+
+  // Retime the reset beside the relay
+  // The control block's synchronized reset crosses up to 300 um of the die to reach a relay,
+  // too far to fan out in the same cycle. The relay leaves reset one cycle after the control
+  // block, and no write can reach it sooner than two cycles after that.
+  always_ff @(posedge clk) begin
+    relay_rst <= rst;
+  end
 
   // Delay the strobe and the epoch pulse
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (relay_rst) begin
       out_wr_en <= 1'b0;
       out_epoch <= 1'b0;
     end else begin
@@ -31,14 +40,14 @@ module noc_config_relay (
   // Reset is in the gate's enable, so the word is cleared while the fabric is in reset.
   noc_clock_gate u_word_gate (
     .clk(clk),
-    .enable(rst || in_wr_en),
+    .enable(relay_rst || in_wr_en),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    out_wr_addr <= rst ? '0 : in_wr_addr;
-    out_wr_data <= rst ? '0 : in_wr_data;
+    out_wr_addr <= relay_rst ? '0 : in_wr_addr;
+    out_wr_data <= relay_rst ? '0 : in_wr_data;
   end
 
 endmodule
