@@ -53,21 +53,25 @@ def read_def(path):
 
 
 def bump_sites(box, pitch, pad):
-    """Bump centres on the array, VDD and VSS alternating from column to column.
+    """Bump centres on the array, VDD and VSS alternating along rows and columns alike.
 
-    Each M9 strap of the top's grid runs under one column of bumps, so a column holds one net.
+    In a checkerboard every point of the die has a bump of each net within one pitch, where
+    columns of one net had left the east 100 um without a VDD bump. The M9 mesh puts straps of
+    both nets under every pad.
     """
     x_low, y_low, x_high, y_high = box
     sites = []
+    row = 0
     y = y_low + pitch / 2
     while y + pad / 2 <= y_high:
         column = 0
         x = x_low + pitch / 2
         while x + pad / 2 <= x_high:
-            net = "VDD" if column % 2 == 0 else "VSS"
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
             sites.append((net, round(x, 3), round(y, 3)))
             column += 1
             x += pitch
+        row += 1
         y += pitch
     return sites
 

@@ -19,18 +19,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # along the tiles' M6 straps between two M7 straps small.
 set mesh_width 2.0
 set mesh_pitch 10.0
+
+# Centre every bump between a strap of each net
+# Bumps stand on a 50 um array from a quarter pitch of the mesh, so VDD straps on the die's
+# 2.5 um grid line and VSS straps 5 um further put two straps of each net under every 16 um
+# pad. Straps counted from the core's corner had given each VDD bump one strap and each VSS
+# bump two, and VDD read twice the drop of VSS.
+set core [[ord::get_db_block] getCoreArea]
+set mesh_offset_x [expr {fmod($mesh_pitch / 4.0 - [ord::dbu_to_microns [$core xMin]] + 10 * $mesh_pitch, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($mesh_pitch / 4.0 - [ord::dbu_to_microns [$core yMin]] + 10 * $mesh_pitch, $mesh_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# Strap M5 and M6 over the top's own rows as the tile does
+# The strip's clock repeaters and control logic had drawn their current along 10 um of M2 rail
+# to the nearest M7 strap, and the strip read 25 mV of drop. Over the blocks these straps are
+# cut, and the tiles' own M5 and M6 grids serve.
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
+  -pitch $mesh_pitch -offset $mesh_offset_y
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
+  -pitch $mesh_pitch -offset $mesh_offset_x
 add_pdn_connect -grid top -layers {M1 M2}
-# Space the V6 cuts of the stacks from the rails, which the default array packs too close
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the V6 cuts, which the default array packs too close
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts, which pdngen packs closer than the layout rules allow
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
