@@ -11,6 +11,16 @@ estimate_parasitics -placement
 # held against later downsizing, since the tile's own port budgets ask nothing of them.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
+# The scan outputs' buffers are super-low Vt, as their stages are
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match "scan_out*" [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+      }
+    }
+  }
+}
 set_dont_touch [get_cells output*]
 
 # Buffer scan enable, test mode and the long nets

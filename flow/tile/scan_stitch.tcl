@@ -24,7 +24,11 @@ foreach mux [clock_muxes cpl_clk] {
   set root_domain([[lindex $mux 0] getName]) chiplet
 }
 set db [ord::get_db]
-set stage_master DFFHQNx3_ASAP7_75t_R
+# The output stages are super-low Vt
+# A stage starts a path that crosses the top to its north edge under the top's half-period
+# budget, and in RVT the stage and its port buffer took 157 ps of it at SS; in SLVT they take
+# 67 ps less, and the tile's hold at its scan outputs keeps 19 ps at FF.
+set stage_master DFFHQNx3_ASAP7_75t_SL
 
 # Trace a clock pin back through buffers to a gate or a mux
 proc clock_source {iterm} {
