@@ -778,8 +778,16 @@ the same reason the oldest log record is kept in a register loaded one cycle
 ahead, so that a read starts from registers alone.
 
 Policy writes go to one tile or to all eight over the tiles' ``cfg_*`` ports.
-The north row (y = 1) is reached through one register and the south row
-through two. A south-row write lands one cycle later. The ``cfg_epoch`` pulse takes the same path.
+The north row (y = 1) is reached through one register, the control block's
+stage register, and the south row through two. Each south-row tile has a relay
+of its own (``noc_config_relay``) in the middle channel at its configuration
+pins, which holds the second register, so that no register drives a tile
+further than one channel crossing away. A south-row write lands one cycle
+later. The ``cfg_epoch`` pulse takes the same path, so a policy takes effect in
+every tile at the same epoch. Each relay takes the fabric reset through a
+register of its own beside it and leaves reset one cycle after the control
+block. A write that the slave takes in the first cycle out of reset reaches the
+relay two cycles later, one cycle after the relay has left reset.
 
 The violation log is a 16-entry FIFO. It takes at most one record a cycle,
 round-robin over the eight tiles' record registers, and at most one every
@@ -875,7 +883,13 @@ tap has a repeated trunk of its own from its group mux, along the lane and down
 the channels, so that no tree spans the die. Every tap is balanced against the
 tiles' fabric insertion (the pin's arrival plus the insertion in the tile's
 timing view) with delay cells on its trunk, because the link and configuration
-registers face the tiles' registers.
+registers face the tiles' registers. The delay cells stand ahead of each tap's
+buffer, beside the registers that they serve, so that they are spread over the
+die rather than stacked with the trunks' first repeaters at the group muxes,
+where some 160 of them had set the control strip's worst static drop. After detailed routing a balance stage times the tree again on
+the routed wires and adds or removes delay cells at each tap so that its sinks
+meet the mean of the tiles' ``fab_clk`` pins plus the insertion in the tile's SS
+view; it reports each tap before and after.
 
 Each ``cpl{N}_clk`` reaches tile N's ``cpl_clk`` pin directly and PHY N's clock
 pin through a delay chain matched, at each corner, to the tile's chiplet-domain
@@ -1036,11 +1050,17 @@ north row on M7.
 Power
 =====
 
-VDD and VSS bumps alternate on a 50 um array over the whole die. The top's grid
-is an M9 and M8 mesh under the bumps, with M7 straps down to the tiles' and
-PHYs' M6 supply pins and to the channel rows. The M7 straps run at a pitch of
-20 um for each net. The tile's grid has M1 and M2 rails with M5 and M6 straps,
-and its supply pins are on M6.
+VDD and VSS bumps alternate in both directions on a 50 um array over the whole
+die, in a checkerboard, so that every point of the die has a bump of each rail
+within one pitch. The top's grid is an M9 and M8 mesh of 2 um straps at a 10 um
+pitch, offset so that every 16 um bump pad covers two straps of its own net,
+with M7 straps down to the tiles' and PHYs' M6 supply pins and to the channel
+rows. The M7 straps run at a pitch of 20 um for each net. Over the top's own
+rows (the control strip, the lane and the channels) the top adds M5 and M6
+straps at the tile's pitch of 5.4 um, with via stacks from M7 down to the M1 and
+M2 rails. Without them the strip's clock repeaters and control logic drew their
+current along up to 10 um of M2 rail to the nearest M7 strap. The tile's grid
+has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6.
 
 The limit is a static drop of 3% per rail at 1.25 times the peak-workload power.
 The drop scales with current, so at the workload's measured power the limit is
@@ -1085,9 +1105,24 @@ modes.
      - 50% of ``fab_clk``, 417 ps
      - 417 ps
    * - ``scan_*``
-     - tile and top
+     - top
      - func, shift
      - 50% of the clock of the flop they meet (2.5 ns in shift)
+     -
+   * - ``scan_out*``, ``scan_en``
+     - tile
+     - func, shift
+     - 50% of the clock of the flop they meet (2.5 ns in shift)
+     -
+   * - ``scan_in*``
+     - tile
+     - func
+     - 75% of the clock of the flop they meet; at least 6%
+     -
+   * - ``scan_in*``
+     - tile
+     - shift
+     - 50% of the shift period; at least 1%
      -
    * - ``ahb_*``, ``irq_*``
      - top
@@ -1095,7 +1130,17 @@ modes.
      - 50% of ``fab_clk``, 417 ps
      - 417 ps
 
-Minimum delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
+A tile's scan input is reached over the top's port buffer and its wires across
+the lane and the north row, which take up to a quarter of the fabric period at
+SS after the top's own half, and at least 6% of it at FF (1% of the shift
+period). The tile takes those as its scan inputs' budgets, and pads them for
+hold only beyond the top's least delay. Flat timing of the top with the tiles'
+netlists checks both ends. A tile's chain ends on an output stage beside its
+``scan_out`` pin; the stage and its port buffer are SLVT cells, because the path
+from a south-row tile to the top's north edge crosses the north row under the
+top's half-period budget. In RVT they took 157 ps of it at SS.
+
+Other minimum delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
 with 10 fF. Budgets count from the mean clock arrival at the registers. Clock
 crossings and reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
 of at most 0.833 ns, with their hold checks removed. The top's ``cpl{N}_*`` data

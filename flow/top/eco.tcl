@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/top/settings.tcl
 
-open_modes $results/balance.odb
+open_modes $results/balance.odb $results/balance.spef
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_scenes $reports/eco_before.rpt
 
@@ -10,6 +10,10 @@ report_scenes $reports/eco_before.rpt
 # Buffers are kept, so that each port keeps the buffer that sign-off asks for. The case
 # analysis on scan_en and test_mode is lifted around the slew repair, which it would hide
 # their nets from.
+# Price area low against slack
+# The top's rows are mostly empty, and at the default price setup repair stopped short of
+# the port paths' last 12 ps with 1,380% of the cells' area free.
+set_opt_config -area_per_period 20
 set locations [note_locations]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]

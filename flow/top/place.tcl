@@ -12,6 +12,32 @@ estimate_parasitics -placement
 # from repair, so the case analysis is lifted around it.
 unset_dont_touch [get_nets scan_en]
 buffer_ports -inputs -outputs
+
+# Stand each north-edge port's buffer under its pin, in the strip
+# The control block's fence takes the strip's rows, and the legalizer had pushed the scan
+# ports' buffers down into the lane, up to 50 um from their pins; the wire on to the pin then
+# cost up to 100 ps of a half-period budget.
+set block [ord::get_db_block]
+set strip [$block findRegion control]
+set die_top [[$block getDieArea] yMax]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  if {$net eq "NULL" || [$pin_box yMax] < $die_top} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    $strip addInst $inst
+    $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {$die_top - [ord::microns_to_dbu 2.5]}]
+    incr moved_buffers
+  }
+}
+puts "Port buffers under their north-edge pins: $moved_buffers"
 set_opt_config -default_max_fanout 32
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
