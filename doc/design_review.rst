@@ -330,7 +330,7 @@ Third review
        20 chains the fabric chains of group 3 reach about 695 flops, past 600.
      - serious
      - 24 chains per tile, 6 per group, and 200 scan ports at the top.
-     - chain check after scan stitching (24 chains, longest 546 flops) and the
+     - chain check after scan stitching (24 chains, longest 548 flops) and the
        scan shift simulation
    * - M1
      - With an empty log, a LOG_LO read followed by an arrival and a LOG_HI read

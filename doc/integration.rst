@@ -97,15 +97,18 @@ signals down to them between the mesh straps.
 Supply bumps
 ------------
 
-VDD and VSS bumps alternate by column on a 50 um array over the whole die. The
-first bump centre is 25 um from the die's south and west edges, the west-most
-column is VDD, and a bump is placed wherever its 16 um pad fits inside the die.
-Under the bumps the top has an M9 mesh running north to south and an M8 mesh
-running east to west. Each mesh has 2 um straps with one strap of each net every
-10 um, so VDD and VSS alternate every 5 um and every pad covers at least one
-strap of its own net. The VDD and VSS pins of ``noc_top.lef`` are these M9
-straps. M7 straps, 0.544 um wide with each net every 20 um, carry the supply down
-to the tiles' and PHYs' M6 pins and to the rows in the channels.
+VDD and VSS bumps alternate along rows and columns alike (a checkerboard) on a
+50 um array over the whole die. The first bump centre is 25 um from the die's
+south and west edges and is VDD, a bump is VDD where its column and row numbers
+add up to an even number, and a bump is placed wherever its 16 um pad fits inside
+the die (60 bumps, 30 of each net). Under the bumps the top has an M9 mesh running
+north to south and an M8 mesh running east to west. Each mesh has 2 um straps
+with one strap of each net every 10 um, so VDD and VSS alternate every 5 um; the
+mesh is offset from the die's origin so that every pad covers two straps of its
+own net. The VDD and VSS pins of ``noc_top.lef`` are these M9 straps. M7 straps,
+0.544 um wide with each net every 20 um, carry the supply down to the tiles' and
+PHYs' M6 pins and to the top's own rows, where M5 and M6 straps at the tile's
+pitch of 5.4 um and via stacks reach the M1 and M2 rails.
 
 The IR analysis of the top is fed at three points along each M9 strap of a
 bump's own net under its pad, at the pad's centre line and a quarter of the pad
@@ -373,9 +376,9 @@ What was not checked
 - The PHY is a black box whose views the project wrote. Its timing is an
   estimate, it has no layout in the GDS, and the connection from the
   ``cpl{N}_*`` ports to the chiplet's signal bumps is not drawn.
-- The shift simulation runs on the tile's netlist. The top's own chains and the
-  tile chains' path through the top are checked by the chain check on the
-  stitched layout and by the timing of the shift mode, not simulated.
+- The shift simulations (``make scan-sim-tile`` and ``make scan-sim-top``) run
+  without timing, so hold between the phases rests on the shift mode's timing at
+  sign-off. A capture cycle is not simulated.
 - A capture cycle is not timed, and the typical corner is not timed by sign-off.
 - RC variation between corners is not modelled, because the kit's extraction
   rules hold one model.

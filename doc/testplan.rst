@@ -440,9 +440,8 @@ LOCAL_DEPTH 14.
 Results
 -------
 
-All eleven tests passed in the sign-off bench check of run
-``build/h_mut/sig_bench1``, which timed them at 18.8 s together, 1.5 s of them
-for ``credits``. ``make bench-top`` took 41.4 s for the same tests. Its build
+All eleven tests passed in the bench check of the top's whole sign-off run on
+layout run top_10. ``make bench-top`` took 37.5 s for the same tests. Its build
 differs from sign-off's, since it reads the kit's cell models where sign-off
 uses plain models of the few cells that the RTL holds.
 
@@ -505,8 +504,8 @@ the tile's modules too.
      - 100% (608)
      - 100% (252)
    * - top
-     - 100% (741)
-     - 98.7% (304 of 308)
+     - 100% (746)
+     - 98.7% (306 of 310)
 
 The tile bench reaches every line and branch with no exclusion. The top bench
 leaves four branches:
@@ -529,7 +528,7 @@ leaves four branches:
      - 1
      - the ``epoch`` test aims stimulus at it, and it was not hit
 
-The mutant check of sign-off in run ``build/h_mut/sig_mut1`` caught 26 of 30
+The mutant check of the top's whole sign-off run on layout run top_10 caught 26 of 30
 mutants over all the logic (26 are needed) and 17 of 20 in the control logic
 (14 are needed). Two more mutants over all the logic and one in the control
 logic were proved equivalent and replaced. The ``credits`` test catches two mutants that no
@@ -594,8 +593,8 @@ test failing twice, once when it expects the denied read to pass and once on a
 copy of the tile netlist whose range check takes every page as below the
 limit.
 
-Its last recorded result is a pass, with both bad cases failing as they must,
-on the netlists of *IR run 01: static drop at shift activity*.
+Its last recorded result is a pass on the final netlists of layout runs tile_09
+and top_10, with both bad cases failing as they must.
 
 Scan shift of the assembled top
 ===============================
@@ -701,10 +700,10 @@ default).
 Results
 -------
 
-The last run read the final netlists of the current layouts, 95,257 flops in
-all. The trace found 204 inverters and no flop between the ports and the
-chains, and every chain's polarity equals the parity of its length. The
-simulation took 2 s for each run at one thread.
+The last run read the final netlists of layout runs tile_09 and top_10, 95,381
+flops in all, the longest chain 548. The trace found 238 inverters and no flop
+between the ports and the chains, and 75 chains inverted, each as the parity of
+its length and its inverters gives. The simulation took 2 s at one thread.
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +715,7 @@ simulation took 2 s for each run at one thread.
      - Result
    * - 0 (``shift_clk0``)
      - 50
-     - 23,837
+     - 23,851
      - pass
    * - 1 (``shift_clk1``)
      - 50
@@ -724,11 +723,11 @@ simulation took 2 s for each run at one thread.
      - pass
    * - 2 (``shift_clk2``)
      - 50
-     - 23,768
+     - 23,836
      - pass
    * - 3 (``shift_clk3``)
      - 50
-     - 23,808
+     - 23,850
      - pass
 
 The shift runs without timing, so hold between the phases rests on the shift

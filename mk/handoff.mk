@@ -1,7 +1,7 @@
 # Hand-off views of both levels
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/h_handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
 TOP_VIEWS := $(HANDOFF_WORK)/views
 VIEW_CORNERS := slow typical fast
 TOP_VIEW_MODES := func shift

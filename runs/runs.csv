@@ -13,3 +13,8 @@ tile_07,tile,finish,0.0,0.0,-20.9,0,0,6328.2,30979,chains end on output stages a
 top_05,top,cts,-103.9,-14236.2,6.1,,,1674.7,11954,link registers set level with their pins; channel regions only guide and adopt their cells; wires estimated on M5
 top_06,top,finish,-8.2,-38.1,5.2,0,0,2096.3,14869,AHB-Lite address phase registered; tile scan output stages; sign-off slack +11.1 ps setup +2.2 ps hold after two ECO stages; hold buffers 12.5% of area
 top_07,top,finish,-34.4,-250.7,4.1,0,0,2074.6,14121,shift clocks levelled with fab_clk; hold repair moved to the ECO stages (hold buffers 2.7%); sign-off setup -34.4 ps on 16 scan input paths
+tile_08,tile,finish,0.0,0.0,3.7,0,0,6387.9,31672,scan inputs take the top's least wire delay (6% of the period at FF) as their minimum and 75% as their maximum; route repair margin 20 ps; sign-off passed every check but record (setup +5.5 ps hold +2.5 ps)
+top_08,top,finish,-11.8,,2.0,0,0,2241.7,15976,tile 08 views; relay reset retimed; M5 and M6 straps over the top's rows and checkerboard bumps; worst path a south-row tile's scan output stage to the north edge
+top_09,top,finish,-11.3,,2.0,0,0,2241.7,15976,ECO at the highest area price with wide late nets and high effort; repair stayed on the same scan output path (no move gained); taken back
+tile_09,tile,finish,0.0,0.0,5.2,0,0,6380.6,31457,scan output stages and their port buffers in SLVT (67 ps faster at SS); whole sign-off PASS (setup +20.0 ps hold +4.3 ps)
+top_10,top,finish,0.6,0.0,3.7,0,0,2323.4,15800,tile 09 views; sign-off slack +16.0 ps setup and +3.5 ps hold; ir VDD 0.78% VSS 0.91%; hold buffers 5.82% of cell area
