@@ -895,7 +895,8 @@ Each ``cpl{N}_clk`` reaches tile N's ``cpl_clk`` pin directly and PHY N's clock
 pin through a delay chain matched, at each corner, to the tile's chiplet-domain
 insertion delay from its Liberty view. The PHY and the tile's chiplet registers
 then take each edge together, and the PHY-to-tile paths hold at FF without a
-buffer on every bit. The top's clock tree stage reported these arrivals:
+buffer on every bit. The top's clock tree stage reported these arrivals in layout
+run top_10 (on placement estimates of the wires):
 
 .. list-table::
    :header-rows: 1
@@ -905,35 +906,38 @@ buffer on every bit. The top's clock tree stage reported these arrivals:
      - SS, late (ps)
      - FF, early (ps)
    * - tile ``fab_clk`` pins
-     - 250 to 257
-     - 130 to 136
+     - 252 to 262
+     - 132 to 139
    * - tile ``fab_clk`` insertion (timing view)
-     - 307
-     - 177
+     - 331
+     - 191
    * - tile fabric registers, mean
-     - 561
-     - 310
+     - 587
+     - 326
    * - top registers, mean
-     - 570
-     - 299
+     - 588
+     - 287
    * - top registers, range
-     - 528 to 708
-     - 272 to 379
+     - 549 to 685
+     - 255 to 342
    * - tile ``cpl_clk`` pins
-     - 22 to 26
-     - 10 to 12
+     - 21 to 25
+     - 9 to 11
    * - tile ``cpl_clk`` insertion (timing view)
-     - 214
-     - 123
+     - 217
+     - 125
    * - PHY ``clk`` pins
-     - 239 to 251
-     - 114 to 120
+     - 238 to 242
+     - 113 to 115
 
-At SS a tile's chiplet registers take the clock at about 22 + 214 = 236 ps, and
-their PHY's registers at 239 to 251 ps. The top's registers come 9 ps after the
-tiles' fabric registers on average. The link registers are within 2 ps of each
-other in each channel, and the spread that remains lies in the control block's
-gated branches (up to 92 ps).
+At SS a tile's chiplet registers take the clock at about 22 + 217 = 239 ps, and
+their PHY's registers at 238 to 242 ps. The top's registers come level with the
+tiles' fabric registers on average at SS, and 39 ps ahead of them at FF, since
+the delay cells that balance them scale less between the corners than the tiles'
+trees. On the routed layout, flat timing with the tiles' netlists (``make
+clock-report``) reads the top's own registers at 529 ps at SS and 301 ps at FF,
+against 552 and 321 ps for the whole die. The spread that remains lies in the
+control block's gated branches.
 
 Scan
 ====
@@ -974,10 +978,11 @@ Group 3 needs 2 chains for its 700 chiplet-domain flops and 4 for the other
 in fours to keep the groups alike, so every group has 6. Recompute the count
 from the placed scan flops of each group (G) and of the chiplet domain (C) as
 max(ceil(G/600), ceil(C/600) + ceil((G - C)/600)) chains per group, with C
-counted in group 3 only. The tile's scan stitching gives chains of 480 to 546
-flops in the fabric domain and 350 in the chiplet domain.
+counted in group 3 only. The tile's scan stitching gives chains of 481 to 548
+flops in the fabric domain and 351 in the chiplet domain, each counting its
+output stage (layout run tile_09).
 
-The top's own flops form 8 chains, 2 per group, by the same rules. Each chain has
+The top's own flops form 8 chains, 2 per group, by the same rules. The RTL gives each of the top's registers its group, and the groups hold 723, 716, 716 and 722 flops (layout run top_10), within 2% of their mean; the whole die shifts 23,851, 23,844, 23,836 and 23,850 flops on phases 0 to 3. Each chain has
 its own ``scan_in`` and ``scan_out`` port at the top, 8 x 24 + 8 = 200 in all.
 
 Floorplan
