@@ -17,4 +17,4 @@ tile_08,tile,finish,0.0,0.0,3.7,0,0,6387.9,31672,scan inputs take the top's leas
 top_08,top,finish,-11.8,,2.0,0,0,2241.7,15976,tile 08 views; relay reset retimed; M5 and M6 straps over the top's rows and checkerboard bumps; worst path a south-row tile's scan output stage to the north edge
 top_09,top,finish,-11.3,,2.0,0,0,2241.7,15976,ECO at the highest area price with wide late nets and high effort; repair stayed on the same scan output path (no move gained); taken back
 tile_09,tile,finish,0.0,0.0,5.2,0,0,6380.6,31457,scan output stages and their port buffers in SLVT (67 ps faster at SS); whole sign-off PASS (setup +20.0 ps hold +4.3 ps)
-top_10,top,finish,0.6,0.0,3.7,0,0,2323.4,15800,tile 09 views; sign-off slack +16.0 ps setup and +3.5 ps hold; ir VDD 0.78% VSS 0.91%; hold buffers 5.82% of cell area
+top_10,top,finish,0.6,0.0,3.7,0,0,2323.4,15800,tile 09 views; sign-off slack +16.0 ps setup and +3.5 ps hold; ir VDD 1.12% VSS 1.12% in the whole run; hold buffers 5.82% of cell area

@@ -103,16 +103,20 @@ alternates the bumps in both directions.
 ===========================  =======  =======  ========================================
 drop                         VDD      VSS      run
 ===========================  =======  =======  ========================================
-top, peak workload           0.78%    0.91%    sign-off ir, 180 bump points a rail
-tile, peak workload          0.24%    0.27%    sign-off ir of tile_09
-sum x 1.25                   1.28%    1.47%    against 3% a rail
+top, peak workload           1.12%    1.12%    whole sign-off run, 180 bump points a rail
+tile, peak workload          0.24%    0.27%    whole sign-off run of tile_09
+sum x 1.25                   1.70%    1.74%    against 3% a rail
 top, shift activity          0.92%    0.94%    ``make ir``
 tile, shift activity         0.13%    0.12%    ``make ir``
 sum x 1.25                   1.31%    1.33%    against 3% a rail
 ===========================  =======  =======  ========================================
 
-The worst top points are now clock repeaters of group 3's vertical link trunks in the strip
-(5.48 mV at 381.7, 282.2 um for VDD; 6.37 mV at 382.7, 281.9 um for VSS).
+The worst top points at the workload are now the south-row tiles' supply pins (7.82 mV at
+tile x3_y0 for VDD, 7.81 mV at tile x1_y0 for VSS), which the M7 straps feed from the mesh
+across the north row; the strip is no longer the worst place. A run of sign-off's ir group
+alone (``--only slack,electrical,ir``) had read 0.78% and 0.91% on the same layout, worst at
+clock repeaters in the strip: without the power check in the same run it had no power for the
+tiles and left their current out. The whole run's figures are the ones above.
 
 Scan groups and the notch
 -------------------------

@@ -23,9 +23,9 @@ The record of the closure runs is runs/top_03_closure.rst.
 | setup at SS, 0.833 ns | slack >= 0 | +20.0 ps | +16.0 ps | whole runs |
 | hold, every corner and mode | slack >= 0 | +4.3 ps | +3.5 ps | whole runs |
 | flat timing of the top with the tiles' netlists | slack >= 0 | | setup +37.3 ps, hold +3.7 ps | `make flat-timing` |
-| static IR drop at the workload | 0.6% tile, 1.8% top | VDD 0.24%, VSS 0.27% | VDD 0.78%, VSS 0.91% | whole runs |
+| static IR drop at the workload | 0.6% tile, 1.8% top | VDD 0.24%, VSS 0.27% | VDD 1.12%, VSS 1.12% (at the south-row tiles' pins) | whole runs |
 | static IR drop at shift activity | same shares | VDD 0.13%, VSS 0.12% | VDD 0.92%, VSS 0.94% | `make ir` |
-| both levels at 1.25 times the workload | 3% per rail | | VDD 1.28%, VSS 1.47% (shift: 1.31%, 1.33%) | sums of the rows above |
+| both levels at 1.25 times the workload | 3% per rail | | VDD 1.70%, VSS 1.74% (shift: 1.31%, 1.33%) | sums of the rows above |
 | router DRC | 0 | 0 | 0 in route, balance and ECO | flow gate |
 | deck DRC, LVS | as a stock block | pass | pass | whole runs |
 | cells | tile ~25,000, top ~12,000 own | 31,457 at finish, 24,997 synthesized | 15,800 own at finish, 6,535 synthesized | `make checks`, whole runs |
