@@ -752,8 +752,8 @@ What is not covered
   resolve late, which leaves four of the mutant survivors above.
 - The four branches of the top listed above are not reached.
 - The bench results above are on RTL. Sign-off repeats the benches on the
-  netlists, and those results stay with each sign-off run. The policy test is
-  the only netlist run recorded here.
+  netlists, and those results stay with each sign-off run. The policy test and
+  the scan shift simulations are the netlist runs recorded here.
 - Neither bench shifts the scan chains. The scan shift simulation covers that
   mode.
 - Each bench runs at the specified 0.833 ns fabric period only. The ingress
