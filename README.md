@@ -20,7 +20,7 @@ The record of the closure runs is runs/top_03_closure.rst.
 
 One `make signoff` from a clean checkout of commit 2a5bd34, with build/ empty, ran for 51 minutes at 8 threads. It rebuilt both levels and gave SIGNOFF PASS at `noc_tile` (28 checks, the record of runs/signoff.csv among them) and SIGNOFF OPEN at `noc_top` (28 checks passed, macros open as above), and every own check passed; its figures equal those below. `signoff run --release` on that build gave SIGNOFF PASS at `noc_tile` and **SIGNOFF FAIL** at `noc_top`, where the release bars turn the open macros item into a failure. The verdicts are in runs/signoff/release.txt.
 
-**Release 1.0 is commit 2a5bd34** (tag v1.0), the commit that the clean run built; the commits after it change documents and run records only. The tile is signed off in it. The top is **not signed off**: its layout passes every check of `signoff` but the macros check, whose fault is described above, and signoff/pending keeps that item.
+**Release 1.0 is commit 2a5bd34** (tag v1.0), the commit that the clean run built; the commits after it change documents, run records and the wording of the pending row only. The tile is signed off in it. The top is **not signed off**: its layout passes every check of `signoff` but the macros check, whose fault is described above, and signoff/pending keeps that item.
 
 | target | specification | tile | top | run |
 |---|---|---|---|---|
