@@ -2,7 +2,8 @@
 
 # Settings of the run
 # Every IR_ variable must be set, empty where it does not apply.
-foreach name {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT} {
+foreach name {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT \
+                IR_CORNER IR_VOLTS} {
   if {![info exists ::env($name)]} {
     puts "IR FAIL: $name is not set"
     exit 1
@@ -11,7 +12,8 @@ foreach name {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER
 set platform $::env(PLATFORM_DIR)
 set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
-set supply_volts 0.7
+set corner $::env(IR_CORNER)
+set supply_volts $::env(IR_VOLTS)
 set share_pct $::env(IR_SHARE_PCT)
 file mkdir $out
 
@@ -26,8 +28,29 @@ proc need_file {path} {
   }
 }
 
+# Read the blocks' own shift power
+# Their timing views carry no power, so each instance of a hardened block gets the power that
+# the block's own run of this script found. That run must have read the same corner.
+set block_mw 0.0
+if {$::env(IR_BLOCK_POWER) ne ""} {
+  need_file $::env(IR_BLOCK_POWER)
+  set report [open $::env(IR_BLOCK_POWER)]
+  set text [read $report]
+  close $report
+  if {![regexp -line {^power_mw\s+([\d.eE+-]+)$} $text -> block_mw] ||
+      ![regexp -line {^design\s+(\S+)$} $text -> block_master]} {
+    ir_fail "$::env(IR_BLOCK_POWER) has no design and power_mw line"
+  }
+  if {![regexp -line {^corner\s+(\S+)$} $text -> block_corner]} {
+    ir_fail "$::env(IR_BLOCK_POWER) has no corner line; run the block again"
+  }
+  if {$block_corner ne $corner} {
+    ir_fail "$::env(IR_BLOCK_POWER) is from corner $block_corner, this run is at $corner"
+  }
+}
+
 # Read the routed layout
-puts "shift_ir: $level from $::env(IR_DEF)"
+puts "shift_ir: $level from $::env(IR_DEF) at $corner, [format %.2f $supply_volts] V"
 need_file $::env(IR_DEF)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -40,17 +63,35 @@ foreach lef $::env(IR_MACRO_LEFS) {
 read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 
-# Read the typical corner, which sign-off takes for power
+# Read the kit's and the blocks' Liberty of the corner
+set kit_libs {}
 foreach vt {RVT LVT SLVT} {
-  foreach lib [list asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
-                 asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
-                 asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/$lib
+  foreach lib [list asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                 asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                 asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] {
+    lappend kit_libs $platform/lib/NLDM/$lib
   }
 }
-foreach lib $::env(IR_MACRO_LIBS) {
+foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
   need_file $lib
   read_liberty $lib
+}
+
+# Check that every plain Liberty file states the supply of this run
+# The kit's compressed files share the supply of its plain SEQ files of the same corner.
+foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
+  if {[file extension $lib] eq ".gz"} {
+    continue
+  }
+  set library [open $lib]
+  set header [read $library 4000]
+  close $library
+  if {![regexp {voltage_map\s*\(\s*"?VDD"?\s*,\s*([\d.]+)\s*\)} $header -> lib_volts]} {
+    ir_fail "$lib states no VDD voltage_map"
+  }
+  if {abs($lib_volts - $supply_volts) > 1e-6} {
+    ir_fail "$lib is for $lib_volts V, this run is at $supply_volts V"
+  }
 }
 
 # Load each net with its extracted wire capacitance
@@ -134,17 +175,7 @@ foreach cell [get_cells *] {
 puts "shift_ir: $scan_flops scan flops toggling at 200 MHz, $held_flops other flops held"
 
 # Add the hardened blocks' own shift power
-# Their timing views carry no power, so each tile instance gets the power that the tile's own
-# run of this script found.
-set block_mw 0.0
 if {$::env(IR_BLOCK_POWER) ne ""} {
-  need_file $::env(IR_BLOCK_POWER)
-  set report [open $::env(IR_BLOCK_POWER)]
-  set text [read $report]
-  close $report
-  if {![regexp {power_mw\s+([\d.eE+-]+)} $text -> block_mw] || ![regexp {design\s+(\S+)} $text -> block_master]} {
-    ir_fail "$::env(IR_BLOCK_POWER) has no design and power_mw line"
-  }
   set blocks 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $block_master} {
@@ -174,10 +205,11 @@ if {$total_mw eq ""} {
 if {$level ne "top"} {
   set summary [open $out/power.txt w]
   puts $summary "design [$block getName]"
+  puts $summary "corner $corner"
   puts $summary "power_mw $total_mw"
   close $summary
 }
-puts "shift_ir: cell power [format %.3f $total_mw] mW at TT"
+puts "shift_ir: cell power [format %.3f $total_mw] mW at $corner"
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 source $platform/setRC.tcl
@@ -316,8 +348,8 @@ if {$block_mw > 0.0} {
 } else {
   set load [format "%.3f mW" $total_mw]
 }
-set summary [format "IR %s %s: %s against a share of %.2f%%, %s at shift" $verdict $level [join $figures ", "] \
-  $share_pct $load]
+set summary [format "IR %s %s: %s of %.2f V against a share of %.2f%%, %s at shift, corner %s" $verdict $level \
+  [join $figures ", "] $supply_volts $share_pct $load $corner]
 puts $summary
 set result [open $out/ir.rpt w]
 puts $result $summary

@@ -123,6 +123,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after the first global placement, which moves registers between the four group clock muxes; in functional mode test_mode is low and every mux passes fab_clk"
 
+# Power and static drop at SS, 0.63 V
+[power]
+corner = "SS"
+
 # Structure
 [[allow]]
 what = "constant_output"

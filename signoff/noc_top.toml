@@ -435,6 +435,10 @@ sources.VSS = [
   ["M9", 417.5, 279.0],
 ]
 # End of bump feed points
+# Power and static drop at SS, 0.63 V
+# The key stays in the [power] table above, outside the marked block that the script rewrites.
+corner = "SS"
+
 # Structure
 [[allow]]
 what = "constant_output"
