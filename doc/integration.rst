@@ -316,6 +316,26 @@ hand-off itself, into its work folder, and their logs stay there.
      - ``scan_chains.tsv`` of each level
      - The chain order that the scan stitch wrote.
 
+Reading the views back
+----------------------
+
+``make handoff`` also reads ``noc_top.lef`` and each of the top's Liberty views
+into a wrapper that places ``noc_top`` once, as your chip netlist does. It checks
+that every Liberty pin is a LEF pin of the same direction, then times each port
+group against each clock on the view and on the routed netlist with its SPEF and
+the same mode's constraints, and compares the two by the rule of *Porthcawl-NOC
+specification*, section Timing views. The manifest lists the verdict of each
+mode and corner with the path and sum of its table. A failed verdict is
+recorded and does not stop the hand-off. ``make check-handoff-views`` runs the
+read-back alone and fails on any failed verdict, and
+``make check-handoff-views-bad`` shows it failing on an abstract with a pin
+turned round and on a fast view handed off as slow.
+
+The reset pins' arcs are taken from a view written with ideal clocks, because
+the model writer ignores the ``set_max_delay`` that bounds them. In shift mode
+the chiplet clocks are stopped at the tiles' pins for the writer, which would
+otherwise count the tiles' chiplet registers that the mode holds.
+
 Corners and modes
 -----------------
 
@@ -328,10 +348,10 @@ Corners and modes
      - Use
    * - SS (slow)
      - 0.63 V, 100 C
-     - setup, in both modes
+     - setup in both modes, power and static IR drop
    * - TT (typical)
      - 0.70 V, 25 C
-     - power and IR drop, not timed by sign-off
+     - views only, not timed by sign-off
    * - FF (fast)
      - 0.77 V, 0 C
      - hold, in both modes
@@ -367,9 +387,8 @@ paths, and the clocks, modes and exceptions carry over.
 What was not checked
 ====================
 
-- No project check reads the top's LEF or Liberty views back, and no chip-level
-  timing with them was compared with flat timing. The tile's views are read by
-  the top's sign-off.
+- No chip-level timing with the top's views was run. The read-back below places
+  the top alone.
 - The hand-off checks each file only for its form: the corner of a Liberty view
   from its operating point against its name, the block in a LEF, netlist and
   SPEF, the header of a chain table and a GDS, and a clock in an SDC.

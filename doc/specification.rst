@@ -1157,9 +1157,46 @@ inside the tiles, so the credit paths close only because both ends sit at their
 pins. The top checks them with the tiles' timing views, and the flat timing
 script checks them across the hierarchy.
 
+Timing views
+------------
+
 The tile's timing views are written from one merged SDC in which all six clocks
 are live and ``test_mode`` and ``scan_en`` are free, one session per corner, and
-without ``set_driving_cell``.
+without ``set_driving_cell``. The parasitics are read ahead of the constraints.
+The model writer includes the constraints' derates in the setup and hold arcs
+and leaves the uncertainty out. It writes the clock-to-output arcs and the clock
+tree paths without derates, and the reading tool applies its own derates to the
+clock-to-output arcs. It ignores the port delays and ``set_max_delay``, so the
+reset and tile ID pins, whose bound excludes the clock, would take credit for
+the capturing registers' clock insertion (about 300 ps at SS). Their pin groups
+are therefore taken from a second view written with ideal clocks whose
+transition is the mean slew at the registers' clock pins, so that the same arcs
+are the data delay plus the register's check. Without that transition the checks
+were read at a sharp clock edge, and the arcs came out 4 to 12 ps long.
+
+The middle of a view's shortest and longest clock tree path, read at the slew of
+the clock pin, is the mean insertion of the block's registers. The top's clock
+balance reads it there (see Top clock structure).
+
+``make check-tile-views`` times every port group of the tile against each clock
+twice at each corner: once on the view, placed alone in a wrapper, and once on
+the routed netlist with its SPEF and the constraints that the view was written
+from. It compares setup and hold at the inputs, the late and early
+clock-to-output at the outputs, and each clock's earliest and latest insertion.
+Both sides use a data slew of 40 ps, a clock slew of 20 ps, 10 fF on every
+output and no uncertainty. The 40 ps is the median slew at the top's ports
+under their ``BUFx4`` drive, and 20 ps lies between the slews at the tiles'
+clock pins (9 to 43 ps). A port that a ``set_max_delay`` bounds is compared
+against its bound, as data delay plus check.
+
+A figure passes when the view and the netlist agree within 3 ps, or 1% of the
+larger of the two, whichever is larger. Ordinary arcs agree within 1.3 ps, the
+residue of table interpolation and of slew on the entry wires. The 3 ps floor is
+0.4% of the fabric period and an eighth of the setup uncertainty, so a view
+inside it cannot hide a miss that the uncertainty would not cover. The 1% term
+covers the clock-to-output arcs and insertions of 500 to 700 ps, where the
+interpolation error grows with the delay. A missing figure, pin or file, or an
+arc of a kind that is not compared, fails the check.
 
 Verification
 ============

@@ -33,15 +33,16 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/noc_tile.toml --early $(BUILD)/tile/place.def --out $(CI_OUT)/tile_early
 	$(SIGNOFF) run signoff/noc_top.toml --early $(BUILD)/top/place.def --out $(CI_OUT)/top_early
 
-# Prove each level's last netlist equal to the RTL and hold the layout to its targets
+# Prove each level's last netlist equal to the RTL, hold the layout to its targets and the
+# tile's views to its netlist
 ci-logic: ci-flow
 	@echo "ci: equivalence, four-state run, floorplan and chain checks"
-	$(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros
+	$(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views
 
 # Show every own check failing on its bad input
 ci-checks:
 	@echo "ci: own checks on bad inputs"
-	$(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad
+	$(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:

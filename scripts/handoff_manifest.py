@@ -124,6 +124,23 @@ def check_file(design, path, name, view):
     return corner, size
 
 
+def views_check(path):
+    """Verdict lines of the views' read-back, each with its table and the table's sum."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the views' read-back {path}: {error.strerror}")
+    results = []
+    for line in lines:
+        verdict, _, table = line.partition("\t")
+        if not re.match(r"VIEWS (PASS|FAIL) ", verdict) or not Path(table).is_file():
+            fail(f"{path}: line not understood or table missing: {line}")
+        results.append((verdict, table, sha256(table)))
+    if not results:
+        fail(f"{path} holds no verdict")
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder to write")
@@ -132,6 +149,8 @@ def main():
                         help="database that a design's views come from")
     parser.add_argument("--file", action="append", default=[], metavar="DESIGN/NAME=SOURCE",
                         help="file to hand off, under the design's folder")
+    parser.add_argument("--views-check", metavar="VERDICTS",
+                        help="verdicts and tables of the top views' read-back, one tab-separated pair a line")
     args = parser.parse_args()
 
     # Parasitics serve every corner only while the rules hold one model
@@ -139,6 +158,8 @@ def main():
     if models != 1:
         fail(f"{args.rc_rules} holds {models} models: write one SPEF for each corner")
     print(f"{CHECK}: {args.rc_rules} holds one extraction model")
+
+    read_back = views_check(args.views_check) if args.views_check else []
 
     out = Path(args.out)
     if out.exists():
@@ -193,6 +214,10 @@ def main():
     lines += ["", "Files"]
     lines += ["  " + "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip()
               for row in table]
+    if read_back:
+        lines += ["", "Timing views read back against the routed netlist (make check-handoff-views)"]
+        for verdict, table, digest in read_back:
+            lines += [f"  {verdict}", f"    table {table}  sha256 {digest}"]
     lines += [
         "",
         "Notes",

@@ -25,5 +25,23 @@ if {$corner eq "abstract"} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  write_timing_model -library_name [file rootname [file tail $view_file]] $view_file
+  # Stop the chiplet clocks at the tiles' pins in shift mode
+  # The writer follows a clock through the case analysis that holds those pins, and the views'
+  # chiplet clock insertion then counted the tiles' chiplet registers, 31 to 37 ps late at SS.
+  if {$::env(VIEW_MODE) eq "shift"} {
+    set_clock_sense -stop_propagation -clocks [get_clocks cpl*_clk] [get_pins u_tile_*/cpl_clk]
+  }
+  set library_name [file rootname [file tail $view_file]]
+  write_timing_model -library_name $library_name $view_file
+
+  # Write the view again with ideal clocks, for the reset pins that the constraints bound
+  # The model writer drops set_max_delay, so the reset pins' setup arcs would take credit for
+  # the capturing registers' clock insertion, which the bound leaves out. The registers'
+  # checks are then read at the mean slew of their clock pins.
+  set slews [lmap pin [all_registers -clock_pins] {get_property $pin slew_max_rise}]
+  set clock_slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
+  puts "Register clock pins: [llength $slews], mean rising slew [format %.1f $clock_slew] ps"
+  unset_propagated_clock [all_clocks]
+  set_clock_transition $clock_slew [all_clocks]
+  write_timing_model -library_name $library_name $::env(VIEW_IDEAL_FILE)
 }
