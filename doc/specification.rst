@@ -881,19 +881,35 @@ one scan group in one fence (a link channel, the relay or the control block), or
 the clock gates of one group, and is driven from a buffer at its centre. Each
 tap has a repeated trunk of its own from its group mux, along the lane and down
 the channels, so that no tree spans the die. Every tap is balanced against the
-tiles' fabric insertion (the pin's arrival plus the insertion in the tile's
-timing view) with delay cells on its trunk, because the link and configuration
-registers face the tiles' registers. The delay cells stand ahead of each tap's
-buffer, beside the registers that they serve, so that they are spread over the
-die rather than stacked with the trunks' first repeaters at the group muxes,
-where some 160 of them had set the control strip's worst static drop. After detailed routing a balance stage times the tree again on
-the routed wires and adds or removes delay cells at each tap so that its sinks
-meet the mean of the tiles' ``fab_clk`` pins plus the insertion in the tile's SS
-view; it reports each tap before and after.
+tiles' fabric registers with delay cells on its trunk, because the link and
+configuration registers face the tiles' registers. The delay cells stand ahead
+of each tap's buffer, beside the registers that they serve, so that they are
+spread over the die rather than stacked with the trunks' first repeaters at the
+group muxes, where some 160 of them had set the control strip's worst static
+drop.
+
+A register's arrival is taken midway between its early and late arrival, at SS
+and at FF. The tiles' registers arrive at each tile pin's arrival plus the
+middle of the tile view's clock tree paths, read at the pin's slew, which
+matches the mean of the tile's registers within a picosecond at both corners. A
+tap is trimmed so that the sum of its registers' arrivals at SS and at FF meets
+the same sum for the tiles' registers. A delay cell moves the two corners by
+different amounts, so a trim that met SS alone would miss FF. The delay cells
+are SLVT ``BUFx4`` cells, which are 1.49 times as slow at SS as at FF, so that
+the top's own tree scales between the corners as the tiles' trees do. With LVT
+``BUFx2`` cells (1.81 times) the top's registers came 7 ps late at SS and 11 ps
+early at FF. After detailed routing a balance stage measures each tap again on
+the extraction that sign-off runs, adds or removes delay cells, and repeats
+once on the rerouted wires. It reports each tap and each PHY clock before and
+after.
 
 Each ``cpl{N}_clk`` reaches tile N's ``cpl_clk`` pin directly and PHY N's clock
-pin through a delay chain matched, at each corner, to the tile's chiplet-domain
-insertion delay from its Liberty view. The PHY and the tile's chiplet registers
+pin through a delay chain of LVT ``BUFx2`` cells, trimmed at the tree stage in
+the same way to the tile's chiplet registers (the ``cpl_clk`` pin's arrival plus
+the view's chiplet insertion). These cells scale between the corners as the
+tiles' chiplet trees do. The chains are not trimmed again after routing, where
+the routed wires bring each PHY's clock some 10 ps ahead of its tile's chiplet
+registers. Trimmed again, 126 of the tile-to-PHY data bits took hold buffers. The PHY and the tile's chiplet registers
 then take each edge together, and the PHY-to-tile paths hold at FF without a
 buffer on every bit. The top's clock tree stage reported these arrivals in layout
 run top_10 (on placement estimates of the wires):

@@ -85,11 +85,119 @@ proc open_stage {odb {tree_built 0} {sdc ""}} {
   }
   read_db $odb
   set ::clock_tree_built $tree_built
-  read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+  read_constraints [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}] slow fast
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   apply_timing_settings
+}
+
+# Read a mode's constraints with the port budgets that sign-off times
+# Sign-off loads one corner a session, so each budget's reference register is the one nearest
+# the mean arrival at that corner, and an output's setup budget counts from that register's
+# late arrival. With several scenes loaded the reference is chosen over all of them, which read
+# an input to a tile 23 ps better in the ECO than at sign-off. The router's timer takes an
+# output's reference at its early arrival and then credits the clock path that it shares with
+# the launch, which read output ports up to 90 ps worse at SS. Both are put right here: setup
+# budgets take their reference in the setup scene and hold budgets in the hold scene (the slow
+# and the fast one where both corners are loaded, and "" where one scene is).
+proc read_constraints {sdc_file setup_scene hold_scene args} {
+  set ::budget_scenes [dict create -max $setup_scene -min $hold_scene]
+  set ::scene_references {}
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::sdc_$command
+    proc ::$command {args} "budget_delay $command \$args"
+  }
+  catch {read_sdc {*}$args $sdc_file} message options
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::sdc_$command ::$command
+  }
+  return -options $options $message
+}
+
+# Pass a port delay on with the scene's reference register
+# Only a reference that the mean arrival chose is replaced; a named pin, such as a PHY's
+# clock pin, stands. An output's setup budget then counts from the clock's edge, less the
+# reference's late arrival, as sign-off has it. Its hold budget keeps the reference, which the
+# router's timer takes at its late arrival, some 77 ps harder at SS than sign-off. Counted from
+# the early arrival, the ECO inserted 1,800 hold buffers and left them at 9.6% of the top's cell
+# area, against 965 and 6.2% this way.
+proc budget_delay {command arguments} {
+  set reference [lsearch -exact $arguments -reference_pin]
+  if {$reference >= 0} {
+    set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+    set pin [lindex $arguments $reference+1]
+    if {("-max" in $arguments) == ("-min" in $arguments)} {
+      error "read_constraints: a port delay with a reference needs one of -max and -min"
+    }
+    set side [expr {"-max" in $arguments ? "-max" : "-min"}]
+    set scene [dict get $::budget_scenes $side]
+    lassign [scene_reference $clock $scene] chosen sinks
+    if {[get_full_name $pin] in $sinks} {
+      set pin $chosen
+      lset arguments $reference+1 $pin
+    }
+    if {$command eq "set_output_delay" && $side eq "-max"} {
+      # Find the delay, the first argument that is neither an option nor its value
+      set position 0
+      while {[string match -* [lindex $arguments $position]]} {
+        incr position [expr {[lindex $arguments $position] in {-clock -reference_pin} ? 2 : 1}]
+      }
+      set delay [lindex $arguments $position]
+      if {![string is double -strict $delay]} {
+        error "read_constraints: output delay $delay is not a number"
+      }
+      lset arguments $position [expr {$delay - [reference_latency $pin $clock $scene $side]}]
+      set arguments [lreplace $arguments $reference $reference+1]
+    }
+  }
+  ::sdc_$command {*}$arguments
+}
+
+# Register nearest the mean arrival of a clock in a scene, and every register that the mean
+# counts
+proc scene_reference {clock scene} {
+  if {![dict exists $::scene_references $clock $scene]} {
+    set found [::clock_arrival::sinks $clock]
+    set sinks {}
+    dict for {found_scene pins} $found {
+      foreach pin [dict keys $pins] {
+        dict set sinks [get_full_name $pin] 1
+      }
+    }
+    set chosen ""
+    set key $scene
+    if {$key eq "" && [dict size $found] == 1} {
+      set key [lindex [dict keys $found] 0]
+    }
+    if {[dict size $found]} {
+      if {![dict exists $found $key]} {
+        error "read_constraints: no arrivals of $clock in scene '$scene' (scenes [dict keys $found])"
+      }
+      set pins [dict get $found $key]
+      set mean [::clock_arrival::mean $pins]
+      set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+      set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    }
+    dict set ::scene_references $clock $scene [list $chosen [dict keys $sinks]]
+  }
+  return [dict get $::scene_references $clock $scene]
+}
+
+# Rising latency of a clock at a pin in a scene, from the clock's edge: late for -max and early
+# for -min
+proc reference_latency {pin clock scene side} {
+  if {$scene eq ""} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+  } else {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "reference_latency: no rising $clock at [get_full_name $pin]"
+  }
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  return [expr {($side eq "-max" ? $late : $early) - $edge}]
 }
 
 # Wire values and barred cells

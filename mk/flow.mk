@@ -121,7 +121,8 @@ TILE_VIEWS := $(TILE_BUILD)/views/noc_tile.lef $(TILE_BUILD)/views/noc_tile_slow
 
 tile-views: $(TILE_VIEWS)
 
-# The ECO repairs on the extraction that sign-off runs
+# The clock balance and the ECO work on the extraction that sign-off runs
+top_balance_inputs := $(TOP_BUILD)/route.spef
 top_eco_inputs := $(TOP_BUILD)/balance.spef
 
 $(call layout_chain,top,$(TOP_STAGES),$(TOP_BUILD)/synth/noc_top.v,$(TOP_SDC) constraints/noc_top_shift.sdc flow/top/settings.tcl \
@@ -137,11 +138,12 @@ $(TOP_BUILD)/noc_top.gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/noc_tile.gds scr
 # Extract as sign-off does, for the ECO and the last report
 # The ECO repairs on these parasitics, since the router's own extraction read the top's port
 # paths some 10 ps faster, and repair stopped short of them.
-$(TOP_BUILD)/balance.spef $(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/%.spef: flow/extract.tcl \
+$(TOP_BUILD)/route.spef $(TOP_BUILD)/balance.spef $(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/%.spef: flow/extract.tcl \
   $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF)
 	MACRO_LEFS="$(abspath $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF))" DEF_FILE=$(TOP_BUILD)/$(if $(filter noc_top,$*),finish,$*).def \
 	  SPEF_FILE=$@ $(OPENROAD) -no_init -exit flow/extract.tcl > $(TOP_BUILD)/logs/extract_$*.log 2>&1 \
 	  || { tail -5 $(TOP_BUILD)/logs/extract_$*.log; exit 1; }
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/balance.spef: $(TOP_BUILD)/balance.odb
 $(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/finish.odb
 

@@ -213,4 +213,49 @@ dict for {set_name instances} $sets {
   }
 }
 close $table
+
+# Write each tile's clock pins beside the mean insertion of its registers behind them
+# A pin's arrival and its registers' latencies are taken midway between early and late, so
+# the insertion compares with the middle of the tile view's clock tree paths at the pin's slew.
+if {$level eq "top"} {
+  set pins_table [open $out_dir/tile_insertion.tsv w]
+  puts $pins_table "level\tmode\tcorner\ttile\tpin\tclock\tpin_ps\tpin_slew_ps\tregisters\tregister_mean_ps\tinsertion_ps"
+  foreach tile $tile_names {
+    foreach pin [get_pins -quiet $tile/*clk] {
+      set text [arrivals $pin]
+      foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) (\^)\) r (\S+):(\S+) f} $text] {
+        if {![string is double -strict $early] || ![dict exists $latency $clock]} {
+          continue
+        }
+        set pin_time [expr {($early + $late) / 2.0 - [lindex [dict get $edge_times $clock] 0]}]
+        set values {}
+        foreach {instance value} [dict get $latency $clock] {
+          if {[string match $tile/* $instance]} {
+            lappend values $value
+          }
+        }
+        if {![llength $values]} {
+          continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $pins_table [join [list $level $mode $corner_tag $tile [get_full_name $pin] $clock [format %.1f $pin_time] \
+          [format %.1f [get_property $pin slew_max_rise]] [llength $values] [format %.1f $mean] \
+          [format %.1f [expr {$mean - $pin_time}]]] \t]
+      }
+    }
+  }
+  # Add each PHY's clock pin, which its delay chain brings level with its tile's chiplet registers
+  foreach phy $phy_names {
+    set pin [get_pins $phy/clk]
+    foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) (\^)\) r (\S+):(\S+) f} [arrivals $pin]] {
+      if {![string is double -strict $early] || ![dict exists $edge_times $clock]} {
+        continue
+      }
+      set pin_time [expr {($early + $late) / 2.0 - [lindex [dict get $edge_times $clock] 0]}]
+      puts $pins_table [join [list $level $mode $corner_tag $phy [get_full_name $pin] $clock [format %.1f $pin_time] \
+        [format %.1f [get_property $pin slew_max_rise]] 0 - -] \t]
+    }
+  }
+  close $pins_table
+}
 finish "[dict size $clock_pins] registers, [llength $held] held, figures in $out_dir/clock_report.tsv"

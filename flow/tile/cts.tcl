@@ -54,7 +54,7 @@ set_propagated_clock [all_clocks]
 # Re-read the constraints behind the tree
 # Port delays count from the mean clock arrival once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE) slow fast
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

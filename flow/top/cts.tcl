@@ -8,7 +8,14 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tree_buffer BUFx12f_ASAP7_75t_L
-set delay_buffer BUFx2_ASAP7_75t_L
+# Delay cells in SLVT
+# With LVT BUFx2 delay cells, which are 1.81 times as slow at SS as at FF, the top's own
+# registers took fab_clk 1.78 times as late at SS as at FF, against 1.70 for the whole die, so
+# no count of them met the tiles' registers at both corners. BUFx4 in SLVT scales 1.49 times
+# in the kit's tables. The chiplet clocks' chains to the PHYs keep LVT BUFx2, which scale as the
+# tiles' chiplet trees do (1.77 times); in SLVT the PHYs took the clock 13 ps late at FF.
+set delay_buffer BUFx4_ASAP7_75t_SL
+set chain_buffer BUFx2_ASAP7_75t_L
 
 # Late arrival at the slow corner and early arrival at the fast corner
 proc slow_arrival {pin} {
@@ -246,39 +253,38 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -clk_
 
 # Re-read the constraints behind the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE) slow fast
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay each chiplet clock to its PHY by the tile's chiplet insertion
 # The PHY and the tile's chiplet registers then take each edge together, so PHY-to-tile paths
 # hold at the fast corner without a buffer on every bit.
-set cpl_insertion(slow) [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_slow.lib cpl_clk]
-set cpl_insertion(fast) [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_fast.lib cpl_clk]
-puts "Tile chiplet insertion: [format %.1f $cpl_insertion(slow)] ps slow, [format %.1f $cpl_insertion(fast)] ps fast"
 set chain_cells {}
 foreach phy [get_cells u_phy_*] {
   set phy_name [get_name $phy]
   regexp {^u_phy_(x\d_y\d)$} $phy_name -> place
   set tile_pin u_tile_$place/cpl_clk
-  set target [expr {[slow_arrival $tile_pin] + $cpl_insertion(slow)}]
+  set target [tile_register_figure [get_pins $tile_pin] cpl_clk]
   # The chain stands in the rows under the PHY's south-east corner, the nearest to its clock pin.
   set phy_box [[$block findInst $phy_name] getBBox]
   set chain_x [expr {[ord::dbu_to_microns [$phy_box xMax]] - 2.0}]
   set chain_y [expr {[ord::dbu_to_microns [$phy_box yMin]] - 2.0}]
   for {set count 0} {$count < 40} {incr count} {
-    set before [slow_arrival $phy_name/clk]
-    if {$count > 0 && $before + $step / 2.0 >= $target} {
+    set before [balance_figure [get_pins $phy_name/clk]]
+    set before_slow [slow_arrival $phy_name/clk]
+    if {$count > 0 && $before + $figure_step / 2.0 >= $target} {
       break
     }
-    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $phy_name/clk] \
+    set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $phy_name/clk] \
       -buffer_name chiplet_delay_$place -net_name chiplet_clock_$place]
     place_cell_near [$block findInst [get_name $buffer]] $chain_x $chain_y
     lappend chain_cells [get_name $buffer]
     estimate_parasitics -placement
-    set step [expr {[slow_arrival $phy_name/clk] - $before}]
+    set figure_step [expr {[balance_figure [get_pins $phy_name/clk]] - $before}]
+    set step [expr {[slow_arrival $phy_name/clk] - $before_slow}]
   }
-  puts "Chiplet clock $place: $count delay buffers, PHY at [format %.1f [slow_arrival $phy_name/clk]] ps against [format %.1f $target] ps"
+  puts "Chiplet clock $place: $count delay buffers, PHY at [format %.1f [balance_figure [get_pins $phy_name/clk]]] ps against [format %.1f $target] ps, SS and FF added"
 }
 set_dont_touch [get_cells $chain_cells]
 
@@ -318,7 +324,6 @@ set_dont_touch [get_cells clock_tile_north*]
 # link and configuration registers face them. A shared chain of delay cells goes ahead of the
 # four muxes until the latest tap reaches that time, and each tap's trunk then gets its own
 # cells up to it.
-set fab_insertion [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_slow.lib fab_clk]
 proc mean_arrival {pins {kind arrival_max_rise}} {
   set total 0.0
   foreach pin $pins {
@@ -326,17 +331,18 @@ proc mean_arrival {pins {kind arrival_max_rise}} {
   }
   return [expr {$total / [llength $pins]}]
 }
-proc tap_mean {tap {kind arrival_max_rise}} {
-  return [mean_arrival [lmap name [lindex $tap 3] {get_pins $name/CLK}] $kind]
+proc tap_figure {tap} {
+  return [balance_figure [lmap name [lindex $tap 3] {get_pins $name/CLK}]]
 }
 set tile_clock_pins [get_pins u_tile_*/fab_clk]
-set target [expr {[mean_arrival $tile_clock_pins] + $fab_insertion}]
+set target [tile_register_figure $tile_clock_pins fab_clk]
+set step 27.0
 set mux_pins [lmap mux [clock_muxes fab_clk] {get_pins [[lindex $mux 0] getName]/A1}]
 lassign [pin_centre [[lindex [clock_muxes fab_clk] 0 0] findITerm A1]] shared_x shared_y
 
 set shared_delays 0
 while {$shared_delays < 60} {
-  set latest [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]
+  set latest [tcl::mathfunc::max {*}[lmap tap $taps {tap_figure $tap}]]
   if {$latest + $step / 2.0 >= $target} {
     break
   }
@@ -345,10 +351,10 @@ while {$shared_delays < 60} {
   place_cell_near [$block findInst [get_name $buffer]] [expr {$shared_x - 1.0}] $shared_y
   lappend delay_cells [get_name $buffer]
   estimate_parasitics -placement
-  set step [expr {[tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]] - $latest}]
+  set step [expr {[tcl::mathfunc::max {*}[lmap tap $taps {tap_figure $tap}]] - $latest}]
   incr shared_delays
 }
-puts "Shared delay: $shared_delays cells ahead of the muxes, latest tap [format %.1f [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]] ps against [format %.1f $target] ps"
+puts "Shared delay: $shared_delays cells ahead of the muxes, latest tap [format %.1f [tcl::mathfunc::max {*}[lmap tap $taps {tap_figure $tap}]]] ps against [format %.1f $target] ps, SS and FF added"
 
 # Trim each tap ahead of its tap buffer
 # The delay cells then stand beside the registers that they serve, spread over the die. Put at
@@ -362,7 +368,7 @@ foreach pass {1 2} {
     set first_pin [get_pins ${name}_tap/A]
     lassign [pin_centre [$block findITerm ${name}_tap/A]] trim_x trim_y
     set count 0
-    while {$count < 40 && $target - [tap_mean $tap] > $step / 2.0} {
+    while {$count < 40 && $target - [tap_figure $tap] > $step / 2.0} {
       set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $first_pin \
         -buffer_name tap_delay -net_name tap_clock]
       place_cell_near [$block findInst [get_name $buffer]] [expr {$trim_x - 1.0}] $trim_y
@@ -370,7 +376,7 @@ foreach pass {1 2} {
       estimate_parasitics -placement
       incr count
     }
-    puts "Tap $name, pass $pass: $count delay cells, registers at [format %.1f [tap_mean $tap]] ps"
+    puts "Tap $name, pass $pass: $count delay cells, registers at [format %.1f [tap_figure $tap]] ps"
     incr trim_total $count
   }
   adopt_channel_cells
@@ -448,27 +454,42 @@ foreach inst [$block getInsts] {
     lappend register_clock_pins [get_pins [$inst getName]/CLK]
   }
 }
-set fab_insertion_fast [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_fast.lib fab_clk]
 set report [open $reports/cts_latency.rpt w]
-puts $report [format "%-36s %10s %10s" pin slow_late fast_early]
+puts $report "Rising clock arrival midway between early and late, on placement estimates of the wires"
+puts $report [format "%-36s %10s %10s" pin "SS (ps)" "FF (ps)"]
 foreach pin [concat [get_pins u_tile_*/fab_clk] [get_pins u_tile_*/cpl_clk] [get_pins u_phy_*/clk]] {
-  puts $report [format "%-36s %10.1f %10.1f" [get_full_name $pin] [slow_arrival [get_full_name $pin]] [fast_arrival [get_full_name $pin]]]
+  puts $report [format "%-36s %10.1f %10.1f" [get_full_name $pin] [mid_arrival $pin slow] [mid_arrival $pin fast]]
 }
-puts $report [format "%-36s %10.1f %10.1f" "tile registers, mean" $target \
-  [expr {[mean_arrival $tile_clock_pins arrival_min_rise] + $fab_insertion_fast}]]
+foreach {scene lib slew_kind} {slow noc_tile_slow.lib slew_max_rise fast noc_tile_fast.lib slew_min_rise} {
+  set total 0.0
+  foreach pin $tile_clock_pins {
+    set total [expr {$total + [mid_arrival $pin $scene] \
+      + [tile_insertion $::env(TILE_RESULTS)/views/$lib fab_clk [get_property $pin $slew_kind]]}]
+  }
+  set tile_mean($scene) [expr {$total / [llength $tile_clock_pins]}]
+}
+puts $report [format "%-36s %10.1f %10.1f" "tile registers, mean" $tile_mean(slow) $tile_mean(fast)]
 foreach tap $taps {
   set pins [lmap name [lindex $tap 3] {get_pins $name/CLK}]
-  set slow_values [lmap pin $pins {get_property $pin arrival_max_rise}]
-  puts $report [format "%-36s %10.1f %10.1f  spread %5.1f  %d registers" "tap [lindex $tap 0]" [tap_mean $tap] \
-    [tap_mean $tap arrival_min_rise] [expr {[tcl::mathfunc::max {*}$slow_values] - [tcl::mathfunc::min {*}$slow_values]}] [llength $pins]]
+  set slow_values [lmap pin $pins {mid_arrival $pin slow}]
+  set fast_values [lmap pin $pins {mid_arrival $pin fast}]
+  puts $report [format "%-36s %10.1f %10.1f  spread %5.1f  %d registers" "tap [lindex $tap 0]" \
+    [expr {[tcl::mathop::+ {*}$slow_values] / [llength $pins]}] [expr {[tcl::mathop::+ {*}$fast_values] / [llength $pins]}] \
+    [expr {[tcl::mathfunc::max {*}$slow_values] - [tcl::mathfunc::min {*}$slow_values]}] [llength $pins]]
 }
-set slow_values [lmap pin $register_clock_pins {get_property $pin arrival_max_rise}]
-set fast_values [lmap pin $register_clock_pins {get_property $pin arrival_min_rise}]
-puts $report [format "%-36s %10.1f %10.1f" "top registers, mean" [mean_arrival $register_clock_pins] \
-  [mean_arrival $register_clock_pins arrival_min_rise]]
+set slow_values {}
+set fast_values {}
+foreach pin $register_clock_pins {
+  if {![catch {list [mid_arrival $pin slow] [mid_arrival $pin fast]} both]} {
+    lappend slow_values [lindex $both 0]
+    lappend fast_values [lindex $both 1]
+  }
+}
+puts $report "top registers with a rising clock: [llength $slow_values] of [llength $register_clock_pins]"
+puts $report [format "%-36s %10.1f %10.1f" "top registers, mean" [expr {[tcl::mathop::+ {*}$slow_values] / [llength $slow_values]}] \
+  [expr {[tcl::mathop::+ {*}$fast_values] / [llength $fast_values]}]]
 puts $report [format "%-36s %10.1f %10.1f" "top registers, least" [tcl::mathfunc::min {*}$slow_values] [tcl::mathfunc::min {*}$fast_values]]
 puts $report [format "%-36s %10.1f %10.1f" "top registers, most" [tcl::mathfunc::max {*}$slow_values] [tcl::mathfunc::max {*}$fast_values]]
-puts $report "tile insertion fab_clk [format %.1f $fab_insertion] slow, [format %.1f $fab_insertion_fast] fast, cpl_clk [format %.1f $cpl_insertion(slow)] slow, [format %.1f $cpl_insertion(fast)] fast"
 puts $report "delay cells: $shared_delays shared ahead of the muxes, $trim_total in the taps, [llength $delay_cells] in all with the row balance"
 close $report
 report_clock_skew -digits 1 > $reports/cts_skew.rpt

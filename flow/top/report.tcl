@@ -14,12 +14,22 @@ read_db $results/finish.odb
 apply_timing_settings
 read_spef $results/noc_top.spef
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
+read_constraints [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}] "" ""
 
 # Write the worst slack of each side, then the paths
 set summary [open $reports/finish_${mode}_$corner.rpt w]
 foreach {side kind} {max setup min hold} {
   set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "no $kind path in $mode at $corner"
+  }
+  puts $summary [format "%-6s %-6s %-5s %8.1f  %s" $mode $corner $kind [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+# Write the worst slack at the output ports, which sign-off reports on its own
+foreach {side kind} {max output_setup min output_hold} {
+  set path [lindex [find_timing_paths -to [all_outputs] -path_delay $side -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} {
     error "no $kind path in $mode at $corner"
   }

@@ -81,9 +81,12 @@ proc route_changes {locations drc_report} {
 
 # Open a routed stage with both modes at both corners
 # One repair then sees functional setup and shift-mode hold together, so that padding a shift
-# path never takes the setup slack that its functional budget needs. The constraints are read
-# behind the parasitics, because their port budgets count from the tree's mean arrival. Without a
-# SPEF file, the routed layout is extracted here.
+# path never takes the setup slack that its functional budget needs. Each mode is read once for
+# each corner, as a mode of its own, so that every scene's port budgets count from the register
+# that sign-off picks at that corner. With one reading for both corners, hold at SS read 12 ps
+# better than at sign-off. The constraints are read behind the parasitics, because their port
+# budgets count from the tree's mean arrival. Without a SPEF file, the routed layout is extracted
+# here.
 proc open_modes {odb {spef ""}} {
   global lib_files macro_libs rc_rules
   foreach corner {slow fast} {
@@ -92,11 +95,10 @@ proc open_modes {odb {spef ""}} {
     }
   }
   read_db $odb
-  set_mode func
-  set_mode shift
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      define_scene ${mode}_$corner -mode $mode -liberty [concat $lib_files($corner) $macro_libs($corner)]
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [concat $lib_files($corner) $macro_libs($corner)]
     }
   }
   apply_timing_settings
@@ -106,9 +108,12 @@ proc open_modes {odb {spef ""}} {
     read_spef $spef
   }
   set ::clock_tree_built 1
-  read_sdc -mode func $::env(SDC_FILE)
-  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-  set_mode func
+  foreach {mode sdc} [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] {
+    foreach corner {slow fast} {
+      read_constraints $sdc ${mode}_$corner ${mode}_$corner -mode ${mode}_$corner
+    }
+  }
+  set_mode func_slow
 }
 
 # Report the worst setup and hold slack of each mode and corner
@@ -134,20 +139,64 @@ proc report_scenes {file} {
 }
 
 # Read a tile clock pin's insertion delay from a timing view
-# Takes the middle of the view's shortest and longest rising paths at a 20 ps input slew.
-proc tile_insertion {lib pin} {
+# Takes the middle of the view's shortest and longest rising paths at the pin's slew. That
+# middle matches the mean of the tile's registers, midway between early and late, within a ps.
+proc tile_insertion {lib pin slew} {
   set text [read [set file [open $lib]]]
   close $file
   set start [string first "pin(\"$pin\")" $text]
   set block_text [string range $text $start [string first "pin(" $text [expr {$start + 5}]]]
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"" $block_text -> row]} {
+    set arc_pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\)\s*.\s*values\("([^"]*)"}]
+    if {![regexp $arc_pattern $block_text -> template row]
+        || ![regexp [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]*)"}] $text -> slews]} {
       error "$lib: no $kind on pin $pin"
     }
-    lappend values [lindex [split $row ,] 3]
+    set slews [split $slews ,]
+    set row [split $row ,]
+    set upper 1
+    while {$upper < [llength $slews] - 1 && [lindex $slews $upper] < $slew} {
+      incr upper
+    }
+    set x0 [lindex $slews $upper-1]
+    set x1 [lindex $slews $upper]
+    set y0 [lindex $row $upper-1]
+    set y1 [lindex $row $upper]
+    lappend values [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Rising clock arrival at a pin in one scene, midway between early and late
+proc mid_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "mid_arrival: no rising clock at [get_full_name $pin] in the $scene scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Balance figure of a set of pins: the mean of their middle arrivals at SS and at FF, added
+# One delay cell moves the two corners by different amounts, so trimming the sum to its
+# target leaves equal and opposite errors at the two corners.
+proc balance_figure {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [mid_arrival $pin slow] + [mid_arrival $pin fast]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Balance figure of the registers behind tile clock pins, from the pins and the tile's views
+proc tile_register_figure {clock_pins view_pin} {
+  set total 0.0
+  foreach pin $clock_pins {
+    set total [expr {$total + [mid_arrival $pin slow] + [mid_arrival $pin fast] \
+      + [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_slow.lib $view_pin [get_property $pin slew_max_rise]] \
+      + [tile_insertion $::env(TILE_RESULTS)/views/noc_tile_fast.lib $view_pin [get_property $pin slew_min_rise]]}]
+  }
+  return [expr {$total / [llength $clock_pins]}]
 }
 
 # Centre of a pin in microns
