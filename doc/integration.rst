@@ -336,6 +336,18 @@ the model writer ignores the ``set_max_delay`` that bounds them. In shift mode
 the chiplet clocks are stopped at the tiles' pins for the writer, which would
 otherwise count the tiles' chiplet registers that the mode holds.
 
+In the hand-off of release 1.1 every mode and corner fails the read-back, on
+two kinds of figure, and every other figure passes:
+
+- At the bump inputs (``cpl{N}_rx_*`` and ``cpl{N}_tx_credit``) the views' setup
+  is 3.6 to 4.0 ps optimistic at a 40 ps input slew. The model's arc does not
+  grow with the port's slew as the 17 fF entry wire's delay does, and the gap
+  is about 0.1 ps for each further ps of slew. Hold is exact.
+- At the reset pins the views' setup is 3.4 to 3.5 ps optimistic against the
+  bound.
+
+If your integration depends on either, add that margin or time the paths flat.
+
 Corners and modes
 -----------------
 

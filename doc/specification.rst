@@ -23,12 +23,12 @@ tiles, the control block and the test controller.
    * - tile
      - ``noc_tile``
      - 8, ``u_tile_x{X}_y{Y}``
-     - about 25,000 placed, at VC_DEPTH 8
+     - about 31,500 placed, at VC_DEPTH 8
      - M1 to M6
    * - top
      - ``noc_top``
      - 1
-     - about 6,000 of its own at synthesis, 12,000 placed
+     - about 6,500 of its own at synthesis, 16,000 placed
      - M1 to M7 (M8 and M9 carry power)
    * - PHY
      - ``d2d_phy``
@@ -110,15 +110,18 @@ Size
 VC_DEPTH is the sizing parameter. It is set within 2 to 8 to bring the placed
 tile nearest the planned 38,000 cells. The tile's placement gave 21,460 cells
 at VC_DEPTH 6 and 25,329 at VC_DEPTH 8, so VC_DEPTH is 8. Even at 8 the tile is
-a third below the estimate, so the planned tile size is corrected to about
-25,000 placed cells and is not padded. The retimed monitor has since brought the
-tile's placement to 27,273 cells. The floorplan, the power figures and the scan
-chains are derived from the netlist at VC_DEPTH 8.
+a third below the estimate, so the planned tile size is corrected and is not
+padded. The retimed monitor, scan, the clock tree and repair have since brought
+the finished tile to 31,502 cells (layout run tile_10), so the planned size is
+about 31,500 placed cells. The floorplan, the power figures and the scan chains
+are derived from the netlist at VC_DEPTH 8.
 
 The top's own logic (link registers, control block, relay registers and test
 controller) came to 5,898 cells in the top's synthesis and 11,954 in its
 placement, where tap cells, end caps, tie buffers and repair are added. The
-planned 16,000 is corrected to about 12,000 placed cells.
+clock taps, the hold repair and the relays have since brought the finished top
+to 15,951 cells of its own (layout run top_22), so the planned size is about
+16,000 placed cells.
 
 Router
 ======
@@ -909,51 +912,52 @@ the same way to the tile's chiplet registers (the ``cpl_clk`` pin's arrival plus
 the view's chiplet insertion). These cells scale between the corners as the
 tiles' chiplet trees do. The chains are not trimmed again after routing, where
 the routed wires bring each PHY's clock some 10 ps ahead of its tile's chiplet
-registers. Trimmed again, 126 of the tile-to-PHY data bits took hold buffers. The PHY and the tile's chiplet registers
-then take each edge together, and the PHY-to-tile paths hold at FF without a
-buffer on every bit. The top's clock tree stage reported these arrivals in layout
-run top_10 (on placement estimates of the wires):
+registers. Trimmed again, 126 of the tile-to-PHY data bits took hold buffers.
+The PHY-to-tile paths hold at FF without a buffer on every bit.
+
+Flat timing of the routed layouts with the tiles' netlists (``make clock-report``,
+layout runs tile_10 and top_22) gives these arrivals, each midway between early
+and late:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Clock pin or register
-     - SS, late (ps)
-     - FF, early (ps)
+     - SS (ps)
+     - FF (ps)
    * - tile ``fab_clk`` pins
-     - 252 to 262
-     - 132 to 139
-   * - tile ``fab_clk`` insertion (timing view)
-     - 331
-     - 191
-   * - tile fabric registers, mean
-     - 587
-     - 326
-   * - top registers, mean
-     - 588
-     - 287
-   * - top registers, range
-     - 549 to 685
-     - 255 to 342
+     - 199.0 to 215.6
+     - 124.0 to 132.8
+   * - tile ``fab_clk`` insertion, pin to registers
+     - 327.4 to 327.8
+     - 187.9
+   * - tiles' port registers, mean
+     - 533.8
+     - 315.4
+   * - top's own registers, mean
+     - 535.2
+     - 314.9
+   * - top's own registers, range
+     - 512.6 to 563.2
+     - 294.8 to 333.5
+   * - whole die, mean
+     - 534.0
+     - 315.5
    * - tile ``cpl_clk`` pins
-     - 21 to 25
-     - 9 to 11
-   * - tile ``cpl_clk`` insertion (timing view)
-     - 217
-     - 125
+     - 14.7 to 18.4
+     - 7.6 to 9.6
+   * - tile chiplet registers, mean
+     - 236.6 to 241.7
+     - 133.2 to 135.8
    * - PHY ``clk`` pins
-     - 238 to 242
-     - 113 to 115
+     - 224.6 to 234.7
+     - 122.7 to 127.1
 
-At SS a tile's chiplet registers take the clock at about 22 + 217 = 239 ps, and
-their PHY's registers at 238 to 242 ps. The top's registers come level with the
-tiles' fabric registers on average at SS, and 39 ps ahead of them at FF, since
-the delay cells that balance them scale less between the corners than the tiles'
-trees. On the routed layout, flat timing with the tiles' netlists (``make
-clock-report``) reads the top's own registers at 529 ps at SS and 301 ps at FF,
-against 552 and 321 ps for the whole die. The spread that remains lies in the
-control block's gated branches.
+The top's own registers meet the die's mean within 1.2 ps at SS and 0.6 ps at
+FF. Each PHY takes its clock 5 to 12 ps ahead of its tile's chiplet registers at
+SS and 8 to 11 ps at FF, which the tile-to-PHY paths' hold needs. The spread of
+the top's registers lies in the control block's gated branches.
 
 Scan
 ====
@@ -1093,6 +1097,14 @@ small, and it is counted in the top's share. The peak workload is
 saturated uniform-random traffic with every port injecting every cycle and
 every head checked (the ``workload`` run of each level's bench). The shift
 workload is held to the same shares.
+
+The drop is analysed at SS (0.63 V, 100 C), the corner of every other target, and
+taken as a share of 0.63 V. At that corner the cells draw about a fifth less
+power than at TT, so the current and the supply both fall by about a tenth and
+the share stays within 0.01 points of its TT value. Both the peak and the shift
+analyses read the kit's SS Liberty and the SS views of the tile and the PHY, and
+at the top each tile draws the power of its own SS run. The grid's layer
+resistances are the kit's single set and are not scaled to 100 C.
 
 Timing budgets
 ==============

@@ -18,3 +18,16 @@ top_08,top,finish,-11.8,,2.0,0,0,2241.7,15976,tile 08 views; relay reset retimed
 top_09,top,finish,-11.3,,2.0,0,0,2241.7,15976,ECO at the highest area price with wide late nets and high effort; repair stayed on the same scan output path (no move gained); taken back
 tile_09,tile,finish,0.0,0.0,5.2,0,0,6380.6,31457,scan output stages and their port buffers in SLVT (67 ps faster at SS); whole sign-off PASS (setup +20.0 ps hold +4.3 ps)
 top_10,top,finish,0.6,0.0,3.7,0,0,2323.4,15800,tile 09 views; sign-off slack +16.0 ps setup and +3.5 ps hold; ir VDD 1.12% VSS 1.12% in the whole run; hold buffers 5.82% of cell area
+tile_10,tile,finish,20.8,0.0,4.8,0,0,6395.4,31502,views read the SPEF first and take the bounded pins' arcs from an ideal-clock view; output setup budgets from the reference's late arrival; check-tile-views passes at SS TT FF
+top_11,top,finish,-7.5,,2.1,,,,,balance on mid arrivals SS plus FF; scan input to tile x1_y0 at -7.5 ps where the ECO read +13.5 ps (references chosen over four scenes)
+top_12,top,finish,18.7,,2.8,,,,,delay cells removed by joining nets; sign-off read +6.9 ps on ahb_hrdata[0] (the flow credited 11.9 ps of common clock path); flat top registers +6.4 ps SS -9.5 ps FF
+top_13,top,finish,26.5,,2.5,,,,,output setup budgets from the clock edge less the reference's late arrival; hold buffers 7.37% (hold references from the slow scene)
+top_14,top,finish,7.4,,-3.1,,,,,hold references from the fast scene; hold at SS -0.8 ps func and -3.1 ps shift, which the ECO read 12 ps better
+top_15,top,finish,5.8,,2.0,,,,,ECO reads each mode once a corner; hold buffers 6.33%; flat top registers +3.0 ps SS -13.6 ps FF
+top_16,top,finish,0.1,,2.7,,,,,balance on the sign-off extraction then again on rerouted wires; hold buffers 6.06%; flat +7.4 ps SS -11.1 ps FF
+top_17,top,finish,22.8,,2.0,,,,,SLVT BUFx4 delay cells and a second ECO round; flat +2.0 ps SS -0.1 ps FF; hold buffers 6.82% SLVT 32.9%; PHY clocks 13 ps late at FF
+top_18,top,finish,18.0,,1.9,,,,,LVT BUFx2 in the PHY chains; flat +1.2 ps SS -0.6 ps FF; hold buffers 6.21% SLVT 23.0%; sign-off +18.1 ps setup +1.8 ps hold
+top_19,top,finish,3.1,,2.1,,,,,PHY chains trimmed again after routing and output hold budgets from the reference's early arrival; hold buffers 9.59%; taken back
+top_20,top,finish,-1.1,,1.8,,,,,as top_19 without the PHY trim; hold buffers 9.58%; the output hold change taken back
+top_21,top,finish,18.0,,-2.7,,,,,added tap delay cells put beside the chain's last cell; hold -2.7 ps at SS on an AHB input; taken back
+top_22,top,finish,19.3,0.0,1.9,0,0,2346.9,15951,the layout of top_18 with the balance's added delay cells left to the legalizer (two had stood past a row's end); sign-off +14.6 ps setup +1.85 ps hold; flat +1.2 ps SS -0.6 ps FF

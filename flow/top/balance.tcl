@@ -78,6 +78,11 @@ proc add_delay_cells {pin_name count cell name x y} {
       -net_name ${name}_clock]
     place_cell_near [$block findInst [get_name $buffer]] $x $y
     set_dont_touch $buffer
+
+    # Let the legalizer settle the cell
+    # In a full channel the nearest free site can lie past the row's end, where two cells
+    # failed sign-off's placement check.
+    [$block findInst [get_name $buffer]] setPlacementStatus PLACED
   }
   $owner setDoNotTouch $held
 }
