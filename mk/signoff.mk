@@ -25,7 +25,8 @@ signoff-top:
 # The project's own scripts on the final layouts
 own-checks:
 	@status=0; \
-	for target in checks check-floorplan check-macros check-tile-views flat-timing clock-report ir policy-gate \
+	for target in checks check-floorplan check-macros check-tile-views flat-timing clock-report ir \
+	              power-report power-report-bad policy-gate \
 	              xprop scan-sim-tile scan-sim-top equiv-tile equiv-top; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) $$target || { echo "own-checks: $$target FAILED"; status=1; }; \

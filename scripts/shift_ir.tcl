@@ -2,31 +2,18 @@
 
 # Settings of the run
 # Every IR_ variable must be set, empty where it does not apply.
-foreach name {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT \
-                IR_CORNER IR_VOLTS} {
-  if {![info exists ::env($name)]} {
-    puts "IR FAIL: $name is not set"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] report_settings.tcl]
+set report_label "IR FAIL"
+require_settings {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT
+                  IR_CORNER IR_VOLTS}
 set platform $::env(PLATFORM_DIR)
 set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
 set corner $::env(IR_CORNER)
 set supply_volts $::env(IR_VOLTS)
 set share_pct $::env(IR_SHARE_PCT)
+set report_label "IR FAIL $level"
 file mkdir $out
-
-proc ir_fail {message} {
-  puts "IR FAIL $::level: $message"
-  exit 1
-}
-
-proc need_file {path} {
-  if {![file readable $path] || [file size $path] == 0} {
-    ir_fail "cannot read $path"
-  }
-}
 
 # Read the blocks' own shift power
 # Their timing views carry no power, so each instance of a hardened block gets the power that
@@ -39,13 +26,13 @@ if {$::env(IR_BLOCK_POWER) ne ""} {
   close $report
   if {![regexp -line {^power_mw\s+([\d.eE+-]+)$} $text -> block_mw] ||
       ![regexp -line {^design\s+(\S+)$} $text -> block_master]} {
-    ir_fail "$::env(IR_BLOCK_POWER) has no design and power_mw line"
+    report_fail "$::env(IR_BLOCK_POWER) has no design and power_mw line"
   }
   if {![regexp -line {^corner\s+(\S+)$} $text -> block_corner]} {
-    ir_fail "$::env(IR_BLOCK_POWER) has no corner line; run the block again"
+    report_fail "$::env(IR_BLOCK_POWER) has no corner line; run the block again"
   }
   if {$block_corner ne $corner} {
-    ir_fail "$::env(IR_BLOCK_POWER) is from corner $block_corner, this run is at $corner"
+    report_fail "$::env(IR_BLOCK_POWER) is from corner $block_corner, this run is at $corner"
   }
 }
 
@@ -64,14 +51,7 @@ read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 
 # Read the kit's and the blocks' Liberty of the corner
-set kit_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                 asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-                 asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] {
-    lappend kit_libs $platform/lib/NLDM/$lib
-  }
-}
+set kit_libs [kit_liberty $platform $corner]
 foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
   need_file $lib
   read_liberty $lib
@@ -87,10 +67,10 @@ foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
   set header [read $library 4000]
   close $library
   if {![regexp {voltage_map\s*\(\s*"?VDD"?\s*,\s*([\d.]+)\s*\)} $header -> lib_volts]} {
-    ir_fail "$lib states no VDD voltage_map"
+    report_fail "$lib states no VDD voltage_map"
   }
   if {abs($lib_volts - $supply_volts) > 1e-6} {
-    ir_fail "$lib is for $lib_volts V, this run is at $supply_volts V"
+    report_fail "$lib is for $lib_volts V, this run is at $supply_volts V"
   }
 }
 
@@ -121,11 +101,11 @@ while {[gets $spef line] >= 0} {
     set name [string map {\\ {}} $name]
     if {![info exists net_by_name($name)]} {
       close $spef
-      ir_fail "SPEF net $name is not in the layout"
+      report_fail "SPEF net $name is not in the layout"
     }
     if {$cap_scale eq ""} {
       close $spef
-      ir_fail "$spef_file has no *C_UNIT before its first net"
+      report_fail "$spef_file has no *C_UNIT before its first net"
     }
     set_load [expr {$total * $cap_scale}] $net_by_name($name)
     set wire_cap [expr {$wire_cap + $total * $cap_scale}]
@@ -134,45 +114,12 @@ while {[gets $spef line] >= 0} {
 }
 close $spef
 if {$annotated == 0} {
-  ir_fail "$spef_file holds no D_NET"
+  report_fail "$spef_file holds no D_NET"
 }
 puts "shift_ir: $annotated of [array size net_by_name] nets loaded, [format %.1f [expr {[sta::capacitance_ui_sta $wire_cap] * 1e12}]] pF of wire"
 
 # Run the shift phases with every clock gate open
-# The tester stops fab_clk and the chiplet clocks while the chains shift, so neither is defined
-# and their nets carry no activity.
-set shift_period 5000
-foreach group {0 1 2 3} {
-  set rise [expr {$group * $shift_period / 4}]
-  create_clock -name shift_clk$group -period $shift_period -waveform [list $rise [expr {$rise + $shift_period / 2}]] \
-    [get_ports shift_clk$group]
-}
-set_propagated_clock [all_clocks]
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-set_load [sta::capacitance_sta_ui 10e-15] [all_outputs]
-
-# Toggle every scan flop on every shift edge
-# This is the worst pattern, alternating ones and zeros along each chain, so each scan flop's
-# output and every scan input change once a shift period. Other inputs hold still. Flops that
-# are not in a chain (the reset synchronizers) hold their state, and the logic behind the
-# flops takes the activity that the timer propagates from them.
-set_power_activity -input -activity 0.0
-set_power_activity -input_ports [get_ports scan_in*] -activity 1.0 -duty 0.5 -clock shift_clk0
-set scan_flops 0
-set held_flops 0
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {[string match SDF* $master]} {
-    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 1.0 -duty 0.5 \
-      -clock shift_clk0
-    incr scan_flops
-  } elseif {[string match DFF* $master] || [string match ASYNC* $master]} {
-    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 0.0
-    incr held_flops
-  }
-}
-puts "shift_ir: $scan_flops scan flops toggling at 200 MHz, $held_flops other flops held"
+source [file join [file dirname [info script]] shift_activity.tcl]
 
 # Add the hardened blocks' own shift power
 if {$::env(IR_BLOCK_POWER) ne ""} {
@@ -184,7 +131,7 @@ if {$::env(IR_BLOCK_POWER) ne ""} {
     }
   }
   if {$blocks == 0} {
-    ir_fail "no instance of $block_master"
+    report_fail "no instance of $block_master"
   }
   puts "shift_ir: $blocks $block_master instances at [format %.3f $block_mw] mW each"
 }
@@ -200,7 +147,7 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 if {$total_mw eq ""} {
-  ir_fail "no total in $out/power.rpt"
+  report_fail "no total in $out/power.rpt"
 }
 if {$level ne "top"} {
   set summary [open $out/power.txt w]
@@ -234,11 +181,11 @@ foreach net {VDD VSS} {
   close $toml
   set start [string first "sources.$net =" $text]
   if {$start < 0} {
-    ir_fail "$sources_file has no sources.$net list"
+    report_fail "$sources_file has no sources.$net list"
   }
   set end [string first "\n\]" $text $start]
   if {$end < 0} {
-    ir_fail "the sources.$net list in $sources_file does not end"
+    report_fail "the sources.$net list in $sources_file does not end"
   }
   set points [string range $text $start $end]
 
@@ -262,7 +209,7 @@ foreach net {VDD VSS} {
     }
   }
   if {$top_level == 0} {
-    ir_fail "$net has no special wires"
+    report_fail "$net has no special wires"
   }
 
   set vsrc($net) $out/$net.vsrc
@@ -271,7 +218,7 @@ foreach net {VDD VSS} {
   foreach {all layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $points] {
     if {$layer ne $top_layer} {
       close $feed
-      ir_fail "source of $net on $layer at ($x, $y), but the net's top layer is $top_layer"
+      report_fail "source of $net on $layer at ($x, $y), but the net's top layer is $top_layer"
     }
     set point_x [ord::microns_to_dbu $x]
     set point_y [ord::microns_to_dbu $y]
@@ -285,17 +232,25 @@ foreach net {VDD VSS} {
     }
     if {!$on_wire} {
       close $feed
-      ir_fail "source of $net at ($x, $y) is on no $top_layer wire of the net"
+      report_fail "source of $net at ($x, $y) is on no $top_layer wire of the net"
     }
     puts $feed "$x, $y, $source_size, $volts($net)"
     incr count
   }
   close $feed
   if {$count == 0} {
-    ir_fail "sources.$net in $sources_file holds no point"
+    report_fail "sources.$net in $sources_file holds no point"
   }
   puts "shift_ir: $net fed at $count points from $sources_file"
 }
+
+# Resistance of the metal at 100 C
+# The kit's wire values state no temperature and are taken to hold at 25 C. Copper's resistance rises by 0.39% a kelvin
+# (CRC Handbook of Chemistry and Physics, resistivity of metals), 1.29 times over the 75 K up to
+# the specification's 100 C; thin lines rise somewhat less. Every wire and cut of the grid scales
+# alike and the cells' currents stay, so each drop scales by the same factor. The verdict reads
+# the kit's values, as sign-off's ir check does.
+set hot_scale [expr {1.0 + 0.0039 * (100.0 - 25.0)}]
 
 # Solve each rail
 set verdict PASS
@@ -319,7 +274,7 @@ foreach net {VDD VSS} {
     set fields [split $line ,]
     if {[llength $fields] != 6} {
       close $csv
-      ir_fail "unreadable line in $out/$net.voltage.csv: $line"
+      report_fail "unreadable line in $out/$net.voltage.csv: $line"
     }
     lassign $fields inst term layer x y voltage
     set drop [expr {abs($volts($net) - $voltage)}]
@@ -331,11 +286,11 @@ foreach net {VDD VSS} {
   }
   close $csv
   if {$pins == 0} {
-    ir_fail "no pin voltage in $out/$net.voltage.csv"
+    report_fail "no pin voltage in $out/$net.voltage.csv"
   }
   set pct [expr {100.0 * $worst / $supply_volts}]
-  puts [format "shift_ir: %s worst drop %.2f mV (%.3f%% of %.2f V) at %s, over %d pins" \
-    $net [expr {$worst * 1000.0}] $pct $supply_volts $worst_at $pins]
+  puts [format "shift_ir: %s worst drop %.2f mV (%.3f%% of %.2f V) at %s, over %d pins; %.3f%% with the metal at 100 C" \
+    $net [expr {$worst * 1000.0}] $pct $supply_volts $worst_at $pins [expr {$pct * $hot_scale}]]
   if {$pct > $share_pct} {
     set verdict FAIL
   }
