@@ -27,4 +27,13 @@ define run_layout
 $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
 endef
 
+# Power pricing of the tile's layout, and the dump of the tile's ports that it plays
+export LAYOUT_TOOL_POWER := $(CURDIR)/tools/layout_power.tcl
+
+# Dump the tile bench's ports at the sustained-traffic run: sources, output
+define workload_dump
+$(SIM) $(1) -Itb --timescale 1ns/1ps --top noc_tile_tb +test=workload +period_ns=$(BENCH_PERIOD) \
+  -vcd $(2) --public-depth 2 > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+endef
+
 include tools/logic.mk
