@@ -104,6 +104,7 @@ proc open_stage {odb {tree_built 0} {sdc ""}} {
 proc read_constraints {sdc_file setup_scene hold_scene args} {
   set ::budget_scenes [dict create -max $setup_scene -min $hold_scene]
   set ::scene_references {}
+  set ::output_references {}
   foreach command {set_input_delay set_output_delay} {
     rename ::$command ::sdc_$command
     proc ::$command {args} "budget_delay $command \$args"
@@ -148,7 +149,7 @@ proc budget_delay {command arguments} {
       if {![string is double -strict $delay]} {
         error "read_constraints: output delay $delay is not a number"
       }
-      lset arguments $position [expr {$delay - [reference_latency $pin $clock $scene $side]}]
+      lset arguments $position [expr {$delay - [output_reference_latency $pin $clock $scene]}]
       set arguments [lreplace $arguments $reference $reference+1]
     }
   }
@@ -185,6 +186,34 @@ proc scene_reference {clock scene} {
   return [dict get $::scene_references $clock $scene]
 }
 
+# Late latency that an output's setup budget counts from
+# Registers whose midway arrivals lie within a picosecond of the reference stand in a near tie,
+# which sign-off can break otherwise than this session: on one top output the two picks' late
+# arrivals were 5.7 ps apart. The budget counts from the earliest late arrival among them, so
+# that the flow never reads an output better than sign-off can.
+proc output_reference_latency {reference clock scene} {
+  if {[dict exists $::output_references $clock $scene]} {
+    return [dict get $::output_references $clock $scene]
+  }
+  set latency [reference_latency $reference $clock $scene -max]
+  dict for {found_scene pins} [::clock_arrival::sinks $clock] {
+    if {$scene ne "" && $found_scene ne $scene} {
+      continue
+    }
+    if {![dict exists $pins $reference]} {
+      continue
+    }
+    set midway [dict get $pins $reference]
+    dict for {pin time} $pins {
+      if {abs($time - $midway) <= 1e-12} {
+        set latency [expr {min($latency, [reference_latency $pin $clock $scene -max])}]
+      }
+    }
+  }
+  dict set ::output_references $clock $scene $latency
+  return $latency
+}
+
 # Rising latency of a clock at a pin in a scene, from the clock's edge: late for -max and early
 # for -min
 proc reference_latency {pin clock scene side} {
@@ -198,6 +227,179 @@ proc reference_latency {pin clock scene side} {
   }
   set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
   return [expr {($side eq "-max" ? $late : $early) - $edge}]
+}
+
+# Repair hold with the kit's delay cells as well
+# The platform bars every cell with xp in its name, and the delay cells with it. At the same
+# area they give two to three times a BUFx2's delay, so hold repair alone may take them.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {args} {
+  set cells [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
+
+# Open a routed stage with both modes at both corners
+# One repair then sees functional setup and shift-mode hold together, so that padding a shift
+# path never takes the setup slack that its functional budget needs. Each mode is read once for
+# each corner, as a mode of its own, so that every scene's port budgets count from the register
+# that sign-off picks at that corner. With one reading for both corners, hold at SS read 12 ps
+# better than at sign-off. The constraints are read behind the parasitics, because their port
+# budgets count from the tree's mean arrival. Without a SPEF file, the routed layout is extracted
+# here. The mode SDCs default to the stage's.
+proc open_modes {odb {spef ""} {func_sdc ""} {shift_sdc ""}} {
+  global lib_files macro_libs rc_rules
+  foreach corner {slow fast} {
+    set libs($corner) $lib_files($corner)
+    if {[info exists macro_libs($corner)]} {
+      lappend libs($corner) {*}$macro_libs($corner)
+    }
+    foreach lib $libs($corner) {
+      read_liberty $lib
+    }
+  }
+  read_db $odb
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs($corner)
+    }
+  }
+  apply_timing_settings
+  if {$spef eq ""} {
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+  } else {
+    read_spef $spef
+  }
+  set ::clock_tree_built 1
+  if {$func_sdc eq ""} {
+    set func_sdc $::env(SDC_FILE)
+    set shift_sdc $::env(SHIFT_SDC_FILE)
+  }
+  foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+    foreach corner {slow fast} {
+      read_constraints $sdc ${mode}_$corner ${mode}_$corner -mode ${mode}_$corner
+    }
+  }
+  set_mode func_slow
+}
+
+# Report the worst setup and hold slack of each mode and corner
+proc report_scenes {file} {
+  set report [open $file w]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach {side kind} {max setup min hold} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
+      }
+      if {$worst eq ""} {
+        error "report_scenes: no $kind path in $scene"
+      }
+      puts $report [format "%-11s %-6s %8.1f  %s" $scene $kind $worst $endpoint]
+    }
+  }
+  close $report
+}
+
+# Cells that keep their threshold voltage
+# Clock cells keep the flavor that the tree was built and balanced with, and cells held against
+# repair keep theirs.
+proc keeps_flavor {inst} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst setup and hold slack through a cell's pins, over every scene
+# The data pins count as well as the outputs, since a register's setup and hold times change
+# with its flavor: one SLVT register swapped to RVT took 15 ps more setup time.
+proc cell_slack {inst side} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $::timer_cell([$inst getName])] {
+    if {[get_property $pin lib_pin_name] eq "CLK" || [get_property $pin direction] ni {input output}} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swap each cell one flavor up where its paths keep the margins
+# Cells go in order of setup slack, most first, and each swap is timed before the next.
+proc recover_flavor {from to setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_$from $name] || [keeps_flavor $inst]} {
+      continue
+    }
+    set target [$db findMaster [regsub "_$from\$" $name "_$to"]]
+    if {$target eq "NULL"} {
+      continue
+    }
+    set slack [cell_slack $inst max]
+    if {$slack >= $setup_margin} {
+      lappend candidates [list $slack $inst $target]
+    }
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst target
+    set original [$inst getMaster]
+    $inst swapMaster $target
+    if {[cell_slack $inst max] < $setup_margin || [cell_slack $inst min] < $hold_margin} {
+      $inst swapMaster $original
+    } else {
+      incr swapped
+    }
+  }
+  puts "Recovery: $swapped of [llength $candidates] candidate cells from $from to $to"
+}
+
+# Swap cells from SLVT to LVT and from LVT to RVT wherever the margins hold
+proc recover_flavors {setup_margin hold_margin} {
+  foreach cell [sta::network_leaf_instances] {
+    set ::timer_cell([[sta::sta_to_db_inst $cell] getName]) $cell
+  }
+  recover_flavor SL L $setup_margin $hold_margin
+  recover_flavor L R $setup_margin $hold_margin
+
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor] && [[$inst getMaster] getType] eq "CORE"} {
+      dict incr counts $flavor
+    }
+  }
+  puts "Recovery: flavors after it $counts"
+}
+
+# Extract the tile's routed wires
+# The technology LEF gives the cuts no resistance, so they take the values that sign-off's
+# extraction sets.
+proc extract_tile_parasitics {args} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::rc_rules {*}$args
 }
 
 # Wire values and barred cells

@@ -23,8 +23,8 @@ PHY_LEF := views/d2d_phy.lef
 PHY_LIB_SLOW := views/d2d_phy_ss.lib
 PHY_LIB_FAST := views/d2d_phy_ff.lib
 
-TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route finish
-TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route balance eco finish
+TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route recover finish
+TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route balance eco recover finish
 
 .PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture \
         check-floorplan check-floorplan-bad FORCE
@@ -62,6 +62,20 @@ $(TOP_BUILD)/synth/noc_top.v: $(TOP_BUILD)/sums/synth.sum
 	$(call run_synthesis,noc_top,$(TOP_BUILD)/synth,$(RTL_FILES),$(TOP_SYNTH_SDC),noc_tile d2d_phy,$(TOP_MACRO_LIBS),)
 
 tile-synth: $(TILE_BUILD)/synth/noc_tile.v
+
+# Dump of the tile's ports at the workload, which the tile's layout prices power by
+TILE_WORKLOAD_VCD := $(TILE_BUILD)/power/workload.vcd
+TILE_WORKLOAD_SOURCES := $(TILE_RTL) $(KIT_CELLS) $(TILE_TB) tb/noc_tile_tb.sv
+
+$(TILE_BUILD)/sums/workload.sum: FORCE
+	$(call input_sums,$(TILE_WORKLOAD_SOURCES))
+
+$(TILE_WORKLOAD_VCD): $(TILE_BUILD)/sums/workload.sum
+	@mkdir -p $(@D)
+	@echo "tile: workload dump"
+	$(call workload_dump,$(TILE_WORKLOAD_SOURCES),$@)
+
+$(foreach stage,global_place place cts route,$(eval tile_$(stage)_inputs := $(TILE_WORKLOAD_VCD) tools/layout_power.tcl))
 top-synth: $(TOP_BUILD)/synth/noc_top.v
 
 # Layout stages: level, stage, input files
@@ -82,6 +96,7 @@ endef
 
 $(TILE_BUILD)/%.odb: export RESULTS := $(abspath $(TILE_BUILD))
 $(TILE_BUILD)/%.odb: export SDC_FILE := $(abspath $(TILE_SDC))
+$(TILE_BUILD)/%.odb: export LAYOUT_POWER_VCD := $(abspath $(TILE_WORKLOAD_VCD))
 $(TOP_BUILD)/%.odb: export RESULTS := $(abspath $(TOP_BUILD))
 $(TOP_BUILD)/%.odb: export SDC_FILE := $(abspath $(TOP_SDC))
 $(TOP_BUILD)/%.odb: export SHIFT_SDC_FILE := $(abspath constraints/noc_top_shift.sdc)
@@ -95,6 +110,8 @@ layout_chain = $(eval $(call layout_stage,$(1),$(firstword $(2)),$(3) $(4)))$(if
 
 # The finish stage times each mode at each corner in sessions of its own
 tile_finish_inputs := flow/tile/report.tcl constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc
+
+tile_recover_inputs := constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc
 
 $(call layout_chain,tile,$(TILE_STAGES),$(TILE_BUILD)/synth/noc_tile.v,$(TILE_SDC))
 
@@ -124,6 +141,7 @@ tile-views: $(TILE_VIEWS)
 # The clock balance and the ECO work on the extraction that sign-off runs
 top_balance_inputs := $(TOP_BUILD)/route.spef
 top_eco_inputs := $(TOP_BUILD)/balance.spef
+top_recover_inputs := $(TOP_BUILD)/eco.spef
 
 $(call layout_chain,top,$(TOP_STAGES),$(TOP_BUILD)/synth/noc_top.v,$(TOP_SDC) constraints/noc_top_shift.sdc flow/top/settings.tcl \
   $(TILE_VIEWS) $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_FAST) $(LAYOUT_TOOL_TOP))
@@ -138,13 +156,14 @@ $(TOP_BUILD)/noc_top.gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/noc_tile.gds scr
 # Extract as sign-off does, for the ECO and the last report
 # The ECO repairs on these parasitics, since the router's own extraction read the top's port
 # paths some 10 ps faster, and repair stopped short of them.
-$(TOP_BUILD)/route.spef $(TOP_BUILD)/balance.spef $(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/%.spef: flow/extract.tcl \
+$(TOP_BUILD)/route.spef $(TOP_BUILD)/balance.spef $(TOP_BUILD)/eco.spef $(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/%.spef: flow/extract.tcl \
   $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF)
 	MACRO_LEFS="$(abspath $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF))" DEF_FILE=$(TOP_BUILD)/$(if $(filter noc_top,$*),finish,$*).def \
 	  SPEF_FILE=$@ $(OPENROAD) -no_init -exit flow/extract.tcl > $(TOP_BUILD)/logs/extract_$*.log 2>&1 \
 	  || { tail -5 $(TOP_BUILD)/logs/extract_$*.log; exit 1; }
 $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/balance.spef: $(TOP_BUILD)/balance.odb
+$(TOP_BUILD)/eco.spef: $(TOP_BUILD)/eco.odb
 $(TOP_BUILD)/noc_top.spef: $(TOP_BUILD)/finish.odb
 
 $(TOP_BUILD)/reports/finish_scenes.rpt: export RESULTS := $(abspath $(TOP_BUILD))

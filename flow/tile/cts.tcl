@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 open_stage $results/place.odb
+source $::env(LAYOUT_TOOL_POWER)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -47,8 +48,10 @@ global_connect
 # Build the group and gated trees below the muxes
 # The tree is built from the clock pins through the muxes, so that the four group trees and
 # every gated branch are balanced to one latency; the trunk buffers stay and the builder only
-# adds below them.
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer -max_skew 30
+# adds below them. Leaves aim at 55 ps at the slow corner, against the 37.5 ps that the builder
+# takes from the libraries. Sign-off allows 60 ps at the typical corner, where the slew is about
+# two thirds of the slow one, and the softer edge took a fifteenth off the tree's power.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer -max_skew 30 -max_slew 55
 set_propagated_clock [all_clocks]
 
 # Re-read the constraints behind the tree
@@ -62,7 +65,7 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement
 

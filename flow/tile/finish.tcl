@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 
-read_db $results/route.odb
+read_db $results/recover.odb
 
 # Fill the rows
 filler_placement $fill_cells
@@ -13,15 +13,8 @@ check_placement
 save_stage finish
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $results/noc_tile_final.v
 
-# Give the cut layers their resistance
-# The technology LEF gives the cuts none, and this session reads no timing settings, so the
-# values are set here as sign-off's extraction sets them.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
 # Extract
-extract_parasitics -ext_model_file $rc_rules
+extract_tile_parasitics
 write_spef $results/noc_tile.spef
 lassign [count_cells] cell_count cell_area
 puts "Finish: $cell_count cells, [format %.1f $cell_area] um2"

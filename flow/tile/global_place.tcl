@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 open_stage $results/scan_swap.odb
+source $::env(LAYOUT_TOOL_POWER)
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Place for timing and routes

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 open_stage $results/cts.odb 1
+source $::env(LAYOUT_TOOL_POWER)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
@@ -34,7 +35,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 

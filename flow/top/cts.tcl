@@ -496,7 +496,7 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 # Repair setup, then hold at the fast corner
 # Repair keeps every buffer, so that each port keeps the buffer that sign-off asks for.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 0
+repair_hold -hold_margin 0
 adopt_channel_cells
 detailed_placement
 

@@ -20,13 +20,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
-repair_timing -hold -hold_margin 2
+repair_hold -hold_margin 2
 
 # Repair setup again behind the hold buffers, then hold
 # The scan outputs' shift-mode hold is padded on the same wires that limit their functional
 # setup, and one round left a south-row tile's scan output at +0.1 ps at SS.
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
-repair_timing -hold -hold_margin 2
+repair_hold -hold_margin 2
 adopt_channel_cells
 detailed_placement
 route_changes $locations $reports/eco_drc.rpt

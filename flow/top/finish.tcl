@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/top/settings.tcl
 
-open_stage $results/eco.odb 1
+open_stage $results/recover.odb 1
 
 # Fill the rows
 filler_placement $fill_cells
