@@ -14,6 +14,61 @@ set hold_margin 2
 report_check_types -max_slew -max_capacitance -violators > $reports/recover_limits_before.rpt
 recover_flavors $setup_margin $hold_margin
 
+# Give paths that the ECO's routing left short a faster flavor
+# The ECO repairs on the extraction from before its own routes, and its hold cells on the scan
+# outputs can leave their functional setup under the margin once routed (1.6 ps at one output).
+# Cells on such paths step down one flavor, RVT to LVT and LVT to SLVT, where hold keeps its
+# margin, until each path meets the setup margin or has no cell left to swap.
+proc faster_flavor {name} {
+  foreach {from to} {R L L SL} {
+    if {[string match *_ASAP7_75t_$from $name]} {
+      return [regsub "_$from\$" $name "_$to"]
+    }
+  }
+  return ""
+}
+
+proc restore_short_paths {setup_margin hold_margin} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst in {"" NULL}} {
+          continue
+        }
+        if {![keeps_flavor $inst]} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    set round_swaps 0
+    foreach inst [dict values $cells] {
+      set target [faster_flavor [[$inst getMaster] getName]]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+        continue
+      }
+      set before [cell_slack $inst max]
+      set original [$inst getMaster]
+      $inst swapMaster [$db findMaster $target]
+      if {[cell_slack $inst max] <= $before || [cell_slack $inst min] < $hold_margin} {
+        $inst swapMaster $original
+      } else {
+        incr round_swaps
+      }
+    }
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  puts "Recovery: $swapped cells on short paths took a faster flavor"
+}
+
+restore_short_paths $setup_margin $hold_margin
+
 save_stage recover
 report_scenes $reports/recover_after.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/recover_limits.rpt
