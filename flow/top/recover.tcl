@@ -69,6 +69,45 @@ proc restore_short_paths {setup_margin hold_margin} {
 
 restore_short_paths $setup_margin $hold_margin
 
+# Give the drivers of edges over their limit a faster flavor
+# Delay cells of the ECO's hold repair drive wires weakly, and two on long scan-output wires drove
+# 328 ps edges at SS on this extraction, over the 320 ps limit. The ECO's own slew repair reads
+# the wires from before its routes and does not see them.
+proc restore_slews {hold_margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < 2} {incr round} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {all pin} [regexp -all -inline -line {^(\S+)/\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+      set inst [$block findInst $pin]
+      if {$inst ne "NULL" && ![keeps_flavor $inst]} {
+        dict set drivers $pin $inst
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    foreach inst [dict values $drivers] {
+      set target [faster_flavor [[$inst getMaster] getName]]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+        continue
+      }
+      set original [$inst getMaster]
+      $inst swapMaster [$db findMaster $target]
+      if {[cell_slack $inst min] < $hold_margin} {
+        $inst swapMaster $original
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "Recovery: $swapped drivers of slow edges took a faster flavor"
+}
+
+restore_slews $hold_margin
+
 save_stage recover
 report_scenes $reports/recover_after.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/recover_limits.rpt
