@@ -119,14 +119,19 @@ $(call layout_chain,tile,$(TILE_STAGES),$(TILE_BUILD)/synth/noc_tile.v,$(TILE_SD
 $(TILE_BUILD)/views/noc_tile.lef: $(TILE_BUILD)/finish.odb scripts/tile_lef.py
 	$(PYTHON) scripts/tile_lef.py $(TILE_BUILD)/views/noc_tile_abstract.lef $@
 
-# The pins that the constraints bound by set_max_delay take their arcs from the ideal-clock view.
-TILE_BOUNDED_PINS := fab_rst_n|cpl_rst_n|cfg_tile_id\[[0-9]+\]
+# The pins that the constraints bound by set_max_delay take their arcs from ideal-clock views,
+# one for each group of them.
+TILE_VIEW_WORK = $(TILE_BUILD)/views/work/noc_tile_$*
 
 $(TILE_BUILD)/views/noc_tile_%.lib: $(TILE_BUILD)/finish.odb flow/tile/views.tcl scripts/splice_view_pins.py
 	VIEW_CORNER=$* RESULTS=$(abspath $(TILE_BUILD)) SDC_FILE=$(abspath $(TILE_SDC)) \
 	  $(call run_layout,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
-	$(PYTHON) scripts/splice_view_pins.py $(TILE_BUILD)/views/work/noc_tile_$*.lib \
-	  $(TILE_BUILD)/views/work/noc_tile_$*_ideal.lib $@ --pins '$(TILE_BOUNDED_PINS)'
+	$(PYTHON) scripts/splice_view_pins.py $(TILE_VIEW_WORK).lib $(TILE_VIEW_WORK)_ideal_fab_rst_n.lib \
+	  $(TILE_VIEW_WORK)_spliced_1.lib --pins 'fab_rst_n' --prefix fab_rst_n_
+	$(PYTHON) scripts/splice_view_pins.py $(TILE_VIEW_WORK)_spliced_1.lib $(TILE_VIEW_WORK)_ideal_cpl_rst_n.lib \
+	  $(TILE_VIEW_WORK)_spliced_2.lib --pins 'cpl_rst_n' --prefix cpl_rst_n_
+	$(PYTHON) scripts/splice_view_pins.py $(TILE_VIEW_WORK)_spliced_2.lib $(TILE_VIEW_WORK)_ideal_cfg_tile_id.lib \
+	  $@ --pins 'cfg_tile_id\[[0-9]+\]' --prefix cfg_tile_id_
 
 $(TILE_BUILD)/noc_tile.gds: $(TILE_BUILD)/finish.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py $(TILE_BUILD)/finish.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -44,6 +44,7 @@ def main():
     parser.add_argument("ideal", type=Path, help="the same view written with ideal clocks")
     parser.add_argument("out", type=Path)
     parser.add_argument("--pins", required=True, help="regular expression of the pins to take from the ideal view")
+    parser.add_argument("--prefix", default="bounded_", help="prefix of the taken templates' names")
     args = parser.parse_args()
 
     view = args.view.read_text()
@@ -68,8 +69,8 @@ def main():
         for template in set(re.findall(r"\((template_\d+)\)", block)):
             if template not in ideal_templates:
                 sys.exit(f"splice_view_pins: {args.ideal} lacks template {template}")
-            taken[template] = ideal_templates[template].replace(f"({template})", f"(bounded_{template})", 1)
-            block = re.sub(rf"\({template}\)", f"(bounded_{template})", block)
+            taken[template] = ideal_templates[template].replace(f"({template})", f"({args.prefix}{template})", 1)
+            block = re.sub(rf"\({template}\)", f"({args.prefix}{template})", block)
         replaced[name] = block
 
     # Write the view with the groups replaced, last first so that the spans hold

@@ -21,14 +21,41 @@ set_propagated_clock [all_clocks]
 file mkdir $results/views/work
 write_timing_model -library_name noc_tile_$corner $results/views/work/noc_tile_$corner.lib
 
-# Write the view again with ideal clocks, for the pins that the constraints bound
+# Write the view again with ideal clocks for each group of pins that the constraints bound
 # The model writer drops set_max_delay, so the reset and tile ID pins' setup arcs would take
 # credit for the capturing registers' clock insertion, which the bound leaves out. With ideal
-# clocks the same arcs come out as the data delay plus the check, and each check is read at
-# the mean slew of the registers' clock pins.
+# clocks the same arcs come out as the data delay plus the check. Each group's checks are read
+# at the mean slew of the clock pins of the registers that it reaches, clock by clock: read at
+# the mean of all registers, the chiplet reset's arc into the fabric domain came 7.3 ps short
+# at SS once the tree's leaves aimed at a softer edge.
+foreach pin [all_registers -clock_pins] {
+  set clock_pin([get_full_name [get_cells -of_objects $pin]]) $pin
+}
 set slews [lmap pin [all_registers -clock_pins] {get_property $pin slew_max_rise}]
-set clock_slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
-puts "Register clock pins: [llength $slews], mean rising slew [format %.1f $clock_slew] ps"
+set all_mean [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
 unset_propagated_clock [all_clocks]
-set_clock_transition $clock_slew [all_clocks]
-write_timing_model -library_name noc_tile_$corner $results/views/work/noc_tile_${corner}_ideal.lib
+
+foreach {group ports} {fab_rst_n fab_rst_n cpl_rst_n cpl_rst_n cfg_tile_id cfg_tile_id*} {
+  set sums {}
+  foreach endpoint [get_fanout -from [get_ports $ports] -endpoints_only] {
+    set cell [get_full_name [get_cells -of_objects $endpoint]]
+    if {![info exists clock_pin($cell)]} {
+      continue
+    }
+    set slew [get_property $clock_pin($cell) slew_max_rise]
+    foreach clock [get_property $clock_pin($cell) clocks] {
+      dict lappend sums [get_full_name $clock] $slew
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set slew $all_mean
+    if {[dict exists $sums $name]} {
+      set values [dict get $sums $name]
+      set slew [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set_clock_transition $slew $clock
+    puts [format "View of %s: %s at %.1f ps" $group $name $slew]
+  }
+  write_timing_model -library_name noc_tile_$corner $results/views/work/noc_tile_${corner}_ideal_$group.lib
+}
