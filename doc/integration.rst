@@ -258,6 +258,14 @@ in *Porthcawl-NOC specification*, section Power. Both the peak workload and the
 shift workload are analysed at both levels, by the sign-off runs and by
 ``make ir``, and those results are not part of the hand-off folder.
 
+At SS and the peak workload a tile draws 9.25 mW and the top with its eight tiles
+83.04 mW (runs tile_19 and top_29). With the chains shifting at 200 MHz a
+tile draws 8.47 mW and the top with its tiles 72.51 mW. The chip's supply
+plan should take these at the SS corner of the specification. They come from
+simulated activity without cell delays, so glitch power is left out.
+``make power-report`` breaks each figure down by group, unit and threshold
+voltage (*Porthcawl-NOC specification*, Power at the workload and at shift).
+
 Hand-off views
 ==============
 

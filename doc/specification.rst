@@ -1104,7 +1104,45 @@ power than at TT, so the current and the supply both fall by about a tenth and
 the share stays within 0.01 points of its TT value. Both the peak and the shift
 analyses read the kit's SS Liberty and the SS views of the tile and the PHY, and
 at the top each tile draws the power of its own SS run. The grid's layer
-resistances are the kit's single set and are not scaled to 100 C.
+resistances are the kit's single set, which states no temperature, and sign-off's
+check uses them as given. ``make ir`` also states each drop with the metal at
+100 C. Copper's resistance rises by 0.39% a kelvin (CRC Handbook of Chemistry and
+Physics, resistivity of metals), so taken from 25 C it is 1.29 times the kit's
+value. Every wire and cut scales alike and the cells' currents stay, so each drop
+scales by the same factor.
+
+Power at the workload and at shift
+----------------------------------
+
+The table gives each level's power at SS on the release 1.2 layouts (runs
+tile_19 and top_29). The workload figures are sign-off's power check; the shift
+figures are ``make power-report`` at the shift activity of ``make ir``, every scan
+flop toggling once a 200 MHz shift period with every clock gate open. The top's
+figures include its eight tiles, each at its own run's power, and the PHYs'
+outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload
+     - Shift
+   * - ``noc_tile``
+     - 9.25 mW
+     - 8.47 mW
+   * - ``noc_top`` with the tiles
+     - 83.04 mW
+     - 72.51 mW
+   * - ``noc_top``'s own cells
+     - 8.67 mW
+     - 4.77 mW
+
+The tile's clock network takes 42% of its power at the workload, 3.93 mW: the
+tree 2.02 mW and the registers' clock pins 1.84 mW. 85% of its registers stand
+behind clock gates, and of the 1,698 others most load on most cycles of the
+workload, such as the local port's and the monitor's pipeline registers, which
+load on 79% of them. ``make power-report`` gives the full breakdown by group,
+unit and threshold voltage, and the mean enable of each group of clock gates.
 
 Timing budgets
 ==============

@@ -115,4 +115,4 @@ What the breakdown points at
 - Tile clock network: the ungated registers with enables, and the balancing buffers above them.
 - Top: the SLVT cells (leakage and the SLVT share), the balance's delay cells, and the link
   registers' clock pins.
-- Hold buffers at both levels: 2,064 at the tile and 1,642 at the top, BUFx2 to BUFx4.
+- Hold buffers at both levels: 2,087 at the tile and 1,761 at the top, BUFx2 to BUFx4.

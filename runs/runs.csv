@@ -31,3 +31,20 @@ top_19,top,finish,3.1,,2.1,,,,,PHY chains trimmed again after routing and output
 top_20,top,finish,-1.1,,1.8,,,,,as top_19 without the PHY trim; hold buffers 9.58%; the output hold change taken back
 top_21,top,finish,18.0,,-2.7,,,,,added tap delay cells put beside the chain's last cell; hold -2.7 ps at SS on an AHB input; taken back
 top_22,top,finish,19.3,0.0,1.9,0,0,2346.9,15951,the layout of top_18 with the balance's added delay cells left to the legalizer (two had stood past a row's end); sign-off +14.6 ps setup +1.85 ps hold; flat +1.2 ps SS -0.6 ps FF
+tile_11,tile,finish,30.1,0.0,5.9,,,,,tile_10 with the tree's leaves aimed at 55 ps at SS; sign-off power 9.812 mW (tree 2.31 -> 2.16 mW); setup and hold pass
+tile_12,tile,finish,0.5,0.0,0.2,,,,,power-priced placement and repair with spare slack given to power in every stage; sign-off 9.001 mW but setup -2.35 ps and hold -0.80 ps; dropped
+tile_13,tile,finish,15.3,0.0,4.1,,,6325.2,,tile_11 with hold repair on HB delay cells; hold buffers 2.67 -> 1.95% of cell area (1902 cells); SLVT 1.2%
+tile_14,tile,finish,7.7,0.0,0.5,,,,,as tile_12 with spare slack given to power in the two placement stages alone; sign-off 8.968 mW, setup +5.5 ps, hold -1.4 ps; dropped
+tile_15,tile,finish,24.7,0.0,5.7,,,,,tile_13 with power-priced placement, tree and repair, no slack given; sign-off 9.333 mW, setup +26.6 ps, hold +5.4 ps
+tile_16,tile,finish,-186.4,-64379.0,5.7,,,,,first threshold-voltage recovery stage: it timed without wires (extraction not brought to the timer); failed
+tile_17,tile,finish,2.2,0.0,5.7,,,,,recovery on extracted wires with the merged views constraints and both corners in one mode; read mesh inputs 28 ps better than the finish reports; with slack given in global placement -7.6 ps
+tile_18,tile,finish,17.2,0.0,5.7,,,,,recovery with each mode read once a corner as sign-off does; sign-off 9.255 mW, setup +15.4 ps, hold +5.4 ps; SLVT 43 cells; the same flow with slack given in global placement left setup 8.0 and hold 0.8 ps and was dropped
+top_23,top,recover,4.2,,2.0,,,,,HB hold repair and the first recovery stage; the recovery checked outputs alone and a swapped register's setup time took 15 ps (func SS 4.3 ps at u_control/read_select[0]); failed
+top_24,top,finish,17.7,,1.3,0,0,2211.0,14735,recovery checking every data pin; sign-off own cells 8.403 mW (from 9.675), leakage 0.101 mW, setup +18.1 ps, hold +2.4 ps; hold buffers 1.95%; SLVT 1.8%
+top_25,top,finish,20.0,,2.4,,,2167.4,14656,top_24 with output hold budgets counted from the reference's early arrival and the output setup tie rule; hold buffers 724 (2.29%) against 616
+tile_19,tile,finish,17.2,0.0,5.7,0,0,6310.9,31165,release 1.2 layout: tile_18's flow at 8 threads; SIGNOFF PASS with setup +15.4 ps and hold +5.4 ps; 9.255 mW; hold buffers 1.83%; SLVT 0.1%; its views' bounded pins read at their registers' slews
+top_26,top,finish,5.2,,2.1,0,0,,,first top on tile_19: the recovery's own reading left scan_out[84] at 1.6 ps (the ECO's delay cells on the scan outputs once routed)
+top_27,top,finish,16.4,,2.1,0,0,,,top_26 with cells on short paths stepped to a faster flavor (33 cells); sign-off's electrical check failed on two HB edges of 328 ps at SS (limit 320); a slew repair added to the ECO did not see them and was taken back
+top_28,top,finish,16.4,,2.1,0,0,,,top_27 with the drivers of slow edges stepped to a faster flavor (2 cells); whole run stopped when the tile's views changed
+top_29,top,finish,13.2,0.0,2.4,0,0,2300.3,15540,release 1.2 layout on the tile's new views; SIGNOFF OPEN (macros) with setup +13.2 ps and hold +2.3 ps; 83.04 mW with the tiles; own leakage 0.142 mW; hold buffers 4.76% (1423 cells); SLVT 2.9%; 202 cells to a faster flavor on short paths and 6 slow edges
+top_30,top,finish,,,,,,,,top_26's flow with output hold budgets counted from the reference's early arrival; 1039 hold cells against 973

@@ -7,19 +7,19 @@ noc_tile,bench_local_stream_request_pct,100
 noc_tile,bench_mesh_hop_cycles,2
 noc_tile,bench_vc_stream_pct,100
 noc_tile,bench_workload_mesh_flits_per_cycle,1.89
-noc_tile,cell_area_um2,6395.37
+noc_tile,cell_area_um2,6310.89
 noc_tile,core_area_um2,13858
 noc_tile,die_area_um2,14113.4
 noc_tile,excepted_endpoints,2084
 noc_tile,exceptions,16
-noc_tile,hold_slack_ns,0.003177
+noc_tile,hold_slack_ns,0.005379
 noc_tile,max_delays_ns,0.833
 noc_tile,period_ns,0.833
-noc_tile,power_mw,9.87196
-noc_tile,setup_slack_ns,0.018886
+noc_tile,power_mw,9.25455
+noc_tile,setup_slack_ns,0.015413
 noc_tile,synth_cells,24997
 noc_tile,timed_endpoints,47382
-noc_tile,wire_length_um,213318
+noc_tile,wire_length_um,215885
 noc_top,bench_cycles,1801
 noc_top,bench_egress_pct,64.2
 noc_top,bench_fabric_flits_per_cycle,4.27
@@ -28,16 +28,16 @@ noc_top,bench_load_end_ns,1781
 noc_top,bench_load_start_ns,281
 noc_top,bench_request_stream_pct,99.8
 noc_top,bench_response_stream_pct,100
-noc_top,cell_area_um2,2346.87
+noc_top,cell_area_um2,2300.32
 noc_top,core_area_um2,152771
 noc_top,die_area_um2,154612
 noc_top,excepted_endpoints,2328
 noc_top,exceptions,15
-noc_top,hold_slack_ns,0.001851
+noc_top,hold_slack_ns,0.002273
 noc_top,max_delays_ns,0.833
 noc_top,period_ns,0.833
-noc_top,power_mw,88.6507
-noc_top,setup_slack_ns,0.014634
-noc_top,synth_cells,6402
+noc_top,power_mw,83.041
+noc_top,setup_slack_ns,0.013194
+noc_top,synth_cells,6539
 noc_top,timed_endpoints,20424
-noc_top,wire_length_um,760391
+noc_top,wire_length_um,736594
