@@ -43,15 +43,16 @@ routed again. Three faults were found on the way:
   (``-for_timing``), and finished at -186 ps.
 - top_23 checked only a cell's outputs. A register swapped from SLVT to RVT took 15 ps more setup
   time (``u_control/read_select[0]``, 19.6 to 4.3 ps). Every data pin now counts.
-- tile_17 read the merged views constraints with both corners in one mode. Mesh inputs read
-  28 ps better there than in the finish stage's one-corner sessions, and the swaps took them to
-  -7.6 ps. The stage now reads each mode once a corner, as the top's ECO does.
+- tile_17 read the merged views constraints with both corners in one mode. Mesh inputs read up
+  to 28 ps better there than in the finish stage's one-corner sessions, and the swaps took them
+  to +2.2 ps (-7.6 ps beside spare slack given in global placement). The stage now reads each
+  mode once a corner, as the top's ECO does.
 
 On the final layouts the tile's recovery swapped 336 cells to LVT and 1,570 to RVT, and the top's
 4,667 and 4,793. SLVT fell to 43 cells (0.1%) at the tile and 452 (2.9%) at the top, where the
-steps below gave some cells back. At the top
-the swaps took the port and repair buffers' internal power with them: the top's own cells went
-from 9.675 to 8.403 mW on trial top_24, and its leakage from 0.594 to 0.101 mW.
+steps below gave some cells back. At the top the swaps took the port and repair buffers' internal
+power with them: the top's own cells with the PHYs' outputs went from 9.675 to 8.403 mW on trial
+top_24, and its leakage from 0.594 to 0.101 mW.
 
 Short paths and slow edges after the top's ECO (top_26 to top_29). The ECO repairs on the
 extraction from before its own routes. Routed, its delay cells on the scan outputs' shift-hold

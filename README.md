@@ -6,7 +6,7 @@ Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interp
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed databases of layout runs tile_19 and top_29 (the flow of release 1.2) and scaled down with ImageMagick.
+The pictures are drawn by flow/picture.tcl from the routed databases of layout runs tile_19 and top_29 (the flow of commit 3c22ad1) and scaled down with ImageMagick.
 
 ## Status
 
@@ -16,11 +16,11 @@ The pictures are drawn by flow/picture.tcl from the routed databases of layout r
 - `signoff run signoff/noc_top.toml --record` gave **SIGNOFF OPEN** (27 checks passed). The one open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. That item stays in signoff/pending with a reason that starts `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for it and passes. Its lines are in runs/signoff/noc_top.txt.
 - Both runs wrote their figures to runs/signoff.csv.
 
-A `make signoff` from a clean checkout of release 1.2 is recorded by the commit that declares the release.
+One `make signoff` from a clean checkout of commit 3c22ad1, with build/ empty, ran for 71 minutes at 8 threads while CI and the release runs shared the machine. It rebuilt both levels to the same layouts (their DEFs equal byte for byte) and gave SIGNOFF PASS at `noc_tile` (28 checks, the record of runs/signoff.csv among them) and SIGNOFF OPEN at `noc_top` (28 checks passed, macros open as above), and every own check passed. `signoff run --release` on the layouts of runs tile_19 and top_29 gave SIGNOFF PASS at `noc_tile` and **SIGNOFF FAIL** at `noc_top`, where the release bars turn the open macros item into a failure. The verdicts are in runs/signoff/release.txt. CI (`.ci/run`) passed from a fresh clone of commit 3c22ad1 with an empty HOME in 35 minutes, beside the clean run.
 
 ### Release 1.2
 
-**Release 1.2** is the commit that the clean run above builds. The tile is signed off in it. The top is **not signed off**: its layout passes every check of `signoff` but the macros check, and signoff/pending keeps that item. signoff/pending also lists two misses of the project's own: `handoff_views` (the read-back of the top's hand-off views, within 3.97 ps against a 3 ps floor) and `power_goal` (the top with its tiles 6.3% under release 1.1's power, against a goal of 10%).
+**Release 1.2 is commit 3c22ad1**, the commit that the clean run built; the commits after it change documents and records only. The tile is signed off in it. The top is **not signed off**: its layout passes every check of `signoff` but the macros check, and signoff/pending keeps that item. signoff/pending also lists two misses of the project's own: `handoff_views` (the read-back of the top's hand-off views, within 3.97 ps against a 3 ps floor) and `power_goal` (the top with its tiles 6.3% under release 1.1's power, against a goal of 10%).
 
 Release 1.2 recovers power and the top's threshold-voltage and hold-buffer headroom. Each change answers an item of the power breakdown of release 1.1 (runs/power_01_breakdown.rst), and runs/power_02_recovery.rst records each one's trials and gain:
 
@@ -44,6 +44,7 @@ Release 1.2 recovers power and the top's threshold-voltage and hold-buffer headr
 | setup, hold at sign-off, tile | +18.9 ps, +3.2 ps | +15.4 ps, +5.4 ps | whole runs |
 | setup, hold at sign-off, top | +14.6 ps, +1.85 ps | +13.2 ps, +2.3 ps | whole runs |
 | flat timing of the top, setup, hold | +22.4 ps, +2.1 ps | +14.7 ps, +2.5 ps | `make flat-timing` |
+| top's own registers against the die's mean `fab_clk` (flat) | +1.2 ps SS, -0.6 ps FF | +1.1 ps SS, -3.6 ps FF | `make clock-report` |
 | static IR at the workload, tile; top | 0.24%, 0.27%; 1.12%, 1.12% | 0.28%, 0.27%; 1.36%, 1.41% | whole runs |
 | both levels at 1.25 times the workload (limit 3%) | 1.70%, 1.73% | 2.05%, 2.10% (2.64%, 2.71% with the metal at 100 C) | sums of the rows above |
 
