@@ -1,6 +1,9 @@
 # Router tile, functional mode
 
-set fab_period 833
+# Fabric period in ps: 833 for the specification's 1.2 GHz part, or the speed grade's where the
+# run sets FAB_PERIOD_PS (750 for the 1,333 MHz part). Every fab_clk budget and bound below
+# counts from this one variable.
+set fab_period [expr {[info exists ::env(FAB_PERIOD_PS)] ? $::env(FAB_PERIOD_PS) : 833}]
 set cpl_period 1000
 
 # Clocks

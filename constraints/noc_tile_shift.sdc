@@ -1,7 +1,10 @@
 # Router tile, scan shift mode
 
 set shift_period 5000
-set fab_period 833
+# Fabric period in ps: 833 for the specification's 1.2 GHz part, or the speed grade's where the
+# run sets FAB_PERIOD_PS (750 for the 1,333 MHz part). Every fab_clk budget and bound below
+# counts from this one variable.
+set fab_period [expr {[info exists ::env(FAB_PERIOD_PS)] ? $::env(FAB_PERIOD_PS) : 833}]
 
 # Clocks
 create_clock -name shift_clk0 -period $shift_period -waveform {0 2500} [get_ports shift_clk0]

@@ -76,11 +76,8 @@ clock-report: $(FLAT_INPUTS)
 FLAT_BAD := $(FLAT_BUILD)/bad
 flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BAD)
-	@sed 's/^set fab_period 833$$/set fab_period 300/' constraints/noc_top_func.sdc > $(FLAT_BAD)/noc_top_func_300ps.sdc
-	@grep -q '^set fab_period 300$$' $(FLAT_BAD)/noc_top_func_300ps.sdc || \
-	  { echo "flat-timing-bad: no period line to cut in the SDC"; exit 1; }
 	@echo "flat-timing-bad: fab_clk at 0.3 ns"
-	@if $(call flat_session,scripts/flat_timing.tcl,top,func,SS,$(FLAT_BAD)/short_period,FLAT_SDC=$(abspath $(FLAT_BAD))/noc_top_func_300ps.sdc); then \
+	@if $(call flat_session,scripts/flat_timing.tcl,top,func,SS,$(FLAT_BAD)/short_period,FAB_PERIOD_PS=300); then \
 	  echo "flat-timing-bad: the short period passed"; exit 1; fi
 	@grep -q '^FLAT FAIL.*setup misses' $(FLAT_BAD)/short_period/verdict.txt || \
 	  { echo "flat-timing-bad: the short period failed without a setup miss"; exit 1; }
