@@ -23,6 +23,11 @@ PHY_LEF := views/d2d_phy.lef
 PHY_LIB_SLOW := views/d2d_phy_ss.lib
 PHY_LIB_FAST := views/d2d_phy_ff.lib
 
+# Synthesis and layout close the speed grade's fabric period, the shorter of the two that
+# sign-off judges; the same layouts are signed off at the specification's 833 ps as well.
+LAYOUT_FAB_PERIOD_PS := 750
+LAYOUT_PERIOD_FILE := $(BUILD)/layout_period.txt
+
 TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route recover finish
 TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route balance eco recover finish
 
@@ -44,9 +49,16 @@ define input_sums
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# The layout period as a file, rewritten only when it changes, so that a new period reruns
+# synthesis and every stage behind it
+$(LAYOUT_PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo $(LAYOUT_FAB_PERIOD_PS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
-$(TILE_BUILD)/sums/synth.sum: FORCE
-	$(call input_sums,$(RTL_FILES) $(TILE_SYNTH_SDC) tools/synth.tcl tools/tools.mk)
+$(TILE_BUILD)/sums/synth.sum: FORCE $(LAYOUT_PERIOD_FILE)
+	$(call input_sums,$(RTL_FILES) $(TILE_SYNTH_SDC) tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_FILE))
 
 $(TILE_BUILD)/synth/noc_tile.v: $(TILE_BUILD)/sums/synth.sum
 	@echo "Synthesizing noc_tile"
@@ -54,8 +66,8 @@ $(TILE_BUILD)/synth/noc_tile.v: $(TILE_BUILD)/sums/synth.sum
 
 TOP_MACRO_LIBS := $(TILE_BUILD)/views/noc_tile_slow.lib $(PHY_LIB_SLOW)
 
-$(TOP_BUILD)/sums/synth.sum: FORCE $(TOP_MACRO_LIBS)
-	$(call input_sums,$(RTL_FILES) $(TOP_SYNTH_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
+$(TOP_BUILD)/sums/synth.sum: FORCE $(TOP_MACRO_LIBS) $(LAYOUT_PERIOD_FILE)
+	$(call input_sums,$(RTL_FILES) $(TOP_SYNTH_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_FILE))
 
 $(TOP_BUILD)/synth/noc_top.v: $(TOP_BUILD)/sums/synth.sum
 	@echo "Synthesizing noc_top"
@@ -104,6 +116,8 @@ $(TOP_BUILD)/%.odb: export TILE_RESULTS := $(abspath $(TILE_BUILD))
 $(TOP_BUILD)/%.odb: export PHY_LEF := $(abspath $(PHY_LEF))
 $(TOP_BUILD)/%.odb: export PHY_LIB_SLOW := $(abspath $(PHY_LIB_SLOW))
 $(TOP_BUILD)/%.odb: export PHY_LIB_FAST := $(abspath $(PHY_LIB_FAST))
+$(TOP_BUILD)/%.odb: export EXTRACT_TOOL = $(OPENROAD)
+$(TOP_BUILD)/%.odb: export MACRO_LEFS := $(abspath $(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF))
 
 # Chain the stages of a level: level, stages, first input, inputs of every stage
 layout_chain = $(eval $(call layout_stage,$(1),$(firstword $(2)),$(3) $(4)))$(if $(word 2,$(2)),$(call layout_chain,$(1),$(wordlist 2,99,$(2)),$(BUILD)/$(1)/$(firstword $(2)).odb,$(4)))
