@@ -14,7 +14,7 @@ export EDA_NO_STAMP := 1
 # modules that keep their borders
 define run_synthesis
 mkdir -p $(2)
-SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=/opt/signoff \
+FAB_PERIOD_PS=$(LAYOUT_FAB_PERIOD_PS) SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=/opt/signoff \
 SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_KEEP="$(7)" \
 $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 endef
@@ -24,7 +24,7 @@ export LAYOUT_TOOL_TOP := $(CURDIR)/tools/layout_top.tcl
 
 # One layout stage: script, log
 define run_layout
-$(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
+FAB_PERIOD_PS=$(LAYOUT_FAB_PERIOD_PS) $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
 endef
 
 # Power pricing of the tile's layout, and the dump of the tile's ports that it plays
