@@ -63,6 +63,32 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
 report_wns -digits 1 > $reports/place_wns.rpt
 report_tns -digits 1 >> $reports/place_wns.rpt
 report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+
+# Report the allocation loop's worst path at the slow corner
+# The loop runs from the buffer heads through VC and switch allocation and the crossbar to the
+# output registers, with the credit update: every path between the router's registers but the
+# buffers' write side.
+set loop_worst ""
+foreach path_end [find_timing_paths -path_delay max -corner slow -from [all_registers] -to [all_registers] \
+                     -group_path_count 40000 -endpoint_path_count 1] {
+  set startpoint [get_full_name [$path_end startpoint]]
+  set endpoint [get_full_name [$path_end endpoint]]
+  if {[string match "u_router/*" $startpoint] && [string match "u_router/*" $endpoint]
+      && ![regexp {entry_(data|type|route)} $endpoint]} {
+    set loop_worst $path_end
+    break
+  }
+}
+set report [open $reports/place_allocation_loop.rpt w]
+if {$loop_worst eq ""} {
+  puts $report "allocation_loop_ps none"
+} else {
+  puts $report "allocation_loop_ps [format %.1f [expr {[$loop_worst slack] * 1e12}]]"
+  puts $report "arrival_ps [format %.1f [expr {[$loop_worst data_arrival_time] * 1e12}]]"
+  puts $report "startpoint [get_full_name [$loop_worst startpoint]]"
+  puts $report "endpoint [get_full_name [$loop_worst endpoint]]"
+}
+close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 
 # Route globally to measure congestion
