@@ -29,8 +29,9 @@ signoff-top: signoff-noc_top
 # The project's own scripts on the final layouts
 own-checks:
 	@status=0; \
-	for target in checks check-floorplan check-macros check-tile-views flat-timing clock-report ir \
-	              power-report power-report-bad flat-timing-1333 clock-report-1333 power-report-1333 policy-gate \
+	for target in checks check-floorplan check-macros check-tile-views flat-timing clock-report \
+	              power-report power-report-bad ir flat-timing-1333 clock-report-1333 power-report-1333 \
+	              policy-gate \
 	              xprop scan-sim-tile scan-sim-top equiv-tile equiv-top; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) $$target || { echo "own-checks: $$target FAILED"; status=1; }; \

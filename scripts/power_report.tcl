@@ -12,35 +12,18 @@ set platform $::env(PLATFORM_DIR)
 set report_label "POWER FAIL $level $activity"
 file mkdir $out
 
-# Sign-off's layout, parasitics, port loads and cell groups
-set odb $signoff/layout/final.odb
-set spef $signoff/parasitics/$corner.spef
-set ports_sdc $signoff/power/ports.sdc
+# Sign-off's cell groups and activity
 set groups_log $signoff/power/clocks.log
-foreach path [list $odb $spef $ports_sdc $groups_log] {
-  need_file $path
-}
+need_file $groups_log
 if {$activity eq "workload"} {
   need_file $::env(POWER_ANNOTATE)
 } elseif {$activity ne "shift"} {
   report_fail "activity must be workload or shift"
 }
 
-# Kit Liberty of the corner, and the blocks' views that sign-off's power check reads
-set libs [kit_liberty $platform $corner]
-set libs [concat $libs [lsort [glob -nocomplain $signoff/power/macro*.lib]]]
-suppress_message STA 1212
-foreach lib $libs {
-  need_file $lib
-  read_liberty $lib
-}
-read_db $odb
+# Sign-off's layout, parasitics and port loads
+read_signoff_run $platform $signoff $corner
 set block [ord::get_db_block]
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $ports_sdc
 
 # Activity
 if {$activity eq "workload"} {

@@ -33,3 +33,32 @@ proc kit_liberty {platform corner} {
   }
   return $libs
 }
+
+# Read a level as sign-off's power check does
+# The routed database, the parasitics of the corner and the port loads and driving cells are
+# sign-off's own. Returns the Liberty files read.
+proc read_signoff_run {platform signoff corner} {
+  set odb $signoff/layout/final.odb
+  set spef $signoff/parasitics/$corner.spef
+  set ports_sdc $signoff/power/ports.sdc
+  foreach path [list $odb $spef $ports_sdc] {
+    need_file $path
+  }
+
+  # Read the kit's Liberty of the corner and the blocks' views that the power check reads
+  set libs [concat [kit_liberty $platform $corner] [lsort [glob -nocomplain $signoff/power/macro*.lib]]]
+  suppress_message STA 1212
+  foreach lib $libs {
+    need_file $lib
+    read_liberty $lib
+  }
+  read_db $odb
+
+  # Read the parasitics, then the port settings in ns and pF
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+  set_cmd_units -time ns -capacitance pF -resistance kOhm
+  uplevel #0 [list source $ports_sdc]
+  return $libs
+}

@@ -4,8 +4,8 @@
 # Every IR_ variable must be set, empty where it does not apply.
 source [file join [file dirname [info script]] report_settings.tcl]
 set report_label "IR FAIL"
-require_settings {IR_LEVEL IR_DEF IR_SPEF IR_MACRO_LEFS IR_MACRO_LIBS IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT
-                  IR_CORNER IR_VOLTS}
+require_settings {IR_LEVEL IR_SIGNOFF IR_POWER_REPORT IR_BLOCK_POWER IR_SOURCES IR_SHARE_PCT IR_OUT IR_CORNER
+                  IR_VOLTS}
 set platform $::env(PLATFORM_DIR)
 set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
@@ -36,30 +36,14 @@ if {$::env(IR_BLOCK_POWER) ne ""} {
   }
 }
 
-# Read the routed layout
-puts "shift_ir: $level from $::env(IR_DEF) at $corner, [format %.2f $supply_volts] V"
-need_file $::env(IR_DEF)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach lef $::env(IR_MACRO_LEFS) {
-  need_file $lef
-  read_lef $lef
-}
-read_def $::env(IR_DEF)
+# Read sign-off's routed layout, parasitics and port loads
+puts "shift_ir: $level from $::env(IR_SIGNOFF) at $corner, [format %.2f $supply_volts] V"
+set libs [read_signoff_run $platform $::env(IR_SIGNOFF) $corner]
 set block [ord::get_db_block]
-
-# Read the kit's and the blocks' Liberty of the corner
-set kit_libs [kit_liberty $platform $corner]
-foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
-  need_file $lib
-  read_liberty $lib
-}
 
 # Check that every plain Liberty file states the supply of this run
 # The kit's compressed files share the supply of its plain SEQ files of the same corner.
-foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
+foreach lib $libs {
   if {[file extension $lib] eq ".gz"} {
     continue
   }
@@ -74,51 +58,9 @@ foreach lib [concat $kit_libs $::env(IR_MACRO_LIBS)] {
   }
 }
 
-# Load each net with its extracted wire capacitance
-# read_spef can't bind this layout's flat names, which hold the hierarchy divider, to the
-# database read from DEF, so the total capacitance of every D_NET is set on its net instead.
-# The SPEF carries no pin capacitance, so each total is wire alone.
-set spef_file $::env(IR_SPEF)
-need_file $spef_file
-foreach net [get_nets *] {
-  set net_by_name([string map {\\ {}} [get_full_name $net]]) $net
-}
-set spef [open $spef_file]
-set name_map [dict create]
-set cap_scale ""
-set annotated 0
-set wire_cap 0.0
-while {[gets $spef line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-    set unit_farads [dict get {FF 1e-15 PF 1e-12 NF 1e-9} [string toupper $unit]]
-    set cap_scale [sta::capacitance_sta_ui [expr {$value * $unit_farads}]]
-  } elseif {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
-    dict set name_map $index $name
-  } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> name total]} {
-    if {[regexp {^\*(\d+)$} $name -> index]} {
-      set name [dict get $name_map $index]
-    }
-    set name [string map {\\ {}} $name]
-    if {![info exists net_by_name($name)]} {
-      close $spef
-      report_fail "SPEF net $name is not in the layout"
-    }
-    if {$cap_scale eq ""} {
-      close $spef
-      report_fail "$spef_file has no *C_UNIT before its first net"
-    }
-    set_load [expr {$total * $cap_scale}] $net_by_name($name)
-    set wire_cap [expr {$wire_cap + $total * $cap_scale}]
-    incr annotated
-  }
-}
-close $spef
-if {$annotated == 0} {
-  report_fail "$spef_file holds no D_NET"
-}
-puts "shift_ir: $annotated of [array size net_by_name] nets loaded, [format %.1f [expr {[sta::capacitance_ui_sta $wire_cap] * 1e12}]] pF of wire"
-
 # Run the shift phases with every clock gate open
+# The shift settings are in the libraries' units.
+set_cmd_units -time ps -capacitance fF
 source [file join [file dirname [info script]] shift_activity.tcl]
 
 # Add the hardened blocks' own shift power
@@ -149,6 +91,64 @@ close $report
 if {$total_mw eq ""} {
   report_fail "no total in $out/power.rpt"
 }
+set level_mw $total_mw
+if {$block_mw > 0.0} {
+  set level_mw [expr {$total_mw + $blocks * $block_mw}]
+}
+puts "shift_ir: cell power [format %.3f $total_mw] mW at $corner"
+
+# Read the power report's figures of the same activity
+set summary_file $::env(IR_POWER_REPORT)
+need_file $summary_file
+set report [open $summary_file]
+set summary_lines [split [read $report] "\n"]
+close $report
+set reported [dict create]
+foreach line $summary_lines {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {![regexp {^(\w+) (\S+)$} $line -> key value]} {
+    report_fail "unreadable line in $summary_file: $line"
+  }
+  dict set reported $key $value
+}
+foreach {key expected} [list level $level design [$block getName] activity shift corner $corner] {
+  if {![dict exists $reported $key]} {
+    report_fail "$summary_file has no $key line"
+  }
+  if {[dict get $reported $key] ne $expected} {
+    report_fail "$summary_file is for $key [dict get $reported $key], this run is for $expected"
+  }
+}
+
+# Compare with the power report, at most 1% apart
+# The report's total takes each tile at the tile's own report, so the own cells are compared too.
+set comparisons [list "power at shift" $level_mw total_mw]
+if {$block_mw > 0.0} {
+  lappend comparisons "power of own cells" $total_mw cells_mw
+}
+set power_failed 0
+foreach {label here key} $comparisons {
+  if {![dict exists $reported $key] || ![string is double -strict [dict get $reported $key]] ||
+      [dict get $reported $key] <= 0.0} {
+    report_fail "$summary_file has no $key figure"
+  }
+  set there [dict get $reported $key]
+  set apart [expr {100.0 * abs($here - $there) / $there}]
+  set figures [format "%s %.3f mW here and %.3f mW in %s, %.2f%% apart" $label $here $there $summary_file $apart]
+  if {$apart > 1.0} {
+    puts "$report_label: $figures, more than 1%"
+    set power_failed 1
+  } else {
+    puts "shift_ir: $figures"
+  }
+}
+if {$power_failed} {
+  exit 1
+}
+
+# Write the level's power for the level above
 if {$level ne "top"} {
   set summary [open $out/power.txt w]
   puts $summary "design [$block getName]"
@@ -156,7 +156,6 @@ if {$level ne "top"} {
   puts $summary "power_mw $total_mw"
   close $summary
 }
-puts "shift_ir: cell power [format %.3f $total_mw] mW at $corner"
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 source $platform/setRC.tcl
