@@ -286,9 +286,11 @@ proc open_modes {odb {spef ""} {func_sdc ""} {shift_sdc ""}} {
   set_mode func_slow
 }
 
-# Report the worst setup and hold slack of each mode and corner
+# Report the worst setup and hold slack of each mode and corner, and return the worst of all
 proc report_scenes {file} {
   set report [open $file w]
+  set worst_setup ""
+  set worst_hold ""
   foreach scene {func_slow func_fast shift_slow shift_fast} {
     foreach {side kind} {max setup min hold} {
       set worst ""
@@ -303,9 +305,14 @@ proc report_scenes {file} {
         error "report_scenes: no $kind path in $scene"
       }
       puts $report [format "%-11s %-6s %8.1f  %s" $scene $kind $worst $endpoint]
+      set overall worst_$kind
+      if {[set $overall] eq "" || $worst < [set $overall]} {
+        set $overall $worst
+      }
     }
   }
   close $report
+  return [list $worst_setup $worst_hold]
 }
 
 # Cells that keep their threshold voltage
@@ -322,6 +329,13 @@ proc keeps_flavor {inst} {
     }
   }
   return 0
+}
+
+# Map database cells to the timer's
+proc map_timer_cells {} {
+  foreach cell [sta::network_leaf_instances] {
+    set ::timer_cell([[sta::sta_to_db_inst $cell] getName]) $cell
+  }
 }
 
 # Worst setup and hold slack through a cell's pins, over every scene
@@ -377,9 +391,7 @@ proc recover_flavor {from to setup_margin hold_margin} {
 
 # Swap cells from SLVT to LVT and from LVT to RVT wherever the margins hold
 proc recover_flavors {setup_margin hold_margin} {
-  foreach cell [sta::network_leaf_instances] {
-    set ::timer_cell([[sta::sta_to_db_inst $cell] getName]) $cell
-  }
+  map_timer_cells
   recover_flavor SL L $setup_margin $hold_margin
   recover_flavor L R $setup_margin $hold_margin
 
@@ -390,6 +402,94 @@ proc recover_flavors {setup_margin hold_margin} {
     }
   }
   puts "Recovery: flavors after it $counts"
+}
+
+# Step cells on paths under the setup margin down one flavor
+# Cells go RVT to LVT and LVT to SLVT where hold keeps its margin, until each path meets the
+# setup margin or has no cell left to swap.
+proc faster_flavor {name} {
+  foreach {from to} {R L L SL} {
+    if {[string match *_ASAP7_75t_$from $name]} {
+      return [regsub "_$from\$" $name "_$to"]
+    }
+  }
+  return ""
+}
+
+proc restore_short_paths {setup_margin hold_margin} {
+  map_timer_cells
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst in {"" NULL}} {
+          continue
+        }
+        if {![keeps_flavor $inst]} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    set round_swaps 0
+    foreach inst [dict values $cells] {
+      set target [faster_flavor [[$inst getMaster] getName]]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+        continue
+      }
+      set before [cell_slack $inst max]
+      set original [$inst getMaster]
+      $inst swapMaster [$db findMaster $target]
+      if {[cell_slack $inst max] <= $before || [cell_slack $inst min] < $hold_margin} {
+        $inst swapMaster $original
+      } else {
+        incr round_swaps
+      }
+    }
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  puts "Recovery: $swapped cells on short paths took a faster flavor"
+}
+
+# Step the drivers of edges over their limit down one flavor
+# A repair on the wires from before the last routes does not see such edges.
+proc restore_slews {hold_margin} {
+  map_timer_cells
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < 2} {incr round} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {all pin} [regexp -all -inline -line {^(\S+)/\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+      set inst [$block findInst $pin]
+      if {$inst ne "NULL" && ![keeps_flavor $inst]} {
+        dict set drivers $pin $inst
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    foreach inst [dict values $drivers] {
+      set target [faster_flavor [[$inst getMaster] getName]]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+        continue
+      }
+      set original [$inst getMaster]
+      $inst swapMaster [$db findMaster $target]
+      if {[cell_slack $inst min] < $hold_margin} {
+        $inst swapMaster $original
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "Recovery: $swapped drivers of slow edges took a faster flavor"
 }
 
 # Extract the tile's routed wires
@@ -417,19 +517,30 @@ proc save_stage {name} {
 }
 
 # Find the clock muxes from the clock ports
-# Each mux is an AO22 whose clk0 input is the port; its clk1 input leads back, through any
-# buffers, to the port of its shift phase.
+# Each mux is an AO22 whose clk0 input the port reaches, through any buffers and delay cells
+# that the tree puts ahead of the muxes; its clk1 input leads back, through any buffers, to the
+# port of its shift phase.
 proc clock_muxes {port} {
   set muxes {}
-  foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
-      set select_inverter [[[$inst findITerm A2] getNet] getFirstDriverInst]
-      set net [[$inst findITerm B1] getNet]
-      while {[llength [$net getBTerms]] == 0} {
-        set net [[[$net getFirstDriverInst] findITerm A] getNet]
+  set nets [list [[ord::get_db_block] findNet $port]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-      lappend muxes [list $inst $select_inverter [[lindex [$net getBTerms] 0] getName]]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match AO22* $master] && [[$iterm getMTerm] getName] eq "A1"} {
+        set select_inverter [[[$inst findITerm A2] getNet] getFirstDriverInst]
+        set net_back [[$inst findITerm B1] getNet]
+        while {[llength [$net_back getBTerms]] == 0} {
+          set net_back [[[$net_back getFirstDriverInst] findITerm A] getNet]
+        }
+        lappend muxes [list $inst $select_inverter [[lindex [$net_back getBTerms] 0] getName]]
+      } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
   return $muxes

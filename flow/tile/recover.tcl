@@ -8,9 +8,15 @@ source $::env(FLOW_DIR)/settings.tcl
 set constraints [file dirname $::env(SDC_FILE)]
 open_modes $results/route.odb "" $constraints/noc_tile_func.sdc $constraints/noc_tile_shift.sdc
 
-# Slack that every swap must leave
+# Give paths that routing left short a faster flavor
+# The route stage repairs on global routes, and at the speed grade a scan input's functional
+# setup came out 7.1 ps short once extracted.
+restore_short_paths 20 5
+
+# Give back the flavor that paths do not need
 # The route stage repairs setup to 20 ps and hold to 5 ps.
 recover_flavors 20 5
+restore_slews 5
 
 save_stage recover
 report_scenes $reports/recover_after.rpt

@@ -417,7 +417,13 @@ foreach port {shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
   set_propagated_clock [get_clocks measure_$port]
 }
 estimate_parasitics -placement
-foreach mux [clock_muxes fab_clk] {
+# The muxes stand behind the shared delay cells by now. Found on the port's own net alone, one
+# shared cell left the step with no mux, and the shift clocks 15 to 30 ps off at FF.
+set group_muxes [clock_muxes fab_clk]
+if {[llength $group_muxes] != 4} {
+  error "shift clock levelling: [llength $group_muxes] group muxes found behind fab_clk, 4 expected"
+}
+foreach mux $group_muxes {
   lassign $mux mux_inst select_inverter shift_clock
   set group [string index $shift_clock end]
   set root [$block findInst ${shift_clock}_root]

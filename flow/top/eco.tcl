@@ -6,31 +6,54 @@ open_modes $results/balance.odb $results/balance.spef
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_scenes $reports/eco_before.rpt
 
-# Repair slew, setup and hold in both modes, legalize and route the changes
-# Buffers are kept, so that each port keeps the buffer that sign-off asks for. The case
-# analysis on scan_en and test_mode is lifted around the slew repair, which it would hide
-# their nets from.
 # Price area low against slack
 # The top's rows are mostly empty, and at the default price setup repair stopped short of
 # the port paths' last 12 ps with 1,380% of the cells' area free.
 set_opt_config -area_per_period 20
-set locations [note_locations]
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 20 -skip_buffer_removal
-repair_hold -hold_margin 2
 
-# Repair setup again behind the hold buffers, then hold
-# The scan outputs' shift-mode hold is padded on the same wires that limit their functional
-# setup, and one round left a south-row tile's scan output at +0.1 ps at SS.
-repair_timing -setup -setup_margin 20 -skip_buffer_removal
-repair_hold -hold_margin 2
-adopt_channel_cells
-detailed_placement
-route_changes $locations $reports/eco_drc.rpt
+# Extract a round's layout as sign-off does and time it on those wires
+# On the same routed top the router's own extraction read setup 9 ps and hold 5 ps worse than
+# the open extractor that sign-off runs, so each round is judged on the latter.
+proc extract_round {name} {
+  global results
+  save_stage $name
+  exec env DEF_FILE=$results/$name.def SPEF_FILE=$results/$name.spef \
+    $::env(EXTRACT_TOOL) -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $results/logs/extract_$name.log
+  read_spef $results/$name.spef
+}
+
+# Repair, route the changes and extract, until the extracted layout holds its floors
+# Buffers are kept, so that each port keeps the buffer that sign-off asks for. The case
+# analysis on scan_en and test_mode is lifted around the slew repair, which it would hide
+# their nets from. Setup is repaired again behind the hold buffers, since the scan outputs'
+# shift-mode hold is padded on the same wires that limit their functional setup. Hold repair
+# keeps the setup floor: at 750 ps it put three buffers behind the AHB address decode and left
+# that path at 3.4 ps. Repair aims at the margins and a round stops the loop once the extracted
+# layout holds the floors, since a third round on rerouted wires took setup from 11.6 to 3.5 ps.
+set setup_margin 20
+set hold_margin 2
+set setup_floor 10
+set hold_floor 2
+for {set round 1} {$round <= 3} {incr round} {
+  set locations [note_locations]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_floor
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_floor
+  adopt_channel_cells
+  detailed_placement
+  route_changes $locations $reports/eco_drc.rpt
+  extract_round eco_round_$round
+  lassign [report_scenes $reports/eco_round_$round.rpt] setup hold
+  puts [format "ECO: round %d, extracted setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= $setup_floor && $hold >= $hold_floor} {
+    break
+  }
+}
 
 save_stage eco
-extract_parasitics -ext_model_file $rc_rules -for_timing
 report_scenes $reports/eco_after.rpt

@@ -44,30 +44,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
-
-# Bring each link register's output inverter beside it
-# Synthesis leaves an inverter after each register's QN outside the fence, and the placer had
-# left some of them at the far side of a tile.
-set followers 0
-foreach inst [$block getInsts] {
-  if {![string match u_link_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach iterm [$net getITerms] {
-    set follower [$iterm getInst]
-    if {[$follower getRegion] ne "NULL" || [[$follower getMaster] isBlock] || ![$iterm isInputSignal]} {
-      continue
-    }
-    $follower setLocation $x $y
-    incr followers
-  }
-}
-puts "Link registers moved level with their driving pins: $moved, with $followers output cells"
+puts "Link registers moved level with their driving pins: $moved"
 
 # Move each relay register over the tile pin that it drives
 # The relay's word and strobe go to one south tile's configuration pins, so each register
@@ -114,5 +91,30 @@ foreach inst [$block getInsts] {
   incr relays
 }
 puts "Relay registers moved over their tile pins: $relays"
+
+# Bring each link and relay register's output inverter beside it
+# Synthesis leaves an inverter after each register's QN outside the fence, and the placer had
+# left some of them at the far side of a tile. A relay's were left at the control strip, so its
+# word crossed the north row twice to reach the south tile (-6.0 ps at 750 ps).
+set followers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(link|relay)_} [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    set follower [$iterm getInst]
+    if {[$follower getRegion] ne "NULL" || [[$follower getMaster] isBlock] || ![$iterm isInputSignal]} {
+      continue
+    }
+    $follower setLocation $x $y
+    incr followers
+  }
+}
+puts "Output cells moved beside link and relay registers: $followers"
 
 save_stage global_place
