@@ -12,11 +12,14 @@ CI_TOP_STAGE ?= finish
 ci: ci-function ci-flow ci-early ci-logic ci-checks
 	@echo "ci: every step passed"
 
-# Run the benches, their coverage and mutants on the RTL
+# Run the benches, their coverage and mutants on the RTL, and the benches at the grade's clock
 ci-function:
 	@echo "ci: benches, coverage and mutants of both levels"
 	$(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 	$(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	@echo "ci: benches of both levels at the 1,333 MHz grade"
+	$(SIGNOFF) run signoff/noc_tile_1333.toml --only design,bench --out $(CI_OUT)/tile_function_1333
+	$(SIGNOFF) run signoff/noc_top_1333.toml --only design,bench --out $(CI_OUT)/top_function_1333
 
 # Lay out every level at full size
 ci-flow:

@@ -119,8 +119,11 @@ def check_file(design, path, name, view):
         if not CHAIN_COLUMNS <= columns:
             fail(f"{path}: header lacks {', '.join(sorted(CHAIN_COLUMNS - columns))}")
     elif view == "SDC":
-        if "create_clock" not in Path(path).read_text(errors="replace"):
+        text = Path(path).read_text(errors="replace")
+        if "create_clock" not in text:
             fail(f"{path}: creates no clock")
+        if "FAB_PERIOD_PS" not in text:
+            fail(f"{path}: takes no fabric period from FAB_PERIOD_PS")
     return corner, size
 
 
@@ -227,6 +230,9 @@ def main():
         "  loaded, from an SDC without set_driving_cell: the tile's merged views SDC, and the top's mode",
         "  SDCs with that line dropped. The PHY has no layout and stays a black box in noc_top.gds.",
         "  The SDC files source the sign-off helper /opt/signoff/sdc.tcl for at_mean_arrival.",
+        "  Each SDC takes the fabric period from FAB_PERIOD_PS in the environment: unset, 833 ps for the",
+        "  1.2 GHz part; 750 for the 1,333 MHz grade. Every fab_clk budget and bound follows it. The",
+        "  Liberty views hold no period, and serve both parts.",
     ]
     (out / "manifest.txt").write_text("\n".join(lines) + "\n")
     print(f"{CHECK}: {len(rows)} files in {out}, manifest.txt and SHA256SUMS written")
