@@ -177,6 +177,7 @@ foreach mux [clock_muxes fab_clk] {
     lappend tap_loads($key) $iterm
   }
 
+  set trunk_index 0
   foreach key [lsort [array names tap_loads]] {
     set loads $tap_loads($key)
     set sum_x 0.0
@@ -217,6 +218,18 @@ foreach mux [clock_muxes fab_clk] {
     }
     set name clock_g${group}_$key
     lassign [build_trunk $name $group_net $points] trunk_net cells
+
+    # Stack the group's first repeaters two rows apart below the mux
+    # Side by side on the mux's row, the four groups' 32 first repeaters shared one pair of
+    # rails, which read 6.9 mV of VSS drop at 1.2 GHz against 1.5 mV on the rows beside it.
+    # The muxes stand on the core's top row, so the stack goes down.
+    if {$trunk_index > 0} {
+      set first [$block findInst [lindex $cells 0]]
+      lassign [$first getLocation] first_x first_y
+      $first setPlacementStatus PLACED
+      place_cell_near $first [ord::dbu_to_microns $first_x] [expr {[ord::dbu_to_microns $first_y] - $trunk_index * 0.54}]
+    }
+    incr trunk_index
     set tap_net [tree_buffer $tree_buffer ${name}_tap $trunk_net $tap_x $tap_y]
     lappend cells ${name}_tap
     foreach iterm $loads {
