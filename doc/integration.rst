@@ -113,7 +113,8 @@ pitch of 5.4 um and via stacks reach the M1 and M2 rails.
 The IR analysis of the top is fed at three points along each M9 strap of a
 bump's own net under its pad, at the pad's centre line and a quarter of the pad
 above and below it. ``scripts/bump_sources.py`` writes these points from the
-top's power-grid DEF into the top's sign-off configuration, and must be run again
+top's power-grid DEF into the top's shared sign-off configuration
+(``signoff/noc_top.common.toml``), and must be run again
 when the top's floorplan changes the die size.
 
 Clocks
@@ -127,7 +128,7 @@ Clocks
      - Period
      - Distribution in the top
    * - ``fab_clk``
-     - 0.833 ns
+     - 0.833 ns, or 0.750 ns for the 1,333 MHz grade
      - Enters at the middle of the north edge and reaches the eight tiles'
        ``fab_clk`` pins through a balanced H-tree. The top's own registers are
        balanced against the tiles' insertion delay.
@@ -319,7 +320,7 @@ hand-off itself, into its work folder, and their logs stay there.
    * - SDC
      - ``noc_tile_{func,shift,views}.sdc``, ``noc_top_{func,shift}.sdc``
      - The constraints of each mode, and the tile's merged constraints from which
-       its Liberty views are written.
+       its Liberty views are written. Each serves both parts (below).
    * - scan chains
      - ``scan_chains.tsv`` of each level
      - The chain order that the scan stitch wrote.
@@ -403,6 +404,16 @@ layout. Where that helper is not installed, you need a procedure of the same
 name, or constraints written out with the reference pins resolved from a session
 that has read them. At chip level the port budgets give way to the chip's own
 paths, and the clocks, modes and exceptions carry over.
+
+The same layouts and views serve the 1.2 GHz part and the 1,333 MHz grade. Each
+SDC takes the fabric period from the environment variable ``FAB_PERIOD_PS``:
+unset, ``fab_clk`` runs at 833 ps, and with ``FAB_PERIOD_PS=750`` at the grade's
+750 ps, with every ``fab_clk`` budget and bound scaled with it. The chiplet and
+shift clocks stay as they are. Set the variable before reading any SDC of
+either level, since the tiles' budgets and the top's must agree. The Liberty
+views hold no period, so one set serves both parts; the sign-off configurations
+``signoff/noc_tile_1333.toml`` and ``signoff/noc_top_1333.toml`` show the grade's
+settings.
 
 What was not checked
 ====================

@@ -7,15 +7,15 @@ SIGNOFF_CONFIGS := noc_tile noc_top noc_tile_1333 noc_top_1333
 
 # Rebuild both levels, run the command at each level and clock, tile first, then every own check
 # The layouts close the 1,333 MHz grade, and the same layouts are signed off at 1.2 GHz and at
-# the grade. Each step runs even when an earlier one fails, and the target fails if any did.
-
+# the grade. A level's two runs go side by side, since most of their checks run on one thread,
+# and the top's run at each clock reads the tile's run at that clock. Each step runs even when
+# an earlier one fails, and the target fails if any did.
 signoff:
 	rm -rf $(BUILD)/tile $(BUILD)/top
 	$(MAKE) flow
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(MAKE) signoff-$$config || status=1; \
-	done; \
+	$(MAKE) -k -j2 --output-sync signoff-noc_tile signoff-noc_tile_1333 || status=1; \
+	$(MAKE) -k -j2 --output-sync signoff-noc_top signoff-noc_top_1333 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
