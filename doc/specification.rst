@@ -6,7 +6,9 @@ Porthcawl-NOC is the packet fabric of an active interposer that carries eight
 chiplets on a 2 x 4 mesh. Six chiplets are compute dies and two hold DRAM
 controllers. Each chiplet reaches the fabric through a die-to-die PHY and one
 router tile. The fabric runs on one 1.2 GHz fabric clock (``fab_clk``), and each
-chiplet port runs on its own 1.0 GHz chiplet clock, asynchronous to it. The
+chiplet port runs on its own 1.0 GHz chiplet clock, asynchronous to it. The same
+layouts also serve a 1,333 MHz speed grade, with ``fab_clk`` at 0.750 ns and the
+chiplet clocks unchanged. The
 design is built in ASAP7 at two levels. The tile is hardened once and placed
 eight times, and the top holds the tiles, the PHYs, the link registers between
 tiles, the control block and the test controller.
@@ -175,28 +177,39 @@ slew and about 3 fF load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - Item
-     - ps
+     - 1.2 GHz (ps)
+     - 1,333 MHz (ps)
    * - Period
      - 833
+     - 750
    * - Clock to output
+     - -77
      - -77
    * - Setup
      - -30
+     - -30
    * - Setup uncertainty
+     - -25
      - -25
    * - Derate, 5% of the period
      - -42
+     - -38
    * - Left for arbitration, crossbar and wire
      - 659
+     - 580
 
 About 13 gate levels of arbitration take 350 to 420 ps, which leaves 240 to
 310 ps for the 64-bit crossbar and its wire from the allocator to the farthest
 output register. With RVT flops (105 ps and 37 ps) the remainder falls to
 624 ps. The port, buffer-head and output registers on this loop should
-therefore be LVT. The placed worst path of this loop is recorded with each run at SS.
+therefore be LVT. The placed worst path of this loop is recorded with each run at SS,
+between the router's registers with ideal clocks, before the tree and any repair. At
+0.750 ns it is -49.3 ps on the layout of the release (run tile_21), from a buffer's read
+pointer through allocation and the crossbar to the south output register, and the
+tree stage's repair closes it.
 
 Local port and boundary FIFOs
 =============================
@@ -839,7 +852,7 @@ Clocks and modes
      - Reaches
    * - ``fab_clk``
      - ``fab_clk``
-     - 0.833 ns
+     - 0.833 ns (0.750 ns at the 1,333 MHz grade)
      - router, monitor, fabric side of the FIFOs, top logic
    * - chiplet
      - tile ``cpl_clk``, top ``cpl{N}_clk``
@@ -1149,7 +1162,10 @@ Timing budgets
 
 All paths are timed at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for
 hold, with 5% OCV and an uncertainty of 25 ps for setup and 8 ps for hold in both
-modes.
+modes. Budgets are shares of the clock's period, so at the 1,333 MHz grade the
+``fab_clk`` budgets follow its 750 ps period (in parentheses). The constraints
+take the period from one variable, ``FAB_PERIOD_PS``, and both levels are laid
+out at the grade's period.
 
 .. list-table::
    :header-rows: 1
@@ -1163,8 +1179,8 @@ modes.
    * - ``mesh_*``
      - tile
      - func
-     - 40% of ``fab_clk``, 333 ps
-     - 500 ps
+     - 40% of ``fab_clk``, 333 ps (300 ps)
+     - 500 ps (450 ps)
    * - ``lcl_*``
      - tile
      - func
@@ -1173,8 +1189,8 @@ modes.
    * - ``cfg_*``
      - tile
      - func
-     - 50% of ``fab_clk``, 417 ps
-     - 417 ps
+     - 50% of ``fab_clk``, 417 ps (375 ps)
+     - 417 ps (375 ps)
    * - ``scan_*``
      - top
      - func, shift
@@ -1198,8 +1214,8 @@ modes.
    * - ``ahb_*``, ``irq_*``
      - top
      - func
-     - 50% of ``fab_clk``, 417 ps
-     - 417 ps
+     - 50% of ``fab_clk``, 417 ps (375 ps)
+     - 417 ps (375 ps)
 
 A tile's scan input is reached over the top's port buffer and its wires across
 the lane and the north row, which take up to a quarter of the fabric period at
@@ -1214,7 +1230,7 @@ top's half-period budget. In RVT they took 157 ps of it at SS.
 Other minimum delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
 with 10 fF. Budgets count from the mean clock arrival at the registers. Clock
 crossings and reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
-of at most 0.833 ns, with their hold checks removed. The top's ``cpl{N}_*`` data
+of one fabric period (0.833 ns, or 0.750 ns at the grade), with their hold checks removed. The top's ``cpl{N}_*`` data
 ports are the PHYs' bump-side pins and are timed as analog ports.
 
 A credit wire runs from a register in one tile to a register in the next with no

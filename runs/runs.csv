@@ -1,50 +1,58 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
-tile_01,tile,finish,-1384.1,-441408.9,-17.0,0,0,6253.1,28688,scan port on the wrong phase; test_mode gating checks and their hold padding on the mux selects
-tile_02,tile,cts,-125.5,-4300.2,-46.1,,,5765.2,25969,gating checks dropped and scan_en on shift phases; delays from the first SDC read kept beside the new ones (placement area and cells)
-tile_03,tile,finish,0.0,0.0,-31.6,0,0,6308.2,30720,delays cleared before each read; setup met; box 120.96 um gave 58.9%; hold fails only after extraction
-tile_04,tile,finish,0.0,0.0,-9.5,0,0,6843.5,36325,route hold margin 40 ps: 6297 hold buffers and 66.3%; taken back
-tile_05,tile,finish,0.0,0.0,-47.3,0,0,6333.9,30900,growth 1.11 gives box 118.80 um and 61.3%; hold misses on port inputs after extraction
-tile_06,tile,finish,0.0,0.0,-27.7,0,0,6327.3,31260,sign-off on run 05 passed slack (setup +25.1 ps and hold +5.9 ps) and failed port_buffers; every port now buffered; 61.3% of the L
-top_01,top,cts,-374.7,-43882.5,1.4,,,1674.7,11954,local clock taps per group and fence with trimmed trunks; bump budgets from each PHY clock pin (placement area and cells)
-top_02,top,cts,-347.2,-43343.4,5.3,,,1674.7,11954,first trunk repeater beside each group mux; the mux had driven 60 um wires (233 ps through it)
-top_03,top,cts,-295.2,-45876.7,5.3,,,1674.7,11954,second trim pass after legalization; west taps still 45 to 65 ps late
-top_04,top,route,-447.0,-64475.6,-187.7,104,1053,1674.7,11954,new tile views (box grew); route 530 s left 1053 violations and extraction stopped (RCX-0577); sign-off not run
-tile_07,tile,finish,0.0,0.0,-20.9,0,0,6328.2,30979,chains end on output stages at their pins; output ports on BUFx6f; notch blockage on the notch edge; whole sign-off PASS (setup +17.4 ps hold +6.1 ps IR 0.26%)
-top_05,top,cts,-103.9,-14236.2,6.1,,,1674.7,11954,link registers set level with their pins; channel regions only guide and adopt their cells; wires estimated on M5
-top_06,top,finish,-8.2,-38.1,5.2,0,0,2096.3,14869,AHB-Lite address phase registered; tile scan output stages; sign-off slack +11.1 ps setup +2.2 ps hold after two ECO stages; hold buffers 12.5% of area
-top_07,top,finish,-34.4,-250.7,4.1,0,0,2074.6,14121,shift clocks levelled with fab_clk; hold repair moved to the ECO stages (hold buffers 2.7%); sign-off setup -34.4 ps on 16 scan input paths
-tile_08,tile,finish,0.0,0.0,3.7,0,0,6387.9,31672,scan inputs take the top's least wire delay (6% of the period at FF) as their minimum and 75% as their maximum; route repair margin 20 ps; sign-off passed every check but record (setup +5.5 ps hold +2.5 ps)
-top_08,top,finish,-11.8,,2.0,0,0,2241.7,15976,tile 08 views; relay reset retimed; M5 and M6 straps over the top's rows and checkerboard bumps; worst path a south-row tile's scan output stage to the north edge
-top_09,top,finish,-11.3,,2.0,0,0,2241.7,15976,ECO at the highest area price with wide late nets and high effort; repair stayed on the same scan output path (no move gained); taken back
-tile_09,tile,finish,0.0,0.0,5.2,0,0,6380.6,31457,scan output stages and their port buffers in SLVT (67 ps faster at SS); whole sign-off PASS (setup +20.0 ps hold +4.3 ps)
-top_10,top,finish,0.6,0.0,3.7,0,0,2323.4,15800,tile 09 views; sign-off slack +16.0 ps setup and +3.5 ps hold; ir VDD 1.12% VSS 1.12% in the whole run; hold buffers 5.82% of cell area
-tile_10,tile,finish,20.8,0.0,4.8,0,0,6395.4,31502,views read the SPEF first and take the bounded pins' arcs from an ideal-clock view; output setup budgets from the reference's late arrival; check-tile-views passes at SS TT FF
-top_11,top,finish,-7.5,,2.1,,,,,balance on mid arrivals SS plus FF; scan input to tile x1_y0 at -7.5 ps where the ECO read +13.5 ps (references chosen over four scenes)
-top_12,top,finish,18.7,,2.8,,,,,delay cells removed by joining nets; sign-off read +6.9 ps on ahb_hrdata[0] (the flow credited 11.9 ps of common clock path); flat top registers +6.4 ps SS -9.5 ps FF
-top_13,top,finish,26.5,,2.5,,,,,output setup budgets from the clock edge less the reference's late arrival; hold buffers 7.37% (hold references from the slow scene)
-top_14,top,finish,7.4,,-3.1,,,,,hold references from the fast scene; hold at SS -0.8 ps func and -3.1 ps shift, which the ECO read 12 ps better
-top_15,top,finish,5.8,,2.0,,,,,ECO reads each mode once a corner; hold buffers 6.33%; flat top registers +3.0 ps SS -13.6 ps FF
-top_16,top,finish,0.1,,2.7,,,,,balance on the sign-off extraction then again on rerouted wires; hold buffers 6.06%; flat +7.4 ps SS -11.1 ps FF
-top_17,top,finish,22.8,,2.0,,,,,SLVT BUFx4 delay cells and a second ECO round; flat +2.0 ps SS -0.1 ps FF; hold buffers 6.82% SLVT 32.9%; PHY clocks 13 ps late at FF
-top_18,top,finish,18.0,,1.9,,,,,LVT BUFx2 in the PHY chains; flat +1.2 ps SS -0.6 ps FF; hold buffers 6.21% SLVT 23.0%; sign-off +18.1 ps setup +1.8 ps hold
-top_19,top,finish,3.1,,2.1,,,,,PHY chains trimmed again after routing and output hold budgets from the reference's early arrival; hold buffers 9.59%; taken back
-top_20,top,finish,-1.1,,1.8,,,,,as top_19 without the PHY trim; hold buffers 9.58%; the output hold change taken back
-top_21,top,finish,18.0,,-2.7,,,,,added tap delay cells put beside the chain's last cell; hold -2.7 ps at SS on an AHB input; taken back
-top_22,top,finish,19.3,0.0,1.9,0,0,2346.9,15951,the layout of top_18 with the balance's added delay cells left to the legalizer (two had stood past a row's end); sign-off +14.6 ps setup +1.85 ps hold; flat +1.2 ps SS -0.6 ps FF
-tile_11,tile,finish,30.1,0.0,5.9,,,,,tile_10 with the tree's leaves aimed at 55 ps at SS; sign-off power 9.812 mW (tree 2.31 -> 2.16 mW); setup and hold pass
-tile_12,tile,finish,0.5,0.0,0.2,,,,,power-priced placement and repair with spare slack given to power in every stage; sign-off 9.001 mW but setup -2.35 ps and hold -0.80 ps; dropped
-tile_13,tile,finish,15.3,0.0,4.1,,,6325.2,,tile_11 with hold repair on HB delay cells; hold buffers 2.67 -> 1.95% of cell area (1902 cells); SLVT 1.2%
-tile_14,tile,finish,7.7,0.0,0.5,,,,,as tile_12 with spare slack given to power in the two placement stages alone; sign-off 8.968 mW, setup +5.5 ps, hold -1.4 ps; dropped
-tile_15,tile,finish,24.7,0.0,5.7,,,,,tile_13 with power-priced placement, tree and repair, no slack given; sign-off 9.333 mW, setup +26.6 ps, hold +5.4 ps
-tile_16,tile,finish,-186.4,-64379.0,5.7,,,,,first threshold-voltage recovery stage: it timed without wires (extraction not brought to the timer); failed
-tile_17,tile,finish,2.2,0.0,5.7,,,,,recovery on extracted wires with the merged views constraints and both corners in one mode; read mesh inputs 28 ps better than the finish reports; with slack given in global placement -7.6 ps
-tile_18,tile,finish,17.2,0.0,5.7,,,,,recovery with each mode read once a corner as sign-off does; sign-off 9.255 mW, setup +15.4 ps, hold +5.4 ps; SLVT 43 cells; the same flow with slack given in global placement left setup 8.0 and hold 0.8 ps and was dropped
-top_23,top,recover,4.2,,2.0,,,,,HB hold repair and the first recovery stage; the recovery checked outputs alone and a swapped register's setup time took 15 ps (func SS 4.3 ps at u_control/read_select[0]); failed
-top_24,top,finish,17.7,,1.3,0,0,2211.0,14735,recovery checking every data pin; sign-off own cells 8.403 mW (from 9.675), leakage 0.101 mW, setup +18.1 ps, hold +2.4 ps; hold buffers 1.95%; SLVT 1.8%
-top_25,top,finish,20.0,,2.4,,,2167.4,14656,top_24 with output hold budgets counted from the reference's early arrival and the output setup tie rule; hold buffers 724 (2.29%) against 616
-tile_19,tile,finish,17.2,0.0,5.7,0,0,6310.9,31165,release 1.2 layout: tile_18's flow at 8 threads; SIGNOFF PASS with setup +15.4 ps and hold +5.4 ps; 9.255 mW; hold buffers 1.83%; SLVT 0.1%; its views' bounded pins read at their registers' slews
-top_26,top,finish,5.2,,2.1,0,0,,,first top on tile_19: the recovery's own reading left scan_out[84] at 1.6 ps (the ECO's delay cells on the scan outputs once routed)
-top_27,top,finish,16.4,,2.1,0,0,,,top_26 with cells on short paths stepped to a faster flavor (33 cells); sign-off's electrical check failed on two HB edges of 328 ps at SS (limit 320); a slew repair added to the ECO did not see them and was taken back
-top_28,top,finish,16.4,,2.1,0,0,,,top_27 with the drivers of slow edges stepped to a faster flavor (2 cells); whole run stopped when the tile's views changed
-top_29,top,finish,13.2,0.0,2.4,0,0,2300.3,15540,release 1.2 layout on the tile's new views; SIGNOFF OPEN (macros) with setup +13.2 ps and hold +2.3 ps; 83.04 mW with the tiles; own leakage 0.142 mW; hold buffers 4.76% (1423 cells); SLVT 2.9%; 202 cells to a faster flavor on short paths and 6 slow edges
-top_30,top,finish,,,,,,,,top_26's flow with output hold budgets counted from the reference's early arrival; 1039 hold cells against 973
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,allocation_loop_ps,note
+tile_01,tile,finish,-1384.1,-441408.9,-17.0,0,0,6253.1,28688,,scan port on the wrong phase; test_mode gating checks and their hold padding on the mux selects
+tile_02,tile,cts,-125.5,-4300.2,-46.1,,,5765.2,25969,,gating checks dropped and scan_en on shift phases; delays from the first SDC read kept beside the new ones (placement area and cells)
+tile_03,tile,finish,0.0,0.0,-31.6,0,0,6308.2,30720,,delays cleared before each read; setup met; box 120.96 um gave 58.9%; hold fails only after extraction
+tile_04,tile,finish,0.0,0.0,-9.5,0,0,6843.5,36325,,route hold margin 40 ps: 6297 hold buffers and 66.3%; taken back
+tile_05,tile,finish,0.0,0.0,-47.3,0,0,6333.9,30900,,growth 1.11 gives box 118.80 um and 61.3%; hold misses on port inputs after extraction
+tile_06,tile,finish,0.0,0.0,-27.7,0,0,6327.3,31260,,sign-off on run 05 passed slack (setup +25.1 ps and hold +5.9 ps) and failed port_buffers; every port now buffered; 61.3% of the L
+top_01,top,cts,-374.7,-43882.5,1.4,,,1674.7,11954,,local clock taps per group and fence with trimmed trunks; bump budgets from each PHY clock pin (placement area and cells)
+top_02,top,cts,-347.2,-43343.4,5.3,,,1674.7,11954,,first trunk repeater beside each group mux; the mux had driven 60 um wires (233 ps through it)
+top_03,top,cts,-295.2,-45876.7,5.3,,,1674.7,11954,,second trim pass after legalization; west taps still 45 to 65 ps late
+top_04,top,route,-447.0,-64475.6,-187.7,104,1053,1674.7,11954,,new tile views (box grew); route 530 s left 1053 violations and extraction stopped (RCX-0577); sign-off not run
+tile_07,tile,finish,0.0,0.0,-20.9,0,0,6328.2,30979,,chains end on output stages at their pins; output ports on BUFx6f; notch blockage on the notch edge; whole sign-off PASS (setup +17.4 ps hold +6.1 ps IR 0.26%)
+top_05,top,cts,-103.9,-14236.2,6.1,,,1674.7,11954,,link registers set level with their pins; channel regions only guide and adopt their cells; wires estimated on M5
+top_06,top,finish,-8.2,-38.1,5.2,0,0,2096.3,14869,,AHB-Lite address phase registered; tile scan output stages; sign-off slack +11.1 ps setup +2.2 ps hold after two ECO stages; hold buffers 12.5% of area
+top_07,top,finish,-34.4,-250.7,4.1,0,0,2074.6,14121,,shift clocks levelled with fab_clk; hold repair moved to the ECO stages (hold buffers 2.7%); sign-off setup -34.4 ps on 16 scan input paths
+tile_08,tile,finish,0.0,0.0,3.7,0,0,6387.9,31672,,scan inputs take the top's least wire delay (6% of the period at FF) as their minimum and 75% as their maximum; route repair margin 20 ps; sign-off passed every check but record (setup +5.5 ps hold +2.5 ps)
+top_08,top,finish,-11.8,,2.0,0,0,2241.7,15976,,tile 08 views; relay reset retimed; M5 and M6 straps over the top's rows and checkerboard bumps; worst path a south-row tile's scan output stage to the north edge
+top_09,top,finish,-11.3,,2.0,0,0,2241.7,15976,,ECO at the highest area price with wide late nets and high effort; repair stayed on the same scan output path (no move gained); taken back
+tile_09,tile,finish,0.0,0.0,5.2,0,0,6380.6,31457,,scan output stages and their port buffers in SLVT (67 ps faster at SS); whole sign-off PASS (setup +20.0 ps hold +4.3 ps)
+top_10,top,finish,0.6,0.0,3.7,0,0,2323.4,15800,,tile 09 views; sign-off slack +16.0 ps setup and +3.5 ps hold; ir VDD 1.12% VSS 1.12% in the whole run; hold buffers 5.82% of cell area
+tile_10,tile,finish,20.8,0.0,4.8,0,0,6395.4,31502,,views read the SPEF first and take the bounded pins' arcs from an ideal-clock view; output setup budgets from the reference's late arrival; check-tile-views passes at SS TT FF
+top_11,top,finish,-7.5,,2.1,,,,,,balance on mid arrivals SS plus FF; scan input to tile x1_y0 at -7.5 ps where the ECO read +13.5 ps (references chosen over four scenes)
+top_12,top,finish,18.7,,2.8,,,,,,delay cells removed by joining nets; sign-off read +6.9 ps on ahb_hrdata[0] (the flow credited 11.9 ps of common clock path); flat top registers +6.4 ps SS -9.5 ps FF
+top_13,top,finish,26.5,,2.5,,,,,,output setup budgets from the clock edge less the reference's late arrival; hold buffers 7.37% (hold references from the slow scene)
+top_14,top,finish,7.4,,-3.1,,,,,,"hold references from the fast scene; hold at SS -0.8 ps func and -3.1 ps shift, which the ECO read 12 ps better"
+top_15,top,finish,5.8,,2.0,,,,,,ECO reads each mode once a corner; hold buffers 6.33%; flat top registers +3.0 ps SS -13.6 ps FF
+top_16,top,finish,0.1,,2.7,,,,,,balance on the sign-off extraction then again on rerouted wires; hold buffers 6.06%; flat +7.4 ps SS -11.1 ps FF
+top_17,top,finish,22.8,,2.0,,,,,,SLVT BUFx4 delay cells and a second ECO round; flat +2.0 ps SS -0.1 ps FF; hold buffers 6.82% SLVT 32.9%; PHY clocks 13 ps late at FF
+top_18,top,finish,18.0,,1.9,,,,,,LVT BUFx2 in the PHY chains; flat +1.2 ps SS -0.6 ps FF; hold buffers 6.21% SLVT 23.0%; sign-off +18.1 ps setup +1.8 ps hold
+top_19,top,finish,3.1,,2.1,,,,,,PHY chains trimmed again after routing and output hold budgets from the reference's early arrival; hold buffers 9.59%; taken back
+top_20,top,finish,-1.1,,1.8,,,,,,as top_19 without the PHY trim; hold buffers 9.58%; the output hold change taken back
+top_21,top,finish,18.0,,-2.7,,,,,,added tap delay cells put beside the chain's last cell; hold -2.7 ps at SS on an AHB input; taken back
+top_22,top,finish,19.3,0.0,1.9,0,0,2346.9,15951,,the layout of top_18 with the balance's added delay cells left to the legalizer (two had stood past a row's end); sign-off +14.6 ps setup +1.85 ps hold; flat +1.2 ps SS -0.6 ps FF
+tile_11,tile,finish,30.1,0.0,5.9,,,,,,tile_10 with the tree's leaves aimed at 55 ps at SS; sign-off power 9.812 mW (tree 2.31 -> 2.16 mW); setup and hold pass
+tile_12,tile,finish,0.5,0.0,0.2,,,,,,power-priced placement and repair with spare slack given to power in every stage; sign-off 9.001 mW but setup -2.35 ps and hold -0.80 ps; dropped
+tile_13,tile,finish,15.3,0.0,4.1,,,6325.2,,,tile_11 with hold repair on HB delay cells; hold buffers 2.67 -> 1.95% of cell area (1902 cells); SLVT 1.2%
+tile_14,tile,finish,7.7,0.0,0.5,,,,,,"as tile_12 with spare slack given to power in the two placement stages alone; sign-off 8.968 mW, setup +5.5 ps, hold -1.4 ps; dropped"
+tile_15,tile,finish,24.7,0.0,5.7,,,,,,"tile_13 with power-priced placement, tree and repair, no slack given; sign-off 9.333 mW, setup +26.6 ps, hold +5.4 ps"
+tile_16,tile,finish,-186.4,-64379.0,5.7,,,,,,first threshold-voltage recovery stage: it timed without wires (extraction not brought to the timer); failed
+tile_17,tile,finish,2.2,0.0,5.7,,,,,,recovery on extracted wires with the merged views constraints and both corners in one mode; read mesh inputs 28 ps better than the finish reports; with slack given in global placement -7.6 ps
+tile_18,tile,finish,17.2,0.0,5.7,,,,,,"recovery with each mode read once a corner as sign-off does; sign-off 9.255 mW, setup +15.4 ps, hold +5.4 ps; SLVT 43 cells; the same flow with slack given in global placement left setup 8.0 and hold 0.8 ps and was dropped"
+top_23,top,recover,4.2,,2.0,,,,,,HB hold repair and the first recovery stage; the recovery checked outputs alone and a swapped register's setup time took 15 ps (func SS 4.3 ps at u_control/read_select[0]); failed
+top_24,top,finish,17.7,,1.3,0,0,2211.0,14735,,"recovery checking every data pin; sign-off own cells 8.403 mW (from 9.675), leakage 0.101 mW, setup +18.1 ps, hold +2.4 ps; hold buffers 1.95%; SLVT 1.8%"
+top_25,top,finish,20.0,,2.4,,,2167.4,14656,,top_24 with output hold budgets counted from the reference's early arrival and the output setup tie rule; hold buffers 724 (2.29%) against 616
+tile_19,tile,finish,17.2,0.0,5.7,0,0,6310.9,31165,,release 1.2 layout: tile_18's flow at 8 threads; SIGNOFF PASS with setup +15.4 ps and hold +5.4 ps; 9.255 mW; hold buffers 1.83%; SLVT 0.1%; its views' bounded pins read at their registers' slews
+top_26,top,finish,5.2,,2.1,0,0,,,,first top on tile_19: the recovery's own reading left scan_out[84] at 1.6 ps (the ECO's delay cells on the scan outputs once routed)
+top_27,top,finish,16.4,,2.1,0,0,,,,top_26 with cells on short paths stepped to a faster flavor (33 cells); sign-off's electrical check failed on two HB edges of 328 ps at SS (limit 320); a slew repair added to the ECO did not see them and was taken back
+top_28,top,finish,16.4,,2.1,0,0,,,,top_27 with the drivers of slow edges stepped to a faster flavor (2 cells); whole run stopped when the tile's views changed
+top_29,top,finish,13.2,0.0,2.4,0,0,2300.3,15540,,release 1.2 layout on the tile's new views; SIGNOFF OPEN (macros) with setup +13.2 ps and hold +2.3 ps; 83.04 mW with the tiles; own leakage 0.142 mW; hold buffers 4.76% (1423 cells); SLVT 2.9%; 202 cells to a faster flavor on short paths and 6 slow edges
+top_30,top,finish,,,,,,,,,top_26's flow with output hold budgets counted from the reference's early arrival; 1039 hold cells against 973
+tile_20,tile,finish,-7.7,-7.7,7.7,,,,,,release 1.2 RTL and flow with fab_clk at 750 ps; the study reads its tree stage on global routes (runs/grade_01_study.rst); extracted miss on scan_in[15] through an RVT input buffer
+tile_21,tile,finish,16.8,0.0,7.7,0,0,6350.9,31779,-49.3,"grade layout: recover stage steps 51 cells on short paths down a flavor before giving back; SLVT 153 (0.5%); sign-off 750 ps +17.9/+7.0 ps, 833 ps +38.9/+7.0 ps, SIGNOFF PASS at both; 9.483 mW at 1.2 GHz, 10.134 mW at 1,333 MHz"
+top_31,top,finish,,,,,,,,,"top_28 rebuilt from commit 3227892 for the hold-cell swing (973 hold cells, equal to top_28); runs/top_31_hold_swing.rst"
+top_32,top,finish,1.8,,1.9,,,,,,release 1.2 flow at 750 ps on tile_20; the study reads its tree stage (runs/grade_01_study.rst); ECO read -8.6 ps on the layout tool extraction; 189 cells stepped down after it
+top_33,top,finish,-6.0,,4.3,,,,,,"ECO extracts each round as sign-off does, three rounds to the margins (-12.1, -6.1, -6.1 ps); relay x2 word to tile x2_y0 stuck at -6.0 ps"
+top_34,top,finish,19.9,,1.7,,,,,,"relay output inverters follow their registers; hold repair keeps a 10 ps setup floor; clock muxes found through delay cells; ECO -2.3, +11.6, +3.5 ps; 187 cells stepped down after it"
+top_35,top,finish,10.8,,1.7,,,,14882,,"ECO stops at 10 ps and 2 ps extracted (two rounds); 2 cells stepped down after it; sign-off 750 ps +10.75/+3.40 ps, 833 ps +19.95/+3.40 ps; SLVT 4.0%, hold buffers 3.84%"
+top_36,top,finish,18.8,,2.8,0,0,,14387,,"first trunk repeaters two rows apart below each mux; ECO +17.5, +19.0 ps in two rounds; no cell stepped down after it; SLVT 3.1%, hold buffers 2.05%"

@@ -7,19 +7,40 @@ noc_tile,bench_local_stream_request_pct,100
 noc_tile,bench_mesh_hop_cycles,2
 noc_tile,bench_vc_stream_pct,100
 noc_tile,bench_workload_mesh_flits_per_cycle,1.89
-noc_tile,cell_area_um2,6310.89
+noc_tile,cell_area_um2,6350.92
 noc_tile,core_area_um2,13858
 noc_tile,die_area_um2,14113.4
 noc_tile,excepted_endpoints,2084
 noc_tile,exceptions,16
-noc_tile,hold_slack_ns,0.005379
+noc_tile,hold_slack_ns,0.007004
 noc_tile,max_delays_ns,0.833
 noc_tile,period_ns,0.833
-noc_tile,power_mw,9.25455
-noc_tile,setup_slack_ns,0.015413
-noc_tile,synth_cells,24997
+noc_tile,power_mw,9.48307
+noc_tile,setup_slack_ns,0.038895
+noc_tile,synth_cells,25190
 noc_tile,timed_endpoints,47382
-noc_tile,wire_length_um,215885
+noc_tile,wire_length_um,217353
+noc_tile_1333,bench_cycles,12399
+noc_tile_1333,bench_latency_cycles,4
+noc_tile_1333,bench_link_down_mesh_flits_per_cycle,1.513
+noc_tile_1333,bench_local_stream_pct,100
+noc_tile_1333,bench_local_stream_request_pct,100
+noc_tile_1333,bench_mesh_hop_cycles,2
+noc_tile_1333,bench_vc_stream_pct,100
+noc_tile_1333,bench_workload_mesh_flits_per_cycle,1.766
+noc_tile_1333,cell_area_um2,6350.92
+noc_tile_1333,core_area_um2,13858
+noc_tile_1333,die_area_um2,14113.4
+noc_tile_1333,excepted_endpoints,2084
+noc_tile_1333,exceptions,16
+noc_tile_1333,hold_slack_ns,0.007004
+noc_tile_1333,max_delays_ns,0.75
+noc_tile_1333,period_ns,0.75
+noc_tile_1333,power_mw,10.1338
+noc_tile_1333,setup_slack_ns,0.017895
+noc_tile_1333,synth_cells,25190
+noc_tile_1333,timed_endpoints,47382
+noc_tile_1333,wire_length_um,217353
 noc_top,bench_cycles,1801
 noc_top,bench_egress_pct,64.2
 noc_top,bench_fabric_flits_per_cycle,4.27
