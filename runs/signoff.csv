@@ -49,16 +49,37 @@ noc_top,bench_load_end_ns,1781
 noc_top,bench_load_start_ns,281
 noc_top,bench_request_stream_pct,99.8
 noc_top,bench_response_stream_pct,100
-noc_top,cell_area_um2,2300.32
+noc_top,cell_area_um2,2223.65
 noc_top,core_area_um2,152771
 noc_top,die_area_um2,154612
 noc_top,excepted_endpoints,2328
 noc_top,exceptions,15
-noc_top,hold_slack_ns,0.002273
+noc_top,hold_slack_ns,0.002235
 noc_top,max_delays_ns,0.833
 noc_top,period_ns,0.833
-noc_top,power_mw,83.041
-noc_top,setup_slack_ns,0.013194
-noc_top,synth_cells,6539
+noc_top,power_mw,85.06
+noc_top,setup_slack_ns,0.019879
+noc_top,synth_cells,6435
 noc_top,timed_endpoints,20424
-noc_top,wire_length_um,736594
+noc_top,wire_length_um,721341
+noc_top_1333,bench_cycles,2000
+noc_top_1333,bench_egress_pct,58.2
+noc_top_1333,bench_fabric_flits_per_cycle,3.49
+noc_top_1333,bench_ingress_pct,58.1
+noc_top_1333,bench_load_end_ns,1776
+noc_top_1333,bench_load_start_ns,276
+noc_top_1333,bench_request_stream_pct,99.8
+noc_top_1333,bench_response_stream_pct,100
+noc_top_1333,cell_area_um2,2223.65
+noc_top_1333,core_area_um2,152771
+noc_top_1333,die_area_um2,154612
+noc_top_1333,excepted_endpoints,2328
+noc_top_1333,exceptions,15
+noc_top_1333,hold_slack_ns,0.002235
+noc_top_1333,max_delays_ns,0.75
+noc_top_1333,period_ns,0.75
+noc_top_1333,power_mw,90.6138
+noc_top_1333,setup_slack_ns,0.014871
+noc_top_1333,synth_cells,6435
+noc_top_1333,timed_endpoints,20424
+noc_top_1333,wire_length_um,721341
