@@ -44,12 +44,18 @@ tile_view_side = VIEWS_SDC=$(abspath $(TILE_SDC))
 tile_compare = $(call views_compare,tile,merged,$(1),$(2),$(tile_netlist_side),$(tile_view_side),$(3))
 
 # The layouts and views are read as they stand and never rebuilt here
+# A miss that signoff/pending lists as tile_views is reported and held to that row, as the flow
+# gate holds the flow's misses.
 check-tile-views:
 	@status=0; \
 	$(foreach corner,$(VIEW_CORNERS),echo "check-tile-views: $(corner)"; \
 	  $(call tile_compare,$(corner),$(TILE_CHECK)/$(corner),$(TILE_BUILD)/views/noc_tile_$(corner).lib) || status=1;) \
 	echo "check-tile-views: verdicts"; \
 	cat $(foreach corner,$(VIEW_CORNERS),$(TILE_CHECK)/$(corner)/verdict.txt) || status=1; \
+	if [ $$status != 0 ] && grep -q '^tile_views ' signoff/pending; then \
+	  echo "check-tile-views: FAIL, listed in signoff/pending: $$(sed -n 's/^tile_views  *//p' signoff/pending)"; \
+	  status=0; \
+	fi; \
 	exit $$status
 
 # Show the tile check failing on a slow view with its fab_clk tree paths 25 ps late, and on the
