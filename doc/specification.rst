@@ -1127,31 +1127,37 @@ scales by the same factor.
 Power at the workload and at shift
 ----------------------------------
 
-The table gives each level's power at SS on the release 1.2 layouts (runs
-tile_19 and top_29). The workload figures are sign-off's power check; the shift
+The table gives each level's power at SS on the release 1.3 layouts (runs
+tile_21 and top_36), at the workload with ``fab_clk`` at 1.2 GHz and at the
+1,333 MHz grade. The workload figures are sign-off's power check; the shift
 figures are ``make power-report`` at the shift activity of ``make ir``, every scan
-flop toggling once a 200 MHz shift period with every clock gate open. The top's
-figures include its eight tiles, each at its own run's power, and the PHYs'
-outputs.
+flop toggling once a 200 MHz shift period with every clock gate open, which the
+grade does not change. The top's figures include its eight tiles, each at its own
+run's power at the same clock, and the PHYs' outputs. At 1.2 GHz the top with its
+tiles may draw at most 5% more than release 1.2's 83.04 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Workload
+     - Workload, 1.2 GHz
+     - Workload, 1,333 MHz
      - Shift
    * - ``noc_tile``
-     - 9.25 mW
-     - 8.47 mW
+     - 9.48 mW
+     - 10.13 mW
+     - 8.58 mW
    * - ``noc_top`` with the tiles
-     - 83.04 mW
-     - 72.51 mW
+     - 85.06 mW
+     - 90.61 mW
+     - 73.19 mW
    * - ``noc_top``'s own cells
-     - 8.67 mW
-     - 4.77 mW
+     - 8.88 mW
+     - 9.27 mW
+     - 4.52 mW
 
-The tile's clock network takes 42% of its power at the workload, 3.93 mW: the
-tree 2.02 mW and the registers' clock pins 1.84 mW. 85% of its registers stand
+At 1.2 GHz the tile's clock network takes 43% of its power at the workload,
+4.10 mW: the tree 2.19 mW and the registers' clock pins 1.85 mW. 85% of its registers stand
 behind clock gates, and of the 1,698 others most load on most cycles of the
 workload, such as the local port's and the monitor's pipeline registers, which
 load on 79% of them. ``make power-report`` gives the full breakdown by group,
