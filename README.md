@@ -14,7 +14,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 
 - `signoff run --record` gave **SIGNOFF PASS** at `noc_tile` and `noc_tile_1333` (27 checks each) and **SIGNOFF OPEN** at `noc_top` (27 checks passed). The one open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. That item stays in signoff/pending with a reason that starts `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for it and passes. At `noc_top_1333` the same 27 checks passed and macros read as a failure, because its own `tool:` row was added to signoff/pending while that run went. The lines of each run are in runs/signoff/, and all four runs wrote their figures to runs/signoff.csv.
 - One `make signoff` from a clean checkout of commit 0b6f901, with build/ empty and at 8 threads, rebuilt both levels to the same layouts (their DEFs equal those of runs tile_21 and top_36 byte for byte) and gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (27 checks each, the record of runs/signoff.csv among them) and SIGNOFF OPEN at `noc_top` (27 checks passed, macros open as above). Its `noc_top_1333` run was stopped when the machine ran out of memory with CI and other runs beside it, and was run again in the same build with `make signoff-noc_top_1333`: SIGNOFF OPEN, 27 checks passed and macros open. Of the own checks, `check-tile-views` failed on the miss that signoff/pending now lists as `tile_views` (commit 3ba91f3 holds the check to that row); every other own check passed, at both clocks where it has two (flat timing, the clock report and the power breakdown). The run took 88 minutes, and the rerun of `noc_top_1333` 24 more. Its lock check had nothing to compare from where the checkout stood; `signoff lock` passes on this repository.
-- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's two release runs were stopped before their verdicts when the machine ran out of memory and were not run again; at the top the release bars would turn the open macros item into a failure, as in release 1.2. The verdicts are in runs/signoff/release.txt.
+- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each) and **SIGNOFF FAIL** at `noc_top` and `noc_top_1333` (28 checks passed each), where the release bars turn the open macros item into a failure, as in release 1.2. The verdicts are in runs/signoff/release.txt.
 - CI (`.ci/run`) passed from a fresh clone of commit 3ba91f3 with an empty HOME in 36 minutes, beside the clean run; it runs both levels' benches at the grade's clock too.
 
 signoff/pending also lists three misses of the project's own: `tile_views` (the tile's slow and typical views read one pin's setup arc 3.59 ps above its routed netlist, over the 3 ps floor), and from release 1.2 `handoff_views` (the read-back of the top's hand-off views) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). `make check-tile-views` reports its miss and holds it to the `tile_views` row, as the flow gate holds the flow's misses.
