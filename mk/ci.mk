@@ -3,6 +3,10 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
+# Memory of each step's commands, one line a command
+CI_MEMORY_LOG := $(BUILD)/memory/ci_peaks.tsv
+ci_measure = $(PYTHON) scripts/peak_memory.py --out $(CI_MEMORY_LOG) --label $(1) --
+
 # Stage that each level reaches in CI: both route in full
 CI_TILE_STAGE ?= finish
 CI_TOP_STAGE ?= finish
@@ -15,37 +19,37 @@ ci: ci-function ci-flow ci-early ci-logic ci-checks
 # Run the benches, their coverage and mutants on the RTL, and the benches at the grade's clock
 ci-function:
 	@echo "ci: benches, coverage and mutants of both levels"
-	$(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
-	$(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	$(call ci_measure,tile_function) $(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
+	$(call ci_measure,top_function) $(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	@echo "ci: benches of both levels at the 1,333 MHz grade"
-	$(SIGNOFF) run signoff/noc_tile_1333.toml --only design,bench --out $(CI_OUT)/tile_function_1333
-	$(SIGNOFF) run signoff/noc_top_1333.toml --only design,bench --out $(CI_OUT)/top_function_1333
+	$(call ci_measure,tile_function_1333) $(SIGNOFF) run signoff/noc_tile_1333.toml --only design,bench --out $(CI_OUT)/tile_function_1333
+	$(call ci_measure,top_function_1333) $(SIGNOFF) run signoff/noc_top_1333.toml --only design,bench --out $(CI_OUT)/top_function_1333
 
 # Lay out every level at full size
 ci-flow:
 	@echo "ci: tile layout through $(CI_TILE_STAGE), top through $(CI_TOP_STAGE)"
-	$(MAKE) tile
+	$(call ci_measure,tile_flow) $(MAKE) tile
 	$(PYTHON) scripts/flow_gate.py --level tile --build $(BUILD)/tile --stage $(CI_TILE_STAGE)
-	$(MAKE) $(if $(filter finish,$(CI_TOP_STAGE)),top,top-$(CI_TOP_STAGE))
+	$(call ci_measure,top_flow) $(MAKE) $(if $(filter finish,$(CI_TOP_STAGE)),top,top-$(CI_TOP_STAGE))
 	$(PYTHON) scripts/flow_gate.py --level top --build $(BUILD)/top --stage $(CI_TOP_STAGE) \
 	  --routed-stages route balance eco
 
 # Hold each level's constraints to its limits on the placed layout
 ci-early: ci-flow
 	@echo "ci: early sign-off of both levels"
-	$(SIGNOFF) run signoff/noc_tile.toml --early $(BUILD)/tile/place.def --out $(CI_OUT)/tile_early
-	$(SIGNOFF) run signoff/noc_top.toml --early $(BUILD)/top/place.def --out $(CI_OUT)/top_early
+	$(call ci_measure,tile_early) $(SIGNOFF) run signoff/noc_tile.toml --early $(BUILD)/tile/place.def --out $(CI_OUT)/tile_early
+	$(call ci_measure,top_early) $(SIGNOFF) run signoff/noc_top.toml --early $(BUILD)/top/place.def --out $(CI_OUT)/top_early
 
 # Prove each level's last netlist equal to the RTL, hold the layout to its targets and the
 # tile's views to its netlist
 ci-logic: ci-flow
 	@echo "ci: equivalence, four-state run, floorplan and chain checks"
-	$(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views
+	$(call ci_measure,logic) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views
 
 # Show every own check failing on its bad input
 ci-checks:
 	@echo "ci: own checks on bad inputs"
-	$(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad
+	$(call ci_measure,checks_bad) $(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:
