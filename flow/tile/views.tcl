@@ -28,10 +28,16 @@ write_timing_model -library_name noc_tile_$corner $results/views/work/noc_tile_$
 # at the mean slew of the clock pins of the registers that it reaches, clock by clock: read at
 # the mean of all registers, the chiplet reset's arc into the fabric domain came 7.3 ps short
 # at SS once the tree's leaves aimed at a softer edge.
+# Read every slew while the clocks are still propagated, and take the early one, which the
+# capturing edge of a setup or recovery check carries. With ideal clocks the timer reports
+# sharper edges at the clock pins (7.1 against 11.5 ps at TT at the chiplet reset's fabric
+# synchronizer), and that arc then came 3.3 ps late.
 foreach pin [all_registers -clock_pins] {
-  set clock_pin([get_full_name [get_cells -of_objects $pin]]) $pin
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set clock_pin($cell) $pin
+  set clock_slew($cell) [get_property $pin slew_min_rise]
 }
-set slews [lmap pin [all_registers -clock_pins] {get_property $pin slew_max_rise}]
+set slews [lmap cell [array names clock_slew] {set clock_slew($cell)}]
 set all_mean [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
 unset_propagated_clock [all_clocks]
 
@@ -42,7 +48,7 @@ foreach {group ports} {fab_rst_n fab_rst_n cpl_rst_n cpl_rst_n cfg_tile_id cfg_t
     if {![info exists clock_pin($cell)]} {
       continue
     }
-    set slew [get_property $clock_pin($cell) slew_max_rise]
+    set slew $clock_slew($cell)
     foreach clock [get_property $clock_pin($cell) clocks] {
       dict lappend sums [get_full_name $clock] $slew
     }
