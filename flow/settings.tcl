@@ -317,9 +317,9 @@ proc report_scenes {file} {
 
 # Cells that keep their threshold voltage
 # Clock cells keep the flavor that the tree was built and balanced with, and cells held against
-# repair keep theirs.
+# repair and spare cells keep theirs.
 proc keeps_flavor {inst} {
-  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
     return 1
   }
   foreach iterm [$inst getITerms] {
@@ -652,4 +652,221 @@ proc count_cells {} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return [list $count $area]
+}
+
+# Spare cells
+
+set spare_flavor L
+set spare_flop SDFHx1
+
+# Note the rows and the fixed cells on each, as spans in database units
+proc spare_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$row getName] [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient] [[$row getSite] getWidth] {}]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    spare_take_span rows [$inst getBBox]
+  }
+  return $rows
+}
+
+proc spare_take_span {rows_name box} {
+  upvar $rows_name rows
+  dict for {name row} $rows {
+    lassign $row x0 x1 y
+    if {$y == [$box yMin] && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      dict set rows $name [lreplace $row 5 5 [concat [lindex $row 5] [list [list [$box xMin] [$box xMax]]]]]
+    }
+  }
+}
+
+# Find the free site nearest a point for a cell of one width
+# Rows within 2 um of the point are searched, and the place with the least distance along both
+# axes wins.
+proc spare_site {rows x y width} {
+  set best ""
+  set best_cost 1e30
+  set reach [ord::microns_to_dbu 2.0]
+  dict for {name row} $rows {
+    lassign $row x0 x1 row_y orient site_width taken
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    set edges [list $x0]
+    foreach span [lsort -integer -index 0 $taken] {
+      lappend edges {*}$span
+    }
+    lappend edges $x1
+    foreach {gap_start gap_end} $edges {
+      if {$gap_end - $gap_start < $width} {
+        continue
+      }
+      set site_x [expr {min(max($x, $gap_start), $gap_end - $width)}]
+      set site_x [expr {$x0 + int(ceil(double($site_x - $x0) / $site_width)) * $site_width}]
+      if {$site_x + $width > $gap_end} {
+        continue
+      }
+      set cost [expr {abs($site_x - $x) + $dy}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $site_x $row_y $orient]
+      }
+    }
+  }
+  return $best
+}
+
+# Place one cluster of spare cells round a point, held there
+# Inputs are tied low, a scan flop's D too, and outputs stay open; the chains take each flop's
+# scan input and output. Gates and ties are held
+# against repair at once. Flops take their clock net and the scan enable here, and the chains
+# and the tree reach them later, so they are left free of that hold, as the tree builder
+# refuses to connect a held cell.
+proc place_spare_cluster {rows_name cluster kit x y flop_nets} {
+  upvar $rows_name rows
+  global spare_flavor spare_flop
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set masters $kit
+  foreach net $flop_nets {
+    lappend masters $spare_flop
+  }
+  set placed {}
+  set flop_index 0
+  set index 0
+  foreach cell $masters {
+    set master [$db findMaster ${cell}_ASAP7_75t_$spare_flavor]
+    if {$master eq "NULL"} {
+      error "spare cell $cell has no master"
+    }
+    set kind [string tolower [regsub {x[0-9p]+$} $cell ""]]
+    set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$index]
+    set site [spare_site $rows [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [$master getWidth]]
+    if {$site eq ""} {
+      error "spare cluster $cluster: no free site near $x $y"
+    }
+    lassign $site site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    spare_take_span rows [$inst getBBox]
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {$site_x >= [$box xMin] && $site_x < [$box xMax] && $site_y >= [$box yMin] && $site_y < [$box yMax]} {
+        $region addInst $inst
+        break
+      }
+    }
+    lappend placed $inst
+    incr index
+  }
+
+  # Tie the inputs
+  set tie_low ""
+  foreach inst $placed {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      set tie_low [odb::dbNet_create $block [$inst getName]_net]
+      [$inst findITerm L] connect $tie_low
+    }
+  }
+  set scan_enable [$block findNet scan_en]
+  foreach inst $placed {
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} {
+      [$inst findITerm D] connect $tie_low
+      set held [$scan_enable isDoNotTouch]
+      $scan_enable setDoNotTouch 0
+      [$inst findITerm SE] connect $scan_enable
+      $scan_enable setDoNotTouch $held
+      [$inst findITerm CLK] connect [lindex $flop_nets $flop_index]
+      incr flop_index
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_low
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  $tie_low setDoNotTouch 1
+  return $placed
+}
+
+# Write the spare cells, one line each, and their count by kind
+proc report_spares {file} {
+  set out [open $file w]
+  puts $out "cell\tmaster\tx\ty\tregion\tclock"
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set region [expr {[$inst getRegion] eq "NULL" ? "-" : [[$inst getRegion] getName]}]
+    set clock "-"
+    if {[string match SDF* $master]} {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+    }
+    puts $out [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" [$inst getName] $master \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $region $clock]
+    dict incr counts [regsub {_ASAP7_75t_.*$} $master ""]
+  }
+  close $out
+  set total 0
+  dict for {master count} $counts {
+    puts "Spare cells: $count $master"
+    incr total $count
+  }
+  puts "Spare cells: $total in all"
+  return $total
+}
+
+# Find the point of a row nearest a point, in microns
+proc nearest_row_point {x y} {
+  set best ""
+  set best_cost 1e30
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max([ord::microns_to_dbu $x], [$box xMin]), [$box xMax])}]
+    set cost [expr {abs($row_x - [ord::microns_to_dbu $x]) + abs([$box yMin] - [ord::microns_to_dbu $y])}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list [ord::dbu_to_microns $row_x] [ord::dbu_to_microns [$box yMin]]]
+    }
+  }
+  return $best
+}
+
+# Find the mean place of the registers whose names match
+proc register_centre {patterns} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no register matches $patterns"
+  }
+  return [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]] $count]
 }

@@ -28,8 +28,8 @@ PHY_LIB_FAST := views/d2d_phy_ff.lib
 LAYOUT_FAB_PERIOD_PS := 750
 LAYOUT_PERIOD_FILE := $(BUILD)/layout_period.txt
 
-TILE_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route recover finish
-TOP_STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route balance eco recover finish
+TILE_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route recover finish
+TOP_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route balance eco recover finish
 
 .PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture \
         check-floorplan check-floorplan-bad FORCE

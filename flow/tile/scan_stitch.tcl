@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 
-open_stage $results/global_place.odb
+open_stage $results/spares.odb
 set block [ord::get_db_block]
 
 # Take the chain count from the scan ports, a quarter of them in each group

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/top/settings.tcl
 
-open_stage $results/global_place.odb
+open_stage $results/spares.odb
 set block [ord::get_db_block]
 
 # Take the top's own eight chains, two a group, from the last scan ports
@@ -14,35 +14,7 @@ set sync_first_stage {*/first_stage*}
 
 # Find the group of each group mux
 # The RTL spreads the top's flops over the four groups; the chains follow that choice.
-foreach mux [clock_muxes fab_clk] {
-  lassign $mux inst inverter shift_clock
-  set mux_group([$inst getName]) [string index $shift_clock end]
-}
-
-# Trace a clock pin back through buffers and gates to a mux
-proc clock_group {iterm} {
-  global mux_group
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[info exists mux_group([$inst getName])]} {
-      return $mux_group([$inst getName])
-    }
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+note_clock_groups
 
 # Find the clock gate nearest a clock pin, or nothing for an ungated flop
 proc clock_gate {iterm} {

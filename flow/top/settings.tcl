@@ -146,3 +146,35 @@ proc pin_centre {iterm} {
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+
+# Note the scan group of each group mux
+proc note_clock_groups {} {
+  foreach mux [clock_muxes fab_clk] {
+    lassign $mux inst inverter shift_clock
+    set ::mux_group([$inst getName]) [string index $shift_clock end]
+  }
+}
+
+# Trace a clock pin back through buffers and gates to a mux
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[info exists ::mux_group([$inst getName])]} {
+      return $::mux_group([$inst getName])
+    }
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
