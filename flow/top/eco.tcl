@@ -34,9 +34,55 @@ set setup_margin 20
 set hold_margin 2
 set setup_floor 10
 set hold_floor 2
+
+# Take out hold buffers that paths under the setup margin can spare
+# Hold repair on global routes put three buffers on the AHB-Lite address decode into
+# read_select, whose hold then kept 44 ps at SS and 34 ps at FF while its setup missed by
+# 23 ps, and repair keeps every buffer. A buffer goes where the hold slack through it, less its
+# own earliest delay, still keeps the margin and 2 ps more; the net left behind is routed
+# again.
+proc recover_hold_buffers {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst in {"" NULL}} {
+        continue
+      }
+      if {[string match hold* [lindex [split [$inst getName] /] end]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+          && ![$inst isDoNotTouch]} {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  set removed 0
+  foreach name [dict keys $candidates] {
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {[get_property $input slack_min] - $delay < $hold_margin + 2.0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    set net_names [lmap net $nets {$net getName}]
+    remove_buffers $name
+    foreach net_name $net_names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr removed
+  }
+  puts "ECO: $removed of [dict size $candidates] hold buffers on paths under the setup margin taken out"
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set locations [note_locations]
   global_route -start_incremental
+  recover_hold_buffers $setup_margin $hold_margin
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]

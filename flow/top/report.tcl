@@ -10,14 +10,21 @@ set corner $::env(REPORT_CORNER)
 foreach lib [concat $lib_files($corner) $macro_libs($corner)] {
   read_liberty $lib
 }
-read_db $results/finish.odb
+set layout $results/finish.odb
+set parasitics $results/noc_top.spef
+if {[info exists ::env(REPORT_LAYOUT)]} {
+  set layout $::env(REPORT_LAYOUT)
+  set parasitics $::env(REPORT_PARASITICS)
+}
+read_db $layout
 apply_timing_settings
-read_spef $results/noc_top.spef
+read_spef $parasitics
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}] "" ""
 
 # Write the worst slack of each side, then the paths
-set summary [open $reports/finish_${mode}_$corner.rpt w]
+set name [expr {[info exists ::env(REPORT_NAME)] ? $::env(REPORT_NAME) : "finish"}]
+set summary [open $reports/${name}_${mode}_$corner.rpt w]
 foreach {side kind} {max setup min hold} {
   set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} {
@@ -38,6 +45,6 @@ foreach {side kind} {max output_setup min output_hold} {
 }
 close $summary
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $reports/finish_${mode}_${corner}_setup.rpt
+  > $reports/${name}_${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $reports/finish_${mode}_${corner}_hold.rpt
+  > $reports/${name}_${mode}_${corner}_hold.rpt
