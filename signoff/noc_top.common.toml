@@ -1,9 +1,4 @@
-# Fabric top level sign-off, shared by both speed grades
-
-[files]
-synth = "build/top/synth/noc_top.v"
-def = "build/top/finish.def"
-gds = "build/top/noc_top.gds"
+# Fabric top level sign-off, shared by both speed grades and the ECO
 
 # PHY black box
 [[macro]]

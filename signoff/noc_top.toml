@@ -1,20 +1,9 @@
 # Fabric top level sign-off at 1.2 GHz
 
-include = ["signoff/noc_top.limits.toml", "signoff/noc_top.common.toml"]
+include = ["signoff/noc_top.limits.toml", "signoff/noc_top.common.toml", "signoff/noc_top.modes.toml"]
 design = "designs/noc_top.json"
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/noc_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/noc_top_shift.sdc"]
-
-# Hardened tile, with the power of its own run at the same clock
-[[macro]]
-name = "noc_tile"
-lef = "build/tile/views/noc_tile.lef"
-gds = "build/tile/noc_tile.gds"
-lib = { slow = "build/tile/views/noc_tile_slow.lib", typical = "build/tile/views/noc_tile_typical.lib", fast = "build/tile/views/noc_tile_fast.lib" }
+[files]
+synth = "build/top/synth/noc_top.v"
+def = "build/top/finish.def"
+gds = "build/top/noc_top.gds"

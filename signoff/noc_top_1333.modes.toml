@@ -1,0 +1,20 @@
+# Fabric top level modes and tile view at the 1,333 MHz grade, shared by the base and the ECO
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/noc_top_func.sdc"]
+vars = { FAB_PERIOD_PS = "750" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/noc_top_shift.sdc"]
+vars = { FAB_PERIOD_PS = "750" }
+
+# Hardened tile, with the power of its own run at the same clock
+[[macro]]
+name = "noc_tile"
+lef = "build/tile/views/noc_tile.lef"
+gds = "build/tile/noc_tile.gds"
+lib = { slow = "build/tile/views/noc_tile_slow.lib", typical = "build/tile/views/noc_tile_typical.lib", fast = "build/tile/views/noc_tile_fast.lib" }
+report = "build/signoff/noc_tile_1333/report.json"
