@@ -1,10 +1,11 @@
 # Scan shift of the assembled top
 
 SCAN_TOP_BUILD ?= $(BUILD)/checks/scan_top
+SCAN_TOP_NETLIST ?= $(BUILD)/top/noc_top_final.v
 SCAN_TOP_BENCH := tests/scan/scan_top_shift_tb.sv
-SCAN_TOP_INPUTS := $(BUILD)/top/noc_top_final.v $(BUILD)/tile/noc_tile_final.v \
+SCAN_TOP_INPUTS := $(SCAN_TOP_NETLIST) $(BUILD)/tile/noc_tile_final.v \
   $(BUILD)/top/reports/scan_chains.tsv $(BUILD)/tile/reports/scan_chains.tsv
-SCAN_TOP_SOURCES := rtl/d2d_phy.sv $(BUILD)/tile/noc_tile_final.v $(BUILD)/top/noc_top_final.v \
+SCAN_TOP_SOURCES := rtl/d2d_phy.sv $(BUILD)/tile/noc_tile_final.v $(SCAN_TOP_NETLIST) \
   $(SCAN_TOP_BENCH)
 
 .PHONY: scan-sim-top scan-sim-top-bad
@@ -17,7 +18,7 @@ for input in $(SCAN_TOP_INPUTS) $(2) $(3); do \
   [ -s $$input ] || { echo "scan-sim-top: FAIL: $$input is missing"; exit 1; }; \
 done; \
 rm -rf $(SCAN_TOP_BUILD)/$(1) && mkdir -p $(SCAN_TOP_BUILD)/$(1) && \
-$(PYTHON) scripts/scan_top_bench.py $(BUILD)/top/noc_top_final.v $(2) $(3) $(4) \
+$(PYTHON) scripts/scan_top_bench.py $(SCAN_TOP_NETLIST) $(2) $(3) $(4) \
   --models $(NETLIST_CELL_MODELS) $(BUILD)/tile/noc_tile_final.v rtl/d2d_phy.sv \
   --out $(SCAN_TOP_BUILD)/$(1) || exit 1; \
 start=$$(date +%s); \

@@ -1,7 +1,7 @@
 # Sign-off of both levels from a clean build, and the own checks beside it
 
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CONFIGS := noc_tile noc_top noc_tile_1333 noc_top_1333
+SIGNOFF_CONFIGS := noc_tile noc_top noc_tile_1333 noc_top_1333 noc_top_eco noc_top_eco_1333
 
 .PHONY: signoff signoff-tile signoff-top own-checks flat-timing-1333 clock-report-1333 power-report-1333 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 .PHONY: signoff-memory-plan peak-memory-test peak-memory-bad
@@ -50,15 +50,17 @@ memory_plan_awk := \
 
 memory_plan = awk -v budget="$(MEMORY_BUDGET_GB)" -v group="$(1)" '$(memory_plan_awk)' $(MEMORY_PEAKS)
 
-# Rebuild both levels, run the command at each level and clock, tile first, then every own check
+# Rebuild both levels and the ECO, run the command on each at both clocks, tile first, then
+# every own check
 # The layouts close the 1,333 MHz grade, and the same layouts are signed off at 1.2 GHz and at
 # the grade. A level's two runs go side by side where their measured peaks fit the memory
 # budget, since most of their checks run on one thread, and the top's run at each clock reads
 # the tile's run at that clock. Each step runs even when an earlier one fails, and the target
 # fails if any did.
 signoff: signoff-memory-plan
-	rm -rf $(BUILD)/tile $(BUILD)/top
+	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/eco
 	$(MAKE) flow
+	$(MAKE) eco
 	@status=0; \
 	$(foreach group,$(SIGNOFF_GROUPS),$(if $(call signoff_group,$(group)),\
 	plan=$$($(call memory_plan,$(call signoff_group,$(group)))) || exit 1; \
