@@ -558,7 +558,9 @@ registers the address phase, with a read's register already decoded, and drives
    * - 0x2000
      - CTRL
      - RW
-     - [0] interrupt enable, reset 0
+     - [0] interrupt enable, reset 0. [1] LOCK, ECO revision only: set by a write
+       with bit 1 set, cleared only by the fabric reset, reset 0. While LOCK is 1,
+       POLICY, POLICY_ALL and EPOCH_PERIOD writes have no effect.
    * - 0x2004
      - STATUS
      - R
@@ -636,10 +638,27 @@ When requests meet
    * - A LOST write and new losses in the same cycle
      - The losses of that cycle are kept and make up LOST after the clear.
    * - An EPOCH_PERIOD write and an expiring count in the same cycle
-     - The write wins. No pulse is sent, and the count restarts from the new
-       period.
+     - While LOCK is 0, the write wins. No pulse is sent, and the count restarts
+       from the new period. While LOCK is 1, the write is dropped, and the pulse
+       is sent and the count reloaded as if no write had been made.
    * - A read of CTRL or EPOCH_PERIOD in the cycle after a write to it
-     - The read returns the new value.
+     - The read returns the new value, for CTRL both bits. A read of CTRL in the
+       data phase right after the write that set LOCK returns LOCK as 1.
+   * - A CTRL write that sets LOCK, and a POLICY, POLICY_ALL or EPOCH_PERIOD
+       write in the next data phase (ECO revision)
+     - The second write is dropped. It completes with OKAY and no wait state,
+       no ``cfg_wr_en`` strobe or word reaches any tile, and the epoch timer
+       keeps its period and course.
+   * - A POLICY or POLICY_ALL write whose data phase comes before the CTRL write
+       that sets LOCK (ECO revision)
+     - The write lands in every tile that it addresses, in the cycles given
+       above, whatever LOCK does after its data phase.
+   * - A fabric reset while LOCK is 1, and the first access after it (ECO
+       revision)
+     - LOCK reads 0 from the first served read after the reset. The first
+       served POLICY, POLICY_ALL or EPOCH_PERIOD write lands, and transfers whose
+       address phase ends at the first or second rising edge after
+       ``fab_rst_n`` rises are ignored, as in the row below.
    * - An error response and a mesh flit asking for the local output
      - Switch allocation at the local output is round-robin over N, E, S, W and
        the error queue. An error response also waits while output VC 1 is held by

@@ -822,6 +822,48 @@ The epoch timer pulses ``cfg_epoch`` to every tile once every PERIOD + 1 cycles,
 where PERIOD is its programmed value, and 0 stops it. A write of the period
 restarts the count.
 
+Policy lock
+~~~~~~~~~~~
+
+The ECO revision of the top adds a policy lock, so that secure-boot firmware can
+fix the policy once it has programmed it. LOCK is CTRL[1], reset 0. A CTRL
+write with bit 1 set sets it, a write with bit 1 clear leaves it, and only the
+fabric reset clears it. While LOCK is 1, a POLICY[T][A], POLICY_ALL[A] or
+EPOCH_PERIOD write has no effect. No strobe or word reaches any tile's
+``cfg_*`` port, and the epoch timer goes on as if the write had not been made:
+its period, its count and its pulses keep their course. The transfer completes
+like any other write, with OKAY and no wait state. CTRL[0], LOST and the log
+are not locked, and the tiles do not change.
+
+The lock is judged in a write's data phase. A write whose data phase follows the
+one that sets LOCK is dropped, and a write in an earlier data phase, already in
+the stage register or the relays, lands in every tile that it addresses. A read
+of CTRL returns both bits, and the new LOCK in the data phase right after the
+write that set it. Every CTRL write loads the interrupt enable from bit 0, so
+firmware locks with 0x3 to keep the interrupt enabled, and confirms the lock by
+reading CTRL, since a write in the first two transfers after a fabric reset is
+ignored.
+
+The slave marks a word as guarded in the address phase, in a register of its
+own, and gates the data phase's write with that mark and LOCK alone, since the
+epoch timer's load leaves the data phase little time. Of the words that a
+write changes, POLICY and POLICY_ALL have address bit 13 clear and
+EPOCH_PERIOD has bit 2 set, while CTRL and LOST have neither, so the mark is
+bit 13 clear or bit 2 set. A word that no write changes may be marked without
+effect.
+
+Scan shift and capture load LOCK like any other flop, as they load the range
+tables. The lock guards against software on the AHB-Lite port, and the policy
+holds only after a fabric reset that follows the last scan operation. That
+includes a ``scan_en`` pulse with ``test_mode`` low, which shifts every chain
+once at the fabric clock. The package or system must hold ``scan_en`` and
+``test_mode`` low in the field.
+
+The ECO is made in metal on the base layout's spare cells. It takes two spare
+flops of the control block's group 0 (LOCK and the guarded-word mark) and 17
+spare gates, and its own sign-off holds every cell of the base to its master and
+place.
+
 Test controller
 ---------------
 
@@ -1084,6 +1126,97 @@ utilization. The E and W link registers sit in the vertical channels, the N and
 S link registers in the middle horizontal channel, and the south row's relay
 registers where the middle channels cross. Wires to the south row cross the
 north row on M7.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late fix can be
+made in metal and vias alone. A late fix of this design is most likely one of
+five kinds, and each needs the cells in brackets:
+
+* a register bit with reset and enable (a scan flop, an AO22 select and an
+  AND2 or NOR2 for the reset),
+* a select between two values (an AO22 with an inverter),
+* a gated strobe (an AND2, NOR2 or NAND2),
+* a compare of a few address or state bits (XNOR2 cells and an AND4),
+* a buffer that repairs a long route (a BUFx4).
+
+A full kit takes one fix of each kind and keeps a gate of each common kind to
+spare. A small kit takes one fix of any kind. The AHB-Lite slave's kits are
+wide, with the gates of one more decode of an address word. Every kit carries a
+tie of each polarity, so that a gate with more inputs than a fix needs can take
+the unused ones high or low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Kit
+     - Cells
+     - Count
+   * - full
+     - 2 INVx2, BUFx4, NAND2x1, 2 NOR2x1, 2 AND2x2, 2 OR2x2, 2 AND4x1, AO21x1,
+       AOI21x1, AO22x1, XNOR2x1, TIELOx1, TIEHIx1
+     - 18
+   * - wide
+     - a full kit, 2 NOR2x1, OR2x2, 2 AND2x2 and NAND2x1
+     - 24
+   * - small
+     - INVx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AND4x1, AO22x1, XNOR2x1,
+       TIELOx1, TIEHIx1
+     - 11
+
+Spare cells are LVT, between the RVT of most of the logic and the SLVT of its
+critical paths, since a spare cannot change its flavor once the masks are made.
+A cluster adds SDFHx1 scan flops to its kit. A spare flop takes part in scan
+and in the clock tree like any other flop, so that an ECO can use it without
+changing either: its clock pin joins an ungated branch, it is stitched into a
+chain of its group, and its D input is tied low. The register clock is part
+of a fix's function, so a spare flop serves a register of its own clock group
+and branch alone:
+
+* In the tile, every fabric spare flop joins a group mux's output, and the scan
+  stitching gives it its group by place as it does every ungated flop. Fabric
+  groups differ only in shift, so any of them serves a fabric register. The
+  chiplet cluster adds two flops on the chiplet mux's output.
+* At the top, a cluster takes one flop (two at the AHB-Lite decode) on each
+  group that holds a tenth or more of the ungated registers near it, and none
+  where no register is ungated. A group whose registers in a region are all
+  gated has no tap of its own there, and a spare flop on it would add one and
+  move the other taps' balance. The AHB-Lite decode, read select, epoch timer
+  and log clusters therefore hold group 0 flops, and each channel's clusters
+  hold flops of the groups of its link or relay registers.
+
+The clusters stand on a regular grid, so that no point of the core is far from
+one, with more where change is likely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - Level
+     - Clusters
+     - Spare cells
+   * - tile
+     - full kits at the monitor's configuration staging, range table, token
+       buckets and record, and at the chiplet registers; small kits with one
+       fabric flop on a 24 um grid over the L
+     - 314 in 23 clusters, 26 of them flops (1.1% of 28,910 placed cells)
+   * - top
+     - wide kits at the AHB-Lite slave's write decode and read select; full kits
+       at the epoch timer with the lost count and at the log; a small kit of
+       gates at the ``ahb_hrdata`` pins; a small kit beside each relay and on a
+       120 um grid over the channels and the strip
+     - 237 in 16 clusters, 21 of them flops
+
+A stage of its own places the spare cells after the first global placement and
+before the scan stitching, and finds its places by query: the mean place of
+the registers of each named unit, the ``ahb_hrdata`` pins, each relay's region
+and the grid points, each moved to the nearest row. The cells are fixed there,
+the gates and ties are held against repair, and the threshold-voltage recovery
+leaves every spare's flavor alone, so that no later stage moves or resizes
+them. The tile's utilization is judged with its spares, and the die, outline,
+pins and channels of both levels stay as they were.
 
 Power
 =====
