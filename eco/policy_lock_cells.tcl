@@ -41,7 +41,10 @@ set eco_flops {
 # Gates: name, kind, input nets in pin order, output net
 # The write data bit enters the lock's next state two levels from its register, since the
 # data phase's port paths leave it little time. The guarded-word mark takes a buffer ahead of
-# its register, since its two levels from the address left hold 2.3 ps short at FF.
+# its register, since its two levels from the address left hold 2.3 ps short at FF. LOCK's
+# output drives the write gate alone, and a buffer takes its other loads: with four loads and
+# its chain's wire the spare flop took 106 ps to its output, and the epoch count's load missed
+# setup by 5.9 ps at 750 ps.
 set eco_gates {
   next_13_n    INV   {next_13}                                         next_13_n
   locked_word  OR2   {next_13_n next_2}                                locked_word
@@ -54,12 +57,13 @@ set eco_gates {
   block_hit    AND2  {block_upper block_low}                           block_hit
   write        INV   {write_n}                                         write
   lock_write   AND4  {block_hit address_3_n address_2_n write}         lock_write
-  lock_held    INV   {lock_n}                                          lock_held
+  lock_copy    BUF   {lock_n}                                          lock_n_copy
+  lock_held    INV   {lock_n_copy}                                     lock_held
   lock_open    AOI21 {write_data_1 lock_write lock_held}               lock_open
   lock_d       NOR2  {lock_open reset}                                 lock_next
   locked_hit   NOR2  {lock_n locked_address_n}                         locked_hit
   write_gate   OR2   {write_n locked_hit}                              write_taken_n
-  read_lock    NOR2  {read_ctrl_n lock_n}                              read_lock
+  read_lock    NOR2  {read_ctrl_n lock_n_copy}                         read_lock
   read_bit_1   OR2   {read_data_1 read_lock}                           read_data_1_locked
 }
 

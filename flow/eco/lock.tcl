@@ -373,13 +373,14 @@ proc loads_place {net} {
 
 # Map each gate to the nearest free spare of its kind
 # A gate aims at the mean place of its inputs' drivers and of the base cells that its output
-# reaches: the lock register, the moved loads or the OR gate that it joins.
+# reaches: the lock register and the moved loads. The read-back's OR gate aims at the driver of
+# the path that it joins, whose OR3x1 drove the detour to a spare 6 um off and lost 12 ps.
 foreach change $eco_changes {
   lassign $change kind a b c
   if {$kind eq "move_loads"} {
     set target_place($b) [loads_place $signal($a)]
   } elseif {$kind eq "or_port"} {
-    set target_place($c) [inst_place [$join_pin($a) getInst]]
+    set target_place($c) [net_place $signal($b)]
   }
 }
 foreach {gate kind inputs output} $eco_gates {
