@@ -7,6 +7,7 @@ SIGNOFF_CONFIGS := noc_tile noc_top noc_tile_1333 noc_top_1333 noc_top_eco noc_t
 .PHONY: signoff-memory-plan peak-memory-test peak-memory-bad
 
 # Memory of each sign-off run
+# SIGNOFF_FLAGS passes options to every run, such as --record.
 MEMORY_LOG := $(BUILD)/memory/peaks.tsv
 PEAK_MEMORY := $(PYTHON) scripts/peak_memory.py
 
@@ -73,7 +74,7 @@ signoff: signoff-memory-plan
 	exit $$status
 
 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
-	$(PEAK_MEMORY) --out $(MEMORY_LOG) --label $* -- $(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	$(PEAK_MEMORY) --out $(MEMORY_LOG) --label $* -- $(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 # Print each group's choice, before the build is cleared
 signoff-memory-plan:
@@ -111,7 +112,7 @@ own-checks:
 	@status=0; \
 	for target in checks check-floorplan check-macros check-tile-views flat-timing clock-report \
 	              power-report power-report-bad ir flat-timing-1333 clock-report-1333 power-report-1333 \
-	              policy-gate \
+	              policy-gate check-spares eco-checks \
 	              xprop scan-sim-tile scan-sim-top equiv-tile equiv-top; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
