@@ -11,12 +11,13 @@ ci_measure = $(PYTHON) scripts/peak_memory.py --out $(CI_MEMORY_LOG) --label $(1
 CI_TILE_STAGE ?= finish
 CI_TOP_STAGE ?= finish
 
-.PHONY: ci ci-function ci-flow ci-early ci-logic ci-checks
+.PHONY: ci ci-function ci-flow ci-eco ci-early ci-logic ci-checks
 
-ci: ci-function ci-flow ci-early ci-logic ci-checks
+ci: ci-function ci-flow ci-eco ci-early ci-logic ci-checks
 	@echo "ci: every step passed"
 
-# Run the benches, their coverage and mutants on the RTL, and the benches at the grade's clock
+# Run the benches, their coverage and mutants on the RTL, the benches at the grade's clock, and
+# the ECO's benches on its patched RTL
 ci-function:
 	@echo "ci: benches, coverage and mutants of both levels"
 	$(call ci_measure,tile_function) $(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
@@ -24,6 +25,9 @@ ci-function:
 	@echo "ci: benches of both levels at the 1,333 MHz grade"
 	$(call ci_measure,tile_function_1333) $(SIGNOFF) run signoff/noc_tile_1333.toml --only design,bench --out $(CI_OUT)/tile_function_1333
 	$(call ci_measure,top_function_1333) $(SIGNOFF) run signoff/noc_top_1333.toml --only design,bench --out $(CI_OUT)/top_function_1333
+	@echo "ci: the ECO's patched RTL and benches"
+	$(MAKE) eco-copy
+	$(call ci_measure,eco_function) $(SIGNOFF) run signoff/noc_top_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_function
 
 # Lay out every level at full size
 ci-flow:
@@ -33,6 +37,14 @@ ci-flow:
 	$(call ci_measure,top_flow) $(MAKE) $(if $(filter finish,$(CI_TOP_STAGE)),top,top-$(CI_TOP_STAGE))
 	$(PYTHON) scripts/flow_gate.py --level top --build $(BUILD)/top --stage $(CI_TOP_STAGE) \
 	  --routed-stages route balance eco
+
+# Carry out the ECO on the routed top and hold its masks and function
+ci-eco: ci-flow
+	@echo "ci: policy lock ECO on the routed top"
+	$(call ci_measure,eco_flow) $(MAKE) eco
+	@[ -f $(BUILD)/eco/reports/lock_drc.rpt ] || { echo "ci: the ECO wrote no DRC report"; exit 1; }
+	@[ ! -s $(BUILD)/eco/reports/lock_drc.rpt ] || { echo "ci: the ECO's routing left violations"; head -5 $(BUILD)/eco/reports/lock_drc.rpt; exit 1; }
+	$(call ci_measure,eco_checks) $(MAKE) compare-masks eco-policy-gate eco-scan-sim check-spares
 
 # Hold each level's constraints to its limits on the placed layout
 ci-early: ci-flow
@@ -49,7 +61,8 @@ ci-logic: ci-flow
 # Show every own check failing on its bad input
 ci-checks:
 	@echo "ci: own checks on bad inputs"
-	$(call ci_measure,checks_bad) $(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad
+	$(call ci_measure,checks_bad) $(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad \
+	  check-spares-bad compare-masks-bad eco-policy-gate-bad peak-memory-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:

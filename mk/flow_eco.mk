@@ -106,3 +106,14 @@ eco-xprop: $(ECO_BUILD)/copy.ok
 	  LOGIC_RTL="$(ECO_BUILD)/rtl/noc_pkg.sv $(filter-out $(ECO_BUILD)/rtl/noc_pkg.sv,$(ECO_RTL))"
 
 eco-checks: eco-policy-gate eco-scan-sim eco-xprop check-spares compare-masks
+
+# Show the lock run failing on the base netlist, which has no lock
+.PHONY: eco-policy-gate-bad
+eco-policy-gate-bad: $(ECO_BUILD)/copy.ok
+	@if $(MAKE) --no-print-directory policy-gate-lock POLICY_GATE_BUILD=$(ECO_CHECKS)/policy_gate_bad \
+	    POLICY_GATE_NETLISTS="$(TILE_BUILD)/noc_tile_final.v $(TOP_BUILD)/noc_top_final.v" \
+	    POLICY_GATE_BENCH=$(ECO_BUILD)/tb/noc_top_policy_gate_tb.sv; then \
+	  echo "eco-policy-gate-bad: the lock run passed on the base netlist"; exit 1; fi
+	@grep -q "^BENCH FAIL$$" $(ECO_CHECKS)/policy_gate_bad/lock/sim.log || \
+	  { echo "eco-policy-gate-bad: the run on the base netlist ended without a bench failure"; exit 1; }
+	@echo "eco-policy-gate-bad: the lock run failed on the base netlist as it should"
