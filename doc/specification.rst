@@ -860,7 +860,7 @@ once at the fabric clock. The package or system must hold ``scan_en`` and
 ``test_mode`` low in the field.
 
 The ECO is made in metal on the base layout's spare cells. It takes two spare
-flops of the control block's group 0 (LOCK and the guarded-word mark) and 17
+flops of the control block's group 0 (LOCK and the guarded-word mark) and 19
 spare gates, and its own sign-off holds every cell of the base to its master and
 place.
 

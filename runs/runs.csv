@@ -56,3 +56,15 @@ top_33,top,finish,-6.0,,4.3,,,,,,"ECO extracts each round as sign-off does, thre
 top_34,top,finish,19.9,,1.7,,,,,,"relay output inverters follow their registers; hold repair keeps a 10 ps setup floor; clock muxes found through delay cells; ECO -2.3, +11.6, +3.5 ps; 187 cells stepped down after it"
 top_35,top,finish,10.8,,1.7,,,,14882,,"ECO stops at 10 ps and 2 ps extracted (two rounds); 2 cells stepped down after it; sign-off 750 ps +10.75/+3.40 ps, 833 ps +19.95/+3.40 ps; SLVT 4.0%, hold buffers 3.84%"
 top_36,top,finish,18.8,,2.8,0,0,,14387,,"first trunk repeaters two rows apart below each mux; ECO +17.5, +19.0 ps in two rounds; no cell stepped down after it; SLVT 3.1%, hold buffers 2.05%"
+tile_22,tile,finish,14.2,0.0,5.0,0,0,6352.7,31675,-58.5,"spare cells in the base: 314 in 23 clusters, 26 flops; views from the old slew read"
+tile_23,tile,finish,14.2,0.0,5.0,0,0,6352.7,31675,-58.5,"the same layout after the kits moved into the stage scripts; views read at the early, propagated clock slew; check-tile-views passes at SS, TT and FF"
+top_37,top,finish,-24.2,,2.1,,0,,,,"spare cells with full kits at the AHB-Lite decode, timer and log; log flops on groups 1 and 2 added two taps; read_select[5] from ahb_haddr"
+top_38,top,finish,-22.9,,2.0,288,0,,,,"wide kits at the AHB-Lite decode and read select; spare flops only on groups with ungated registers; read_select[3] behind three hold buffers, its hold 44 ps at SS"
+top_38_nospare,top,finish,-7.0,,2.1,,,,,,"scratch run without spares on top_38's global placement; read_select[3]"
+top_38_pins,top,finish,18.1,,-22.6,,,,,,"scratch run with the read kit's flop at the ahb_hrdata pins; the control tap moved and read_select[0] missed hold"
+top_38_recover,top,finish,0.3,,2.3,,,,,,"scratch run from top_38's balance, hold buffers on setup-failing paths taken out in the ECO"
+top_39,top,finish,10.9,,2.4,317,0,2320.0,15316,,"base of release 1.4: top_38's spares and a flop-free kit at the ahb_hrdata pins; ECO takes out 290, 67 and 17 hold buffers (-7.9, +8.3, +8.3 ps)"
+eco_01,eco,lock,-12.3,,2.4,,0,,,,"policy lock on top_39's spares; read-back behind the port's two buffers"
+eco_03,eco,lock,-6.5,,2.4,,0,,,,"read-back at the OR3 input with the most slack; epoch_count[1] lost the patch's wire on the ahb_hwdata[1] copy"
+eco_05,eco,lock,-6.3,,-2.3,,0,,,,"copies weighed by their own loads' loss; ahb_hrdata[1]; hold at the guarded-word mark"
+eco_07,eco,lock,0.0,,2.4,,0,,,,"spare buffers ahead of the mark and on LOCK's other loads, read-back in place of the inner buffer; +16.4 ps at 833 ps; 21 spares used"

@@ -18,6 +18,9 @@ VIEWS = {".gds": "GDS", ".lef": "LEF", ".lib": "Liberty", ".v": "netlist", ".spe
          ".tsv": "scan chains"}
 CHAIN_COLUMNS = {"chain", "position", "group", "domain", "flop"}
 
+# Folders of a revision's files, and the cell that they hold
+REVISION_CELLS = {"noc_top_eco": "noc_top"}
+
 
 def fail(message):
     print(f"{CHECK}: FAIL: {message}")
@@ -183,6 +186,7 @@ def main():
     for entry in args.file:
         destination, _, source = entry.partition("=")
         design = destination.split("/")[0]
+        cell = REVISION_CELLS.get(design, design)
         source_path = Path(source)
         view = VIEWS.get(source_path.suffix)
         if view is None:
@@ -192,7 +196,7 @@ def main():
         target = out / destination
         if target.exists():
             fail(f"{destination} is given twice")
-        corner, size = check_file(design, source_path, destination, view)
+        corner, size = check_file(cell, source_path, destination, view)
         if size:
             sizes[design] = size
         target.parent.mkdir(parents=True, exist_ok=True)
@@ -233,6 +237,9 @@ def main():
         "  Each SDC takes the fabric period from FAB_PERIOD_PS in the environment: unset, 833 ps for the",
         "  1.2 GHz part; 750 for the 1,333 MHz grade. Every fab_clk budget and bound follows it. The",
         "  Liberty views hold no period, and serve both parts.",
+        "  noc_top_eco holds the ECO revision of noc_top (the policy lock), a metal-only change of the",
+        "  base noc_top: its GDS differs from noc_top.gds on metal and via layers alone, and it takes",
+        "  the base's constraints, chains and views but for the lock's register.",
     ]
     (out / "manifest.txt").write_text("\n".join(lines) + "\n")
     print(f"{CHECK}: {len(rows)} files in {out}, manifest.txt and SHA256SUMS written")
