@@ -28,6 +28,7 @@ ci-function:
 	@echo "ci: the ECO's patched RTL and benches"
 	$(MAKE) eco-copy
 	$(call ci_measure,eco_function) $(SIGNOFF) run signoff/noc_top_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_function
+	$(call ci_measure,eco_mutants) $(MAKE) eco-mutants
 
 # Lay out every level at full size
 ci-flow:

@@ -105,7 +105,7 @@ eco-xprop: $(ECO_BUILD)/copy.ok
 	@$(MAKE) --no-print-directory xprop-top XPROP_BUILD=$(ECO_CHECKS)/xprop \
 	  LOGIC_RTL="$(ECO_BUILD)/rtl/noc_pkg.sv $(filter-out $(ECO_BUILD)/rtl/noc_pkg.sv,$(ECO_RTL))"
 
-eco-checks: eco-policy-gate eco-scan-sim eco-xprop check-spares compare-masks
+eco-checks: eco-policy-gate eco-scan-sim eco-xprop eco-mutants check-spares compare-masks
 
 # Show the lock run failing on the base netlist, which has no lock
 .PHONY: eco-policy-gate-bad
@@ -117,3 +117,36 @@ eco-policy-gate-bad: $(ECO_BUILD)/copy.ok
 	@grep -q "^BENCH FAIL$$" $(ECO_CHECKS)/policy_gate_bad/lock/sim.log || \
 	  { echo "eco-policy-gate-bad: the run on the base netlist ended without a bench failure"; exit 1; }
 	@echo "eco-policy-gate-bad: the lock run failed on the base netlist as it should"
+
+# Mutants of the patched logic against the patch's tests
+# Each mutant edits one line of the patched control block in a copy, and the top bench's lock
+# test must fail on it; the copy without an edit must pass. The simulator runs four at a time.
+ECO_MUTANTS := eco/policy_lock_mutants.txt
+ECO_MUTANT_BUILD := $(ECO_BUILD)/mutants
+ECO_MUTANT_TEST := policy_lock_reset
+ECO_MUTANT_CELLS := $(addprefix -v $(TOP_BENCH_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_BUILD)/copy.ok
+	@rm -rf $(ECO_MUTANT_BUILD) && mkdir -p $(ECO_MUTANT_BUILD)
+	@{ echo "none -"; grep -v '^#' $(ECO_MUTANTS); } | while read -r name expression; do \
+	  mkdir -p $(ECO_MUTANT_BUILD)/$$name && cp -r $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_MUTANT_BUILD)/$$name/; \
+	  if [ "$$name" != none ]; then \
+	    sed -i "$$expression" $(ECO_MUTANT_BUILD)/$$name/rtl/noc_control.sv; \
+	    cmp -s $(ECO_BUILD)/rtl/noc_control.sv $(ECO_MUTANT_BUILD)/$$name/rtl/noc_control.sv && \
+	      { echo "eco-mutants: $$name changed nothing"; exit 1; }; \
+	  fi; \
+	  echo $$name; \
+	done > $(ECO_MUTANT_BUILD)/names.txt || { cat $(ECO_MUTANT_BUILD)/names.txt; exit 1; }
+	@echo "eco-mutants: $$(($$(wc -l < $(ECO_MUTANT_BUILD)/names.txt) - 1)) mutants and the unedited copy, $(ECO_MUTANT_TEST)"
+	@xargs -P 4 -I NAME sh -c 'cd $(ECO_MUTANT_BUILD)/NAME && $(SIM) --threads 1 $(ECO_MUTANT_CELLS) \
+	    rtl/noc_pkg.sv $$(ls rtl/*.sv | grep -v noc_pkg | sort) tb/noc_top_tb_pkg.sv tb/noc_top_tb.sv \
+	    --top-module noc_top_tb +test=$(ECO_MUTANT_TEST) +period_ns=$(TOP_BENCH_PERIOD_NS) > sim.log 2>&1; \
+	  if grep -q "^BENCH PASS$$" sim.log && ! grep -q "BENCH FAIL" sim.log; then echo "NAME pass"; else echo "NAME fail"; fi' \
+	  < $(ECO_MUTANT_BUILD)/names.txt | sort > $(ECO_MUTANT_BUILD)/results.txt
+	@cat $(ECO_MUTANT_BUILD)/results.txt
+	@grep -q "^none pass$$" $(ECO_MUTANT_BUILD)/results.txt || { echo "eco-mutants: the unedited copy failed"; exit 1; }
+	@survivors=$$(grep -v "^none " $(ECO_MUTANT_BUILD)/results.txt | grep -c " pass$$"); \
+	killed=$$(grep -v "^none " $(ECO_MUTANT_BUILD)/results.txt | grep -c " fail$$"); \
+	echo "eco-mutants: $$killed killed, $$survivors survived"; [ $$survivors -eq 0 ]

@@ -141,3 +141,17 @@ leaves 216; the tile's 314 are all left.
 
 The routing of the 41 changed nets took some seconds and left no violation.
 ``make compare-masks`` finds only M1 to M7 and V1 to V6 changed, and passes.
+
+Mutants of the patch
+====================
+
+``make eco-mutants`` edits one line of the patched control block in a copy for
+each mutant of eco/policy_lock_mutants.txt and runs the top bench's
+``+test=policy_lock_reset`` on it in the simulator, which must fail, and once on
+the unedited copy, which must pass. All nine are killed: the lock ignored, the
+mark without EPOCH_PERIOD or without POLICY, the mark on address bit 3, LOCK set
+by bit 0 or by a write to any word, LOCK kept through reset, LOCK cleared by a
+CTRL write with bit 1 clear, and CTRL read without bit 1. The first form of the
+clearing mutant only rewrote the value inside the branch that bit 1 already
+guards, so it changed nothing and survived; it now also drops bit 1 from the
+branch's condition. The run takes about 20 s.
