@@ -487,6 +487,51 @@ uses plain models of the few cells that the RTL holds.
      - pass
      - every response stream 100% of chiplet cycles
 
+
+ECO revision
+------------
+
+The policy lock of the ECO revision is tested by a patch to a copy of the top
+bench and of the policy gate bench (eco/policy_lock_tb.patch), which
+``make eco-copy`` applies. It was written from the specification by someone
+other than the patch's author, and never looks inside the top: it judges each
+tile by what it does with requests, so a locked write that got through would
+change which requests pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - What it shows
+   * - ``policy_lock``
+     - LOCK reads 0 after reset and is set only by a CTRL write with bit 1;
+       writes of 0 leave it; CTRL reads both bits. A POLICY_ALL commit in the
+       relays when LOCK rises lands in every tile, and an EPOCH_PERIOD write in
+       the next data phase is dropped. Locked POLICY[T], POLICY_ALL and
+       EPOCH_PERIOD writes, back to back and one in the expiring cycle, change
+       no tile and leave the epoch's token counts exact. CTRL[0], the log and
+       LOST work while locked, and every transfer answers OKAY at once.
+   * - ``lock_reset``
+     - A POLICY write in the data phase right after the LOCK write is dropped;
+       chiplet resets keep LOCK; the fabric reset alone, and in mid-traffic,
+       clears it, writes at the first and second edge after release are
+       ignored, and the first served write lands; a CTRL read right after the
+       write that sets LOCK reads it.
+   * - ``policy_lock_reset``
+     - both of the above, from a fabric reset of the locked fabric between
+       them. The ECO's sign-off runs this one, since its bench takes at most 12
+       runs and the locked bench has 11.
+   * - policy gate ``+lock_policy``
+     - on the netlists, LOCK set ahead of a reprogramming that would allow the
+       denied request: the request is still denied, logged and interrupted.
+
+On the unpatched RTL every new test fails and the eleven locked tests pass; on
+the patched RTL all pass, in Verilator and in the simulator. ``make eco-mutants``
+kills nine one-line mutants of the patched logic with ``policy_lock_reset``.
+Scan shift and capture loading LOCK are not tested, since the bench holds
+``test_mode`` low.
+
 Coverage and mutants
 ====================
 
