@@ -79,7 +79,7 @@ $(ECO_REPORT): $(ECO_BUILD)/noc_top_eco.spef flow/top/report.tcl flow/top/settin
 	cat $@
 
 eco-report: $(ECO_REPORT)
-eco: $(ECO_BUILD)/lock.odb $(ECO_BUILD)/noc_top_eco.gds $(ECO_BUILD)/noc_top_eco.spef $(ECO_REPORT)
+eco: $(ECO_BUILD)/synth/noc_top.v $(ECO_BUILD)/lock.odb $(ECO_BUILD)/noc_top_eco.gds $(ECO_BUILD)/noc_top_eco.spef $(ECO_REPORT)
 
 # Checks of the ECO's netlist and the patched RTL
 # The policy gate runs once as the base's does and once with the lock set ahead of a
