@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--blackbox", nargs="*", default=[])
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held in the netlist")
+    parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE resets that start both designs")
     parser.add_argument("--hints", help="stages folder of the synthesis")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
@@ -121,6 +122,10 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    resets = dict(item.split("=", 1) for item in args.reset)
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+        lines.append("reset_cycles: 4")
     if args.hints:
         hints = pathlib.Path(args.hints).resolve()
         if not hints.is_dir():

@@ -12,12 +12,13 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS
   $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
 # Prove a netlist against the RTL
-# Arguments: top, netlist, work folder, clocks, held inputs, black boxes, synthesis stages, expectation.
+# Arguments: top, netlist, work folder, clocks, held inputs, black boxes, synthesis stages, expectation,
+# resets that start both designs.
 # The scan outputs come off both sides, since the RTL ties them low and the layout drives them
 # from the chains.
 define equivalence_check
 $(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --work $(3) --clock $(4) \
-  $(if $(strip $(5)),--constant $(5)) $(if $(strip $(6)),--blackbox $(6)) \
+  $(if $(strip $(5)),--constant $(5)) $(if $(strip $(6)),--blackbox $(6)) $(if $(strip $(9)),--reset $(9)) \
   $(if $(strip $(7)),--hints $(7)) --expect $(8) \
   --rtl $(LOGIC_RTL) --lib $(EQUIV_LIBS) --remove-port scan_out \
   --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
