@@ -16,6 +16,7 @@ TOP_SYNTH_STAGES = $(dir $(TOP_SYNTH_NETLIST))stages
 TILE_CLOCKS := fab_clk cpl_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3
 TOP_CLOCKS := fab_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 $(foreach n,0 1 2 3 4 5 6 7,cpl$(n)_clk)
 FUNCTIONAL_MODE := scan_en=0 test_mode=0
+TOP_RESETS := fab_rst_n=0
 
 # Cell models: the kit ships the R flavor, and the L and SL copies are renamed at run time
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
@@ -40,7 +41,7 @@ equiv-tile-synth: $(TILE_SYNTH_NETLIST)
 	@$(call equivalence_check,noc_tile,$(TILE_SYNTH_NETLIST),$(LOGIC_BUILD)/equiv/tile_synth,$(TILE_CLOCKS),,,$(TILE_SYNTH_STAGES),equivalent)
 
 equiv-top: $(TOP_FINAL_NETLIST) $(TOP_SYNTH_NETLIST)
-	@$(call equivalence_check,noc_top,$(TOP_FINAL_NETLIST),$(LOGIC_BUILD)/equiv/top,$(TOP_CLOCKS),$(FUNCTIONAL_MODE),noc_tile d2d_phy,$(TOP_SYNTH_STAGES),equivalent)
+	@$(call equivalence_check,noc_top,$(TOP_FINAL_NETLIST),$(LOGIC_BUILD)/equiv/top,$(TOP_CLOCKS),$(FUNCTIONAL_MODE),noc_tile d2d_phy,$(TOP_SYNTH_STAGES),equivalent,$(TOP_RESETS))
 
 equiv-top-synth: $(TOP_SYNTH_NETLIST)
 	@$(call equivalence_check,noc_top,$(TOP_SYNTH_NETLIST),$(LOGIC_BUILD)/equiv/top_synth,$(TOP_CLOCKS),,noc_tile d2d_phy,$(TOP_SYNTH_STAGES),equivalent)
