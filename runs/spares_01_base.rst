@@ -122,3 +122,94 @@ no violation. ``make check-spares`` passes at both levels: every spare keeps the
 master and place that the spare stage gave it, gates are tied low with open
 outputs, and flops sit on a tree leaf and in a chain. Sign-off figures of both
 levels are in the README, from the clean run.
+
+Spare cells by kind
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell (LVT)
+     - Tile
+     - Top
+     - Used by the ECO
+     - Top, left
+   * - AND2x2
+     - 28
+     - 24
+     - 2
+     - 22
+   * - AND4x1
+     - 28
+     - 20
+     - 4
+     - 16
+   * - AO21x1
+     - 5
+     - 4
+     - 0
+     - 4
+   * - AO22x1
+     - 23
+     - 16
+     - 0
+     - 16
+   * - AOI21x1
+     - 5
+     - 4
+     - 1
+     - 3
+   * - BUFx4
+     - 23
+     - 16
+     - 2
+     - 14
+   * - INVx2
+     - 28
+     - 20
+     - 4
+     - 16
+   * - NAND2x1
+     - 23
+     - 18
+     - 0
+     - 18
+   * - NOR2x1
+     - 28
+     - 24
+     - 3
+     - 21
+   * - OR2x2
+     - 28
+     - 22
+     - 3
+     - 19
+   * - SDFHx1
+     - 26
+     - 21
+     - 2
+     - 19
+   * - TIEHIx1
+     - 23
+     - 16
+     - 0
+     - 16
+   * - TIELOx1
+     - 23
+     - 16
+     - 0
+     - 16
+   * - XNOR2x1
+     - 23
+     - 16
+     - 0
+     - 16
+   * - all
+     - 314
+     - 237
+     - 21
+     - 216
+
+The counts are those of the spare stage's reports/spares.tsv of runs tile_23 and
+top_39, and the ECO's of runs/eco_01_policy_lock.rst.

@@ -87,8 +87,8 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: both benches with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, both benches at the grade's clock, both levels laid out through detailed routing and held to signoff/pending by the flow gate, early sign-off, equivalence of both final netlists to the RTL, the four-state run, the floorplan and macro checks, and every own check on its bad input |
-| `make signoff` | rebuilds both levels from a clean build to GDS, runs `signoff` at each level and both clocks (tile first at each clock) and every own check; it fails if any step fails |
+| `make ci` | the test command, run by `.ci/run`: both benches with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, both benches at the grade's clock, the ECO's lock, design and bench checks and its mutants, both levels laid out through detailed routing and held to signoff/pending by the flow gate, the ECO stage with its mask comparison, policy gate and scan shift, early sign-off, equivalence of both final netlists to the RTL, the four-state run, the floorplan and macro checks, and every own check on its bad input; each step's memory peak goes to build/memory |
+| `make signoff` | rebuilds both levels and the ECO from a clean build to GDS, runs `signoff` on each at both clocks (tile first, then the base top, then the ECO; a pair side by side only where its measured memory peaks fit, runs/memory_peaks.tsv) and every own check; it fails if any step fails. `SIGNOFF_FLAGS=--record` records the figures |
 | `make study` | setup by class of path on each level's clock-tree database on global routes, and with every failing cell SLVT |
 | `make flow`, `make tile`, `make top` | the layout of both levels, or of one, to GDS; a stage is redone when the content of its inputs changes |
 | `make bench-tile`, `make bench-top`, `make bench-depth` | the benches, and the tile's single-VC stream at VC_DEPTH 5 and 2 |
@@ -99,6 +99,8 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make check-tile-views`, `make check-handoff-views` | the tile's timing views against its routed netlist at SS, TT and FF, and the read-back of the top's hand-off views, by the rule of *Porthcawl-NOC specification*, Timing views |
 | `make own-checks` | every own check above on the current layouts, one after the other (the hand-off read-back runs in `make handoff`) |
 | `make handoff` | the hand-off views of both levels in build/handoff/ with their manifest and sums (see *Porthcawl-NOC integration*) |
+| `make eco`, `make eco-checks` | the policy lock ECO on the base top's routed layout (patched copies, synthesis of the patched RTL, the ECO stage, extraction, GDS, timing at both clocks); the policy gate with and without the lock, the scan shift and the four-state run on the ECO, its mutants, the spare check and the mask comparison |
+| `make check-spares`, `make compare-masks` | each level's spare cells as the spare stage placed and tied them; the ECO's GDS against the base's, metal and via layers alone |
 | `make model`, `make model-bad` | the Murphi models (outside CI, about 12 minutes), and the models failing on broken copies |
 
 Each own check has a `-bad` target that shows it failing on a bad input. The runs that decided something are recorded in runs/, with their figures in runs/runs.csv.
