@@ -1201,13 +1201,13 @@ one, with more where change is likely:
      - full kits at the monitor's configuration staging, range table, token
        buckets and record, and at the chiplet registers; small kits with one
        fabric flop on a 24 um grid over the L
-     - 314 in 23 clusters, 26 of them flops (1.1% of 28,910 placed cells)
+     - 314 in 23 clusters, 26 of them flops, 1.0% of the tile's 31,675 cells
    * - top
      - wide kits at the AHB-Lite slave's write decode and read select; full kits
        at the epoch timer with the lost count and at the log; a small kit of
        gates at the ``ahb_hrdata`` pins; a small kit beside each relay and on a
        120 um grid over the channels and the strip
-     - 237 in 16 clusters, 21 of them flops
+     - 237 in 16 clusters, 21 of them flops, 1.5% of the top's 15,316 cells
 
 A stage of its own places the spare cells after the first global placement and
 before the scan stitching, and finds its places by query: the mean place of

@@ -105,7 +105,7 @@ eco-xprop: $(ECO_BUILD)/copy.ok
 	@$(MAKE) --no-print-directory xprop-top XPROP_BUILD=$(ECO_CHECKS)/xprop \
 	  LOGIC_RTL="$(ECO_BUILD)/rtl/noc_pkg.sv $(filter-out $(ECO_BUILD)/rtl/noc_pkg.sv,$(ECO_RTL))"
 
-eco-checks: eco-policy-gate eco-scan-sim eco-xprop eco-mutants check-spares compare-masks
+eco-checks: eco-policy-gate eco-scan-sim eco-xprop eco-mutants eco-bench-netlist check-spares compare-masks
 
 # Show the lock run failing on the base netlist, which has no lock
 .PHONY: eco-policy-gate-bad
@@ -150,3 +150,25 @@ eco-mutants: $(ECO_BUILD)/copy.ok
 	@survivors=$$(grep -v "^none " $(ECO_MUTANT_BUILD)/results.txt | grep -c " pass$$"); \
 	killed=$$(grep -v "^none " $(ECO_MUTANT_BUILD)/results.txt | grep -c " fail$$"); \
 	echo "eco-mutants: $$killed killed, $$survivors survived"; [ $$survivors -eq 0 ]
+
+# The patch's tests and the locked top bench's tests on the ECO's netlist
+# Sign-off's netlist simulation runs the locked bench alone, so the lock's tests run here on
+# the ECO's netlist with the tile's, as the policy gate does.
+ECO_NETLIST_TESTS ?= policy_lock_reset policy_ahb epoch
+eco-bench-netlist: $(ECO_BUILD)/copy.ok $(NETLIST_CELL_MODELS)
+	@mkdir -p $(ECO_CHECKS)/bench_netlist
+	@status=0; for test in $(ECO_NETLIST_TESTS); do \
+	  $(call netlist_simulation,noc_top_tb,$(NETLIST_CELL_MODELS),rtl/noc_pkg.sv rtl/d2d_phy.sv $(TILE_BUILD)/noc_tile_final.v $(ECO_NETLIST) \
+	    $(ECO_BUILD)/tb/noc_top_tb_pkg.sv $(ECO_BUILD)/tb/noc_top_tb.sv +test=$$test +period_ns=$(TOP_BENCH_PERIOD_NS),$(ECO_BUILD)/tb,$(ECO_CHECKS)/bench_netlist/$$test.log); \
+	  if grep -q "^BENCH PASS$$" $(ECO_CHECKS)/bench_netlist/$$test.log && ! grep -q "BENCH FAIL" $(ECO_CHECKS)/bench_netlist/$$test.log; then \
+	    echo "eco-bench-netlist: $$test PASS"; else echo "eco-bench-netlist: $$test FAIL"; status=1; fi; \
+	done; exit $$status
+.PHONY: eco-bench-netlist
+
+# Show the lock's test failing on the base netlist, which has no lock
+eco-bench-netlist-bad: $(ECO_BUILD)/copy.ok $(NETLIST_CELL_MODELS)
+	@if $(MAKE) --no-print-directory eco-bench-netlist ECO_NETLIST=$(TOP_BUILD)/noc_top_final.v \
+	    ECO_NETLIST_TESTS=policy_lock_reset ECO_CHECKS=$(ECO_CHECKS)/base; then \
+	  echo "eco-bench-netlist-bad: the lock's test passed on the base netlist"; exit 1; fi
+	@echo "eco-bench-netlist-bad: the lock's test failed on the base netlist as it should"
+.PHONY: eco-bench-netlist-bad
