@@ -91,8 +91,9 @@ base; an OR gate in its path costs about 40 ps, and sign-off asks for a buffer
 at the port, so the OR can't take the port buffer's place. In place of the inner
 buffer it costs about 22 ps. Three placements were tried on the base, and the
 best leaves 0.0 ps against the specification's +5 ps at the grade, so the margin
-stays listed in signoff/pending as ``eco_grade_margin``. The sign-off figures
-are in the README.
+stays listed in signoff/pending as ``eco_grade_margin``. Sign-off of the clean
+run read +16.4 ps and +2.3 ps at 1.2 GHz, and +0.6 ps on ``ahb_hrdata[1]`` (+9.3 ps
+on every register) and +2.3 ps at the grade.
 
 .. code-block:: text
 

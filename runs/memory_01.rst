@@ -13,22 +13,47 @@ figure is missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 60
+   :widths: 26 14 14 46
 
    * - Run
      - Peak
+     - Wall time
      - Notes
    * - ``noc_tile``
-     - 15.99 GB
-     - at 2.2 min, 14.9 min in all, beside ``noc_tile_1333``
+     - 15.48 GB
+     - 18.4 min
+     - clean run, beside ``noc_tile_1333``
    * - ``noc_tile_1333``
-     - 16.21 GB
-     - at 2.0 min, 14.8 min in all, beside ``noc_tile``
+     - 15.32 GB
+     - 17.8 min
+     - clean run, beside ``noc_tile``
    * - ``noc_top``
-     - 24.15 GB or more
-     - at 1.3 min; the kernel stopped the run at 8 min, beside ``noc_top_1333``
-       and a 4-thread ECO stage
+     - 24.46 GB
+     - 23.2 min
+     - clean run, alone; an earlier run beside ``noc_top_1333`` was stopped by the
+       kernel at 8 min
+   * - ``noc_top_1333``
+     - 25.29 GB
+     - 20.6 min
+     - clean run, alone
+   * - ``noc_top_eco``
+     - 30.09 GB
+     - 24.7 min
+     - clean run, beside CI
+   * - ``noc_top_eco_1333``
+     - 27.53 GB
+     - 19.8 min
+     - clean run, beside CI
+   * - CI, largest step
+     - 11.80 GB
+     - 9.9 min
+     - the top's benches with coverage and mutants; every other step stays under
+       6.2 GB
 
-The top's two runs side by side therefore need some 48 GB, more than the
-machine has, and the top's and the ECO's runs go one at a time. The clean run of
-this release measures the rest, and runs/memory_peaks.tsv takes its figures.
+The peaks come at one to five minutes into a run. The top's two runs side by
+side need some 50 GB, more than the machine has, so the top's and the ECO's runs
+go one at a time, and the tile's pair side by side (31 GB of the 37.8 GB
+budget). One CI run beside one top or ECO run fits. Two CI runs beside the
+clean run's top run filled the machine once this session, and both were stopped
+by hand. runs/memory_peaks.tsv holds these
+figures for ``make signoff``.
