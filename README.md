@@ -1,81 +1,75 @@
 # Porthcawl-NOC
 
-Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interposer, in ASAP7 at 1.2 GHz, with a 1,333 MHz speed grade from the same layouts. Eight chiplets sit on a 2 x 4 mesh, each behind one hardened router tile (`noc_tile`) with a five-port wormhole router, boundary FIFOs to its chiplet clock and an inline security monitor. The top (`noc_top`) holds the eight tiles, their die-to-die PHY black boxes, the link registers, an AHB-Lite control block with the violation log, and the test controller. The design is described in *Porthcawl-NOC specification* and *Porthcawl-NOC interface* (doc/), its verification in *Porthcawl-NOC test plan* and the reviews of its plan in *Porthcawl-NOC design review*.
+Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interposer, in ASAP7 at 1.2 GHz, with a 1,333 MHz speed grade from the same layouts. Eight chiplets sit on a 2 x 4 mesh, each behind one hardened router tile (`noc_tile`) with a five-port wormhole router, boundary FIFOs to its chiplet clock and an inline security monitor. The top (`noc_top`) holds the eight tiles, their die-to-die PHY black boxes, the link registers, an AHB-Lite control block with the violation log, and the test controller. Both levels carry spare cells for metal-only fixes, and the top has an ECO revision with a policy lock. The design is described in *Porthcawl-NOC specification* and *Porthcawl-NOC interface* (doc/), its verification in *Porthcawl-NOC test plan* and the reviews of its plan and of the lock in *Porthcawl-NOC design review*.
 
-| tile, routed (finish) | top, routed, estimated routing congestion |
+| tile, routed (finish) | top after the ECO, routed, estimated routing congestion |
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_21 and top_36 (the flow of commit 0b6f901) and scaled down with ImageMagick.
+The pictures are drawn by flow/picture.tcl from the routed layouts of run tile_23 and of the ECO on run top_39 (the flow of commit f290676) and scaled down with ImageMagick.
 
 ## Status
 
-**Release 1.3 is commit 3ba91f3.** Its RTL, flow, constraints and sign-off configurations are those of commit 0b6f901, which the clean run below built; the commits between them change documents, the pending list and the tile view check's hold to it. One layout of each level serves two parts: the specification's 1.2 GHz part and a 1,333 MHz grade with `fab_clk` at 0.750 ns. Both levels are laid out at the grade's period and signed off at both clocks. **The tile is signed off at both clocks. The top passes every check of the sign-off command at both clocks but one, which is open on a fault of the command.** On the layouts of runs tile_21 and top_36 (runs/runs.csv):
+**Release 1.4 is commit RELEASE_PENDING.** Its RTL, flow, patches and sign-off configurations are those of commit f290676, which the clean run below built. It has two parts: a base of both levels with spare cells in their base layers, and a metal-only ECO of the top on that base that adds a policy lock (CTRL[1]). One layout of each level serves the specification's 1.2 GHz part and a 1,333 MHz grade with `fab_clk` at 0.750 ns. **The tile is signed off at both clocks. The base top and the ECO pass every check of the sign-off command at both clocks but one, which is open on a fault of the command. The ECO keeps 0.0 ps of setup at the grade on one port in the flow's report, short of the specification's +5 ps margin, and that miss is listed.**
 
-- `signoff run --record` gave **SIGNOFF PASS** at `noc_tile` and `noc_tile_1333` (27 checks each) and **SIGNOFF OPEN** at `noc_top` (27 checks passed). The one open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. That item stays in signoff/pending with a reason that starts `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for it and passes. At `noc_top_1333` the same 27 checks passed and macros read as a failure, because its own `tool:` row was added to signoff/pending while that run went. The lines of each run are in runs/signoff/, and all four runs wrote their figures to runs/signoff.csv.
-- One `make signoff` from a clean checkout of commit 0b6f901, with build/ empty and at 8 threads, rebuilt both levels to the same layouts (their DEFs equal those of runs tile_21 and top_36 byte for byte) and gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (27 checks each, the record of runs/signoff.csv among them) and SIGNOFF OPEN at `noc_top` (27 checks passed, macros open as above). Its `noc_top_1333` run was stopped when the machine ran out of memory with CI and other runs beside it, and was run again in the same build with `make signoff-noc_top_1333`: SIGNOFF OPEN, 27 checks passed and macros open. Of the own checks, `check-tile-views` failed on the miss that signoff/pending now lists as `tile_views` (commit 3ba91f3 holds the check to that row); every other own check passed, at both clocks where it has two (flat timing, the clock report and the power breakdown). The run took 88 minutes, and the rerun of `noc_top_1333` 24 more. Its lock check had nothing to compare from where the checkout stood; `signoff lock` passes on this repository.
-- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each) and **SIGNOFF FAIL** at `noc_top` and `noc_top_1333` (28 checks passed each), where the release bars turn the open macros item into a failure, as in release 1.2. The verdicts are in runs/signoff/release.txt.
-- CI (`.ci/run`) passed from a fresh clone of commit 3ba91f3 with an empty HOME in 36 minutes, beside the clean run; it runs both levels' benches at the grade's clock too.
+- One `make signoff` from a clean checkout of commit f290676, with build/ empty and at 8 threads, rebuilt the tile (run tile_23), the base top (top_39) and the ECO (their DEFs equal those of the runs recorded in runs/ byte for byte), and ran `signoff run --record` on all six configurations: **SIGNOFF PASS** at `noc_tile` and `noc_tile_1333` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 checks passed) and at `noc_top_eco` and `noc_top_eco_1333` (29 checks passed, the frozen check and the goals that hold cells added, moved and resized at 0 among them; equivalence and the RTL check pass against the patched RTL). The open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. Those items stay in signoff/pending with reasons that start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Of the own checks, only `check-floorplan` failed: the top's four scan groups hold 733, 718, 718 and 729 flops with the base's spare flops, 2.07% of their mean apart against 2%. signoff/pending lists that miss as `floorplan_top_scan_groups` since, and the check, run again in the same build with that list, holds it to the row. Every other own check passed, among them the spare check, the mask comparison (only M1 to M7 and V1 to V6 differ), the ECO's policy gate with the lock, its scan shift and four-state run, its nine mutants, both equivalence proofs, the tile's views at SS, TT and FF, and flat timing, the clock report and the power breakdown at both clocks. `make eco-bench-netlist`, added after that commit, runs the lock's tests and two locked tests on the ECO's netlist and passed on the same layouts. The run took 147 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
+- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's and the ECO's four release runs had not finished when this release landed; they run one at a time after the clean run.
+- CI (`.ci/run`) passed from a fresh clone of commit 7ed8a42 with an empty HOME in 41 minutes, run beside the clean run's two ECO sign-off runs, which share the machine's cores; its steps add up to 40.7 minutes, over the 30 minutes that it aims at, and it was not timed alone. It now also runs the ECO's lock, design and bench checks, its mutants, the ECO stage with its mask comparison, policy gate and scan shift, and the new checks' bad inputs.
 
-signoff/pending also lists three misses of the project's own: `tile_views` (the tile's slow and typical views read one pin's setup arc 3.59 ps above its routed netlist, over the 3 ps floor), and from release 1.2 `handoff_views` (the read-back of the top's hand-off views) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). `make check-tile-views` reports its miss and holds it to the `tile_views` row, as the flow gate holds the flow's misses.
+signoff/pending lists, besides the `tool:` rows: `eco_grade_margin` (the ECO's read-back of CTRL[1] on `ahb_hrdata[1]` keeps +0.6 ps at sign-off against +5 ps at the grade, after three placements), and from earlier releases `handoff_views` (the read-back of the top's hand-off views, 3.96 ps against the 3 ps floor, not tried again) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). The tile's views now pass their read-back at every corner, so `tile_views` left the list (runs/tile_06_view_slews.rst).
 
-### Release 1.3
+### Release 1.4
 
-Each change answers a report, and runs/grade_01_study.rst and runs/grade_02_closure.rst record each one's trials and gain. The RTL is unchanged.
+- **Spare cells in the base.** A stage of each level's flow places clusters of spare gates, ties and scan flops after the first global placement, where change is likely and on a grid over the rest, as *Porthcawl-NOC specification*, Spare cells derives: 314 cells in 23 clusters at the tile (26 flops), 237 in 16 clusters at the top (21 flops). Gates are tied low, fixed and held; flops sit on an ungated branch of their region's clock group and in a chain. `make check-spares` holds the finished layouts to the spare stage's placement. The spares cost the tile 35.8 um2 of cell area (0.56%), and the top 27.3 um2 (1.2%); the tile's L stays at 61.5% utilization and the die, outline, pins and channels are as in release 1.3 (runs/spares_01_base.rst).
+- **Hold buffers that setup paths can spare.** With spares and the re-synthesized top, the AHB-Lite decode into read_select missed setup by 23 ps behind hold buffers that the route stage put in on global routes. Each ECO round of the top now takes out hold buffers on paths under the setup margin where the hold slack through them allows, and the base top closed (runs/spares_01_base.rst).
+- **The tile's views at the early, propagated clock slew.** The ideal-clock pin views read their clock slews after the clocks went ideal, which gave a sharper edge; cpl_rst_n's arc came 3.3 ps late. They are now read first, at the early edge (runs/tile_06_view_slews.rst).
+- **The policy lock as a metal-only ECO.** The RTL stays frozen and locked; eco/ holds the RTL patch, the tests' patch to a copy of the benches, and the patch mapped onto spare cell kinds. `make eco` applies the patches to a copy, synthesizes the patched RTL, connects 21 spares of the base top found by query (2 scan flops of group 0, 19 gates), routes the 41 changed nets alone and extracts, streams and times the result. Only M1 to M7 and V1 to V6 differ from the base's GDS (`make compare-masks`), and 216 of the top's spares and all of the tile's are left (runs/eco_01_policy_lock.rst). The lock was reviewed before its patch was written, and each finding has its row in *Porthcawl-NOC design review*, Policy lock review.
+- **Memory.** Each sign-off run and CI step is measured by scripts/peak_memory.py. A tile run peaks at about 16 GB and a top or ECO run at about 25 GB, so `make signoff` runs the tile's pair side by side and the top's and the ECO's one at a time, as runs/memory_peaks.tsv decides (runs/memory_01.rst).
 
-- **One variable for the period.** Every SDC takes the fabric period from `FAB_PERIOD_PS` (833 ps when unset, 750 ps for the grade), and every budget and crossing bound follows it. signoff/noc_tile_1333.toml and noc_top_1333.toml sign off the same files at the grade, with the level's locked limits and a shared part of the configuration. `make signoff` runs all four, tile first at each clock.
-- **Study by class of path.** `make study` times each level's tree on global routes at SS by class of path and with every failing cell SLVT. On release 1.2's flow at 750 ps the tile missed by 23 ps at most and the top by up to 124 ps on paths that cross the die, where SLVT alone bought 10 to 37 ps. The tile's placement stage now reports the allocation loop's placed worst path, in each tile row of runs/runs.csv.
-- **Faster flavors at the tile.** The recover stage first steps cells on paths under 20 ps down one flavor on the sign-off extraction, then gives back what paths do not need. A scan input went from -7.1 to +16.8 ps with 51 cells.
-- **The top's ECO extracts its own routes.** Each round routes its changes, extracts them with the extractor that sign-off runs, and the loop stops once the layout holds 10 ps of setup and 2 ps of hold. The recover stage, which stepped 187 to 202 cells down a flavor after the ECO of release 1.2, now steps none.
-- **Relay inverters beside their registers.** A relay register's output inverter had stayed at the control strip, so its word crossed the north row twice (-6.0 ps). It now follows its register into the middle channel.
-- **Clock muxes behind delay cells.** The shift-clock levelling found no mux behind a shared delay cell and did nothing, without a message, which runs/top_31_hold_swing.rst found behind part of release 1.2's hold-cell swing. It now follows the clock through buffers and delay cells and stops if it finds fewer than four muxes.
-- **First repeaters on rows of their own.** The 32 first trunk repeaters stood side by side on one row, which read 6.9 mV of VSS drop with the top's own power alone. They now stand two rows apart, and the top's worst workload drop fell from 1.41% to 1.07% and moved to the tiles' pins.
-- **Shift IR at sign-off's power.** `make ir` takes its power from sign-off's database as `make power-report` does, and fails if the two differ by more than 1% (runs/ir_05_shift_power.rst).
+| figure | release 1.3, 1.2 GHz (tile_21, top_36) | 1.4 base, 1.2 GHz (tile_23, top_39) | 1.4 ECO, 1.2 GHz | release 1.3, 1,333 MHz | 1.4 base, 1,333 MHz | 1.4 ECO, 1,333 MHz | run |
+|---|---|---|---|---|---|---|---|
+| setup at sign-off, tile | +38.9 ps | +34.1 ps | the tile is not changed | +17.9 ps | +13.1 ps | | whole runs |
+| hold at sign-off, tile | +7.0 ps | +3.7 ps | | +7.0 ps | +3.7 ps | | whole runs |
+| setup at sign-off, top | +19.9 ps | +16.4 ps | +16.4 ps | +14.9 ps | +10.8 ps | +0.6 ps (`ahb_hrdata[1]`) | whole runs |
+| hold at sign-off, top | +2.2 ps | +2.3 ps | +2.3 ps | +2.2 ps | +2.3 ps | +2.3 ps | whole runs |
+| SLVT share, tile and top | 0.5%, 3.1% | 0.5%, 3.4% | 0.5%, 3.4% | same layouts | same layouts | same layouts | `make checks` |
+| hold buffers, tile and top | 2.25%, 2.05% | 1.85%, 3.50% | 1.85%, 3.50% | same layouts | same layouts | same layouts | `make checks` |
+| cell area, tile and top's own | 6,350.9, 2,223.7 um2 | 6,352.7, 2,320.0 um2 | the base's | same layouts | same layouts | same layouts | whole runs |
+| cells, tile and top's own | 31,779, 14,387 | 31,675, 15,316 | the base's | same layouts | same layouts | same layouts | whole runs |
+| power at the workload, tile | 9.48 mW | 9.29 mW | 9.29 mW | 10.13 mW | 9.92 mW | 9.92 mW | whole runs |
+| power at the workload, top with the tiles | 85.06 mW (2.4% over 83.04) | 83.68 mW (0.8% over 83.04) | 83.68 mW (0.8% over 83.04) | 90.61 mW | 89.07 mW | 89.07 mW | whole runs |
+| leakage, tile and top's own | 0.153, 0.146 mW | 0.152, 0.169 mW | 0.152, 0.169 mW | 0.153, 0.146 mW | 0.153, 0.169 mW | 0.153, 0.169 mW | whole runs |
+| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.30%, 0.29% | 0.26%, 0.28% | the tile's | 0.33%, 0.32% | 0.29%, 0.31% | the tile's | whole runs |
+| static IR at the workload, top (share 1.8%) | 1.06%, 1.07% | 1.04%, 1.05% | 1.04%, 1.05% | 1.14%, 1.15% | 1.11%, 1.12% | 1.11%, 1.12% | whole runs |
+| both levels at 1.25 times the workload (limit 3%) | 1.71%, 1.70% | 1.63%, 1.67% | 1.63%, 1.67% | 1.83%, 1.83% | 1.75%, 1.80% | 1.75%, 1.80% | sums of the rows above |
+| the same with the metal at 100 C (1.29 times) | 2.20%, 2.19% | 2.10%, 2.15% | 2.10%, 2.15% | 2.36%, 2.36% | 2.26%, 2.31% | 2.26%, 2.31% | sums scaled |
 
-| figure | release 1.2 at 1.2 GHz (tile_19, top_29) | release 1.3 at 1.2 GHz (tile_21, top_36) | release 1.3 at 1,333 MHz (tile_21, top_36) | run |
-|---|---|---|---|---|
-| setup, hold at sign-off, tile | +15.4 ps, +5.4 ps | +38.9 ps, +7.0 ps | +17.9 ps, +7.0 ps | whole runs |
-| setup, hold at sign-off, top | +13.2 ps, +2.3 ps | +19.9 ps, +2.2 ps | +14.9 ps, +2.2 ps | whole runs |
-| flat timing of the top, setup, hold | +14.7 ps, +2.5 ps | +95.1 ps, +2.9 ps | +12.1 ps, +2.9 ps | `make flat-timing`, `make flat-timing-1333` |
-| SLVT share, tile and top | 0.1%, 2.9% | 0.5%, 3.1% | same layouts | `make checks` |
-| hold buffers, tile and top | 1.83%, 4.76% | 2.25%, 2.05% | same layouts | `make checks` |
-| cell area, tile and top's own | 6,310.9, 2,300.3 um2 | 6,350.9, 2,223.7 um2 | same layouts | whole runs |
-| cells, tile and top's own | 31,165, 15,540 | 31,779, 14,387 | same layouts | whole runs |
-| power at the workload, tile | 9.25 mW | 9.48 mW | 10.13 mW | whole runs |
-| tile: clock network, registers, logic, leakage | 3.93, 2.26, 2.93, 0.138 mW | 4.10, 2.26, 2.97, 0.153 mW | 4.48, 2.37, 3.13, 0.153 mW | `make power-report`, `make power-report-1333` |
-| power at shift activity, tile; top with the tiles; top's own cells | 8.47, 72.51, 4.77 mW | 8.58, 73.19, 4.52 mW | the same | `make power-report` |
-| power at the workload, top with the tiles; top's own cells | 83.04 mW; 8.67 mW | 85.06 mW (2.4% over 83.04); 8.88 mW | 90.61 mW; 9.27 mW | whole runs |
-| leakage, tile and top's own | 0.138, 0.142 mW | 0.153, 0.146 mW | 0.153, 0.146 mW | whole runs |
-| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.28%, 0.27% | 0.30%, 0.29% | 0.33%, 0.32% | whole runs |
-| static IR at the workload, top (share 1.8%) | 1.36%, 1.41% | 1.06%, 1.07% | 1.14%, 1.15% | whole runs |
-| both levels at 1.25 times the workload (limit 3%) | 2.05%, 2.10% | 1.71%, 1.70% | 1.83%, 1.83% | sums of the rows above |
-| the same with the metal at 100 C (1.29 times) | 2.64%, 2.71% | 2.20%, 2.19% | 2.36%, 2.36% | sums scaled |
-| static IR at shift activity, tile; top | 0.12%, 0.12%; 0.91%, 0.93% (runs/ir_05) | 0.13%, 0.13%; 0.92%, 0.94% | the same: the grade leaves the shift clock as it is | `make ir` |
+Every figure of release 1.4 is from the clean run's `signoff run --record` on layouts tile_23 and top_39 and on the ECO of top_39, or from the named own check on the same layouts; release 1.3's are from its README. The ECO changes no cell, so its SLVT share, hold buffers, cells and area are the base top's.
 
-The shift-IR figures of release 1.2 are those of the new `make ir` on its layouts; the old script had read 0.12%, 0.13% and 0.92%, 0.94%. Every figure of release 1.3 is from the layouts of runs tile_21 and top_36. The grade's function is proven on the locked benches as they are: at 0.75 ns the tile's runs give one VC at 100%, a header latency of 4 cycles and the same figures as at 0.833 ns, and the top's runs pass too.
 
-Release 1.2 was commit 3c22ad1, release 1.1 commit fe78634 and release 1.0 commit 2a5bd34; each stays buildable from its commit. Their changes and figures are recorded in runs/power_02_recovery.rst, runs/top_04_views_and_balance.rst, runs/ir_04.rst and the runs before them.
+| target | specification | tile | top, base | top, ECO | run |
+|---|---|---|---|---|---|
+| setup at SS, 0.833 ns | slack >= +10 ps | +34.1 ps | +16.4 ps | +16.4 ps | whole runs |
+| setup at SS, 0.750 ns (grade) | slack >= +5 ps | +13.1 ps | +10.8 ps | **+0.6 ps** on `ahb_hrdata[1]` (+9.3 ps on every register), listed as `eco_grade_margin` | whole runs |
+| hold, every corner and mode, both clocks | slack >= +1.5 ps | +3.7 ps | +2.3 ps | +2.3 ps | whole runs |
+| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.26%, 0.28% | 1.04%, 1.05% | 1.04%, 1.05% | whole runs |
+| both levels at 1.25 times, also with the metal at 100 C, both clocks | 3% per rail | | at most 1.80%; 2.31% | 1.75%, 1.80%; 2.26%, 2.31% | sums |
+| power at 1.2 GHz | at most 5% over 83.04 mW | 9.29 mW | 83.68 mW with the tiles | 83.68 mW (0.8% over 83.04) | whole runs |
+| only metal and via masks change | ECO | | | M1 to M7, V1 to V6; no cell added, moved or resized | `make compare-masks`, frozen check |
+| equivalence | netlists to their RTL | pass | pass | to the patched RTL: pass (equiv and rtl, the spare flops matched by behaviour) | whole runs, `make equiv-tile`, `make equiv-top` |
+| router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | flow gate, ECO's report |
+| deck DRC, LVS | as a stock block | pass | pass | pass | whole runs |
+| L utilization | 62% | 61.5% | | | `make check-util-l` |
+| SLVT share | <= 35% of cells | 0.5% | 3.4% | 3.4% | `make check-slvt` |
+| hold buffers | < 7% of cell area | 1.85% | 3.50% | 3.50% | `make check-hold-buffers` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | 100%, 98.7% | whole runs |
+| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 85% | 86.7%, 85%; 9 of 9 of the patch (`make eco-mutants`) | whole runs |
+| scan shift, every chain | all chains pass | 24 chains | 200 chains, 95,610 flops | 200 chains, 95,610 flops | `make scan-sim-top`, `make eco-scan-sim` |
+| policy gate | the denied request stays denied | | pass | pass, and with the lock set ahead of a reprogramming | `make policy-gate`, `make eco-policy-gate` |
+| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views open (`handoff_views`) | | `make check-tile-views`, `make handoff` |
 
-| target | specification | tile | top | run |
-|---|---|---|---|---|
-| setup at SS, 0.833 ns | slack >= +10 ps | +38.9 ps | +19.9 ps | whole runs |
-| setup at SS, 0.750 ns (grade) | slack >= +5 ps | +17.9 ps | +14.9 ps | whole runs |
-| hold, every corner and mode, both clocks | slack >= +1.5 ps | +7.0 ps | +2.2 ps | whole runs |
-| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.30%, 0.29% (grade 0.33%, 0.32%) | 1.06%, 1.07% (grade 1.14%, 1.15%) | whole runs |
-| both levels at 1.25 times the workload, also with the metal at 100 C | 3% per rail | | grade 1.83%, 1.83%; 2.36%, 2.36% at 100 C | sums |
-| power at 1.2 GHz | at most 5% over 83.04 mW | 9.48 mW | 85.06 mW with the tiles | whole runs |
-| router DRC | 0 | 0 | 0 in route, balance and ECO | flow gate |
-| deck DRC, LVS | as a stock block | pass | pass | whole runs |
-| L utilization | 62% | 61.5% | | `make check-util-l` |
-| SLVT share | <= 35% of cells | 0.5% | 3.1% | `make check-slvt` |
-| hold buffers | < 7% of cell area | 2.25% | 2.05% | `make check-hold-buffers` |
-| port register skew, fab_clk | sign-off window | 13.2 ps at SS | 30.1 ps at SS (window 41.65 ps at 1.2 GHz, 37.5 ps at the grade) | whole runs, clocks |
-| one VC stream | >= 99% | 100% at both clocks (VC_DEPTH 8) | request 99.8%, response 100% | benches |
-| header latency | <= 7 cycles | 4 | | tile bench `latency` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | whole runs |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 26 of 30, 17 of 20 | whole runs |
-| scan shift, every chain | all chains pass | 24 chains, 11,563 flops | 200 chains, 95,381 flops | `make scan-sim-tile`, `make scan-sim-top` |
-| timing views against the netlist | 3 ps or 1% | SS and TT miss on one pin, listed (`tile_views`: cpl_rst_n's setup arc to fab_clk +3.59 ps at SS); FF passes | hand-off views open (`handoff_views`) | `make check-tile-views`, `make handoff` |
+
+Release 1.3 was commit 3ba91f3, release 1.2 commit 3c22ad1, release 1.1 commit fe78634 and release 1.0 commit 2a5bd34; each stays buildable from its commit. Their changes and figures are recorded in runs/grade_02_closure.rst, runs/power_02_recovery.rst, runs/top_04_views_and_balance.rst and the runs before them.
 
 ## RTL freeze
 
