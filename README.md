@@ -10,7 +10,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of run tile_2
 
 ## Status
 
-**Release 1.4 is commit RELEASE_PENDING.** Its RTL, flow, patches and sign-off configurations are those of commit f290676, which the clean run below built. It has two parts: a base of both levels with spare cells in their base layers, and a metal-only ECO of the top on that base that adds a policy lock (CTRL[1]). One layout of each level serves the specification's 1.2 GHz part and a 1,333 MHz grade with `fab_clk` at 0.750 ns. **The tile is signed off at both clocks. The base top and the ECO pass every check of the sign-off command at both clocks but one, which is open on a fault of the command. The ECO keeps 0.0 ps of setup at the grade on one port in the flow's report, short of the specification's +5 ps margin, and that miss is listed.**
+**Release 1.4 is commit bdc587b.** Its RTL, flow, patches and sign-off configurations are those of commit f290676, which the clean run below built. It has two parts: a base of both levels with spare cells in their base layers, and a metal-only ECO of the top on that base that adds a policy lock (CTRL[1]). One layout of each level serves the specification's 1.2 GHz part and a 1,333 MHz grade with `fab_clk` at 0.750 ns. **The tile is signed off at both clocks. The base top and the ECO pass every check of the sign-off command at both clocks but one, which is open on a fault of the command. The ECO keeps 0.0 ps of setup at the grade on one port in the flow's report, short of the specification's +5 ps margin, and that miss is listed.**
 
 - One `make signoff` from a clean checkout of commit f290676, with build/ empty and at 8 threads, rebuilt the tile (run tile_23), the base top (top_39) and the ECO (their DEFs equal those of the runs recorded in runs/ byte for byte), and ran `signoff run --record` on all six configurations: **SIGNOFF PASS** at `noc_tile` and `noc_tile_1333` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 checks passed) and at `noc_top_eco` and `noc_top_eco_1333` (29 checks passed, the frozen check and the goals that hold cells added, moved and resized at 0 among them; equivalence and the RTL check pass against the patched RTL). The open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. Those items stay in signoff/pending with reasons that start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Of the own checks, only `check-floorplan` failed: the top's four scan groups hold 733, 718, 718 and 729 flops with the base's spare flops, 2.07% of their mean apart against 2%. signoff/pending lists that miss as `floorplan_top_scan_groups` since, and the check, run again in the same build with that list, holds it to the row. Every other own check passed, among them the spare check, the mask comparison (only M1 to M7 and V1 to V6 differ), the ECO's policy gate with the lock, its scan shift and four-state run, its nine mutants, both equivalence proofs, the tile's views at SS, TT and FF, and flat timing, the clock report and the power breakdown at both clocks. `make eco-bench-netlist`, added after that commit, runs the lock's tests and two locked tests on the ECO's netlist and passed on the same layouts. The run took 147 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
 - `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's and the ECO's four release runs had not finished when this release landed; they run one at a time after the clean run.
