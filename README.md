@@ -16,7 +16,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of run tile_2
 - `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's and the ECO's four release runs had not finished when this release landed; they run one at a time after the clean run.
 - CI (`.ci/run`) passed from a fresh clone of commit 7ed8a42 with an empty HOME in 41 minutes, run beside the clean run's two ECO sign-off runs, which share the machine's cores; its steps add up to 40.7 minutes, over the 30 minutes that it aims at, and it was not timed alone. It now also runs the ECO's lock, design and bench checks, its mutants, the ECO stage with its mask comparison, policy gate and scan shift, and the new checks' bad inputs.
 
-signoff/pending lists, besides the `tool:` rows: `eco_grade_margin` (the ECO's read-back of CTRL[1] on `ahb_hrdata[1]` keeps +0.6 ps at sign-off against +5 ps at the grade, after three placements), and from earlier releases `handoff_views` (the read-back of the top's hand-off views, 3.96 ps against the 3 ps floor, not tried again) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). The tile's views now pass their read-back at every corner, so `tile_views` left the list (runs/tile_06_view_slews.rst).
+signoff/pending lists, besides the `tool:` rows: `floorplan_top_scan_groups` (the top's scan groups 2.07% apart against 2%, from the spare flops' groups), `eco_grade_margin` (the ECO's read-back of CTRL[1] on `ahb_hrdata[1]` keeps +0.6 ps at sign-off against +5 ps at the grade, after three placements), and from earlier releases `handoff_views` (the read-back of the top's hand-off views, 3.96 ps against the 3 ps floor, not tried again) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). The tile's views now pass their read-back at every corner, so `tile_views` left the list (runs/tile_06_view_slews.rst).
 
 ### Release 1.4
 
