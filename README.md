@@ -13,7 +13,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of run tile_2
 **Release 1.4 is commit bdc587b.** Its RTL, flow, patches and sign-off configurations are those of commit f290676, which the clean run below built. It has two parts: a base of both levels with spare cells in their base layers, and a metal-only ECO of the top on that base that adds a policy lock (CTRL[1]). One layout of each level serves the specification's 1.2 GHz part and a 1,333 MHz grade with `fab_clk` at 0.750 ns. **The tile is signed off at both clocks. The base top and the ECO pass every check of the sign-off command at both clocks but one, which is open on a fault of the command. The ECO keeps 0.0 ps of setup at the grade on one port in the flow's report, short of the specification's +5 ps margin, and that miss is listed.**
 
 - One `make signoff` from a clean checkout of commit f290676, with build/ empty and at 8 threads, rebuilt the tile (run tile_23), the base top (top_39) and the ECO (their DEFs equal those of the runs recorded in runs/ byte for byte), and ran `signoff run --record` on all six configurations: **SIGNOFF PASS** at `noc_tile` and `noc_tile_1333` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 checks passed) and at `noc_top_eco` and `noc_top_eco_1333` (29 checks passed, the frozen check and the goals that hold cells added, moved and resized at 0 among them; equivalence and the RTL check pass against the patched RTL). The open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. Those items stay in signoff/pending with reasons that start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Of the own checks, only `check-floorplan` failed: the top's four scan groups hold 733, 718, 718 and 729 flops with the base's spare flops, 2.07% of their mean apart against 2%. signoff/pending lists that miss as `floorplan_top_scan_groups` since, and the check, run again in the same build with that list, holds it to the row. Every other own check passed, among them the spare check, the mask comparison (only M1 to M7 and V1 to V6 differ), the ECO's policy gate with the lock, its scan shift and four-state run, its nine mutants, both equivalence proofs, the tile's views at SS, TT and FF, and flat timing, the clock report and the power breakdown at both clocks. `make eco-bench-netlist`, added after that commit, runs the lock's tests and two locked tests on the ECO's netlist and passed on the same layouts. The run took 147 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
-- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's and the ECO's four release runs had not finished when this release landed; they run one at a time after the clean run.
+- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's and the ECO's four release runs, made after this release landed in the working build, passed every check but macros (its `tool:` row, which the release bars turn into a failure, as in release 1.3) and levels or record: that build's tile runs had failed on record alone before runs/signoff.csv took the new figures, and the 1.2 GHz top took the grade's tile power from the tile run that had ended last, which commit ac8e361 fixes by naming the run. No release run of the top or the ECO was made on a build whose tile runs pass (runs/signoff/release.txt).
 - CI (`.ci/run`) passed from a fresh clone of commit 7ed8a42 with an empty HOME in 41 minutes, run beside the clean run's two ECO sign-off runs, which share the machine's cores; its steps add up to 40.7 minutes, over the 30 minutes that it aims at, and it was not timed alone. It now also runs the ECO's lock, design and bench checks, its mutants, the ECO stage with its mask comparison, policy gate and scan shift, and the new checks' bad inputs.
 
 signoff/pending lists, besides the `tool:` rows: `floorplan_top_scan_groups` (the top's scan groups 2.07% apart against 2%, from the spare flops' groups), `eco_grade_margin` (the ECO's read-back of CTRL[1] on `ahb_hrdata[1]` keeps +0.6 ps at sign-off against +5 ps at the grade, after three placements), and from earlier releases `handoff_views` (the read-back of the top's hand-off views, 3.96 ps against the 3 ps floor, not tried again) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). The tile's views now pass their read-back at every corner, so `tile_views` left the list (runs/tile_06_view_slews.rst).
