@@ -89,6 +89,8 @@ module noc_control (
   logic        ctrl_sel;
   logic        lost_sel;
   logic        epoch_sel;
+  logic        lock;
+  logic        guarded_write;
 
   // Decode the word address of a write
   assign policy_hit = data_address[15:12] == 4'h0;
@@ -99,6 +101,11 @@ module noc_control (
   assign lost_sel = data_register_hit && data_address[4:2] == 3'd2;
   assign epoch_sel = data_register_hit && data_address[4:2] == 3'd3;
 
+  // Drop a write to POLICY, POLICY_ALL or EPOCH_PERIOD while the policy lock is set
+  // The lock entered the RTL from release 1.4's metal-only ECO revision, whose behaviour it keeps.
+  // A blocked write still completes with an OKAY response.
+  assign guarded_write = data_write && !lock;
+
   logic [7:0] pending_policy;
   logic [6:0] pending_word;
   logic       pending_ctrl;
@@ -108,10 +115,10 @@ module noc_control (
   // Choose one tile or all
   always_comb begin
     pending_policy = '0;
-    if (data_write && policy_hit) begin
+    if (guarded_write && policy_hit) begin
       pending_policy[data_address[11:9]] = 1'b1;
     end
-    if (data_write && policy_all_hit) begin
+    if (guarded_write && policy_all_hit) begin
       pending_policy = '1;
     end
   end
@@ -119,7 +126,7 @@ module noc_control (
   assign pending_word = data_address[8:2];
   assign pending_ctrl = data_write && ctrl_sel;
   assign pending_lost = data_write && lost_sel;
-  assign pending_epoch = data_write && epoch_sel;
+  assign pending_epoch = guarded_write && epoch_sel;
 
   // Policy fan-out
 
@@ -385,11 +392,21 @@ module noc_control (
     end
   end
 
+  // Set the policy lock on a CTRL write with bit 1, and clear it only on the fabric reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock <= 1'b0;
+    end else if (data_write && ctrl_sel && ahb_hwdata[1]) begin
+      lock <= 1'b1;
+    end
+  end
+
   // Read data
 
   // Drive the selected word in the data phase, and 0 in any other
-  // A write in the previous data phase has already reached its register.
-  assign ahb_hrdata = ({32{read_select[0]}} & {31'b0, irq_enable})
+  // A write in the previous data phase has already reached its register. CTRL holds the
+  // interrupt enable in bit 0 and the policy lock in bit 1.
+  assign ahb_hrdata = ({32{read_select[0]}} & {30'b0, lock, irq_enable})
                     | ({32{read_select[1]}} & {27'b0, log_count})
                     | ({32{read_select[2]}} & lost)
                     | ({32{read_select[3]}} & epoch_period)

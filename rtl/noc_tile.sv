@@ -1,9 +1,16 @@
 // Router tile
 
+// Entries of each mesh input VC buffer
+// Each product sets it by one define in its design description; the tile is never instantiated
+// with a parameter override, so every tool that reads the RTL builds the product's depth.
+`ifndef NOC_VC_DEPTH
+`define NOC_VC_DEPTH 8
+`endif
+
 module noc_tile
   import noc_pkg::*;
 #(
-  parameter int VC_DEPTH = 8,
+  parameter int VC_DEPTH = `NOC_VC_DEPTH,
   parameter int LOCAL_DEPTH = 14
 ) (
   input  logic                        fab_clk,

@@ -4,7 +4,10 @@
 
 module noc_tile_tb;
 
-  localparam int VC_DEPTH = 8;
+`ifndef NOC_VC_DEPTH
+`define NOC_VC_DEPTH 8
+`endif
+  localparam int VC_DEPTH = `NOC_VC_DEPTH;
 
   `include "noc_tile_bench.svh"
   `include "noc_tile_tests.svh"
