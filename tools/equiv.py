@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held in the netlist")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE resets that start both designs")
+    parser.add_argument("--define", nargs="*", default=[], help="NAME=VALUE macros of the RTL")
     parser.add_argument("--hints", help="stages folder of the synthesis")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
@@ -88,6 +89,8 @@ def main():
         command += ["--blackbox", box]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    for define in args.define:
+        command += [f"-D{define}"]
     command += args.rtl
     if run(command, work / "reference.log") != 0 or not (inputs / "ref.v").is_file():
         sys.exit(f"equiv: the reference failed, see {work / 'reference.log'}")

@@ -20,7 +20,7 @@ define equivalence_check
 $(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --work $(3) --clock $(4) \
   $(if $(strip $(5)),--constant $(5)) $(if $(strip $(6)),--blackbox $(6)) $(if $(strip $(9)),--reset $(9)) \
   $(if $(strip $(7)),--hints $(7)) --expect $(8) \
-  --rtl $(LOGIC_RTL) --lib $(EQUIV_LIBS) --remove-port scan_out \
+  --rtl $(LOGIC_RTL) --lib $(EQUIV_LIBS) --remove-port scan_out $(if $(RTL_DEFINES),--define $(RTL_DEFINES)) \
   --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
   --reference-command "$(SYNTH) ref" --equiv-command "$(EQUIV)"
 endef
@@ -28,11 +28,11 @@ endef
 # Four-state simulation of RTL with the kit's cell models
 # Arguments: bench top, cell model files, sources, log.
 define four_state_simulation
-$(SIM) --seed 1 --threads 1 $(addprefix -v ,$(2)) $(3) --top $(1) > $(4) 2>&1
+$(SIM) --seed 1 --threads 1 $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(2)) $(3) --top $(1) > $(4) 2>&1
 endef
 
 # Four-state simulation of a netlist, without the models' timing
 # Arguments: bench top, cell model files, sources, include folder, log.
 define netlist_simulation
-$(SIM) -nospecify --seed 1 --threads 1 $(addprefix -v ,$(2)) +incdir+$(4) $(3) --top $(1) > $(5) 2>&1
+$(SIM) -nospecify --seed 1 --threads 1 $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(2)) +incdir+$(4) $(3) --top $(1) > $(5) 2>&1
 endef

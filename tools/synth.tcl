@@ -47,6 +47,9 @@ foreach module $::env(SYNTH_KEEP) {
 foreach module $::env(SYNTH_BLACKBOX) {
   read_rtl -blackbox $module
 }
+foreach define $::env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
 

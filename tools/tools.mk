@@ -15,7 +15,7 @@ export EDA_NO_STAMP := 1
 define run_synthesis
 mkdir -p $(2)
 FAB_PERIOD_PS=$(LAYOUT_FAB_PERIOD_PS) SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=/opt/signoff \
-SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_KEEP="$(7)" \
+SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_KEEP="$(7)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 endef
 
@@ -32,7 +32,7 @@ export LAYOUT_TOOL_POWER := $(CURDIR)/tools/layout_power.tcl
 
 # Dump the tile bench's ports at the sustained-traffic run: sources, output
 define workload_dump
-$(SIM) $(1) -Itb --timescale 1ns/1ps --top noc_tile_tb +test=workload +period_ns=$(BENCH_PERIOD) \
+$(SIM) $(addprefix -D,$(RTL_DEFINES)) $(1) -Itb --timescale 1ns/1ps --top noc_tile_tb +test=workload +period_ns=$(BENCH_PERIOD) \
   -vcd $(2) --public-depth 2 > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 endef
 
