@@ -30,6 +30,9 @@
     "rtl/noc_tile.sv"
   ],
   "inc": [],
+  "defines": {
+    "NOC_VC_DEPTH": 8
+  },
   "clocks": [
     {
       "port": "fab_clk",

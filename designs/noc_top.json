@@ -36,6 +36,9 @@
     "rtl/noc_top.sv"
   ],
   "inc": [],
+  "defines": {
+    "NOC_VC_DEPTH": 8
+  },
   "clocks": [
     {
       "port": "fab_clk",

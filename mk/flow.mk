@@ -56,9 +56,18 @@ $(LAYOUT_PERIOD_FILE): FORCE
 	@echo $(LAYOUT_FAB_PERIOD_PS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The product's RTL defines as a file, rewritten only when they change, so that another depth
+# reruns synthesis, the workload dump and every stage behind them
+RTL_DEFINES_FILE := $(BUILD)/rtl_defines.txt
+
+$(RTL_DEFINES_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo $(RTL_DEFINES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
-$(TILE_BUILD)/sums/synth.sum: FORCE $(LAYOUT_PERIOD_FILE)
-	$(call input_sums,$(RTL_FILES) $(TILE_SYNTH_SDC) tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_FILE))
+$(TILE_BUILD)/sums/synth.sum: FORCE $(LAYOUT_PERIOD_FILE) $(RTL_DEFINES_FILE)
+	$(call input_sums,$(RTL_FILES) $(TILE_SYNTH_SDC) tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_FILE) $(RTL_DEFINES_FILE))
 
 $(TILE_BUILD)/synth/noc_tile.v: $(TILE_BUILD)/sums/synth.sum
 	@echo "Synthesizing noc_tile"
@@ -66,8 +75,8 @@ $(TILE_BUILD)/synth/noc_tile.v: $(TILE_BUILD)/sums/synth.sum
 
 TOP_MACRO_LIBS := $(TILE_BUILD)/views/noc_tile_slow.lib $(PHY_LIB_SLOW)
 
-$(TOP_BUILD)/sums/synth.sum: FORCE $(TOP_MACRO_LIBS) $(LAYOUT_PERIOD_FILE)
-	$(call input_sums,$(RTL_FILES) $(TOP_SYNTH_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_FILE))
+$(TOP_BUILD)/sums/synth.sum: FORCE $(TOP_MACRO_LIBS) $(LAYOUT_PERIOD_FILE) $(RTL_DEFINES_FILE)
+	$(call input_sums,$(RTL_FILES) $(TOP_SYNTH_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_FILE) $(RTL_DEFINES_FILE))
 
 $(TOP_BUILD)/synth/noc_top.v: $(TOP_BUILD)/sums/synth.sum
 	@echo "Synthesizing noc_top"
@@ -79,8 +88,8 @@ tile-synth: $(TILE_BUILD)/synth/noc_tile.v
 TILE_WORKLOAD_VCD := $(TILE_BUILD)/power/workload.vcd
 TILE_WORKLOAD_SOURCES := $(TILE_RTL) $(KIT_CELLS) $(TILE_TB) tb/noc_tile_tb.sv
 
-$(TILE_BUILD)/sums/workload.sum: FORCE
-	$(call input_sums,$(TILE_WORKLOAD_SOURCES))
+$(TILE_BUILD)/sums/workload.sum: FORCE $(RTL_DEFINES_FILE)
+	$(call input_sums,$(TILE_WORKLOAD_SOURCES) $(RTL_DEFINES_FILE))
 
 $(TILE_WORKLOAD_VCD): $(TILE_BUILD)/sums/workload.sum
 	@mkdir -p $(@D)

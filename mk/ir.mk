@@ -7,6 +7,7 @@ IR_TILE_SHARE_PCT := 0.6
 IR_TOP_SHARE_PCT := 1.8
 IR_TILE_LEF := $(BUILD)/tile/views/noc_tile.lef
 IR_PHY_LEF := views/d2d_phy.lef
+TOP_POWER_CONFIG := signoff/noc_top$(PRODUCT_SUFFIX).power.toml
 
 # Slow corner and its supply
 IR_CORNER := SS
@@ -59,7 +60,7 @@ ir-top:
 	@[ -s $(IR_BUILD)/tile/power.txt ] || { echo "IR FAIL top: no tile power; run make ir-tile first"; exit 1; }
 	@[ $(IR_BUILD)/tile/power.txt -nt $(IR_SIGNOFF_TILE)/layout/final.odb ] || \
 	  { echo "IR FAIL top: the tile power is older than the tile layout; run make ir-tile first"; exit 1; }
-	@$(call shift_ir,top,top,$(IR_SIGNOFF_TOP),$(IR_POWER_TOP),$(IR_BUILD)/tile/power.txt,signoff/noc_top.common.toml,$(IR_TOP_SHARE_PCT)); \
+	@$(call shift_ir,top,top,$(IR_SIGNOFF_TOP),$(IR_POWER_TOP),$(IR_BUILD)/tile/power.txt,$(TOP_POWER_CONFIG),$(IR_TOP_SHARE_PCT)); \
 	[ $$status -eq 0 ] && grep -q "^IR PASS top:" $(IR_BUILD)/top/shift_ir.log
 
 # Show the IR check failing on the tile fed at one corner point a rail, on a top given tile power
@@ -70,7 +71,7 @@ ir-bad:
 	if [ $$status -ne 0 ] && grep -q "^IR FAIL tile: VDD" $(IR_BUILD)/bad/shift_ir.log; then \
 	  echo "ir-bad: the check failed as it should"; \
 	else echo "ir-bad: the check did not fail with one feed point a rail"; exit 1; fi
-	@$(call shift_ir,bad_corner,top,$(IR_SIGNOFF_TOP),$(IR_POWER_TOP),tests/cases/ir_tile_power_typical.txt,signoff/noc_top.common.toml,$(IR_TOP_SHARE_PCT)); \
+	@$(call shift_ir,bad_corner,top,$(IR_SIGNOFF_TOP),$(IR_POWER_TOP),tests/cases/ir_tile_power_typical.txt,$(TOP_POWER_CONFIG),$(IR_TOP_SHARE_PCT)); \
 	if [ $$status -ne 0 ] && grep -q "^IR FAIL top: .* is from corner TT" $(IR_BUILD)/bad_corner/shift_ir.log; then \
 	  echo "ir-bad: the check failed as it should"; \
 	else echo "ir-bad: the check took tile power of another corner"; exit 1; fi
@@ -91,3 +92,9 @@ check-macros-bad:
 	  echo "check-macros-bad: the check passed a PHY on the L"; exit 1; \
 	fi; \
 	echo "check-macros-bad: the check failed as it should"
+
+# Write the bump feed points of the product's top into its sign-off configuration
+# The block is committed; rerun this after the top's floorplan or grid changes.
+.PHONY: bump-sources
+bump-sources: $(TOP_BUILD)/place.odb
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_BUILD)/place.def --toml $(TOP_POWER_CONFIG)

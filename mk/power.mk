@@ -3,8 +3,8 @@
 POWER_BUILD := $(BUILD)/own/power
 POWER_THREADS ?= 4
 POWER_CORNER := SS
-POWER_SIGNOFF_TILE ?= $(BUILD)/signoff/noc_tile
-POWER_SIGNOFF_TOP ?= $(BUILD)/signoff/noc_top
+POWER_SIGNOFF_TILE ?= $(SIGNOFF_OUT)/noc_tile$(PRODUCT_SUFFIX)
+POWER_SIGNOFF_TOP ?= $(SIGNOFF_OUT)/noc_top$(PRODUCT_SUFFIX)
 
 .PHONY: power-report power-report-tile power-report-top power-report-bad
 

@@ -1,9 +1,4 @@
-# Router tile sign-off, shared by both speed grades
-
-[files]
-synth = "build/tile/synth/noc_tile.v"
-def = "build/tile/finish.def"
-gds = "build/tile/noc_tile.gds"
+# Router tile sign-off, shared by both speed grades and both products
 
 # Port budgets
 # Mesh ports face the neighbour tile across a channel
