@@ -1,4 +1,5 @@
-# Hand-off views of both levels
+# Hand-off views of both levels of a product
+# Each product's hand-off stands in its own build folder (make handoff, make handoff PRODUCT=d6).
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -19,11 +20,10 @@ HANDOFF_TILE_FILES := $(TILE_BUILD)/noc_tile.gds $(TILE_BUILD)/views/noc_tile.le
   $(TILE_BUILD)/noc_tile_final.v $(TILE_BUILD)/noc_tile.spef $(TILE_BUILD)/reports/scan_chains.tsv
 HANDOFF_TOP_FILES := $(TOP_BUILD)/noc_top.gds $(TOP_BUILD)/noc_top_final.v $(TOP_BUILD)/noc_top.spef \
   $(TOP_BUILD)/reports/scan_chains.tsv
-HANDOFF_ECO_FILES := $(BUILD)/eco/noc_top_eco.gds $(BUILD)/eco/noc_top_eco.v $(BUILD)/eco/noc_top_eco.spef
 HANDOFF_TILE_SDC := constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc $(TILE_SDC)
 HANDOFF_TOP_SDC := $(foreach mode,$(TOP_VIEW_MODES),constraints/noc_top_$(mode).sdc)
 HANDOFF_PHY_FILES := $(PHY_LEF) $(foreach corner,$(VIEW_CORNERS),views/d2d_phy_$(PHY_CORNER_$(corner)).lib)
-HANDOFF_LAYOUTS := $(TILE_BUILD)/finish.odb $(TOP_BUILD)/finish.odb $(BUILD)/eco/lock.odb
+HANDOFF_LAYOUTS := $(TILE_BUILD)/finish.odb $(TOP_BUILD)/finish.odb
 RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Stop when an input is missing or empty, and name each one
@@ -90,7 +90,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/noc_top.lef \
 # Hand-off folder and manifest
 # The folder is staged in the work folder and takes the old one's place only once every file
 # is in.
-HANDOFF_INPUTS := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_ECO_FILES) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_SDC) \
+HANDOFF_INPUTS := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_SDC) \
   $(HANDOFF_PHY_FILES) $(HANDOFF_LAYOUTS) $(RC_RULES) scripts/handoff_manifest.py
 
 $(HANDOFF_WORK)/sums/handoff.sum: FORCE
@@ -104,10 +104,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/sums/handoff.sum $(TOP_VIEW_FILES)
 	rm -rf $(HANDOFF_WORK)/staging
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_WORK)/staging --rc-rules $(RC_RULES) \
 	  --layout noc_tile=$(TILE_BUILD)/finish.odb --layout noc_top=$(TOP_BUILD)/finish.odb \
-	  --layout noc_top_eco=$(BUILD)/eco/lock.odb \
 	  $(call entries,noc_tile,$(HANDOFF_TILE_FILES) $(HANDOFF_TILE_SDC)) \
 	  $(call entries,noc_top,$(HANDOFF_TOP_FILES) $(TOP_VIEW_FILES) $(HANDOFF_TOP_SDC)) \
-	  $(call entries,noc_top_eco,$(HANDOFF_ECO_FILES) $(HANDOFF_TOP_SDC)) \
 	  $(call entries,d2d_phy,$(HANDOFF_PHY_FILES)) \
 	  --views-check $(HANDOFF_VIEWS_CHECK)/verdicts.tsv
 	rm -rf $(HANDOFF)

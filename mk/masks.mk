@@ -1,9 +1,10 @@
-# Mask comparison of the ECO against the base layout
+# Mask comparison of a metal-only ECO against its base layout
+# A metal ECO names its layout as MASKS_ECO; the cases on bad copies run on the base alone.
 
 MASKS_BASE ?= $(BUILD)/top/noc_top.gds
-MASKS_ECO ?= $(BUILD)/eco/noc_top_eco.gds
-MASKS_REPORT ?= $(BUILD)/eco/reports/masks.rpt
-MASKS_BAD ?= $(BUILD)/eco/masks_bad
+MASKS_ECO ?=
+MASKS_REPORT ?= $(BUILD)/masks/masks.rpt
+MASKS_BAD ?= $(BUILD)/masks/bad
 MASKS_SITE_WIDTH := 0.054
 
 # The kit names the DEF reader's region layer without a number, so the GDS writer gives it a
@@ -17,6 +18,8 @@ compare_masks = $(PYTHON) scripts/compare_masks.py $(1) $(2) --top noc_top --rep
 
 # The GDS files are not prerequisites, so that this target never rebuilds the base layout.
 compare-masks:
+	@[ -n "$(MASKS_ECO)" ] || { echo "compare-masks: give the ECO's layout as MASKS_ECO"; exit 1; }
+	@mkdir -p $(dir $(MASKS_REPORT))
 	$(call compare_masks,$(MASKS_BASE),$(MASKS_ECO),$(MASKS_REPORT))
 
 # Edit one copy of the base layout
