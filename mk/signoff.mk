@@ -1,7 +1,7 @@
-# Sign-off of both levels from a clean build, and the own checks beside it
+# Sign-off of both levels of both products from a clean build, and the own checks beside it
 
-SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CONFIGS := noc_tile noc_top noc_tile_1333 noc_top_1333 noc_top_eco noc_top_eco_1333
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIGS := noc_tile noc_tile_1333 noc_tile_d6 noc_top noc_top_1333 noc_top_d6
 
 .PHONY: signoff signoff-tile signoff-top own-checks flat-timing-1333 clock-report-1333 power-report-1333 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 .PHONY: signoff-memory-plan peak-memory-test peak-memory-bad
@@ -19,12 +19,12 @@ MEMORY_PEAKS := runs/memory_peaks.tsv
 MEMORY_BUDGET_GB ?= $(shell awk '$$1 == "MemTotal:" { printf "%.1f", $$2 * 0.8 / 1048576 }' /proc/meminfo)
 
 # Groups of runs, in sign-off order
-# The top's run at each clock reads the tile's run at that clock, and the ECO is signed off
-# after the top. A group takes only the configurations that SIGNOFF_CONFIGS lists.
-SIGNOFF_GROUPS := tile top eco
+# Each top's run reads its own tile's run, so the tiles come first. A group takes only the
+# configurations that SIGNOFF_CONFIGS lists.
+SIGNOFF_GROUPS := tile tile_d6 top
 SIGNOFF_GROUP_tile := noc_tile noc_tile_1333
-SIGNOFF_GROUP_top := noc_top noc_top_1333
-SIGNOFF_GROUP_eco := noc_top_eco noc_top_eco_1333
+SIGNOFF_GROUP_tile_d6 := noc_tile_d6
+SIGNOFF_GROUP_top := noc_top noc_top_1333 noc_top_d6
 signoff_group = $(filter $(SIGNOFF_GROUP_$(1)),$(SIGNOFF_CONFIGS))
 
 # Job count of a group and its reason, from the table
@@ -51,17 +51,16 @@ memory_plan_awk := \
 
 memory_plan = awk -v budget="$(MEMORY_BUDGET_GB)" -v group="$(1)" '$(memory_plan_awk)' $(MEMORY_PEAKS)
 
-# Rebuild both levels and the ECO, run the command on each at both clocks, tile first, then
-# every own check
-# The layouts close the 1,333 MHz grade, and the same layouts are signed off at 1.2 GHz and at
-# the grade. A level's two runs go side by side where their measured peaks fit the memory
-# budget, since most of their checks run on one thread, and the top's run at each clock reads
-# the tile's run at that clock. Each step runs even when an earlier one fails, and the target
-# fails if any did.
+# Rebuild both levels of both products, run the command on each configuration, tiles first,
+# then every own check of each product
+# The full-size layouts close the 1,333 MHz grade, and the same layouts are signed off at
+# 1.2 GHz and at the grade. Runs of a group go side by side where their measured peaks fit the
+# memory budget, since most of their checks run on one thread. Each step runs even when an
+# earlier one fails, and the target fails if any did.
 signoff: signoff-memory-plan
-	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/eco
+	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/d6 $(SIGNOFF_OUT)
 	$(MAKE) flow
-	$(MAKE) eco
+	$(MAKE) PRODUCT=d6 flow
 	@status=0; \
 	$(foreach group,$(SIGNOFF_GROUPS),$(if $(call signoff_group,$(group)),\
 	plan=$$($(call memory_plan,$(call signoff_group,$(group)))) || exit 1; \
@@ -70,6 +69,8 @@ signoff: signoff-memory-plan
 	$(MAKE) -k -j$$jobs --output-sync $(addprefix signoff-,$(call signoff_group,$(group))) || status=1; \
 	)) \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) PRODUCT=d6 own-checks || status=1; \
+	$(MAKE) compare-products || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
 
@@ -107,17 +108,38 @@ peak-memory-bad:
 signoff-tile: signoff-noc_tile
 signoff-top: signoff-noc_top
 
-# The project's own scripts on the final layouts
+# The project's own scripts on a product's final layouts
+# The grade's checks belong to the full-size product alone.
+OWN_CHECKS := checks check-floorplan check-macros check-tile-views flat-timing clock-report \
+  power-report power-report-bad ir policy-gate bench-lock check-spares \
+  xprop scan-sim-tile scan-sim-top equiv-tile equiv-top
+OWN_CHECKS_GRADE := flat-timing-1333 clock-report-1333 power-report-1333
+
 own-checks:
 	@status=0; \
-	for target in checks check-floorplan check-macros check-tile-views flat-timing clock-report \
-	              power-report power-report-bad ir flat-timing-1333 clock-report-1333 power-report-1333 \
-	              policy-gate check-spares eco-checks \
-	              xprop scan-sim-tile scan-sim-top equiv-tile equiv-top; do \
-	  echo "own-checks: $$target"; \
-	  $(MAKE) $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
+	for target in $(OWN_CHECKS) $(if $(PRODUCT),,$(OWN_CHECKS_GRADE)); do \
+	  echo "own-checks$(if $(PRODUCT), $(PRODUCT)): $$target"; \
+	  $(MAKE) $$target || { echo "own-checks$(if $(PRODUCT), $(PRODUCT)): $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release runs on the clean run's build
+# The release bars turn an open tool: row into a failure, so these runs stand apart from the
+# sign-off's verdict. They go one at a time, and each verdict is judged against what is open:
+# a tile must pass, and a top may fail on its macros row alone.
+RELEASE_OUT := build/release
+
+.PHONY: release-runs
+release-runs:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "release-runs: $$config"; \
+	  $(PEAK_MEMORY) --out $(MEMORY_LOG) --label release_$$config -- \
+	    $(SIGNOFF) run signoff/$$config.toml --release --out $(RELEASE_OUT)/$$config || true; \
+	done; \
+	$(PYTHON) scripts/release_verdicts.py $(RELEASE_OUT) $(SIGNOFF_CONFIGS) --open-at-top macros \
+	  | tee $(RELEASE_OUT)/verdicts.txt; \
+	exit $${PIPESTATUS[0]}
 
 # Flat timing, the clock report and the power breakdown at the 1,333 MHz grade
 # The constraints take the grade's period from the environment, and the breakdown reads the
@@ -130,3 +152,24 @@ flat-timing-1333 clock-report-1333: %-1333:
 power-report-1333:
 	$(MAKE) power-report POWER_BUILD=$(BUILD)/own/power_1333 \
 	  POWER_SIGNOFF_TILE=$(SIGNOFF_OUT)/noc_tile_1333 POWER_SIGNOFF_TOP=$(SIGNOFF_OUT)/noc_top_1333
+
+# The derivative against the full-size product, from their 1.2 GHz sign-off runs
+COMPARE_LEVELS := --level tile noc_tile noc_tile_d6 --level top noc_top noc_top_d6
+
+.PHONY: compare-products compare-products-bad release-verdicts-bad
+compare-products:
+	@mkdir -p $(BUILD)/own
+	$(PYTHON) scripts/compare_products.py $(SIGNOFF_OUT) $(COMPARE_LEVELS) | tee $(BUILD)/own/products.txt; \
+	exit $${PIPESTATUS[0]}
+
+# Show the comparison failing where the second run draws more, the grade's against 1.2 GHz, and
+# the verdicts failing on runs that were not made with the release bars
+compare-products-bad:
+	@if $(PYTHON) scripts/compare_products.py $(SIGNOFF_OUT) --level tile noc_tile noc_tile_1333; then \
+	  echo "compare-products-bad: the comparison passed a run that draws more"; exit 1; \
+	else echo "compare-products-bad: the comparison failed as it should"; fi
+
+release-verdicts-bad:
+	@if $(PYTHON) scripts/release_verdicts.py $(SIGNOFF_OUT) noc_tile noc_top --open-at-top macros; then \
+	  echo "release-verdicts-bad: the verdicts passed runs made without the release bars"; exit 1; \
+	else echo "release-verdicts-bad: the verdicts failed as they should"; fi
