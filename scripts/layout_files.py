@@ -42,6 +42,20 @@ def read_lef(paths):
     return macros, sites
 
 
+def read_lef_pins(paths):
+    """Pins of each macro as {macro: {pin: (direction, use)}}."""
+    pins = {}
+    for path in paths:
+        text = read_text(path)
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            pins[name] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                pins[name][pin] = (direction.group(1) if direction else "INPUT", use.group(1) if use else "SIGNAL")
+    return pins
+
+
 def section(text, name, path):
     found = re.search(rf"^\s*{name}\s+(\d+)\s*;(.*?)^\s*END\s+{name}", text, re.S | re.M)
     if not found:
@@ -86,12 +100,17 @@ def read_def(path):
         if not match:
             raise ReadError(f"{path}: unreadable component entry '{entry[:60]}'")
         name, master, rest = match.groups()
-        place = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\b", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\b(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?", rest)
         status = place.group(1) if place else "UNPLACED"
-        components.append({"name": name.replace("\\", ""), "master": master, "status": status})
+        component = {"name": name.replace("\\", ""), "master": master, "status": status}
+        if place and place.group(2) is not None:
+            component.update(x=int(place.group(2)) / scale, y=int(place.group(3)) / scale, orient=place.group(4))
+        components.append(component)
     if len(components) != declared:
         raise ReadError(f"{path}: COMPONENTS declares {declared} entries, {len(components)} were read")
-    return {"scale": scale, "box": box, "rows": rows, "components": components}
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    return {"design": design.group(1) if design else None, "scale": scale, "box": box, "rows": rows,
+            "components": components}
 
 
 def read_netlist_cells(path):
@@ -109,3 +128,20 @@ def read_netlist_cells(path):
     if not masters:
         raise ReadError(f"{path} holds no cell instance")
     return masters
+
+
+def read_netlist_pins(path):
+    """Instances of a flat gate-level netlist as {name: (master, {pin: net})}."""
+    text = read_text(path)
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+    instances = {}
+    for master, name, body in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;",
+                                         text, re.M | re.S):
+        if master in keywords:
+            continue
+        pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        instances[name.lstrip("\\")] = (master, pins)
+    if not instances:
+        raise ReadError(f"{path} holds no cell instance")
+    return instances
