@@ -31,7 +31,7 @@ LAYOUT_PERIOD_FILE := $(BUILD)/layout_period.txt
 TILE_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route recover finish
 TOP_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route balance eco recover finish
 
-.PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture \
+.PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture tile-units \
         check-floorplan check-floorplan-bad FORCE
 
 flow: tile top
@@ -239,6 +239,14 @@ $(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
 
 tile-picture: $(TILE_BUILD)/reports/place.png
 top-picture: $(TOP_BUILD)/reports/place.png
+
+# The routed tile's cells coloured by unit, with their counts and areas
+$(TILE_BUILD)/reports/units.png: $(TILE_BUILD)/finish.odb scripts/tile_units.py scripts/layout_files.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/tile_units.py $(TILE_BUILD)/finish.def --netlist $(TILE_BUILD)/noc_tile_final.v \
+	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) --output $@ --report $(TILE_BUILD)/reports/units.rpt
+
+tile-units: $(TILE_BUILD)/reports/units.png
 
 # Floorplan and scan targets
 # The tile's utilization counts the finished layout's cells, as the specification sets it.
