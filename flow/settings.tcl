@@ -870,3 +870,69 @@ proc register_centre {patterns} {
   }
   return [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]] $count]
 }
+
+# Note where every cell stands, and its master, ahead of an ECO
+proc note_locations {} {
+  set locations {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $locations
+}
+
+# Route again every net on a cell that is new, moved or resized since the note
+proc route_changes {locations drc_report top_layer} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] &&
+        [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit 1200 \
+    -output_drc $drc_report -verbose 1
+}
+
+# Keep the router out of a tile's notch
+# The top places the PHY and routes in the notch, so no wire or via of the tile may enter it.
+# M1 to M3 and the cuts are obstructed up to the notch's edges: M2 and M3 keep only 18 nm from
+# an obstruction, and stopped 80 nm short, they left wire ends 45 nm inside. The router keeps
+# M4 to M6 72 nm from an obstruction, as from wide metal, so their obstructions stop that far
+# short. Their wires can then reach the edges but not cross them, and the local port's pins on
+# the edges keep their spacing. The obstructions go again after routing, so that the database
+# carries none.
+proc add_notch_obstructions {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set notch_edge [expr {[[$block getDieArea] xMax] / 2}]
+  set wide_edge [expr {$notch_edge - [ord::microns_to_dbu 0.072]}]
+  set obstructions {}
+  foreach layer {M1 V1 M2 V2 M3 V3 V4 V5} {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $notch_edge $notch_edge]
+  }
+  foreach layer {M4 M5 M6} {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $wide_edge $wide_edge]
+  }
+  return $obstructions
+}
+
+proc remove_obstructions {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}

@@ -28,7 +28,7 @@ PHY_LIB_FAST := views/d2d_phy_ff.lib
 LAYOUT_FAB_PERIOD_PS := 750
 LAYOUT_PERIOD_FILE := $(BUILD)/layout_period.txt
 
-TILE_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route recover finish
+TILE_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route recover eco finish
 TOP_STAGES := floorplan power_grid scan_swap global_place spares scan_stitch place cts route balance eco recover finish
 
 .PHONY: flow flow-rebuild tile top tile-synth top-synth tile-picture top-picture tile-units \
@@ -135,6 +135,7 @@ layout_chain = $(eval $(call layout_stage,$(1),$(firstword $(2)),$(3) $(4)))$(if
 tile_finish_inputs := flow/tile/report.tcl constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc
 
 tile_recover_inputs := constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc
+tile_eco_inputs := constraints/noc_tile_func.sdc constraints/noc_tile_shift.sdc
 
 $(call layout_chain,tile,$(TILE_STAGES),$(TILE_BUILD)/synth/noc_tile.v,$(TILE_SDC))
 

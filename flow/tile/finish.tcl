@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 
-read_db $results/recover.odb
+read_db $results/eco.odb
 
 # Fill the rows
 filler_placement $fill_cells

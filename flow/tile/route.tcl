@@ -8,24 +8,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
 # Keep the router out of the notch
-# The top places the PHY and routes in the notch, so no wire or via of the tile may enter it.
-# M1 to M3 and the cuts are obstructed up to the notch's edges: M2 and M3 keep only 18 nm from
-# an obstruction, and stopped 80 nm short, they left wire ends 45 nm inside. The router keeps
-# M4 to M6 72 nm from an obstruction, as from wide metal, so their obstructions stop that far
-# short. Their wires can then reach the edges but not cross them, and the local port's pins on
-# the edges keep their spacing. The obstructions go again after routing, so that the database
-# carries none.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set notch_edge [expr {[[$block getDieArea] xMax] / 2}]
-set wide_edge [expr {$notch_edge - [ord::microns_to_dbu 0.072]}]
-set notch_obstructions {}
-foreach layer {M1 V1 M2 V2 M3 V3 V4 V5} {
-  lappend notch_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $notch_edge $notch_edge]
-}
-foreach layer {M4 M5 M6} {
-  lappend notch_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $wide_edge $wide_edge]
-}
+set notch_obstructions [add_notch_obstructions]
 
 # Route globally and repair on the routes
 # The setup margin covers what detailed routing and extraction take from the global routes,
@@ -47,8 +30,6 @@ report_worst_slack -min -digits 1 >> $reports/route_wns.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
   -output_drc $reports/route_drc.rpt -verbose 1
 
-foreach obstruction $notch_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
+remove_obstructions $notch_obstructions
 
 save_stage route

@@ -141,7 +141,7 @@ proc balance_clocks {pass} {
   puts "Clock balance, pass $pass: $removed delay cells removed, $added added, tiles' fabric registers at [format %.1f $target] ps, SS and FF added"
   adopt_channel_cells
   detailed_placement
-  route_changes $locations $reports/balance_drc_$pass.rpt
+  route_changes $locations $reports/balance_drc_$pass.rpt M7
 }
 
 # Balance on the extraction that sign-off runs, then again on the rerouted wires

@@ -92,7 +92,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_hold -hold_margin $hold_margin -setup_margin $setup_floor
   adopt_channel_cells
   detailed_placement
-  route_changes $locations $reports/eco_drc.rpt
+  route_changes $locations $reports/eco_drc.rpt M7
   extract_round eco_round_$round
   lassign [report_scenes $reports/eco_round_$round.rpt] setup hold
   puts [format "ECO: round %d, extracted setup %.1f ps, hold %.1f ps" $round $setup $hold]

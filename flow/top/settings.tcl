@@ -42,43 +42,6 @@ proc adopt_channel_cells {} {
   puts "Channel regions: $adopted cells joined"
 }
 
-# Note where every cell stands, and its master, ahead of an ECO
-proc note_locations {} {
-  set locations {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $locations
-}
-
-# Route again every net on a cell that is new, moved or resized since the note
-proc route_changes {locations drc_report} {
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] &&
-        [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [dict size $touched] nets to route again"
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1200 \
-    -output_drc $drc_report -verbose 1
-}
-
 # Read a tile clock pin's insertion delay from a timing view
 # Takes the middle of the view's shortest and longest rising paths at the pin's slew. That
 # middle matches the mean of the tile's registers, midway between early and late, within a ps.
