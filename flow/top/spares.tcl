@@ -81,15 +81,45 @@ proc port_centre {pattern} {
   return [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]]]
 }
 
-# Give a cluster a spare flop on each group that holds a tenth of its registers
+# Count the scan flops of each group
+set group_flops {}
+foreach group [array names group_net] {
+  dict set group_flops $group 0
+}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set group [clock_group [$inst findITerm CLK]]
+    if {$group ne ""} {
+      dict incr group_flops $group
+    }
+  }
+}
+puts "Spare cells: scan flops by group before the spares: $group_flops"
+
+# Give a cluster its spare flops on the groups that hold a tenth of its ungated registers
+# A cluster takes as many flops as it has such groups, and each flop goes to the one of them
+# with the fewest flops so far, spares included. The control block's and the relays' clusters
+# have one group each and come first, so the channel grid's clusters, whose regions hold two
+# groups, even out the four groups' sizes.
 proc cluster_flops {counts per_group} {
-  global group_net
+  global group_net group_flops
   set total [tcl::mathop::+ 0 {*}[dict values $counts]]
-  set nets {}
+  set groups {}
   foreach group [lsort [dict keys $counts]] {
     if {$group ne "" && [dict get $counts $group] >= 0.1 * $total} {
-      lappend nets {*}[lrepeat $per_group $group_net($group)]
+      lappend groups $group
     }
+  }
+  set nets {}
+  for {set index 0} {$index < $per_group * [llength $groups]} {incr index} {
+    set best [lindex $groups 0]
+    foreach group $groups {
+      if {[dict get $group_flops $group] < [dict get $group_flops $best]} {
+        set best $group
+      }
+    }
+    dict incr group_flops $best
+    lappend nets $group_net($best)
   }
   return $nets
 }
@@ -169,6 +199,7 @@ foreach cluster $clusters {
   place_spare_cluster rows $name $kit $x $y $flops
 }
 puts "Spare cells: [llength $clusters] clusters"
+puts "Spare cells: scan flops by group with the spares: $group_flops"
 report_spares $reports/spares.tsv
 
 save_stage spares
