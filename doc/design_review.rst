@@ -477,3 +477,65 @@ review.
 The physical covers (DR-2, DR-9, DR-10, M-5, F5) are judged by sign-off and the
 project's own scripts on each rebuild. Their current figures and open misses
 are kept with the run records and the sign-off list of pending items, not here.
+
+Roll-in and derivative review
+=============================
+
+The plan to roll the policy lock into the RTL, lay out the full-size top anew
+from it, and add a derivative whose mesh VC buffers hold 6 entries was reviewed
+by working cases through it before the work began. Each row gives the check or
+run that covers it. Their figures are kept with the run records and the
+sign-off list of pending items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The tile testbench fixed its own VC_DEPTH at 8, so at depth 6 the
+       held-neighbour case would expect 8 flits, the workload's upstream model
+       would start with 8 credits and overfill a 6-entry buffer, and the
+       workload dump that the tile's placement reads could not be made.
+     - serious
+     - The testbench takes VC_DEPTH from the same define as the RTL, with the
+       default 8, which the design description of each product sets.
+     - the derivative's bench, netlist-simulation and mutant runs in sign-off
+       (``noc_tile_d6``), and its workload dump in the flow
+   * - D2
+     - The release bars turn each top's open macros row into a failure, so
+       release runs inside ``make signoff`` would fail every clean run.
+     - serious
+     - ``make release-runs`` runs them apart, on the clean run's build, and
+       judges each verdict: a tile must pass, a top may fail on macros alone.
+     - the release record in the run records
+   * - D3
+     - The RTL was under the lock check for the ECO release, so the first
+       roll-in change would fail the lock check and CI.
+     - serious
+     - The RTL left the lock before the work began, and the derivative's limits
+       joined it.
+     - ``signoff lock`` on every commit, in CI's first step
+   * - D4
+     - Giving a spare flop to the group with the fewest flops puts the control
+       region's flops on gated group 1 and 2 branches, which adds two tree taps
+       and leaves no group 0 flop for a fix at the AHB-Lite decode. With the
+       lock in the RTL the groups would be 2.34% apart.
+     - serious
+     - Only groups with ungated registers in a cluster's region take its flop,
+       with no new tap, and the channel clusters balance the rest. A miss stays
+       on the pending list with its figure.
+     - ``make check-floorplan`` on the new top (scan groups)
+   * - D5
+     - A CI that lays out the derivative only when time allows never takes its
+       define through synthesis, layout or equivalence, so a derivative built
+       at depth 8 (a 118.80 um box) would pass.
+     - serious
+     - CI lays out every level of both products through detailed routing, with
+       the flow gate, early sign-off and equivalence, and its time alone is
+       recorded against its 30-minute aim.
+     - CI (``make ci``), and ``make design-defines-bad``

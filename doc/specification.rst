@@ -1057,7 +1057,7 @@ counted in group 3 only. The tile's scan stitching gives chains of 481 to 548
 flops in the fabric domain and 351 in the chiplet domain, each counting its
 output stage (layout run tile_09).
 
-The top's own flops form 8 chains, 2 per group, by the same rules. The RTL gives each of the top's registers its group, and the groups hold 723, 716, 716 and 722 flops (layout run top_10), within 2% of their mean; the whole die shifts 23,851, 23,844, 23,836 and 23,850 flops on phases 0 to 3. Each chain has
+The top's own flops form 8 chains, 2 per group, by the same rules. The RTL gives each of the top's registers its group, and with the spare flops and the policy lock the groups hold 732, 720, 720 and 727 flops (layout run top_40), within 2% of their mean (1.66%). The whole die then shifts 23,916, 23,904, 23,904 and 23,887 flops on phases 0 to 3. Each chain has
 its own ``scan_in`` and ``scan_out`` port at the top, 8 x 24 + 8 = 200 in all.
 
 Floorplan
@@ -1179,13 +1179,16 @@ and branch alone:
   stitching gives it its group by place as it does every ungated flop. Fabric
   groups differ only in shift, so any of them serves a fabric register. The
   chiplet cluster adds two flops on the chiplet mux's output.
-* At the top, a cluster takes one flop (two at the AHB-Lite decode) on each
+* At the top, a cluster takes one flop (two at the AHB-Lite decode) for each
   group that holds a tenth or more of the ungated registers near it, and none
   where no register is ungated. A group whose registers in a region are all
   gated has no tap of its own there, and a spare flop on it would add one and
-  move the other taps' balance. The AHB-Lite decode, read select, epoch timer
-  and log clusters therefore hold group 0 flops, and each channel's clusters
-  hold flops of the groups of its link or relay registers.
+  move the other taps' balance. Each flop goes to the one of those groups that
+  has the fewest scan flops so far, spares included, so a channel cluster may
+  put both its flops on one group. The AHB-Lite decode, read select, epoch
+  timer and log clusters therefore hold group 0 flops, the relays' clusters
+  the group of their registers, and the channel grid's clusters, whose regions
+  hold two groups, even out the four groups' sizes.
 
 The clusters stand on a regular grid, so that no point of the core is far from
 one, with more where change is likely:
@@ -1217,6 +1220,66 @@ the gates and ties are held against repair, and the threshold-voltage recovery
 leaves every spare's flavor alone, so that no later stage moves or resizes
 them. The tile's utilization is judged with its spares, and the die, outline,
 pins and channels of both levels stay as they were.
+
+VC_DEPTH 6 derivative
+=====================
+
+A cost-down derivative holds 6 entries in each mesh input VC buffer in place
+of 8. Everything else is the product's: ports, clocks, modes, the two levels,
+the PHY black box and its views, pin sides, channels, the bump array, the IR
+shares, uncertainty, OCV and corners. It is signed off at 1.2 GHz only.
+LOCAL_DEPTH stays 14, because the ingress slot loop does not change.
+
+Six entries cover the five-cycle mesh credit loop (see Links and credits) with
+one entry to spare, so one VC still moves one flit per cycle, and the spare
+entry absorbs one cycle of allocation delay under contention. The depth is set
+by the define ``NOC_VC_DEPTH`` in each product's design description (8 for the
+product, 6 for the derivative), which synthesis, the workload dump, the
+equivalence check, the testbenches and flat timing all take. The tile is never
+instantiated with a parameter override, and the RTL's default is 8. Run make
+with ``PRODUCT=d6`` to build the derivative in ``build/d6``.
+
+The derivative's floorplan follows from its own netlist by the product's steps
+(see Floorplan), with one flow for both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Step
+     - Product
+     - Derivative
+   * - Netlist cell area, flops as scan flops
+     - 5,724.4 um2
+     - 5,199.7 um2
+   * - Grown by 1.11, at 62% of the L
+     - 10,248.5 um2
+     - 9,309.1 um2
+   * - Square box, in 2.16 um steps
+     - 118.80 um
+     - 114.48 um
+   * - Notch (holds the PHY's 44.01 um square)
+     - 59.40 um
+     - 57.24 um
+   * - Rows of the L
+     - 10,330 um2
+     - 9,583.1 um2
+   * - Top's die, 4s + 5 x 9.984 um wide
+     - 525.12 x 294.43 um
+     - 507.84 x 285.79 um
+
+The finished derivative tile has 29,520 cells and 5,789.9 um2 of cell area, 60.4%
+of its L (layout run tile_d6_01), so its planned size is about 29,500 placed
+cells. The strip, the lane, the bump array and the grid are laid out as the
+product's, from the die that the tile's side gives. The checkerboard of 50 um
+bumps holds 60 bumps on either die.
+
+Scan follows the same formula. The derivative's groups hold about 2,610 flops
+each, 700 of them chiplet-domain flops in group 3, which again gives 6 chains
+per group and 24 per tile: 434 to 477 flops on a fabric chain and 352 on a
+chiplet chain. The top's own chains and groups are the product's, with TBD_TOP_GROUPS.
+The spare cells are placed by the same rules: 314 cells in 23 clusters in the
+tile and 237 in 16 clusters at the top.
 
 Power
 =====
