@@ -234,21 +234,21 @@ $(TOP_BUILD)/reports/scan_chains.ok: $(TOP_BUILD)/scan_stitch.odb scripts/check_
 
 $(TOP_BUILD)/place.odb: | $(TOP_BUILD)/reports/scan_chains.ok
 
-# Pictures of the placed layouts
+# Pictures of the placed and the routed layouts
 OPENROAD := openroad
 
-$(TILE_BUILD)/reports/place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE_BUILD)/place.def \
-	  PICTURE_OUT=$(TILE_BUILD)/reports/place $(OPENROAD) -no_init -exit flow/picture.tcl \
-	  > $(TILE_BUILD)/logs/picture.log 2>&1
+$(TILE_BUILD)/reports/place.png $(TILE_BUILD)/reports/finish.png: $(TILE_BUILD)/reports/%.png: $(TILE_BUILD)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE_BUILD)/$*.def \
+	  PICTURE_OUT=$(TILE_BUILD)/reports/$* $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(TILE_BUILD)/logs/picture_$*.log 2>&1
 
-$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
+$(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/finish.png: $(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_BUILD)/views/noc_tile.lef $(PHY_LEF)" \
-	  PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_OUT=$(TOP_BUILD)/reports/place \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	  PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE_OUT=$(TOP_BUILD)/reports/$* \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1
 
-tile-picture: $(TILE_BUILD)/reports/place.png
-top-picture: $(TOP_BUILD)/reports/place.png
+tile-picture: $(TILE_BUILD)/reports/place.png $(TILE_BUILD)/reports/finish.png
+top-picture: $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/finish.png
 
 # The routed tile's cells coloured by unit, with their counts and areas
 $(TILE_BUILD)/reports/units.png: $(TILE_BUILD)/finish.odb scripts/tile_units.py scripts/layout_files.py
@@ -257,6 +257,10 @@ $(TILE_BUILD)/reports/units.png: $(TILE_BUILD)/finish.odb scripts/tile_units.py 
 	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) --output $@ --report $(TILE_BUILD)/reports/units.rpt
 
 tile-units: $(TILE_BUILD)/reports/units.png
+
+# Every picture of a product's layouts
+.PHONY: pictures
+pictures: tile-picture top-picture tile-units
 
 # Floorplan and scan targets
 # The tile's utilization counts the finished layout's cells, as the specification sets it.
