@@ -5,6 +5,9 @@ PNR := laypnr
 SIM := poppy sim
 EQUIV := eqcheck
 
+# Macro definitions for the simulator, from NAME=VALUE words
+sim_defines = $(addprefix -D,$(1))
+
 PNR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
 
 # Results carry no version stamp, so that equal runs give equal files
