@@ -1,6 +1,11 @@
 # Tile testbench in Verilator and in the simulator
 
-BENCH_BUILD := $(BUILD)/bench
+# Build a derivative's mesh VC depth (VC_DEPTH=6) into the RTL and both benches through the define
+# NOC_VC_DEPTH. Without it, the RTL's default builds in the usual folders.
+BENCH_DEFINES := $(if $(VC_DEPTH),NOC_VC_DEPTH=$(VC_DEPTH))
+BENCH_VARIANT := $(if $(VC_DEPTH),_depth$(VC_DEPTH))
+
+BENCH_BUILD := $(BUILD)/bench$(BENCH_VARIANT)
 BENCH_THREADS ?= 4
 BENCH_TESTS := workload vc_stream latency monitor policy_move peer_deny local_stream resets link_down
 BENCH_PERIOD := 0.833
@@ -11,7 +16,7 @@ KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
 VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
-  -j $(BENCH_THREADS)
+  -j $(BENCH_THREADS) $(addprefix -D,$(BENCH_DEFINES))
 
 .PHONY: bench-tile bench-tile-verilator bench-tile-sim bench-depth
 
@@ -34,7 +39,8 @@ bench-tile-verilator:
 bench-tile-sim:
 	mkdir -p $(BENCH_BUILD)/sim
 	@status=0; for test in $(BENCH_TESTS); do \
-	  $(SIM) $(TILE_RTL) $(KIT_CELLS) $(TILE_TB) tb/noc_tile_tb.sv -Itb --timescale 1ns/1ps --top noc_tile_tb \
+	  $(SIM) $(call sim_defines,$(BENCH_DEFINES)) $(TILE_RTL) $(KIT_CELLS) $(TILE_TB) tb/noc_tile_tb.sv -Itb \
+	    --timescale 1ns/1ps --top noc_tile_tb \
 	    +test=$$test +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/run_$$test.log 2>&1; \
 	  result=$$(grep -E '^BENCH' $(BENCH_BUILD)/sim/run_$$test.log | tail -1); \
 	  echo "simulator $$test: $${result:-no verdict}"; \

@@ -1,6 +1,6 @@
 # Top-level testbench
 
-TOP_BENCH_BUILD := $(BUILD)/bench_top
+TOP_BENCH_BUILD := $(BUILD)/bench_top$(BENCH_VARIANT)
 TOP_BENCH_TESTS := workload stream routes policy_ahb log epoch reset_ahb chiplet_reset monitor edges credits
 TOP_BENCH_RTL := rtl/noc_pkg.sv $(filter-out rtl/noc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_BENCH_FILES := tb/noc_top_tb_pkg.sv tb/noc_top_tb.sv
@@ -17,7 +17,7 @@ TOP_BENCH_BINARY := $(TOP_BENCH_BUILD)/obj/Vnoc_top_tb
 $(TOP_BENCH_BINARY): $(TOP_BENCH_RTL) $(TOP_BENCH_FILES)
 	@mkdir -p $(TOP_BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module noc_top_tb -j $(TOP_BENCH_THREADS) -Mdir $(TOP_BENCH_BUILD)/obj \
+	  --top-module noc_top_tb -j $(TOP_BENCH_THREADS) -Mdir $(TOP_BENCH_BUILD)/obj $(addprefix -D,$(BENCH_DEFINES)) \
 	  $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) > $(TOP_BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -E "%Error" $(TOP_BENCH_BUILD)/build.log | head -20; exit 1; }
 
@@ -50,7 +50,8 @@ bench-top-sim:
 	@failed=0; \
 	for test in $(TOP_BENCH_TESTS); do \
 	  log=$(TOP_BENCH_BUILD)/sim/$$test.log; \
-	  $(SIM) $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) --top-module noc_top_tb \
+	  $(SIM) $(call sim_defines,$(BENCH_DEFINES)) $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) \
+	    --top-module noc_top_tb \
 	    +test=$$test +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v "^- " $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
