@@ -13,13 +13,17 @@ TOP_BENCH_BINARY := $(TOP_BENCH_BUILD)/obj/Vnoc_top_tb
 
 .PHONY: bench-top bench-top-build bench-top-sim
 
-# Build as the sign-off bench check does
+# Build as the sign-off bench check does: folder, defines, more sources
+define top_bench_build
+@mkdir -p $(1)
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module noc_top_tb -j $(TOP_BENCH_THREADS) -Mdir $(1)/obj $(addprefix -D,$(2)) \
+  $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(3) > $(1)/build.log 2>&1 \
+  || { grep -E "%Error" $(1)/build.log | head -20; exit 1; }
+endef
+
 $(TOP_BENCH_BINARY): $(TOP_BENCH_RTL) $(TOP_BENCH_FILES)
-	@mkdir -p $(TOP_BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module noc_top_tb -j $(TOP_BENCH_THREADS) -Mdir $(TOP_BENCH_BUILD)/obj $(addprefix -D,$(BENCH_DEFINES)) \
-	  $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) > $(TOP_BENCH_BUILD)/build.log 2>&1 \
-	  || { grep -E "%Error" $(TOP_BENCH_BUILD)/build.log | head -20; exit 1; }
+	$(call top_bench_build,$(TOP_BENCH_BUILD),$(BENCH_DEFINES),)
 
 bench-top-build: $(TOP_BENCH_BINARY)
 
