@@ -85,7 +85,8 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make signoff` | rebuilds both levels and the ECO from a clean build to GDS, runs `signoff` on each at both clocks (tile first, then the base top, then the ECO; a pair side by side only where its measured memory peaks fit, runs/memory_peaks.tsv) and every own check; it fails if any step fails. `SIGNOFF_FLAGS=--record` records the figures |
 | `make study` | setup by class of path on each level's clock-tree database on global routes, and with every failing cell SLVT |
 | `make flow`, `make tile`, `make top` | the layout of both levels, or of one, to GDS; a stage is redone when the content of its inputs changes |
-| `make bench-tile`, `make bench-top`, `make bench-depth` | the benches, and the tile's single-VC stream at VC_DEPTH 5 and 2 |
+| `make bench-tile`, `make bench-top`, `make bench-depth` | the benches, and the tile's single-VC stream at VC_DEPTH 5 and 2; with `VC_DEPTH=6` both benches build the RTL at that mesh VC depth (the define NOC_VC_DEPTH) in folders of their own |
+| `make depth-cost`, `make depth-cost-bad` | the top's workload run at VC_DEPTH 8 and 6 with a probe of header latency at the chiplet ports, tabulated in runs/depth_cost.txt; and the table failing on a run that lacks a figure |
 | `make flat-timing`, `make clock-report` | flat timing of the top with the eight tiles' netlists and parasitics, both modes, SS and FF; skew and insertion at the port registers; `-1333` runs each at the grade |
 | `make ir`, `make check-macros`, `make policy-gate` | static IR at shift activity (also with the metal at 100 C), the macro outline check, and the AHB-Lite policy test on the final netlists |
 | `make power-report`, `make power-report-1333` | each level's power at the workload and at shift activity by clock network, registers, unit and threshold voltage, from sign-off's power run; `make power-report-bad` shows it failing, and both run in `make own-checks` |
