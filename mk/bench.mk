@@ -1,8 +1,8 @@
 # Tile testbench in Verilator and in the simulator
 
-# Build a derivative's mesh VC depth (VC_DEPTH=6) into the RTL and both benches through the define
-# NOC_VC_DEPTH. Without it, the RTL's default builds in the usual folders.
-BENCH_DEFINES := $(if $(VC_DEPTH),NOC_VC_DEPTH=$(VC_DEPTH))
+# Build the product's defines into the RTL and both benches (PRODUCT=d6 for the derivative), or
+# another mesh VC depth with VC_DEPTH=N, which builds in folders of its own.
+BENCH_DEFINES := $(if $(VC_DEPTH),NOC_VC_DEPTH=$(VC_DEPTH),$(RTL_DEFINES))
 BENCH_VARIANT := $(if $(VC_DEPTH),_depth$(VC_DEPTH))
 
 BENCH_BUILD := $(BUILD)/bench$(BENCH_VARIANT)
