@@ -9,7 +9,7 @@ MODEL_CFLAGS := -O2 -mcx16
 MURPHI_MODELS := noc_message noc_message_reset_deny noc_alloc
 RUMUR_FOUND := command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install -y rumur)"; exit 1; }
 
-.PHONY: model model-bad model-drain model-unit model-cases model-cases-check
+.PHONY: model model-bad model-drain model-unit model-unit-bad model-cases model-cases-check
 
 # check both Murphi models, the message model twice, each run within the time limit
 model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.checker)
@@ -105,6 +105,18 @@ $(MODEL_BAD_BUILD)/%.c: $(MODEL_BAD_BUILD)/%.m
 # Python reference model
 model-unit:
 	cd model && $(PYTHON) -m unittest -v
+
+# Show the lock's tests failing on a copy of the model whose lock guards no write
+model-unit-bad:
+	@rm -rf $(MODEL_BUILD)/unit_bad && mkdir -p $(MODEL_BUILD)/unit_bad
+	@cp model/*.py $(MODEL_BUILD)/unit_bad/
+	@sed -i 's/if self.lock and self.guarded(address):/if False:/' $(MODEL_BUILD)/unit_bad/noc_control.py
+	@if cmp -s model/noc_control.py $(MODEL_BUILD)/unit_bad/noc_control.py; then \
+	  echo "model-unit-bad: the sed left noc_control.py unchanged"; exit 1; fi
+	@if cd $(MODEL_BUILD)/unit_bad && $(PYTHON) -m unittest test_lock > unittest.log 2>&1; then \
+	  echo "model-unit-bad: the lock's tests passed a model whose lock guards nothing"; exit 1; fi
+	@grep -E "^(FAIL|ERROR):|^Ran|^FAILED" $(MODEL_BUILD)/unit_bad/unittest.log
+	@echo "model-unit-bad: the lock's tests failed as they should"
 
 model-cases:
 	$(PYTHON) model/gen_cases.py

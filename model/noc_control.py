@@ -21,6 +21,9 @@ LOG_HI = 0x2014
 HTRANS_NONSEQ = 2
 HTRANS_SEQ = 3
 
+CTRL_IRQ_ENABLE = 0x1
+CTRL_LOCK = 0x2
+
 
 def relay_delay(tile):
     """Cycles from the control block's write or epoch to the tile's cfg port."""
@@ -68,6 +71,7 @@ class ControlBlock:
     def reset(self):
         self.log = ViolationLog()
         self.ctrl = 0
+        self.lock = False
         self.epoch_period = 0
         self.epoch_counter = 0
         self.irq = False
@@ -82,7 +86,7 @@ class ControlBlock:
 
     def read_value(self, address):
         if address == CTRL:
-            return self.ctrl
+            return self.ctrl | (CTRL_LOCK if self.lock else 0)
         if address == STATUS:
             return len(self.log.entries)
         if address == LOST:
@@ -103,7 +107,7 @@ class ControlBlock:
         hrdata = 0
         pop = False
         clear_lost = False
-        irq_next = bool(self.ctrl & 1) and bool(self.log.entries)
+        irq_next = bool(self.ctrl & CTRL_IRQ_ENABLE) and bool(self.log.entries)
 
         # data phase of the transfer started last cycle
         if self.data_phase is not None:
@@ -129,7 +133,13 @@ class ControlBlock:
         self.cycle += 1
         return hrdata, acked
 
+    def guarded(self, address):
+        """A write to POLICY, POLICY_ALL or EPOCH_PERIOD, which the lock drops."""
+        return address < POLICY_ALL + POLICY_STRIDE or address == EPOCH_PERIOD
+
     def _write(self, address, data):
+        if self.lock and self.guarded(address):
+            return
         if address < POLICY_ALL:
             tile = address // POLICY_STRIDE
             word = (address % POLICY_STRIDE) >> 2
@@ -138,7 +148,8 @@ class ControlBlock:
             word = (address - POLICY_ALL) >> 2
             self._send_policy(range(TILE_COUNT), word, data)
         elif address == CTRL:
-            self.ctrl = data & 1
+            self.ctrl = data & CTRL_IRQ_ENABLE
+            self.lock = self.lock or bool(data & CTRL_LOCK)
         elif address == EPOCH_PERIOD:
             self.epoch_period = data
             self.epoch_counter = 0

@@ -107,7 +107,7 @@ class ControlTest(unittest.TestCase):
     def test_unmapped_reads_zero(self):
         self.assertEqual(self.ahb.read(0x2018), 0)
         self.ahb.write(CTRL, 0xFFFFFFFF)
-        self.assertEqual(self.ahb.read(CTRL), 1)
+        self.assertEqual(self.ahb.read(CTRL), 3)
 
 
 if __name__ == "__main__":
