@@ -558,9 +558,9 @@ registers the address phase, with a read's register already decoded, and drives
    * - 0x2000
      - CTRL
      - RW
-     - [0] interrupt enable, reset 0. [1] LOCK, ECO revision only: set by a write
-       with bit 1 set, cleared only by the fabric reset, reset 0. While LOCK is 1,
-       POLICY, POLICY_ALL and EPOCH_PERIOD writes have no effect.
+     - [0] interrupt enable, reset 0. [1] LOCK: set by a write with bit 1 set,
+       cleared only by the fabric reset, reset 0. While LOCK is 1, POLICY,
+       POLICY_ALL and EPOCH_PERIOD writes have no effect.
    * - 0x2004
      - STATUS
      - R
@@ -645,16 +645,15 @@ When requests meet
      - The read returns the new value, for CTRL both bits. A read of CTRL in the
        data phase right after the write that set LOCK returns LOCK as 1.
    * - A CTRL write that sets LOCK, and a POLICY, POLICY_ALL or EPOCH_PERIOD
-       write in the next data phase (ECO revision)
+       write in the next data phase
      - The second write is dropped. It completes with OKAY and no wait state,
        no ``cfg_wr_en`` strobe or word reaches any tile, and the epoch timer
        keeps its period and course.
    * - A POLICY or POLICY_ALL write whose data phase comes before the CTRL write
-       that sets LOCK (ECO revision)
+       that sets LOCK
      - The write lands in every tile that it addresses, in the cycles given
        above, whatever LOCK does after its data phase.
-   * - A fabric reset while LOCK is 1, and the first access after it (ECO
-       revision)
+   * - A fabric reset while LOCK is 1, and the first access after it
      - LOCK reads 0 from the first served read after the reset. The first
        served POLICY, POLICY_ALL or EPOCH_PERIOD write lands, and transfers whose
        address phase ends at the first or second rising edge after

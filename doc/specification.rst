@@ -825,7 +825,7 @@ restarts the count.
 Policy lock
 ~~~~~~~~~~~
 
-The ECO revision of the top adds a policy lock, so that secure-boot firmware can
+The control block holds a policy lock, so that secure-boot firmware can
 fix the policy once it has programmed it. LOCK is CTRL[1], reset 0. A CTRL
 write with bit 1 set sets it, a write with bit 1 clear leaves it, and only the
 fabric reset clears it. While LOCK is 1, a POLICY[T][A], POLICY_ALL[A] or
@@ -844,13 +844,13 @@ firmware locks with 0x3 to keep the interrupt enabled, and confirms the lock by
 reading CTRL, since a write in the first two transfers after a fabric reset is
 ignored.
 
-The slave marks a word as guarded in the address phase, in a register of its
-own, and gates the data phase's write with that mark and LOCK alone, since the
-epoch timer's load leaves the data phase little time. Of the words that a
-write changes, POLICY and POLICY_ALL have address bit 13 clear and
-EPOCH_PERIOD has bit 2 set, while CTRL and LOST have neither, so the mark is
-bit 13 clear or bit 2 set. A word that no write changes may be marked without
-effect.
+The slave gates the registered write strobe of the data phase with LOCK before
+it meets the decode of the three guarded words. The gated strobe drives the
+tiles' write strobes, the stage register's clock enable, the epoch timer's load
+and the timer's pulse suppression, so none of them sees a locked write. CTRL and
+LOST take the ungated strobe. The guard starts from registers alone (the
+strobe, the registered address and LOCK), as the rest of the data phase's
+decode does.
 
 Scan shift and capture load LOCK like any other flop, as they load the range
 tables. The lock guards against software on the AHB-Lite port, and the policy
@@ -858,11 +858,6 @@ holds only after a fabric reset that follows the last scan operation. That
 includes a ``scan_en`` pulse with ``test_mode`` low, which shifts every chain
 once at the fabric clock. The package or system must hold ``scan_en`` and
 ``test_mode`` low in the field.
-
-The ECO is made in metal on the base layout's spare cells. It takes two spare
-flops of the control block's group 0 (LOCK and the guarded-word mark) and 19
-spare gates, and its own sign-off holds every cell of the base to its master and
-place.
 
 Test controller
 ---------------
