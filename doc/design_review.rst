@@ -357,12 +357,13 @@ Third review
 Policy lock review
 ==================
 
-The policy lock of the ECO revision (CTRL[1], *Porthcawl-NOC specification*,
-Control block) was reviewed in the same way before its patch was written, from
-the requirements, the specification, the change and the RTL of the control
-block, the relays and the reset synchronizer, with a static timing run of the
-release layout at 750 ps. The spare cells that it needed were part of the
-review.
+The policy lock (CTRL[1], *Porthcawl-NOC specification*, Control block) was
+reviewed in the same way before it was first made, as a metal-only ECO of
+release 1.4, from the requirements, the specification, the change and the RTL
+of the control block, the relays and the reset synchronizer, with a static
+timing run of the release layout at 750 ps. The spare cells that it needed were
+part of the review. The lock now stands in the RTL, and the covers below name
+the tests of that design. The lock's own testbench is ``noc_top_lock_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +382,8 @@ review.
      - The base of this release places spare cells at both levels, with spare
        flops on the tree and in the chains (*Porthcawl-NOC specification*,
        Spare cells).
-     - ``make check-spares``, the ECO sign-off's frozen check and
-       ``make compare-masks``
+     - ``make check-spares``. Release 1.4's ECO was also held by its own
+       sign-off's frozen check and by the comparison of its masks.
    * - L2
      - A lock applied where the EPOCH_PERIOD write is used, not where it is
        decoded, left the pulse suppression or the count's reload open: back to
@@ -392,17 +393,22 @@ review.
      - The lock gates the data phase's write itself, so period, count and pulse
        all see no write. The interface's row for a write meeting an expiring
        count is limited to an unlocked write, and a locked one is added.
-     - top ``+test=policy_lock_reset`` (100 locked EPOCH_PERIOD writes, one in
-       the expiring cycle, with exact token counts)
+     - lock bench ``+test=policy_lock`` and ``+test=policy_lock_reset`` (100
+       locked EPOCH_PERIOD writes, one in the expiring cycle, with exact token
+       counts), and the mutants ``epoch_unguarded`` and
+       ``pulse_sees_locked_write`` of ``make lock-mutants``
    * - L3
      - Gating the decoded epoch or write strobe in the data phase put up to seven
        gate levels on paths with 24 to 88 ps of setup slack at 750 ps, which
        would miss the 1,333 MHz grade.
      - serious
-     - The guarded word is marked in the address phase, in a register of its own
-       from two address bits, and the data phase gates the write with that mark
-       and LOCK, two registers, through two gates.
-     - timing of the ECO's sign-off at both clocks
+     - The ECO marked the guarded word in the address phase, in a register of
+       its own from two address bits, and gated the data phase's write with that
+       mark and LOCK, two registers, through two gates. The RTL gates the
+       registered write strobe with LOCK ahead of the word decode, so the guard
+       starts from registers alone, like the rest of the data phase's decode.
+     - timing of the top's sign-off at both clocks (``noc_top`` and
+       ``noc_top_1333``); not yet run on a layout of the RTL with the lock
    * - L4
      - Gating in the address phase let a POLICY write in the data phase right
        after the LOCK write through, and gating at the relays split a POLICY_ALL
@@ -411,8 +417,10 @@ review.
      - The lock is judged in a write's data phase. A write in an earlier data
        phase, already in the stage register or the relays, lands in every tile
        that it addresses. The interface states both cases.
-     - top ``+test=policy_lock_reset`` (a POLICY_ALL commit in the relays when
-       LOCK rises, and writes in the next data phase)
+     - lock bench ``+test=policy_lock`` (a POLICY_ALL commit in the relays when
+       LOCK rises, and an EPOCH_PERIOD write in the next data phase) and
+       ``+test=lock_reset`` (POLICY and POLICY_ALL writes in the next data
+       phase)
    * - L5
      - A one-cycle ``scan_en`` pulse with ``test_mode`` low shifts every chain
        once at the fabric clock and rewrites LOCK and the range tables.
@@ -428,51 +436,61 @@ review.
        whenever bit 1 of its lane is high.
      - medium
      - CTRL[1] is set only on purpose: the specification tells firmware to lock
-       with 0x3. The reference model describes the base revision and was not
-       changed for the ECO.
-     - not covered for the model: ``make model-unit`` tests the base revision
+       with 0x3. The reference model has the lock, and its unit test of a CTRL
+       write of all ones now expects both bits.
+     - ``make model-unit`` (``test_lock.py``), shown failing on a model whose
+       lock guards nothing by ``make model-unit-bad``
    * - L7
      - The locked benches never set CTRL[1], so no run showed the change and its
        mutants would survive.
      - medium
-     - The ECO's tests are a patch to a copy of the benches, written from the
-       specification by someone other than the patch's author.
-     - the ECO's sign-off bench and mutant checks, and ``+lock_policy`` of the
-       policy gate on the ECO's netlist
+     - The lock's tests stand in a bench of their own beside the locked
+       benches (``noc_top_lock_tb``), written from the specification by
+       someone other than the author of the lock's RTL.
+     - the lock bench as an extra bench of the top's sign-off (bench, coverage
+       and mutants) with ``+test=policy_gate_lock`` (LOCK ahead of a rewrite
+       that would let the denied read through), ``make bench-lock``,
+       ``make bench-lock-bad`` (every test fails with the guard removed) and
+       ``make lock-mutants``
    * - L8
      - Every CTRL write loads the interrupt enable, so firmware that locks with
        0x2 turns the interrupt off.
      - minor
      - The specification tells firmware to lock with 0x3.
-     - top ``+test=policy_lock_reset`` (CTRL[0] both ways while locked)
+     - lock bench ``+test=policy_lock`` (CTRL[0] both ways while locked)
    * - L9
      - If only the strobe were gated, a locked write would still load the stage
        register's word onto the north row's ``cfg_wr_addr`` and ``cfg_wr_data``.
      - minor
      - The stage register's clock enable takes the same gated write, so no
        strobe or word reaches a tile.
-     - equivalence of the ECO's netlist with the patched RTL; no bench sees the
-       tiles' ports from outside the top
+     - equivalence of the top's netlist with the RTL (``make equiv-top``); no
+       bench sees the tiles' ports from outside the top
    * - L10
      - A spare flop on a log entry's gated clock, or in another group's chain,
        would cross groups in shift and skew the fabric clock.
      - minor
-     - The ECO takes spare flops of group 0 on an ungated branch, already in a
-       group 0 chain, so the chains and the tree stay as in the base.
-     - ``make eco-scan-sim`` and the ECO's frozen check
+     - The ECO took spare flops of group 0 on an ungated branch, already in a
+       group 0 chain, so the chains and the tree stayed as in the base. In the
+       RTL, LOCK is an ungated flop of the control block that the flow clocks
+       and stitches like the others of its group.
+     - ``make scan-sim-top``
    * - L11
      - A reset cut into a LOCK write must leave LOCK clear, and a LOCK write in
        the first two transfers after a reset is ignored without an error.
      - minor
      - Reset wins in LOCK's next state. Firmware confirms the lock by reading
        CTRL.
-     - top ``+test=policy_lock_reset`` (writes at the first and second edge
-       after release, reset alone and in mid-traffic)
+     - lock bench ``+test=lock_reset`` and ``+test=policy_lock_reset`` (writes
+       at the first and second edge after release, reset alone and in
+       mid-traffic)
    * - L12
      - The spare flops keep their names, which the RTL's ``lock`` does not have.
      - minor
      - Sign-off's equivalence matches registers by function as well as by name.
-     - the ECO sign-off's equivalence and RTL checks
+       In the RTL the register is named ``lock``.
+     - the top sign-off's equivalence and RTL checks, and
+       ``make equiv-top``
 
 The physical covers (DR-2, DR-9, DR-10, M-5, F5) are judged by sign-off and the
 project's own scripts on each rebuild. Their current figures and open misses
