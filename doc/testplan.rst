@@ -488,25 +488,28 @@ uses plain models of the few cells that the RTL holds.
      - every response stream 100% of chiplet cycles
 
 
-ECO revision
-------------
+Policy lock bench
+-----------------
 
-The policy lock of the ECO revision is tested by a patch to a copy of the top
-bench and of the policy gate bench (eco/policy_lock_tb.patch), which
-``make eco-copy`` applies. It was written from the specification by someone
-other than the patch's author, and never looks inside the top: it judges each
-tile by what it does with requests, so a locked write that got through would
-change which requests pass.
+The policy lock (CTRL[1]) is tested by a bench of its own, ``noc_top_lock_tb``,
+so that the locked top bench stays as it is. It uses the top bench's chiplet
+models and scoreboard from ``noc_top_tb_pkg`` and a harness of its own
+(``tb/noc_top_harness.svh``) with the same clocks, resets, AHB-Lite master and
+log checks. It was written from the specification by someone other than the
+author of the lock's RTL, and never looks inside the top: it judges each tile by
+what it does with requests, so a locked write that got through would change
+which requests pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
    * - Test
      - What it shows
    * - ``policy_lock``
-     - LOCK reads 0 after reset and is set only by a CTRL write with bit 1;
-       writes of 0 leave it; CTRL reads both bits. A POLICY_ALL commit in the
+     - LOCK reads 0 after reset and is set only by a CTRL write with bit 1, not
+       by writes of all ones to LOST, STATUS or LOG_HI or by a period with bit
+       1; writes of 0 leave it; CTRL reads both bits. A POLICY_ALL commit in the
        relays when LOCK rises lands in every tile, and an EPOCH_PERIOD write in
        the next data phase is dropped. Locked POLICY[T], POLICY_ALL and
        EPOCH_PERIOD writes, back to back and one in the expiring cycle, change
@@ -517,20 +520,31 @@ change which requests pass.
        chiplet resets keep LOCK; the fabric reset alone, and in mid-traffic,
        clears it, writes at the first and second edge after release are
        ignored, and the first served write lands; a CTRL read right after the
-       write that sets LOCK reads it.
+       write that sets LOCK reads it; a POLICY_ALL write right after it is
+       dropped.
    * - ``policy_lock_reset``
-     - both of the above, from a fabric reset of the locked fabric between
-       them. The ECO's sign-off runs this one, since its bench takes at most 12
-       runs and the locked bench has 11.
-   * - policy gate ``+lock_policy``
-     - on the netlists, LOCK set ahead of a reprogramming that would allow the
-       denied request: the request is still denied, logged and interrupted.
+     - both of the above, with a fabric reset of the locked fabric between them
+   * - ``policy_gate_lock``
+     - the policy gate's entry (tile 0, pages 0x120 to 0x12f, chiplet 0 reads
+       tile 1): the read of page 0x130 is denied. Widened to 0x13f while LOCK
+       is 0, the entry lets it through. Narrowed again and then locked, the
+       same rewrite at tile 0 and one over POLICY_ALL are dropped, and the read,
+       and one from chiplet 5, are denied, answered with ERROR, logged and
+       interrupted.
 
-On the unpatched RTL every new test fails and the eleven locked tests pass; on
-the patched RTL all pass, in Verilator and in the simulator. ``make eco-mutants``
-kills nine one-line mutants of the patched logic with ``policy_lock_reset``.
-Scan shift and capture loading LOCK are not tested, since the bench holds
-``test_mode`` low.
+``make bench-lock`` builds the bench with Verilator as sign-off does and runs
+the four tests there and in the simulator, with each run's result and time.
+``make bench-lock-bad`` runs them in the simulator on a copy of the RTL whose
+lock guards no write (the mutant ``lock_ignored``), where every test must fail.
+``make lock-mutants`` applies each one-line mutant of ``tb/lock_mutants.txt``
+to a copy of ``noc_control.sv`` and requires some test to fail on it, after
+the unedited copy has passed every test. The top's sign-off configuration
+lists the bench as an extra bench with the runs ``policy_gate_lock``,
+``lock_reset`` and ``policy_lock_reset``, which count in its coverage and
+mutant checks. ``policy_lock`` is the first half of ``policy_lock_reset`` and
+runs only in ``make bench-lock``. Scan shift
+and capture loading LOCK are not tested, since the bench holds ``test_mode``
+low. The results are recorded in *Lock run 01: the policy lock in the RTL*.
 
 Coverage and mutants
 ====================
