@@ -62,7 +62,7 @@ $(LOCK_BENCH_BINARY): $(LOCK_BENCH_RTL) $(LOCK_BENCH_SOURCES)
 	@echo "bench-lock-verilator: building $(LOCK_BENCH_TOP)"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(LOCK_BENCH_TOP) -Itb -j $(TOP_BENCH_THREADS) -Mdir $(LOCK_BENCH_BUILD)/obj \
-	  $(TOP_BENCH_CELLS) $(LOCK_BENCH_RTL) $(LOCK_BENCH_FILES) > $(LOCK_BENCH_BUILD)/build.log 2>&1 \
+	  $(addprefix -D,$(BENCH_DEFINES)) $(TOP_BENCH_CELLS) $(LOCK_BENCH_RTL) $(LOCK_BENCH_FILES) > $(LOCK_BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -E "%Error" $(LOCK_BENCH_BUILD)/build.log | head -20; exit 1; }
 
 bench-lock-verilator: $(LOCK_BENCH_BINARY)

@@ -11,13 +11,13 @@ ci_measure = $(PYTHON) scripts/peak_memory.py --out $(CI_MEMORY_LOG) --label $(1
 CI_TILE_STAGE ?= finish
 CI_TOP_STAGE ?= finish
 
-.PHONY: ci ci-function ci-flow ci-eco ci-early ci-logic ci-checks
+.PHONY: ci ci-function ci-flow ci-layout ci-early ci-logic ci-checks
 
-ci: ci-function ci-flow ci-eco ci-early ci-logic ci-checks
+ci: ci-function ci-flow ci-early ci-logic ci-checks
 	@echo "ci: every step passed"
 
-# Run the benches, their coverage and mutants on the RTL, the benches at the grade's clock, and
-# the ECO's benches on its patched RTL
+# Run the benches, their coverage and mutants on the RTL, the benches at the grade's clock and
+# at the derivative's depth, and the policy lock's own benches and mutants
 ci-function:
 	@echo "ci: benches, coverage and mutants of both levels"
 	$(call ci_measure,tile_function) $(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
@@ -25,52 +25,75 @@ ci-function:
 	@echo "ci: benches of both levels at the 1,333 MHz grade"
 	$(call ci_measure,tile_function_1333) $(SIGNOFF) run signoff/noc_tile_1333.toml --only design,bench --out $(CI_OUT)/tile_function_1333
 	$(call ci_measure,top_function_1333) $(SIGNOFF) run signoff/noc_top_1333.toml --only design,bench --out $(CI_OUT)/top_function_1333
-	@echo "ci: the ECO's patched RTL and benches"
-	$(MAKE) eco-copy
-	$(call ci_measure,eco_function) $(SIGNOFF) run signoff/noc_top_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_function
-	$(call ci_measure,eco_mutants) $(MAKE) eco-mutants
+	@echo "ci: lock, design and benches of both levels of the VC_DEPTH 6 derivative"
+	$(call ci_measure,tile_function_d6) $(SIGNOFF) run signoff/noc_tile_d6.toml --only lock,design,bench --out $(CI_OUT)/tile_function_d6
+	$(call ci_measure,top_function_d6) $(SIGNOFF) run signoff/noc_top_d6.toml --only lock,design,bench --out $(CI_OUT)/top_function_d6
+	@echo "ci: the policy lock's benches and mutants"
+	$(call ci_measure,lock_function) $(MAKE) bench-lock lock-mutants
 
-# Lay out every level at full size
+# Lay out every level of both products, each product's levels in turn and the two products
+# side by side
 ci-flow:
-	@echo "ci: tile layout through $(CI_TILE_STAGE), top through $(CI_TOP_STAGE)"
-	$(call ci_measure,tile_flow) $(MAKE) tile
-	$(PYTHON) scripts/flow_gate.py --level tile --build $(BUILD)/tile --stage $(CI_TILE_STAGE)
-	$(call ci_measure,top_flow) $(MAKE) $(if $(filter finish,$(CI_TOP_STAGE)),top,top-$(CI_TOP_STAGE))
-	$(PYTHON) scripts/flow_gate.py --level top --build $(BUILD)/top --stage $(CI_TOP_STAGE) \
-	  --routed-stages route balance eco
+	@echo "ci: both products, tile and top through $(CI_TILE_STAGE) and $(CI_TOP_STAGE)"
+	$(MAKE) -j2 --output-sync=recurse ci-layout-product ci-layout-d6
 
-# Carry out the ECO on the routed top and hold its masks and function
-ci-eco: ci-flow
-	@echo "ci: policy lock ECO on the routed top"
-	$(call ci_measure,eco_flow) $(MAKE) eco
-	@[ -f $(BUILD)/eco/reports/lock_drc.rpt ] || { echo "ci: the ECO wrote no DRC report"; exit 1; }
-	@[ ! -s $(BUILD)/eco/reports/lock_drc.rpt ] || { echo "ci: the ECO's routing left violations"; head -5 $(BUILD)/eco/reports/lock_drc.rpt; exit 1; }
-	$(call ci_measure,eco_checks) $(MAKE) compare-masks eco-policy-gate eco-scan-sim check-spares
+.PHONY: ci-layout-product ci-layout-d6
+ci-layout-product:
+	$(MAKE) ci-layout
+ci-layout-d6:
+	$(MAKE) PRODUCT=d6 ci-layout
+
+ci-layout:
+	$(call ci_measure,tile_flow$(PRODUCT_SUFFIX)) $(MAKE) tile
+	$(PYTHON) scripts/flow_gate.py --level tile$(PRODUCT_SUFFIX) --build $(TILE_BUILD) --stage $(CI_TILE_STAGE)
+	@for report in $(TILE_BUILD)/reports/eco_drc_*.rpt; do \
+	  if [ -s $$report ]; then echo "ci: the tile's hold ECO left routing violations in $$report"; exit 1; fi; \
+	done
+	$(call ci_measure,top_flow$(PRODUCT_SUFFIX)) $(MAKE) $(if $(filter finish,$(CI_TOP_STAGE)),top,top-$(CI_TOP_STAGE))
+	$(PYTHON) scripts/flow_gate.py --level top$(PRODUCT_SUFFIX) --build $(TOP_BUILD) --stage $(CI_TOP_STAGE) \
+	  --routed-stages route balance eco
 
 # Hold each level's constraints to its limits on the placed layout
 ci-early: ci-flow
-	@echo "ci: early sign-off of both levels"
-	$(call ci_measure,tile_early) $(SIGNOFF) run signoff/noc_tile.toml --early $(BUILD)/tile/place.def --out $(CI_OUT)/tile_early
-	$(call ci_measure,top_early) $(SIGNOFF) run signoff/noc_top.toml --early $(BUILD)/top/place.def --out $(CI_OUT)/top_early
+	@echo "ci: early sign-off of both levels of both products"
+	$(call ci_measure,tile_early) $(SIGNOFF) run signoff/noc_tile.toml --early build/tile/place.def --out $(CI_OUT)/tile_early
+	$(call ci_measure,top_early) $(SIGNOFF) run signoff/noc_top.toml --early build/top/place.def --out $(CI_OUT)/top_early
+	$(call ci_measure,tile_early_d6) $(SIGNOFF) run signoff/noc_tile_d6.toml --early build/d6/tile/place.def --out $(CI_OUT)/tile_early_d6
+	$(call ci_measure,top_early_d6) $(SIGNOFF) run signoff/noc_top_d6.toml --early build/d6/top/place.def --out $(CI_OUT)/top_early_d6
 
-# Prove each level's last netlist equal to the RTL, hold the layout to its targets and the
-# tile's views to its netlist
+# Prove each level's last netlist equal to the RTL at its product's depth, hold the layout to
+# its targets and the tile's views to its netlist; the two products side by side
 ci-logic: ci-flow
-	@echo "ci: equivalence, four-state run, floorplan and chain checks"
-	$(call ci_measure,logic) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views
+	@echo "ci: equivalence, four-state run, floorplan and chain checks of both products"
+	$(MAKE) -j2 --output-sync=recurse ci-logic-product ci-logic-d6
+
+.PHONY: ci-logic-product ci-logic-d6 ci-logic-checks
+ci-logic-product:
+	$(MAKE) ci-logic-checks
+ci-logic-d6:
+	$(MAKE) PRODUCT=d6 ci-logic-checks
+ci-logic-checks:
+	$(call ci_measure,logic$(PRODUCT_SUFFIX)) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views
 
 # Show every own check failing on its bad input
 ci-checks:
 	@echo "ci: own checks on bad inputs"
 	$(call ci_measure,checks_bad) $(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad \
-	  check-spares-bad compare-masks-bad eco-policy-gate-bad peak-memory-bad
+	  check-spares-bad compare-masks-bad bench-lock-bad peak-memory-bad release-verdicts-bad design-defines-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:
 	@echo "Flow gate on a layout with unlisted misses, expected to fail"
 	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad --stage route --pending /dev/null; then \
 	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi
-	@echo "Flow gate on a layout whose ECO route left violations, expected to fail"
+	@echo "Flow gate on a layout whose timing ECO route left violations, expected to fail"
 	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad_eco --stage finish \
 	    --routed-stages route eco --pending /dev/null; then \
 	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi
+
+# Show the product's defines refused where its two design descriptions disagree
+.PHONY: design-defines-bad
+design-defines-bad:
+	@if $(PYTHON) scripts/design_defines.py designs/noc_tile_d6.json designs/noc_top.json; then \
+	  echo "design-defines-bad: two depths passed as one product"; exit 1; \
+	else echo "design-defines-bad: the descriptions were refused, as they should be"; fi

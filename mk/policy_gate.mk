@@ -12,7 +12,7 @@ POLICY_GATE_CELL_NAMES := asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_INVBUF_RVT_T
 POLICY_GATE_CELLS := $(foreach name,$(POLICY_GATE_CELL_NAMES),$(POLICY_GATE_CELL_DIR)/$(name).v \
   $(POLICY_GATE_BUILD)/cells/$(name)_L.v $(POLICY_GATE_BUILD)/cells/$(name)_SL.v)
 
-.PHONY: policy-gate policy-gate-bad policy-gate-lock
+.PHONY: policy-gate policy-gate-bad
 
 $(POLICY_GATE_BUILD)/cells/%_L.v: $(POLICY_GATE_CELL_DIR)/%.v
 	@mkdir -p $(@D)
@@ -66,10 +66,3 @@ policy-gate-bad: $(POLICY_GATE_CELLS)
 	  $(firstword $(POLICY_GATE_NETLISTS)) > $(POLICY_GATE_DENY_OFF)
 	@$(call policy_gate_run,deny_off,$(POLICY_GATE_DENY_OFF),); \
 	$(call policy_gate_expect_fail,deny_off,the range check's limit compare tied off)
-
-# Run the bench with the policy lock set ahead of a reprogramming that would allow the denied
-# request, on a netlist with the lock
-policy-gate-lock: $(POLICY_GATE_CELLS)
-	@$(call policy_gate_run,lock,$(firstword $(POLICY_GATE_NETLISTS)),+lock_policy); \
-	[ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $(POLICY_GATE_BUILD)/lock/sim.log && \
-	  ! grep -q "BENCH FAIL" $(POLICY_GATE_BUILD)/lock/sim.log

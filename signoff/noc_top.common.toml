@@ -7,6 +7,13 @@ lef = "views/d2d_phy.lef"
 lib = { slow = "views/d2d_phy_ss.lib", typical = "views/d2d_phy_tt.lib", fast = "views/d2d_phy_ff.lib" }
 model = ["rtl/d2d_phy.sv"]
 
+# Tests of the policy lock, in a bench of their own beside the locked top bench
+[[extra_bench]]
+top = "noc_top_lock_tb"
+files = ["tb/noc_top_tb_pkg.sv", "tb/noc_top_lock_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=policy_gate_lock", "+test=lock_reset", "+test=policy_lock_reset"]
+
 # Port budgets
 # Nothing is captured from the AHB-Lite and interrupt ports while the chains shift. A tenth
 # of the shift period leaves the path most of the quarter period between neighbouring phases.
