@@ -13,23 +13,34 @@ CI_TOP_STAGE ?= finish
 
 .PHONY: ci ci-function ci-flow ci-layout ci-early ci-logic ci-checks
 
-ci: ci-function ci-flow ci-early ci-logic ci-checks
+# The benches and the layouts run side by side, since neither reads the other's results
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
+	$(MAKE) ci-early ci-logic ci-checks
 	@echo "ci: every step passed"
 
 # Run the benches, their coverage and mutants on the RTL, the benches at the grade's clock and
-# at the derivative's depth, and the policy lock's own benches and mutants
+# at the derivative's depth, and the policy lock's own runs and mutants, four at a time
+CI_FUNCTION_STEPS := tile_function top_function tile_function_1333 top_function_1333 \
+  tile_function_d6 top_function_d6 lock_function
+CI_FUNCTION_tile_function := noc_tile lock,design,bench,coverage,mutants
+CI_FUNCTION_top_function := noc_top lock,design,bench,coverage,mutants
+CI_FUNCTION_tile_function_1333 := noc_tile_1333 design,bench
+CI_FUNCTION_top_function_1333 := noc_top_1333 design,bench
+CI_FUNCTION_tile_function_d6 := noc_tile_d6 lock,design,bench
+CI_FUNCTION_top_function_d6 := noc_top_d6 lock,design,bench
+
+.PHONY: $(addprefix ci-step-,$(CI_FUNCTION_STEPS))
 ci-function:
-	@echo "ci: benches, coverage and mutants of both levels"
-	$(call ci_measure,tile_function) $(SIGNOFF) run signoff/noc_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
-	$(call ci_measure,top_function) $(SIGNOFF) run signoff/noc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
-	@echo "ci: benches of both levels at the 1,333 MHz grade"
-	$(call ci_measure,tile_function_1333) $(SIGNOFF) run signoff/noc_tile_1333.toml --only design,bench --out $(CI_OUT)/tile_function_1333
-	$(call ci_measure,top_function_1333) $(SIGNOFF) run signoff/noc_top_1333.toml --only design,bench --out $(CI_OUT)/top_function_1333
-	@echo "ci: lock, design and benches of both levels of the VC_DEPTH 6 derivative"
-	$(call ci_measure,tile_function_d6) $(SIGNOFF) run signoff/noc_tile_d6.toml --only lock,design,bench --out $(CI_OUT)/tile_function_d6
-	$(call ci_measure,top_function_d6) $(SIGNOFF) run signoff/noc_top_d6.toml --only lock,design,bench --out $(CI_OUT)/top_function_d6
-	@echo "ci: the policy lock's benches and mutants"
-	$(call ci_measure,lock_function) $(MAKE) bench-lock lock-mutants
+	@echo "ci: benches, coverage and mutants of both levels, at the grade's clock and at the derivative's depth"
+	$(MAKE) -j4 --output-sync=target $(addprefix ci-step-,$(CI_FUNCTION_STEPS))
+
+$(addprefix ci-step-,$(filter-out lock_function,$(CI_FUNCTION_STEPS))): ci-step-%:
+	$(call ci_measure,$*) $(SIGNOFF) run signoff/$(word 1,$(CI_FUNCTION_$*)).toml \
+	  --only $(word 2,$(CI_FUNCTION_$*)) --out $(CI_OUT)/$*
+
+ci-step-lock_function:
+	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants
 
 # Lay out every level of both products, each product's levels in turn and the two products
 # side by side
