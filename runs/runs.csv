@@ -68,3 +68,8 @@ eco_01,eco,lock,-12.3,,2.4,,0,,,,"policy lock on top_39's spares; read-back behi
 eco_03,eco,lock,-6.5,,2.4,,0,,,,"read-back at the OR3 input with the most slack; epoch_count[1] lost the patch's wire on the ahb_hwdata[1] copy"
 eco_05,eco,lock,-6.3,,-2.3,,0,,,,"copies weighed by their own loads' loss; ahb_hrdata[1]; hold at the guarded-word mark"
 eco_07,eco,lock,0.0,,2.4,,0,,,,"spare buffers ahead of the mark and on LOCK's other loads, read-back in place of the inner buffer; +16.4 ps at 833 ps; 21 spares used"
+tile_d6_01,tile,finish,19.6,0.0,1.0,,0,5788.6,29498,-56.8,"VC_DEPTH 6 derivative from its own netlist: 114.48 um box, L at 60.4%; sign-off hold -0.7 ps at shift FF on lcl_rx_data[22] into the ingress FIFO (5 endpoints)"
+top_d6_01,top,finish,18.2,,2.8,,0,,,,"derivative top on tile_d6_01, the release 1.4 spare-flop choice (groups 734, 718, 718, 729); 507.84 x 285.79 um die"
+top_40,top,finish,12.2,,2.1,138,0,2266.1,15000,,"full-size top from the rolled-in RTL on tile_23, each spare flop on the least-filled ungated group of its region (groups 732, 720, 720, 727); ahb_hrdata +20.2 ps at 750 ps"
+tile_d6_02,tile,finish,19.6,0.0,4.0,,0,5789.9,29520,-56.8,"the tile's hold ECO stage pads 22 endpoints in three rounds (15, 4, 3); sign-off setup +40.5 ps, hold +2.0 ps; tile_23 keeps 4 ps everywhere and is left as it was"
+top_d6_02,top,finish,16.6,,2.1,606,0,,15421,,"derivative top on tile_d6_02 with the new spare-flop choice (groups 732, 720, 720, 727); route overflow cleared by detailed routing"
