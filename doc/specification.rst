@@ -1264,7 +1264,7 @@ The derivative's floorplan follows from its own netlist by the product's steps
      - 507.84 x 285.79 um
 
 The finished derivative tile has 29,520 cells and 5,789.9 um2 of cell area, 60.4%
-of its L (layout run tile_d6_01), so its planned size is about 29,500 placed
+of its L (layout run tile_d6_02), so its planned size is about 29,500 placed
 cells. The strip, the lane, the bump array and the grid are laid out as the
 product's, from the die that the tile's side gives. The checkerboard of 50 um
 bumps holds 60 bumps on either die.
@@ -1272,7 +1272,8 @@ bumps holds 60 bumps on either die.
 Scan follows the same formula. The derivative's groups hold about 2,610 flops
 each, 700 of them chiplet-domain flops in group 3, which again gives 6 chains
 per group and 24 per tile: 434 to 477 flops on a fabric chain and 352 on a
-chiplet chain. The top's own chains and groups are the product's, with TBD_TOP_GROUPS.
+chiplet chain. The top's own chains and groups are the product's, with 732, 720, 720 and 727
+flops in its four groups (layout run top_d6_02).
 The spare cells are placed by the same rules: 314 cells in 23 clusters in the
 tile and 237 in 16 clusters at the top.
 

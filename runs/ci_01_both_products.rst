@@ -68,5 +68,5 @@ because it ran with the environment cleared and so without the flow's paths.
      - alone
 
 The layouts took about 2.5 times their time alone, since they share the cores
-with each other and with the bench steps; the run is bound by the bench steps
-and then the two layouts, about 19 minutes together.
+with each other and with the bench steps; the bench steps and the two layouts
+together took the first 17.5 minutes.

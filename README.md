@@ -73,7 +73,7 @@ Release 1.3 was commit 3ba91f3, release 1.2 commit 3c22ad1, release 1.1 commit f
 
 ## RTL freeze
 
-The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers).
+The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative.
 
 ## Use
 
@@ -81,10 +81,12 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: both benches with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, both benches at the grade's clock, the ECO's lock, design and bench checks and its mutants, both levels laid out through detailed routing and held to signoff/pending by the flow gate, the ECO stage with its mask comparison, policy gate and scan shift, early sign-off, equivalence of both final netlists to the RTL, the four-state run, the floorplan and macro checks, and every own check on its bad input; each step's memory peak goes to build/memory |
-| `make signoff` | rebuilds both levels and the ECO from a clean build to GDS, runs `signoff` on each at both clocks (tile first, then the base top, then the ECO; a pair side by side only where its measured memory peaks fit, runs/memory_peaks.tsv) and every own check; it fails if any step fails. `SIGNOFF_FLAGS=--record` records the figures |
+| `make ci` | the test command, run by `.ci/run`: the benches of both levels with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the benches at the grade's clock and at the derivative's depth (with its lock and design checks), the policy lock's bench and mutants, both levels of both products laid out through detailed routing and held to signoff/pending by the flow gate, early sign-off of all four levels, equivalence of every final netlist to the RTL at its product's depth, the four-state run, the floorplan, macro and view checks of each product, and every own check on its bad input; independent steps run side by side, and each step's memory peak goes to build/memory |
+| `make signoff` | rebuilds both levels of both products from a clean build to GDS, runs `signoff` on `noc_tile`, `noc_tile_1333`, `noc_tile_d6`, `noc_top`, `noc_top_1333` and `noc_top_d6` (tiles first; runs side by side only where their measured memory peaks fit, runs/memory_peaks.tsv), each product's own checks and `make compare-products`; it fails if any step fails. `SIGNOFF_FLAGS=--record` records the figures |
 | `make study` | setup by class of path on each level's clock-tree database on global routes, and with every failing cell SLVT |
-| `make flow`, `make tile`, `make top` | the layout of both levels, or of one, to GDS; a stage is redone when the content of its inputs changes |
+| `make flow`, `make tile`, `make top` | the layout of both levels, or of one, to GDS; a stage is redone when the content of its inputs changes. Add `PRODUCT=d6` for the VC_DEPTH 6 derivative, which builds in build/d6 with its design descriptions' define |
+| `make release-runs` | `signoff run --release` on every configuration of the clean run's build, one at a time, each verdict judged against what is open (a tile must pass, a top may fail on its macros row alone), in build/release/verdicts.txt |
+| `make compare-products`, `make pictures`, `make bump-sources` | what the derivative saves and costs against the product, from their sign-off runs; the placed and routed pictures and the tile's placement by unit; the bump feed points of a product's top, written into its sign-off configuration |
 | `make bench-tile`, `make bench-top`, `make bench-depth` | the benches, and the tile's single-VC stream at VC_DEPTH 5 and 2; with `VC_DEPTH=6` both benches build the RTL at that mesh VC depth (the define NOC_VC_DEPTH) in folders of their own |
 | `make depth-cost`, `make depth-cost-bad` | the top's workload run at VC_DEPTH 8 and 6 with a probe of header latency at the chiplet ports, tabulated in runs/depth_cost.txt; and the table failing on a run that lacks a figure |
 | `make bench-lock`, `make bench-lock-bad`, `make lock-mutants` | the policy lock's bench, in Verilator and the simulator; the same tests failing on RTL whose lock guards no write; and mutants of the lock, each of which a test must kill |
@@ -94,9 +96,8 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make checks`, `make xprop`, `make scan-sim-tile`, `make scan-sim-top`, `make equiv-tile`, `make equiv-top` | SLVT share, hold-buffer area and L utilization; the four-state reset run; the shift simulation through every chain of the tile, and of the assembled top on its four staggered phases; equivalence |
 | `make check-tile-views`, `make check-handoff-views` | the tile's timing views against its routed netlist at SS, TT and FF, and the read-back of the top's hand-off views, by the rule of *Porthcawl-NOC specification*, Timing views |
 | `make own-checks` | every own check above on the current layouts, one after the other (the hand-off read-back runs in `make handoff`) |
-| `make handoff` | the hand-off views of both levels in build/handoff/ with their manifest and sums (see *Porthcawl-NOC integration*) |
-| `make eco`, `make eco-checks` | the policy lock ECO on the base top's routed layout (patched copies, synthesis of the patched RTL, the ECO stage, extraction, GDS, timing at both clocks); the policy gate with and without the lock, the scan shift and the four-state run on the ECO, its mutants, the spare check and the mask comparison |
-| `make check-spares`, `make compare-masks` | each level's spare cells as the spare stage placed and tied them; the ECO's GDS against the base's, metal and via layers alone |
+| `make handoff` | the hand-off views of both levels in build/handoff/ (build/d6/handoff/ with `PRODUCT=d6`) with their manifest and sums (see *Porthcawl-NOC integration*) |
+| `make check-spares`, `make compare-masks` | each level's spare cells as the spare stage placed and tied them; a metal ECO's GDS (`MASKS_ECO`) against the base's, metal and via layers alone, for the next metal fix |
 | `make model`, `make model-bad` | the Murphi models (outside CI, about 12 minutes), and the models failing on broken copies |
 
 Each own check has a `-bad` target that shows it failing on a bad input. The runs that decided something are recorded in runs/, with their figures in runs/runs.csv.
