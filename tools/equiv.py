@@ -44,6 +44,48 @@ def remove_ports(source, target, top, ports):
     target.write_text(text[:header.start()] + f"module {top} (" + ", ".join(kept) + ");" + body)
 
 
+def write_reference(args, sources, target, log, label):
+    """Write one design as the checker's word-level reference."""
+    findings = target.with_name(target.stem + "_findings.txt")
+    command = shlex.split(args.reference_command) + ["--top", args.top, "--findings", str(findings),
+                                                    "-o", str(target)]
+    for lib in args.lib:
+        command += ["--lib", lib]
+    for box in args.blackbox:
+        command += ["--blackbox", box]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    command += sources
+    if run(command, log) != 0 or not target.is_file():
+        sys.exit(f"equiv: the reference failed, see {log}")
+    kinds = collections.Counter(line.split()[0] for line in findings.read_text().splitlines() if line.strip())
+    notable = {kind: kinds[kind] for kind in ("x", "z", "undriven", "latch", "full_case", "parallel_case", "stop")
+               if kinds[kind]}
+    step(f"{args.top}: {label} findings {notable or 'none of note'}")
+    if "stop" in notable:
+        sys.exit("equiv: the reference was stopped")
+
+
+def lower(args, reference, target, log):
+    """Lower a word-level reference to generic gates, since the checker takes no word cells as candidate.
+
+    Bits that the lowering leaves undefined, such as those of a shift read past the end of its word,
+    are tied to 0 and counted.
+    """
+    raw = target.with_name(target.stem + "_raw.v")
+    boxes = reference.with_name(reference.name + ".boxes")
+    script = (f"read_verilog {boxes}; " if boxes.is_file() else "") + \
+        f"read_verilog -icells {reference}; hierarchy -top {args.top}; techmap; " \
+        f"write_verilog -noattr -noexpr {raw}; setundef -zero; write_verilog -noattr -noexpr {target}"
+    if run(shlex.split(args.lower_command) + ["-q", "-p", script], log) != 0 or not target.is_file():
+        sys.exit(f"equiv: the lowering failed, see {log}")
+    undefined = 0
+    for base, value in re.findall(r"\d+'([bh])([0-9a-fA-FxXzZ_]+)", raw.read_text()):
+        digits = sum(value.lower().count(letter) for letter in "xz")
+        undefined += digits * (4 if base == "h" else 1)
+    return undefined
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -51,7 +93,9 @@ def yaml_list(items):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", required=True)
+    candidate = parser.add_mutually_exclusive_group(required=True)
+    candidate.add_argument("--netlist")
+    candidate.add_argument("--candidate-rtl", nargs="+", help="RTL of the candidate, lowered to generic gates")
     parser.add_argument("--work", required=True, help="folder of the run; its inputs go one folder below")
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
@@ -61,10 +105,13 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held in the netlist")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE resets that start both designs")
     parser.add_argument("--hints", help="stages folder of the synthesis")
+    parser.add_argument("--hint-file", nargs="*", default=[], help="relations between the designs' registers")
+    parser.add_argument("--mode", choices=("replace", "reset", "twoway", "strict", "settled"), default="replace")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--reference-command", default="gatesyn ref")
     parser.add_argument("--equiv-command", default="eqcheck")
+    parser.add_argument("--lower-command", default="yosys")
     parser.add_argument("--expect", choices=("equivalent", "different"), default="equivalent")
     args = parser.parse_args()
 
@@ -74,34 +121,40 @@ def main():
     inputs.mkdir(parents=True, exist_ok=True)
     for old in ("report.json", "eqcheck.log", "run.log"):
         (work / old).unlink(missing_ok=True)
-    netlist = pathlib.Path(args.netlist).resolve()
-    if not netlist.is_file():
-        sys.exit(f"equiv: no netlist {args.netlist}")
+    if args.netlist:
+        netlist = pathlib.Path(args.netlist).resolve()
+        if not netlist.is_file():
+            sys.exit(f"equiv: no netlist {args.netlist}")
+    hint_files = [pathlib.Path(name).resolve() for name in args.hint_file]
+    for hint in hint_files:
+        if not hint.is_file():
+            sys.exit(f"equiv: no hint file {hint}")
 
     # Write the reference
     step(f"{args.top}: reference from {len(args.rtl)} RTL files")
-    command = shlex.split(args.reference_command) + ["--top", args.top, "--findings", str(inputs / "findings.txt"),
-                                                    "-o", str(inputs / "ref.v")]
-    for lib in args.lib:
-        command += ["--lib", lib]
-    for box in args.blackbox:
-        command += ["--blackbox", box]
-    for port in args.remove_port:
-        command += ["--remove-port", port]
-    command += args.rtl
-    if run(command, work / "reference.log") != 0 or not (inputs / "ref.v").is_file():
-        sys.exit(f"equiv: the reference failed, see {work / 'reference.log'}")
-    kinds = collections.Counter(line.split()[0] for line in (inputs / "findings.txt").read_text().splitlines()
-                                if line.strip())
-    notable = {kind: kinds[kind] for kind in ("x", "z", "undriven", "latch", "full_case", "parallel_case", "stop")
-               if kinds[kind]}
-    step(f"{args.top}: reference findings {notable or 'none of note'}")
-    if "stop" in notable:
-        sys.exit("equiv: the reference was stopped")
+    write_reference(args, args.rtl, inputs / "ref.v", work / "reference.log", "reference")
 
-    # Copy the netlist without the ports that the reference lacks
-    step(f"{args.top}: netlist {args.netlist}")
-    remove_ports(netlist, inputs / "net.v", args.top, args.remove_port)
+    # Lower the candidate RTL, or copy the netlist without the ports that the reference lacks
+    if args.candidate_rtl:
+        step(f"{args.top}: candidate from {len(args.candidate_rtl)} RTL files")
+        write_reference(args, args.candidate_rtl, inputs / "candidate_ref.v", work / "candidate_reference.log",
+                        "candidate")
+        if (inputs / "candidate_ref.v.boxes").read_text() != (inputs / "ref.v.boxes").read_text():
+            sys.exit("equiv: the two designs' black boxes differ")
+        undefined = lower(args, inputs / "candidate_ref.v", inputs / "net.v", work / "lower.log")
+        step(f"{args.top}: candidate lowered to generic gates, {undefined} undefined bits tied to 0")
+    else:
+        step(f"{args.top}: netlist {args.netlist}")
+        remove_ports(netlist, inputs / "net.v", args.top, args.remove_port)
+
+    # Copy the hint files, each into a folder of its own
+    hint_folders = []
+    for index, hint in enumerate(hint_files):
+        folder = inputs / f"hint_{index}"
+        folder.mkdir(exist_ok=True)
+        (folder / "hints.lec").write_text(hint.read_text())
+        hint_folders.append(str(folder))
+        step(f"{args.top}: hints {hint.name}")
 
     # Write the job
     constants = dict(item.split("=", 1) for item in args.constant)
@@ -112,7 +165,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {yaml_list(args.lib)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {yaml_list(args.clock)}",
@@ -126,11 +179,16 @@ def main():
     if resets:
         lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
         lines.append("reset_cycles: 4")
+    # A candidate of generic gates needs the checker to read them
+    if args.candidate_rtl:
+        lines.append("fine_cells: both")
     if args.hints:
         hints = pathlib.Path(args.hints).resolve()
         if not hints.is_dir():
             sys.exit(f"equiv: no hints folder {args.hints}")
-        lines.append(f"hints: ['{hints}']")
+        hint_folders.insert(0, str(hints))
+    if hint_folders:
+        lines.append(f"hints: {yaml_list(hint_folders)}")
     lines += [
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
@@ -160,6 +218,9 @@ def main():
              f"{comparison.get('differences_found', 0)} differences")
         for assumption in report.get("assumes", []):
             step(f"{args.top}: assumes {assumption}")
+        if hint_files:
+            hint_note = str(report.get("hints", "none"))
+            step(f"{args.top}: hints {hint_note[:160]}{' ...' if len(hint_note) > 160 else ''}")
     else:
         step(f"{args.top}: no report after {seconds:.1f} s")
     for line in (work / "run.log").read_text().splitlines():
