@@ -2,6 +2,7 @@
 
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
+LOWER := yosys
 
 # Slow-corner Liberty of the three flavors that synthesis maps to
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -23,6 +24,18 @@ $(PYTHON) tools/equiv.py --top $(1) --netlist $(2) --work $(3) --clock $(4) \
   --rtl $(LOGIC_RTL) --lib $(EQUIV_LIBS) --remove-port scan_out \
   --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
   --reference-command "$(SYNTH) ref" --equiv-command "$(EQUIV)"
+endef
+
+# Prove a candidate against a golden RTL that is named in full
+# Arguments: top, golden RTL files, candidate (--netlist FILE or --candidate-rtl FILES), work folder,
+# clocks, held inputs, black boxes, expectation, resets that start both designs, hint files.
+define design_equivalence_check
+$(PYTHON) tools/equiv.py --top $(1) --rtl $(2) $(3) --work $(4) --clock $(5) \
+  $(if $(strip $(6)),--constant $(6)) $(if $(strip $(7)),--blackbox $(7)) $(if $(strip $(9)),--reset $(9)) \
+  $(if $(strip $(10)),--hint-file $(10)) --expect $(8) \
+  --lib $(EQUIV_LIBS) --remove-port scan_out \
+  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+  --reference-command "$(SYNTH) ref" --equiv-command "$(EQUIV)" --lower-command "$(LOWER)"
 endef
 
 # Four-state simulation of RTL with the kit's cell models
