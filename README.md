@@ -95,6 +95,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make handoff` | the hand-off views of both levels in build/handoff/ with their manifest and sums (see *Porthcawl-NOC integration*) |
 | `make eco`, `make eco-checks` | the policy lock ECO on the base top's routed layout (patched copies, synthesis of the patched RTL, the ECO stage, extraction, GDS, timing at both clocks); the policy gate with and without the lock, the scan shift and the four-state run on the ECO, its mutants, the spare check and the mask comparison |
 | `make check-spares`, `make compare-masks` | each level's spare cells as the spare stage placed and tied them; the ECO's GDS against the base's, metal and via layers alone |
+| `make rollin-proofs`, `make rollin-proofs-bad` | rebuilds release 1.4 from its commit at 8 threads (or takes the build named by `RELEASE_BUILD`), proves main's top RTL equal to release 1.4's patched RTL both ways and release 1.4's ECO netlist equal to main's top RTL, each from the fabric reset; `RELEASE_REFERENCE` names another build of the release to compare by sums; the `-bad` target shows both proofs failing with the lock gate removed, and the release check and the comparison failing on changed inputs (runs/rollin_proofs.rst) |
 | `make model`, `make model-bad` | the Murphi models (outside CI, about 12 minutes), and the models failing on broken copies |
 
 Each own check has a `-bad` target that shows it failing on a bad input. The runs that decided something are recorded in runs/, with their figures in runs/runs.csv.
