@@ -68,3 +68,4 @@ eco_01,eco,lock,-12.3,,2.4,,0,,,,"policy lock on top_39's spares; read-back behi
 eco_03,eco,lock,-6.5,,2.4,,0,,,,"read-back at the OR3 input with the most slack; epoch_count[1] lost the patch's wire on the ahb_hwdata[1] copy"
 eco_05,eco,lock,-6.3,,-2.3,,0,,,,"copies weighed by their own loads' loss; ahb_hrdata[1]; hold at the guarded-word mark"
 eco_07,eco,lock,0.0,,2.4,,0,,,,"spare buffers ahead of the mark and on LOCK's other loads, read-back in place of the inner buffer; +16.4 ps at 833 ps; 21 spares used"
+rollin_01,top,equivalence,,,,,,,,,"release 1.4 rebuilt at 8 threads from bdc587b (netlists and DEFs equal to the earlier clean build, GDS and SPEF but for dates); main RTL equal to the patched RTL both ways and the ECO netlist equal to main RTL, from fab_rst_n with a hint for the guarded-word mark; no answer without reset"
