@@ -57,3 +57,14 @@ budget). One CI run beside one top or ECO run fits. Two CI runs beside the
 clean run's top run filled the machine once this session, and both were stopped
 by hand. runs/memory_peaks.tsv holds these
 figures for ``make signoff``.
+
+Release 1.5
+===========
+
+The clean run of commit 96f30cf measured every configuration of both products
+(build/memory/peaks.tsv of that run, now runs/memory_peaks.tsv): the tiles 15.30,
+15.90 and 15.93 GB (the derivative's alone, in 9.9 minutes), and the tops 25.34,
+28.72 and 28.91 GB, each alone. The derivative's tile would take the pair over
+the 37.8 GB budget (47.1 GB), and beside a top it makes 41.3 GB, so it keeps a
+turn of its own; the tops stay one at a time. The release runs of the tiles ran
+one at a time beside the product's own checks, which peak far lower.
