@@ -1205,7 +1205,7 @@ one, with more where change is likely:
        at the epoch timer with the lost count and at the log; a small kit of
        gates at the ``ahb_hrdata`` pins; a small kit beside each relay and on a
        120 um grid over the channels and the strip
-     - 237 in 16 clusters, 21 of them flops, 1.5% of the top's 15,316 cells
+     - 237 in 16 clusters, 21 of them flops, 1.6% of the top's 15,000 cells (top_40)
 
 A stage of its own places the spare cells after the first global placement and
 before the scan stitching, and finds its places by query: the mean place of

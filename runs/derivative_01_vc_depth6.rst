@@ -102,3 +102,29 @@ depths from the same bench with a latency probe at the chiplet ports
 port and chiplet cycle fall by 1.9% +/- 1.5% (0.640 to 0.628), and the mean
 header latency by 5.1% +/- 1.9%; the single run that sign-off makes reads
 -11%, within the seed-to-seed spread of that run's 1,500 ns window.
+
+Clean run
+=========
+
+The clean ``make signoff`` of commit 96f30cf rebuilt tile_d6_02 and top_d6_02
+byte for byte and signed them off: SIGNOFF PASS at ``noc_tile_d6`` (27 checks;
+setup +40.5 ps, hold +2.0 ps, 8.86 mW, IR 0.34% and 0.24%), and SIGNOFF OPEN at
+``noc_top_d6`` on macros and the four listed checks (23 passed; setup +20.2 ps,
+hold +2.1 ps, 79.82 mW with the tiles, IR 1.00% and 1.26%). Every own check of
+the derivative passed, flat timing of the top with its tiles included (worst
+hold +1.7 ps in shift mode at FF), and ``make compare-products`` passed:
+
+::
+
+  tile: noc_tile against noc_tile_d6
+    cells                              31,675       29,520     -6.8%
+    cell area (um2)                   6,352.7      5,789.9     -8.9%
+    die area (um2)                   14,113.4     13,105.7     -7.1%
+    power at the workload (mW)           9.29         8.86     -4.6%
+    leakage (mW)                        0.152        0.139     -8.7%
+  top: noc_top against noc_top_d6
+    cells                              15,000       15,421     +2.8%
+    cell area (um2)                   2,266.1      2,278.9     +0.6%
+    die area (um2)                  154,612.1    145,136.6     -6.1%
+    power at the workload (mW)          83.25        79.82     -4.1%
+    leakage (mW)                        0.144        0.153     +6.3%

@@ -72,5 +72,5 @@ tile_d6_01,tile,finish,19.6,0.0,1.0,,0,5788.6,29498,-56.8,"VC_DEPTH 6 derivative
 top_d6_01,top,finish,18.2,,2.8,,0,,,,"derivative top on tile_d6_01, the release 1.4 spare-flop choice (groups 734, 718, 718, 729); 507.84 x 285.79 um die"
 top_40,top,finish,12.2,,2.1,138,0,2266.1,15000,,"full-size top from the rolled-in RTL on tile_23, each spare flop on the least-filled ungated group of its region (groups 732, 720, 720, 727); ahb_hrdata +20.2 ps at 750 ps"
 tile_d6_02,tile,finish,19.6,0.0,4.0,,0,5789.9,29520,-56.8,"the tile's hold ECO stage pads 22 endpoints in three rounds (15, 4, 3); sign-off setup +40.5 ps, hold +2.0 ps; tile_23 keeps 4 ps everywhere and is left as it was"
-top_d6_02,top,finish,16.6,,2.1,606,0,,15421,,"derivative top on tile_d6_02 with the new spare-flop choice (groups 732, 720, 720, 727); route overflow cleared by detailed routing"
+top_d6_02,top,finish,16.6,,2.1,606,0,2278.9,15421,,"derivative top on tile_d6_02 with the new spare-flop choice (groups 732, 720, 720, 727); route overflow cleared by detailed routing"
 rollin_01,top,equivalence,,,,,,,,,"release 1.4 rebuilt at 8 threads from bdc587b (netlists and DEFs equal to the earlier clean build, GDS and SPEF but for dates); main RTL equal to the patched RTL both ways and the ECO netlist equal to main RTL, from fab_rst_n with a hint for the guarded-word mark; no answer without reset"
