@@ -8,6 +8,21 @@ LOCAL_DEPTH 14 and everything else as the product. Its design descriptions set
 product's flow. The floorplan comes from its own netlist by the product's
 steps (*Porthcawl-NOC specification*, VC_DEPTH 6 derivative).
 
+Tile bench
+==========
+
+The tile bench fixed its depth at 8, which the derivative cannot use. Its one
+change against release 1.4 (``git diff bdc587b -- tb/noc_tile_tb.sv``) takes
+the depth from the same define as the RTL, with the default 8:
+
+::
+
+  -  localparam int VC_DEPTH = 8;
+  +`ifndef NOC_VC_DEPTH
+  +`define NOC_VC_DEPTH 8
+  +`endif
+  +  localparam int VC_DEPTH = `NOC_VC_DEPTH;
+
 Tile
 ====
 
