@@ -25,12 +25,14 @@ block, the test controller and the AHB, test and clock ports. The strip is sized
 from the top's own cells, so the die height follows each synthesis. The sizes of
 the tile, the PHY and the top in a hand-off stand in its manifest.
 
-A hand-off holds two revisions of the top. ``noc_top`` is the base, and
-``noc_top_eco`` adds the policy lock (CTRL[1]) as a metal-only change of it: the
-same cells in the same places, with only metal and via masks changed, so you can
-take either from one set of base masks. Both take the same constraints, chains
-and tile views. Each level of the base carries spare cells for later metal-only
-fixes (*Porthcawl-NOC specification*, Spare cells).
+Two products are built from the same RTL and flow, each with a hand-off of its
+own: the full-size product, whose mesh VC buffers hold 8 entries (build/handoff),
+and a derivative whose buffers hold 6 (build/d6/handoff, *Porthcawl-NOC
+specification*, VC_DEPTH 6 derivative). The derivative's tile is smaller, so its
+die is too; its ports, pins, clocks, modes and constraints are the product's.
+The policy lock (CTRL[1]) is part of the control block in both. Each level
+carries spare cells for later metal-only fixes (*Porthcawl-NOC specification*,
+Spare cells).
 
 The E and W link registers sit in the three vertical channels, and the N and S
 link registers and the south row's configuration relays in the middle horizontal
