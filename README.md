@@ -1,75 +1,83 @@
 # Porthcawl-NOC
 
-Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interposer, in ASAP7 at 1.2 GHz, with a 1,333 MHz speed grade from the same layouts. Eight chiplets sit on a 2 x 4 mesh, each behind one hardened router tile (`noc_tile`) with a five-port wormhole router, boundary FIFOs to its chiplet clock and an inline security monitor. The top (`noc_top`) holds the eight tiles, their die-to-die PHY black boxes, the link registers, an AHB-Lite control block with the violation log, and the test controller. Both levels carry spare cells for metal-only fixes, and the top has an ECO revision with a policy lock. The design is described in *Porthcawl-NOC specification* and *Porthcawl-NOC interface* (doc/), its verification in *Porthcawl-NOC test plan* and the reviews of its plan and of the lock in *Porthcawl-NOC design review*.
+Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interposer, in ASAP7 at 1.2 GHz, with a 1,333 MHz speed grade from the same layouts. Eight chiplets sit on a 2 x 4 mesh, each behind one hardened router tile (`noc_tile`) with a five-port wormhole router, boundary FIFOs to its chiplet clock and an inline security monitor. The top (`noc_top`) holds the eight tiles, their die-to-die PHY black boxes, the link registers, an AHB-Lite control block with the violation log and the policy lock, and the test controller. Both levels carry spare cells for metal-only fixes. A cost-down derivative whose mesh VC buffers hold 6 entries in place of 8 is built from the same RTL and flow at both levels. The design is described in *Porthcawl-NOC specification* and *Porthcawl-NOC interface* (doc/), its verification in *Porthcawl-NOC test plan* and the reviews of its plans in *Porthcawl-NOC design review*.
 
-| tile, routed (finish) | top after the ECO, routed, estimated routing congestion |
+| tile, routed (finish) | top, routed, estimated routing congestion |
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed layouts of run tile_23 and of the ECO on run top_39 (the flow of commit f290676) and scaled down with ImageMagick.
+The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_23 and top_40 (the flow of commit 96f30cf) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_02 and top_d6_02), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
 
 ## Status
 
-**Release 1.4 is commit bdc587b.** Its RTL, flow, patches and sign-off configurations are those of commit f290676, which the clean run below built. It has two parts: a base of both levels with spare cells in their base layers, and a metal-only ECO of the top on that base that adds a policy lock (CTRL[1]). One layout of each level serves the specification's 1.2 GHz part and a 1,333 MHz grade with `fab_clk` at 0.750 ns. **The tile is signed off at both clocks. The base top and the ECO pass every check of the sign-off command at both clocks but one, which is open on a fault of the command. The ECO keeps 0.0 ps of setup at the grade on one port in the flow's report, short of the specification's +5 ps margin, and that miss is listed.**
+**Release 1.5 is the commit that declares it in this README.** Its RTL, flow and sign-off configurations are those of commit 96f30cf, which the clean run below built; later commits add records, documents, pictures and the roll-in proofs' target. It rolls release 1.4's policy lock into the RTL, lays the full-size top out anew from it, and adds the VC_DEPTH 6 derivative at both levels. **The tile of each product is signed off. Each top passes every check of the sign-off command but those on the pending list: macros, open on a fault of the command, at all three tops, and at the derivative's top the locked top bench's `reset_ahb` run, which fails at depth 6, with the checks that need it.**
 
-- One `make signoff` from a clean checkout of commit f290676, with build/ empty and at 8 threads, rebuilt the tile (run tile_23), the base top (top_39) and the ECO (their DEFs equal those of the runs recorded in runs/ byte for byte), and ran `signoff run --record` on all six configurations: **SIGNOFF PASS** at `noc_tile` and `noc_tile_1333` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 checks passed) and at `noc_top_eco` and `noc_top_eco_1333` (29 checks passed, the frozen check and the goals that hold cells added, moved and resized at 0 among them; equivalence and the RTL check pass against the patched RTL). The open check is macros: it compares bounding boxes, so it reports each PHY in its tile's notch as an overlap of the two. Those items stay in signoff/pending with reasons that start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Of the own checks, only `check-floorplan` failed: the top's four scan groups hold 733, 718, 718 and 729 flops with the base's spare flops, 2.07% of their mean apart against 2%. signoff/pending lists that miss as `floorplan_top_scan_groups` since, and the check, run again in the same build with that list, holds it to the row. Every other own check passed, among them the spare check, the mask comparison (only M1 to M7 and V1 to V6 differ), the ECO's policy gate with the lock, its scan shift and four-state run, its nine mutants, both equivalence proofs, the tile's views at SS, TT and FF, and flat timing, the clock report and the power breakdown at both clocks. `make eco-bench-netlist`, added after that commit, runs the lock's tests and two locked tests on the ECO's netlist and passed on the same layouts. The run took 147 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
-- `signoff run --release` gave SIGNOFF PASS at `noc_tile` and `noc_tile_1333` (28 checks each). The top's and the ECO's four release runs, made after this release landed in the working build, passed every check but macros (its `tool:` row, which the release bars turn into a failure, as in release 1.3) and levels or record: that build's tile runs had failed on record alone before runs/signoff.csv took the new figures, and the 1.2 GHz top took the grade's tile power from the tile run that had ended last, which commit ac8e361 fixes by naming the run. No release run of the top or the ECO was made on a build whose tile runs pass (runs/signoff/release.txt).
-- CI (`.ci/run`) passed from a fresh clone of commit 7ed8a42 with an empty HOME in 41 minutes, run beside the clean run's two ECO sign-off runs, which share the machine's cores; its steps add up to 40.7 minutes, over the 30 minutes that it aims at, and it was not timed alone. It now also runs the ECO's lock, design and bench checks, its mutants, the ECO stage with its mask comparison, policy gate and scan shift, and the new checks' bad inputs.
+- One `make signoff` from a clean checkout of commit 96f30cf, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_23, top_40, tile_d6_02 and top_d6_02; each finished DEF equal to the run recorded in runs/ byte for byte) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 passed, open: macros) and at `noc_top_d6` (23 passed, open: macros, bench, coverage, gatesim and mutants). The macros check compares bounding boxes, so it reports each PHY in its tile's notch as an overlap; those rows start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Every own check of both products passed (`make own-checks` and `make PRODUCT=d6 own-checks`: SLVT, hold buffers and the L's utilization, the floorplan and chain checks, the macro outlines, the tile's views at SS, TT and FF, flat timing and the clock report of each top with its eight tiles at SS and FF in both modes, the power breakdown, IR at shift activity, the policy gate on the final netlists, the lock's bench, the spare check, the four-state run, scan shift through every chain of both levels, and both equivalence proofs), the product's also at the grade, and `make compare-products` passed (the derivative draws less at both levels). The run took 142 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
+- `make release-runs` on the same build (runs/signoff/release.txt): SIGNOFF PASS at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (28 checks each), and SIGNOFF FAIL at `noc_top` and `noc_top_1333` on macros alone (28 passed), as expected, since the release bars turn the open `tool:` row into a failure. `noc_top_d6` fails on macros and on the locked bench's `reset_ahb` run with the checks that need it (24 passed), which its pending rows list, so its release run is not as the target expects (5 of 6 runs as expected). The hand-offs of both products (`make handoff`, `make PRODUCT=d6 handoff`) were assembled on the same build.
+- CI (`.ci/run`) passed from a fresh clone of commit 96f30cf with an empty HOME in 26.4 minutes, under the 30 minutes that it aims at, with no layout or sign-off run beside it (runs/ci_01_both_products.rst). It passed again from a fresh clone of commit cfe06b1, which holds the roll-in proofs' options of the equivalence script and the later documents, in 23.9 minutes; the product's hand-off, 2.5 minutes long, overlapped its start. Later commits change records and documents only.
+- `make rollin-proofs` proved main's top RTL equal to release 1.4's patched RTL both ways and release 1.4's ECO netlist, rebuilt from its commit, equal to main's top RTL, from the fabric reset (runs/rollin_proofs.rst).
+- The locked tile bench's one change for this release takes VC_DEPTH from the define `NOC_VC_DEPTH`, with the default 8 (four lines in place of one, shown in runs/derivative_01_vc_depth6.rst).
 
-signoff/pending lists, besides the `tool:` rows: `floorplan_top_scan_groups` (the top's scan groups 2.07% apart against 2%, from the spare flops' groups), `eco_grade_margin` (the ECO's read-back of CTRL[1] on `ahb_hrdata[1]` keeps +0.6 ps at sign-off against +5 ps at the grade, after three placements), and from earlier releases `handoff_views` (the read-back of the top's hand-off views, 3.96 ps against the 3 ps floor, not tried again) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). The tile's views now pass their read-back at every corner, so `tile_views` left the list (runs/tile_06_view_slews.rst).
+signoff/pending lists, besides the `tool:` rows: `noc_top_d6:bench`, `noc_top_d6:coverage`, `noc_top_d6:gatesim` and `noc_top_d6:mutants` (the locked top bench's `reset_ahb` run fails at VC_DEPTH 6: after a fabric reset in mid-traffic the chiplets' queued requests are denied and can fill the 16-entry log, which its check of LOST does not allow for; it passes at depth 8 with 13 to 15 records), `flow_top_d6_drc` (96 router markers between abutting VDD cuts of pdngen's own vias at one PHY edge of the derivative's top, which sign-off's DRC and LVS pass), and from earlier releases `handoff_views` (3.96 ps against the 3 ps floor) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). `floorplan_top_scan_groups` and `eco_grade_margin` left the list: the new top's groups are 1.66% apart, and its setup at the grade is +11.5 ps.
 
-### Release 1.4
+### Release 1.5
 
-- **Spare cells in the base.** A stage of each level's flow places clusters of spare gates, ties and scan flops after the first global placement, where change is likely and on a grid over the rest, as *Porthcawl-NOC specification*, Spare cells derives: 314 cells in 23 clusters at the tile (26 flops), 237 in 16 clusters at the top (21 flops). Gates are tied low, fixed and held; flops sit on an ungated branch of their region's clock group and in a chain. `make check-spares` holds the finished layouts to the spare stage's placement. The spares cost the tile 35.8 um2 of cell area (0.56%), and the top 27.3 um2 (1.2%); the tile's L stays at 61.5% utilization and the die, outline, pins and channels are as in release 1.3 (runs/spares_01_base.rst).
-- **Hold buffers that setup paths can spare.** With spares and the re-synthesized top, the AHB-Lite decode into read_select missed setup by 23 ps behind hold buffers that the route stage put in on global routes. Each ECO round of the top now takes out hold buffers on paths under the setup margin where the hold slack through them allows, and the base top closed (runs/spares_01_base.rst).
-- **The tile's views at the early, propagated clock slew.** The ideal-clock pin views read their clock slews after the clocks went ideal, which gave a sharper edge; cpl_rst_n's arc came 3.3 ps late. They are now read first, at the early edge (runs/tile_06_view_slews.rst).
-- **The policy lock as a metal-only ECO.** The RTL stays frozen and locked; eco/ holds the RTL patch, the tests' patch to a copy of the benches, and the patch mapped onto spare cell kinds. `make eco` applies the patches to a copy, synthesizes the patched RTL, connects 21 spares of the base top found by query (2 scan flops of group 0, 19 gates), routes the 41 changed nets alone and extracts, streams and times the result. Only M1 to M7 and V1 to V6 differ from the base's GDS (`make compare-masks`), and 216 of the top's spares and all of the tile's are left (runs/eco_01_policy_lock.rst). The lock was reviewed before its patch was written, and each finding has its row in *Porthcawl-NOC design review*, Policy lock review.
-- **Memory.** Each sign-off run and CI step is measured by scripts/peak_memory.py. A tile run peaks at about 16 GB and a top or ECO run at about 25 GB, so `make signoff` runs the tile's pair side by side and the top's and the ECO's one at a time, as runs/memory_peaks.tsv decides (runs/memory_01.rst).
+- **The policy lock in the RTL.** CTRL[1] is now part of `noc_control` as a full-layer design: a CTRL write with bit 1 sets it, only the fabric reset clears it, and while it is set POLICY, POLICY_ALL and EPOCH_PERIOD writes are dropped with an OKAY response; CTRL[1] joins the AHB-Lite read select like any other bit (commit ba3119c, whose reason is release 1.4's ECO). `make rollin-proofs` rebuilds release 1.4 from its commit at 8 threads (its netlists and DEFs came out equal to the clean build of release 1.4 by sha256) and proves main's top RTL equal to release 1.4's patched RTL both ways, and release 1.4's ECO netlist equal to main's top RTL. Each proof starts from `fab_rst_n` asserted and takes one hint for the patch's guarded-word mark register, which main's RTL does not have and which matches its decode only once the reset has acted; without the reset start all proofs end undecided (runs/rollin_proofs.rst). The lock's tests are a bench of their own (tb/noc_top_lock_tb.sv) that every top sign-off's coverage and mutant checks run beside the locked bench (the command's bench check runs the design's own bench alone), and `make bench-lock-sim` runs in each product's own checks; one of its runs widens the policy gate's entry while LOCK holds and the denied request stays denied; 14 of 14 mutants of the lock are killed (`make lock-mutants`), the reference model has the lock, and the specification and *Porthcawl-NOC interface* describe it as the design's register (runs/lock_01_rtl_lock.rst).
+- **One define for each product's depth.** The design descriptions set `NOC_VC_DEPTH` (8 for the product, 6 for the derivative), and synthesis, the workload dump, equivalence, the benches and flat timing all take it; `make PRODUCT=d6` builds the derivative in build/d6. The tile bench takes its depth from the same define (its one change, below). The product's tile rebuilt from the new RTL is layout tile_23 of release 1.4, byte for byte in its netlist and finished DEF.
+- **The full-size top laid out anew** (top_40) on release 1.4's floorplan and tile. Each spare flop now goes to the least-filled of the groups whose ungated registers stand in its region, so the tree gains no tap: the scan groups hold 732, 720, 720 and 727 flops, 1.66% apart, and `floorplan_top_scan_groups` left the pending list. The read select, the thinnest path at the grade in release 1.4, keeps +20.2 ps at 750 ps in the flow (runs/top_05_rollin.rst).
+- **The VC_DEPTH 6 derivative**, at both levels, from the same RTL and flow (*Porthcawl-NOC specification*, VC_DEPTH 6 derivative): a 114.48 um tile box and a 507.84 x 285.79 um die, 24 chains a tile, the same spare kits. Its tile needed a hold ECO: a new stage after recovery pads each endpoint under 4 ps with one delay cell and routes it, which took the derivative's shift-mode hold at FF from -0.7 ps to +2.0 ps at sign-off and leaves the product's tile as it was (runs/derivative_01_vc_depth6.rst).
+- **Release runs** have a target of their own (`make release-runs`), run on the clean run's build after `make signoff`, since the release bars turn each top's open macros row into a failure.
+- **Pictures by unit.** `make tile-units` draws each tile's placement coloured by unit with a table of cells and area, for both products (doc/img/tile_units.png, doc/img/tile_d6_units.png).
+- **CI** lays out every level of both products through detailed routing with the flow gate, early sign-off and equivalence, and runs the derivative's lock, design and bench checks; its independent steps run side by side. Release 1.4's ECO steps left it.
 
-| figure | release 1.3, 1.2 GHz (tile_21, top_36) | 1.4 base, 1.2 GHz (tile_23, top_39) | 1.4 ECO, 1.2 GHz | release 1.3, 1,333 MHz | 1.4 base, 1,333 MHz | 1.4 ECO, 1,333 MHz | run |
+| figure | 1.4 base, 1.2 GHz (tile_23, top_39) | 1.4 ECO, 1.2 GHz | 1.5 product, 1.2 GHz (tile_23, top_40) | 1.5 product, 1,333 MHz | 1.5 derivative, 1.2 GHz (tile_d6_02, top_d6_02) | derivative against product | run |
 |---|---|---|---|---|---|---|---|
-| setup at sign-off, tile | +38.9 ps | +34.1 ps | the tile is not changed | +17.9 ps | +13.1 ps | | whole runs |
-| hold at sign-off, tile | +7.0 ps | +3.7 ps | | +7.0 ps | +3.7 ps | | whole runs |
-| setup at sign-off, top | +19.9 ps | +16.4 ps | +16.4 ps | +14.9 ps | +10.8 ps | +0.6 ps (`ahb_hrdata[1]`) | whole runs |
-| hold at sign-off, top | +2.2 ps | +2.3 ps | +2.3 ps | +2.2 ps | +2.3 ps | +2.3 ps | whole runs |
-| SLVT share, tile and top | 0.5%, 3.1% | 0.5%, 3.4% | 0.5%, 3.4% | same layouts | same layouts | same layouts | `make checks` |
-| hold buffers, tile and top | 2.25%, 2.05% | 1.85%, 3.50% | 1.85%, 3.50% | same layouts | same layouts | same layouts | `make checks` |
-| cell area, tile and top's own | 6,350.9, 2,223.7 um2 | 6,352.7, 2,320.0 um2 | the base's | same layouts | same layouts | same layouts | whole runs |
-| cells, tile and top's own | 31,779, 14,387 | 31,675, 15,316 | the base's | same layouts | same layouts | same layouts | whole runs |
-| power at the workload, tile | 9.48 mW | 9.29 mW | 9.29 mW | 10.13 mW | 9.92 mW | 9.92 mW | whole runs |
-| power at the workload, top with the tiles | 85.06 mW (2.4% over 83.04) | 83.68 mW (0.8% over 83.04) | 83.68 mW (0.8% over 83.04) | 90.61 mW | 89.07 mW | 89.07 mW | whole runs |
-| leakage, tile and top's own | 0.153, 0.146 mW | 0.152, 0.169 mW | 0.152, 0.169 mW | 0.153, 0.146 mW | 0.153, 0.169 mW | 0.153, 0.169 mW | whole runs |
-| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.30%, 0.29% | 0.26%, 0.28% | the tile's | 0.33%, 0.32% | 0.29%, 0.31% | the tile's | whole runs |
-| static IR at the workload, top (share 1.8%) | 1.06%, 1.07% | 1.04%, 1.05% | 1.04%, 1.05% | 1.14%, 1.15% | 1.11%, 1.12% | 1.11%, 1.12% | whole runs |
-| both levels at 1.25 times the workload (limit 3%) | 1.71%, 1.70% | 1.63%, 1.67% | 1.63%, 1.67% | 1.83%, 1.83% | 1.75%, 1.80% | 1.75%, 1.80% | sums of the rows above |
-| the same with the metal at 100 C (1.29 times) | 2.20%, 2.19% | 2.10%, 2.15% | 2.10%, 2.15% | 2.36%, 2.36% | 2.26%, 2.31% | 2.26%, 2.31% | sums scaled |
+| setup at sign-off, tile | +34.1 ps | the tile is not changed | +34.1 ps | +13.1 ps | +40.5 ps | | whole runs |
+| hold at sign-off, tile | +3.7 ps | | +3.7 ps | +3.7 ps | +2.0 ps | | whole runs |
+| setup at sign-off, top | +16.4 ps | +16.4 ps | +20.0 ps | +11.5 ps | +20.2 ps | | whole runs |
+| hold at sign-off, top | +2.3 ps | +2.3 ps | +2.0 ps | +2.0 ps | +2.1 ps | | whole runs |
+| SLVT share, tile and top | 0.5%, 3.4% | 0.5%, 3.4% | 0.5%, 3.2% | same layouts | 0.4%, 2.8% | | `make checks` |
+| hold buffers, tile and top | 1.85%, 3.50% | 1.85%, 3.50% | 1.85%, 3.52% | same layouts | 2.02%, 4.31% | | `make checks` |
+| cells, tile and top's own | 31,675, 15,316 | the base's | 31,675, 15,000 | same layouts | 29,520, 15,421 | -6.8%, +2.8% | whole runs |
+| cell area, tile and top's own | 6,352.7, 2,320.0 um2 | the base's | 6,352.7, 2,266.1 um2 | same layouts | 5,789.9, 2,278.9 um2 | -8.9%, +0.6% | whole runs |
+| die area, tile and top | 14,113.4, 154,612.1 um2 | the base's | 14,113.4, 154,612.1 um2 | same layouts | 13,105.7, 145,136.6 um2 | -7.1%, -6.1% | whole runs |
+| utilization of the tile's L | 61.5% | | 61.5% | | 60.4% | | `make check-util-l` |
+| power at the workload, tile | 9.29 mW | 9.29 mW | 9.29 mW | 9.92 mW | 8.86 mW | -4.6% | whole runs |
+| power at the workload, top with the tiles | 83.68 mW (0.8% over 83.04) | 83.68 mW | 83.25 mW (0.3% over 83.04) | 88.67 mW | 79.82 mW | -4.1% | whole runs |
+| leakage, tile and top's own | 0.152, 0.169 mW | 0.152, 0.169 mW | 0.152, 0.144 mW | 0.153, 0.144 mW | 0.139, 0.153 mW | -8.7%, +6.3% | whole runs |
+| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.26%, 0.28% | the tile's | 0.26%, 0.28% | 0.29%, 0.31% | 0.34%, 0.24% | | whole runs |
+| static IR at the workload, top (share 1.8%) | 1.04%, 1.05% | 1.04%, 1.05% | 1.04%, 1.05% | 1.11%, 1.12% | 1.00%, 1.26% | | whole runs |
+| both levels at 1.25 times the workload (limit 3%) | 1.63%, 1.67% | 1.63%, 1.67% | 1.63%, 1.67% | 1.75%, 1.80% | 1.67%, 1.87% | | sums of the rows above |
+| the same with the metal at 100 C (1.29 times) | 2.10%, 2.15% | 2.10%, 2.15% | 2.10%, 2.15% | 2.26%, 2.32% | 2.15%, 2.41% | | sums scaled |
+| top's saturated workload, accepted flits a port and chiplet cycle | | | 0.640 +/- 0.007 | | 0.628 +/- 0.006 | -1.9% +/- 1.5% | `make depth-cost`, 16 runs a depth |
+| top's saturated workload, mean and worst header latency | | | 59.7 ns, 482 ns | | 56.7 ns, 426 ns | -5.1% +/- 1.9% (mean) | `make depth-cost` |
 
-Every figure of release 1.4 is from the clean run's `signoff run --record` on layouts tile_23 and top_39 and on the ECO of top_39, or from the named own check on the same layouts; release 1.3's are from its README. The ECO changes no cell, so its SLVT share, hold buffers, cells and area are the base top's.
+Every figure of release 1.5 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.4's are from its README. The derivative saves 8.9% of the tile's cell area, 7.1% of its die and 6.1% of the top's die, and 4.6% of a tile's power and 4.1% of the top's with its tiles at the workload; its top's own logic is the product's, with 421 more cells of repair and hold padding. What it costs the saturated uniform-random workload stays within the seed-to-seed spread of the bench's 1,500 ns window: 1.9% +/- 1.5% fewer accepted flits over 16 runs at each depth (runs/depth_cost.txt).
 
+| target | specification | 1.5 product tile | 1.5 product top | derivative tile | derivative top | run |
+|---|---|---|---|---|---|---|
+| setup at SS, 0.833 ns | slack >= +10 ps | +34.1 ps | +20.0 ps | +40.5 ps | +20.2 ps | whole runs |
+| setup at SS, 0.750 ns (grade, product only) | slack >= +5 ps | +13.1 ps | +11.5 ps | | | whole runs |
+| hold, every corner and mode | slack >= +1.5 ps | +3.7 ps | +2.0 ps | +2.0 ps | +2.1 ps | whole runs |
+| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.26%, 0.28% | 1.04%, 1.05% | 0.34%, 0.24% | 1.00%, 1.26% | whole runs |
+| both levels at 1.25 times, also with the metal at 100 C | 3% per rail | | at most 1.80%; 2.32% (grade) | | 1.87%; 2.41% | sums |
+| power at 1.2 GHz | at most 5% over 83.04 mW; the derivative at most the product's | 9.29 mW | 83.25 mW with the tiles | 8.86 mW | 79.82 mW with the tiles | whole runs, `make compare-products` |
+| box of the tile | derivative at most 116.64 um | 118.80 um | | 114.48 um (13,105.7 um2) | | `goals` check |
+| L utilization | 62% (60 to 64%) | 61.5% | | 60.4% | | `make check-util-l` |
+| SLVT share | <= 35% of cells | 0.5% | 3.2% | 0.4% | 2.8% | `make check-slvt` |
+| hold buffers | < 7% of cell area | 1.85% | 3.52% | 2.02% | 4.31% | `make check-hold-buffers` |
+| scan chains, groups | chains of at most 600 flops, groups within 2% | 24 chains | 8 chains, groups 1.66% apart | 24 chains of 352 to 477 | 8 chains, 1.66% | `make check-floorplan` |
+| scan shift, every chain | all chains pass | pass | pass, 200 chains | pass | pass, 200 chains | `make scan-sim-tile`, `make scan-sim-top` |
+| equivalence | netlists to their RTL at the product's depth | pass | pass | pass | pass | whole runs, `make equiv-tile`, `make equiv-top` |
+| policy gate | the denied request stays denied, and LOCK blocks a widening rewrite | | pass on the netlists; with LOCK on the RTL | | pass on the netlists; with LOCK on the RTL | `make policy-gate` (netlists), `make bench-lock-sim` and sign-off's coverage runs (RTL) |
+| `bench_vc_stream_pct` | derivative at least 99 | 100 | | 100 | | whole runs |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | 100%, 100% | not run (`noc_top_d6:coverage`) | whole runs |
+| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 85% | 96.7%, 90% | not run (`noc_top_d6:mutants`) | whole runs |
+| router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | 96 markers, listed (`flow_top_d6_drc`) | flow gate |
+| deck DRC, LVS | as a stock block | pass | pass | pass | pass | whole runs |
+| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views open (`handoff_views`) | pass at SS, TT and FF | | `make check-tile-views`, `make handoff` |
 
-| target | specification | tile | top, base | top, ECO | run |
-|---|---|---|---|---|---|
-| setup at SS, 0.833 ns | slack >= +10 ps | +34.1 ps | +16.4 ps | +16.4 ps | whole runs |
-| setup at SS, 0.750 ns (grade) | slack >= +5 ps | +13.1 ps | +10.8 ps | **+0.6 ps** on `ahb_hrdata[1]` (+9.3 ps on every register), listed as `eco_grade_margin` | whole runs |
-| hold, every corner and mode, both clocks | slack >= +1.5 ps | +3.7 ps | +2.3 ps | +2.3 ps | whole runs |
-| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.26%, 0.28% | 1.04%, 1.05% | 1.04%, 1.05% | whole runs |
-| both levels at 1.25 times, also with the metal at 100 C, both clocks | 3% per rail | | at most 1.80%; 2.31% | 1.75%, 1.80%; 2.26%, 2.31% | sums |
-| power at 1.2 GHz | at most 5% over 83.04 mW | 9.29 mW | 83.68 mW with the tiles | 83.68 mW (0.8% over 83.04) | whole runs |
-| only metal and via masks change | ECO | | | M1 to M7, V1 to V6; no cell added, moved or resized | `make compare-masks`, frozen check |
-| equivalence | netlists to their RTL | pass | pass | to the patched RTL: pass (equiv and rtl, the spare flops matched by behaviour) | whole runs, `make equiv-tile`, `make equiv-top` |
-| router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | flow gate, ECO's report |
-| deck DRC, LVS | as a stock block | pass | pass | pass | whole runs |
-| L utilization | 62% | 61.5% | | | `make check-util-l` |
-| SLVT share | <= 35% of cells | 0.5% | 3.4% | 3.4% | `make check-slvt` |
-| hold buffers | < 7% of cell area | 1.85% | 3.50% | 3.50% | `make check-hold-buffers` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | 100%, 98.7% | whole runs |
-| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 85% | 86.7%, 85%; 9 of 9 of the patch (`make eco-mutants`) | whole runs |
-| scan shift, every chain | all chains pass | 24 chains | 200 chains, 95,610 flops | 200 chains, 95,610 flops | `make scan-sim-top`, `make eco-scan-sim` |
-| policy gate | the denied request stays denied | | pass | pass, and with the lock set ahead of a reprogramming | `make policy-gate`, `make eco-policy-gate` |
-| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views open (`handoff_views`) | | `make check-tile-views`, `make handoff` |
-
-
-Release 1.3 was commit 3ba91f3, release 1.2 commit 3c22ad1, release 1.1 commit fe78634 and release 1.0 commit 2a5bd34; each stays buildable from its commit. Their changes and figures are recorded in runs/grade_02_closure.rst, runs/power_02_recovery.rst, runs/top_04_views_and_balance.rst and the runs before them.
+Release 1.4 was commit bdc587b (the flow of commit f290676: spare cells in the base and the policy lock as a metal-only ECO), release 1.3 commit 3ba91f3, release 1.2 commit 3c22ad1, release 1.1 commit fe78634 and release 1.0 commit 2a5bd34; each stays buildable from its commit, and release 1.4's ECO needs `make flow` before `make eco` in an empty build. Their changes and figures are recorded in runs/eco_01_policy_lock.rst, runs/spares_01_base.rst, runs/grade_02_closure.rst, runs/power_02_recovery.rst and the runs before them.
 
 ## RTL freeze
 
