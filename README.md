@@ -10,7 +10,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 
 ## Status
 
-**Release 1.5 is the commit that declares it in this README.** Its RTL, flow and sign-off configurations are those of commit 96f30cf, which the clean run below built; later commits add records, documents, pictures and the roll-in proofs' target. It rolls release 1.4's policy lock into the RTL, lays the full-size top out anew from it, and adds the VC_DEPTH 6 derivative at both levels. **The tile of each product is signed off. Each top passes every check of the sign-off command but those on the pending list: macros, open on a fault of the command, at all three tops, and at the derivative's top the locked top bench's `reset_ahb` run, which fails at depth 6, with the checks that need it.**
+**Release 1.5 is commit a9dfe33.** Its RTL, flow and sign-off configurations are those of commit 96f30cf, which the clean run below built; later commits add records, documents, pictures and the roll-in proofs' target. It rolls release 1.4's policy lock into the RTL, lays the full-size top out anew from it, and adds the VC_DEPTH 6 derivative at both levels. **The tile of each product is signed off. Each top passes every check of the sign-off command but those on the pending list: macros, open on a fault of the command, at all three tops, and at the derivative's top the locked top bench's `reset_ahb` run, which fails at depth 6, with the checks that need it.**
 
 - One `make signoff` from a clean checkout of commit 96f30cf, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_23, top_40, tile_d6_02 and top_d6_02; each finished DEF equal to the run recorded in runs/ byte for byte) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 passed, open: macros) and at `noc_top_d6` (23 passed, open: macros, bench, coverage, gatesim and mutants). The macros check compares bounding boxes, so it reports each PHY in its tile's notch as an overlap; those rows start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Every own check of both products passed (`make own-checks` and `make PRODUCT=d6 own-checks`: SLVT, hold buffers and the L's utilization, the floorplan and chain checks, the macro outlines, the tile's views at SS, TT and FF, flat timing and the clock report of each top with its eight tiles at SS and FF in both modes, the power breakdown, IR at shift activity, the policy gate on the final netlists, the lock's bench, the spare check, the four-state run, scan shift through every chain of both levels, and both equivalence proofs), the product's also at the grade, and `make compare-products` passed (the derivative draws less at both levels). The run took 142 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
 - `make release-runs` on the same build (runs/signoff/release.txt): SIGNOFF PASS at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (28 checks each), and SIGNOFF FAIL at `noc_top` and `noc_top_1333` on macros alone (28 passed), as expected, since the release bars turn the open `tool:` row into a failure. `noc_top_d6` fails on macros and on the locked bench's `reset_ahb` run with the checks that need it (24 passed), which its pending rows list, so its release run is not as the target expects (5 of 6 runs as expected). The hand-offs of both products (`make handoff`, `make PRODUCT=d6 handoff`) were assembled on the same build.
