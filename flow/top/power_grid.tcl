@@ -60,6 +60,52 @@ define_pdn_grid -name blocks -macro -cells {noc_tile d2d_phy} -voltage_domains C
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Drop every via that lies inside another via of its net on the same cut layer
+# A tile's grid spans its whole outline, so it also joins the top's M6 straps to M7 in the
+# notch that holds the PHY. Where the top's own array at a strap's end leaves a margin of one
+# cut width inside the overlap, the tile's grid fills each margin with a one-cut via that
+# abuts the array's outer cuts (the VC_DEPTH 6 top had 24 such vias, 96 cut spacing faults).
+set dropped_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set vias {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend vias [list [[$via getBottomLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
+      }
+    }
+    set vias [lsort -integer -index 1 $vias]
+    set inner {}
+    for {set i 0} {$i < [llength $vias]} {incr i} {
+      lassign [lindex $vias $i] layer x0 y0 x1 y1 box
+      for {set j [expr {$i + 1}]} {$j < [llength $vias]} {incr j} {
+        lassign [lindex $vias $j] other_layer other_x0 other_y0 other_x1 other_y1 other_box
+        if {$other_x0 > $x1} {
+          break
+        }
+        if {$other_layer ne $layer || $other_y0 > $y1 || $other_y1 < $y0} {
+          continue
+        }
+        if {$x0 >= $other_x0 && $x1 <= $other_x1 && $y0 >= $other_y0 && $y1 <= $other_y1} {
+          dict set inner $box 1
+        } elseif {$other_x0 >= $x0 && $other_x1 <= $x1 && $other_y0 >= $y0 && $other_y1 <= $y1} {
+          dict set inner $other_box 1
+        }
+      }
+    }
+    foreach box [dict keys $inner] {
+      odb::dbSBox_destroy $box
+      incr dropped_vias
+    }
+  }
+}
+puts "Dropped $dropped_vias vias that lie inside others"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
