@@ -64,22 +64,28 @@ $(HANDOFF_WORK)/sdc/noc_top_%.sdc: $(HANDOFF_WORK)/sums/top_views.sum
 	@! grep -q set_driving_cell $@ || { echo "handoff: $@ still sets a driving cell"; exit 1; }
 
 # One Liberty view: mode, corner
-# The reset pins, which the constraints bound by set_max_delay, take their arcs from a second
-# view written with ideal clocks.
+# Both written views take the inputs' entry wires into their setup tables from the wire delays
+# that the session times. The reset pins, which the constraints bound by set_max_delay, then
+# take their arcs from the second view, written with ideal clocks.
 TOP_BOUNDED_PINS := fab_rst_n|cpl[0-7]_rst_n
 TOP_RAW_VIEWS := $(HANDOFF_WORK)/views_raw
 
 define top_liberty
 $(TOP_VIEWS)/noc_top_$(1)_$(2).lib: $(HANDOFF_WORK)/sums/top_views.sum $(HANDOFF_WORK)/sdc/noc_top_$(1).sdc \
-  scripts/splice_view_pins.py
+  scripts/entry_wire_tables.py scripts/splice_view_pins.py
 	@mkdir -p $$(@D) $(TOP_RAW_VIEWS) $(HANDOFF_WORK)/logs
 	@echo "handoff: top Liberty, $(1) mode, $(2) corner"
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_FILE=$(abspath $(TOP_RAW_VIEWS))/noc_top_$(1)_$(2).lib \
 	  VIEW_IDEAL_FILE=$(abspath $(TOP_RAW_VIEWS))/noc_top_$(1)_$(2)_ideal.lib \
+	  VIEW_WIRES_FILE=$(abspath $(TOP_RAW_VIEWS))/noc_top_$(1)_$(2)_wires.tsv \
 	  VIEW_PHY_LIB=$(abspath views/d2d_phy_$(PHY_CORNER_$(2)).lib) SDC_FILE=$(abspath $(HANDOFF_WORK)/sdc/noc_top_$(1).sdc) \
 	  $$(call run_layout,flow/top/views.tcl,$(HANDOFF_WORK)/logs/views_$(1)_$(2).log)
-	$(PYTHON) scripts/splice_view_pins.py $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2).lib \
-	  $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_ideal.lib $$@ --pins '$(TOP_BOUNDED_PINS)'
+	$(PYTHON) scripts/entry_wire_tables.py $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2).lib \
+	  $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_wires.tsv $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_wired.lib
+	$(PYTHON) scripts/entry_wire_tables.py $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_ideal.lib \
+	  $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_wires.tsv $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_ideal_wired.lib
+	$(PYTHON) scripts/splice_view_pins.py $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_wired.lib \
+	  $(TOP_RAW_VIEWS)/noc_top_$(1)_$(2)_ideal_wired.lib $$@ --pins '$(TOP_BOUNDED_PINS)'
 endef
 
 $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_liberty,$(mode),$(corner)))))

@@ -44,4 +44,41 @@ if {$corner eq "abstract"} {
   unset_propagated_clock [all_clocks]
   set_clock_transition $clock_slew [all_clocks]
   write_timing_model -library_name $library_name $::env(VIEW_IDEAL_FILE)
+
+  # Time each input's entry wire over a range of port slews
+  # On the late side the model writer keeps the wire from an input port to its first pins at
+  # the delay of a zero port slew, whatever slew its tables are indexed by. A bare port's long
+  # entry wire then read up to 4 ps short at a 40 ps slew, so the setup tables are corrected
+  # from these delays after the session. Both views share the wires.
+  set data_inputs [all_inputs -no_clocks]
+  set_input_delay 0 -clock [lindex [all_clocks] 0] -add_delay $data_inputs
+  set wire_slews {0 5 10 20 40 80 160 200 240 280 320 360 400}
+  set channel [open $::env(VIEW_WIRES_FILE) w]
+  puts $channel [join {port slew rise fall} \t]
+  foreach slew $wire_slews {
+    set_input_transition $slew $data_inputs
+    set rows 0
+    foreach port $data_inputs {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+      set delays {}
+      foreach edge {rise fall} {
+        set start [get_property $port arrival_max_$edge]
+        set delay ""
+        foreach pin $loads {
+          set end [get_property $pin arrival_max_$edge]
+          if {[string is double -strict $start] && [string is double -strict $end] && abs($end) < 1e6
+              && abs($start) < 1e6 && ($delay eq "" || $end - $start > $delay)} {
+            set delay [expr {$end - $start}]
+          }
+        }
+        lappend delays $delay
+      }
+      if {[lindex $delays 0] ne "" && [lindex $delays 1] ne ""} {
+        puts $channel [join [list [get_full_name $port] $slew {*}[lmap delay $delays {format %.3f $delay}]] \t]
+        incr rows
+      }
+    }
+    puts "Entry wires at a $slew ps port slew: $rows inputs"
+  }
+  close $channel
 }
