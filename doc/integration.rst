@@ -354,17 +354,19 @@ the model writer ignores the ``set_max_delay`` that bounds them. In shift mode
 the chiplet clocks are stopped at the tiles' pins for the writer, which would
 otherwise count the tiles' chiplet registers that the mode holds.
 
-In the hand-off of release 1.1 every mode and corner fails the read-back, on
-two kinds of figure, and every other figure passes:
+The model writer sweeps each input's slew for its tables, but on the late side
+it keeps the delay of the wire from the port to its first pins at the value of
+a zero slew. The long entry wires of the bare bump and reset ports (15 to 17 fF)
+grow by about 4 ps from a zero to a 40 ps slew, so up to release 1.5 these
+views read up to 4.0 ps optimistic at 40 ps. The view session therefore times
+every input's entry wire from 0 to 400 ps of port slew, and the hand-off adds
+the wire's growth to the setup and recovery tables of both written views before
+the reset pins are taken. Hold tables are left as written, since the writer's
+early side grows with the slew as the netlist does.
 
-- At the bump inputs (``cpl{N}_rx_*`` and ``cpl{N}_tx_credit``) the views' setup
-  is 3.6 to 4.0 ps optimistic at a 40 ps input slew. The model's arc does not
-  grow with the port's slew as the 17 fF entry wire's delay does, and the gap
-  is about 0.1 ps for each further ps of slew. Hold is exact.
-- At the reset pins the views' setup is 3.4 to 3.5 ps optimistic against the
-  bound.
-
-If your integration depends on either, add that margin or time the paths flat.
+With that correction every mode and corner of both products passes the
+read-back. The inputs agree within 0.12 ps and the outputs within 1.3 ps (run
+record *Top 06: entry wires of the hand-off views*).
 
 Corners and modes
 -----------------
