@@ -37,6 +37,7 @@ endef
 
 # Top views: LEF abstract, and Liberty a corner and a mode a session
 TOP_VIEW_INPUTS := flow/settings.tcl flow/top/settings.tcl flow/top/views.tcl \
+  scripts/entry_wire_tables.py scripts/splice_view_pins.py \
   $(TOP_BUILD)/finish.odb $(TOP_BUILD)/noc_top.spef \
   $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/noc_tile_$(corner).lib) \
   $(HANDOFF_PHY_FILES) $(HANDOFF_TOP_SDC)
