@@ -38,6 +38,42 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port buffers under their north-edge pins: $moved_buffers"
+
+# Stand each chiplet port's buffer in the rows just below its tile
+# A tile's outline takes the rows of its notch, so the legalizer had moved the buffers of the
+# ports over the PHYs 100 to 240 um away, and their wires ran back over the tiles on M7 and
+# overflowed the global routes over the north row's PHYs.
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match cpl* [$bterm getName]]} {
+    continue
+  }
+  if {[$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set tile_bottom ""
+  foreach tile [$block getInsts] {
+    set tile_box [$tile getBBox]
+    if {[[$tile getMaster] getName] eq "noc_tile" && $pin_x > [$tile_box xMin] && $pin_x < [$tile_box xMax] &&
+        [$pin_box yMin] > [$tile_box yMin] && [$pin_box yMax] < [$tile_box yMax]} {
+      set tile_bottom [$tile_box yMin]
+    }
+  }
+  if {$tile_bottom eq ""} {
+    error "[$bterm getName] stands over no tile"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setLocation $pin_x [expr {$tile_bottom - [ord::microns_to_dbu 1.0]}]
+    incr moved_buffers
+  }
+}
+puts "Chiplet port buffers below their tiles: $moved_buffers"
 set_opt_config -default_max_fanout 32
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
