@@ -49,3 +49,12 @@ endef
 define netlist_simulation
 $(SIM) -nospecify --seed 1 --threads 1 $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(2)) +incdir+$(4) $(3) --top $(1) > $(5) 2>&1
 endef
+
+# Start of the cell models' flops in a netlist simulation: x, zeros, ones or randomN
+# x leaves them unknown. randomN draws each flop's value with seed N.
+netlist_start = $(strip \
+  $(if $(filter x,$(1)),, \
+  $(if $(filter zeros,$(1)),-initreg 0, \
+  $(if $(filter ones,$(1)),-initreg 1, \
+  $(if $(filter random%,$(1)),-initreg random:$(patsubst random%,%,$(1)), \
+  $(error unknown start state $(1)))))))
