@@ -75,7 +75,7 @@ ci-early: ci-flow
 # Prove each level's last netlist equal to the RTL at its product's depth, hold the layout to
 # its targets and the tile's views to its netlist; the two products side by side
 ci-logic: ci-flow
-	@echo "ci: equivalence, four-state run, floorplan and chain checks of both products"
+	@echo "ci: equivalence, four-state run, lock bench on the netlists, floorplan and chain checks of both products"
 	$(MAKE) -j2 --output-sync=recurse ci-logic-product ci-logic-d6
 
 .PHONY: ci-logic-product ci-logic-d6 ci-logic-checks
@@ -84,13 +84,13 @@ ci-logic-product:
 ci-logic-d6:
 	$(MAKE) PRODUCT=d6 ci-logic-checks
 ci-logic-checks:
-	$(call ci_measure,logic$(PRODUCT_SUFFIX)) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views
+	$(call ci_measure,logic$(PRODUCT_SUFFIX)) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views bench-lock-netlist
 
 # Show every own check failing on its bad input
 ci-checks:
 	@echo "ci: own checks on bad inputs"
 	$(call ci_measure,checks_bad) $(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad \
-	  check-spares-bad compare-masks-bad bench-lock-bad peak-memory-bad release-verdicts-bad design-defines-bad
+	  check-spares-bad compare-masks-bad bench-lock-bad bench-lock-netlist-bad peak-memory-bad release-verdicts-bad design-defines-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:
