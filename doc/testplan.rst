@@ -9,8 +9,9 @@ author, one for the tile (``noc_tile_tb``) and one for the top
 measures the stated throughput and gives the activity for power. The Python
 reference model in ``model/`` writes the vectors in ``tests/cases/`` that both
 benches replay. Sign-off measures line and branch coverage on both benches and
-runs mutants on both, and ``make policy-gate`` repeats the policy test
-over AHB-Lite on the final netlists.
+runs mutants on both. ``make policy-gate`` repeats the policy test over
+AHB-Lite, and ``make bench-lock-netlist`` the policy lock bench, on the final
+netlists.
 
 Tile bench
 ==========
@@ -542,7 +543,7 @@ the unedited copy has passed every test. The top's sign-off configuration
 lists the bench as an extra bench with the runs ``policy_gate_lock``,
 ``lock_reset`` and ``policy_lock_reset``, which count in its coverage and
 mutant checks. ``policy_lock`` is the first half of ``policy_lock_reset`` and
-runs only in ``make bench-lock``. Scan shift
+runs only in ``make bench-lock`` and ``make bench-lock-netlist``. Scan shift
 and capture loading LOCK are not tested, since the bench holds ``test_mode``
 low. The results are recorded in *Lock run 01: the policy lock in the RTL*.
 
@@ -652,8 +653,53 @@ test failing twice, once when it expects the denied read to pass and once on a
 copy of the tile netlist whose range check takes every page as below the
 limit.
 
-Its last recorded result is a pass on the final netlists of layout runs tile_09
-and top_10, with both bad cases failing as they must.
+Beside it, ``make policy-gate`` runs the lock bench's ``policy_gate_lock`` test
+on the same netlists from unknown flops. On the same entry, a rewrite that
+widens it to page 0x13f lets the read of page 0x130 through while LOCK is clear,
+and must be dropped once LOCK is set, so that the read is denied again.
+``make policy-gate-bad`` adds a third failing run, this test on a copy of the
+top netlist whose lock register is tied clear.
+
+Its last recorded result is a pass on the final netlists of both products
+(tile_23 with top_40, and tile_d6_02 with top_d6_02), with all three bad cases
+failing as they must. The runs are recorded in *Lock run 02: the policy lock on
+the final netlists*.
+
+Lock bench on the final netlists
+================================
+
+``make bench-lock-netlist`` runs the four tests of ``noc_top_lock_tb`` on the
+product's final tile and top netlists, with the kit's cell models and without
+timing, from each of these start states of the flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Start
+     - Flops at power-up
+   * - ``x``
+     - unknown, in four states, as the policy test runs
+   * - ``zeros``
+     - 0 in every cell, which sets LOCK, since its cell keeps the complement
+   * - ``ones``
+     - 1 in every cell, which clears LOCK
+   * - ``random1`` to ``random3``
+     - a drawn value in every cell, with seeds 1 to 3
+
+Sign-off's gate-level check runs the top bench from ones and three draws, and
+the lock bench stands outside it. The bench's file list is the one that
+``make bench-lock`` compiles. Each run is judged as on RTL: the last line is
+``BENCH PASS`` and no line reports a failure.
+
+``make bench-lock-netlist-bad`` copies the top netlist with the output of the
+lock register (``u_control/lock``) tied to the unlocked value, and stops if it
+finds no such register. Every test must then fail on a write that the lock let
+through. A failed read of CTRL alone does not count, because the copy also
+reads LOCK back as 0.
+
+The results, with each run's time and peak memory, are recorded in *Lock run
+02: the policy lock on the final netlists*.
 
 Scan shift of the assembled top
 ===============================
@@ -811,8 +857,9 @@ What is not covered
   resolve late, which leaves four of the mutant survivors above.
 - The four branches of the top listed above are not reached.
 - The bench results above are on RTL. Sign-off repeats the benches on the
-  netlists, and those results stay with each sign-off run. The policy test and
-  the scan shift simulations are the netlist runs recorded here.
+  netlists, and those results stay with each sign-off run. The policy test,
+  the lock bench and the scan shift simulations are the netlist runs recorded
+  here.
 - Neither bench shifts the scan chains. The scan shift simulation covers that
   mode.
 - Each bench runs at the specified 0.833 ns fabric period only. The ingress
