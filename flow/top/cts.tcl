@@ -260,9 +260,12 @@ foreach net [$block getNets] {
   }
 }
 puts "Register clock nets: [llength $register_nets]"
+# Give only each tree's root net the wider spacing
+# These trees span tens of microns, and with the default rule on their upper half the control
+# block's 18 gated trees took twice the tracks in the strip, where the global routes overflowed.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -clk_nets $register_nets \
-  -max_skew 15
+  -max_skew 15 -apply_ndr root_only
 
 # Re-read the constraints behind the tree
 set ::clock_tree_built 1

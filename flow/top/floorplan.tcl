@@ -25,7 +25,9 @@ set edge $channel
 set margin 1.08
 
 # Size the control strip from the top's own cells
-# The strip takes what the channels leave of the own logic, at a utilization of 55%.
+# The strip takes what the channels leave of the own logic, at a utilization of 55%, and is
+# at least 12.96 um tall. At 10.8 um the control block's gated trees and the control ports'
+# wires overflowed the global routes on M4 and M6 near the clock's root, at 20% of its rows.
 set own_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 set array_width [expr {4 * $tile_side + 3 * $channel}]
 set die_width [expr {2 * $edge + $array_width}]
-set strip_height [expr {max(10.8, ceil($own_area / 0.55 / $array_width / 1.08) * 1.08)}]
+set strip_height [expr {max(12.96, ceil($own_area / 0.55 / $array_width / 1.08) * 1.08)}]
 # Leave a wide lane between the north row and the strip, where the test and configuration
 # wires of both rows turn down into the tiles' north edges.
 set lane 24.96
