@@ -21,8 +21,76 @@ set tile_half [expr {$tile_side / 2.0}]
 set phy_side [ord::dbu_to_microns [[$db findMaster d2d_phy] getWidth]]
 set track 0.048
 set channel 9.984
-set edge $channel
 set margin 1.08
+
+# Choose the array's origin clear of the router's gcell edges
+# The global router puts each pin in the gcell that holds its centre, on a 0.57 um grid from
+# the die's corner. Where that gcell lies wholly inside a tile and an M7 strap covers most of
+# its column, the pin has no way out, and the route overflows: five of the VC_DEPTH 6 tile's
+# notch pins did so at an origin of one channel width. The origin is the one nearest to a
+# channel width, in steps of the track, that leaves no tile pin so.
+set gcell 0.57
+set tile_master [$db findMaster noc_tile]
+set tile_pins {}
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend tile_pins [list \
+        [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]]
+    }
+  }
+}
+proc strap_covers_column {column_x} {
+  global gcell margin m7_strap_offset m7_strap_pitch m7_strap_width
+  set step [expr {$m7_strap_pitch / 2.0}]
+  set centre [expr {$margin + $m7_strap_offset + round(($column_x + $gcell / 2.0 - $margin - $m7_strap_offset) / $step) * $step}]
+  set overlap [expr {min($centre + $m7_strap_width / 2.0, $column_x + $gcell) - max($centre - $m7_strap_width / 2.0, $column_x)}]
+  return [expr {$overlap > $gcell / 2.0}]
+}
+proc trapped_pins {edge} {
+  global tile_pins tile_side tile_half channel gcell
+  set trapped 0
+  foreach x {0 1 2 3} {
+    foreach y {0 1} {
+      set tile_x [expr {$edge + $x * ($tile_side + $channel)}]
+      set tile_y [expr {$edge + $y * ($tile_side + $channel)}]
+      foreach pin $tile_pins {
+        lassign $pin pin_x pin_y
+        set column_x [expr {floor(($tile_x + $pin_x) / $gcell) * $gcell}]
+        set row_y [expr {floor(($tile_y + $pin_y) / $gcell) * $gcell}]
+        set low_x [expr {$column_x - $tile_x}]
+        set low_y [expr {$row_y - $tile_y}]
+        set high_x [expr {$low_x + $gcell}]
+        set high_y [expr {$low_y + $gcell}]
+        if {$low_x < 0 || $low_y < 0 || $high_x > $tile_side || $high_y > $tile_side ||
+            ($low_x < $tile_half && $low_y < $tile_half)} {
+          continue
+        }
+        if {[strap_covers_column $column_x]} {
+          incr trapped
+        }
+      }
+    }
+  }
+  return $trapped
+}
+set edge ""
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
+  set candidate [expr {$channel + $step * $track}]
+  set trapped [trapped_pins $candidate]
+  puts [format "Array origin %.3f um: %d tile pins in gcells with no way out" $candidate $trapped]
+  if {$trapped == 0} {
+    set edge $candidate
+    break
+  }
+}
+if {$edge eq ""} {
+  error "no array origin within five tracks of a channel width frees every tile pin"
+}
 
 # Size the control strip from the top's own cells
 # The strip takes what the channels leave of the own logic, at a utilization of 55%, and is
