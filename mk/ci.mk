@@ -97,6 +97,9 @@ flow-gate-bad:
 	@echo "Flow gate on a layout with unlisted misses, expected to fail"
 	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad --stage route --pending /dev/null; then \
 	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi
+	@echo "Flow gate on a layout whose global route left overflow, expected to fail"
+	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/flow_gate_overflow --stage route --pending /dev/null; then \
+	  echo "flow gate passed a bad layout"; exit 1; else echo "flow gate failed as expected"; fi
 	@echo "Flow gate on a layout whose timing ECO route left violations, expected to fail"
 	@if $(PYTHON) scripts/flow_gate.py --level bad --build tests/cases/flow_gate_bad_eco --stage finish \
 	    --routed-stages route eco --pending /dev/null; then \

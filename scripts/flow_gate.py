@@ -36,6 +36,14 @@ def read_router_violations(log):
     return int(counts[-1])
 
 
+def read_route_overflow(log):
+    """Overflow left by each global route: edges over their adjusted capacity, and routes ended short."""
+    text = log.read_text()
+    over = sum(int(count) for count in re.findall(r"GRT-9010\] (\d+) gcell edges exceed", text))
+    short = len(re.findall(r"GRT-0115\]", text))
+    return over, short
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -66,6 +74,16 @@ def main():
             print(f"{args.level} {stage}: {violations} router violations")
             if violations:
                 misses.append((f"flow_{args.level}_drc", f"{violations} router violations after {stage}"))
+
+    # Count the global routes' overflow ahead of each detailed route
+    if args.stage in ("route", "finish"):
+        stages = args.routed_stages if args.stage == "finish" else ["route"]
+        for stage in stages:
+            over, short = read_route_overflow(args.build / "logs" / f"{stage}.log")
+            print(f"{args.level} {stage}: global route overflow on {over} gcell edges, {short} routes ended short")
+            if over or short:
+                misses.append((f"flow_{args.level}_overflow",
+                               f"{over} gcell edges over capacity and {short} routes ended short in {stage}"))
 
     # Hold each miss to the pending list
     failed = False

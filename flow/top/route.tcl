@@ -6,11 +6,15 @@ open_stage $results/cts.odb 1
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Route globally and repair setup on the routes
+# Route globally without overflow
+# Detailed routing starts from these routes, so an overflow here stops the stage.
+file delete $reports/route_congestion.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt
+
+# Repair setup on the global routes
 # Repair keeps every buffer, so that each port keeps the buffer that sign-off asks for.
 # Hold is left to the ECO stages on extracted wires: on global routes the links' clock wires
 # read long, and hold repair here put some 3,000 buffers on tile-to-link paths.
-global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
