@@ -1,7 +1,7 @@
 # Fabric top level power: static drop at SS, 0.63 V, fed from the full-size product's bumps
 
 # Bump feed points, written by scripts/bump_sources.py
-# from build/top/power_grid.def; rerun the script after the top's floorplan changes
+# from build/top/place.def; rerun the script after the top's floorplan changes
 [power]
 sources.VDD = [
   ["M9", 32.5, 21.0],
