@@ -14,16 +14,26 @@ Assembly
 ========
 
 The tile ``noc_tile`` is hardened once and placed eight times, unmirrored, in a
-4 x 2 array with plain channels of 9.984 um between tiles and the same width at
-the die's edges. The tile's box is square, and its side is a multiple of 2.16 um
-so that every placed tile lands on the top's sites, rows and tracks. Instance
-``u_tile_x{X}_y{Y}`` sits in column X (west to east) and row Y (south to north)
-and is tile number N = 4Y + X. For a tile side s, the die is 4s + 5 x 9.984 um
-wide. Above the north row, a lane of 24.96 um takes the test and configuration
-wires of both rows, and a control strip along the north edge holds the control
-block, the test controller and the AHB, test and clock ports. The strip is sized
-from the top's own cells, so the die height follows each synthesis. The sizes of
-the tile, the PHY and the top in a hand-off stand in its manifest.
+4 x 2 array with plain channels of 9.984 um between tiles and about the same
+width at the die's south and west edges. The tile's box is square, and its side
+is a multiple of 2.16 um so that every placed tile lands on the top's sites, rows
+and tracks. Instance ``u_tile_x{X}_y{Y}`` sits in column X (west to east) and row
+Y (south to north) and is tile number N = 4Y + X. For a tile side s and an array
+origin e, the die is 4s + 3 x 9.984 um + 2e wide. The origin is the nearest to
+9.984 um, in steps of 0.048 um, at which the global router finds a way out for
+every tile pin: 9.984 um for the full-size product and 10.080 um for the
+derivative. Above the north row, a lane of 24.96 um takes the test and
+configuration wires of both rows, and a control strip along the north edge holds
+the control block, the test controller and the AHB, test and clock ports. The
+strip is sized from the top's own cells and is at least 12.96 um tall, so the
+die height follows each synthesis. The sizes of the tile, the PHY and the top in
+a hand-off stand in its manifest.
+
+Release 1.6 moved pins of both products' tops. The full-size product's die is
+2.16 um taller (525.120 x 296.592 um), so its north-edge pins stand 2.16 um
+higher, and its chiplet ports are where they were. The derivative's array moved
+0.096 um north and east (die 508.032 x 288.048 um), and its chiplet ports with
+it; its north-edge pins stand 2.256 um higher and 0.096 um further east.
 
 Two products are built from the same RTL and flow, each with a hand-off of its
 own: the full-size product, whose mesh VC buffers hold 8 entries (build/handoff),
@@ -100,6 +110,8 @@ drops straight off the PHY's south edge. The ports stand in the order of the
 PHY's bump-side pins round its south-west corner (the west edge from south to
 north, then the south edge from west to east), followed by ``cpl{N}_rst_n`` and
 ``cpl{N}_clk``. Tracks within 0.35 um of an M7 supply strap's edge are left out.
+Each port's buffer stands in the rows just below its tile, since the notch has no
+rows of its own.
 The M8 and M9 supply mesh runs over these ports, so you must bring the chiplet's
 signals down to them between the mesh straps.
 
