@@ -16,26 +16,33 @@ CI_TOP_STAGE ?= finish
 # The benches and the layouts run side by side, since neither reads the other's results
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
-	$(MAKE) ci-early ci-logic ci-checks
+	$(MAKE) -j2 --output-sync=recurse ci-step-top_function_d6 ci-checks-after-flow
 	@echo "ci: every step passed"
+
+# Run the derivative's top benches, coverage and mutants beside the checks after the layouts
+# Each top's coverage and mutant step peaks at some 18 GB, so the two never run together, and
+# the later one takes the turn of the light checks (under 4 GB) rather than the layouts'.
+.PHONY: ci-checks-after-flow
+ci-checks-after-flow:
+	$(MAKE) ci-early ci-logic ci-checks
 
 # Run the benches, their coverage and mutants on the RTL, the benches at the grade's clock and
 # at the derivative's depth, and the policy lock's own runs and mutants, four at a time
 CI_FUNCTION_STEPS := tile_function top_function tile_function_1333 top_function_1333 \
-  tile_function_d6 top_function_d6 lock_function
+  tile_function_d6 lock_function
 CI_FUNCTION_tile_function := noc_tile lock,design,bench,coverage,mutants
 CI_FUNCTION_top_function := noc_top lock,design,bench,coverage,mutants
 CI_FUNCTION_tile_function_1333 := noc_tile_1333 design,bench
 CI_FUNCTION_top_function_1333 := noc_top_1333 design,bench
 CI_FUNCTION_tile_function_d6 := noc_tile_d6 lock,design,bench
-CI_FUNCTION_top_function_d6 := noc_top_d6 lock,design,bench
+CI_FUNCTION_top_function_d6 := noc_top_d6 lock,design,bench,coverage,mutants
 
-.PHONY: $(addprefix ci-step-,$(CI_FUNCTION_STEPS))
+.PHONY: $(addprefix ci-step-,$(CI_FUNCTION_STEPS) top_function_d6)
 ci-function:
 	@echo "ci: benches, coverage and mutants of both levels, at the grade's clock and at the derivative's depth"
 	$(MAKE) -j4 --output-sync=target $(addprefix ci-step-,$(CI_FUNCTION_STEPS))
 
-$(addprefix ci-step-,$(filter-out lock_function,$(CI_FUNCTION_STEPS))): ci-step-%:
+$(addprefix ci-step-,$(filter-out lock_function,$(CI_FUNCTION_STEPS)) top_function_d6): ci-step-%:
 	$(call ci_measure,$*) $(SIGNOFF) run signoff/$(word 1,$(CI_FUNCTION_$*)).toml \
 	  --only $(word 2,$(CI_FUNCTION_$*)) --out $(CI_OUT)/$*
 
