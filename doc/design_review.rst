@@ -557,3 +557,80 @@ sign-off list of pending items.
        the flow gate, early sign-off and equivalence, and its time alone is
        recorded against its 30-minute aim.
      - CI (``make ci``), and ``make design-defines-bad``
+
+Release 1.6 review
+==================
+
+The plan to close the derivative's top, route both tops from a global route
+without overflow, trace the top's hand-off view miss and run the lock's bench on
+the netlists was reviewed by working cases through it before the work began.
+Each row gives the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A tile keeps a loss in its record register's own count until its next
+       record is captured, so after the last denial at a tile LOST can lag. A
+       test that expects the records logged plus LOST to equal the denials
+       would report a fault on a correct design, and the same equality in the
+       top bench's lossy log check would fail seeds that pass today.
+     - serious
+     - The full-log test ends, after a pause, with one flushing denial at each
+       tile, and its equality counts them. The lossy log check stays exact
+       while the log is not full and bounds LOST when it was full.
+     - ``make bench-log`` at depths 6 and 8 over 16 seeds,
+       ``make bench-log-netlist`` on both products' final netlists, and
+       ``reset_ahb`` over the same seeds (``make bench-top-seeds``)
+   * - E2
+     - An assertion bound inside the control block could not be built into the
+       gate-level runs that sign-off makes from the same bench, and it could
+       never fire, since the log's read index is four bits wide over 16 entries.
+     - serious
+     - The equivalence proofs' record states the width argument with its line
+       in the control block. No probe into the design goes into the benches.
+     - the record of the roll-in proofs
+   * - E3
+     - The policy test bench is locked, so adding the lock's case to it would
+       fail the lock check.
+     - serious
+     - The ``policy-gate`` target runs the lock bench's case on the netlists
+       beside the locked bench, and its bad run adds a netlist whose lock
+       guards no write.
+     - ``make policy-gate`` and ``make policy-gate-bad``, both products
+   * - E4
+     - The chiplet ports stand on M7 tracks clear of the straps, from the same
+       strap offset as the grid, so a grid fix that moved the M7 straps would
+       move every chiplet pin of both products and the entry wires whose views
+       were being traced.
+     - serious
+     - The grid fix drops vias that lie inside other vias and moves no strap.
+       The pins that did move (the product's north edge with its taller strip,
+       the derivative's array with its origin) are listed in the integration
+       notes, and the views were traced again on the new layouts.
+     - the flow gate's router markers and overflow at every level of both
+       products, and ``make check-handoff-views`` on both tops
+   * - E5
+     - With the derivative top's bench passing, its coverage and mutants join
+       CI. The product's top step of that kind peaked at 18.3 GB beside two
+       layouts on a 47 GB machine, so a second one cannot run beside it, and
+       CI's time is unplanned.
+     - serious
+     - CI runs the derivative's top step after the layouts, beside the light
+       checks (under 4 GB), never beside the product's, and its time alone is
+       recorded against the 30-minute aim.
+     - CI's run record
+   * - E6
+     - The harness merge was to be checked on the top bench's output alone,
+       though the harness differs from it in its watchdog, its lossy log check
+       and its port names.
+     - minor
+     - The lock bench's runs and its mutant score are compared before and
+       after the merge too.
+     - the bench record's output diffs and ``make lock-mutants``
