@@ -49,9 +49,24 @@ Each proof compared 5,237 points (603 outputs, 66 register words and 4,568 box
 pins), and the checker's certificate was accepted. The equivalence tool takes no
 word-level cells in a candidate, so an RTL candidate is written as the checker's
 reference and lowered to generic gates (tools/README.rst, Equivalence settings).
-The lowering leaves 3,840 undefined bits in each design. They come from the
-violation log's read shift, whose index never passes the end of the log, and are
-tied to 0.
+The lowering leaves undefined bits in each design, which are tied to 0. They
+all come from the violation log's read of its oldest record (rtl/noc_control.sv,
+line 341, ``oldest <= entry[log_head + 4'(log_pop)]``). The reference writes
+that read as a shift of the 1,024-bit log (16 entries of 64 bits, line 304) by
+the index times 64, a 10-bit amount. Lowered, the shift takes four stages, by
+64, 128, 256 and 512 bits, and each stage fills the bits that it brings in from
+past bit 1,023 with undefined values, 960 in all.
+
+The index never passes the end of the log. ``log_head`` is 4 bits wide (line
+275), and the sum with ``log_pop`` is cast to 4 bits, so it wraps at 16 and is at
+most 15. The shift is then at most 960 bits, and output bit 63 reads bit 1,023
+at the most. No undefined bit reaches ``oldest`` for any value of the index, so
+tying them to 0 changes nothing that the proof compares.
+
+The proof script reports 3,840, because it counts four bits for each
+hexadecimal digit and the lowering writes every such bit as ``1'hx``. Lowering
+noc_control alone the same way (the checker's reference, then the generic
+mapping) gives the same 3,840 from 960 constants, all in that one shift.
 
 .. code-block:: text
 
