@@ -65,3 +65,24 @@ bench-top-sim:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Run one test over Verilator seeds, built as sign-off builds it, with unknowns set from the seed
+TOP_SEEDS_TEST ?= reset_ahb
+TOP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+TOP_SEEDS_BUILD := $(TOP_BENCH_BUILD)/seeds
+
+.PHONY: bench-top-seeds
+
+$(TOP_SEEDS_BUILD)/obj/Vnoc_top_tb: $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(wildcard tb/noc_top_*.svh)
+	@echo "bench-top-seeds: building noc_top_tb with $(BENCH_DEFINES)"
+	$(call top_bench_build,$(TOP_SEEDS_BUILD),$(BENCH_DEFINES),--x-initial unique --x-assign unique -Itb)
+
+bench-top-seeds: $(TOP_SEEDS_BUILD)/obj/Vnoc_top_tb
+	@failed=0; for seed in $(TOP_SEEDS); do \
+	  log=$(TOP_SEEDS_BUILD)/$(TOP_SEEDS_TEST)_seed$$seed.log; \
+	  $< +verilator+seed+$$seed +test=$(TOP_SEEDS_TEST) +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if $(call lock_bench_verdict,$$status,$$log); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$(TOP_SEEDS_TEST) $(BENCH_DEFINES) seed $$seed: $$verdict"; \
+	  grep -E "records in the log|LOST" $$log | grep -v "BENCH FAIL:" | sed 's/^/    /'; \
+	done; exit $$failed

@@ -14,6 +14,7 @@ module noc_top_tb;
   localparam logic [15:0] ADDR_EPOCH_PERIOD = 16'h200c;
   localparam logic [15:0] ADDR_LOG_LO = 16'h2010;
   localparam logic [15:0] ADDR_LOG_HI = 16'h2014;
+  localparam int LOG_ENTRIES = 16;
 
   // Drive AHB inputs 50 ps after the clock edge, and chiplet inputs at the falling edge. The
   // fabric's flops sit behind clock-mux cells, and the sign-off simulator lets them see a value
@@ -544,9 +545,15 @@ module noc_top_tb;
   task automatic check_log(string what, bit allow_loss);
     int skipped;
     int tile;
+    int lost_before;
+    int unlogged;
     logic [31:0] lost;
     sb.settle_records();
+    lost_before = sb.lost_total;
+    unlogged = 0;
+    for (int c = 0; c < CHIPLETS; c++) unlogged += sb.carried[c] + sb.records[c].size();
     read_log();
+    unlogged -= log_records.size();
     note($sformatf("%s: %0d records in the log", what, log_records.size()));
     foreach (log_records[i]) begin
       tile = int'(log_records[i][63:61]);
@@ -576,7 +583,17 @@ module noc_top_tb;
       sb.records[c].delete();
     end
     ahb_read(ADDR_LOST, lost);
-    if (int'(lost) != sb.lost_total) begin
+
+    // Bound LOST after a full log, which drops records whose counts never reach the bench. It
+    // holds at least what the logged records count, and at most every denial not logged.
+    if (allow_loss && log_records.size() == LOG_ENTRIES) begin
+      note($sformatf("%s: full log, LOST %0d, from %0d to %0d", what, lost, sb.lost_total, lost_before + unlogged));
+      if (int'(lost) < sb.lost_total || int'(lost) > lost_before + unlogged) begin
+        sb.fail($sformatf("%s: LOST is %0d, outside %0d to %0d after a full log", what, lost, sb.lost_total,
+                          lost_before + unlogged));
+      end
+      sb.lost_total = int'(lost);
+    end else if (int'(lost) != sb.lost_total) begin
       sb.fail($sformatf("%s: LOST is %0d, the logged records count %0d", what, lost, sb.lost_total));
     end
   endtask
