@@ -4,6 +4,7 @@ TOP_BENCH_BUILD := $(BUILD)/bench_top$(BENCH_VARIANT)
 TOP_BENCH_TESTS := workload stream routes policy_ahb log epoch reset_ahb chiplet_reset monitor edges credits
 TOP_BENCH_RTL := rtl/noc_pkg.sv $(filter-out rtl/noc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_BENCH_FILES := tb/noc_top_tb_pkg.sv tb/noc_top_tb.sv
+TOP_BENCH_INCLUDES := tb/noc_top_harness.svh
 TOP_BENCH_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TOP_BENCH_CELLS := $(addprefix -v $(TOP_BENCH_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
@@ -17,12 +18,12 @@ TOP_BENCH_BINARY := $(TOP_BENCH_BUILD)/obj/Vnoc_top_tb
 define top_bench_build
 @mkdir -p $(1)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module noc_top_tb -j $(TOP_BENCH_THREADS) -Mdir $(1)/obj $(addprefix -D,$(2)) \
+  --top-module noc_top_tb -Itb -j $(TOP_BENCH_THREADS) -Mdir $(1)/obj $(addprefix -D,$(2)) \
   $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(3) > $(1)/build.log 2>&1 \
   || { grep -E "%Error" $(1)/build.log | head -20; exit 1; }
 endef
 
-$(TOP_BENCH_BINARY): $(TOP_BENCH_RTL) $(TOP_BENCH_FILES)
+$(TOP_BENCH_BINARY): $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_INCLUDES)
 	$(call top_bench_build,$(TOP_BENCH_BUILD),$(BENCH_DEFINES),)
 
 bench-top-build: $(TOP_BENCH_BINARY)
@@ -54,7 +55,7 @@ bench-top-sim:
 	@failed=0; \
 	for test in $(TOP_BENCH_TESTS); do \
 	  log=$(TOP_BENCH_BUILD)/sim/$$test.log; \
-	  $(SIM) $(call sim_defines,$(BENCH_DEFINES)) $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) \
+	  $(SIM) $(call sim_defines,$(BENCH_DEFINES)) $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) -Itb \
 	    --top-module noc_top_tb \
 	    +test=$$test +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v "^- " $$log | tail -n 1); \
@@ -73,9 +74,9 @@ TOP_SEEDS_BUILD := $(TOP_BENCH_BUILD)/seeds
 
 .PHONY: bench-top-seeds
 
-$(TOP_SEEDS_BUILD)/obj/Vnoc_top_tb: $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(wildcard tb/noc_top_*.svh)
+$(TOP_SEEDS_BUILD)/obj/Vnoc_top_tb: $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_INCLUDES)
 	@echo "bench-top-seeds: building noc_top_tb with $(BENCH_DEFINES)"
-	$(call top_bench_build,$(TOP_SEEDS_BUILD),$(BENCH_DEFINES),--x-initial unique --x-assign unique -Itb)
+	$(call top_bench_build,$(TOP_SEEDS_BUILD),$(BENCH_DEFINES),--x-initial unique --x-assign unique)
 
 bench-top-seeds: $(TOP_SEEDS_BUILD)/obj/Vnoc_top_tb
 	@failed=0; for seed in $(TOP_SEEDS); do \

@@ -5,15 +5,13 @@ module noc_top_log_tb;
 
   `include "noc_top_harness.svh"
 
-  localparam int LOG_ENTRIES = 16;
-
   // Count the monitors' ERROR responses at the chiplet pins
   int errors_seen[CHIPLETS];
 
   for (genvar n = 0; n < CHIPLETS; n++) begin : g_errors
     always @(posedge cpl_clk[n]) begin
-      if (cpl_rst_n[n] && from_fabric_valid[n] && from_fabric_vc[n] == VC_RESPONSE && from_fabric_type[n][0]
-          && from_fabric_data[n][8:6] == OP_ERROR) begin
+      if (cpl_rst_n[n] && cpl_tx_valid[n] && cpl_tx_vc[n] == VC_RESPONSE && cpl_tx_type[n][0]
+          && cpl_tx_data[n][8:6] == OP_ERROR) begin
         errors_seen[n]++;
       end
     end
