@@ -228,7 +228,9 @@ Top bench
 
 ``noc_top_tb`` (``tb/noc_top_tb.sv`` and its package ``tb/noc_top_tb_pkg.sv``)
 drives ``noc_top`` from its ports only. The tiles run as their RTL and the PHYs
-as their model.
+as their model. Its clocks, resets, chiplet models, AHB-Lite master and log
+checks stand in ``tb/noc_top_harness.svh``, which the lock and full-log benches
+include as well, so all three drive the top alike.
 
 Bench
 -----
@@ -275,7 +277,10 @@ These checks run in every test:
      - ``ahb_hreadyout`` is not 1 or ``ahb_hresp`` is not OKAY once reset has acted
    * - log
      - a record is missing, unexpected or wrong in any field, or its lost count or
-       LOST does not add up
+       LOST does not add up. Where a test allows losses and the log holds all 16
+       records, LOST must lie between the sum of the logged records' counts and
+       the denials that were not logged, because a full log drops records whose
+       counts the bench can't see.
    * - watchdog
      - a run is still going at its time limit
 
@@ -308,6 +313,11 @@ Run one test with ``build/bench_top/obj/Vnoc_top_tb +test=NAME +period_ns=0.833`
 Add ``+trace=N`` to print chiplet N's pins, ``+trace_ahb`` for the AHB pins and
 ``+debug`` for the scoreboard's decisions. All tests together must run in under
 40 s.
+
+``make bench-top-seeds`` builds the bench as sign-off does, with unknown bits
+drawn from the seed, and runs one test (``TOP_SEEDS_TEST``, default
+``reset_ahb``) over Verilator seeds 1 to 16 (``TOP_SEEDS``). Add
+``VC_DEPTH=6`` for the derivative's buffers.
 
 Tests
 -----
@@ -493,9 +503,9 @@ Policy lock bench
 
 The policy lock (CTRL[1]) is tested by a bench of its own, ``noc_top_lock_tb``,
 so that the locked top bench stays as it is. It uses the top bench's chiplet
-models and scoreboard from ``noc_top_tb_pkg`` and a harness of its own
-(``tb/noc_top_harness.svh``) with the same clocks, resets, AHB-Lite master and
-log checks. It was written from the specification by someone other than the
+models and scoreboard from ``noc_top_tb_pkg`` and includes the top bench's
+harness (``tb/noc_top_harness.svh``) with its clocks, resets, AHB-Lite master
+and log checks. It was written from the specification by someone other than the
 author of the lock's RTL, and never looks inside the top: it judges each tile by
 what it does with requests, so a locked write that got through would change
 which requests pass.
@@ -545,6 +555,28 @@ mutant checks. ``policy_lock`` is the first half of ``policy_lock_reset`` and
 runs only in ``make bench-lock``. Scan shift
 and capture loading LOCK are not tested, since the bench holds ``test_mode``
 low. The results are recorded in *Lock run 01: the policy lock in the RTL*.
+
+Full-log bench
+--------------
+
+``noc_top_log_tb`` (``tb/noc_top_log_tb.sv``) checks that LOST counts every
+record that a full log drops, together with the count that the record carries.
+Its one test, ``full_log``, resets the fabric alone in mid-traffic, so that the
+cleared tables deny every request. Bursts and single reads then fill the log,
+and a burst of four reads at every tile meets the full log. A tile keeps what it
+lost in its record register's count until its next record is captured, so after
+a pause one more read is denied at every tile. At the end the records logged
+plus LOST must equal the denials, which the reference model counts and the
+bench also counts as ERROR responses at the chiplet pins. The log must hold 16
+records, and their counts must not exceed LOST.
+
+``make bench-log`` builds the bench as sign-off does and runs the test over
+Verilator seeds 1 to 16 (``LOG_BENCH_SEEDS``), with ``VC_DEPTH=6`` or
+``VC_DEPTH=8`` for either buffer depth. ``make bench-log-netlist`` runs it in
+the simulator on the product's final tile and top netlists (``PRODUCT=d6`` for
+the derivative's). ``make bench-log-bad`` runs it on a copy of the RTL whose
+control block adds no 1 to LOST for a record dropped at a full log, where it
+must fail. The results are recorded in *Log run 01: LOST at a full log*.
 
 Coverage and mutants
 ====================
