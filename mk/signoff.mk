@@ -112,7 +112,7 @@ signoff-top: signoff-noc_top
 # The grade's checks belong to the full-size product alone.
 OWN_CHECKS := checks check-floorplan check-macros check-tile-views flat-timing clock-report \
   power-report power-report-bad ir policy-gate bench-lock-sim bench-lock-netlist bench-lock-netlist-bad check-spares \
-  xprop scan-sim-tile scan-sim-top equiv-tile equiv-top
+  bench-log bench-log-bad bench-log-netlist bench-top-seeds xprop scan-sim-tile scan-sim-top equiv-tile equiv-top
 OWN_CHECKS_GRADE := flat-timing-1333 clock-report-1333 power-report-1333
 
 own-checks:
