@@ -314,7 +314,10 @@ with ``-j 4`` and no other run of this work beside it, on the layouts of the
 clean build of release 1.5 (layout and sign-off runs of other work shared the
 machine). The bench check read the new include through the
 ``tb`` folder. The derivative's run failed only on its four pending rows, since
-nothing failed under them any more, and the rows were then removed.
+nothing failed under them any more, and the rows were then removed. Run again
+without them, under the peak-memory script, it gave SIGNOFF PARTIAL with all
+four checks passed in 23 min 28 s and the same figures. The table gives that
+run's peak and the first run's time.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +343,8 @@ nothing failed under them any more, and the rows were then removed.
      - 24 min 42 s
      - 24 min 48 s
    * - peak memory
-     - 2.87 GB in the largest process (``/usr/bin/time -v``); the tree's sum was
-       not sampled
+     - 11.14 GB for the whole tree at 2.0 min (scripts/peak_memory.py), 2.87 GB
+       in the largest process
      - 11.70 GB for the whole tree at 4.5 min (scripts/peak_memory.py), 2.92 GB
        in the largest process
 
