@@ -13,7 +13,7 @@ DEPTH_COST_RUNS := $(foreach depth,$(DEPTH_COST_DEPTHS),$(DEPTH_COST_BUILD)/dept
 depth-cost: $(DEPTH_COST_TABLE)
 
 # Build the top bench with the latency probe bound in
-$(DEPTH_COST_BUILD)/depth%/obj/Vnoc_top_tb: $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(DEPTH_COST_PROBE)
+$(DEPTH_COST_BUILD)/depth%/obj/Vnoc_top_tb: $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_INCLUDES) $(DEPTH_COST_PROBE)
 	@echo "depth-cost: building the top bench at VC_DEPTH $*"
 	$(call top_bench_build,$(DEPTH_COST_BUILD)/depth$*,NOC_VC_DEPTH=$*,$(DEPTH_COST_PROBE))
 
