@@ -74,3 +74,17 @@ top_40,top,finish,12.2,,2.1,138,0,2266.1,15000,,"full-size top from the rolled-i
 tile_d6_02,tile,finish,19.6,0.0,4.0,,0,5789.9,29520,-56.8,"the tile's hold ECO stage pads 22 endpoints in three rounds (15, 4, 3); sign-off setup +40.5 ps, hold +2.0 ps; tile_23 keeps 4 ps everywhere and is left as it was"
 top_d6_02,top,finish,16.6,,2.1,606,0,2278.9,15421,,"derivative top on tile_d6_02 with the new spare-flop choice (groups 732, 720, 720, 727); route overflow cleared by detailed routing"
 rollin_01,top,equivalence,,,,,,,,,"release 1.4 rebuilt at 8 threads from bdc587b (netlists and DEFs equal to the earlier clean build, GDS and SPEF but for dates); main RTL equal to the patched RTL both ways and the ECO netlist equal to main RTL, from fab_rst_n with a hint for the guarded-word mark; no answer without reset"
+top_06,top,views,,,,,,,,,"hand-off views of top_40 and top_d6_02: the model writer keeps each input's entry wire at its zero-slew delay on the late side; the entry wire's growth added to the setup tables; read-back passes 12 of 12, inputs within 0.12 ps"
+lock_02,top,gatesim,,,,,,,,,"lock bench on the final netlists of tile_23 and top_40 from x, zeros, ones and three draws: 24 of 24 pass; policy_gate_lock passes beside the policy test; lock register tied clear fails every test"
+lock_02_d6,top,gatesim,,,,,,,,,"lock bench on the final netlists of tile_d6_02 and top_d6_02 from x, zeros, ones and three draws: 24 of 24 pass; policy_gate_lock passes beside the policy test; lock register tied clear fails every test"
+log_01,top,bench,,,,,,,,,"full-log bench: logged records plus LOST equal the denials at VC_DEPTH 6 and 8 over seeds 1 to 16 and on both final netlists; reset_ahb bounds LOST after a full log and passes 16 of 16 seeds at both depths; noc_top_d6 bench, coverage, gatesim and mutants pass (86.7%, 85.0%)"
+route_01,top,route,,,,2,,,,,"release 1.5 tops' route stage rerun alone: product 5 edges over adjusted capacity at the first global route and 2 at the end (M7 at the north row's PHYs), derivative 5 and 5 short of raw tracks (local port pins at capacity 0)"
+route_02,top,route,,,,6,,,,,"north row's chiplet ports a track off the south row's: product 6 and 6, derivative 5 and 5; withdrawn"
+route_03,top,route,,,,0,,,,,"probe with no layer adjustment: product 0 and 0, derivative 5 and 5 short of raw tracks"
+route_04,top,route,,,,633,,,,,"no M7 adjustment over the PHYs: product 647 and 633; withdrawn"
+route_05,top,route,,,,4,,,,,"chiplet port buffers below their tiles: product 5 and 4, all in the strip; M7 demand 447,391 to 153,864; displacement 284,421 to 3,605 um"
+route_06,top,route,,,,4,,,,,"derivative with its array origin 0.096 um lower (ports a track off): 7 and 4, the five pins at capacity 0 gone"
+route_07,top,route,,,,1,,,,,"strip at least 12.96 um tall: product 1 and 1 (M4 at the clock's root)"
+route_08,top,route,,,,0,,,,,"clock spacing rule on each tree's root net alone: product 0 and 0; derivative with the origin rule 0 and 0"
+top_41,top,finish,12.5,,2.1,0,0,1998.9,13702,,"full-size top of release 1.6 on tile_23: chiplet port buffers below their tiles, strip 12.96 um, clock spacing rule on tree roots alone, no via inside another; no overflow at any routed stage; sign-off +53.5 ps setup and +2.0 ps hold at 833 ps, 81.63 mW with the tiles, wire 400,077 um (722,880 at top_40)"
+top_d6_03,top,finish,17.2,,2.1,0,0,2117.8,14826,,"derivative top of release 1.6 on tile_d6_02: the same rules with its array origin at 10.080 um (die 508.032 x 288.048 um); 24 contained vias dropped, no router marker; no overflow at any routed stage; sign-off +58.2 ps and +2.0 ps, 78.23 mW with the tiles"

@@ -70,19 +70,19 @@ noc_top,bench_load_end_ns,1781
 noc_top,bench_load_start_ns,281
 noc_top,bench_request_stream_pct,99.8
 noc_top,bench_response_stream_pct,100
-noc_top,cell_area_um2,2266.11
-noc_top,core_area_um2,152771
-noc_top,die_area_um2,154612
+noc_top,cell_area_um2,1998.95
+noc_top,core_area_um2,153900
+noc_top,die_area_um2,155746
 noc_top,excepted_endpoints,2328
 noc_top,exceptions,15
-noc_top,hold_slack_ns,0.002008
+noc_top,hold_slack_ns,0.00204
 noc_top,max_delays_ns,0.833
 noc_top,period_ns,0.833
-noc_top,power_mw,83.255
-noc_top,setup_slack_ns,0.020048
+noc_top,power_mw,81.6281
+noc_top,setup_slack_ns,0.053472
 noc_top,synth_cells,6460
 noc_top,timed_endpoints,20470
-noc_top,wire_length_um,722880
+noc_top,wire_length_um,400077
 noc_top_1333,bench_cycles,2000
 noc_top_1333,bench_egress_pct,58.2
 noc_top_1333,bench_fabric_flits_per_cycle,3.49
@@ -91,19 +91,19 @@ noc_top_1333,bench_load_end_ns,1776
 noc_top_1333,bench_load_start_ns,276
 noc_top_1333,bench_request_stream_pct,99.8
 noc_top_1333,bench_response_stream_pct,100
-noc_top_1333,cell_area_um2,2266.11
-noc_top_1333,core_area_um2,152771
-noc_top_1333,die_area_um2,154612
+noc_top_1333,cell_area_um2,1998.95
+noc_top_1333,core_area_um2,153900
+noc_top_1333,die_area_um2,155746
 noc_top_1333,excepted_endpoints,2328
 noc_top_1333,exceptions,15
-noc_top_1333,hold_slack_ns,0.002008
+noc_top_1333,hold_slack_ns,0.00204
 noc_top_1333,max_delays_ns,0.75
 noc_top_1333,period_ns,0.75
-noc_top_1333,power_mw,88.6658
-noc_top_1333,setup_slack_ns,0.011452
+noc_top_1333,power_mw,87.2611
+noc_top_1333,setup_slack_ns,0.012472
 noc_top_1333,synth_cells,6460
 noc_top_1333,timed_endpoints,20470
-noc_top_1333,wire_length_um,722880
+noc_top_1333,wire_length_um,400077
 noc_top_d6,bench_cycles,1801
 noc_top_d6,bench_egress_pct,61.6
 noc_top_d6,bench_fabric_flits_per_cycle,4.1
@@ -112,16 +112,16 @@ noc_top_d6,bench_load_end_ns,1781
 noc_top_d6,bench_load_start_ns,281
 noc_top_d6,bench_request_stream_pct,99.8
 noc_top_d6,bench_response_stream_pct,100
-noc_top_d6,cell_area_um2,2278.87
-noc_top_d6,core_area_um2,143353
-noc_top_d6,die_area_um2,145137
+noc_top_d6,cell_area_um2,2117.85
+noc_top_d6,core_area_um2,144507
+noc_top_d6,die_area_um2,146338
 noc_top_d6,excepted_endpoints,2328
 noc_top_d6,exceptions,15
-noc_top_d6,hold_slack_ns,0.002131
+noc_top_d6,hold_slack_ns,0.002019
 noc_top_d6,max_delays_ns,0.833
 noc_top_d6,period_ns,0.833
-noc_top_d6,power_mw,79.8234
-noc_top_d6,setup_slack_ns,0.020169
+noc_top_d6,power_mw,78.2309
+noc_top_d6,setup_slack_ns,0.058243
 noc_top_d6,synth_cells,6430
 noc_top_d6,timed_endpoints,20470
-noc_top_d6,wire_length_um,716592
+noc_top_d6,wire_length_um,384756
