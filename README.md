@@ -6,19 +6,27 @@ Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interp
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_23 and top_40 (the flow of commit 96f30cf) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_02 and top_d6_02), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
+The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_23 and top_41 (the flow of commit 742d5d2) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_02 and top_d6_03), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
 
 ## Status
 
-**Release 1.5 is commit a9dfe33.** Its RTL, flow and sign-off configurations are those of commit 96f30cf, which the clean run below built; later commits add records, documents, pictures and the roll-in proofs' target. It rolls release 1.4's policy lock into the RTL, lays the full-size top out anew from it, and adds the VC_DEPTH 6 derivative at both levels. **The tile of each product is signed off. Each top passes every check of the sign-off command but those on the pending list: macros, open on a fault of the command, at all three tops, and at the derivative's top the locked top bench's `reset_ahb` run, which fails at depth 6, with the checks that need it.**
+**Release 1.6 is declared by this README.** Its RTL, flow and sign-off configurations are those of commit 742d5d2, which the clean run below built; later commits add records, documents and pictures. It closes the derivative's top on its `tool:` row alone, routes both tops from global routes without overflow, traces and corrects the top's hand-off views, and runs the lock's bench on the final netlists; it adds no function and changes no RTL. **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
 
-- One `make signoff` from a clean checkout of commit 96f30cf, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_23, top_40, tile_d6_02 and top_d6_02; each finished DEF equal to the run recorded in runs/ byte for byte) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top` and `noc_top_1333` (27 passed, open: macros) and at `noc_top_d6` (23 passed, open: macros, bench, coverage, gatesim and mutants). The macros check compares bounding boxes, so it reports each PHY in its tile's notch as an overlap; those rows start `tool:`, and `make check-macros`, which compares the LEF outlines, stands in for them. Every own check of both products passed (`make own-checks` and `make PRODUCT=d6 own-checks`: SLVT, hold buffers and the L's utilization, the floorplan and chain checks, the macro outlines, the tile's views at SS, TT and FF, flat timing and the clock report of each top with its eight tiles at SS and FF in both modes, the power breakdown, IR at shift activity, the policy gate on the final netlists, the lock's bench, the spare check, the four-state run, scan shift through every chain of both levels, and both equivalence proofs), the product's also at the grade, and `make compare-products` passed (the derivative draws less at both levels). The run took 142 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
-- `make release-runs` on the same build (runs/signoff/release.txt): SIGNOFF PASS at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (28 checks each), and SIGNOFF FAIL at `noc_top` and `noc_top_1333` on macros alone (28 passed), as expected, since the release bars turn the open `tool:` row into a failure. `noc_top_d6` fails on macros and on the locked bench's `reset_ahb` run with the checks that need it (24 passed), which its pending rows list, so its release run is not as the target expects (5 of 6 runs as expected). The hand-offs of both products (`make handoff`, `make PRODUCT=d6 handoff`) were assembled on the same build.
-- CI (`.ci/run`) passed from a fresh clone of commit 96f30cf with an empty HOME in 26.4 minutes, under the 30 minutes that it aims at, with no layout or sign-off run beside it (runs/ci_01_both_products.rst). It passed again from a fresh clone of commit cfe06b1, which holds the roll-in proofs' options of the equivalence script and the later documents, in 23.9 minutes; the product's hand-off, 2.5 minutes long, overlapped its start. Later commits change records and documents only.
-- `make rollin-proofs` proved main's top RTL equal to release 1.4's patched RTL both ways and release 1.4's ECO netlist, rebuilt from its commit, equal to main's top RTL, from the fabric reset (runs/rollin_proofs.rst).
-- The locked tile bench's one change for this release takes VC_DEPTH from the define `NOC_VC_DEPTH`, with the default 8 (four lines in place of one, shown in runs/derivative_01_vc_depth6.rst).
+- One `make signoff` from a clean checkout of commit 742d5d2, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_23, top_41, tile_d6_02 and top_d6_03; each finished DEF equal to the run recorded in runs/ byte for byte) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros). The macros check compares bounding boxes, so it reports each PHY in its tile's notch as an overlap; those rows start `tool:`, were tried again with signoff 1.6d on the new layouts with the same 8 overlaps, and `make check-macros`, which compares the LEF outlines, stands in for them. Every own check of both products passed (`make own-checks` and `make PRODUCT=d6 own-checks`, now with the lock's bench on the final netlists, the full-log bench on the RTL and the netlists with its bad run, and the seed sweep of `reset_ahb`), the product's also at the grade, and `make compare-products` passed. The run took 181 minutes, the own checks' new runs included. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
+- `make release-runs` on the same build (runs/signoff/release.txt): SIGNOFF PASS at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (28 checks each, 3 of 3 as expected). The tops' release runs were running when this was written.
+- CI (`.ci/run`) from a fresh clone of commit 742d5d2 with an empty HOME, alone, was to run after the tops' release runs when this was written.
+- The hand-offs of both products (`make handoff`, `make PRODUCT=d6 handoff`) were assembled on the same build, and their views read back within 0.74 ps (product) and 0.99 ps (derivative) of the netlists at every corner and mode, against the 3 ps floor.
 
-signoff/pending lists, besides the `tool:` rows: `noc_top_d6:bench`, `noc_top_d6:coverage`, `noc_top_d6:gatesim` and `noc_top_d6:mutants` (the locked top bench's `reset_ahb` run fails at VC_DEPTH 6: after a fabric reset in mid-traffic the chiplets' queued requests are denied and can fill the 16-entry log, which its check of LOST does not allow for; it passes at depth 8 with 13 to 15 records), `flow_top_d6_drc` (96 router markers between abutting VDD cuts of pdngen's own vias at one PHY edge of the derivative's top, which sign-off's DRC and LVS pass), and from earlier releases `handoff_views` (3.96 ps against the 3 ps floor) and `power_goal` (release 1.2's goal of 10% under release 1.1's power). `floorplan_top_scan_groups` and `eco_grade_margin` left the list: the new top's groups are 1.66% apart, and its setup at the grade is +11.5 ps.
+signoff/pending lists, besides the `tool:` rows, only `power_goal` (release 1.2's goal of 10% under release 1.1's power). `noc_top_d6:bench`, `:coverage`, `:gatesim` and `:mutants`, `flow_top_d6_drc` and `handoff_views` left the list.
+
+### Release 1.6
+
+- **The top bench at a full log.** A directed bench of the project's own (tb/noc_top_log_tb.sv, `make bench-log`) fills the violation log after a fabric reset in mid-traffic, ends with one flushing denial at each tile after a pause, and requires the records logged plus LOST to equal every denial, counted by the reference model and at the chiplet pins. It passed exactly at depths 6 and 8 over seeds 1 to 16 and on both products' final netlists, so the design counts a full log correctly and the bench was wrong: its lossy log check compared LOST with the logged records' counts, which records dropped at a full log do not reach. The check now stays exact while the log has room and, when the log holds 16 records, bounds LOST from the logged counts (at least, since a log can fill with nothing dropped: depth 8 seed 10 logged exactly 16 denials) to those plus every denial not logged. `reset_ahb` then passes 16 of 16 seeds at both depths (release 1.5's bench failed 5 of 16 at depth 6, and depth 8 seed 14 fills the log too). The top bench, the lock's bench and the full-log bench share one harness, tb/noc_top_harness.svh; every run at depth 8 and seed 1 printed the same lines before and after the move, the product top's mutant score stayed 26 of 30 with the same survivors, and `make lock-mutants` still kills 14 of 14 (runs/log_01_full_log.rst). The equivalence proofs' record states why the log read's undefined bits may be tied to 0 (runs/rollin_proofs.rst).
+- **The router markers at the derivative's PHY.** The 96 V6 markers were one-cut vias that the tile's macro grid, which spans its whole outline, put on the top's M6 straps in its notch, abutting the top grid's own array at each strap end. The grid now drops every via that lies inside another via of its net; it removed 24 from the derivative and none from the product, whose power grid is unchanged, and no strap moved (runs/top_07_grid_and_routes.rst).
+- **Both tops routed from global routes without overflow.** The legalizer had moved the 1,136 buffers of the chiplet ports 100 to 240 um away, since a tile's outline takes the rows of its notch, and their wires ran back over the tiles on M7; each now stands in the rows just below its tile. The strip is at least 12.96 um tall, each clock tree's root net alone takes the wider spacing rule, and the array's origin is chosen so that no tile pin lies in a gcell with no way out (9.984 um for the product, 10.080 um for the derivative, whose five local port pins had no raw capacity). Every routed stage of both tops now reaches detailed routing with no overflow, the route stage no longer accepts congestion, and the flow gate fails a layout whose routes were over capacity (runs/top_07_grid_and_routes.rst, route_01 to route_08 in runs/runs.csv). The tiles' routes never accepted congestion and were not laid out again. The pins that moved are listed in *Porthcawl-NOC integration*.
+- **The top's hand-off views.** The model writer keeps each input's entry wire at its zero-slew delay on the late side, though it sweeps the port slew for the tables; the view session now times every input's entry wire over the slews, and the hand-off adds the wire's growth to the setup and recovery tables (runs/top_06_view_entry_wires.rst). The views of both tops read back within the 3 ps floor at every corner and mode.
+- **The lock on the final netlists.** `make bench-lock-netlist` runs the lock's bench on each product's final netlists from six start states (24 of 24 runs pass), `make policy-gate` runs its case in which LOCK blocks a widening rewrite beside the locked policy test, and both bad runs fail on a netlist whose lock register is tied clear (runs/lock_02_netlists.rst).
+- **CI** runs the derivative top's bench, coverage and mutants, after the layouts and beside the light checks, never beside the product's step of that kind (each peaks at 11 to 18 GB).
 
 ### Release 1.5
 
@@ -30,58 +38,63 @@ signoff/pending lists, besides the `tool:` rows: `noc_top_d6:bench`, `noc_top_d6
 - **Pictures by unit.** `make tile-units` draws each tile's placement coloured by unit with a table of cells and area, for both products (doc/img/tile_units.png, doc/img/tile_d6_units.png).
 - **CI** lays out every level of both products through detailed routing with the flow gate, early sign-off and equivalence, and runs the derivative's lock, design and bench checks; its independent steps run side by side. Release 1.4's ECO steps left it.
 
-| figure | 1.4 base, 1.2 GHz (tile_23, top_39) | 1.4 ECO, 1.2 GHz | 1.5 product, 1.2 GHz (tile_23, top_40) | 1.5 product, 1,333 MHz | 1.5 derivative, 1.2 GHz (tile_d6_02, top_d6_02) | derivative against product | run |
-|---|---|---|---|---|---|---|---|
-| setup at sign-off, tile | +34.1 ps | the tile is not changed | +34.1 ps | +13.1 ps | +40.5 ps | | whole runs |
-| hold at sign-off, tile | +3.7 ps | | +3.7 ps | +3.7 ps | +2.0 ps | | whole runs |
-| setup at sign-off, top | +16.4 ps | +16.4 ps | +20.0 ps | +11.5 ps | +20.2 ps | | whole runs |
-| hold at sign-off, top | +2.3 ps | +2.3 ps | +2.0 ps | +2.0 ps | +2.1 ps | | whole runs |
-| SLVT share, tile and top | 0.5%, 3.4% | 0.5%, 3.4% | 0.5%, 3.2% | same layouts | 0.4%, 2.8% | | `make checks` |
-| hold buffers, tile and top | 1.85%, 3.50% | 1.85%, 3.50% | 1.85%, 3.52% | same layouts | 2.02%, 4.31% | | `make checks` |
-| cells, tile and top's own | 31,675, 15,316 | the base's | 31,675, 15,000 | same layouts | 29,520, 15,421 | -6.8%, +2.8% | whole runs |
-| cell area, tile and top's own | 6,352.7, 2,320.0 um2 | the base's | 6,352.7, 2,266.1 um2 | same layouts | 5,789.9, 2,278.9 um2 | -8.9%, +0.6% | whole runs |
-| die area, tile and top | 14,113.4, 154,612.1 um2 | the base's | 14,113.4, 154,612.1 um2 | same layouts | 13,105.7, 145,136.6 um2 | -7.1%, -6.1% | whole runs |
-| utilization of the tile's L | 61.5% | | 61.5% | | 60.4% | | `make check-util-l` |
-| power at the workload, tile | 9.29 mW | 9.29 mW | 9.29 mW | 9.92 mW | 8.86 mW | -4.6% | whole runs |
-| power at the workload, top with the tiles | 83.68 mW (0.8% over 83.04) | 83.68 mW | 83.25 mW (0.3% over 83.04) | 88.67 mW | 79.82 mW | -4.1% | whole runs |
-| leakage, tile and top's own | 0.152, 0.169 mW | 0.152, 0.169 mW | 0.152, 0.144 mW | 0.153, 0.144 mW | 0.139, 0.153 mW | -8.7%, +6.3% | whole runs |
-| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.26%, 0.28% | the tile's | 0.26%, 0.28% | 0.29%, 0.31% | 0.34%, 0.24% | | whole runs |
-| static IR at the workload, top (share 1.8%) | 1.04%, 1.05% | 1.04%, 1.05% | 1.04%, 1.05% | 1.11%, 1.12% | 1.00%, 1.26% | | whole runs |
-| both levels at 1.25 times the workload (limit 3%) | 1.63%, 1.67% | 1.63%, 1.67% | 1.63%, 1.67% | 1.75%, 1.80% | 1.67%, 1.87% | | sums of the rows above |
-| the same with the metal at 100 C (1.29 times) | 2.10%, 2.15% | 2.10%, 2.15% | 2.10%, 2.15% | 2.26%, 2.32% | 2.15%, 2.41% | | sums scaled |
-| top's saturated workload, accepted flits a port and chiplet cycle | | | 0.640 +/- 0.007 | | 0.628 +/- 0.006 | -1.9% +/- 1.5% | `make depth-cost`, 16 runs a depth |
-| top's saturated workload, mean and worst header latency | | | 59.7 ns, 482 ns | | 56.7 ns, 426 ns | -5.1% +/- 1.9% (mean) | `make depth-cost` |
+Release 1.5 was commit a9dfe33, built by the clean run of commit 96f30cf: its tiles passed, and its tops were open on macros, with the derivative's top also open on its bench, coverage, netlist and mutant checks.
 
-Every figure of release 1.5 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.4's are from its README. The derivative saves 8.9% of the tile's cell area, 7.1% of its die and 6.1% of the top's die, and 4.6% of a tile's power and 4.1% of the top's with its tiles at the workload; its top's own logic is the product's, with 421 more cells of repair and hold padding. What it costs the saturated uniform-random workload stays within the seed-to-seed spread of the bench's 1,500 ns window: 1.9% +/- 1.5% fewer accepted flits over 16 runs at each depth (runs/depth_cost.txt).
-
-| target | specification | 1.5 product tile | 1.5 product top | derivative tile | derivative top | run |
+| figure | 1.5 product, 1.2 GHz (tile_23, top_40) | 1.6 product, 1.2 GHz (tile_23, top_41) | 1.6 product, 1,333 MHz | 1.6 derivative, 1.2 GHz (tile_d6_02, top_d6_03) | derivative against product | run |
 |---|---|---|---|---|---|---|
-| setup at SS, 0.833 ns | slack >= +10 ps | +34.1 ps | +20.0 ps | +40.5 ps | +20.2 ps | whole runs |
-| setup at SS, 0.750 ns (grade, product only) | slack >= +5 ps | +13.1 ps | +11.5 ps | | | whole runs |
-| hold, every corner and mode | slack >= +1.5 ps | +3.7 ps | +2.0 ps | +2.0 ps | +2.1 ps | whole runs |
-| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.26%, 0.28% | 1.04%, 1.05% | 0.34%, 0.24% | 1.00%, 1.26% | whole runs |
-| both levels at 1.25 times, also with the metal at 100 C | 3% per rail | | at most 1.80%; 2.32% (grade) | | 1.87%; 2.41% | sums |
-| power at 1.2 GHz | at most 5% over 83.04 mW; the derivative at most the product's | 9.29 mW | 83.25 mW with the tiles | 8.86 mW | 79.82 mW with the tiles | whole runs, `make compare-products` |
+| setup at sign-off, tile | +34.1 ps | +34.1 ps | +13.1 ps | +40.5 ps | | whole runs |
+| hold at sign-off, tile | +3.7 ps | +3.7 ps | +3.7 ps | +2.0 ps | | whole runs |
+| setup at sign-off, top | +20.0 ps | +53.5 ps | +12.5 ps | +58.2 ps | | whole runs |
+| hold at sign-off, top | +2.0 ps | +2.0 ps | +2.0 ps | +2.0 ps | | whole runs |
+| global route overflow ahead of detailed routing, top | 7 edges (138 interim) | 0 | same layouts | 0 (5 and 606 interim at top_d6_02) | | flow gate |
+| router markers, top | 0 | 0 | same layouts | 0 (96 at top_d6_02) | | flow gate |
+| SLVT share, tile and top | 0.5%, 3.2% | 0.5%, 3.1% | same layouts | 0.4%, 2.2% | | `make checks` |
+| hold buffers, tile and top | 1.85%, 3.52% | 1.85%, 3.51% | same layouts | 2.02%, 6.39% | | `make checks` |
+| cells, tile and top's own | 31,675, 15,000 | 31,675, 13,702 | same layouts | 29,520, 14,826 | -6.8%, +8.2% | whole runs |
+| cell area, tile and top's own | 6,352.7, 2,266.1 um2 | 6,352.7, 1,998.9 um2 | same layouts | 5,789.9, 2,117.8 um2 | -8.9%, +5.9% | whole runs |
+| die, top | 525.12 x 294.43 um, 154,612.1 um2 | 525.12 x 296.59 um, 155,746.4 um2 | same layouts | 508.03 x 288.05 um, 146,337.6 um2 | -6.0% | whole runs |
+| die area, tile | 14,113.4 um2 | 14,113.4 um2 | same layouts | 13,105.7 um2 | -7.1% | whole runs |
+| power at the workload, tile | 9.29 mW | 9.29 mW | 9.92 mW | 8.86 mW | -4.6% | whole runs |
+| power at the workload, top with the tiles | 83.25 mW | 81.63 mW (1.7% under 83.04) | 87.26 mW | 78.23 mW | -4.2% | whole runs |
+| leakage, tile and top's own | 0.152, 0.144 mW | 0.152, 0.111 mW | 0.153, 0.111 mW | 0.139, 0.114 mW | -8.7%, +3.3% | whole runs |
+| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.26%, 0.28% | 0.26%, 0.28% | 0.29%, 0.31% | 0.34%, 0.24% | | whole runs |
+| static IR at the workload, top (share 1.8%) | 1.04%, 1.05% | 1.03%, 1.05% | 1.10%, 1.12% | 1.18%, 1.06% | | whole runs |
+| both levels at 1.25 times the workload (limit 3%) | 1.63%, 1.67% | 1.62%, 1.66% | 1.74%, 1.79% | 1.89%, 1.62% | | sums of the rows above |
+| the same with the metal at 100 C (1.29 times) | 2.10%, 2.15% | 2.09%, 2.15% | 2.25%, 2.31% | 2.44%, 2.09% | | sums scaled |
+| coverage of the top, lines and branches | 100%, 98.7% | 100%, 98.7% | 99.6%, 97.8% | 100%, 98.7% | | whole runs |
+| mutants of the top, all and control | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | | whole runs |
+| top's saturated workload, accepted flits a port and chiplet cycle | 0.640 +/- 0.007 | the RTL's, not run again | | 0.628 +/- 0.006 | -1.9% +/- 1.5% | `make depth-cost`, 16 runs a depth (release 1.5) |
+
+Every figure of release 1.6 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.5's are from its clean run. The top's own logic shrank by 1,298 cells and 12% of its area, and its power with the tiles fell by 1.6 mW, because the chiplet ports' buffers now stand next to their PHYs and no longer drive wires of 100 to 240 um. Its setup margin at 1.2 GHz grew from +20.0 to +53.5 ps. The derivative saves 8.9% of the tile's cell area, 7.1% of its die and 6.0% of the top's die, and 4.6% of a tile's power and 4.2% of the top's with its tiles at the workload; its top's own logic is the product's with 1,124 more cells of repair and hold padding on its smaller die. The derivative top's hold buffers rose from 4.31% of its cell area at top_d6_02 to 6.39% (its ECO stage inserted 1,179 against the product's 517), under the 7% limit but the thinnest margin of this release; the cause was not traced.
+
+| target | specification | 1.6 product tile | 1.6 product top | derivative tile | derivative top | run |
+|---|---|---|---|---|---|---|
+| setup at SS, 0.833 ns | slack >= +10 ps | +34.1 ps | +53.5 ps | +40.5 ps | +58.2 ps | whole runs |
+| setup at SS, 0.750 ns (grade, product only) | slack >= +5 ps | +13.1 ps | +12.5 ps | | | whole runs |
+| hold, every corner and mode | slack >= +1.5 ps | +3.7 ps | +2.0 ps | +2.0 ps | +2.0 ps | whole runs |
+| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.26%, 0.28% | 1.03%, 1.05% | 0.34%, 0.24% | 1.18%, 1.06% | whole runs |
+| both levels at 1.25 times, also with the metal at 100 C | 3% per rail | | at most 1.79%; 2.31% (grade) | | 1.89%; 2.44% | sums |
+| power at 1.2 GHz | at most 5% over 83.04 mW; the derivative at most the product's | 9.29 mW | 81.63 mW with the tiles | 8.86 mW | 78.23 mW with the tiles | whole runs, `make compare-products` |
 | box of the tile | derivative at most 116.64 um | 118.80 um | | 114.48 um (13,105.7 um2) | | `goals` check |
 | L utilization | 62% (60 to 64%) | 61.5% | | 60.4% | | `make check-util-l` |
-| SLVT share | <= 35% of cells | 0.5% | 3.2% | 0.4% | 2.8% | `make check-slvt` |
-| hold buffers | < 7% of cell area | 1.85% | 3.52% | 2.02% | 4.31% | `make check-hold-buffers` |
+| SLVT share | <= 35% of cells | 0.5% | 3.1% | 0.4% | 2.2% | `make check-slvt` |
+| hold buffers | < 7% of cell area | 1.85% | 3.51% | 2.02% | 6.39% | `make check-hold-buffers` |
 | scan chains, groups | chains of at most 600 flops, groups within 2% | 24 chains | 8 chains, groups 1.66% apart | 24 chains of 352 to 477 | 8 chains, 1.66% | `make check-floorplan` |
 | scan shift, every chain | all chains pass | pass | pass, 200 chains | pass | pass, 200 chains | `make scan-sim-tile`, `make scan-sim-top` |
 | equivalence | netlists to their RTL at the product's depth | pass | pass | pass | pass | whole runs, `make equiv-tile`, `make equiv-top` |
-| policy gate | the denied request stays denied, and LOCK blocks a widening rewrite | | pass on the netlists; with LOCK on the RTL | | pass on the netlists; with LOCK on the RTL | `make policy-gate` (netlists), `make bench-lock-sim` and sign-off's coverage runs (RTL) |
+| policy gate | the denied request stays denied, and LOCK blocks a widening rewrite | | pass on the netlists, LOCK too | | pass on the netlists, LOCK too | `make policy-gate`, `make bench-lock-netlist` |
 | `bench_vc_stream_pct` | derivative at least 99 | 100 | | 100 | | whole runs |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | 100%, 100% | not run (`noc_top_d6:coverage`) | whole runs |
-| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 85% | 96.7%, 90% | not run (`noc_top_d6:mutants`) | whole runs |
-| router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | 96 markers, listed (`flow_top_d6_drc`) | flow gate |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 98.7% | 100%, 100% | 100%, 98.7% | whole runs |
+| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 85% | 96.7%, 90% | 86.7%, 85% | whole runs |
+| router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | 0 in route, balance and ECO | flow gate |
 | deck DRC, LVS | as a stock block | pass | pass | pass | pass | whole runs |
-| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views open (`handoff_views`) | pass at SS, TT and FF | | `make check-tile-views`, `make handoff` |
+| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views pass at SS, TT and FF, both modes (worst 0.74 ps) | pass at SS, TT and FF | hand-off views pass (worst 0.99 ps) | `make check-tile-views`, `make handoff` |
 
 Release 1.4 was commit bdc587b (the flow of commit f290676: spare cells in the base and the policy lock as a metal-only ECO), release 1.3 commit 3ba91f3, release 1.2 commit 3c22ad1, release 1.1 commit fe78634 and release 1.0 commit 2a5bd34; each stays buildable from its commit, and release 1.4's ECO needs `make flow` before `make eco` in an empty build. Their changes and figures are recorded in runs/eco_01_policy_lock.rst, runs/spares_01_base.rst, runs/grade_02_closure.rst, runs/power_02_recovery.rst and the runs before them.
 
 ## RTL freeze
 
-The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative.
+The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative. Release 1.6 changes no RTL.
 
 ## Use
 
@@ -89,7 +102,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: the benches of both levels with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the benches at the grade's clock and at the derivative's depth (with its lock and design checks), the policy lock's bench and mutants, both levels of both products laid out through detailed routing and held to signoff/pending by the flow gate, early sign-off of all four levels, equivalence of every final netlist to the RTL at its product's depth, the four-state run, the floorplan, macro and view checks of each product, and every own check on its bad input; independent steps run side by side, and each step's memory peak goes to build/memory |
+| `make ci` | the test command, run by `.ci/run`: the benches of both levels with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the benches at the grade's clock and at the derivative's depth (with its lock and design checks, and the derivative top's coverage and mutants after the layouts), the policy lock's bench and mutants, both levels of both products laid out through detailed routing and held to signoff/pending by the flow gate (router markers and global route overflow at every routed stage), early sign-off of all four levels, equivalence of every final netlist to the RTL at its product's depth, the four-state run, the floorplan, macro and view checks and the lock's bench on the final netlists of each product, and every own check on its bad input; independent steps run side by side, and each step's memory peak goes to build/memory |
 | `make signoff` | rebuilds both levels of both products from a clean build to GDS, runs `signoff` on `noc_tile`, `noc_tile_1333`, `noc_tile_d6`, `noc_top`, `noc_top_1333` and `noc_top_d6` (tiles first; runs side by side only where their measured memory peaks fit, runs/memory_peaks.tsv), each product's own checks and `make compare-products`; it fails if any step fails. `SIGNOFF_FLAGS=--record` records the figures |
 | `make study` | setup by class of path on each level's clock-tree database on global routes, and with every failing cell SLVT |
 | `make flow`, `make tile`, `make top` | the layout of both levels, or of one, to GDS; a stage is redone when the content of its inputs changes. Add `PRODUCT=d6` for the VC_DEPTH 6 derivative, which builds in build/d6 with its design descriptions' define |
@@ -98,8 +111,11 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make bench-tile`, `make bench-top`, `make bench-depth` | the benches, and the tile's single-VC stream at VC_DEPTH 5 and 2; with `VC_DEPTH=6` both benches build the RTL at that mesh VC depth (the define NOC_VC_DEPTH) in folders of their own |
 | `make depth-cost`, `make depth-cost-bad` | the top's workload run at VC_DEPTH 8 and 6 with a probe of header latency at the chiplet ports, tabulated in runs/depth_cost.txt; and the table failing on a run that lacks a figure |
 | `make bench-lock`, `make bench-lock-bad`, `make lock-mutants` | the policy lock's bench, in Verilator and the simulator; the same tests failing on RTL whose lock guards no write; and mutants of the lock, each of which a test must kill |
+| `make bench-lock-netlist`, `make bench-lock-netlist-bad` | the policy lock's bench on the product's final netlists from six start states, and the same runs failing on a netlist whose lock register is tied clear |
+| `make bench-log`, `make bench-log-netlist`, `make bench-log-bad` | the full-log bench, which fills the violation log after a fabric reset in mid-traffic and checks LOST exactly, over 16 seeds on the RTL and on the final netlists; and the same test failing on a control block that counts a dropped record without its own one |
+| `make bench-top-seeds` | one test of the top bench (`reset_ahb` by default) over 16 seeds, built as sign-off builds its bench |
 | `make flat-timing`, `make clock-report` | flat timing of the top with the eight tiles' netlists and parasitics, both modes, SS and FF; skew and insertion at the port registers; `-1333` runs each at the grade |
-| `make ir`, `make check-macros`, `make policy-gate` | static IR at shift activity (also with the metal at 100 C), the macro outline check, and the AHB-Lite policy test on the final netlists |
+| `make ir`, `make check-macros`, `make policy-gate` | static IR at shift activity (also with the metal at 100 C), the macro outline check, and the AHB-Lite policy test on the final netlists with the lock bench's case in which LOCK blocks a widening rewrite beside it (`make policy-gate-bad` fails on netlists whose range check or lock is defeated) |
 | `make power-report`, `make power-report-1333` | each level's power at the workload and at shift activity by clock network, registers, unit and threshold voltage, from sign-off's power run; `make power-report-bad` shows it failing, and both run in `make own-checks` |
 | `make checks`, `make xprop`, `make scan-sim-tile`, `make scan-sim-top`, `make equiv-tile`, `make equiv-top` | SLVT share, hold-buffer area and L utilization; the four-state reset run; the shift simulation through every chain of the tile, and of the assembled top on its four staggered phases; equivalence |
 | `make check-tile-views`, `make check-handoff-views` | the tile's timing views against its routed netlist at SS, TT and FF, and the read-back of the top's hand-off views, by the rule of *Porthcawl-NOC specification*, Timing views |
