@@ -68,3 +68,16 @@ The clean run of commit 96f30cf measured every configuration of both products
 the 37.8 GB budget (47.1 GB), and beside a top it makes 41.3 GB, so it keeps a
 turn of its own; the tops stay one at a time. The release runs of the tiles ran
 one at a time beside the product's own checks, which peak far lower.
+
+Release 1.6
+===========
+
+The clean run of commit 742d5d2 measured every configuration again (its
+build/memory/peaks.tsv, now runs/memory_peaks.tsv): the tiles 15.91, 15.65 and
+15.97 GB, and the tops 27.02, 27.06 and 26.43 GB, each top alone in 18 to 19
+minutes. The plan is unchanged: the product's tiles side by side (31.6 GB), the
+derivative's tile and each top alone. The tiles' release runs peaked at 15.73,
+15.24 and 17.03 GB beside the own checks. The derivative top's bench, coverage,
+netlist and mutant checks peaked at 11.1 GB for the whole process tree under
+scripts/peak_memory.py, at 4 threads, against 11.7 GB for the product's
+(runs/log_01_full_log.rst).
