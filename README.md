@@ -10,7 +10,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 
 ## Status
 
-**Release 1.6 is this commit.** Its RTL, flow and sign-off configurations are those of commit 742d5d2, which the clean run below built; later commits add records, documents and pictures, reword the pending list and add one dependency of `make depth-cost`. It closes the derivative's top on its `tool:` row alone, routes both tops from global routes without overflow, traces and corrects the top's hand-off views, and runs the lock's bench on the final netlists; it adds no function and changes no RTL. **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
+**Release 1.6 is commit f80b44c.** Its RTL, flow and sign-off configurations are those of commit 742d5d2, which the clean run below built; later commits add records, documents and pictures, reword the pending list and add one dependency of `make depth-cost`. It closes the derivative's top on its `tool:` row alone, routes both tops from global routes without overflow, traces and corrects the top's hand-off views, and runs the lock's bench on the final netlists; it adds no function and changes no RTL. **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
 
 - One `make signoff` from a clean checkout of commit 742d5d2, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_23, top_41, tile_d6_02 and top_d6_03; each finished DEF equal to the run recorded in runs/ byte for byte) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros). The macros check compares bounding boxes, so it reports each PHY in its tile's notch as an overlap; those rows start `tool:`, were tried again with signoff 1.6d on the new layouts with the same 8 overlaps, and `make check-macros`, which compares the LEF outlines, stands in for them. Every own check of both products passed (`make own-checks` and `make PRODUCT=d6 own-checks`, now with the lock's bench on the final netlists, the full-log bench on the RTL and the netlists with its bad run, and the seed sweep of `reset_ahb`), the product's also at the grade, and `make compare-products` passed. The run took 181 minutes, the own checks' new runs included. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
 - `make release-runs` on the same build (runs/signoff/release.txt): SIGNOFF PASS at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (28 checks each), and SIGNOFF FAIL at `noc_top`, `noc_top_1333` and `noc_top_d6` on macros alone (28 passed each), since the release bars turn the open `tool:` row into a failure: 6 of 6 runs as expected.
