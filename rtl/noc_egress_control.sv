@@ -55,6 +55,7 @@ module noc_egress_control
   logic [VC_COUNT-1:0] refund_late;
   logic [VC_COUNT-1:0] up_ready;
   logic [VC_COUNT-1:0] sink_ready;
+  logic request_room;
   logic [VC_COUNT-1:0] issue;
   logic [FIFO_COUNT_W:0] promised;
   logic priority_response;
@@ -153,15 +154,20 @@ module noc_egress_control
       < (SINK_COUNT_W + 1)'(SINK_BUDGET);
   assign sink_ready[VC_RESPONSE] = held[VC_RESPONSE] < HELD_W'(ROUTER_CREDITS);
 
+  // Keep the same budget while up as long as the queue holds a head
+  // The queue drains only into a free response slot, so heads can outlast the link-down
+  // period, and a request credit given while up can bring one more head after the next fall.
+  assign request_room = sink_count == '0 || sink_ready[VC_REQUEST];
+
   // Take one VC a cycle while up, alternating when both are ready
   always_comb begin
     issue = '0;
     if (!credit_clear) begin
       if (link_up) begin
         if (promised < (FIFO_COUNT_W + 1)'(FIFO_DEPTH)) begin
-          if (up_ready[VC_RESPONSE] && (priority_response || !up_ready[VC_REQUEST])) begin
+          if (up_ready[VC_RESPONSE] && (priority_response || !(up_ready[VC_REQUEST] && request_room))) begin
             issue[VC_RESPONSE] = 1'b1;
-          end else if (up_ready[VC_REQUEST]) begin
+          end else if (up_ready[VC_REQUEST] && request_room) begin
             issue[VC_REQUEST] = 1'b1;
           end
         end
