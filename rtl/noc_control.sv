@@ -211,8 +211,23 @@ module noc_control (
     end
   end
 
+  // Note the tiles whose register is empty but whose lost count is not
+  // The count is taken by an acknowledge of the empty register, so that records lost at a
+  // tile reach LOST without waiting for the tile's next record.
+  logic [7:0] count_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_waiting <= '0;
+    end else begin
+      for (int tile = 0; tile < 8; tile++) begin
+        count_waiting[tile] <= !rec_valid[tile] && !rec_ack[tile] && rec_data[tile][60:53] != '0;
+      end
+    end
+  end
+
   // Skip a tile acknowledged this cycle, since its next valid is not known yet
-  assign request = rec_valid & ~rec_ack;
+  assign request = (rec_valid | count_waiting) & ~rec_ack;
   assign request_after = request & after_last;
 
   // Grant the first requester after the last grant, wrapping round
@@ -233,6 +248,7 @@ module noc_control (
   logic [63:0] selected_record;
   logic [2:0]  selected_tile;
   logic        capture_valid;
+  logic        capture_count;
   logic [63:0] capture_record;
   logic        capture_clk;
 
@@ -252,8 +268,10 @@ module noc_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
+      capture_count <= 1'b0;
     end else begin
       capture_valid <= (rec_ack & rec_valid) != '0;
+      capture_count <= rec_ack != '0;
     end
   end
 
@@ -350,9 +368,9 @@ module noc_control (
   logic [32:0] lost_sum_dropped;
   logic [31:0] lost_next;
 
-  // Add the record's own count, and one more if the log drops it
+  // Add the tile's lost count, and one more if the log drops the record
   // Both sums are formed ahead of the drop, which arrives late from the address decode.
-  assign lost_at_tile = capture_valid ? capture_record[60:53] : '0;
+  assign lost_at_tile = capture_count ? capture_record[60:53] : '0;
   assign lost_sum = {1'b0, lost} + 33'(lost_at_tile);
   assign lost_sum_dropped = {1'b0, lost} + 33'(lost_at_tile) + 33'd1;
 

@@ -12,12 +12,18 @@ module noc_violation_record (
 );
 
   logic load;
+  logic collect;
   logic record_clk;
   logic [7:0] lost;
-  logic [60:0] stored;
+  logic [7:0] lost_next;
+  logic [7:0] carried;
+  logic [7:0] lost_field;
+  logic [52:0] stored;
 
   // Take a record when the register is empty or being read this cycle
+  // An acknowledge while the register is empty collects the lost count alone.
   assign load = log_valid && (!record_valid || ack);
+  assign collect = ack && !record_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -30,17 +36,34 @@ module noc_violation_record (
   end
 
   // Count records that find the register full, saturating
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lost <= '0;
-    end else if (load) begin
-      lost <= '0;
+  always_comb begin
+    if (load || collect) begin
+      lost_next = '0;
     end else if (log_valid && lost != '1) begin
-      lost <= lost + 1'b1;
+      lost_next = lost + 1'b1;
+    end else begin
+      lost_next = lost;
     end
   end
 
-  // Store the record with the lost count behind a clock gate
+  assign carried = collect ? '0 : lost;
+
+  // Show the held record's count, or the running count while the register is empty
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost <= '0;
+      lost_field <= '0;
+    end else begin
+      lost <= lost_next;
+      if (load) begin
+        lost_field <= carried;
+      end else if (!record_valid || ack) begin
+        lost_field <= lost_next;
+      end
+    end
+  end
+
+  // Store the record behind a clock gate
   noc_clock_gate u_gate (
     .clk(clk),
     .enable(load),
@@ -49,9 +72,9 @@ module noc_violation_record (
   );
 
   always_ff @(posedge record_clk) begin
-    stored <= {lost, log_data};
+    stored <= log_data;
   end
 
-  assign record_data = {3'b000, stored};
+  assign record_data = {3'b000, lost_field, stored};
 
 endmodule
