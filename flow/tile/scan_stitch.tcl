@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 
 # Set the fabric share of each group
-# Group 3 also holds the chiplet flops, so it takes that many fewer fabric flops. Its three
+# Group 3 also holds the chiplet flops, so it takes that many fewer fabric flops. Its four
 # fabric chains cap it; past that cap the groups cannot be equal, and the others take the rest.
 set chiplet_chain_count 2
 set chiplet_count [llength $chiplet_flops]
