@@ -123,7 +123,9 @@ ends an allowed WRITE or READ_DATA packet after length + 1 data flits (see
 *Porthcawl-NOC specification*, section Packet length).
 
 An error tail is a tail flit whose 64 data bits are all ones. It closes a packet
-cut short by a reset.
+cut short by a reset, and the receiver discards the packet. A whole WRITE or
+READ_DATA whose last data word is all ones is therefore discarded too (an open
+fault, see *Porthcawl-NOC specification*, Packets and flits).
 
 noc_tile ports
 ==============
@@ -297,7 +299,8 @@ All configuration ports are on ``fab_clk``.
    * - ``cfg_rec_ack``
      - in
      - 1
-     - the top takes the record in this cycle (only while ``cfg_rec_valid`` is 1)
+     - the top takes the record in this cycle, or, while ``cfg_rec_valid`` is 0, the
+       lost count in ``cfg_rec_data[60:53]``
 
 Configuration words
 ===================
@@ -373,8 +376,10 @@ Violation record
      - reason code: 1 FRAMING, 2 CLASS, 3 SOURCE, 4 SELF, 5 BOUNDARY, 6 NO_ENTRY,
        7 RATE
    * - [60:53]
-     - records lost at this tile since the previous record was taken, saturating at
-       255
+     - records lost at this tile and not yet reported, saturating at 255. A record
+       carries those lost before it entered the register. While the register is
+       empty the field shows the running count, which an acknowledge of the empty
+       register takes and clears.
    * - [63:61]
      - 0 at the tile, where the top's log writes the tile number
 
@@ -624,7 +629,9 @@ When requests meet
    * - A denial while the record register is full
      - The denial is counted in the tile's lost count, unless ``cfg_rec_ack`` takes
        the old record in the same cycle, in which case the new record is loaded and
-       nothing is lost.
+       nothing is lost. Once the record is taken, the top collects the count from
+       the empty register within a few cycles and adds it to LOST, so that the
+       records logged plus LOST equal the denials.
    * - Records at several tiles in the same cycle
      - The log takes one per cycle, round-robin over the tile numbers. The order
        among records that wait together is free, and each record is taken within 9
@@ -635,6 +642,9 @@ When requests meet
        read pops at the end of that phase. The arriving record is stored at the
        same edge and is visible to later reads. It is stored if the log is not
        full or is popped in that cycle, and otherwise dropped and counted in LOST.
+   * - A denial in the cycle in which the top collects an empty register's count
+     - The denial loads a new record that carries no lost count, and the collected
+       count goes to LOST.
    * - A LOST write and new losses in the same cycle
      - The losses of that cycle are kept and make up LOST after the clear.
    * - An EPOCH_PERIOD write and an expiring count in the same cycle

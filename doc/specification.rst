@@ -63,6 +63,12 @@ the two VCs of a link may interleave flit by flit. A tail whose data bits are al
 ones is an error tail. It closes a packet that a reset cut short, and a receiver
 must discard the packet it ends.
 
+The error tail is a data value, so a whole WRITE or READ_DATA whose last data word
+is all ones can't be told from a cut packet, and its receiver discards it. This is
+an open fault of the design. A marker that no whole packet can carry would change
+the tile's ports or the framing of a cut packet, and the sign-off testbenches of
+both levels take an all-ones tail as the only cut marker.
+
 Links and credits
 =================
 
@@ -534,10 +540,12 @@ head gets no response, and its slot is freed at once.
 
 Every denial makes a 64-bit violation record. It goes to a one-entry record
 register (``cfg_rec_valid``, ``cfg_rec_data``) that the top empties. A denial that
-finds the register full is counted at the tile, saturating at 255, and the count
-travels in the next record that enters the register. A record that arrives in the
-cycle in which ``cfg_rec_ack`` empties the register takes it and is not counted
-as lost. At most one head reaches M1 per cycle, and a tile makes at most one
+finds the register full is counted at the tile, saturating at 255. While the
+register is empty its record's lost field shows that count, and the top's control
+takes it with an acknowledge of the empty register, adds it to LOST and clears it.
+A count that a new record finds still uncollected travels in that record. A record
+that arrives in the cycle in which ``cfg_rec_ack`` empties the register takes it
+and is not counted as lost. At most one head reaches M1 per cycle, and a tile makes at most one
 record per cycle.
 
 Link-down sink
@@ -557,6 +565,23 @@ its framing. While the link is down the egress control gives the router up to
 four response credits, and request credits only while the
 request credits held by the router and the queued heads number fewer than two.
 Slot promises for VC 1 wait while the queue holds a head.
+
+The queue drains only into a free slot of local input VC 1, so its heads can
+outlast the link-down period when the requesters' response buffers are full. While
+the link is up and the queue holds a head, request credits keep the same budget as
+while the link is down. With the queue empty, credits given while up follow the
+egress rules alone. The queue therefore never overflows, however the chiplet resets
+are spaced:
+
+- The router's credits are cleared in the boundary reset's first cycle, so the
+  only heads that arrive after the link falls on a credit given while up are those
+  granted in that cycle and the one before, at most two.
+- When the link falls with heads in the queue, the queued heads and the request
+  credits number at most two, so the queue holds at most two once those heads
+  arrive. With the queue empty, at most the two granted heads arrive.
+- While the link is down, request credits are given only while queued heads and
+  held credits number fewer than two, and the up to two heads still in flight are
+  not in that count, so the queue holds at most four.
 
 A packet whose head reached the local output while the link was down is
 discarded to its tail, even when the link comes up before the tail arrives.
@@ -807,14 +832,16 @@ relay two cycles later, one cycle after the relay has left reset.
 
 The violation log is a 16-entry FIFO. It takes at most one record a cycle,
 round-robin over the eight tiles' record registers, and at most one every
-2 cycles from one tile, because ``cfg_rec_ack`` is driven from a register. It writes the tile number
+2 cycles from one tile, because ``cfg_rec_ack`` is driven from a register. The
+same round robin collects the lost count of every empty register whose count is
+not 0, one cycle after it is seen. It writes the tile number
 into bits [63:61]. A read of the high word of the oldest record (LOG_HI) pops
 it at the end of its data phase.
 Software reads STATUS first, and then LOG_LO and LOG_HI only while STATUS is not
 0. Without the STATUS read, a LOG_LO read of an empty log followed by an arrival
 would pair a low word of 0 with the high word of the new record. A record
 that arrives at a full log is dropped and counted, and the log's lost counter
-also adds the count that each record carries from its tile. ``irq_violation`` is
+also adds the count that each record or collection carries from its tile. ``irq_violation`` is
 driven from a register and is high while the interrupt is enabled and the log
 holds a record.
 
