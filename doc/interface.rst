@@ -112,7 +112,7 @@ Head flit fields:
      - head and length + 1 data flits, the last a tail
    * - WRITE_ACK
      - 1
-     - one head-and-tail flit
+     - one head-and-tail flit, whose length is free
    * - ERROR
      - 1
      - one head-and-tail flit, length 0
@@ -573,7 +573,8 @@ registers the address phase, with a read's register already decoded, and drives
    * - 0x200C
      - EPOCH_PERIOD
      - RW
-     - ``cfg_epoch`` pulses every PERIOD + 1 cycles, and 0 stops the timer. Reset 0.
+     - [31:0] PERIOD. ``cfg_epoch`` pulses every PERIOD + 1 cycles, and 0 stops the
+       timer. Reset 0.
    * - 0x2010
      - LOG_LO
      - R
@@ -584,7 +585,8 @@ registers the address phase, with a read's register already decoded, and drives
      - oldest record [63:32] with the tile number in [31:29], or 0 when the log
        is empty. Reading it pops the record.
 
-Writes to other addresses are ignored and reads return 0. Since a record may hold
+Unused bits read 0 and are ignored when written. Writes to other addresses are
+ignored and reads return 0. Since a record may hold
 0 in either word, read STATUS first and read LOG_LO and then LOG_HI only while
 it is not 0. Arrivals go to the tail of the log, and the two words read belong to
 one record.
@@ -603,6 +605,9 @@ When requests meet
 
    * - Case
      - Outcome
+   * - Two writes from one chiplet to one address
+     - Packets that one chiplet sends to one destination on one VC arrive in the
+       order sent.
    * - A policy commit and a head compared against the table in the same cycle
      - The head sees the old entry. A write seen on ``cfg_*`` in cycle t commits at
        the end of cycle t + 1, and heads compared from cycle t + 2 on see the new

@@ -758,6 +758,9 @@ chiplet design must be checked against them.
 - A chiplet sends a flit on a VC only while it holds a slot credit for that VC,
   and announces each free slot of its receive buffer with one ``lcl_tx_credit``
   pulse. At most 32 free slots per VC may be announced and not yet used.
+- Once it has sent a head, it sends the rest of that packet without waiting for
+  anything but slot credits, because an open packet holds an output VC on every
+  link of its path.
 - When ``lcl_link_up`` falls, which every fabric reset causes, the chiplet clears its count of slot credits, drops
   every request that it holds as a responder without answering it, and abandons
   its own outstanding requests. It gets no answer to them.
