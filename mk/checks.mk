@@ -16,7 +16,7 @@ CHECK_SCRIPTS := scripts
 lef_args = $(foreach lef,$(1),--lef $(lef))
 log_args = $(foreach log,$(1),--log $(log))
 
-.PHONY: checks checks-bad check-slvt check-hold-buffers check-util-l
+.PHONY: checks checks-bad check-slvt check-hold-buffers check-hold-buffers-bad check-util-l
 
 checks: check-slvt check-hold-buffers check-util-l
 
@@ -33,8 +33,31 @@ check-hold-buffers:
 check-util-l:
 	$(PYTHON) $(CHECK_SCRIPTS)/util_l.py $(CHECK_TILE_DEF) $(call lef_args,$(CHECK_CELL_LEFS))
 
+# Show the hold-buffer check failing on layouts padded by the tile's ECO alone
+# The first holds ECO cells over the limit and a log that agrees, so the share fails. The
+# second stays under the limit, but its log reports one cell fewer than the layout holds.
+HOLD_BAD_BUILD := $(BUILD)/checks/hold_bad
+
+check-hold-buffers-bad:
+	@mkdir -p $(HOLD_BAD_BUILD)
+	$(PYTHON) tests/cases/eco_hold_heavy.py $(HOLD_BAD_BUILD)/share --flops 2 --cells 4
+	@if $(PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py $(HOLD_BAD_BUILD)/share/eco_hold_heavy.def \
+	    $(call lef_args,$(CHECK_CELL_LEFS)) --log $(HOLD_BAD_BUILD)/share/eco.log > $(HOLD_BAD_BUILD)/share.log 2>&1; then \
+	  cat $(HOLD_BAD_BUILD)/share.log; echo "check-hold-buffers-bad: the check passed ECO cells over the limit"; exit 1; \
+	fi; \
+	cat $(HOLD_BAD_BUILD)/share.log; \
+	grep -q "^hold_buffers: FAIL: hold buffers" $(HOLD_BAD_BUILD)/share.log
+	$(PYTHON) tests/cases/eco_hold_heavy.py $(HOLD_BAD_BUILD)/count --flops 20 --cells 2 --logged 1
+	@if $(PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py $(HOLD_BAD_BUILD)/count/eco_hold_heavy.def \
+	    $(call lef_args,$(CHECK_CELL_LEFS)) --log $(HOLD_BAD_BUILD)/count/eco.log > $(HOLD_BAD_BUILD)/count.log 2>&1; then \
+	  cat $(HOLD_BAD_BUILD)/count.log; echo "check-hold-buffers-bad: the check passed ECO cells that its log does not report"; exit 1; \
+	fi; \
+	cat $(HOLD_BAD_BUILD)/count.log; \
+	grep -q "^hold_buffers: FAIL: the logs report 1 ECO hold cells" $(HOLD_BAD_BUILD)/count.log
+	@echo "check-hold-buffers-bad: the check failed on both layouts, as it should"
+
 # Show each check failing on its bad input
-checks-bad:
+checks-bad: check-hold-buffers-bad
 	@set -e; \
 	expect_fail() { \
 	  if "$$@"; then echo "checks-bad: $$2 passed a bad input"; exit 1; fi; \

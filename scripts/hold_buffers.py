@@ -15,11 +15,15 @@ def main():
     parser.add_argument("def_file", help="final DEF of the level")
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEFs")
     parser.add_argument("--name", default=r"^(.*/)?hold\d+$",
-                        help="regular expression for the instance names of hold buffers")
+                        help="regular expression for the instance names of the hold repair's buffers")
+    parser.add_argument("--eco-name", default=r"^(.*/)?eco_hold\d+$",
+                        help="regular expression for the instance names of the hold ECO's cells")
     parser.add_argument("--log", action="append", default=[],
-                        help="hold-repair log whose insertion counts the DEF must bear out")
+                        help="layout log whose insertion counts the DEF must bear out")
     parser.add_argument("--inserted", default=r"Inserted (\d+) hold buffers",
-                        help="regular expression for the count in a log line")
+                        help="regular expression for the hold repair's count in a log line")
+    parser.add_argument("--eco-inserted", default=r"^ECO: (\d+) hold cells inserted$",
+                        help="regular expression for the hold ECO's count in a log line")
     parser.add_argument("--max", type=float, default=7.0, help="largest share of cell area in percent")
     args = parser.parse_args()
 
@@ -32,11 +36,13 @@ def main():
     except ReadError as error:
         fail(CHECK, error)
 
-    # Add up all cells and those named as hold buffers
-    pattern = re.compile(args.name)
+    # Add up all cells and the hold cells of the repair and of the ECO
+    repair_pattern = re.compile(args.name)
+    eco_pattern = re.compile(args.eco_name)
     total_area = 0.0
     hold_area = 0.0
-    hold_count = 0
+    repair_count = 0
+    eco_count = 0
     for component in layout["components"]:
         if component["master"] not in macros:
             fail(CHECK, f"no LEF for {component['master']} ({component['name']})")
@@ -45,23 +51,38 @@ def main():
             continue
         area = width * height
         total_area += area
-        if pattern.search(component["name"]):
-            hold_area += area
-            hold_count += 1
+        if repair_pattern.search(component["name"]):
+            repair_count += 1
+        elif eco_pattern.search(component["name"]):
+            eco_count += 1
+        else:
+            continue
+        hold_area += area
     if total_area <= 0.0:
         fail(CHECK, "the DEF holds no standard cell")
-    print(f"{CHECK}: {hold_count} hold buffers, {hold_area:.1f} of {total_area:.1f} um2")
+    print(f"{CHECK}: {repair_count} repair buffers and {eco_count} ECO cells, "
+          f"{hold_area:.1f} of {total_area:.1f} um2")
 
-    # Hold the names to the repair's own counts
-    logged = 0
+    # Hold the names to the counts in the logs
+    # Later repairs may take out a repair's buffers, so only their presence is checked. No stage
+    # after the ECO removes a cell, so its cells must match its count exactly.
+    repair_logged = 0
+    eco_logged = 0
     for path, text in logs:
-        counts = [int(value) for value in re.findall(args.inserted, text)]
-        print(f"{CHECK}: {path}: {len(counts)} repair reports, {sum(counts)} buffers inserted")
-        logged += sum(counts)
-    if logs and logged and not hold_count:
-        fail(CHECK, f"the logs report {logged} hold buffers, but no instance name matches '{args.name}'")
-    if not logs and not hold_count:
-        fail(CHECK, f"no instance name matches '{args.name}', and no log shows that none was inserted")
+        repair = [int(value) for value in re.findall(args.inserted, text, re.M)]
+        eco = [int(value) for value in re.findall(args.eco_inserted, text, re.M)]
+        print(f"{CHECK}: {path}: {len(repair)} repair reports, {sum(repair)} buffers inserted; "
+              f"{len(eco)} ECO reports, {sum(eco)} cells inserted")
+        repair_logged += sum(repair)
+        eco_logged += sum(eco)
+    if logs and repair_logged and not repair_count:
+        fail(CHECK, f"the logs report {repair_logged} repair buffers, but no instance name matches '{args.name}'")
+    if logs and eco_count != eco_logged:
+        fail(CHECK, f"the logs report {eco_logged} ECO hold cells, but {eco_count} instance names match "
+                    f"'{args.eco_name}'")
+    if not logs and not repair_count and not eco_count:
+        fail(CHECK, f"no instance name matches '{args.name}' or '{args.eco_name}', "
+                    "and no log shows that none was inserted")
 
     # Judge the share
     share = 100.0 * hold_area / total_area

@@ -17,6 +17,7 @@ report_scenes $reports/eco_before.rpt
 # A layout whose endpoints all keep the margin is left as it is.
 set hold_margin 4.0
 set setup_floor 30.0
+set inserted 0
 for {set round 1} {$round <= 3} {incr round} {
   set locations [note_locations]
   global_route -start_incremental
@@ -34,6 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr inserted
     dict set padded $name $slack
     puts [format "ECO: round %d, %s padded from hold %.1f ps" $round $name $slack]
   }
@@ -50,6 +52,9 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_obstructions $notch_obstructions
   extract_parasitics -ext_model_file $rc_rules -for_timing
 }
+
+# Report the cells inserted, which the hold-buffer check holds the layout to
+puts "ECO: $inserted hold cells inserted"
 
 save_stage eco
 report_scenes $reports/eco_after.rpt
