@@ -466,7 +466,10 @@ order in which they are applied.
 VC 1 heads are checked for FRAMING, CLASS, SOURCE and SELF only. An allowed
 request takes one token and gets its
 generation field overwritten with the current generation. A denied head and the
-rest of its packet are dropped and logged. A denied request head, FRAMING
+rest of its packet are dropped and logged. A head denied for a reason other than
+FRAMING that is not a tail opens its packet in drop state, and every later body or
+tail flit up to and including the chiplet's tail is dropped with no further record,
+whatever the packet's length. A head on that VC meanwhile is a FRAMING fault. A denied request head, FRAMING
 included, is answered with an ERROR response. A stray body or tail flit is
 logged with the fields of its data read as if it were a head, and gets no
 response.
@@ -474,8 +477,8 @@ response.
 Packet length
 -------------
 
-Because of the CLASS check, every packet that the monitor lets open is a WRITE
-on VC 0 or a READ_DATA on VC 1. For such a packet the monitor loads the head's
+Because of the CLASS check, every packet of more than one flit that the monitor
+forwards is a WRITE on VC 0 or a READ_DATA on VC 1. For such a packet the monitor loads the head's
 length and counts the data flits that follow on the same VC. Data flit number
 length + 1 is written into the local input buffer as a tail, whatever type it
 arrived with, and a packet whose tail comes earlier is forwarded as it is. When
