@@ -57,7 +57,13 @@ set own_chains_first [expr {[llength $tiles] * $tile_chains}]
 set fab_outside [at_mean_arrival fab_clk]
 set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq_violation}]
-set_input_delay {*}$fab_outside -max $ahb_delay $ahb_inputs
+
+# Add the control taps' lead to the input budget while the clocks are ideal
+# The budget counts from the register nearest the mean fab_clk arrival, and the control's
+# registers take the edge some 75 ps before it at SS. Without the lead, synthesis mapped the
+# read decode for area in seven gates, which missed the 1,333 MHz grade by 0.9 ps on the layout.
+set ahb_lead [expr {[llength $fab_outside] == 2 ? 75 : 0}]
+set_input_delay {*}$fab_outside -max [expr {$ahb_delay + $ahb_lead}] $ahb_inputs
 set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max $ahb_delay $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs

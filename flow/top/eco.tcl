@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/top/settings.tcl
 
 open_modes $results/balance.odb $results/balance.spef
+widen_ahb_hold
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_scenes $reports/eco_before.rpt
 

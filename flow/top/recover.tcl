@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/top/settings.tcl
 
 open_modes $results/eco.odb $results/eco.spef
+widen_ahb_hold
 report_scenes $reports/recover_before.rpt
 
 # Slack that every swap must leave

@@ -141,3 +141,18 @@ proc clock_group {iterm} {
   }
   return ""
 }
+
+# Time the AHB-Lite inputs' hold 10 ps harder in the repair sessions
+# Their budgets count from the register nearest the mean fab_clk arrival, and with both corners
+# loaded that pick fell on another register than sign-off's one-corner session chose: the hold
+# of ahb_hwdata into the gated staging registers read 8.1 ps here and 1.2 ps at sign-off. The
+# functional modes therefore take the inputs' minimum delay 10 ps early while repair runs.
+proc widen_ahb_hold {} {
+  set inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
+  foreach mode {func_slow func_fast} {
+    set_mode $mode
+    set reference [lindex [scene_reference fab_clk $mode] 0]
+    set_input_delay -clock fab_clk -reference_pin $reference -min -10 $inputs
+  }
+  set_mode func_slow
+}
