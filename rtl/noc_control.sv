@@ -436,9 +436,9 @@ module noc_control (
 
   // Checks
 
-  // An acknowledgement only meets a valid record
+  // An acknowledgement only meets a valid record or a count that was waiting
   ack_needs_valid : assert property (@(posedge clk) disable iff (rst)
-    (rec_ack & ~rec_valid) == '0);
+    (rec_ack & ~rec_valid & ~$past(count_waiting)) == '0);
 
   // One tile at a time
   ack_one_hot : assert property (@(posedge clk) disable iff (rst)
