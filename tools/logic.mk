@@ -44,6 +44,12 @@ define four_state_simulation
 $(SIM) --seed 1 --threads 1 $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(2)) $(3) --top $(1) > $(4) 2>&1
 endef
 
+# Four-state simulation of RTL at defines of its own in place of the product's
+# Arguments: bench top, defines (NAME=VALUE words), seed, cell model files, sources, log.
+define four_state_simulation_at
+$(SIM) --seed $(3) --threads 1 $(addprefix -D,$(2)) $(addprefix -v ,$(4)) $(5) --top $(1) > $(6) 2>&1
+endef
+
 # Four-state simulation of a netlist, without the models' timing
 # Arguments: bench top, cell model files, sources, include folder, log.
 define netlist_simulation
