@@ -534,36 +534,35 @@
   endfunction
 
   // Compare the log with the expected records; with allow_loss a tile may lose records
-  // while its record register is full, and the next record it logs must count them
+  // while its record register is full. A tile's lost count reaches LOST in its next record,
+  // or alone once the register is empty, so a record counts at most the records of its tile
+  // that it passed over, and LOST grows by every expected record that was not logged.
   task automatic check_log(string what, bit allow_loss);
     int skipped;
     int tile;
     int lost_before;
+    int counted;
     int unlogged;
     logic [31:0] lost;
     sb.settle_records();
     lost_before = sb.lost_total;
-    unlogged = 0;
-    for (int c = 0; c < CHIPLETS; c++) unlogged += sb.carried[c] + sb.records[c].size();
+    unlogged = sb.records_waiting();
+    counted = 0;
     read_log();
-    unlogged -= log_records.size();
     note($sformatf("%s: %0d records in the log", what, log_records.size()));
     foreach (log_records[i]) begin
       tile = int'(log_records[i][63:61]);
       skipped = take_record(log_records[i]);
-      if (skipped < 0) begin
-        sb.lost_total += int'(log_records[i][60:53]);
-        continue;
-      end
+      counted += int'(log_records[i][60:53]);
+      if (skipped < 0) continue;
+      unlogged--;
       if (!allow_loss && skipped > 0) begin
         sb.fail($sformatf("%s: %0d records of tile %0d missing before %016h", what, skipped, tile, log_records[i]));
       end
-      if (int'(log_records[i][60:53]) != skipped + sb.carried[tile]) begin
-        sb.fail($sformatf("%s: record %016h counts %0d lost, expected %0d", what, log_records[i],
-                          log_records[i][60:53], skipped + sb.carried[tile]));
+      if (int'(log_records[i][60:53]) > skipped) begin
+        sb.fail($sformatf("%s: record %016h counts %0d lost, but only %0d records of tile %0d were passed over", what,
+                          log_records[i], log_records[i][60:53], skipped, tile));
       end
-      sb.lost_total += int'(log_records[i][60:53]);
-      sb.carried[tile] = 0;
     end
     for (int c = 0; c < CHIPLETS; c++) begin
       if (!allow_loss) begin
@@ -572,7 +571,6 @@
                             sb.records[c][i].data, c, REASON_NAME[sb.records[c][i].data[52:50]]));
         end
       end
-      sb.carried[c] += sb.records[c].size();
       sb.records[c].delete();
     end
     ahb_read(ADDR_LOST, lost);
@@ -580,14 +578,18 @@
     // Bound LOST after a full log, which drops records whose counts never reach the bench. It
     // holds at least what the logged records count, and at most every denial not logged.
     if (allow_loss && log_records.size() == LOG_ENTRIES) begin
-      note($sformatf("%s: full log, LOST %0d, from %0d to %0d", what, lost, sb.lost_total, lost_before + unlogged));
-      if (int'(lost) < sb.lost_total || int'(lost) > lost_before + unlogged) begin
-        sb.fail($sformatf("%s: LOST is %0d, outside %0d to %0d after a full log", what, lost, sb.lost_total,
+      note($sformatf("%s: full log, LOST %0d, from %0d to %0d", what, lost, lost_before + counted, lost_before + unlogged));
+      if (int'(lost) < lost_before + counted || int'(lost) > lost_before + unlogged) begin
+        sb.fail($sformatf("%s: LOST is %0d, outside %0d to %0d after a full log", what, lost, lost_before + counted,
                           lost_before + unlogged));
       end
       sb.lost_total = int'(lost);
-    end else if (int'(lost) != sb.lost_total) begin
-      sb.fail($sformatf("%s: LOST is %0d, the logged records count %0d", what, lost, sb.lost_total));
+    end else begin
+      if (int'(lost) != lost_before + unlogged) begin
+        sb.fail($sformatf("%s: LOST is %0d, expected %0d for %0d records not logged", what, lost, lost_before + unlogged,
+                          unlogged));
+      end
+      sb.lost_total = lost_before + unlogged;
     end
   endtask
 
