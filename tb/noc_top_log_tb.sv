@@ -28,11 +28,12 @@ module noc_top_log_tb;
   //--------------------------------------------------------------------------
   // full_log: a fabric reset in mid-traffic, then denials past a full log
   //
-  // A tile holds what it lost in its record register's count until its next record is
-  // captured. The last round therefore denies one read at every tile after a pause, so that
-  // each count reaches LOST, and logged records plus LOST must then equal the denials.
+  // A tile's lost count reaches LOST in its next record, or on its own once the record
+  // register is empty. full_log ends with one more denial at every tile after a pause, which
+  // a design that waits for the next record needs; full_log_unflushed leaves it out. Either
+  // way the logged records plus LOST must equal the denials.
 
-  task automatic test_full_log();
+  task automatic test_full_log(bit flush);
     logic [31:0] status;
     logic [31:0] lost;
     int carried;
@@ -45,7 +46,7 @@ module noc_top_log_tb;
     #311.7;
 
     // reset the fabric alone under traffic
-    note($sformatf("full_log: fabric reset of %0.3f ns in mid-traffic", reset_low_ns()));
+    note($sformatf("%s: fabric reset of %0.3f ns in mid-traffic", test_name, reset_low_ns()));
     assert_fabric_reset(1'b0);
     foreach (errors_seen[c]) errors_seen[c] = 0;
     @(negedge fab_clk);
@@ -57,20 +58,22 @@ module noc_top_log_tb;
     sb.purge_optional();
 
     // deny the queued requests and a burst, then single reads until the log is full
-    note("full_log: three reads at every tile, denied by the cleared tables");
+    note($sformatf("%s: three reads at every tile, denied by the cleared tables", test_name));
     denied_reads(3, "burst after the reset");
-    note("full_log: two rounds of one read at every tile");
+    note($sformatf("%s: two rounds of one read at every tile", test_name));
     denied_reads(1, "first single round");
     denied_reads(1, "second single round");
     ahb_read(ADDR_STATUS, status);
-    note($sformatf("full_log: STATUS %0d after %0d denials", status[4:0], sb.denials));
+    note($sformatf("%s: STATUS %0d after %0d denials", test_name, status[4:0], sb.denials));
 
     // deny a burst into the full log, then flush every tile's count after a pause
-    note("full_log: four reads at every tile into the full log");
+    note($sformatf("%s: four reads at every tile into the full log", test_name));
     denied_reads(4, "burst into the full log");
-    #40;
-    note("full_log: one read at every tile to flush the counts held at the tiles");
-    denied_reads(1, "flush");
+    if (flush) begin
+      #40;
+      note($sformatf("%s: one read at every tile to flush the counts held at the tiles", test_name));
+      denied_reads(1, "flush");
+    end
 
     // compare the log and LOST with the denials
     ahb_read(ADDR_LOST, lost);
@@ -80,20 +83,56 @@ module noc_top_log_tb;
     errors = 0;
     foreach (errors_seen[c]) errors += errors_seen[c];
     expected_lost = sb.denials - log_records.size();
-    note($sformatf("full_log: %0d records logged, LOST %0d, %0d denials, %0d ERROR responses, records carry %0d",
-                   log_records.size(), lost, sb.denials, errors, carried));
+    note($sformatf("%s: %0d records logged, LOST %0d, %0d denials, %0d ERROR responses, records carry %0d",
+                   test_name, log_records.size(), lost, sb.denials, errors, carried));
     if (log_records.size() != LOG_ENTRIES) begin
-      sb.fail($sformatf("full_log: the log holds %0d records, the test needs all %0d", log_records.size(),
+      sb.fail($sformatf("%s: the log holds %0d records, the test needs all %0d", test_name, log_records.size(),
                         LOG_ENTRIES));
     end
     if (errors != sb.denials) begin
-      sb.fail($sformatf("full_log: %0d ERROR responses at the chiplets, the model denied %0d", errors, sb.denials));
+      sb.fail($sformatf("%s: %0d ERROR responses at the chiplets, the model denied %0d", test_name, errors, sb.denials));
     end
-    if (carried > int'(lost)) sb.fail($sformatf("full_log: the records carry %0d lost, LOST is %0d", carried, lost));
+    if (carried > int'(lost)) sb.fail($sformatf("%s: the records carry %0d lost, LOST is %0d", test_name, carried, lost));
     if (int'(lost) != expected_lost) begin
-      sb.fail($sformatf("full_log: LOST is %0d, expected %0d (%0d denials, %0d logged)", lost, expected_lost,
+      sb.fail($sformatf("%s: LOST is %0d, expected %0d (%0d denials, %0d logged)", test_name, lost, expected_lost,
                         sb.denials, log_records.size()));
     end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // stray_flits: three FRAMING denials at every tile in consecutive cycles, and nothing after
+
+  task automatic test_stray_flits();
+    packet strays;
+    logic [31:0] lost;
+    watchdog_ns = 3000.0;
+    start_bench();
+
+    // send three body flits on VC 1 from every chiplet, none of them in a packet
+    note("stray_flits: three stray body flits on VC 1 from every chiplet in consecutive cycles");
+    for (int c = 0; c < CHIPLETS; c++) begin
+      strays = new();
+      strays.serial = sb.next_serial();
+      strays.origin = c;
+      strays.raw = 1'b1;
+      strays.vc = VC_RESPONSE;
+      for (int k = 0; k < 3; k++) begin
+        strays.types.push_back(TYPE_BODY);
+        strays.data.push_back(make_head((c + 1) % CHIPLETS, c, OP_READ_DATA, k, 8'(16 * c + k),
+                                        models[c].fresh_address(), 4'h0));
+      end
+      send(c, strays);
+    end
+    for (int c = 0; c < CHIPLETS; c++) begin
+      while (!models[c].idle()) #1;
+    end
+    #200;
+
+    // read STATUS, the log while STATUS is not 0, then LOST, and compare them with the denials
+    if (sb.denials != 3 * CHIPLETS) sb.fail($sformatf("stray_flits: the model counted %0d denials, expected %0d", sb.denials, 3 * CHIPLETS));
+    check_log("stray_flits", 1'b1);
+    ahb_read(ADDR_LOST, lost);
+    note($sformatf("stray_flits: %0d records logged, LOST %0d, %0d denials", log_records.size(), lost, sb.denials));
   endtask
 
   //--------------------------------------------------------------------------
@@ -105,7 +144,9 @@ module noc_top_log_tb;
     if ($test$plusargs("debug")) sb.debug = 1'b1;
     note($sformatf("test %s", test_name));
     case (test_name)
-      "full_log": test_full_log();
+      "full_log": test_full_log(1'b1);
+      "full_log_unflushed": test_full_log(1'b0);
+      "stray_flits": test_stray_flits();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
