@@ -47,7 +47,7 @@ $(addprefix ci-step-,$(filter-out lock_function,$(CI_FUNCTION_STEPS)) top_functi
 	  --only $(word 2,$(CI_FUNCTION_$*)) --out $(CI_OUT)/$*
 
 ci-step-lock_function:
-	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants
+	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants bench-directed
 
 # Lay out every level of both products, each product's levels in turn and the two products
 # side by side
@@ -91,7 +91,8 @@ ci-logic-product:
 ci-logic-d6:
 	$(MAKE) PRODUCT=d6 ci-logic-checks
 ci-logic-checks:
-	$(call ci_measure,logic$(PRODUCT_SUFFIX)) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views bench-lock-netlist
+	$(call ci_measure,logic$(PRODUCT_SUFFIX)) $(MAKE) equiv-tile equiv-top xprop check-floorplan check-macros check-tile-views bench-lock-netlist \
+	  bench-directed-netlist
 
 # Show every own check failing on its bad input
 ci-checks:

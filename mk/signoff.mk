@@ -112,12 +112,15 @@ signoff-top: signoff-noc_top
 # The grade's checks belong to the full-size product alone.
 OWN_CHECKS := checks check-floorplan check-macros check-tile-views flat-timing clock-report \
   power-report power-report-bad ir policy-gate bench-lock-sim bench-lock-netlist bench-lock-netlist-bad check-spares \
-  bench-log bench-log-bad bench-log-netlist bench-top-seeds xprop scan-sim-tile scan-sim-top equiv-tile equiv-top
+  bench-log bench-log-bad bench-log-netlist bench-top-seeds bench-directed-netlist xprop scan-sim-tile scan-sim-top \
+  equiv-tile equiv-top
 OWN_CHECKS_GRADE := flat-timing-1333 clock-report-1333 power-report-1333
+# The directed benches run both depths on the RTL, so the product's own checks alone run them
+OWN_CHECKS_RTL := bench-directed bench-directed-bad
 
 own-checks:
 	@status=0; \
-	for target in $(OWN_CHECKS) $(if $(PRODUCT),,$(OWN_CHECKS_GRADE)); do \
+	for target in $(OWN_CHECKS) $(if $(PRODUCT),,$(OWN_CHECKS_GRADE) $(OWN_CHECKS_RTL)); do \
 	  echo "own-checks$(if $(PRODUCT), $(PRODUCT)): $$target"; \
 	  $(MAKE) $$target || { echo "own-checks$(if $(PRODUCT), $(PRODUCT)): $$target FAILED"; status=1; }; \
 	done; \
