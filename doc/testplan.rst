@@ -277,11 +277,14 @@ These checks run in every test:
    * - AHB response
      - ``ahb_hreadyout`` is not 1 or ``ahb_hresp`` is not OKAY once reset has acted
    * - log
-     - a record is missing, unexpected or wrong in any field, or its lost count or
-       LOST does not add up. Where a test allows losses and the log holds all 16
-       records, LOST must lie between the sum of the logged records' counts and
-       the denials that were not logged, because a full log drops records whose
-       counts the bench can't see.
+     - a record is missing, unexpected or wrong in any field, a record counts
+       more lost records than it passed over, or LOST is not its value at the
+       previous check plus every denial that was not logged. A tile's lost count
+       reaches LOST in its next record or, once the record register is empty, on
+       its own, so the bench can bound each record's count but not fix it. Where a
+       test allows losses and the log holds all 16 records, LOST must lie between
+       the sum of the logged records' counts and the denials that were not
+       logged, because a full log drops records whose counts the bench can't see.
    * - watchdog
      - a run is still going at its time limit
 
@@ -561,23 +564,95 @@ Full-log bench
 --------------
 
 ``noc_top_log_tb`` (``tb/noc_top_log_tb.sv``) checks that LOST counts every
-record that a full log drops, together with the count that the record carries.
-Its one test, ``full_log``, resets the fabric alone in mid-traffic, so that the
-cleared tables deny every request. Bursts and single reads then fill the log,
-and a burst of four reads at every tile meets the full log. A tile keeps what it
-lost in its record register's count until its next record is captured, so after
-a pause one more read is denied at every tile. At the end the records logged
-plus LOST must equal the denials, which the reference model counts and the
-bench also counts as ERROR responses at the chiplet pins. The log must hold 16
-records, and their counts must not exceed LOST.
+record that the tiles or a full log lose. Its test ``full_log`` resets the
+fabric alone in mid-traffic, so that the cleared tables deny every request.
+Bursts and single reads then fill the log, and a burst of four reads at every
+tile meets the full log. After a pause one more read is denied at every tile.
+At the end the records logged plus LOST must equal the denials, which the
+reference model counts and the bench also counts as ERROR responses at the
+chiplet pins. The log must hold 16 records, and their counts must not exceed
+LOST. ``full_log_unflushed`` is the same test without the last read at every
+tile, so each tile's lost count must reach LOST from its empty record register.
 
-``make bench-log`` builds the bench as sign-off does and runs the test over
+``stray_flits`` sends three stray body flits on VC 1 from every chiplet in
+three consecutive chiplet cycles, with the log empty and nothing else running.
+Each is a FRAMING denial with no response, and most find their tile's record
+register full. 200 ns later the bench reads STATUS, then LOG_LO and LOG_HI
+while STATUS is not 0, then LOST, and the records logged plus LOST must equal
+the 24 denials. The comparison is the harness's log check with losses allowed.
+
+``make bench-log`` builds the bench as sign-off does and runs ``full_log`` over
 Verilator seeds 1 to 16 (``LOG_BENCH_SEEDS``), with ``VC_DEPTH=6`` or
 ``VC_DEPTH=8`` for either buffer depth. ``make bench-log-netlist`` runs it in
 the simulator on the product's final tile and top netlists (``PRODUCT=d6`` for
 the derivative's). ``make bench-log-bad`` runs it on a copy of the RTL whose
 control block adds no 1 to LOST for a record dropped at a full log, where it
 must fail. The results are recorded in *Log run 01: LOST at a full log*.
+``full_log_unflushed`` and ``stray_flits`` run in ``make bench-directed``
+(see Directed tests).
+
+Link bench
+----------
+
+``noc_top_link_tb`` (``tb/noc_top_link_tb.sv``) includes the same harness and
+tests the chiplet link at tile x2_y0 (chiplet 2).
+
+``sink_resets`` fills the VC 1 receive buffer of every other chiplet but one or
+two slots, and those chiplets free no slot. Each then sends READs to chiplet 2
+about once every two chiplet cycles. Chiplet 2 is held in reset for 300 ns, so
+its tile answers the READs from its link-down queue, and the ERROR responses
+back up through local input VC 1 and the mesh toward the full buffers. Heads are
+then still queued when the link comes up. The chiplet is reset again for 4
+chiplet cycles and 1 fabric cycle, 3 to 9 ns after each rise of ``cpl2_link_up``
+(the spacing is drawn from the seed), eight times. Once the requesters free
+their buffers, every READ must have been delivered to chiplet 2, answered by
+exactly one ERROR with its tag and address, or dropped with the egress FIFO at a
+reset. The bench also reads the queue's count and the heads written into the
+queue and into the egress FIFO inside the tile. Every READ must reach one of the
+two, each READ that the queue took must be answered, and the count must never
+pass 4. It prints the count as it grows, and fails when no link-up found 2 or
+more heads queued, because the test then proves nothing. A run with
+``+no_assertions`` switches the RTL's assertions off, so that only the bench's
+checks judge it.
+
+``cut_marker`` sends a WRITE from chiplet 3 to chiplet 0 whose last data word
+is all ones, and then answers a READ of chiplet 3 with READ_DATA whose last
+word is all ones. Each must reach its receiver as a whole packet, and the WRITE
+must get its WRITE_ACK. The chiplet model takes every all-ones tail as an error
+tail (*Porthcawl-NOC interface*, Flit format) and discards the packet, so the
+test fails on every RTL so far. It is listed in signoff/pending.
+
+Directed tests
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it runs
+   * - ``make bench-directed``
+     - ``sink_resets``, ``stray_flits`` and ``full_log_unflushed`` at VC_DEPTH 8
+       and 6 on ``rtl/``, each in Verilator built as sign-off builds its bench
+       and in the simulator. Every run must pass.
+   * - ``make bench-directed-bad``
+     - the same tests on the RTL of commit 742d5d2, taken from the repository
+       with ``git show``, where every run must fail. Verilator stops at the first
+       failed assertion, so ``sink_resets`` runs there again with
+       ``+no_assertions``. Every run but that first one must fail on a check of
+       the bench.
+   * - ``make bench-directed-netlist``
+     - the three tests in the simulator on the product's final tile and top
+       netlists (``PRODUCT=d6`` for the derivative's). The netlist has no
+       link-down queue to read, so ``sink_resets`` judges the responses at the
+       pins alone.
+   * - ``make bench-cut-marker``
+     - ``cut_marker`` at VC_DEPTH 8 and 6 in both simulators, a listed miss that
+       fails
+
+``DIRECTED_SEED`` sets the seed of every run (default 1). The binaries are
+built under ``build/bench_directed/``. The results are recorded in *Directed
+run 01: the link-down queue and the lost count*.
 
 Coverage and mutants
 ====================
