@@ -6,7 +6,7 @@ Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interp
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_23 and top_41 (the flow of commit 742d5d2) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_02 and top_d6_03), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
+The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_24 and top_44 (the flow of commit be441e4) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_03 and top_d6_05), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
 
 ## Status
 
@@ -18,6 +18,15 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 - The hand-offs of both products (`make handoff`, `make PRODUCT=d6 handoff`) were assembled on the same build, and their views read back within 0.74 ps (product) and 0.99 ps (derivative) of the netlists at every corner and mode, against the 3 ps floor.
 
 signoff/pending lists, besides the `tool:` rows, only `power_goal` (release 1.2's goal of 10% under release 1.1's power). `noc_top_d6:bench`, `:coverage`, `:gatesim` and `:mutants`, `flow_top_d6_drc` and `handoff_views` left the list.
+
+### Release 1.7
+
+- **The link-down queue under short chiplet resets.** The queue of four ERROR responses drains only into a free slot of local input VC 1, so with every requester's response buffer full its heads outlasted the link-down period, and a request credit given while the link was up brought one more head after each short reset, until a push found the queue full and an ERROR was lost while another left twice. While the queue holds a head, request credits given while up now keep the link-down budget (commit f68ce38); *Porthcawl-NOC specification*, Link-down sink, gives the bound. `sink_resets` (tb/noc_top_link_tb.sv, `make bench-directed`) builds the case at tile x2_y0 with eight minimum-length resets: on the RTL of commit 742d5d2 the queue passes four heads at both depths, and on the mended RTL it holds two at every link-up and answers each sunk READ once (runs/directed_01_sink_and_lost.rst).
+- **Lost counts left at the tiles.** A denial that found its tile's record register full reached LOST only inside that tile's next record. An empty register now shows its running count in the record's lost field, and the control block collects it with an acknowledge that stores nothing in the log (commits 3108bdd and 1524206); the field and the register are described anew in *Porthcawl-NOC interface*. `stray_flits` and `full_log_unflushed` (tb/noc_top_log_tb.sv) need records logged plus LOST to equal the denials: the RTL of commit 742d5d2 gives 9 records and LOST 1 of 24, and 46 of 63, and the mended RTL meets both at both depths. The top bench's log check now holds LOST to the records not logged, exactly (runs/directed_01_sink_and_lost.rst).
+- **Not mended: a whole packet whose last data word is all ones.** The error tail that closes a packet cut by a reset is a data value, so such a packet is discarded as cut by its receiver. A marker that no whole packet can carry changes the tile's ports or the framing of a cut packet, and both sign-off testbenches take an all-ones tail as the only cut marker, so this release leaves it open: `make bench-cut-marker` fails at both depths, and signoff/pending lists it.
+- **The AHB-Lite read decode at the grade.** The first top laid out from the mended RTL (top_42) missed the 1,333 MHz grade by 0.9 ps from `ahb_haddr[12]` into the read select, which synthesis had mapped in seven gates. Synthesis now sees the control taps' 75 ps lead on the AHB-Lite budget's reference, and the ECO and recovery stages time the AHB-Lite inputs' hold 10 ps harder, since with both corners loaded they read one path 6.9 ps better than sign-off (runs/top_08_ahb_port_paths.rst).
+- **Hold cells of the tile's ECO.** `make check-hold-buffers` counts the ECO stage's delay cells (`eco_hold`) with the repair's buffers at every level and holds their count to the ECO's own log line; `make check-hold-buffers-bad` shows it failing on a layout whose hold cells carry only the ECO's names.
+- **Documents.** *Porthcawl-NOC interface* gives the order of one chiplet's packets to one destination, the WRITE_ACK length, EPOCH_PERIOD's width and what unused register bits read; the specification says what the monitor does with a denied head that is not a tail and asks a chiplet to finish a packet once begun. The comment on group 3's fabric chains in the tile's scan stitching now counts four.
 
 ### Release 1.6
 
@@ -94,7 +103,7 @@ Release 1.4 was commit bdc587b (the flow of commit f290676: spare cells in the b
 
 ## RTL freeze
 
-The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative. Release 1.6 changes no RTL.
+The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative. Release 1.6 changes no RTL. Release 1.7 makes three changes, each for a failing test given in its commit message: commit f68ce38 budgets request credits against the link-down queue while the link is up, commit 3108bdd brings a tile's lost count to LOST from its empty record register, and commit 1524206 lets the control block's acknowledge check meet that collection.
 
 ## Use
 
@@ -102,7 +111,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: the benches of both levels with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the benches at the grade's clock and at the derivative's depth (with its lock and design checks, and the derivative top's coverage and mutants after the layouts), the policy lock's bench and mutants, both levels of both products laid out through detailed routing and held to signoff/pending by the flow gate (router markers and global route overflow at every routed stage), early sign-off of all four levels, equivalence of every final netlist to the RTL at its product's depth, the four-state run, the floorplan, macro and view checks and the lock's bench on the final netlists of each product, and every own check on its bad input; independent steps run side by side, and each step's memory peak goes to build/memory |
+| `make ci` | the test command, run by `.ci/run`: the benches of both levels with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the benches at the grade's clock and at the derivative's depth (with its lock and design checks, and the derivative top's coverage and mutants after the layouts), the policy lock's bench and mutants, the directed link and log tests at both depths, both levels of both products laid out through detailed routing and held to signoff/pending by the flow gate (router markers and global route overflow at every routed stage), early sign-off of all four levels, equivalence of every final netlist to the RTL at its product's depth, the four-state run, the floorplan, macro and view checks, the lock's bench and the directed tests on the final netlists of each product, and every own check on its bad input; independent steps run side by side, and each step's memory peak goes to build/memory |
 | `make signoff` | rebuilds both levels of both products from a clean build to GDS, runs `signoff` on `noc_tile`, `noc_tile_1333`, `noc_tile_d6`, `noc_top`, `noc_top_1333` and `noc_top_d6` (tiles first; runs side by side only where their measured memory peaks fit, runs/memory_peaks.tsv), each product's own checks and `make compare-products`; it fails if any step fails. `SIGNOFF_FLAGS=--record` records the figures |
 | `make study` | setup by class of path on each level's clock-tree database on global routes, and with every failing cell SLVT |
 | `make flow`, `make tile`, `make top` | the layout of both levels, or of one, to GDS; a stage is redone when the content of its inputs changes. Add `PRODUCT=d6` for the VC_DEPTH 6 derivative, which builds in build/d6 with its design descriptions' define |
