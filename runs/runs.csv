@@ -88,3 +88,10 @@ route_07,top,route,,,,1,,,,,"strip at least 12.96 um tall: product 1 and 1 (M4 a
 route_08,top,route,,,,0,,,,,"clock spacing rule on each tree's root net alone: product 0 and 0; derivative with the origin rule 0 and 0"
 top_41,top,finish,12.5,,2.1,0,0,1998.9,13702,,"full-size top of release 1.6 on tile_23: chiplet port buffers below their tiles, strip 12.96 um, clock spacing rule on tree roots alone, no via inside another; no overflow at any routed stage; sign-off +53.5 ps setup and +2.0 ps hold at 833 ps, 81.63 mW with the tiles, wire 400,077 um (722,880 at top_40)"
 top_d6_03,top,finish,17.2,,2.1,0,0,2117.8,14826,,"derivative top of release 1.6 on tile_d6_02: the same rules with its array origin at 10.080 um (die 508.032 x 288.048 um); 24 contained vias dropped, no router marker; no overflow at any routed stage; sign-off +58.2 ps and +2.0 ps, 78.23 mW with the tiles"
+tile_24,tile,finish,17.3,0.0,6.7,0,0,6375.5,32075,,"the tile from the mended RTL of release 1.7 (link-down queue budget while up, lost counts collected from an empty record register); sign-off setup +37.2 ps, +16.2 ps at 750 ps, hold +6.6 ps, 9.50 mW"
+top_42,top,finish,-0.8,,2.1,,0,,,,"first top on tile_24: sign-off +40.1 ps at 833 ps but -0.9 ps at 750 ps from ahb_haddr[12] to read_select[5], a decode that synthesis mapped in seven gates (runs/top_08_ahb_port_paths.rst)"
+top_43,top,finish,13.3,,1.3,,0,,,,"the AHB-Lite inputs' setup budget in synthesis takes the control taps' 75 ps lead: sign-off +54.3 ps and +13.3 ps at 750 ps, hold +1.2 ps at SS from ahb_hwdata[15] into a gated staging register"
+top_44,top,finish,13.7,,1.9,0,0,2074.7,14716,,"release 1.7's top: the ECO and recovery stages time the AHB-Lite inputs' hold 10 ps harder; sign-off +54.4 ps, +13.4 ps at 750 ps, hold +1.95 ps, 83.55 mW with the tiles; scan groups 741, 720, 720 and 727 (listed)"
+top_d6_04,top,finish,-0.2,,2.2,,0,,,,"first derivative top from the mended RTL, before the AHB-Lite changes; not signed off"
+tile_d6_03,tile,finish,18.9,0.0,7.4,1,0,5768.5,28704,,"the derivative's tile from the mended RTL; one gcell edge over its adjusted capacity in the route stage's first global route (listed); its ECO pads 1 endpoint; sign-off +39.0 ps and +6.7 ps"
+top_d6_05,top,finish,-1.7,,2.2,0,0,2047.7,13559,,"release 1.7's derivative top with both AHB-Lite changes: -1.7 ps at the flow's 750 ps (listed), sign-off +39.2 ps at 833 ps and +2.0 ps hold, 79.84 mW with the tiles"
