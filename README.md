@@ -12,7 +12,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 
 **Release 1.7 is commit f16bc33.** Its RTL, flow and sign-off configurations are those of commit be441e4, which the clean run below built; later commits add records, documents, pictures and three rows of the pending list. It mends two faults of the tile's local port and record register, at both depths, and leaves a third open: a whole packet whose last data word is all ones is still discarded as cut (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
 
-- One `make signoff` from a clean checkout of commit be441e4, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_24, top_44, tile_d6_03 and top_d6_05; each finished DEF equal byte for byte to the layout laid out before it in a working build) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros, the `tool:` rows, tried again with signoff 1.6d on top_44 and top_d6_05 with the same 8 overlaps). Each product's own checks then ran (`make own-checks`, `make PRODUCT=d6 own-checks`), and the run's make exits 1: check-floorplan failed at the product's top, whose four scan groups hold 741, 720, 720 and 727 flops (2.9% apart against the specification's 2%), since the nine registers of the lost-count collection run on group 0's clock; signoff/pending now lists it, and the derivative's top has the same groups. When this was written the product's own checks had passed every other check through equivalence: the tile's views, flat timing and the clock report, the power reports, IR at shift activity, the policy gate and the lock's bench on the netlists with their bad runs, the spares, the full-log bench on the RTL, its bad run and its netlist run, the seed sweep, the directed tests on the netlists, the four-state run, the shift of every chain at both levels and equivalence. The grade's runs, the directed benches on the RTL with their bad runs, the derivative's own checks and `make compare-products` were still running; the derivative's scan shift, tile views and policy gate passed on the same layouts in a working build (`make PRODUCT=d6 scan-sim-tile scan-sim-top policy-gate check-tile-views`), and CI covers its netlist checks. The run had taken 3 hours 17 minutes when this was written. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
+- One `make signoff` from a clean checkout of commit be441e4, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_24, top_44, tile_d6_03 and top_d6_05; each finished DEF equal byte for byte to the layout laid out before it in a working build) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros, the `tool:` rows, tried again with signoff 1.6d on top_44 and top_d6_05 with the same 8 overlaps). Each product's own checks then ran (`make own-checks`, `make PRODUCT=d6 own-checks`), and the run failed (exit status 2) on one of them alone: check-floorplan at both products' tops, whose four scan groups hold 741, 720, 720 and 727 flops (2.9% apart against the specification's 2%), since the nine registers of the lost-count collection run on group 0's clock. signoff/pending now lists it, so the check passes from commit 0ff61d7 on, as it did in CI. Every other own check of both products passed: the tile's views, flat timing and the clock report, the power reports, IR at shift activity, the policy gate and the lock's bench on the netlists with their bad runs, the spares, the full-log bench on the RTL, its bad run and its netlist run, the seed sweep, the directed tests on the RTL at both depths with their bad runs on the RTL of commit 742d5d2 and on each product's netlists, the four-state run, the shift of every chain at both levels, equivalence and the grade's runs; `make compare-products` passed. The run took 4 hours 20 minutes, its own checks about 2 hours of it. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
 - CI (`.ci/run`) passed from a fresh clone of commit 0ff61d7 with an empty HOME in 34.9 minutes, beside the clean run's own checks and so over the 30 minutes that it aims at alone. It ran the directed link and log tests on the RTL at both depths and on both products' final netlists, proved every final netlist equal to its RTL, and passed the flow gate with the derivative's two listed misses; its top bench, coverage and mutant steps peaked at 20.2 GB each, in turn. Commit 0ff61d7 differs from be441e4 in records, documents, pictures and the pending list alone.
 - `make release-runs` and the hand-offs (`make handoff`) were not run for this release; release 1.6's are in runs/signoff/release.txt and runs/top_06_view_entry_wires.rst.
 
