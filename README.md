@@ -16,7 +16,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 - CI (`.ci/run`) passed from a fresh clone of commit 0ff61d7 with an empty HOME in 34.9 minutes, beside the clean run's own checks and so over the 30 minutes that it aims at alone. It ran the directed link and log tests on the RTL at both depths and on both products' final netlists, proved every final netlist equal to its RTL, and passed the flow gate with the derivative's two listed misses; its top bench, coverage and mutant steps peaked at 20.2 GB each, in turn. Commit 0ff61d7 differs from be441e4 in records, documents, pictures and the pending list alone.
 - `make release-runs` and the hand-offs (`make handoff`) were not run for this release; release 1.6's are in runs/signoff/release.txt and runs/top_06_view_entry_wires.rst.
 
-signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goal of 10% under release 1.1's power), `bench_cut_marker` (the all-ones tail, open) and two misses of the derivative's flow gate at the flow's 750 ps layout period and global route, which sign-off does not judge (`flow_tile_d6_overflow`, `flow_top_d6_setup`).
+signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goal of 10% under release 1.1's power), `bench_cut_marker` (the all-ones tail, open) the top's scan groups, 2.9% apart against 2% (`floorplan_top_scan_groups`), and two misses of the derivative's flow gate at the flow's 750 ps layout period and global route, which sign-off does not judge (`flow_tile_d6_overflow`, `flow_top_d6_setup`).
 
 ### Release 1.7
 
