@@ -211,8 +211,10 @@ with ERROR responses. Every chiplet must follow the rules given in
 falls, which every fabric reset causes, it drops the requests that it holds as
 responder and abandons its own outstanding requests. While the link is low it
 clears its credit counters, sends nothing, and accepts the error tail that
-closes a packet cut short by a fabric reset. It matches responses on source ID
-and tag.
+closes a packet cut short by a fabric reset. It discards a packet as cut when its
+tail arrives while the link is low or before the length + 1 data flits that the
+head announces, and keeps every other packet whatever its data. It matches
+responses on source ID and tag.
 
 Scan and test
 =============

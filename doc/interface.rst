@@ -122,10 +122,15 @@ tile's monitor denies a head whose type does not match its opcode as above, and
 ends an allowed WRITE or READ_DATA packet after length + 1 data flits (see
 *Porthcawl-NOC specification*, section Packet length).
 
-An error tail is a tail flit whose 64 data bits are all ones. It closes a packet
-cut short by a reset, and the receiver discards the packet. A whole WRITE or
-READ_DATA whose last data word is all ones is therefore discarded too (an open
-fault, see *Porthcawl-NOC specification*, Packets and flits).
+A packet cut short by a reset is closed with an error tail, a tail flit whose 64
+data bits are all ones, and the receiver must discard it. The receiver tells a
+cut packet by where its tail comes and never by its data. A packet is cut when
+its tail arrives while ``lcl_link_up`` (``cpl{N}_link_up`` at the top) is low,
+or when the tail comes before the length + 1 data flits that its head announces.
+Every other packet is whole and must be kept, whatever its data. A chiplet must
+send length + 1 data flits after each WRITE or READ_DATA head, because the
+monitor forwards a shorter packet as it is and its receiver then discards it as
+cut.
 
 noc_tile ports
 ==============
@@ -705,7 +710,8 @@ When requests meet
        side goes on sending the flits already in the egress FIFO on ``lcl_tx``
        and goes on taking flits at ``lcl_rx`` while ``lcl_link_up`` is high.
        The flits taken in those cycles are discarded without a response. A packet
-       cut toward the chiplet is then closed with an error tail.
+       cut toward the chiplet is then closed with an error tail while
+       ``lcl_link_up`` is low.
    * - A request for a chiplet whose link is down
      - The local output discards the packet and answers the head with an ERROR
        response carrying the request's tag, address and generation.

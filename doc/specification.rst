@@ -59,15 +59,18 @@ ERROR) on VC 1, end to end, so a response never waits behind a request.
 A READ, WRITE_ACK or ERROR is one head-and-tail flit. A WRITE or READ_DATA is a
 head followed by 1 to 8 data flits, the last marked as a tail. The longest
 packet is therefore 9 flits. A packet occupies one VC of each link from head to tail, but
-the two VCs of a link may interleave flit by flit. A tail whose data bits are all
-ones is an error tail. It closes a packet that a reset cut short, and a receiver
-must discard the packet it ends.
+the two VCs of a link may interleave flit by flit.
 
-The error tail is a data value, so a whole WRITE or READ_DATA whose last data word
-is all ones can't be told from a cut packet, and its receiver discards it. This is
-an open fault of the design. A marker that no whole packet can carry would change
-the tile's ports or the framing of a cut packet, and the sign-off testbenches of
-both levels take an all-ones tail as the only cut marker.
+A packet that a reset cut is closed with an error tail, a tail whose data bits
+are all ones, and its receiver discards it. The receiver tells a cut packet by
+where its tail comes, never by its data. A packet is cut when its tail arrives
+while the receiver's link is down, or when the tail comes before the length + 1
+data flits that the head announces. Every other packet is whole, whatever its
+data, so a WRITE or READ_DATA may end in a word of all ones. The fabric keeps
+both marks. Toward a chiplet it closes a cut packet only while that chiplet's
+link is down, and at the local input the monitor holds back the data flit before
+a packet's last, so that a packet that a chiplet reset cuts there always ends
+short (see Local input stage).
 
 Links and credits
 =================
@@ -493,6 +496,25 @@ then recorded by the next body or tail flit. Every dropped flit frees its
 promised slot in the cycle in which it is dropped, so the chiplet gets its slot
 credit back at once.
 
+Local input stage
+-----------------
+
+The monitor writes the local input buffer through a stage of one flit for each
+VC. An allowed flit goes straight to the buffer while its VC's stage is empty,
+except the flit before a packet's last data flit (data flit number length, or
+the head of a packet of one data flit). That flit waits in the stage until the
+last data flit arrives. A flit that arrives while its VC's stage holds one writes
+the staged flit into the buffer and takes its place, so the buffer still takes
+at most one flit a cycle. A staged flit that does not wait is written in the
+next cycle without an arrival, ahead of closing tails and link-down ERROR
+responses. A staged flit keeps its slot, and the slot ledger counts it with the
+buffered flits.
+
+A boundary reset keeps a staged tail, which ends a whole packet, and drops any
+other staged flit. A packet that a chiplet reset cuts therefore reaches the
+buffer without its last two data flits, or without its head when it has one
+data flit, and its error tail leaves it at most length data flits long.
+
 Configuration writes
 --------------------
 
@@ -619,14 +641,16 @@ the synchronized fabric reset.
        register, error queues and generation.
      - Boundary reset of the pointers, slot promises, chiplet credit count, ready
        flag and ``lcl_link_up``. The open-packet flags on ``lcl_tx`` survive, and a
-       packet cut toward the chiplet is closed with an error tail.
+       packet cut toward the chiplet is closed with an error tail while
+       ``lcl_link_up`` is low.
    * - ``cpl_rst_n`` alone
      - Boundary reset of the FIFO pointers, local input register, M1 and M2, the
        framing state of the chiplet stream, slot promises, egress credits and the
        router's local-output credit counters. The generation advances. The router,
        table, bucket, record register, error queues and the count of buffered
-       flits survive. A packet cut in the local input buffer is closed with an
-       error tail when its VC has a free slot, and the rest of a packet cut at the
+       flits survive. A staged tail is written and any other staged flit is
+       dropped. A packet cut in the local input buffer is closed with an error
+       tail when its VC has a free slot, and the rest of a packet cut at the
        local output is discarded.
      - The whole chiplet domain is reset, including the open-packet flags on
        ``lcl_tx``, so no tail is sent to the chiplet.
@@ -794,6 +818,9 @@ chiplet design must be checked against them.
   its own outstanding requests. It gets no answer to them.
 - While ``lcl_link_up`` is low, it sends no flit and returns no credit, and it
   takes a closing error tail on ``lcl_tx`` without a credit.
+- It discards a packet whose tail arrives while ``lcl_link_up`` is low or before
+  the length + 1 data flits that the head announces, and keeps every other packet
+  whatever its data.
 - After ``lcl_link_up`` rises, it announces every free slot of its receive
   buffer again and sends only with the slot credits that it then receives.
 - It matches each response to its request on the response's source ID and tag.

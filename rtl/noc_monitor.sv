@@ -26,6 +26,7 @@ module noc_monitor
   input  logic [VC_COUNT-1:0]     slot_credited,
   output logic [VC_COUNT-1:0]     slot_taken,
   output logic [HELD_W-1:0]       held_count,
+  output logic [VC_COUNT-1:0]     staged,
   output logic                    closing,
   input  logic                    sink_push,
   input  logic [FLIT_W-1:0]       sink_head,
@@ -407,7 +408,64 @@ module noc_monitor
 
   assign sink_busy = sink_valid;
 
-  // Write the local input: monitor flits first, then closing tails, then link-down errors
+  // Stage each VC's flits one deep, and hold back the word before a packet's last
+  // A packet that a boundary reset cuts then always misses that word and reaches its
+  // receiver shorter than its length, which tells it from a whole packet whatever the data.
+  // An arriving flit writes the staged one of its VC and takes its place, so the local
+  // input still takes at most one flit a cycle, and a staged flit that isn't held goes
+  // out in the next cycle without an arrival.
+  logic [VC_COUNT-1:0] stage_valid;
+  logic [VC_COUNT-1:0] stage_hold;
+  logic [VC_COUNT-1:0][1:0] stage_type;
+  logic [VC_COUNT-1:0][FLIT_W-1:0] stage_data;
+  logic [VC_COUNT-1:0] stage_ready;
+  logic [FLIT_W-1:0] pass_data;
+  logic pass_hold;
+  logic pass_direct;
+  logic release_write;
+  logic release_vc;
+
+  always_comb begin
+    pass_data = m1_data;
+    if (m2_head && m2_request) begin
+      pass_data[HEAD_GEN_LSB +: GEN_W] = generation;
+    end
+  end
+
+  assign pass_hold = pass_type == TYPE_HEAD ? m1_data[HEAD_LENGTH_LSB +: 3] == '0
+      : pass_type == TYPE_BODY && words_left[m1_vc] == 3'd1;
+  assign pass_direct = !stage_valid[m1_vc] && !pass_hold;
+  assign stage_ready = stage_valid & ~stage_hold;
+  assign release_write = !pass && |stage_ready;
+  assign release_vc = !stage_ready[VC_REQUEST];
+  assign staged = stage_valid;
+
+  // Keep only a finished packet's tail across a boundary reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else if (boundary_rst) begin
+      for (int v = 0; v < VC_COUNT; v++) begin
+        if (stage_type[v] != TYPE_TAIL || release_write && release_vc == v[0]) begin
+          stage_valid[v] <= 1'b0;
+        end
+      end
+    end else if (pass) begin
+      stage_valid[m1_vc] <= !pass_direct;
+    end else if (release_write) begin
+      stage_valid[release_vc] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass && !pass_direct) begin
+      stage_hold[m1_vc] <= pass_hold;
+      stage_type[m1_vc] <= pass_type;
+      stage_data[m1_vc] <= pass_data;
+    end
+  end
+
+  // Write the local input: arrivals first, then staged flits, closing tails and link-down errors
   // The tails close packets that a boundary reset cut, and each needs a free slot.
   logic [VC_COUNT-1:0] lin_open;
   logic [VC_COUNT-1:0] close_ready;
@@ -418,21 +476,22 @@ module noc_monitor
   logic [1:0] write_type;
   logic [FLIT_W-1:0] write_data;
 
-  assign close_ready = lin_open & slot_free & {VC_COUNT{!link_up}};
-  assign close_write = !pass && |close_ready;
+  assign close_ready = lin_open & ~stage_valid & slot_free & {VC_COUNT{!link_up}};
+  assign close_write = !pass && !release_write && |close_ready;
   assign close_vc = !close_ready[VC_REQUEST];
-  assign sink_write = !pass && !close_write && sink_valid && slot_free[VC_RESPONSE];
-  assign write = pass || close_write || sink_write;
+  assign sink_write = !pass && !release_write && !close_write && sink_valid && slot_free[VC_RESPONSE];
+  assign write = pass && (stage_valid[m1_vc] || !pass_hold) || release_write || close_write || sink_write;
   assign closing = |lin_open;
 
   always_comb begin
-    if (pass) begin
+    if (pass && pass_direct) begin
       write_vc = m1_vc;
       write_type = pass_type;
-      write_data = m1_data;
-      if (m2_head && m2_request) begin
-        write_data[HEAD_GEN_LSB +: GEN_W] = generation;
-      end
+      write_data = pass_data;
+    end else if (pass || release_write) begin
+      write_vc = pass ? m1_vc : release_vc;
+      write_type = stage_type[write_vc];
+      write_data = stage_data[write_vc];
     end else if (close_write) begin
       write_vc = close_vc;
       write_type = TYPE_TAIL;
@@ -469,7 +528,9 @@ module noc_monitor
   end
 
   // Check that tails and link-down errors only take free slots
-  assert property (@(posedge clk) disable iff (rst) write |-> pass || slot_free[write_vc]);
+  assert property (@(posedge clk) disable iff (rst) write |-> pass || release_write || slot_free[write_vc]);
+  assert property (@(posedge clk) disable iff (rst) sink_write |-> !stage_valid[VC_RESPONSE]);
+  assert property (@(posedge clk) disable iff (rst) pass && stage_valid[m1_vc] && stage_hold[m1_vc] |-> pass_type[1]);
   assert property (@(posedge clk) disable iff (rst || boundary_rst) m1_valid |-> slot_credited[m1_vc]);
 
 endmodule

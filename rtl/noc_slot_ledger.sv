@@ -15,6 +15,7 @@ module noc_slot_ledger
   input  logic                lin_vc,
   input  logic [VC_COUNT-1:0] lin_credit,
   input  logic [COUNT_W-1:0]  held_count,
+  input  logic [VC_COUNT-1:0] staged,
   input  logic                sink_busy,
   input  logic [VC_COUNT-1:0] taken,
   output logic [VC_COUNT-1:0] grant,
@@ -35,11 +36,11 @@ module noc_slot_ledger
 
     assign written = lin_valid && lin_vc == v[0];
 
-    // Sum the slots in the buffer, held by error responses and promised
+    // Sum the slots in the buffer, held by error responses, staged in the monitor and promised
     if (v == VC_REQUEST) begin : g_request
-      assign base = SUM_W'(buffered) + SUM_W'(held_count) + SUM_W'(pending);
+      assign base = SUM_W'(buffered) + SUM_W'(held_count) + SUM_W'(pending) + SUM_W'(staged[v]);
     end else begin : g_response
-      assign base = SUM_W'(buffered) + SUM_W'(pending);
+      assign base = SUM_W'(buffered) + SUM_W'(pending) + SUM_W'(staged[v]);
     end
 
     // Compare against shifted limits so that the flit on its way in and the slot being

@@ -252,6 +252,7 @@ module noc_tile
   logic [VC_COUNT-1:0]     slot_credited;
   logic [VC_COUNT-1:0]     slot_taken;
   logic [HELD_W-1:0]       held_count;
+  logic [VC_COUNT-1:0]     staged;
   logic                    closing;
   logic                    sink_push;
   logic [SINK_COUNT_W-1:0] sink_count;
@@ -301,6 +302,7 @@ module noc_tile
     .slot_credited(slot_credited),
     .slot_taken(slot_taken),
     .held_count(held_count),
+    .staged(staged),
     .closing(closing),
     .sink_push(sink_push),
     .sink_count(sink_count),
@@ -330,6 +332,7 @@ module noc_tile
     .slot_credited(slot_credited),
     .slot_taken(slot_taken),
     .held_count(held_count),
+    .staged(staged),
     .closing(closing),
     .sink_push(sink_push),
     .sink_head(lout_data),
