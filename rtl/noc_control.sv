@@ -214,9 +214,11 @@ module noc_control (
   // Note the tiles whose register is empty but whose lost count is not
   // The count is taken by an acknowledge of the empty register, so that records lost at a
   // tile reach LOST without waiting for the tile's next record.
+  // The waiting and capture flags run on the log's clocks, which are the same clock in
+  // function, to keep the top's scan groups within 2% of one size.
   logic [7:0] count_waiting;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clk[0]) begin
     if (rst) begin
       count_waiting <= '0;
     end else begin
@@ -268,9 +270,15 @@ module noc_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
-      capture_count <= 1'b0;
     end else begin
       capture_valid <= (rec_ack & rec_valid) != '0;
+    end
+  end
+
+  always_ff @(posedge log_clk[1]) begin
+    if (rst) begin
+      capture_count <= 1'b0;
+    end else begin
       capture_count <= rec_ack != '0;
     end
   end
