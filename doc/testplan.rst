@@ -615,12 +615,30 @@ more heads queued, because the test then proves nothing. A run with
 ``+no_assertions`` switches the RTL's assertions off, so that only the bench's
 checks judge it.
 
-``cut_marker`` sends a WRITE from chiplet 3 to chiplet 0 whose last data word
-is all ones, and then answers a READ of chiplet 3 with READ_DATA whose last
-word is all ones. Each must reach its receiver as a whole packet, and the WRITE
-must get its WRITE_ACK. The chiplet model takes every all-ones tail as an error
-tail (*Porthcawl-NOC interface*, Flit format) and discards the packet, so the
-test fails on every RTL so far. It is listed in signoff/pending.
+``cut_marker`` judges packets by the receiver's rule of *Porthcawl-NOC
+interface*, Flit format, with a receiver of its own at every chiplet's output
+pins, because the chiplet model still takes every all-ones tail as a cut. The
+receiver samples the pins at the rising edge of the chiplet's clock, counts the
+data flits of each packet against its head's length, and keeps the packet
+unless its tail comes while ``cpl{N}_link_up`` is low or before length + 1 data
+flits. The chiplet model is told to expect a cut of these packets, so only the
+receiver judges them.
+
+The test first sends a WRITE from chiplet 3 to chiplet 0 whose last data word is
+all ones. Once the receiver has kept it, the test answers it from chiplet 0 with
+a WRITE_ACK that echoes its tag, address and generation. It then answers a READ
+of chiplet 3 with READ_DATA whose last word is all ones. Each packet must be
+kept exactly once, with the flits that were sent, and chiplet 3 must get exactly
+one WRITE_ACK.
+
+Chiplet 3 then sends WRITEs of length 0, 1, 3 and 7 to chiplet 0, each without
+its last data flit. The test drives chiplet 3's input pins itself for these,
+with the slot credits that the tile gives, and registers each flit with the
+reference model as the chiplet model would. 300 ns after the last flit, chiplet
+3 is reset for the minimum length, and the next WRITE waits for its link to
+come up. Chiplet 0 must receive nothing of the WRITE or discard it as cut, and
+every flit before the closing tail must be one that was sent. A WRITE that
+chiplet 0 keeps as whole fails the test. The log must stay empty.
 
 Directed tests
 --------------
@@ -632,9 +650,9 @@ Directed tests
    * - Command
      - What it runs
    * - ``make bench-directed``
-     - ``sink_resets``, ``stray_flits`` and ``full_log_unflushed`` at VC_DEPTH 8
-       and 6 on ``rtl/``, each in Verilator built as sign-off builds its bench
-       and in the simulator. Every run must pass.
+     - ``sink_resets``, ``stray_flits``, ``full_log_unflushed`` and
+       ``cut_marker`` at VC_DEPTH 8 and 6 on ``rtl/``, each in Verilator built
+       as sign-off builds its bench and in the simulator. Every run must pass.
    * - ``make bench-directed-bad``
      - the same tests on the RTL of commit 742d5d2, taken from the repository
        with ``git show``, where every run must fail. Verilator stops at the first
@@ -642,17 +660,17 @@ Directed tests
        ``+no_assertions``. Every run but that first one must fail on a check of
        the bench.
    * - ``make bench-directed-netlist``
-     - the three tests in the simulator on the product's final tile and top
+     - the four tests in the simulator on the product's final tile and top
        netlists (``PRODUCT=d6`` for the derivative's). The netlist has no
        link-down queue to read, so ``sink_resets`` judges the responses at the
        pins alone.
    * - ``make bench-cut-marker``
-     - ``cut_marker`` at VC_DEPTH 8 and 6 in both simulators, a listed miss that
-       fails
+     - ``cut_marker`` alone at VC_DEPTH 8 and 6 on ``rtl/`` in both simulators
 
 ``DIRECTED_SEED`` sets the seed of every run (default 1). The binaries are
 built under ``build/bench_directed/``. The results are recorded in *Directed
-run 01: the link-down queue and the lost count*.
+run 01: the link-down queue and the lost count* and *Directed run 02: the cut
+packet test*.
 
 Coverage and mutants
 ====================

@@ -3,14 +3,16 @@
 DIRECTED_BUILD := build/bench_directed
 DIRECTED_DEPTHS := 8 6
 DIRECTED_BENCHES := noc_top_link_tb noc_top_log_tb
-DIRECTED_TESTS := noc_top_link_tb:sink_resets noc_top_log_tb:stray_flits noc_top_log_tb:full_log_unflushed
+DIRECTED_TESTS := noc_top_link_tb:sink_resets noc_top_log_tb:stray_flits noc_top_log_tb:full_log_unflushed \
+  noc_top_link_tb:cut_marker
 DIRECTED_SEED ?= 1
 DIRECTED_RTL := $(TOP_BENCH_RTL)
 DIRECTED_SOURCES := tb/noc_top_tb_pkg.sv $(TOP_BENCH_INCLUDES)
 DIRECTED_NETLISTS := $(BUILD)/tile/noc_tile_final.v $(BUILD)/top/noc_top_final.v
 DIRECTED_NETLIST_BUILD := $(BUILD)/bench_directed_netlist
 
-# RTL of release 1.6, which overflows the link-down queue and holds lost counts at the tiles
+# RTL of release 1.6, which overflows the link-down queue, holds lost counts at the tiles and
+# delivers a packet cut before its last word at full length
 DIRECTED_OLD := 742d5d2
 DIRECTED_OLD_RTL := $(DIRECTED_BUILD)/rtl_$(DIRECTED_OLD)
 
@@ -69,7 +71,7 @@ endef
 
 # Print a run's summary lines, and its first failures when it failed: test, verdict, log
 define directed_summary
-grep -E "\] $(1): ([0-9]+ (records logged|READs)|the link-down queue held up to .* link-ups)" $(3) | sed 's/^/      /'; \
+grep -E "\] $(1): ([0-9]+ (records logged|READs|cut WRITEs)|the link-down queue held up to .* link-ups)" $(3) | sed 's/^/      /'; \
 [ $(2) = PASS ] || grep -m 4 -E "BENCH FAIL|Assertion failed|ProcAssertFail" $(3) | sed 's/^/      /'
 endef
 
@@ -142,7 +144,7 @@ bench-directed-netlist: $(NETLIST_CELL_MODELS)
 	  $(call directed_summary,$$test,$$verdict,$$log); \
 	done; exit $$failed
 
-# Run the all-ones tail test at both depths on rtl/, a listed miss in signoff/pending
+# Run the cut packet test alone at both depths on rtl/
 bench-cut-marker: $(call directed_binaries,rtl,noc_top_link_tb)
 	@mkdir -p $(DIRECTED_BUILD)/runs
 	@failed=0; for depth in $(DIRECTED_DEPTHS); do \
@@ -151,6 +153,7 @@ bench-cut-marker: $(call directed_binaries,rtl,noc_top_link_tb)
 	  for engine in verilator simulator; do \
 	    eval verdict=\$$verdict_$$engine seconds=\$$seconds_$$engine; \
 	    printf "bench-cut-marker: VC_DEPTH %s %-9s cut_marker %s %5.1f s\n" $$depth $$engine $$verdict $$seconds; \
-	    [ $$verdict = PASS ] || { grep -m 5 "BENCH FAIL" $${stem}_$$engine.log | sed 's/^/      /'; failed=1; }; \
+	    $(call directed_summary,cut_marker,$$verdict,$${stem}_$$engine.log); \
+	    [ $$verdict = PASS ] || failed=1; \
 	  done; \
 	done; exit $$failed

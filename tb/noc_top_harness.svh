@@ -117,6 +117,15 @@
   bit ahb_armed;
   int link_falls[CHIPLETS];
 
+  // Chiplet input pins driven by the test in place of the model's sender
+  // The model still receives and returns buffer credits, and must have nothing queued. The
+  // test's flits take slot credits counted here and in the model, and reach the scoreboard as
+  // the model's flits do.
+  bit own_drive[CHIPLETS];
+  packet own_packet[CHIPLETS];
+  int own_flits[CHIPLETS];
+  int own_credits[CHIPLETS][2];
+
   // last rising edge and period of each clock as simulated
   realtime fab_rise_ns;
   realtime fab_measured_ns;
@@ -209,6 +218,7 @@
       cpl_rx_type[n] = models[n].send_type;
       cpl_rx_data[n] = models[n].send_data;
       cpl_tx_credit[n] = models[n].send_credit;
+      if (own_drive[n]) drive_own(n);
     end
 
     // Chiplet model on its own clock
@@ -217,6 +227,12 @@
       cpl_rise_ns[n] = $realtime;
       models[n].cycle(cpl_rst_n[n], cpl_link_up[n], cpl_rx_credit[n], cpl_tx_valid[n], cpl_tx_vc[n],
                       cpl_tx_type[n], cpl_tx_data[n]);
+
+      // count slot credits since the link came up
+      for (int v = 0; v < 2; v++) begin
+        if (cpl_rst_n[n] !== 1'b1 || cpl_link_up[n] !== 1'b1) own_credits[n][v] = 0;
+        else if (cpl_rx_credit[n][v] === 1'b1) own_credits[n][v]++;
+      end
 
       // count link edges once out of reset
       if (!cpl_rst_n[n]) begin
@@ -446,6 +462,40 @@
     cpl_rst_n[chiplet_id] = 1'b1;
     arm_rogue(chiplet_id);
   endtask
+
+  // Send the first flits of a packet from a chiplet's pins, each once a slot credit is held
+  task automatic send_own(int chiplet_id, packet p, int flits);
+    p.sent = 0;
+    own_packet[chiplet_id] = p;
+    own_flits[chiplet_id] = flits;
+    own_drive[chiplet_id] = 1'b1;
+  endtask
+
+  // Give the pins back to the model
+  task automatic release_own(int chiplet_id);
+    own_drive[chiplet_id] = 1'b0;
+    own_packet[chiplet_id] = null;
+  endtask
+
+  // Drive the next flit of the test's packet in place of the model's
+  function automatic void drive_own(int chiplet_id);
+    packet p;
+    int vc;
+    cpl_rx_valid[chiplet_id] = 1'b0;
+    if (models[chiplet_id].send_valid) sb.fail($sformatf("chiplet %0d: the model sends while the test drives its pins", chiplet_id));
+    p = own_packet[chiplet_id];
+    if (p == null || p.sent >= own_flits[chiplet_id]) return;
+    vc = int'(p.vc);
+    if (own_credits[chiplet_id][vc] == 0) return;
+    sb.flit_sent(chiplet_id, p, p.sent);
+    cpl_rx_valid[chiplet_id] = 1'b1;
+    cpl_rx_vc[chiplet_id] = p.vc;
+    cpl_rx_type[chiplet_id] = p.types[p.sent];
+    cpl_rx_data[chiplet_id] = p.data[p.sent];
+    own_credits[chiplet_id][vc]--;
+    models[chiplet_id].credits[vc]--;
+    p.sent++;
+  endfunction
 
   task automatic set_traffic(int chiplet_id, int percent, int dest_mode, bit answer);
     models[chiplet_id].enabled = percent > 0;

@@ -28,10 +28,9 @@ module noc_top_link_tb;
   int reads_sent[request_key];
   int reads_delivered[request_key];
   int errors_seen[request_key];
-  int acks_seen[request_key];
   int errors_total;
 
-  // Count READs toward the sink tile, their delivery and every ERROR and WRITE_ACK at the pins
+  // Count READs toward the sink tile, their delivery and every ERROR at the pins
   for (genvar n = 0; n < CHIPLETS; n++) begin : g_pins
     always @(posedge cpl_clk[n]) begin
       if (cpl_rst_n[n]) begin
@@ -43,16 +42,109 @@ module noc_top_link_tb;
             && cpl_tx_data[n][8:6] == OP_READ) begin
           reads_delivered[key_of_request(cpl_tx_data[n])]++;
         end
-        if (cpl_tx_valid[n] && cpl_tx_vc[n] == VC_RESPONSE && cpl_tx_type[n] == TYPE_HEAD_TAIL) begin
-          if (cpl_tx_data[n][8:6] == OP_ERROR) begin
-            errors_seen[key_of_answer(cpl_tx_data[n])]++;
-            errors_total++;
-          end
-          if (cpl_tx_data[n][8:6] == OP_WRITE_ACK) acks_seen[key_of_answer(cpl_tx_data[n])]++;
+        if (cpl_tx_valid[n] && cpl_tx_vc[n] == VC_RESPONSE && cpl_tx_type[n] == TYPE_HEAD_TAIL
+            && cpl_tx_data[n][8:6] == OP_ERROR) begin
+          errors_seen[key_of_answer(cpl_tx_data[n])]++;
+          errors_total++;
         end
       end
     end
   end
+
+  // Receive every chiplet's packets at the pins by the interface's rule
+  // A packet is cut when its tail comes while cpl_link_up is low, or before the L + 1 data
+  // flits that its head announces. Every other packet is whole and kept, whatever its data.
+  localparam int PACKET_FLITS = 9;
+
+  // open packet per chiplet and VC
+
+  bit receive_open[CHIPLETS][2];
+  int receive_count[CHIPLETS][2];
+  logic [63:0] receive_words[CHIPLETS][2][PACKET_FLITS];
+
+  // finished packets, with the flits of each in one run of got_words
+  int got_chiplet[$];
+  int got_vc[$];
+  bit got_kept[$];
+  bit got_link_down[$];
+  int got_first[$];
+  int got_flits[$];
+  logic [63:0] got_words[$];
+
+  // Report a flit against the framing
+  function automatic void receive_fault(int n, int vc, string what, logic [63:0] data);
+    sb.fail($sformatf("receiver of chiplet %0d: %s on VC %0d, data %016h", n, what, vc, data));
+  endfunction
+
+  // Close a packet as kept or cut
+  function automatic void finish_packet(int n, int vc, bit link_up);
+    logic [63:0] head;
+    int data_flits;
+    bit whole;
+    head = receive_words[n][vc][0];
+    data_flits = receive_count[n][vc] - 1;
+    whole = link_up;
+
+    // count the data flits of a packet that is more than its head
+    if (receive_count[n][vc] > 1) begin
+      if (data_flits < head_length(head) + 1) whole = 1'b0;
+      if (data_flits > head_length(head) + 1) receive_fault(n, vc, "packet longer than its head announces", head);
+    end
+    got_chiplet.push_back(n);
+    got_vc.push_back(vc);
+    got_kept.push_back(whole);
+    got_link_down.push_back(!link_up);
+    got_first.push_back(got_words.size());
+    got_flits.push_back(receive_count[n][vc]);
+    for (int i = 0; i < receive_count[n][vc]; i++) got_words.push_back(receive_words[n][vc][i]);
+    receive_open[n][vc] = 1'b0;
+  endfunction
+
+  // Take one flit at a chiplet's pins
+  function automatic void receive_flit(int n, int vc, logic [1:0] flit_type, logic [63:0] data, bit link_up);
+    // open a packet at its head
+    if (flit_type[0]) begin
+      if (receive_open[n][vc]) receive_fault(n, vc, "head inside an open packet", data);
+      receive_open[n][vc] = 1'b1;
+      receive_count[n][vc] = 0;
+    end else if (!receive_open[n][vc]) begin
+      receive_fault(n, vc, "flit outside a packet", data);
+      return;
+    end
+    if (!link_up && flit_type != TYPE_TAIL) receive_fault(n, vc, "flit other than a tail while the link is down", data);
+    if (receive_count[n][vc] == PACKET_FLITS) begin
+      receive_fault(n, vc, "packet longer than any head announces", receive_words[n][vc][0]);
+      receive_open[n][vc] = 1'b0;
+      return;
+    end
+    receive_words[n][vc][receive_count[n][vc]] = data;
+    receive_count[n][vc]++;
+    if (flit_type[1]) finish_packet(n, vc, link_up);
+  endfunction
+
+  for (genvar n = 0; n < CHIPLETS; n++) begin : g_receiver
+    always @(posedge cpl_clk[n]) begin
+      if (cpl_rst_n[n] !== 1'b1) begin
+        receive_open[n][0] = 1'b0;
+        receive_open[n][1] = 1'b0;
+      end else if (cpl_tx_valid[n] === 1'b1) begin
+        receive_flit(n, int'(cpl_tx_vc[n]), cpl_tx_type[n], cpl_tx_data[n], cpl_link_up[n] === 1'b1);
+      end
+    end
+  end
+
+  function automatic string link_word(bit down);
+    if (down) return "down";
+    return "up";
+  endfunction
+
+  // Packets that reached a chiplet on a VC with the fields of a head, generation aside
+  function automatic void find_packets(int n, logic vc, logic [63:0] head, ref int found[$]);
+    found.delete();
+    foreach (got_chiplet[i]) begin
+      if (got_chiplet[i] == n && got_vc[i] == int'(vc) && got_words[got_first[i]][59:0] == head[59:0]) found.push_back(i);
+    end
+  endfunction
 
   // Watch the sink tile's link-down queue and egress FIFO
   // Both are read inside the tile, so a netlist run (BENCH_NETLIST) leaves this out and
@@ -266,35 +358,220 @@ module noc_top_link_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // cut_marker: packets whose last data word is all ones
+  // cut_marker: whole packets whose last data word is all ones, and WRITEs that a reset of
+  // their sender cuts before the last word
+
+  localparam int CUT_LENGTHS[4] = '{0, 1, 3, 7};
+
+  int cut_lost;
+  int cut_short;
+  int cut_kept;
+
+  // Let the receiving model discard a packet at its all-ones tail
+  // The chiplet model takes every all-ones tail as a cut, so these packets are judged by the
+  // bench's own receiver. The scoreboard expects its own copy of each packet, made as the
+  // head leaves, and that copy is the one marked.
+  task automatic allow_cut(packet p);
+    realtime start;
+    int dest;
+    int q;
+    int vc;
+    start = $realtime;
+    while (p.sent == 0) begin
+      if ($realtime - start > 200.0) begin
+        sb.fail($sformatf("cut_marker: %s not sent in 200 ns", p.describe()));
+        return;
+      end
+      #0.1;
+    end
+    dest = head_dest(p.data[0]);
+    vc = int'(p.vc);
+    q = dest * STREAMS + 2 * p.origin + vc;
+    foreach (sb.expected[q].items[i]) begin
+      if (sb.expected[q].items[i].serial == p.serial) begin
+        sb.expected[q].items[i].may_cut = 1'b1;
+        return;
+      end
+    end
+    if (models[dest].open_match[vc] != null && models[dest].open_match[vc].serial == p.serial) begin
+      models[dest].open_match[vc].may_cut = 1'b1;
+      return;
+    end
+    sb.fail($sformatf("cut_marker: the scoreboard expects no %s", p.describe()));
+  endtask
+
+  // Wait for a packet to finish at a chiplet's pins; index -1 when it has not after the limit
+  task automatic wait_packet(int n, logic vc, logic [63:0] head, realtime limit_ns, output int index);
+    int found[$];
+    realtime start;
+    start = $realtime;
+    index = -1;
+    forever begin
+      find_packets(n, vc, head, found);
+      if (found.size() > 0) begin
+        index = found[0];
+        return;
+      end
+      if ($realtime - start > limit_ns) return;
+      #5;
+    end
+  endtask
+
+  // Check that a packet reached a chiplet once and was kept whole, with exactly the flits sent
+  task automatic check_whole(string what, int n, packet p);
+    int found[$];
+    int index;
+    int first;
+    bit same;
+    find_packets(n, p.vc, p.data[0], found);
+    if (found.size() != 1) begin
+      sb.fail($sformatf("cut_marker: the %s reached chiplet %0d %0d times, expected once", what, n, found.size()));
+      return;
+    end
+    index = found[0];
+    first = got_first[index];
+    same = got_flits[index] == p.data.size();
+    for (int w = 1; same && w < p.data.size(); w++) begin
+      if (got_words[first + w] !== p.data[w]) begin
+        sb.fail($sformatf("cut_marker: word %0d of the %s at chiplet %0d is %016h, %016h was sent", w, what, n,
+                          got_words[first + w], p.data[w]));
+        same = 1'b0;
+      end
+    end
+    if (got_flits[index] != p.data.size()) begin
+      sb.fail($sformatf("cut_marker: the %s reached chiplet %0d with %0d flits, %0d were sent", what, n,
+                        got_flits[index], p.data.size()));
+    end
+    if (!got_kept[index]) begin
+      sb.fail($sformatf("cut_marker: chiplet %0d discarded the %s as cut (%0d flits, link %s at its tail)", n, what,
+                        got_flits[index], link_word(got_link_down[index])));
+    end else if (same && p.data.size() == 1) begin
+      note($sformatf("cut_marker: chiplet %0d kept the %s, head %016h", n, what, got_words[first]));
+    end else if (same) begin
+      note($sformatf("cut_marker: chiplet %0d kept the %s whole, %0d data flits, the last %016h", n, what,
+                     got_flits[index] - 1, got_words[first + got_flits[index] - 1]));
+    end
+  endtask
+
+  // Check that a packet reached a chiplet exactly once in the whole test
+  function automatic void check_once(string what, int n, packet p);
+    int found[$];
+    find_packets(n, p.vc, p.data[0], found);
+    if (found.size() != 1) begin
+      sb.fail($sformatf("cut_marker: the %s reached chiplet %0d %0d times by the end, expected once", what, n,
+                        found.size()));
+    end
+  endfunction
+
+  // Send a WRITE of chiplet 3 without its last word, reset the chiplet, and judge what
+  // reaches chiplet 0. A whole WRITE there would be one that the reset cut.
+  task automatic cut_before_last(int length);
+    packet write;
+    int found[$];
+    int index;
+    int first;
+    realtime start;
+    write = request(3, 0, OP_WRITE, length, models[3].fresh_address());
+    note($sformatf("cut_marker: chiplet 3 sends a WRITE of length %0d to chiplet 0 without its last word", length));
+    send_own(3, write, length + 1);
+    allow_cut(write);
+    start = $realtime;
+    while (write.sent < length + 1 && $realtime - start < 200.0) #1;
+    if (write.sent < length + 1) begin
+      sb.fail($sformatf("cut_marker: chiplet 3 sent %0d of the WRITE's first %0d flits in 200 ns", write.sent,
+                        length + 1));
+    end
+
+    // Reset the sender once its flits have passed its tile
+    #300;
+    release_own(3);
+    note($sformatf("cut_marker: chiplet 3 held in reset for %0.3f ns", reset_low_ns()));
+    chiplet_reset_pulse(3, reset_low_ns(), LINK_CHANGING);
+    wait_link_up(3, 600.0);
+    sb.down[3] = LINK_UP;
+    #100;
+
+    // Judge the arrival by the receiver's rule
+    find_packets(0, VC_REQUEST, write.data[0], found);
+    if (receive_open[0][VC_REQUEST] && receive_words[0][VC_REQUEST][0][59:0] == write.data[0][59:0]) begin
+      sb.fail($sformatf("cut_marker: the WRITE of length %0d is still open at chiplet 0 after %0d flits", length,
+                        receive_count[0][VC_REQUEST]));
+    end else if (found.size() == 0) begin
+      cut_lost++;
+      note($sformatf("cut_marker: nothing of the WRITE of length %0d reached chiplet 0", length));
+    end else if (found.size() > 1) begin
+      sb.fail($sformatf("cut_marker: the WRITE of length %0d reached chiplet 0 %0d times", length, found.size()));
+    end else begin
+      index = found[0];
+      first = got_first[index];
+      if (got_kept[index]) begin
+        cut_kept++;
+        sb.fail($sformatf("cut_marker: chiplet 0 kept the WRITE of length %0d that a reset cut, %0d data flits with the link up",
+                          length, got_flits[index] - 1));
+      end else begin
+        cut_short++;
+        note($sformatf("cut_marker: chiplet 0 discarded the WRITE of length %0d as cut, %0d of %0d data flits, link %s at its tail",
+                       length, got_flits[index] - 1, length + 1, link_word(got_link_down[index])));
+      end
+
+      // every flit before the closing tail was sent
+      for (int w = 1; w < got_flits[index] - 1; w++) begin
+        if (w > length || got_words[first + w] !== write.data[w]) begin
+          sb.fail($sformatf("cut_marker: word %0d of the cut WRITE at chiplet 0 is %016h, not a word sent", w,
+                            got_words[first + w]));
+        end
+      end
+    end
+  endtask
 
   task automatic test_cut_marker();
     packet write;
+    packet answer;
     packet read;
     packet data;
+    logic [63:0] head;
     int length;
-    request_key key;
-    watchdog_ns = 4000.0;
+    int index;
+    watchdog_ns = 8000.0;
+    cut_lost = 0;
+    cut_short = 0;
+    cut_kept = 0;
     start_bench();
     program_allow_all();
     length = $urandom_range(7, 1);
 
-    // WRITE from chiplet 3 to chiplet 0, answered
+    // WRITE from chiplet 3 to chiplet 0, its last word all ones
     note($sformatf("cut_marker: WRITE of %0d words from chiplet 3 to chiplet 0, the last all ones", length + 1));
-    models[0].answer = 1'b1;
+    models[0].answer = 1'b0;
     write = request(3, 0, OP_WRITE, length, models[3].fresh_address());
     write.data[length + 1] = ERROR_TAIL;
     send(3, write);
+    allow_cut(write);
+    wait_packet(0, VC_REQUEST, write.data[0], 600.0, index);
+    check_whole("WRITE", 0, write);
+
+    // Answer a kept WRITE as the chiplet model would, since the model took it as cut
+    answer = null;
+    if (index >= 0 && got_kept[index]) begin
+      head = got_words[got_first[index]];
+      answer = new();
+      answer.serial = sb.next_serial();
+      answer.origin = 0;
+      answer.vc = VC_RESPONSE;
+      answer.ready_ns = 0.0;
+      answer.types.push_back(TYPE_HEAD_TAIL);
+      answer.data.push_back(make_head(head_source(head), 0, OP_WRITE_ACK, 0, head[19:12], head[59:20], head[63:60]));
+      note("cut_marker: chiplet 0 answers the WRITE with a WRITE_ACK");
+      send(0, answer);
+      wait_packet(3, VC_RESPONSE, answer.data[0], 600.0, index);
+      check_whole("WRITE_ACK", 3, answer);
+    end else begin
+      sb.fail("cut_marker: chiplet 3 got no WRITE_ACK, since chiplet 0 did not keep its WRITE");
+    end
     wait_idle(600.0, "WRITE");
-    #100;
-    key = key_of_request(write.data[0]);
-    if (!acks_seen.exists(key)) sb.fail("cut_marker: chiplet 3 got no WRITE_ACK for its WRITE");
-    else if (acks_seen[key] != 1) sb.fail($sformatf("cut_marker: chiplet 3 got %0d WRITE_ACKs for its WRITE", acks_seen[key]));
-    if (models[0].cut_packets != 0) sb.fail("cut_marker: chiplet 0 discarded the WRITE as a packet cut by an error tail");
 
     // READ from chiplet 3, answered by the bench with READ_DATA whose last word is all ones
     note($sformatf("cut_marker: READ_DATA of %0d words from chiplet 0 to chiplet 3, the last all ones", length + 1));
-    models[0].answer = 1'b0;
     read = request(3, 0, OP_READ, length, models[3].fresh_address());
     send(3, read);
     wait_idle(600.0, "READ");
@@ -302,8 +579,20 @@ module noc_top_link_tb;
     data.data[0][19:12] = read.data[0][19:12];
     data.data[length + 1] = ERROR_TAIL;
     send(0, data);
+    allow_cut(data);
+    wait_packet(3, VC_RESPONSE, data.data[0], 600.0, index);
+    check_whole("READ_DATA", 3, data);
     wait_idle(600.0, "READ_DATA");
-    if (models[3].cut_packets != 0) sb.fail("cut_marker: chiplet 3 discarded the READ_DATA as a packet cut by an error tail");
+
+    // WRITEs cut by a reset of their sender before the last word
+    foreach (CUT_LENGTHS[i]) cut_before_last(CUT_LENGTHS[i]);
+    note($sformatf("cut_marker: %0d cut WRITEs, %0d discarded as cut, %0d never arrived, %0d kept whole",
+                   $size(CUT_LENGTHS), cut_short, cut_lost, cut_kept));
+
+    // Count every packet of the whole packets' case once more
+    check_once("WRITE", 0, write);
+    if (answer != null) check_once("WRITE_ACK", 3, answer);
+    check_once("READ_DATA", 3, data);
     check_log("cut_marker", 1'b0);
   endtask
 
