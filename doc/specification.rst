@@ -1124,17 +1124,20 @@ since the crossbar is bound by wiring. The tile's floorplan stage sizes the box
 from the synthesized netlist in four steps:
 
 1. It sums the cell area, counting each plain flop as the scan flop that
-   replaces it. This gives 5,716.1 um2.
+   replaces it. This gives 5,773.0 um2.
 2. It grows the sum by 1.11, which is what placement, the clock tree and repair
    added in the last routed run (5,668 um2 of netlist became 6,308 um2 at
    finish).
-3. It divides by 0.62, which gives an L of 10,234 um2 on its rows.
-4. It takes the smallest side, in steps of 2.16 um, whose rows hold that L
-   inside a margin of 0.54 um and outside the notch. The step keeps the placed
-   tiles on the sites, rows and M4 and M5 tracks of the top.
+3. It divides by 0.62, which gives an L of 10,336 um2 on its rows.
+4. It finds the smallest side, in steps of 2.16 um, whose rows hold that L
+   inside a margin of 0.54 um and outside the notch, and takes the side one
+   step smaller instead when that one falls short of the L by a smaller share
+   than the larger one exceeds it. The step keeps the placed tiles on the
+   sites, rows and M4 and M5 tracks of the top.
 
 The box is therefore 118.80 um square with a notch of 59.40 um, and the L has
-10,330 um2 of rows. The notch has no rows, no tile metal and no LEF
+10,330 um2 of rows, 0.06% short of the grown area (120.96 um would leave 3.5%
+free). The notch has no rows, no tile metal and no LEF
 obstruction, so the top can place the PHY and route there.
 
 .. list-table::

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # the top. Utilization is judged on the finished layout, so the netlist's area is grown by what
 # placement, the tree and repair added in the last routed run: 5,668 um2 here became 6,308 um2
 # at finish, a growth of 1.11. The side steps by 2.16 um, about 3.5% of the L's area, so the
-# box is the smallest that holds the grown area at 62%.
+# box is the one of the two sides around the grown area at 62% that comes nearer to 62%.
 set layout_growth 1.11
 set utilization 0.62
 set l_area [expr {$cell_area * $layout_growth / $utilization}]
@@ -39,6 +39,17 @@ set side_step 2.16
 set side $side_step
 while {($side - 2 * $margin) ** 2 - ($side / 2.0) ** 2 < $l_area} {
   set side [expr {$side + $side_step}]
+}
+
+# Take the smaller side when it overfills the L by less than the larger one leaves free
+# With the larger side always, the product's tile went from 118.80 to 120.96 um for 6 um2 of
+# its L and finished at 60.2%, and the top laid out around it ended detailed routing with 52
+# shorts and spacing faults on M5 and M6 at the tiles' north edges.
+set smaller [expr {$side - $side_step}]
+set smaller_area [expr {($smaller - 2 * $margin) ** 2 - ($smaller / 2.0) ** 2}]
+set larger_area [expr {($side - 2 * $margin) ** 2 - ($side / 2.0) ** 2}]
+if {$l_area / $smaller_area - 1.0 < 1.0 - $l_area / $larger_area} {
+  set side $smaller
 }
 set half [expr {$side / 2.0}]
 puts "Floorplan: cell area [format %.1f $cell_area] um2, L area [format %.1f $l_area] um2, box side [format %.2f $side] um"
