@@ -638,7 +638,27 @@ reference model as the chiplet model would. 300 ns after the last flit, chiplet
 3 is reset for the minimum length, and the next WRITE waits for its link to
 come up. Chiplet 0 must receive nothing of the WRITE or discard it as cut, and
 every flit before the closing tail must be one that was sent. A WRITE that
-chiplet 0 keeps as whole fails the test. The log must stay empty.
+chiplet 0 keeps as whole fails the test.
+
+The same is done the other way with READ_DATA. Chiplet 3 sends a READ of length
+0, 1, 3 or 7 to chiplet 0, whose model does not answer, and the test answers it
+from chiplet 0's pins with READ_DATA that echoes its tag and address, without
+the last data flit. Chiplet 0 is then reset, and chiplet 3 must never keep the
+READ_DATA whole.
+
+Last, a WRITE of length 7 from chiplet 3 is cut at chiplet 0's end of the link.
+Chiplet 0 stops freeing its request buffer, and requests from chiplet 1 fill it
+until only 2, 5 or 8 slots are free, so the WRITE stands still at chiplet 0's
+pins after that many flits. Chiplet 0 is then reset for the minimum length, once
+at each point, and the fabric once at each point, after which every tile is
+programmed again. A chiplet reset clears the open-packet flags of the tile's
+chiplet side (*Porthcawl-NOC specification*, Resets and the boundary), so no
+tail follows and chiplet 0's receiver drops the open packet in its own reset. A
+fabric reset leaves them set, so the tile closes the WRITE while
+``cpl0_link_up`` is low, and with 8 flits held that tail completes the announced
+length, which leaves the link state as the only mark. Chiplet 0 must never keep the
+WRITE whole, no flit of it may come after a chiplet reset, and at least one
+tail must have come while the link was low. The log must stay empty.
 
 Directed tests
 --------------

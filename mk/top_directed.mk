@@ -71,7 +71,7 @@ endef
 
 # Print a run's summary lines, and its first failures when it failed: test, verdict, log
 define directed_summary
-grep -E "\] $(1): ([0-9]+ (records logged|READs|cut WRITEs)|the link-down queue held up to .* link-ups)" $(3) | sed 's/^/      /'; \
+grep -E "\] $(1): ([0-9]+ (records logged|READs|cut WRITEs|cut READ_DATA packets|WRITEs cut at the receiver)|the link-down queue held up to .* link-ups)" $(3) | sed 's/^/      /'; \
 [ $(2) = PASS ] || grep -m 4 -E "BENCH FAIL|Assertion failed|ProcAssertFail" $(3) | sed 's/^/      /'
 endef
 

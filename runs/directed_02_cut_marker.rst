@@ -41,91 +41,138 @@ bodies and the error tail while the link is up, so the receiver keeps it:
 
 ::
 
-  BENCH FAIL at 784.136 ns: cut_marker: chiplet 0 kept the WRITE of length 0 that a reset cut, 1 data flits with the link up
+  BENCH FAIL at 784.136 ns: cut_marker: chiplet 0 kept the WRITE of length 0 that a reset cut, 1 data flit with the link up
   BENCH FAIL at 2047.451 ns: cut_marker: chiplet 0 kept the WRITE of length 7 that a reset cut, 8 data flits with the link up
   [   2047.5 ns] cut_marker: 4 cut WRITEs, 0 discarded as cut, 0 never arrived, 4 kept whole
 
-On the mended RTL (commit 971fa3e, which holds the monitor change) the WRITE of
-length 0 never leaves its tile, since its head was the staged flit, and the
+On the current RTL (unchanged since commit 971fa3e, which holds the monitor
+change) the WRITE of length 0 never leaves its tile, since its head was the staged flit, and the
 others arrive one data flit short:
 
 ::
 
-  [    784.1 ns] cut_marker: nothing of the WRITE of length 0 reached chiplet 0
+  [    784.1 ns] cut_marker: the WRITE of length 0 never ended at chiplet 0
   [   2047.5 ns] cut_marker: chiplet 0 discarded the WRITE of length 7 as cut, 7 of 8 data flits, link up at its tail
   [   2047.5 ns] cut_marker: 4 cut WRITEs, 3 discarded as cut, 1 never arrived, 0 kept whole
 
 The all-ones packets are kept whole on both RTLs, and the log stays empty on
 both.
 
-Runs
-====
+READ_DATA cut by its sender
+===========================
 
-Seed 1, times in seconds:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 40 17 17
-
-   * - Depth
-     - Run
-     - Command
-     - Commit 742d5d2
-     - Mended RTL
-   * - 8
-     - Verilator
-     - ``make bench-directed-bad``, ``make bench-directed``
-     - fail 3.6
-     - pass 4.2
-   * - 8
-     - simulator
-     - the same
-     - fail 0.6
-     - pass 0.8
-   * - 6
-     - Verilator
-     - the same
-     - fail 3.2
-     - pass 3.4
-   * - 6
-     - simulator
-     - the same
-     - fail 0.5
-     - pass 0.8
-
-Each failed run failed the 4 checks of the cut WRITEs and no other.
-``make bench-cut-marker`` passed the same four runs on the mended RTL (3.9,
-0.7, 3.3 and 0.6 s). ``make bench-directed-bad`` reported "failed as it should"
-for every run, and ``make bench-directed`` passed all 16, with
-``cut_marker`` now in its list. The Verilator binaries of both RTLs also ran
-``cut_marker`` at seeds 1 to 8 at both depths, which draws all-ones packets of
-2 to 8 words: every run passed on the mended RTL and failed with 4 checks on
-commit 742d5d2. The simulator, run as ``make bench-cut-marker`` runs it, on the
-RTL of commit 140bc87 taken from git, which has the release 1.7 monitor, failed
-the same 4 checks at both depths.
-
-To see the whole-packet check fail, the receiver was once made to discard every
-packet ending in an all-ones tail, and the test run in the simulator on the
-mended RTL at both depths. It failed 3 checks at each, and the change was then
-taken out:
+The cut WRITEs left the response VC untried. The test now also answers a READ of
+chiplet 3 from chiplet 0's own pins, with READ_DATA of length 0, 1, 3 and 7 that
+stops before its last data flit, and resets chiplet 0 300 ns after the last
+flit. On commit
+742d5d2 each one reaches chiplet 3 at full length, as the WRITEs did:
 
 ::
 
-  BENCH FAIL at 106.331 ns: cut_marker: chiplet 0 discarded the WRITE as cut (4 flits, link up at its tail)
-  BENCH FAIL at 106.331 ns: cut_marker: chiplet 3 got no WRITE_ACK, since chiplet 0 did not keep its WRITE
-  BENCH FAIL at 281.431 ns: cut_marker: chiplet 3 discarded the READ_DATA as cut (4 flits, link up at its tail)
+  BENCH FAIL at 2554.956 ns: cut_marker: chiplet 3 kept the READ_DATA of length 0 that a reset cut, 1 data flit with the link up
+  BENCH FAIL at 4088.471 ns: cut_marker: chiplet 3 kept the READ_DATA of length 7 that a reset cut, 8 data flits with the link up
+  [   4088.5 ns] cut_marker: 4 cut READ_DATA packets, 0 discarded as cut, 0 never arrived, 4 kept whole
 
-The harness gained the test's pin driver, which is idle unless a test starts it.
-``make bench-top-sim`` passed its 11 tests and ``make bench-lock-sim`` its 4
-with the changed harness.
+On the current RTL the monitor stage works on VC 1 as on VC 0:
+
+::
+
+  [   2555.0 ns] cut_marker: the READ_DATA of length 0 never ended at chiplet 3
+  [   4088.5 ns] cut_marker: chiplet 3 discarded the READ_DATA of length 7 as cut, 7 of 8 data flits, link up at its tail
+  [   4088.5 ns] cut_marker: 4 cut READ_DATA packets, 3 discarded as cut, 1 never arrived, 0 kept whole
+
+Packets cut at the receiver's end
+=================================
+
+The other half of the rule, a tail that arrives while the link is down, was not
+reached by any check. The test now holds a WRITE of length 7 from chiplet 3 at
+chiplet 0's pins. Chiplet 0 stops freeing its request buffer, and WRITEs and
+READs from chiplet 1 fill it until 2, 5 or 8 slots are free, so the WRITE stops
+after that many flits. The test then resets chiplet 0 at each point, and the
+fabric at each point, after which every tile is programmed again.
+
+A chiplet reset gives no tail at all. It clears the open-packet flags of the
+tile's chiplet side in the same cycle as ``cpl0_link_up``, as *Porthcawl-NOC
+specification*, Resets and the boundary, states, and chiplet 0's receiver drops
+the open packet in its own reset. Nothing of the WRITE comes after the reset.
+The link-down tail comes only from a fabric reset, which leaves those flags set,
+so the tile closes the WRITE while ``cpl0_link_up`` is low. With 8 flits held,
+that tail completes the announced length, and only the link state marks the
+packet as cut:
+
+::
+
+  [   4689.5 ns] cut_marker: the WRITE of length 7 never ended at chiplet 0
+  [   4689.5 ns] cut_marker: chiplet 0 dropped the open WRITE in its own reset, and no tail followed
+  [   5738.5 ns] cut_marker: chiplet 0 discarded the WRITE of length 7 as cut, 8 of 8 data flits, link down at its tail
+  [   5738.5 ns] cut_marker: 6 WRITEs cut at the receiver, 3 dropped in its reset, 3 discarded as cut, 3 of them with the link down, 0 kept whole
+
+The test fails when no tail came while the link was down. This part gives the
+same outcome on commit 742d5d2 and on the current RTL, since the chiplet side
+of the link is the same in both. The make targets that run the test now print
+the summary line of each part.
+
+To see these checks fail, a copy of the bench whose receiver took the link as
+always up was run once in the simulator on the current RTL at both depths. Each
+run failed the same 2 checks, and the bench itself was not changed:
+
+::
+
+  BENCH FAIL at 5738.507 ns: cut_marker: chiplet 0 kept the WRITE of length 7 that a reset cut, 8 data flits with the link up
+  [   5738.5 ns] cut_marker: 6 WRITEs cut at the receiver, 3 dropped in its reset, 2 discarded as cut, 0 of them with the link down, 1 kept whole
+  BENCH FAIL at 5738.507 ns: cut_marker: no tail reached chiplet 0 while its link was down
+
+The messages now say "1 data flit" where they said "1 data flits".
+
+Runs
+====
+
+Seed 1. Each cell gives the cut WRITEs, cut READ_DATA packets and WRITEs cut at
+the receiver that were kept whole, then the verdict and the time in seconds. The
+first pair of columns comes from ``make bench-directed-bad``, the second from
+``make bench-directed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 37 37
+
+   * - Depth
+     - Run
+     - Commit 742d5d2
+     - Current RTL
+   * - 8
+     - Verilator
+     - 4, 4, 0 kept: fail 13.1
+     - 0, 0, 0 kept: pass 14.5
+   * - 8
+     - simulator
+     - 4, 4, 0 kept: fail 1.8
+     - 0, 0, 0 kept: pass 2.2
+   * - 6
+     - Verilator
+     - 4, 4, 0 kept: fail 11.3
+     - 0, 0, 0 kept: pass 13.4
+   * - 6
+     - simulator
+     - 4, 4, 0 kept: fail 1.9
+     - 0, 0, 0 kept: pass 2.5
+
+Every failed run failed the 8 checks of the cut WRITEs and READ_DATA packets and
+no other, and every run had a tail come while the link was down in all 3 fabric
+resets. ``make bench-cut-marker`` passed the same four runs on the current RTL
+(12.6, 1.6, 10.8 and 2.0 s). ``make bench-directed-bad`` reported "failed as it
+should" for all 20 runs, and ``make bench-directed`` passed all 16. The
+simulator also ran ``cut_marker`` at seeds 2 to 8 at both depths on both RTLs:
+every run passed on the current RTL and failed with 8 checks on commit 742d5d2.
 
 What was not run
 ================
 
 ``make bench-directed-netlist`` was not run, since no final netlists were built
-from the mended RTL. The Verilator runs of the top bench, the lock bench and the
-full-log bench were not repeated. The test cuts only WRITEs on VC 0, from the
-sending side, at one reset time a length. Neither a READ_DATA cut by a reset of
-its sender nor a packet cut by a reset of its receiver, which ends while the
-link is low, is covered by a check of its own. Coverage and mutants were not
+from the current RTL. The top bench and the lock bench were not run again, since
+neither the harness nor the package changed. The copy of the bench with the receiver
+that ignores the link ran in the simulator only. A sender's reset is tried at
+one time for each length, and the receiver's end only with a WRITE on VC 0 at
+chiplet 0. A tail while the link is down is reached only through a fabric
+reset, because a chiplet reset sends none. Coverage and mutants were not
 measured.

@@ -358,14 +358,29 @@ module noc_top_link_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // cut_marker: whole packets whose last data word is all ones, and WRITEs that a reset of
-  // their sender cuts before the last word
+  // cut_marker: whole packets whose last data word is all ones, packets that a reset of
+  // their sender cuts before the last word, and WRITEs cut at their receiver's end
 
   localparam int CUT_LENGTHS[4] = '{0, 1, 3, 7};
 
-  int cut_lost;
-  int cut_short;
-  int cut_kept;
+  // flits of the held WRITE at chiplet 0's pins when a receiver-side reset comes
+  localparam int HOLD_POINTS[3] = '{2, 5, 8};
+
+  // outcome of a cut packet at its receiver
+  localparam int CUT_LOST = 0;
+  localparam int CUT_SHORT = 1;
+  localparam int CUT_KEPT = 2;
+  localparam int CUT_OPEN = 3;
+
+  int cut_count[4];
+  int receiver_count[4];
+  int receiver_link_down;
+  bit judged_link_down;
+
+  function automatic string data_flits(int count);
+    if (count == 1) return "1 data flit";
+    return $sformatf("%0d data flits", count);
+  endfunction
 
   // Let the receiving model discard a packet at its all-ones tail
   // The chiplet model takes every all-ones tail as a cut, so these packets are judged by the
@@ -448,8 +463,8 @@ module noc_top_link_tb;
     end else if (same && p.data.size() == 1) begin
       note($sformatf("cut_marker: chiplet %0d kept the %s, head %016h", n, what, got_words[first]));
     end else if (same) begin
-      note($sformatf("cut_marker: chiplet %0d kept the %s whole, %0d data flits, the last %016h", n, what,
-                     got_flits[index] - 1, got_words[first + got_flits[index] - 1]));
+      note($sformatf("cut_marker: chiplet %0d kept the %s whole, %s, the last %016h", n, what,
+                     data_flits(got_flits[index] - 1), got_words[first + got_flits[index] - 1]));
     end
   endtask
 
@@ -463,65 +478,185 @@ module noc_top_link_tb;
     end
   endfunction
 
-  // Send a WRITE of chiplet 3 without its last word, reset the chiplet, and judge what
-  // reaches chiplet 0. A whole WRITE there would be one that the reset cut.
-  task automatic cut_before_last(int length);
-    packet write;
+  // Judge a cut packet where it reaches its receiver, by the receiver's rule
+  task automatic judge_cut(string what, packet p, output int outcome);
+    int n;
+    int length;
     int found[$];
     int index;
     int first;
+    n = head_dest(p.data[0]);
+    length = head_length(p.data[0]);
+    find_packets(n, p.vc, p.data[0], found);
+    outcome = CUT_OPEN;
+    judged_link_down = 1'b0;
+    if (receive_open[n][p.vc] && receive_words[n][p.vc][0][59:0] == p.data[0][59:0]) begin
+      sb.fail($sformatf("cut_marker: the %s of length %0d is still open at chiplet %0d after %0d flits", what, length,
+                        n, receive_count[n][p.vc]));
+      return;
+    end
+    if (found.size() == 0) begin
+      outcome = CUT_LOST;
+      note($sformatf("cut_marker: the %s of length %0d never ended at chiplet %0d", what, length, n));
+      return;
+    end
+    if (found.size() > 1) begin
+      sb.fail($sformatf("cut_marker: the %s of length %0d reached chiplet %0d %0d times", what, length, n,
+                        found.size()));
+      return;
+    end
+    index = found[0];
+    first = got_first[index];
+    judged_link_down = got_link_down[index];
+    if (got_kept[index]) begin
+      outcome = CUT_KEPT;
+      sb.fail($sformatf("cut_marker: chiplet %0d kept the %s of length %0d that a reset cut, %s with the link up", n,
+                        what, length, data_flits(got_flits[index] - 1)));
+    end else begin
+      outcome = CUT_SHORT;
+      note($sformatf("cut_marker: chiplet %0d discarded the %s of length %0d as cut, %0d of %s, link %s at its tail",
+                     n, what, length, got_flits[index] - 1, data_flits(length + 1),
+                     link_word(got_link_down[index])));
+    end
+
+    // every flit before the closing tail was sent
+    for (int w = 1; w < got_flits[index] - 1; w++) begin
+      if (w >= p.sent || got_words[first + w] !== p.data[w]) begin
+        sb.fail($sformatf("cut_marker: word %0d of the cut %s at chiplet %0d is %016h, not a word sent", w, what, n,
+                          got_words[first + w]));
+      end
+    end
+  endtask
+
+  // Send a packet from a chiplet's own pins without its last data flit, reset that chiplet,
+  // and judge what reaches the receiver. A whole packet there would be one that the reset cut.
+  task automatic cut_before_last(string what, int sender, packet p, output int outcome);
+    int length;
+    int receiver;
     realtime start;
-    write = request(3, 0, OP_WRITE, length, models[3].fresh_address());
-    note($sformatf("cut_marker: chiplet 3 sends a WRITE of length %0d to chiplet 0 without its last word", length));
-    send_own(3, write, length + 1);
-    allow_cut(write);
+    length = head_length(p.data[0]);
+    receiver = head_dest(p.data[0]);
+    note($sformatf("cut_marker: chiplet %0d sends a %s of length %0d to chiplet %0d without its last word", sender,
+                   what, length, receiver));
+    send_own(sender, p, length + 1);
+    allow_cut(p);
     start = $realtime;
-    while (write.sent < length + 1 && $realtime - start < 200.0) #1;
-    if (write.sent < length + 1) begin
-      sb.fail($sformatf("cut_marker: chiplet 3 sent %0d of the WRITE's first %0d flits in 200 ns", write.sent,
+    while (p.sent < length + 1 && $realtime - start < 200.0) #1;
+    if (p.sent < length + 1) begin
+      sb.fail($sformatf("cut_marker: chiplet %0d sent %0d of the %s's first %0d flits in 200 ns", sender, p.sent, what,
                         length + 1));
     end
 
     // Reset the sender once its flits have passed its tile
     #300;
-    release_own(3);
-    note($sformatf("cut_marker: chiplet 3 held in reset for %0.3f ns", reset_low_ns()));
-    chiplet_reset_pulse(3, reset_low_ns(), LINK_CHANGING);
-    wait_link_up(3, 600.0);
-    sb.down[3] = LINK_UP;
+    release_own(sender);
+    note($sformatf("cut_marker: chiplet %0d held in reset for %0.3f ns", sender, reset_low_ns()));
+    chiplet_reset_pulse(sender, reset_low_ns(), LINK_CHANGING);
+    wait_link_up(sender, 600.0);
+    sb.down[sender] = LINK_UP;
     #100;
+    judge_cut(what, p, outcome);
+  endtask
 
-    // Judge the arrival by the receiver's rule
-    find_packets(0, VC_REQUEST, write.data[0], found);
-    if (receive_open[0][VC_REQUEST] && receive_words[0][VC_REQUEST][0][59:0] == write.data[0][59:0]) begin
-      sb.fail($sformatf("cut_marker: the WRITE of length %0d is still open at chiplet 0 after %0d flits", length,
-                        receive_count[0][VC_REQUEST]));
-    end else if (found.size() == 0) begin
-      cut_lost++;
-      note($sformatf("cut_marker: nothing of the WRITE of length %0d reached chiplet 0", length));
-    end else if (found.size() > 1) begin
-      sb.fail($sformatf("cut_marker: the WRITE of length %0d reached chiplet 0 %0d times", length, found.size()));
-    end else begin
-      index = found[0];
-      first = got_first[index];
-      if (got_kept[index]) begin
-        cut_kept++;
-        sb.fail($sformatf("cut_marker: chiplet 0 kept the WRITE of length %0d that a reset cut, %0d data flits with the link up",
-                          length, got_flits[index] - 1));
-      end else begin
-        cut_short++;
-        note($sformatf("cut_marker: chiplet 0 discarded the WRITE of length %0d as cut, %0d of %0d data flits, link %s at its tail",
-                       length, got_flits[index] - 1, length + 1, link_word(got_link_down[index])));
-      end
-
-      // every flit before the closing tail was sent
-      for (int w = 1; w < got_flits[index] - 1; w++) begin
-        if (w > length || got_words[first + w] !== write.data[w]) begin
-          sb.fail($sformatf("cut_marker: word %0d of the cut WRITE at chiplet 0 is %016h, not a word sent", w,
-                            got_words[first + w]));
-        end
-      end
+  // Send requests from chiplet 1 that fill a number of chiplet 0's request slots
+  task automatic fill_slots(int flits);
+    packet filler;
+    int left;
+    int size;
+    left = flits;
+    while (left > 0) begin
+      size = left;
+      if (size > PACKET_FLITS) size = left - PACKET_FLITS >= 2 ? PACKET_FLITS : left - 2;
+      if (size == 1) filler = request(1, 0, OP_READ, 0, models[1].fresh_address());
+      else filler = request(1, 0, OP_WRITE, size - 2, models[1].fresh_address());
+      send(1, filler);
+      left -= size;
     end
+  endtask
+
+  // Wait for chiplet 0's tile to hold a number of request credits, with nothing in between
+  task automatic wait_slots_held(int credits, realtime limit_ns, output bit held);
+    realtime start;
+    start = $realtime;
+    held = 1'b0;
+    while ($realtime - start < limit_ns) begin
+      if (models[0].given[VC_REQUEST] == credits && models[0].pending[VC_REQUEST] == 0 && models[1].idle()) begin
+        held = 1'b1;
+        return;
+      end
+      #1;
+    end
+    sb.fail($sformatf("cut_marker: chiplet 0's tile holds %0d request credits after %0.0f ns, %0d expected",
+                      models[0].given[VC_REQUEST], limit_ns, credits));
+  endtask
+
+  // Hold a WRITE of length 7 from chiplet 3 at chiplet 0's pins after a number of flits by
+  // keeping chiplet 0's buffer full, then reset chiplet 0 or the fabric
+  // A chiplet reset clears the open-packet flags of the tile's chiplet side, so no tail is
+  // sent and chiplet 0's receiver drops the packet in its own reset. A fabric reset leaves
+  // those flags set, so the tile closes the packet while cpl0_link_up is low.
+  task automatic cut_at_receiver(int flits, bit fabric, output int outcome);
+    packet write;
+    realtime start;
+    bit held;
+    string reset_name;
+    reset_name = fabric ? "the fabric" : "chiplet 0";
+    outcome = CUT_OPEN;
+    note($sformatf("cut_marker: chiplet 3 sends a WRITE of length 7 to chiplet 0, held after %0d flits, then %s is reset",
+                   flits, reset_name));
+
+    // Keep only the given number of chiplet 0's request slots free
+    models[0].consume_percent = 100;
+    wait_slots_held(RECEIVE_DEPTH, 300.0, held);
+    if (!held) return;
+    models[0].consume_percent = 0;
+    fill_slots(RECEIVE_DEPTH - flits);
+    wait_slots_held(flits, 600.0, held);
+    if (!held) return;
+
+    // Send the WRITE and wait until it stands still at chiplet 0's pins
+    write = request(3, 0, OP_WRITE, 7, models[3].fresh_address());
+    send(3, write);
+    start = $realtime;
+    while (!(receive_open[0][VC_REQUEST] && receive_words[0][VC_REQUEST][0][59:0] == write.data[0][59:0]
+             && receive_count[0][VC_REQUEST] == flits && models[0].given[VC_REQUEST] == 0)) begin
+      if ($realtime - start > 600.0) begin
+        sb.fail($sformatf("cut_marker: the WRITE is not held at chiplet 0 after %0d flits in 600 ns", flits));
+        models[0].consume_percent = 100;
+        return;
+      end
+      #1;
+    end
+    #30;
+    if (receive_count[0][VC_REQUEST] != flits || write.sent != write.data.size()) begin
+      sb.fail($sformatf("cut_marker: the held WRITE moved to %0d flits at chiplet 0, or chiplet 3 sent %0d of 9",
+                        receive_count[0][VC_REQUEST], write.sent));
+    end
+
+    // Reset while the rest of the WRITE waits in the fabric
+    note($sformatf("cut_marker: %s held in reset for %0.3f ns", reset_name, reset_low_ns()));
+    if (fabric) begin
+      assert_fabric_reset(1'b0);
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      wait_fab(3);
+      ahb_armed = 1'b1;
+      wait_links_up(800.0);
+      #100;
+      sb.purge_optional();
+      program_allow_all();
+    end else begin
+      chiplet_reset_pulse(0, reset_low_ns(), LINK_CHANGING);
+      wait_link_up(0, 600.0);
+      sb.down[0] = LINK_UP;
+    end
+    models[0].consume_percent = 100;
+    #100;
+    judge_cut("WRITE", write, outcome);
+    if (outcome == CUT_LOST && !fabric) begin
+      note("cut_marker: chiplet 0 dropped the open WRITE in its own reset, and no tail followed");
+    end
+    if (outcome == CUT_SHORT && judged_link_down) receiver_link_down++;
   endtask
 
   task automatic test_cut_marker();
@@ -532,10 +667,13 @@ module noc_top_link_tb;
     logic [63:0] head;
     int length;
     int index;
-    watchdog_ns = 8000.0;
-    cut_lost = 0;
-    cut_short = 0;
-    cut_kept = 0;
+    int outcome;
+    watchdog_ns = 20000.0;
+    for (int k = 0; k < 4; k++) begin
+      cut_count[k] = 0;
+      receiver_count[k] = 0;
+    end
+    receiver_link_down = 0;
     start_bench();
     program_allow_all();
     length = $urandom_range(7, 1);
@@ -585,9 +723,43 @@ module noc_top_link_tb;
     wait_idle(600.0, "READ_DATA");
 
     // WRITEs cut by a reset of their sender before the last word
-    foreach (CUT_LENGTHS[i]) cut_before_last(CUT_LENGTHS[i]);
+    foreach (CUT_LENGTHS[i]) begin
+      packet cut;
+      cut = request(3, 0, OP_WRITE, CUT_LENGTHS[i], models[3].fresh_address());
+      cut_before_last("WRITE", 3, cut, outcome);
+      if (outcome != CUT_OPEN) cut_count[outcome]++;
+    end
     note($sformatf("cut_marker: %0d cut WRITEs, %0d discarded as cut, %0d never arrived, %0d kept whole",
-                   $size(CUT_LENGTHS), cut_short, cut_lost, cut_kept));
+                   $size(CUT_LENGTHS), cut_count[CUT_SHORT], cut_count[CUT_LOST], cut_count[CUT_KEPT]));
+
+    // READ_DATA answers to READs of chiplet 3, cut by a reset of chiplet 0 before the last word
+    for (int k = 0; k < 4; k++) cut_count[k] = 0;
+    foreach (CUT_LENGTHS[i]) begin
+      packet cut;
+      note($sformatf("cut_marker: chiplet 3 sends a READ of length %0d to chiplet 0", CUT_LENGTHS[i]));
+      read = request(3, 0, OP_READ, CUT_LENGTHS[i], models[3].fresh_address());
+      send(3, read);
+      wait_idle(600.0, "READ");
+      cut = request(0, 3, OP_READ_DATA, CUT_LENGTHS[i], read.data[0][59:20]);
+      cut.data[0][19:12] = read.data[0][19:12];
+      cut_before_last("READ_DATA", 0, cut, outcome);
+      if (outcome != CUT_OPEN) cut_count[outcome]++;
+    end
+    note($sformatf("cut_marker: %0d cut READ_DATA packets, %0d discarded as cut, %0d never arrived, %0d kept whole",
+                   $size(CUT_LENGTHS), cut_count[CUT_SHORT], cut_count[CUT_LOST], cut_count[CUT_KEPT]));
+
+    // WRITEs cut at chiplet 0's end: chiplet resets first, then fabric resets
+    for (int fabric = 0; fabric < 2; fabric++) begin
+      foreach (HOLD_POINTS[i]) begin
+        cut_at_receiver(HOLD_POINTS[i], fabric == 1, outcome);
+        if (outcome != CUT_OPEN) receiver_count[outcome]++;
+      end
+    end
+    note({$sformatf("cut_marker: %0d WRITEs cut at the receiver, %0d dropped in its reset, ", 2 * $size(HOLD_POINTS),
+                    receiver_count[CUT_LOST]),
+          $sformatf("%0d discarded as cut, %0d of them with the link down, %0d kept whole", receiver_count[CUT_SHORT],
+                    receiver_link_down, receiver_count[CUT_KEPT])});
+    if (receiver_link_down == 0) sb.fail("cut_marker: no tail reached chiplet 0 while its link was down");
 
     // Count every packet of the whole packets' case once more
     check_once("WRITE", 0, write);
