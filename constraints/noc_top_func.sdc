@@ -60,9 +60,10 @@ set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq_violation}]
 
 # Add the control taps' lead to the input budget while the clocks are ideal
 # The budget counts from the register nearest the mean fab_clk arrival, and the control's
-# registers take the edge some 75 ps before it at SS. Without the lead, synthesis mapped the
-# read decode for area in seven gates, which missed the 1,333 MHz grade by 0.9 ps on the layout.
-set ahb_lead [expr {[llength $fab_outside] == 2 ? 75 : 0}]
+# registers take the edge some 95 ps before it at SS. Without the lead, synthesis mapped the
+# read decode for area in seven gates, which missed the 1,333 MHz grade by 0.9 ps on the layout;
+# with a lead of 75 ps, measured on an earlier top, it missed by 5.6 ps.
+set ahb_lead [expr {[llength $fab_outside] == 2 ? 95 : 0}]
 set_input_delay {*}$fab_outside -max [expr {$ahb_delay + $ahb_lead}] $ahb_inputs
 set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max $ahb_delay $ahb_outputs
