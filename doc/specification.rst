@@ -1112,7 +1112,7 @@ counted in group 3 only. The tile's scan stitching gives chains of 481 to 548
 flops in the fabric domain and 351 in the chiplet domain, each counting its
 output stage (layout run tile_09).
 
-The top's own flops form 8 chains, 2 per group, by the same rules. The RTL gives each of the top's registers its group, and with the spare flops and the policy lock the groups hold 732, 720, 720 and 727 flops (layout run top_40), within 2% of their mean (1.66%). The whole die then shifts 23,916, 23,904, 23,904 and 23,887 flops on phases 0 to 3. Each chain has
+The top's own flops form 8 chains, 2 per group, by the same rules. The RTL gives each of the top's registers its group, and with the spare flops and the policy lock the groups hold 732, 728, 721 and 727 flops (layout run top_47), within 2% of their mean (1.51%). The whole die then shifts 24,180, 24,176, 24,169 and 24,175 flops on phases 0 to 3. Each chain has
 its own ``scan_in`` and ``scan_out`` port at the top, 8 x 24 + 8 = 200 in all.
 
 Floorplan
@@ -1335,8 +1335,8 @@ bumps holds 60 bumps on either die.
 Scan follows the same formula. The derivative's groups hold about 2,610 flops
 each, 700 of them chiplet-domain flops in group 3, which again gives 6 chains
 per group and 24 per tile: 434 to 477 flops on a fabric chain and 352 on a
-chiplet chain. The top's own chains and groups are the product's, with 732, 720, 720 and 727
-flops in its four groups (layout run top_d6_02).
+chiplet chain. The top's own chains and groups are the product's, with 732, 728, 721 and 727
+flops in its four groups (layout run top_d6_07).
 The spare cells are placed by the same rules: 314 cells in 23 clusters in the
 tile and 237 in 16 clusters at the top.
 

@@ -506,7 +506,7 @@ Policy lock bench
 -----------------
 
 The policy lock (CTRL[1]) is tested by a bench of its own, ``noc_top_lock_tb``,
-so that the locked top bench stays as it is. It uses the top bench's chiplet
+so that the top bench and its locked package stay as they are. It uses the top bench's chiplet
 models and scoreboard from ``noc_top_tb_pkg`` and includes the top bench's
 harness (``tb/noc_top_harness.svh``) with its clocks, resets, AHB-Lite master
 and log checks. It was written from the specification by someone other than the

@@ -95,3 +95,11 @@ top_44,top,finish,13.7,,1.9,0,0,2074.7,14716,,"release 1.7's top: the ECO and re
 top_d6_04,top,finish,-0.2,,2.2,,0,,,,"first derivative top from the mended RTL, before the AHB-Lite changes; not signed off"
 tile_d6_03,tile,finish,18.9,0.0,7.4,1,0,5768.5,28704,,"the derivative's tile from the mended RTL; one gcell edge over its adjusted capacity in the route stage's first global route (listed); its ECO pads 1 endpoint; sign-off +39.0 ps and +6.7 ps"
 top_d6_05,top,finish,-1.7,,2.2,0,0,2047.7,13559,,"release 1.7's derivative top with both AHB-Lite changes: -1.7 ps at the flow's 750 ps (listed), sign-off +39.2 ps at 833 ps and +2.0 ps hold, 79.84 mW with the tiles"
+tile_25,tile,finish,19.4,0.0,7.7,0,0,6446.2,31908,726.0,"the tile with the local input stage and the lost-count flags on the log's groups (commits cec7e37, 971fa3e); the box rule of the time took 120.96 um for 6 um2 of its L (60.2% finished); not signed off"
+top_45,top,finish,2.6,,2.0,0,72,2048.6,13847,,"top on tile_25, die 533.76 x 300.91 um: 52 router violations after route and 72 after its ECO, shorts and spacing on M5 and M6 at the tiles' north edges; flow gate failed, not signed off (runs/top_09_box_and_ahb_lead.rst)"
+tile_d6_04,tile,finish,19.7,0.0,5.6,0,0,5845.5,29644,740.7,"the derivative's tile with the local input stage, box 114.48 um; no overflow in any global route; the clean run of commit f17f685 rebuilt it byte for byte"
+top_d6_06,top,finish,19.3,,2.1,0,0,2036.5,13580,,"derivative top on tile_d6_04 with the AHB-Lite lead of 75 ps; scan groups 732, 728, 721 and 727; not signed off"
+tile_26,tile,finish,14.0,0.0,6.3,0,0,6437.7,31878,712.4,"the product's tile from the box rule of commit d4e8b5f: 118.80 um, 62.3% of its L"
+top_46,top,finish,3.1,,2.0,0,0,,,,"top on tile_26 with the AHB-Lite lead of 75 ps: sign-off -5.6 ps at 750 ps from ahb_haddr[11] into u_control/read_select[0] (--only slack), a lead of 95 ps measured; not signed off further"
+top_47,top,finish,8.7,,2.0,0,0,2061.3,14397,,"top on tile_26 with the AHB-Lite lead of 95 ps (commit f17f685); sign-off +8.7 ps at 750 ps (--only slack); scan groups 732, 728, 721 and 727"
+top_d6_07,top,finish,18.3,,2.2,0,0,2040.7,13669,,"derivative top on tile_d6_04 with the AHB-Lite lead of 95 ps (commit f17f685); scan groups 732, 728, 721 and 727"
