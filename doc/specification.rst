@@ -343,7 +343,7 @@ within 8 ns of the router taking its credit, through the output register, the
 FIFO write, two chiplet synchronizer stages, the ``lcl_tx`` register and two
 fabric synchronizer stages, at every phase. The credit pulses therefore leave
 the egress control without a register, because a register stage made the loop
-longer than eight entries cover. The top bench's ``stream`` run measured 99.9%
+longer than eight entries cover. The top bench's ``stream`` run measured 100%
 of the chiplet rate for requests and 100% for responses.
 
 Response filter
