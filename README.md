@@ -6,23 +6,31 @@ Porthcawl-NOC is the secure packet fabric of a chiplet processor's active interp
 |---|---|
 | ![Routed tile: the L with its notch for the PHY](doc/img/tile_finish.png) | ![Routed top: eight tiles, PHYs in the notches, control strip on the north edge](doc/img/top_finish_congestion.png) |
 
-The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_24 and top_44 (the flow of commit be441e4) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_03 and top_d6_05), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
+The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_26 and top_47 (the flow of commit f17f685, in the clean run) and scaled down with ImageMagick. The derivative's are doc/img/tile_d6_finish.png and doc/img/top_d6_finish_congestion.png (runs tile_d6_04 and top_d6_07), and each tile's placement by unit is in doc/img/tile_units.png and doc/img/tile_d6_units.png.
 
 ## Status
 
-**Release 1.7 is commit f16bc33.** Its RTL, flow and sign-off configurations are those of commit be441e4, which the clean run below built; later commits add records, documents, pictures and three rows of the pending list. It mends two faults of the tile's local port and record register, at both depths, and leaves a third open: a whole packet whose last data word is all ones is still discarded as cut (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
+**Release 1.8 is the commit that declares it here.** Its RTL, flow and sign-off configurations are those of commit f17f685, which the clean run below built; later commits add records, documents, pictures and the pending list's rows. It mends the last of the three faults of the tile's local port that release 1.7 left open: a whole packet whose last data word is all ones is kept, and a cut packet is told by where its tail comes (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
 
-- One `make signoff` from a clean checkout of commit be441e4, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_24, top_44, tile_d6_03 and top_d6_05; each finished DEF equal byte for byte to the layout laid out before it in a working build) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros, the `tool:` rows, tried again with signoff 1.6d on top_44 and top_d6_05 with the same 8 overlaps). Each product's own checks then ran (`make own-checks`, `make PRODUCT=d6 own-checks`), and the run failed (exit status 2) on one of them alone: check-floorplan at both products' tops, whose four scan groups hold 741, 720, 720 and 727 flops (2.9% apart against the specification's 2%), since the nine registers of the lost-count collection run on group 0's clock. signoff/pending now lists it, so the check passes from commit 0ff61d7 on, as it did in CI. Every other own check of both products passed: the tile's views, flat timing and the clock report, the power reports, IR at shift activity, the policy gate and the lock's bench on the netlists with their bad runs, the spares, the full-log bench on the RTL, its bad run and its netlist run, the seed sweep, the directed tests on the RTL at both depths with their bad runs on the RTL of commit 742d5d2 and on each product's netlists, the four-state run, the shift of every chain at both levels, equivalence and the grade's runs; `make compare-products` passed. The run took 4 hours 20 minutes, its own checks about 2 hours of it. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
-- CI (`.ci/run`) passed from a fresh clone of commit 0ff61d7 with an empty HOME in 34.9 minutes, beside the clean run's own checks and so over the 30 minutes that it aims at alone. It ran the directed link and log tests on the RTL at both depths and on both products' final netlists, proved every final netlist equal to its RTL, and passed the flow gate with the derivative's two listed misses; its top bench, coverage and mutant steps peaked at 20.2 GB each, in turn. Commit 0ff61d7 differs from be441e4 in records, documents, pictures and the pending list alone.
+- One `make signoff` from a clean checkout of commit f17f685, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_26, top_47, tile_d6_04 and top_d6_07) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros, the `tool:` rows, tried again with signoff 1.6d alone on top_44 and in this run, with the same 8 overlaps). Each product's own checks then ran (`make own-checks`, `make PRODUCT=d6 own-checks`), and every one passed: the floorplan and scan-group check, the tile's views, flat timing and the clock report, the power reports, IR at shift activity, the policy gate and the lock's bench on the netlists with their bad runs, the spares, the full-log bench on the RTL, its bad run and its netlist run, the seed sweep, the directed tests (the cut packet test among them) on the RTL at both depths with their bad runs on the RTL of commit 742d5d2 and on each product's netlists, the four-state run, the shift of every chain at both levels, equivalence and the grade's runs; `make compare-products` passed. The run ended with every step passed (exit status 0) after 3 hours 57 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
+- CI (`.ci/run`) passed from a fresh clone of commit 3126703 (the clean run's commit with run records and documents after it) with an empty HOME in 35.9 minutes, beside the clean run's last top sign-off and its own checks, so over the 30 minutes that it aims at alone. It ran the directed tests, the cut packet test's four cases among them, on the RTL at both depths and on both products' final netlists, proved every final netlist equal to its RTL, and passed the flow gate of both products with no listed miss; its top bench, coverage and mutant steps peaked at 19.6 and 20.2 GB, in turn.
 - `make release-runs` and the hand-offs (`make handoff`) were not run for this release; release 1.6's are in runs/signoff/release.txt and runs/top_06_view_entry_wires.rst.
 
-signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goal of 10% under release 1.1's power), `bench_cut_marker` (the all-ones tail, open) the top's scan groups, 2.9% apart against 2% (`floorplan_top_scan_groups`), and two misses of the derivative's flow gate at the flow's 750 ps layout period and global route, which sign-off does not judge (`flow_tile_d6_overflow`, `flow_top_d6_setup`).
+signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goal of 10% under release 1.1's power) alone.
+
+### Release 1.8
+
+- **Cut packets told by position.** A packet that a chiplet reset cut after all its bodies had passed the monitor was closed at full length, so only its all-ones tail told it from a whole packet, and a whole WRITE or READ_DATA whose last data word was all ones was discarded as cut. The monitor now writes the local input through a one-flit stage for each VC and holds the flit before a packet's last data flit there until the last one arrives; a boundary reset keeps a staged tail and drops any other staged flit, and the slot ledger counts staged flits (commit cec7e37, *Porthcawl-NOC specification*, Local input stage). A packet that its chiplet's reset cuts therefore always arrives short or not at all, and toward a chiplet a cut packet is closed only while the link is down. Receivers discard a packet whose tail comes while the link is down or before the length + 1 data flits that its head announces, and keep every other packet whatever its data (*Porthcawl-NOC interface*, Flit format). `cut_marker` (tb/noc_top_link_tb.sv) judges every chiplet's packets by that rule with a receiver of its own at the pins: whole packets ending in all ones must be kept and answered, WRITEs and READ_DATA cut by their sender's reset before their last data flit must never be kept whole, and a WRITE cut at its receiver by a fabric reset must end while the link is down. On the RTL of commit 742d5d2 it fails 8 checks at both depths in both simulators (each cut packet arrives at full length with the link up); on the mended RTL it passes (runs/directed_02_cut_marker.rst). The locked benches' chiplet models still take an all-ones tail as the cut marker; they never send one in a whole packet, and they pass.
+- **The top's scan groups.** The lost-count collection's nine flags now run on the clocks of groups 1 and 2 (commit 971fa3e), and the groups hold 732, 728, 721 and 727 flops at both products' tops (1.5% of their mean apart), so `floorplan_top_scan_groups` left the pending list.
+- **The tile's box.** The new netlist's cell sum would have taken the tile to the next side, 120.96 um, for 6 um2 of its L; the top around those tiles left 72 router violations at the tiles' north edges. The floorplan now takes the side nearer 62%, which keeps the product's tile at 118.80 um (62.3% finished) and the derivative's at 114.48 um (commit d4e8b5f, runs/top_09_box_and_ahb_lead.rst).
+- **The AHB-Lite lead at the grade.** On the new top the control taps lead the budget's reference register by 95 ps, not 75, and sign-off read -5.6 ps at 1,333 MHz on the read decode; synthesis is now given the measured 95 ps (commit f17f685, runs/top_09_box_and_ahb_lead.rst).
+- **The derivative's flow gate** passes without listed misses: its tile routes with no overflow in any global route, and its top reads +18.3 ps at the flow's 750 ps, so both of its rows left the pending list.
 
 ### Release 1.7
 
 - **The link-down queue under short chiplet resets.** The queue of four ERROR responses drains only into a free slot of local input VC 1, so with every requester's response buffer full its heads outlasted the link-down period, and a request credit given while the link was up brought one more head after each short reset, until a push found the queue full and an ERROR was lost while another left twice. While the queue holds a head, request credits given while up now keep the link-down budget (commit f68ce38); *Porthcawl-NOC specification*, Link-down sink, gives the bound. `sink_resets` (tb/noc_top_link_tb.sv, `make bench-directed`) builds the case at tile x2_y0 with eight minimum-length resets: on the RTL of commit 742d5d2 the queue passes four heads at both depths, and on the mended RTL it holds two at every link-up and answers each sunk READ once (runs/directed_01_sink_and_lost.rst).
 - **Lost counts left at the tiles.** A denial that found its tile's record register full reached LOST only inside that tile's next record. An empty register now shows its running count in the record's lost field, and the control block collects it with an acknowledge that stores nothing in the log (commits 3108bdd and 1524206); the field and the register are described anew in *Porthcawl-NOC interface*. `stray_flits` and `full_log_unflushed` (tb/noc_top_log_tb.sv) need records logged plus LOST to equal the denials: the RTL of commit 742d5d2 gives 9 records and LOST 1 of 24, and 46 of 63, and the mended RTL meets both at both depths. The top bench's log check now holds LOST to the records not logged, exactly (runs/directed_01_sink_and_lost.rst).
-- **Not mended: a whole packet whose last data word is all ones.** The error tail that closes a packet cut by a reset is a data value, so such a packet is discarded as cut by its receiver. A marker that no whole packet can carry changes the tile's ports or the framing of a cut packet, and both sign-off testbenches take an all-ones tail as the only cut marker, so this release leaves it open: `make bench-cut-marker` fails at both depths, and signoff/pending lists it.
+- **Not mended in this release: a whole packet whose last data word is all ones.** The error tail that closes a packet cut by a reset was a data value, so such a packet was discarded as cut by its receiver; release 1.8 mends it.
 - **The AHB-Lite read decode at the grade.** The first top laid out from the mended RTL (top_42) missed the 1,333 MHz grade by 0.9 ps from `ahb_haddr[12]` into the read select, which synthesis had mapped in seven gates. Synthesis now sees the control taps' 75 ps lead on the AHB-Lite budget's reference, and the ECO and recovery stages time the AHB-Lite inputs' hold 10 ps harder, since with both corners loaded they read one path 6.9 ps better than sign-off (runs/top_08_ahb_port_paths.rst).
 - **Hold cells of the tile's ECO.** `make check-hold-buffers` counts the ECO stage's delay cells (`eco_hold`) with the repair's buffers at every level and holds their count to the ECO's own log line; `make check-hold-buffers-bad` shows it failing on a layout whose hold cells carry only the ECO's names.
 - **Documents.** *Porthcawl-NOC interface* gives the order of one chiplet's packets to one destination, the WRITE_ACK length, EPOCH_PERIOD's width and what unused register bits read; the specification says what the monitor does with a denied head that is not a tail and asks a chiplet to finish a packet once begun. The comment on group 3's fabric chains in the tile's scan stitching now counts four.
@@ -46,58 +54,58 @@ signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goa
 - **Pictures by unit.** `make tile-units` draws each tile's placement coloured by unit with a table of cells and area, for both products (doc/img/tile_units.png, doc/img/tile_d6_units.png).
 - **CI** lays out every level of both products through detailed routing with the flow gate, early sign-off and equivalence, and runs the derivative's lock, design and bench checks; its independent steps run side by side. Release 1.4's ECO steps left it.
 
-Release 1.6 was commit f80b44c, built by the clean run of commit 742d5d2: its tiles passed, and its tops were open on macros alone.
+Release 1.7 was commit f16bc33, built by the clean run of commit be441e4, and release 1.6 commit f80b44c: the tiles of each passed, and the tops were open on macros alone.
 
-| figure | 1.6 product, 1.2 GHz (tile_23, top_41) | 1.7 product, 1.2 GHz (tile_24, top_44) | 1.7 product, 1,333 MHz | 1.7 derivative, 1.2 GHz (tile_d6_03, top_d6_05) | derivative against product | run |
+| figure | 1.7 product, 1.2 GHz (tile_24, top_44) | 1.8 product, 1.2 GHz (tile_26, top_47) | 1.8 product, 1,333 MHz | 1.8 derivative, 1.2 GHz (tile_d6_04, top_d6_07) | derivative against product | run |
 |---|---|---|---|---|---|---|
-| setup at sign-off, tile | +34.1 ps | +37.2 ps | +16.2 ps | +39.0 ps | | whole runs |
-| hold at sign-off, tile | +3.7 ps | +6.6 ps | +6.6 ps | +6.7 ps | | whole runs |
-| setup at sign-off, top | +53.5 ps | +54.4 ps | +13.4 ps | +39.2 ps | | whole runs |
-| hold at sign-off, top | +2.0 ps | +1.95 ps | +1.95 ps | +2.0 ps | | whole runs |
-| global route overflow ahead of detailed routing, tile and top | 0, 0 | 0, 0 | same layouts | 1 edge (listed), 0 | | flow gate |
+| setup at sign-off, tile | +37.2 ps | +34.4 ps | +13.4 ps | +41.7 ps | | whole runs |
+| hold at sign-off, tile | +6.6 ps | +5.5 ps | +5.5 ps | +5.1 ps | | whole runs |
+| setup at sign-off, top | +54.4 ps | +49.7 ps | +8.7 ps | +58.1 ps | | whole runs |
+| hold at sign-off, top | +1.95 ps | +2.03 ps | +2.03 ps | +2.14 ps | | whole runs |
+| global route overflow ahead of detailed routing, tile and top | 0, 0 | 0, 0 | same layouts | 0, 0 | | flow gate |
 | router markers, top | 0 | 0 | same layouts | 0 | | flow gate |
-| SLVT share, tile and top | 0.5%, 3.1% | 0.5%, 3.2% | same layouts | 0.6%, 2.3% | | `make checks` |
-| hold buffers, tile and top | 1.85%, 3.51% | 2.09%, 6.13% | same layouts | 2.00%, 3.37% | | `make checks` |
-| cells, tile and top's own | 31,675, 13,702 | 32,075, 14,716 | same layouts | 28,704, 13,559 | -10.5%, -7.9% | whole runs |
-| cell area, tile and top's own | 6,352.7, 1,998.9 um2 | 6,375.5, 2,074.7 um2 | same layouts | 5,768.5, 2,047.7 um2 | -9.5%, -1.3% | whole runs |
+| SLVT share, tile and top | 0.5%, 3.2% | 0.5%, 3.6% | same layouts | 0.5%, 2.6% | | `make checks` |
+| hold buffers, tile and top | 2.09%, 6.13% | 2.11%, 5.53% | same layouts | 1.71%, 3.67% | | `make checks` |
+| cells, tile and top's own | 32,075, 14,716 | 31,878, 14,397 | same layouts | 29,644, 13,669 | -7.0%, -5.1% | whole runs |
+| cell area, tile and top's own | 6,375.5, 2,074.7 um2 | 6,437.7, 2,061.3 um2 | same layouts | 5,845.5, 2,040.7 um2 | -9.2%, -1.0% | whole runs |
 | die, top | 525.12 x 296.59 um, 155,746.4 um2 | 525.12 x 296.59 um, 155,746.4 um2 | same layouts | 508.03 x 288.05 um, 146,337.6 um2 | -6.0% | whole runs |
 | die area, tile | 14,113.4 um2 | 14,113.4 um2 | same layouts | 13,105.7 um2 | -7.1% | whole runs |
-| power at the workload, tile | 9.29 mW | 9.50 mW | 10.15 mW | 9.05 mW | -4.8% | whole runs |
-| power at the workload, top with the tiles | 81.63 mW | 83.55 mW (0.6% over 83.04) | 89.37 mW | 79.84 mW | -4.4% | whole runs |
-| leakage, tile and top's own | 0.152, 0.111 mW | 0.155, 0.119 mW | 0.156, 0.119 mW | 0.145, 0.109 mW | -6.5%, -8.0% | whole runs |
-| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.26%, 0.28% | 0.31%, 0.33% | 0.35%, 0.37% | 0.28%, 0.24% | | whole runs |
-| static IR at the workload, top (share 1.8%) | 1.03%, 1.05% | 1.06%, 1.07% | 1.13%, 1.15% | 1.10%, 1.08% | | whole runs |
-| both levels at 1.25 times the workload (limit 3%) | 1.62%, 1.66% | 1.71%, 1.75% | 1.85%, 1.89% | 1.72%, 1.65% | | sums of the rows above |
-| the same with the metal at 100 C (1.29 times) | 2.09%, 2.15% | 2.21%, 2.26% | 2.38%, 2.44% | 2.22%, 2.13% | | sums scaled |
-| chiplet streams at the top, requests and responses | 99.8%, 100% | 99.8%, 100% | 99.8%, 100% | 99.8%, 100% | | whole runs (`stream`) |
-| top's workload, ingress and egress | 64.5%, 64.2% | 64.5%, 64.2% | 58.1%, 58.2% | 61.9%, 61.6% | | whole runs (`workload`) |
+| power at the workload, tile | 9.50 mW | 9.85 mW | 10.56 mW | 9.16 mW | -7.0% | whole runs |
+| power at the workload, top with the tiles | 83.55 mW | 86.66 mW (4.4% over 83.04) | 92.99 mW | 80.69 mW | -6.9% | whole runs |
+| leakage, tile and top's own | 0.155, 0.119 mW | 0.162, 0.130 mW | 0.163, 0.130 mW | 0.136, 0.103 mW | -16.2%, -20.6% | whole runs |
+| static IR at the workload, tile (VDD, VSS; share 0.6%) | 0.31%, 0.33% | 0.28%, 0.32% | 0.31%, 0.35% | 0.27%, 0.30% | | whole runs |
+| static IR at the workload, top (share 1.8%) | 1.06%, 1.07% | 1.10%, 1.11% | 1.17%, 1.19% | 1.01%, 1.09% | | whole runs |
+| both levels at 1.25 times the workload (limit 3%) | 1.71%, 1.75% | 1.72%, 1.78% | 1.85%, 1.93% | 1.61%, 1.74% | | sums of the rows above |
+| the same with the metal at 100 C (1.29 times) | 2.21%, 2.26% | 2.22%, 2.30% | 2.39%, 2.48% | 2.08%, 2.24% | | sums scaled |
+| chiplet streams at the top, requests and responses | 99.8%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | | whole runs (`stream`) |
+| top's workload, ingress and egress | 64.5%, 64.2% | 68.1%, 68.3% | 65.0%, 64.4% | 58.0%, 57.8% | | whole runs (`workload`) |
 | header latency and hop, tile | 4 and 2 cycles | 4 and 2 cycles | 4 and 2 cycles | 4 and 2 cycles | | whole runs (`latency`) |
 | one VC's stream, local stream, tile | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | | whole runs |
-| coverage of the top, lines and branches | 100%, 98.7% | 100%, 98.8% | 99.6%, 97.8% | 100%, 98.8% | | whole runs |
-| mutants of the top, all and control | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | | whole runs |
-| top's saturated workload, accepted flits a port and chiplet cycle | 0.640 +/- 0.007 (release 1.5) | the RTL's, not run again | | 0.628 +/- 0.006 (release 1.5) | -1.9% +/- 1.5% | `make depth-cost`, 16 runs a depth (release 1.5) |
+| coverage of the top, lines and branches | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | | whole runs |
+| mutants of the top, all and control | 86.7%, 85% | 86.7%, 80% | 86.7%, 80% | 86.7%, 80% | | whole runs |
+| top's saturated workload, accepted flits a port and chiplet cycle | the RTL's of release 1.5, not run again | not run again | | | | `make depth-cost` (release 1.5: 0.640 and 0.628 +/- 0.007) |
 
-Every figure of release 1.7 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.6's are from its clean run. The tile grew by 400 cells and 0.4% of its area, and the top's own logic by 1,014 cells and 3.8%; the top's hold buffers rose from 3.51% to 6.13% of its cell area, under the 7% limit and the thinnest margin of this release, and the cause was not traced. A tile draws 0.21 mW more at the workload (not traced), and the top with its tiles 83.55 mW, 0.6% over 83.04 mW and inside its 5% bound. The egress and ingress streams, the top's workload rates and the tile's header latency are those of release 1.6. The derivative saves 9.5% of the tile's cell area, 7.1% of its die and 6.0% of the top's die, and 4.8% of a tile's power and 4.4% of the top's with its tiles at the workload.
+Every figure of release 1.8 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.7's are from its clean run. The tile lost 197 cells and gained 1.0% of cell area with its local input stage, and draws 0.35 mW more at the workload: the monitor's clock tree and clock pins draw 0.33 mW more (`make power-report`, by unit), since the stage's 130 or so flops load on the ungated clock; the top with its tiles draws 86.66 mW, 4.4% over 83.04 mW and inside its 5% bound. The top's own logic lost 319 cells, and its hold buffers fell from 6.13% to 5.53% of its cell area. The chiplet streams hold 100% of the chiplet rate both ways and the header latency stays 4 cycles; the top's workload run, whose traffic depends on every cycle of the design, moved from 64.5% to 68.1% at the ingress. The derivative saves 9.2% of the tile's cell area, 7.1% of its die and 6.0% of the top's die, and 7.0% of a tile's power and 6.9% of the top's with its tiles at the workload.
 
-| target | specification | 1.7 product tile | 1.7 product top | derivative tile | derivative top | run |
+| target | specification | 1.8 product tile | 1.8 product top | derivative tile | derivative top | run |
 |---|---|---|---|---|---|---|
-| setup at SS, 0.833 ns | slack >= +10 ps | +37.2 ps | +54.4 ps | +39.0 ps | +39.2 ps | whole runs |
-| setup at SS, 0.750 ns (grade, product only) | slack >= +5 ps | +16.2 ps | +13.4 ps | | | whole runs |
-| hold, every corner and mode | slack >= +1.5 ps | +6.6 ps | +1.95 ps | +6.7 ps | +2.0 ps | whole runs |
-| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.31%, 0.33% | 1.06%, 1.07% | 0.28%, 0.24% | 1.10%, 1.08% | whole runs |
-| both levels at 1.25 times, also with the metal at 100 C | 3% per rail | | at most 1.89%; 2.44% (grade) | | 1.72%; 2.22% | sums |
-| power at 1.2 GHz | at most 5% over 83.04 mW; the derivative at most the product's | 9.50 mW | 83.55 mW with the tiles | 9.05 mW | 79.84 mW with the tiles | whole runs, `make compare-products` |
+| setup at SS, 0.833 ns | slack >= +10 ps | +34.4 ps | +49.7 ps | +41.7 ps | +58.1 ps | whole runs |
+| setup at SS, 0.750 ns (grade, product only) | slack >= +5 ps | +13.4 ps | +8.7 ps | | | whole runs |
+| hold, every corner and mode | slack >= +1.5 ps | +5.5 ps | +2.03 ps | +5.1 ps | +2.14 ps | whole runs |
+| static IR drop at the workload, SS | 0.6% tile, 1.8% top | 0.28%, 0.32% | 1.10%, 1.11% | 0.27%, 0.30% | 1.01%, 1.09% | whole runs |
+| both levels at 1.25 times, also with the metal at 100 C | 3% per rail | | at most 1.93%; 2.48% (grade) | | 1.74%; 2.24% | sums |
+| power at 1.2 GHz | at most 5% over 83.04 mW; the derivative at most the product's | 9.85 mW | 86.66 mW with the tiles | 9.16 mW | 80.69 mW with the tiles | whole runs, `make compare-products` |
 | box of the tile | derivative at most 116.64 um | 118.80 um | | 114.48 um (13,105.7 um2) | | `goals` check |
-| L utilization | 62% (60 to 64%) | 61.7% | | 60.2% | | `make check-util-l` |
-| SLVT share | <= 35% of cells | 0.5% | 3.2% | 0.6% | 2.3% | `make check-slvt` |
-| hold buffers | < 7% of cell area | 2.09% | 6.13% | 2.00% | 3.37% | `make check-hold-buffers` |
-| scan chains, groups | chains of at most 600 flops, groups within 2% | 24 chains | 8 chains, groups 2.9% apart (listed) | 24 chains | 8 chains, groups 2.9% apart (listed) | `make check-floorplan` |
+| L utilization | 62% (60 to 64%) | 62.3% | | 61.0% | | `make check-util-l` |
+| SLVT share | <= 35% of cells | 0.5% | 3.6% | 0.5% | 2.6% | `make check-slvt` |
+| hold buffers | < 7% of cell area | 2.11% | 5.53% | 1.71% | 3.67% | `make check-hold-buffers` |
+| scan chains, groups | chains of at most 600 flops, groups within 2% | 24 chains | 8 chains, groups 1.5% apart | 24 chains | 8 chains, groups 1.5% apart | `make check-floorplan` |
 | scan shift, every chain | all chains pass | pass | pass, 200 chains | pass | pass, 200 chains | `make scan-sim-tile`, `make scan-sim-top` |
 | equivalence | netlists to their RTL at the product's depth | pass | pass | pass | pass | whole runs, CI's `make equiv-tile`, `make equiv-top` |
 | policy gate | the denied request stays denied, and LOCK blocks a widening rewrite | | pass on the netlists, LOCK too | | pass on the netlists, LOCK too | `make policy-gate`, `make bench-lock-netlist` |
 | `bench_vc_stream_pct` | derivative at least 99 | 100 | | 100 | | whole runs |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 98.8% | 100%, 100% | 100%, 98.8% | whole runs |
-| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 85% | 96.7%, 90% | 86.7%, 85% | whole runs |
+| mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 80% | 96.7%, 85% | 86.7%, 80% | whole runs |
 | router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | 0 in route, balance and ECO | flow gate |
 | deck DRC, LVS | as a stock block | pass | pass | pass | pass | whole runs |
 | timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views not assembled for this release | pass at SS, TT and FF | | `make check-tile-views` |
@@ -106,7 +114,7 @@ Release 1.4 was commit bdc587b (the flow of commit f290676: spare cells in the b
 
 ## RTL freeze
 
-The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative. Release 1.6 changes no RTL. Release 1.7 makes three changes, each for a failing test given in its commit message: commit f68ce38 budgets request credits against the link-down queue while the link is up, commit 3108bdd brings a tile's lost count to LOST from its empty record register, and commit 1524206 lets the control block's acknowledge check meet that collection.
+The RTL is frozen at commit 975b788. The last RTL change before it, commit 22904f5 (the AHB-Lite slave registers its address phase and keeps the log's oldest record in a register), came from the top's timing reports. Any later RTL change needs its reason from a report, a review or a failing test, given in its commit message. Two have been made since, each for a timing report: commit a162c61 gives each south-row tile its own configuration relay (sign-off read -106 ps from the single relay to tile x0_y0), and commit 1f7075a retimes the reset at each relay (the flow read -21.6 ps on relay x3's word registers). Release 1.5 makes one more, commit ba3119c, whose reason is release 1.4's metal-only ECO: it rolls the policy lock into the control block, so that a new mask set made from rtl/ keeps it, and sets the tile's mesh VC depth from one define (default 8) for the derivative. Release 1.6 changes no RTL. Release 1.7 makes three changes, each for a failing test given in its commit message: commit f68ce38 budgets request credits against the link-down queue while the link is up, commit 3108bdd brings a tile's lost count to LOST from its empty record register, and commit 1524206 lets the control block's acknowledge check meet that collection. Release 1.8 makes two: commit cec7e37, for the failing cut packet test, holds back each packet's last-but-one flit in a stage of the monitor, and commit 971fa3e, for check-floorplan's report of the top's scan groups (2.9% apart), clocks the lost-count collection's flags from the log's groups.
 
 ## Use
 
@@ -125,8 +133,8 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make bench-lock`, `make bench-lock-bad`, `make lock-mutants` | the policy lock's bench, in Verilator and the simulator; the same tests failing on RTL whose lock guards no write; and mutants of the lock, each of which a test must kill |
 | `make bench-lock-netlist`, `make bench-lock-netlist-bad` | the policy lock's bench on the product's final netlists from six start states, and the same runs failing on a netlist whose lock register is tied clear |
 | `make bench-log`, `make bench-log-netlist`, `make bench-log-bad` | the full-log bench, which fills the violation log after a fabric reset in mid-traffic and checks LOST exactly, over 16 seeds on the RTL and on the final netlists; and the same test failing on a control block that counts a dropped record without its own one |
-| `make bench-directed`, `make bench-directed-bad`, `make bench-directed-netlist` | the directed top tests of the link-down queue under short chiplet resets and of lost counts left at the tiles, at VC_DEPTH 8 and 6 on the RTL in Verilator and the simulator; the same tests failing on the RTL of commit 742d5d2, taken from the repository; and the tests on the product's final netlists |
-| `make bench-cut-marker` | the cut packet test alone at VC_DEPTH 8 and 6, in Verilator and the simulator: whole packets whose last data word is all ones must be kept, and WRITEs cut by their chiplet's reset before their last data flit must arrive short or not at all |
+| `make bench-directed`, `make bench-directed-bad`, `make bench-directed-netlist` | the directed top tests of the link-down queue under short chiplet resets, of lost counts left at the tiles and of cut packets, at VC_DEPTH 8 and 6 on the RTL in Verilator and the simulator; the same tests failing on the RTL of commit 742d5d2, taken from the repository; and the tests on the product's final netlists |
+| `make bench-cut-marker` | the cut packet test alone at VC_DEPTH 8 and 6, in Verilator and the simulator: whole packets whose last data word is all ones must be kept, WRITEs and READ_DATA cut by their sender's reset before their last data flit must never be kept whole, and a WRITE cut at its receiver by a fabric reset must end while the link is down |
 | `make bench-top-seeds` | one test of the top bench (`reset_ahb` by default) over 16 seeds, built as sign-off builds its bench |
 | `make flat-timing`, `make clock-report` | flat timing of the top with the eight tiles' netlists and parasitics, both modes, SS and FF; skew and insertion at the port registers; `-1333` runs each at the grade |
 | `make ir`, `make check-macros`, `make policy-gate` | static IR at shift activity (also with the metal at 100 C), the macro outline check, and the AHB-Lite policy test on the final netlists with the lock bench's case in which LOCK blocks a widening rewrite beside it (`make policy-gate-bad` fails on netlists whose range check or lock is defeated) |
