@@ -377,7 +377,9 @@ The monitor sits on the local input between the local input register (the
 fabric-side output register of the ingress FIFO) and the router's local input
 VC buffers. It checks every head on both VCs and never stalls. A head takes
 4 fabric cycles from the local input register to a mesh output register without
-contention:
+contention. A head that waits in the local input stage takes as many more cycles
+as it waits there (the head of a packet of one data flit waits for its tail).
+The cycles of a head that does not wait:
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,8 @@ Runs
        buffer must stop the output after exactly VC_DEPTH flits.
      - DR-1, DR-2
    * - ``latency``
-     - Single request heads from the chiplet to E, W and N without contention.
+     - Single request heads from the chiplet to E, W and N without contention:
+       READ requests of one flit, which never wait in the local input stage.
        Prints ``latency_cycles``, limit 7.
      - header latency requirement
    * - ``monitor``

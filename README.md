@@ -79,13 +79,13 @@ Release 1.7 was commit f16bc33, built by the clean run of commit be441e4, and re
 | the same with the metal at 100 C (1.29 times) | 2.21%, 2.26% | 2.22%, 2.30% | 2.39%, 2.48% | 2.08%, 2.24% | | sums scaled |
 | chiplet streams at the top, requests and responses | 99.8%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | | whole runs (`stream`) |
 | top's workload, ingress and egress | 64.5%, 64.2% | 68.1%, 68.3% | 65.0%, 64.4% | 58.0%, 57.8% | | whole runs (`workload`) |
-| header latency and hop, tile | 4 and 2 cycles | 4 and 2 cycles | 4 and 2 cycles | 4 and 2 cycles | | whole runs (`latency`) |
+| header latency (READ requests of one flit) and hop, tile | 4 and 2 cycles | 4 and 2 cycles | 4 and 2 cycles | 4 and 2 cycles | | whole runs (`latency`) |
 | one VC's stream, local stream, tile | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | | whole runs |
 | coverage of the top, lines and branches | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | | whole runs |
 | mutants of the top, all and control | 86.7%, 85% | 86.7%, 80% | 86.7%, 80% | 86.7%, 80% | | whole runs |
 | top's saturated workload, accepted flits a port and chiplet cycle | the RTL's of release 1.5, not run again | not run again | | | | `make depth-cost` (release 1.5: 0.640 and 0.628 +/- 0.007) |
 
-Every figure of release 1.8 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.7's are from its clean run. The tile lost 197 cells and gained 1.0% of cell area with its local input stage, and draws 0.35 mW more at the workload: the monitor's clock tree and clock pins draw 0.33 mW more (`make power-report`, by unit), since the stage's 130 or so flops load on the ungated clock; the top with its tiles draws 86.66 mW, 4.4% over 83.04 mW and inside its 5% bound. The top's own logic lost 319 cells, and its hold buffers fell from 6.13% to 5.53% of its cell area. The chiplet streams hold 100% of the chiplet rate both ways and the header latency stays 4 cycles; the top's workload run, whose traffic depends on every cycle of the design, moved from 64.5% to 68.1% at the ingress. The derivative saves 9.2% of the tile's cell area, 7.1% of its die and 6.0% of the top's die, and 7.0% of a tile's power and 6.9% of the top's with its tiles at the workload.
+Every figure of release 1.8 is from the clean run's `signoff run --record` on the named layouts, or from the named own check on the same layouts; release 1.7's are from its clean run. The tile lost 197 cells and gained 1.0% of cell area with its local input stage, and draws 0.35 mW more at the workload: the monitor's clock tree and clock pins draw 0.33 mW more (`make power-report`, by unit), since the stage's 130 or so flops load on the ungated clock; the top with its tiles draws 86.66 mW, 4.4% over 83.04 mW and inside its 5% bound. The top's own logic lost 319 cells, and its hold buffers fell from 6.13% to 5.53% of its cell area. The chiplet streams hold 100% of the chiplet rate both ways and the header latency of a READ request of one flit stays 4 cycles; the top's workload run, whose traffic depends on every cycle of the design, moved from 64.5% to 68.1% at the ingress. The derivative saves 9.2% of the tile's cell area, 7.1% of its die and 6.0% of the top's die, and 7.0% of a tile's power and 6.9% of the top's with its tiles at the workload.
 
 | target | specification | 1.8 product tile | 1.8 product top | derivative tile | derivative top | run |
 |---|---|---|---|---|---|---|
