@@ -743,6 +743,18 @@
     repeat (cycles - 1) @(negedge fab_clk);
   endtask
 
+  // Release the fabric reset at a falling edge, wait for every link and forget the packets
+  // that the reset lost
+  task automatic release_fabric_reset();
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    wait_fab(3);
+    ahb_armed = 1'b1;
+    wait_links_up(800.0);
+    #100;
+    sb.purge_optional();
+  endtask
+
   // End the run with its verdict
   // The top bench also lists the packets that each chiplet received cut by an error tail.
   bit report_cut_packets;

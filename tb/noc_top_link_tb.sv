@@ -637,13 +637,7 @@ module noc_top_link_tb;
     note($sformatf("cut_marker: %s held in reset for %0.3f ns", reset_name, reset_low_ns()));
     if (fabric) begin
       assert_fabric_reset(1'b0);
-      @(negedge fab_clk);
-      fab_rst_n = 1'b1;
-      wait_fab(3);
-      ahb_armed = 1'b1;
-      wait_links_up(800.0);
-      #100;
-      sb.purge_optional();
+      release_fabric_reset();
       program_allow_all();
     end else begin
       chiplet_reset_pulse(0, reset_low_ns(), LINK_CHANGING);

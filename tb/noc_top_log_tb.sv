@@ -49,13 +49,7 @@ module noc_top_log_tb;
     note($sformatf("%s: fabric reset of %0.3f ns in mid-traffic", test_name, reset_low_ns()));
     assert_fabric_reset(1'b0);
     foreach (errors_seen[c]) errors_seen[c] = 0;
-    @(negedge fab_clk);
-    fab_rst_n = 1'b1;
-    wait_fab(3);
-    ahb_armed = 1'b1;
-    wait_links_up(800.0);
-    #100;
-    sb.purge_optional();
+    release_fabric_reset();
 
     // deny the queued requests and a burst, then single reads until the log is full
     note($sformatf("%s: three reads at every tile, denied by the cleared tables", test_name));
