@@ -62,6 +62,10 @@ module noc_top_link_tb;
   int receive_count[CHIPLETS][2];
   logic [63:0] receive_words[CHIPLETS][2][PACKET_FLITS];
 
+  // flits taken per chiplet and VC, in any framing, and the number of the open packet's head
+  int receive_taken[CHIPLETS][2];
+  int receive_head[CHIPLETS][2];
+
   // finished packets, with the flits of each in one run of got_words
   int got_chiplet[$];
   int got_vc[$];
@@ -69,6 +73,7 @@ module noc_top_link_tb;
   bit got_link_down[$];
   int got_first[$];
   int got_flits[$];
+  int got_head[$];
   logic [63:0] got_words[$];
 
   // Report a flit against the framing
@@ -96,17 +101,23 @@ module noc_top_link_tb;
     got_link_down.push_back(!link_up);
     got_first.push_back(got_words.size());
     got_flits.push_back(receive_count[n][vc]);
+    got_head.push_back(receive_head[n][vc]);
     for (int i = 0; i < receive_count[n][vc]; i++) got_words.push_back(receive_words[n][vc][i]);
     receive_open[n][vc] = 1'b0;
   endfunction
 
   // Take one flit at a chiplet's pins
   function automatic void receive_flit(int n, int vc, logic [1:0] flit_type, logic [63:0] data, bit link_up);
+    int number;
+    number = receive_taken[n][vc];
+    receive_taken[n][vc]++;
+
     // open a packet at its head
     if (flit_type[0]) begin
       if (receive_open[n][vc]) receive_fault(n, vc, "head inside an open packet", data);
       receive_open[n][vc] = 1'b1;
       receive_count[n][vc] = 0;
+      receive_head[n][vc] = number;
     end else if (!receive_open[n][vc]) begin
       receive_fault(n, vc, "flit outside a packet", data);
       return;
@@ -363,6 +374,22 @@ module noc_top_link_tb;
 
   localparam int CUT_LENGTHS[4] = '{0, 1, 3, 7};
 
+  // Reset times after the edge at which the sender's pins take the last flit sent (ps)
+  // The times follow the pipeline of the specification. The ingress path takes a flit from the
+  // pins to the local input buffer in at most 6.83 ns, each hop takes 3 fabric cycles, and the
+  // egress path adds about 5 ns. At 1.25 ns the last two flits are still in the PHY, the ingress
+  // FIFO or its synchronizer. At 4.25 ns the last flit is in the monitor or the local input
+  // stage. At 8.25 ns it waits in the stage while the flits ahead of it cross the mesh. At
+  // 14.25 ns those flits are in the destination tile's egress path, and at 40.25 ns all of them
+  // have reached the destination's pins. The quarter nanosecond keeps each reset clear of the
+  // sender's clock edges.
+  localparam int CUT_DELAYS_PS[5] = '{1250, 4250, 8250, 14250, 40250};
+
+  // Longest time from the sender's pins into the local input buffer: the PHY register, the FIFO
+  // entry until a fabric edge, the write-pointer synchronizer, the local input register, M1, M2
+  // and the buffer write
+  localparam real INGRESS_NS = 6.83;
+
   // flits of the held WRITE at chiplet 0's pins when a receiver-side reset comes
   localparam int HOLD_POINTS[3] = '{2, 5, 8};
 
@@ -373,13 +400,20 @@ module noc_top_link_tb;
   localparam int CUT_OPEN = 3;
 
   int cut_count[4];
+  int resent_count;
   int receiver_count[4];
   int receiver_link_down;
   bit judged_link_down;
 
-  function automatic string data_flits(int count);
-    if (count == 1) return "1 data flit";
-    return $sformatf("%0d data flits", count);
+  // packets cut at their sender, how often each had ended at its receiver when it was judged,
+  // and the whole packets sent after them
+  packet cut_packets[$];
+  int cut_seen[$];
+  packet resent_packets[$];
+
+  function automatic string flit_count(int count, string kind);
+    if (count == 1) return {"1 ", kind, "flit"};
+    return $sformatf("%0d %sflits", count, kind);
   endfunction
 
   // Let the receiving model discard a packet at its all-ones tail
@@ -464,7 +498,7 @@ module noc_top_link_tb;
       note($sformatf("cut_marker: chiplet %0d kept the %s, head %016h", n, what, got_words[first]));
     end else if (same) begin
       note($sformatf("cut_marker: chiplet %0d kept the %s whole, %s, the last %016h", n, what,
-                     data_flits(got_flits[index] - 1), got_words[first + got_flits[index] - 1]));
+                     flit_count(got_flits[index] - 1, "data "), got_words[first + got_flits[index] - 1]));
     end
   endtask
 
@@ -479,16 +513,16 @@ module noc_top_link_tb;
   endfunction
 
   // Judge a cut packet where it reaches its receiver, by the receiver's rule
-  task automatic judge_cut(string what, packet p, output int outcome);
+  task automatic judge_cut(string what, packet p, output int outcome, output int index);
     int n;
     int length;
     int found[$];
-    int index;
     int first;
     n = head_dest(p.data[0]);
     length = head_length(p.data[0]);
     find_packets(n, p.vc, p.data[0], found);
     outcome = CUT_OPEN;
+    index = -1;
     judged_link_down = 1'b0;
     if (receive_open[n][p.vc] && receive_words[n][p.vc][0][59:0] == p.data[0][59:0]) begin
       sb.fail($sformatf("cut_marker: the %s of length %0d is still open at chiplet %0d after %0d flits", what, length,
@@ -511,11 +545,11 @@ module noc_top_link_tb;
     if (got_kept[index]) begin
       outcome = CUT_KEPT;
       sb.fail($sformatf("cut_marker: chiplet %0d kept the %s of length %0d that a reset cut, %s with the link up", n,
-                        what, length, data_flits(got_flits[index] - 1)));
+                        what, length, flit_count(got_flits[index] - 1, "data ")));
     end else begin
       outcome = CUT_SHORT;
       note($sformatf("cut_marker: chiplet %0d discarded the %s of length %0d as cut, %0d of %s, link %s at its tail",
-                     n, what, length, got_flits[index] - 1, data_flits(length + 1),
+                     n, what, length, got_flits[index] - 1, flit_count(length + 1, "data "),
                      link_word(got_link_down[index])));
     end
 
@@ -528,34 +562,120 @@ module noc_top_link_tb;
     end
   endtask
 
-  // Send a packet from a chiplet's own pins without its last data flit, reset that chiplet,
-  // and judge what reaches the receiver. A whole packet there would be one that the reset cut.
-  task automatic cut_before_last(string what, int sender, packet p, output int outcome);
-    int length;
+  // Build a WRITE from chiplet 3 to chiplet 0, or READ_DATA from chiplet 0 that answers a READ
+  // that chiplet 3 sends first
+  task automatic build_packet(logic vc, int length, output packet p);
+    packet read;
+    if (vc == VC_REQUEST) begin
+      p = request(3, 0, OP_WRITE, length, models[3].fresh_address());
+      return;
+    end
+    note($sformatf("cut_marker: chiplet 3 sends a READ of length %0d to chiplet 0", length));
+    read = request(3, 0, OP_READ, length, models[3].fresh_address());
+    send(3, read);
+    wait_idle(600.0, "READ");
+    p = request(0, 3, OP_READ_DATA, length, read.data[0][59:20]);
+    p.data[0][19:12] = read.data[0][19:12];
+  endtask
+
+  // Send a packet from its sender's own pins without its last data flit, reset the sender at
+  // a given time after the last flit, and judge what reaches the receiver. Once the sender's
+  // link is up again, a whole packet of the same kind must follow on the same path.
+  task automatic cut_and_resend(logic vc, int length, int delay_ps, output int outcome, output bit resent);
+    string what;
+    int sender;
     int receiver;
+    packet cut;
+    packet whole;
+    realtime taken_ns[$];
     realtime start;
-    length = head_length(p.data[0]);
-    receiver = head_dest(p.data[0]);
+    realtime reset_ns;
+    int mark;
+    int at_pins;
+    int buffered;
+    int cut_index;
+    int index;
+    int expected_head;
+    what = vc == VC_REQUEST ? "WRITE" : "READ_DATA";
+    sender = vc == VC_REQUEST ? 3 : 0;
+    receiver = 3 - sender;
+    outcome = CUT_OPEN;
+    resent = 1'b0;
+    build_packet(vc, length, cut);
+    mark = receive_taken[receiver][vc];
+
+    // Send all but the last data flit, and time the edge at which the pins take each
     note($sformatf("cut_marker: chiplet %0d sends a %s of length %0d to chiplet %0d without its last word", sender,
                    what, length, receiver));
-    send_own(sender, p, length + 1);
-    allow_cut(p);
+    send_own(sender, cut, length + 1);
+    allow_cut(cut);
     start = $realtime;
-    while (p.sent < length + 1 && $realtime - start < 200.0) #1;
-    if (p.sent < length + 1) begin
-      sb.fail($sformatf("cut_marker: chiplet %0d sent %0d of the %s's first %0d flits in 200 ns", sender, p.sent, what,
+    while (taken_ns.size() < length + 1 && $realtime - start < 200.0) begin
+      @(posedge cpl_clk[sender]);
+      while (taken_ns.size() < cut.sent) taken_ns.push_back($realtime);
+    end
+    if (taken_ns.size() < length + 1) begin
+      sb.fail($sformatf("cut_marker: chiplet %0d sent %0d of the %s's first %0d flits in 200 ns", sender, cut.sent, what,
                         length + 1));
+      release_own(sender);
+      return;
     end
 
-    // Reset the sender once its flits have passed its tile
-    #300;
+    // Reset the sender at the given time after its last flit
+    #(delay_ps / 1000.0);
     release_own(sender);
-    note($sformatf("cut_marker: chiplet %0d held in reset for %0.3f ns", sender, reset_low_ns()));
+    reset_ns = $realtime;
+    at_pins = receive_taken[receiver][vc] - mark;
+    note($sformatf("cut_marker: chiplet %0d held in reset for %0.3f ns from %0.2f ns after its last flit, with %s of it at chiplet %0d",
+                   sender, reset_low_ns(), delay_ps / 1000.0, flit_count(at_pins, ""), receiver));
+    if (delay_ps == CUT_DELAYS_PS[$size(CUT_DELAYS_PS) - 1] && at_pins < length) begin
+      sb.fail($sformatf("cut_marker: only %0d of the %s ahead of the staged one reached chiplet %0d in %0.2f ns",
+                        at_pins, flit_count(length, ""), receiver, delay_ps / 1000.0));
+    end
     chiplet_reset_pulse(sender, reset_low_ns(), LINK_CHANGING);
     wait_link_up(sender, 600.0);
     sb.down[sender] = LINK_UP;
-    #100;
-    judge_cut(what, p, outcome);
+
+    // Send a whole packet of the same kind on the same path
+    build_packet(vc, length, whole);
+    send(sender, whole);
+    wait_packet(receiver, vc, whole.data[0], 600.0, index);
+    judge_cut(what, cut, outcome, cut_index);
+
+    // A flit that reached the local input buffer before the reset must arrive, unless it is
+    // the one that waits in the local input stage (data flit number length, or the head of a
+    // packet of one data flit)
+    buffered = 0;
+    for (int w = 0; w < length; w++) begin
+      if (taken_ns[w] <= reset_ns - INGRESS_NS) buffered++;
+    end
+    if (outcome == CUT_LOST && buffered > 0) begin
+      sb.fail($sformatf("cut_marker: the %s of length %0d never reached chiplet %0d, though its head was taken %0.2f ns before the reset",
+                        what, length, receiver, reset_ns - taken_ns[0]));
+    end
+    if (outcome == CUT_SHORT && got_flits[cut_index] - 1 < buffered) begin
+      sb.fail($sformatf("cut_marker: the cut %s of length %0d reached chiplet %0d with %0d flits before its tail, %0d had reached the buffer",
+                        what, length, receiver, got_flits[cut_index] - 1, buffered));
+    end
+    if (cut_index >= 0 && got_head[cut_index] != mark) begin
+      sb.fail($sformatf("cut_marker: %s on VC %0d reached chiplet %0d ahead of the cut %s of length %0d",
+                        flit_count(got_head[cut_index] - mark, ""), vc, receiver, what, length));
+    end
+
+    // The whole packet must come next, with no stale flit in front of it
+    check_whole({"next ", what}, receiver, whole);
+    expected_head = mark + (cut_index >= 0 ? got_flits[cut_index] : 0);
+    if (index >= 0 && outcome != CUT_OPEN) begin
+      if (got_head[index] != expected_head) begin
+        sb.fail($sformatf("cut_marker: %s on VC %0d reached chiplet %0d between the cut %s of length %0d and the next one",
+                          flit_count(got_head[index] - expected_head, ""), vc, receiver, what, length));
+      end
+      resent = got_kept[index] && got_head[index] == expected_head;
+    end
+    cut_packets.push_back(cut);
+    cut_seen.push_back(outcome == CUT_LOST ? 0 : 1);
+    resent_packets.push_back(whole);
+    wait_idle(600.0, what);
   endtask
 
   // Send requests from chiplet 1 that fill a number of chiplet 0's request slots
@@ -599,6 +719,7 @@ module noc_top_link_tb;
     packet write;
     realtime start;
     bit held;
+    int index;
     string reset_name;
     reset_name = fabric ? "the fabric" : "chiplet 0";
     outcome = CUT_OPEN;
@@ -646,27 +767,48 @@ module noc_top_link_tb;
     end
     models[0].consume_percent = 100;
     #100;
-    judge_cut("WRITE", write, outcome);
+    judge_cut("WRITE", write, outcome, index);
     if (outcome == CUT_LOST && !fabric) begin
       note("cut_marker: chiplet 0 dropped the open WRITE in its own reset, and no tail followed");
     end
     if (outcome == CUT_SHORT && judged_link_down) receiver_link_down++;
+    if (fabric && !(outcome == CUT_SHORT && judged_link_down)) begin
+      sb.fail("cut_marker: the fabric reset gave the held WRITE no tail while cpl0_link_up was low");
+    end
+  endtask
+
+  // Cut packets of every length at every reset time on one VC, and count the outcomes
+  task automatic sweep_cuts(logic vc);
+    int outcome;
+    bit resent;
+    string kind;
+    kind = "cut READ_DATA packets";
+    if (vc == VC_REQUEST) kind = "cut WRITEs";
+    for (int k = 0; k < 4; k++) cut_count[k] = 0;
+    resent_count = 0;
+    foreach (CUT_LENGTHS[i]) begin
+      foreach (CUT_DELAYS_PS[j]) begin
+        cut_and_resend(vc, CUT_LENGTHS[i], CUT_DELAYS_PS[j], outcome, resent);
+        if (outcome != CUT_OPEN) cut_count[outcome]++;
+        if (resent) resent_count++;
+      end
+    end
+    note({$sformatf("cut_marker: %0d %s at %0d reset times, ", $size(CUT_LENGTHS) * $size(CUT_DELAYS_PS), kind,
+                    $size(CUT_DELAYS_PS)),
+          $sformatf("%0d discarded as cut, %0d never arrived, %0d kept whole, %0d followed by a whole one",
+                    cut_count[CUT_SHORT], cut_count[CUT_LOST], cut_count[CUT_KEPT], resent_count)});
   endtask
 
   task automatic test_cut_marker();
     packet write;
     packet answer;
-    packet read;
     packet data;
     logic [63:0] head;
     int length;
     int index;
     int outcome;
-    watchdog_ns = 20000.0;
-    for (int k = 0; k < 4; k++) begin
-      cut_count[k] = 0;
-      receiver_count[k] = 0;
-    end
+    watchdog_ns = 40000.0;
+    for (int k = 0; k < 4; k++) receiver_count[k] = 0;
     receiver_link_down = 0;
     start_bench();
     program_allow_all();
@@ -704,11 +846,7 @@ module noc_top_link_tb;
 
     // READ from chiplet 3, answered by the bench with READ_DATA whose last word is all ones
     note($sformatf("cut_marker: READ_DATA of %0d words from chiplet 0 to chiplet 3, the last all ones", length + 1));
-    read = request(3, 0, OP_READ, length, models[3].fresh_address());
-    send(3, read);
-    wait_idle(600.0, "READ");
-    data = request(0, 3, OP_READ_DATA, length, read.data[0][59:20]);
-    data.data[0][19:12] = read.data[0][19:12];
+    build_packet(VC_RESPONSE, length, data);
     data.data[length + 1] = ERROR_TAIL;
     send(0, data);
     allow_cut(data);
@@ -716,31 +854,9 @@ module noc_top_link_tb;
     check_whole("READ_DATA", 3, data);
     wait_idle(600.0, "READ_DATA");
 
-    // WRITEs cut by a reset of their sender before the last word
-    foreach (CUT_LENGTHS[i]) begin
-      packet cut;
-      cut = request(3, 0, OP_WRITE, CUT_LENGTHS[i], models[3].fresh_address());
-      cut_before_last("WRITE", 3, cut, outcome);
-      if (outcome != CUT_OPEN) cut_count[outcome]++;
-    end
-    note($sformatf("cut_marker: %0d cut WRITEs, %0d discarded as cut, %0d never arrived, %0d kept whole",
-                   $size(CUT_LENGTHS), cut_count[CUT_SHORT], cut_count[CUT_LOST], cut_count[CUT_KEPT]));
-
-    // READ_DATA answers to READs of chiplet 3, cut by a reset of chiplet 0 before the last word
-    for (int k = 0; k < 4; k++) cut_count[k] = 0;
-    foreach (CUT_LENGTHS[i]) begin
-      packet cut;
-      note($sformatf("cut_marker: chiplet 3 sends a READ of length %0d to chiplet 0", CUT_LENGTHS[i]));
-      read = request(3, 0, OP_READ, CUT_LENGTHS[i], models[3].fresh_address());
-      send(3, read);
-      wait_idle(600.0, "READ");
-      cut = request(0, 3, OP_READ_DATA, CUT_LENGTHS[i], read.data[0][59:20]);
-      cut.data[0][19:12] = read.data[0][19:12];
-      cut_before_last("READ_DATA", 0, cut, outcome);
-      if (outcome != CUT_OPEN) cut_count[outcome]++;
-    end
-    note($sformatf("cut_marker: %0d cut READ_DATA packets, %0d discarded as cut, %0d never arrived, %0d kept whole",
-                   $size(CUT_LENGTHS), cut_count[CUT_SHORT], cut_count[CUT_LOST], cut_count[CUT_KEPT]));
+    // WRITEs cut by a reset of chiplet 3, then READ_DATA cut by a reset of chiplet 0
+    sweep_cuts(VC_REQUEST);
+    sweep_cuts(VC_RESPONSE);
 
     // WRITEs cut at chiplet 0's end: chiplet resets first, then fabric resets
     for (int fabric = 0; fabric < 2; fabric++) begin
@@ -753,12 +869,28 @@ module noc_top_link_tb;
                     receiver_count[CUT_LOST]),
           $sformatf("%0d discarded as cut, %0d of them with the link down, %0d kept whole", receiver_count[CUT_SHORT],
                     receiver_link_down, receiver_count[CUT_KEPT])});
-    if (receiver_link_down == 0) sb.fail("cut_marker: no tail reached chiplet 0 while its link was down");
 
     // Count every packet of the whole packets' case once more
     check_once("WRITE", 0, write);
     if (answer != null) check_once("WRITE_ACK", 3, answer);
     check_once("READ_DATA", 3, data);
+
+    // Count the cut packets and the whole ones after them again, since no flit of a cut
+    // packet may come after the whole packet that followed it
+    foreach (cut_packets[i]) begin
+      int found[$];
+      find_packets(head_dest(cut_packets[i].data[0]), cut_packets[i].vc, cut_packets[i].data[0], found);
+      if (found.size() != cut_seen[i]) begin
+        sb.fail($sformatf("cut_marker: %s reached its receiver %0d times by the end, %0d when it was judged",
+                          cut_packets[i].describe(), found.size(), cut_seen[i]));
+      end
+    end
+    foreach (resent_packets[i]) begin
+      string what;
+      what = "next READ_DATA";
+      if (resent_packets[i].vc == VC_REQUEST) what = "next WRITE";
+      check_once(what, head_dest(resent_packets[i].data[0]), resent_packets[i]);
+    end
     check_log("cut_marker", 1'b0);
   endtask
 
