@@ -74,6 +74,7 @@ module noc_top_link_tb;
   int got_first[$];
   int got_flits[$];
   int got_head[$];
+  realtime got_end_ns[$];
   logic [63:0] got_words[$];
 
   // Report a flit against the framing
@@ -102,6 +103,7 @@ module noc_top_link_tb;
     got_first.push_back(got_words.size());
     got_flits.push_back(receive_count[n][vc]);
     got_head.push_back(receive_head[n][vc]);
+    got_end_ns.push_back($realtime);
     for (int i = 0; i < receive_count[n][vc]; i++) got_words.push_back(receive_words[n][vc][i]);
     receive_open[n][vc] = 1'b0;
   endfunction
@@ -133,7 +135,12 @@ module noc_top_link_tb;
     if (flit_type[1]) finish_packet(n, vc, link_up);
   endfunction
 
+  // last rise of each chiplet's link at its pins
+  realtime link_rise_ns[CHIPLETS];
+
   for (genvar n = 0; n < CHIPLETS; n++) begin : g_receiver
+    always @(posedge cpl_link_up[n]) link_rise_ns[n] = $realtime;
+
     always @(posedge cpl_clk[n]) begin
       if (cpl_rst_n[n] !== 1'b1) begin
         receive_open[n][0] = 1'b0;
@@ -375,11 +382,11 @@ module noc_top_link_tb;
   localparam int CUT_LENGTHS[4] = '{0, 1, 3, 7};
 
   // Reset times after the edge at which the sender's pins take the last flit sent (ps)
-  // The times follow the pipeline of the specification. The ingress path takes a flit from the
-  // pins to the local input buffer in at most 6.83 ns, each hop takes 3 fabric cycles, and the
-  // egress path adds about 5 ns. At 1.25 ns the last two flits are still in the PHY, the ingress
-  // FIFO or its synchronizer. At 4.25 ns the last flit is in the monitor or the local input
-  // stage. At 8.25 ns it waits in the stage while the flits ahead of it cross the mesh. At
+  // Each time meets the packet at another place in the pipeline. The ingress path takes a flit
+  // from the pins to the local input buffer in at most 6.83 ns, each hop takes 3 fabric cycles,
+  // and the egress path adds about 6 ns. At 1.25 ns the last two flits are still in the PHY, the
+  // ingress FIFO or its synchronizer. At 4.25 ns the last flit is in the monitor or the local
+  // input stage. At 8.25 ns it waits in the stage while the flits ahead of it cross the mesh. At
   // 14.25 ns those flits are in the destination tile's egress path, and at 40.25 ns all of them
   // have reached the destination's pins. The quarter nanosecond keeps each reset clear of the
   // sender's clock edges.
@@ -656,6 +663,10 @@ module noc_top_link_tb;
     if (outcome == CUT_SHORT && got_flits[cut_index] - 1 < buffered) begin
       sb.fail($sformatf("cut_marker: the cut %s of length %0d reached chiplet %0d with %0d flits before its tail, %0d had reached the buffer",
                         what, length, receiver, got_flits[cut_index] - 1, buffered));
+    end
+    if (outcome == CUT_SHORT && link_rise_ns[sender] > reset_ns) begin
+      note($sformatf("cut_marker: the closing tail reached chiplet %0d %0.2f ns after the link of chiplet %0d came up",
+                     receiver, got_end_ns[cut_index] - link_rise_ns[sender], sender));
     end
     if (cut_index >= 0 && got_head[cut_index] != mark) begin
       sb.fail($sformatf("cut_marker: %s on VC %0d reached chiplet %0d ahead of the cut %s of length %0d",
