@@ -635,17 +635,66 @@ one WRITE_ACK.
 Chiplet 3 then sends WRITEs of length 0, 1, 3 and 7 to chiplet 0, each without
 its last data flit. The test drives chiplet 3's input pins itself for these,
 with the slot credits that the tile gives, and registers each flit with the
-reference model as the chiplet model would. 300 ns after the last flit, chiplet
-3 is reset for the minimum length, and the next WRITE waits for its link to
-come up. Chiplet 0 must receive nothing of the WRITE or discard it as cut, and
-every flit before the closing tail must be one that was sent. A WRITE that
-chiplet 0 keeps as whole fails the test.
+reference model as the chiplet model would. It notes the chiplet edge at which
+the pins take each flit and resets chiplet 3 for the minimum length at a set
+time after the edge that takes the last one. Each length is cut at all five
+times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset after the last flit
+     - Where the flits are when the reset starts
+   * - 1.25 ns
+     - The last two flits are in the PHY, the ingress FIFO or its synchronizer.
+   * - 4.25 ns
+     - The last flit is in the monitor or the local input stage.
+   * - 8.25 ns
+     - The last flit waits in the local input stage, and the flits ahead of it
+       cross the mesh.
+   * - 14.25 ns
+     - The flits ahead of the last one are in chiplet 0's egress path.
+   * - 40.25 ns
+     - The flits ahead of the last one have all reached chiplet 0's pins.
+
+The times follow the ingress figures of *Porthcawl-NOC specification*, Ingress
+slot loop and LOCAL_DEPTH, and the hop latency of its section Security monitor.
+A flit takes at most 6.83 ns from the pins to the local input buffer, and each
+hop adds 3 fabric cycles. The quarter nanosecond keeps the reset clear of the
+sender's clock edges.
+
+Chiplet 0 must not keep a cut WRITE whole, and each flit before the closing tail
+must be one that was sent, in the order sent. A WRITE of length 0 must not
+arrive at all, because its head waits in the local input stage for its only
+data flit and the reset drops it. A longer WRITE may be lost only while its head
+can still be in the ingress path. A flit that the pins took 6.83 ns or more
+before the reset has reached the local input buffer and must arrive, unless it
+is the one that waits in the stage. At 40.25 ns the test also checks that the
+flits ahead of the staged one are at chiplet 0's pins when the reset starts.
+
+As soon as chiplet 3's link is up again, it sends a whole WRITE of the same
+length to chiplet 0. Chiplet 0 must keep it once, with the flits that were sent,
+and it must be the next packet on VC 0 after the cut one, with no flit between
+them. A path that a reset leaves broken therefore fails the test even when it
+loses the cut packets whole. At the end of the test each cut packet must have
+reached chiplet 0 as often as when it was judged, so no flit of it may come
+later.
+
+Note that the closing tail of a cut packet can reach the receiver after the
+sender's link is up. The fabric side writes the tail into the local input buffer
+before the link comes up, but the tail still has to cross the mesh. The test
+prints the time from the rise of ``cpl{N}_link_up`` at the sender's pins to the
+tail's arrival, which is 0.1 to 2.1 ns on the RTL. It therefore orders the flits
+of a cut packet against the whole packet that follows it, and not against the
+link.
 
 The same is done the other way with READ_DATA. Chiplet 3 sends a READ of length
 0, 1, 3 or 7 to chiplet 0, whose model does not answer, and the test answers it
 from chiplet 0's pins with READ_DATA that echoes its tag and address, without
-the last data flit. Chiplet 0 is then reset, and chiplet 3 must never keep the
-READ_DATA whole.
+the last data flit. Chiplet 0 is reset at the same five times, and chiplet 3
+judges the READ_DATA by the same rules. Once chiplet 0's link is up, chiplet 3
+sends a new READ, and its whole READ_DATA must be the next packet on VC 1.
 
 Last, a WRITE of length 7 from chiplet 3 is cut at chiplet 0's end of the link.
 Chiplet 0 stops freeing its request buffer, and requests from chiplet 1 fill it
@@ -658,8 +707,8 @@ tail follows and chiplet 0's receiver drops the open packet in its own reset. A
 fabric reset leaves them set, so the tile closes the WRITE while
 ``cpl0_link_up`` is low, and with 8 flits held that tail completes the announced
 length, which leaves the link state as the only mark. Chiplet 0 must never keep the
-WRITE whole, no flit of it may come after a chiplet reset, and at least one
-tail must have come while the link was low. The log must stay empty.
+WRITE whole, no flit of it may come after a chiplet reset, and each fabric reset
+must give its tail while the link is low. The log must stay empty.
 
 Directed tests
 --------------
