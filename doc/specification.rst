@@ -514,8 +514,9 @@ buffered flits.
 
 A boundary reset keeps a staged tail, which ends a whole packet, and drops any
 other staged flit. A packet that a chiplet reset cuts therefore reaches the
-buffer without its last two data flits, or without its head when it has one
-data flit, and its error tail leaves it at most length data flits long.
+buffer at least two data flits short, or not at all, and its error tail leaves
+it at most length data flits long. A packet of one data flit never reaches it,
+because its head waits in the stage.
 
 Configuration writes
 --------------------
