@@ -1358,6 +1358,14 @@ M2 rails. Without them the strip's clock repeaters and control logic drew their
 current along up to 10 um of M2 rail to the nearest M7 strap. The tile's grid
 has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6.
 
+The top's M6 straps keep at least 0.22 um from every tile's north and south
+edges. The tiles' M5 pins on those edges lie under the tile's M6 obstruction,
+and a pin that faces one of the top's M5 straps must turn onto M6 or M4 before
+that strap begins, which can be at an M6 strap. The clearance leaves an M6
+track free between the edge and the strap. The top's power grid stage takes
+the tile's M6 offset when it clears every edge, and otherwise moves it in steps
+of the M6 pitch until it does.
+
 The limit is a static drop of 3% per rail at 1.25 times the peak-workload power.
 The drop scales with current, so at the workload's measured power the limit is
 3% / 1.25 = 2.4%. Because the drops of the two levels add, it is shared as 0.6% in

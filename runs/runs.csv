@@ -103,3 +103,4 @@ tile_26,tile,finish,14.0,0.0,6.3,0,0,6437.7,31878,712.4,"the product's tile from
 top_46,top,finish,3.1,,2.0,0,0,,,,"top on tile_26 with the AHB-Lite lead of 75 ps: sign-off -5.6 ps at 750 ps from ahb_haddr[11] into u_control/read_select[0] (--only slack), a lead of 95 ps measured; not signed off further"
 top_47,top,finish,8.7,,2.0,0,0,2061.3,14397,,"top on tile_26 with the AHB-Lite lead of 95 ps (commit f17f685); sign-off +8.7 ps at 750 ps (--only slack); scan groups 732, 728, 721 and 727"
 top_d6_07,top,finish,18.3,,2.2,0,0,2040.7,13669,,"derivative top on tile_d6_04 with the AHB-Lite lead of 95 ps (commit f17f685); scan groups 732, 728, 721 and 727"
+top_48,top,finish,15.0,,2.1,0,0,2076.3,14543,,"top on tile_25 (120.96 um tiles) with the M6 strap clearance of flow/top/power_grid.tcl, offset 0.641 um: no router violation after route, balance or ECO, flow gate passed; not signed off (runs/top_10_m6_strap_clearance.rst)"

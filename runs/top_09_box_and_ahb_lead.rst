@@ -30,8 +30,8 @@ at the tiles' north edges, and its flow gate failed:
 
 Of the 72, 51 are shorts and 17 spacing faults, on M5 and M6 along y = 130.8 um,
 0.1 um inside the north edge of tile x0_y0, whose LEF obstructs M6 over its whole
-upper half. The router was not asked why it used that track; the top was not
-laid out again around 120.96 um tiles with other settings.
+upper half. The cause, the top's M6 straps at the tiles' edges, and its mend
+are in the run record Top 10.
 
 The floorplan now takes the side one step smaller when the L falls short of the
 grown area by a smaller share than the larger side exceeds it (commit d4e8b5f,
@@ -104,7 +104,6 @@ Results
      - +2.0 ps
      - +8.7 ps
 
-Not checked: why the router used the M6 track inside tile x0_y0's obstruction,
-and whether the flow's two-corner sessions can be made to pick sign-off's
+Not checked: whether the flow's two-corner sessions can be made to pick sign-off's
 reference register, which would let the flow see this budget as sign-off does.
 The lead stays a constant measured on this floorplan.

@@ -28,6 +28,54 @@ set mesh_pitch 10.0
 set core [[ord::get_db_block] getCoreArea]
 set mesh_offset_x [expr {fmod($mesh_pitch / 4.0 - [ord::dbu_to_microns [$core xMin]] + 10 * $mesh_pitch, $mesh_pitch)}]
 set mesh_offset_y [expr {fmod($mesh_pitch / 4.0 - [ord::dbu_to_microns [$core yMin]] + 10 * $mesh_pitch, $mesh_pitch)}]
+
+# Keep the M6 straps clear of the tiles' north and south edges
+# The tiles' pins there are M5 stubs under the tile's M6 obstruction. One that faces a top M5
+# strap must turn onto M6 or M4 before the strap begins, which can be at an M6 strap. With
+# 120.96 um tiles a VDD M6 strap ran 0.105 um above the south row's north edges, the M5
+# straps began there, and the router dropped 48 vias into the tiles' obstruction. A strap 0.22 um
+# or more from an edge leaves an M6 track between them at any phase of the track grid: 0.048
+# um for the track's half width and its spacing to the obstruction, 0.1 um for the via's M5
+# end and its spacing to the M5 strap, and 0.064 um for the pitch. The offset moves in steps
+# of the M6 pitch from the tile's until no strap of either net comes that close.
+set strap_clearance 0.22
+set m6_track 0.064
+set core_y [ord::dbu_to_microns [$core yMin]]
+set edge_lines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "noc_tile"} {
+    set box [$inst getBBox]
+    lappend edge_lines [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+  }
+}
+proc crowded_edges {offset} {
+  global edge_lines core_y strap_clearance m6_strap_pitch m6_strap_width m6_strap_spacing
+  set crowded 0
+  foreach line $edge_lines {
+    foreach shift [list 0.0 [expr {$m6_strap_width + $m6_strap_spacing}]] {
+      set first [expr {$core_y + $offset + $shift}]
+      set centre [expr {$first + round(($line - $first) / $m6_strap_pitch) * $m6_strap_pitch}]
+      if {abs($centre - $line) < $m6_strap_width / 2.0 + $strap_clearance} {
+        incr crowded
+      }
+    }
+  }
+  return $crowded
+}
+set m6_offset ""
+for {set step 0} {$step * $m6_track < $m6_strap_pitch} {incr step} {
+  set candidate [expr {fmod($m6_strap_offset + $step * $m6_track, $m6_strap_pitch)}]
+  set crowded [crowded_edges $candidate]
+  puts [format "M6 strap offset %.3f um: %d tile edges closer than %.2f um" $candidate $crowded $strap_clearance]
+  if {$crowded == 0} {
+    set m6_offset $candidate
+    break
+  }
+}
+if {$m6_offset eq ""} {
+  error "no M6 strap offset keeps the straps $strap_clearance um from every tile edge"
+}
+
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -38,7 +86,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $m6_strap_pitch -offset $m6_strap_offset
+  -pitch $m6_strap_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
