@@ -25,12 +25,12 @@ tiles, the control block and the test controller.
    * - tile
      - ``noc_tile``
      - 8, ``u_tile_x{X}_y{Y}``
-     - about 31,500 placed, at VC_DEPTH 8
+     - about 31,900 placed, at VC_DEPTH 8
      - M1 to M6
    * - top
      - ``noc_top``
      - 1
-     - about 6,500 of its own at synthesis, 16,000 placed
+     - about 6,500 of its own at synthesis, 14,400 placed
      - M1 to M7 (M8 and M9 carry power)
    * - PHY
      - ``d2d_phy``
@@ -122,17 +122,17 @@ VC_DEPTH is the sizing parameter. It is set within 2 to 8 to bring the placed
 tile nearest the planned 38,000 cells. The tile's placement gave 21,460 cells
 at VC_DEPTH 6 and 25,329 at VC_DEPTH 8, so VC_DEPTH is 8. Even at 8 the tile is
 a third below the estimate, so the planned tile size is corrected and is not
-padded. The retimed monitor, scan, the clock tree and repair have since brought
-the finished tile to 31,502 cells (layout run tile_10), so the planned size is
-about 31,500 placed cells. The floorplan, the power figures and the scan chains
+padded. The retimed monitor, the local input stage, scan, the clock tree and
+repair have since brought the finished tile to 31,878 cells (layout run
+tile_26), so the planned size is about 31,900 placed cells. The floorplan, the power figures and the scan chains
 are derived from the netlist at VC_DEPTH 8.
 
 The top's own logic (link registers, control block, relay registers and test
 controller) came to 5,898 cells in the top's synthesis and 11,954 in its
-placement, where tap cells, end caps, tie buffers and repair are added. The
-clock taps, the hold repair and the relays have since brought the finished top
-to 15,951 cells of its own (layout run top_22), so the planned size is about
-16,000 placed cells.
+placement, where tap cells, end caps, tie buffers and repair are added. With
+the clock taps, the hold repair and the relays the finished top has 14,397
+cells of its own (layout run top_47), so the planned size is about 14,400
+placed cells.
 
 Router
 ======
@@ -1176,9 +1176,12 @@ and the FIFOs sit at the notch's inner edges. The RTL and the flow keep this
 hierarchy so that the regions can be found by query.
 
 The top places the eight tiles unmirrored in a 4 x 2 array with plain channels
-of 9.984 um, under the 10 um limit, and keeps the same width at the die's
-edges. For a tile side s the die is 4s + 5 x 9.984 um wide, which is
-525.12 um at s = 118.80 um, and the top's floorplan makes it 294.43 um high.
+of 9.984 um, under the 10 um limit, and keeps about the same width at the die's
+south and west edges. The array's origin e is the one nearest to 9.984 um, in
+steps of 0.048 um, at which the global router finds a way out for every tile
+pin. For a tile side s the die is 4s + 3 x 9.984 um + 2e wide, which is
+525.12 um at s = 118.80 um and e = 9.984 um, and the top's floorplan makes it
+296.59 um high.
 Above the north row a lane of 24.96 um takes the test and configuration
 wires of both rows as they turn down into the tiles' north edges, and above it a
 control strip holds the control block, the test controller and the AHB, test
@@ -1311,11 +1314,11 @@ The derivative's floorplan follows from its own netlist by the product's steps
      - Product
      - Derivative
    * - Netlist cell area, flops as scan flops
-     - 5,724.4 um2
-     - 5,199.7 um2
+     - 5,773.0 um2
+     - 5,278.3 um2
    * - Grown by 1.11, at 62% of the L
-     - 10,248.5 um2
-     - 9,309.1 um2
+     - 10,335.5 um2
+     - 9,449.9 um2
    * - Square box, in 2.16 um steps
      - 118.80 um
      - 114.48 um
@@ -1325,12 +1328,15 @@ The derivative's floorplan follows from its own netlist by the product's steps
    * - Rows of the L
      - 10,330 um2
      - 9,583.1 um2
-   * - Top's die, 4s + 5 x 9.984 um wide
-     - 525.12 x 294.43 um
-     - 507.84 x 285.79 um
+   * - Array origin
+     - 9.984 um
+     - 10.080 um
+   * - Top's die, 4s + 3 x 9.984 um + 2e wide
+     - 525.12 x 296.59 um
+     - 508.03 x 288.05 um
 
-The finished derivative tile has 29,520 cells and 5,789.9 um2 of cell area, 60.4%
-of its L (layout run tile_d6_02), so its planned size is about 29,500 placed
+The finished derivative tile has 29,644 cells and 5,845.5 um2 of cell area, 61.0%
+of its L (layout run tile_d6_04), so its planned size is about 29,600 placed
 cells. The strip, the lane, the bump array and the grid are laid out as the
 product's, from the die that the tile's side gives. The checkerboard of 50 um
 bumps holds 60 bumps on either die.
