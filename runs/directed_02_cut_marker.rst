@@ -165,14 +165,75 @@ should" for all 20 runs, and ``make bench-directed`` passed all 16. The
 simulator also ran ``cut_marker`` at seeds 2 to 8 at both depths on both RTLs:
 every run passed on the current RTL and failed with 8 checks on commit 742d5d2.
 
+The reset sweep
+===============
+
+A later version of the test resets the sender at five times after the chiplet
+edge at which its pins take a cut packet's last flit: 1.25, 4.25, 8.25, 14.25
+and 40.25 ns. These place the cut with the last flits in the ingress path, in
+the monitor or the local input stage, with the flits ahead on the mesh, in the
+receiver's egress path, and at the receiver's pins (*Porthcawl-NOC test plan*,
+the cut packet test). Each of the four lengths of WRITE and of READ_DATA is cut
+at every time, and each cut is followed, once the link is up, by a whole packet
+of the same kind and length on the same path, which must be kept once and be
+the next packet on its VC. A length-0 packet must not arrive at all, a longer
+one may be lost only while its head can still be in the ingress path, and a
+flit that the pins took 6.83 ns or more before the reset must arrive unless it
+is the staged one. The fabric resets of the receiver's case must each give a
+tail while the link is down. The fabric reset's release moved into one harness
+task, ``release_fabric_reset``, that the full-log bench calls too.
+
+``make bench-directed`` and ``make bench-directed-bad`` on the current RTL and
+on the RTL of commit 742d5d2 (seed 1):
+
+.. code-block:: text
+
+   bench-directed: VC_DEPTH 8 verilator cut_marker           PASS  16.5 s
+   bench-directed: VC_DEPTH 8 simulator cut_marker           PASS   2.1 s
+         [   2814.1 ns] cut_marker: 20 cut WRITEs at 5 reset times, 14 discarded as cut, 6 never arrived, 0 kept whole, 20 followed by a whole one
+         [   8716.8 ns] cut_marker: 20 cut READ_DATA packets at 5 reset times, 14 discarded as cut, 6 never arrived, 0 kept whole, 20 followed by a whole one
+         [  10368.0 ns] cut_marker: 6 WRITEs cut at the receiver, 3 dropped in its reset, 3 discarded as cut, 3 of them with the link down, 0 kept whole
+   bench-directed: VC_DEPTH 6 verilator cut_marker           PASS  14.8 s
+   bench-directed: VC_DEPTH 6 simulator cut_marker           PASS   2.0 s
+   bench-directed-bad: VC_DEPTH 8 verilator cut_marker                           failed as it should  16.6 s
+   bench-directed-bad: VC_DEPTH 8 simulator cut_marker                           failed as it should   2.1 s
+         [   2804.1 ns] cut_marker: 20 cut WRITEs at 5 reset times, 2 discarded as cut, 2 never arrived, 16 kept whole, 20 followed by a whole one
+         [   8691.8 ns] cut_marker: 20 cut READ_DATA packets at 5 reset times, 2 discarded as cut, 2 never arrived, 16 kept whole, 20 followed by a whole one
+   bench-directed-bad: VC_DEPTH 6 verilator cut_marker                           failed as it should  14.7 s
+   bench-directed-bad: VC_DEPTH 6 simulator cut_marker                           failed as it should   2.1 s
+
+Every other directed test passed at both depths in both simulators and failed
+as it should on commit 742d5d2 (20 runs). ``make bench-directed-netlist`` ran
+all four tests on the final netlists of the clean run of commit f17f685, at
+each product's depth, and every one passed, with the same three summary lines
+as the RTL at depth 8 (2824.2, 8726.8 and 10378.0 ns):
+
+.. code-block:: text
+
+   bench-directed-netlist: cut_marker           PASS   7.4 s    (product)
+   bench-directed-netlist: cut_marker           PASS   6.6 s    (derivative)
+
+Three bad inputs were made by hand in copies under build/ and run once in the
+simulator at depth 8 with assertions off. An RTL copy whose tile 0 drops its
+chiplet's response flits after a chiplet reset passed the earlier version
+("4 cut READ_DATA packets, 0 discarded as cut, 4 never arrived") and fails this
+one ("the next READ_DATA reached chiplet 3 0 times, expected once"). An RTL
+copy that keeps a staged head across the boundary reset fails with "the WRITE
+of length 0 is still open at chiplet 0 after 1 flits". A bench copy that sends
+an extra READ ahead of the next WRITE fails with "1 flit on VC 0 reached
+chiplet 0 between the cut WRITE of length 3 and the next one".
+
 What was not run
 ================
 
-``make bench-directed-netlist`` was not run, since no final netlists were built
-from the current RTL. The top bench and the lock bench were not run again, since
-neither the harness nor the package changed. The copy of the bench with the receiver
-that ignores the link ran in the simulator only. A sender's reset is tried at
-one time for each length, and the receiver's end only with a WRITE on VC 0 at
-chiplet 0. A tail while the link is down is reached only through a fabric
-reset, because a chiplet reset sends none. Coverage and mutants were not
-measured.
+A cut packet's closing tail reaches its receiver 0.1 to 2.1 ns after the
+sender's link is up again, since it still crosses the mesh, so the test orders
+a cut packet's flits against the whole packet that follows it and not against
+the link. The lower bound of 6.83 ns is the specification's worst case, and the
+RTL delivers heads taken about 3 ns before the reset, so a design that lost
+flits 3 to 6.8 ns old would still pass. Each reset time meets one phase of the
+fabric clock, since only seed 1 ran and the clocks' phases are fixed, and no
+other traffic contends. The receiver's end is tried only with a WRITE on VC 0
+at chiplet 0, and a tail while the link is down is reached only through a
+fabric reset, because a chiplet reset sends none. The bad inputs ran in the
+simulator only. Coverage and mutants were not measured.
