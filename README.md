@@ -10,13 +10,20 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 
 ## Status
 
-**Release 1.8 is commit 5b65dea.** Its RTL, flow and sign-off configurations are those of commit f17f685, which the clean run below built; later commits add records, documents, pictures and the pending list's rows. It mends the last of the three faults of the tile's local port that release 1.7 left open: a whole packet whose last data word is all ones is kept, and a cut packet is told by where its tail comes (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
+**Release 1.8 is commit 5b65dea.** Its RTL, flow and sign-off configurations are those of commit f17f685, which the clean run below built; later commits add records, documents, pictures and the pending list's rows, and, after the release, a stronger cut packet test and the top's M6 strap clearance, which leaves both products' layouts byte for byte as they were (Since release 1.8, below). It mends the last of the three faults of the tile's local port that release 1.7 left open: a whole packet whose last data word is all ones is kept, and a cut packet is told by where its tail comes (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
 
 - One `make signoff` from a clean checkout of commit f17f685, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_26, top_47, tile_d6_04 and top_d6_07) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros, the `tool:` rows, tried again with signoff 1.6d alone on top_44 and in this run, with the same 8 overlaps). Each product's own checks then ran (`make own-checks`, `make PRODUCT=d6 own-checks`), and every one passed: the floorplan and scan-group check, the tile's views, flat timing and the clock report, the power reports, IR at shift activity, the policy gate and the lock's bench on the netlists with their bad runs, the spares, the full-log bench on the RTL, its bad run and its netlist run, the seed sweep, the directed tests (the cut packet test among them) on the RTL at both depths with their bad runs on the RTL of commit 742d5d2 and on each product's netlists, the four-state run, the shift of every chain at both levels, equivalence and the grade's runs; `make compare-products` passed. The run ended with every step passed (exit status 0) after 3 hours 57 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
 - CI (`.ci/run`) passed from a fresh clone of commit 3126703 (the clean run's commit with run records and documents after it) with an empty HOME in 35.9 minutes, beside the clean run's last top sign-off and its own checks, so over the 30 minutes that it aims at alone. It ran the directed tests, the cut packet test's four cases among them, on the RTL at both depths and on both products' final netlists, proved every final netlist equal to its RTL, and passed the flow gate of both products with no listed miss; its top bench, coverage and mutant steps peaked at 19.6 and 20.2 GB, in turn.
-- `make release-runs` and the hand-offs (`make handoff`) were not run for this release; release 1.6's are in runs/signoff/release.txt and runs/top_06_view_entry_wires.rst.
+- `make release-runs` and the hand-offs (`make handoff`, `make handoff PRODUCT=d6`) ran afterwards on the clean run's build, from a checkout of commit d3ca3c9: the tiles pass with the release bars and the tops fail on macros alone, as the target expects, and both hand-offs were assembled with their top views passing against the netlists (runs/signoff/release.txt).
 
 signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goal of 10% under release 1.1's power) alone.
+
+### Since release 1.8
+
+- **Documents.** The specification's Security monitor section says that a head that waits in the local input stage takes as many more cycles as it waits there, the head of a packet of one data flit waiting for its tail; the stage table gives the cycles of a head that does not wait, and the header latency of 4 cycles is that of a READ request of one flit, which never waits (the `latency` run's probes). Its Local input stage section says that a packet cut by its chiplet's reset reaches the buffer at least two data flits short, or not at all, and its sizes and planned cell counts follow release 1.8's layouts.
+- **The top's M6 straps clear of the tile edges.** The 72 router violations of top_45 (120.96 um tiles) came from the top's VDD M6 strap 0.105 um above the south row's north edges, where the channel's M5 straps began, so a tile pin that faced an M5 strap had no free M6 track outside the tile. The top's power grid stage now keeps every M6 strap 0.22 um from each tile's north and south edges and moves the tile's M6 offset by the M6 pitch where it would not (commit fc505ba, *Porthcawl-NOC specification*, Power). For both products the offset stays the tile's and the stage writes its database byte for byte as the clean run did, so layouts top_47 and top_d6_07 and their sign-off stand; the 120.96 um tiles laid out again (top_48) took another offset and routed with no violation (runs/top_10_m6_strap_clearance.rst).
+- **The cut packet test** resets the sender at five times after each cut packet's last flit, from the ingress path to the receiver's pins, and follows every cut with a whole packet on the same path that must be the next on its VC; it passes on the RTL at both depths and on both products' netlists and fails on commit 742d5d2 (runs/directed_02_cut_marker.rst).
+- **Release runs and hand-offs of release 1.8.** `make release-runs` on the clean run's build: the three tiles pass with the release bars and the three tops fail on macros alone, 6 of 6 runs as expected; `make handoff` assembled both products' hand-offs, whose top views pass against the netlists at SS, TT and FF in both modes (runs/signoff/release.txt). The macros check, run alone again on top_47 and top_d6_07, reports the same 8 overlaps.
 
 ### Release 1.8
 
@@ -108,7 +115,7 @@ Every figure of release 1.8 is from the clean run's `signoff run --record` on th
 | mutants | 26 of 30, 14 of 20 | 96.7%, 90% | 86.7%, 80% | 96.7%, 85% | 86.7%, 80% | whole runs |
 | router DRC | 0 | 0 | 0 in route, balance and ECO | 0 | 0 in route, balance and ECO | flow gate |
 | deck DRC, LVS | as a stock block | pass | pass | pass | pass | whole runs |
-| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | hand-off views not assembled for this release | pass at SS, TT and FF | | `make check-tile-views` |
+| timing views against the netlist | 3 ps or 1% | pass at SS, TT and FF | pass at SS, TT and FF in both modes | pass at SS, TT and FF | pass at SS, TT and FF in both modes | `make check-tile-views`, `make handoff` |
 
 Release 1.4 was commit bdc587b (the flow of commit f290676: spare cells in the base and the policy lock as a metal-only ECO), release 1.3 commit 3ba91f3, release 1.2 commit 3c22ad1, release 1.1 commit fe78634 and release 1.0 commit 2a5bd34; each stays buildable from its commit, and release 1.4's ECO needs `make flow` before `make eco` in an empty build. Their changes and figures are recorded in runs/eco_01_policy_lock.rst, runs/spares_01_base.rst, runs/grade_02_closure.rst, runs/power_02_recovery.rst and the runs before them.
 
