@@ -736,6 +736,12 @@ Directed tests
        pins alone.
    * - ``make bench-cut-marker``
      - ``cut_marker`` alone at VC_DEPTH 8 and 6 on ``rtl/`` in both simulators
+   * - ``make bench-cut-marker-phases``
+     - ``cut_marker`` in the simulator at both depths with the fabric clock's
+       first edge at 0.05, 0.25, 0.45 and 0.65 ns (``+fab_phase_ns``, 0.25 ns
+       by default), so that each reset meets the fabric clock at other phases.
+       Every run on ``rtl/`` must pass and every run on the RTL of commit
+       742d5d2 must fail.
 
 ``DIRECTED_SEED`` sets the seed of every run (default 1). The binaries are
 built under ``build/bench_directed/``. The results are recorded in *Directed

@@ -47,7 +47,7 @@ $(addprefix ci-step-,$(filter-out lock_function,$(CI_FUNCTION_STEPS)) top_functi
 	  --only $(word 2,$(CI_FUNCTION_$*)) --out $(CI_OUT)/$*
 
 ci-step-lock_function:
-	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants bench-directed
+	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants bench-directed bench-cut-marker-phases
 
 # Lay out every level of both products, each product's levels in turn and the two products
 # side by side

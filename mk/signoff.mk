@@ -116,7 +116,7 @@ OWN_CHECKS := checks check-floorplan check-macros check-tile-views flat-timing c
   equiv-tile equiv-top
 OWN_CHECKS_GRADE := flat-timing-1333 clock-report-1333 power-report-1333
 # The directed benches run both depths on the RTL, so the product's own checks alone run them
-OWN_CHECKS_RTL := bench-directed bench-directed-bad
+OWN_CHECKS_RTL := bench-directed bench-directed-bad bench-cut-marker-phases
 
 own-checks:
 	@status=0; \

@@ -16,7 +16,7 @@ DIRECTED_NETLIST_BUILD := $(BUILD)/bench_directed_netlist
 DIRECTED_OLD := 742d5d2
 DIRECTED_OLD_RTL := $(DIRECTED_BUILD)/rtl_$(DIRECTED_OLD)
 
-.PHONY: bench-directed bench-directed-bad bench-directed-netlist bench-cut-marker
+.PHONY: bench-directed bench-directed-bad bench-directed-netlist bench-cut-marker bench-cut-marker-phases
 
 # Build one bench as the sign-off bench check does, with unknowns set from the seed: bench,
 # RTL folder, depth, folder
@@ -155,5 +155,31 @@ bench-cut-marker: $(call directed_binaries,rtl,noc_top_link_tb)
 	    printf "bench-cut-marker: VC_DEPTH %s %-9s cut_marker %s %5.1f s\n" $$depth $$engine $$verdict $$seconds; \
 	    $(call directed_summary,cut_marker,$$verdict,$${stem}_$$engine.log); \
 	    [ $$verdict = PASS ] || failed=1; \
+	  done; \
+	done; exit $$failed
+
+# Run the cut packet test in the simulator with the fabric clock's first edge moved
+# Each reset of the test then meets the fabric clock at another phase. The RTL must pass at
+# every phase and depth, and the RTL of the old commit must fail at each.
+CUT_MARKER_PHASES := 0.05 0.25 0.45 0.65
+
+bench-cut-marker-phases: $(DIRECTED_OLD_RTL)/files.txt
+	@mkdir -p $(DIRECTED_BUILD)/phases
+	@failed=0; for rtl in rtl $(DIRECTED_OLD_RTL); do \
+	  for depth in $(DIRECTED_DEPTHS); do \
+	    for phase in $(CUT_MARKER_PHASES); do \
+	      log=$(DIRECTED_BUILD)/phases/cut_marker_$$(basename $$rtl)_depth$${depth}_phase$$phase.log; \
+	      start=$$(date +%s.%N); \
+	      $(call four_state_simulation_at,noc_top_link_tb,NOC_VC_DEPTH=$$depth,$(DIRECTED_SEED),$(RTL_CELL_MODELS),\
+	        $$(for file in $(DIRECTED_RTL); do echo $$rtl/$${file#rtl/}; done) -Itb tb/noc_top_tb_pkg.sv tb/noc_top_link_tb.sv \
+	        +test=cut_marker +period_ns=$(TOP_BENCH_PERIOD_NS) +fab_phase_ns=$$phase,$$log); \
+	      status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	      if $(call lock_bench_verdict,$$status,$$log); then verdict=PASS; else verdict=FAIL; fi; \
+	      if [ $$rtl = rtl ]; then expected=PASS; else expected=FAIL; fi; \
+	      if [ $$verdict = $$expected ]; then outcome="as expected"; else outcome="NOT as expected"; failed=1; fi; \
+	      printf "bench-cut-marker-phases: %-12s VC_DEPTH %s phase %s ns %s, %s %5.1f s\n" $$(basename $$rtl) $$depth $$phase \
+	        $$verdict "$$outcome" $$seconds; \
+	      $(call directed_summary,cut_marker,PASS,$$log); \
+	    done; \
 	  done; \
 	done; exit $$failed

@@ -179,13 +179,18 @@
     for (int c = 0; c < CHIPLETS; c++) cpl_rst_n[c] = 1'b0;
   end
 
-  // Fabric clock at the period given by the run
+  // Fabric clock at the period and first edge given by the run
   initial begin
+    real first_edge_ns;
     fab_period_ns = 0.833;
     if ($value$plusargs("period_ns=%f", fab_period_ns)) begin
       $display("fabric clock period %0.3f ns", fab_period_ns);
     end
-    #0.25;
+    first_edge_ns = 0.25;
+    if ($value$plusargs("fab_phase_ns=%f", first_edge_ns)) begin
+      $display("fabric clock starts at %0.3f ns", first_edge_ns);
+    end
+    #(first_edge_ns);
     forever begin
       #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
     end

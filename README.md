@@ -142,6 +142,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make bench-log`, `make bench-log-netlist`, `make bench-log-bad` | the full-log bench, which fills the violation log after a fabric reset in mid-traffic and checks LOST exactly, over 16 seeds on the RTL and on the final netlists; and the same test failing on a control block that counts a dropped record without its own one |
 | `make bench-directed`, `make bench-directed-bad`, `make bench-directed-netlist` | the directed top tests of the link-down queue under short chiplet resets, of lost counts left at the tiles and of cut packets, at VC_DEPTH 8 and 6 on the RTL in Verilator and the simulator; the same tests failing on the RTL of commit 742d5d2, taken from the repository; and the tests on the product's final netlists |
 | `make bench-cut-marker` | the cut packet test alone at VC_DEPTH 8 and 6, in Verilator and the simulator: whole packets whose last data word is all ones must be kept, WRITEs and READ_DATA cut by their sender's reset at five times after their last flit must never be kept whole and must each be followed by a whole packet on the same path, and a WRITE cut at its receiver by a fabric reset must end while the link is down |
+| `make bench-cut-marker-phases` | the cut packet test in the simulator at both depths with the fabric clock's first edge at four phases; every run on the RTL must pass and every run on the RTL of commit 742d5d2 must fail |
 | `make bench-top-seeds` | one test of the top bench (`reset_ahb` by default) over 16 seeds, built as sign-off builds its bench |
 | `make flat-timing`, `make clock-report` | flat timing of the top with the eight tiles' netlists and parasitics, both modes, SS and FF; skew and insertion at the port registers; `-1333` runs each at the grade |
 | `make ir`, `make check-macros`, `make policy-gate` | static IR at shift activity (also with the metal at 100 C), the macro outline check, and the AHB-Lite policy test on the final netlists with the lock bench's case in which LOCK blocks a widening rewrite beside it (`make policy-gate-bad` fails on netlists whose range check or lock is defeated) |
