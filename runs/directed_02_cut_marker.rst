@@ -223,6 +223,22 @@ of length 0 is still open at chiplet 0 after 1 flits". A bench copy that sends
 an extra READ ahead of the next WRITE fails with "1 flit on VC 0 reached
 chiplet 0 between the cut WRITE of length 3 and the next one".
 
+``make bench-cut-marker-phases`` then ran the test in the simulator with the
+fabric clock's first edge at 0.05, 0.25, 0.45 and 0.65 ns, so that each reset
+meets the fabric clock at other phases. All 8 runs on the current RTL passed
+(14 cut WRITEs and 14 cut READ_DATA discarded as cut and 6 of each never
+arrived, at every phase), and all 8 on commit 742d5d2 failed with 16 of each
+kept whole. The run at 0.25 ns, the default, printed the lines of the plain
+run:
+
+.. code-block:: text
+
+   bench-cut-marker-phases: rtl          VC_DEPTH 8 phase 0.05 ns PASS, as expected   1.9 s
+   bench-cut-marker-phases: rtl          VC_DEPTH 8 phase 0.65 ns PASS, as expected   1.8 s
+         [   2802.1 ns] cut_marker: 20 cut WRITEs at 5 reset times, 14 discarded as cut, 6 never arrived, 0 kept whole, 20 followed by a whole one
+   bench-cut-marker-phases: rtl_742d5d2  VC_DEPTH 6 phase 0.65 ns FAIL, as expected   1.8 s
+         [   2792.1 ns] cut_marker: 20 cut WRITEs at 5 reset times, 2 discarded as cut, 2 never arrived, 16 kept whole, 20 followed by a whole one
+
 What was not run
 ================
 
@@ -231,9 +247,8 @@ sender's link is up again, since it still crosses the mesh, so the test orders
 a cut packet's flits against the whole packet that follows it and not against
 the link. The lower bound of 6.83 ns is the specification's worst case, and the
 RTL delivers heads taken about 3 ns before the reset, so a design that lost
-flits 3 to 6.8 ns old would still pass. Each reset time meets one phase of the
-fabric clock, since only seed 1 ran and the clocks' phases are fixed, and no
-other traffic contends. The receiver's end is tried only with a WRITE on VC 0
+flits 3 to 6.8 ns old would still pass. The phase sweep moves the fabric clock
+alone, ran in the simulator only and at seed 1, and no other traffic contends. The receiver's end is tried only with a WRITE on VC 0
 at chiplet 0, and a tail while the link is down is reached only through a
 fabric reset, because a chiplet reset sends none. The bad inputs ran in the
 simulator only. Coverage and mutants were not measured.
