@@ -7,14 +7,15 @@ from noc_fields import (
     ERROR_TAIL_DATA, GENERATION_MASK, LOST_MAX, OP_ERROR, OP_READ, OP_READ_DATA, OP_WRITE,
     REASON_BOUNDARY, REASON_CLASS, REASON_FRAMING, REASON_NO_ENTRY, REASON_NONE,
     REASON_RATE, REASON_SELF, REASON_SOURCE, REQUEST_OPCODES, RESPONSE_OPCODES,
-    SINGLE_FLIT_OPCODES, TYPE_HEAD_TAIL, TYPE_TAIL, VC_REQUEST, VC_RESPONSE, Flit, Head,
-    Record, decode_head, encode_head, encode_record, error_response, is_tail, record_for,
+    SINGLE_FLIT_OPCODES, TYPE_HEAD, TYPE_HEAD_TAIL, TYPE_TAIL, VC_REQUEST, VC_RESPONSE, Flit,
+    Head, Record, decode_head, encode_head, encode_record, error_response, is_tail, record_for,
     stamp_generation,
 )
 
 ENTRY_COUNT = 16
 LOCAL_DEPTH = 14
 PAGE_WORDS = 512
+SINK_DEPTH = 4
 
 
 @dataclass
@@ -222,14 +223,12 @@ class Monitor:
         self.error_queue = deque()
 
     def boundary_reset(self):
-        """Chiplet-side reset seen by the fabric: close open packets and move to the next generation."""
-        tails = []
-        for vc in (VC_REQUEST, VC_RESPONSE):
-            if self.packet_open[vc] and not self.dropping[vc]:
-                tails.append(Flit(vc, TYPE_TAIL, ERROR_TAIL_DATA))
+        """Chiplet-side reset seen by the fabric: clear the pipeline and move to the next generation.
+
+        The closing tails come from the local input stage.
+        """
         self.reset_pipeline()
         self.generation = (self.generation + 1) & GENERATION_MASK
-        return tails
 
     def held_slots(self):
         return len(self.error_queue)
@@ -343,6 +342,90 @@ class Monitor:
         if new_record is not None and not lost:
             out.record_entered = self.record_register.data
         return out
+
+
+class LocalInputStage:
+    """Writes of the local input buffer behind the monitor, one cycle at a time."""
+
+    def __init__(self):
+        self.staged = [None, None]
+        self.waiting = [False, False]
+        self.length = [0, 0]
+        self.words = [0, 0]
+        self.buffer_open = [False, False]
+        self.link_down_errors = deque()
+
+    @property
+    def closing(self):
+        return any(self.buffer_open)
+
+    def queue_link_down(self, flit):
+        assert len(self.link_down_errors) < SINK_DEPTH, "link-down queue overflow"
+        self.link_down_errors.append(flit)
+
+    def waits(self, flit):
+        """Count the data flits of a forwarded packet; True for the one before its last."""
+        vc = flit.vc
+        if flit.head:
+            self.length[vc] = decode_head(flit.data).length
+            self.words[vc] = 0
+            return flit.flit_type == TYPE_HEAD and self.length[vc] == 0
+        self.words[vc] += 1
+        return not flit.tail and self.words[vc] == self.length[vc]
+
+    def step(self, forwarded=None, link_up=True, slot_free=(True, True)):
+        """One fabric cycle; `forwarded` comes from the monitor. Returns the flit written, or None."""
+        written = self._select(forwarded, link_up, slot_free)
+        if written is not None and written.tail:
+            self.buffer_open[written.vc] = False
+        elif written is not None and written.head:
+            self.buffer_open[written.vc] = True
+        return written
+
+    def _select(self, forwarded, link_up, slot_free):
+        # an arrival goes straight through, or writes the staged flit and takes its place
+        if forwarded is not None:
+            vc = forwarded.vc
+            waits = self.waits(forwarded)
+            staged = self.staged[vc]
+            if staged is None and not waits:
+                return forwarded
+            assert not self.waiting[vc] or forwarded.tail, "flit after a waiting one is not a tail"
+            self.staged[vc] = forwarded
+            self.waiting[vc] = waits
+            return staged
+
+        # release a staged flit that does not wait, VC 0 first
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            if self.staged[vc] is not None and not self.waiting[vc]:
+                staged = self.staged[vc]
+                self.staged[vc] = None
+                return staged
+
+        # close the packets that the buffer holds open
+        if not link_up:
+            for vc in (VC_REQUEST, VC_RESPONSE):
+                if self.buffer_open[vc] and self.staged[vc] is None and slot_free[vc]:
+                    return Flit(vc, TYPE_TAIL, ERROR_TAIL_DATA)
+
+        # answer a head that met the link down, never inside an open VC 1 packet
+        idle = not self.buffer_open[VC_RESPONSE] and self.staged[VC_RESPONSE] is None
+        if self.link_down_errors and idle and slot_free[VC_RESPONSE]:
+            return self.link_down_errors.popleft()
+        return None
+
+    def boundary_reset(self):
+        """Keep a staged tail and drop any other staged flit; returns the dropped flits."""
+        dropped = []
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            staged = self.staged[vc]
+            if staged is not None and not staged.tail:
+                dropped.append(staged)
+                self.staged[vc] = None
+            self.waiting[vc] = False
+            self.length[vc] = 0
+            self.words[vc] = 0
+        return dropped
 
 
 class LocalOutput:

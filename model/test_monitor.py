@@ -6,11 +6,12 @@ from noc_fields import (
     ERROR_TAIL_DATA, OP_ERROR, OP_READ, OP_READ_DATA, OP_WRITE, OP_WRITE_ACK, REASON_BOUNDARY,
     REASON_CLASS, REASON_FRAMING, REASON_NO_ENTRY, REASON_NONE, REASON_RATE, REASON_SELF, REASON_SOURCE,
     TYPE_BODY, TYPE_HEAD, TYPE_HEAD_TAIL, TYPE_TAIL, VC_REQUEST, VC_RESPONSE, Flit, Head,
-    decode_head, decode_record, encode_head,
+    decode_head, decode_record, encode_head, stamp_generation,
 )
 from noc_monitor import (
-    LocalOutput, Monitor, PolicyTables, SlotCredits, TokenBucket, bucket_address,
-    bucket_word0, bucket_word1, crosses_page, head_reason, range_address, range_word2,
+    LocalInputStage, LocalOutput, Monitor, PolicyTables, SlotCredits, TokenBucket,
+    bucket_address, bucket_word0, bucket_word1, crosses_page, head_reason, range_address,
+    range_word2,
 )
 
 ME = 5
@@ -250,14 +251,261 @@ class MonitorTest(unittest.TestCase):
         self.assertEqual(decode_record(out.record_entered).lost, 2)
         self.assertEqual(register.lost, 0)
 
-    def test_boundary_reset_closes_open_packet(self):
+    def test_boundary_reset_clears_packet_and_advances_generation(self):
         head = Head(dest=PEER, src=ME, opcode=OP_WRITE, length=3, address=0x100000)
         send(self.monitor, Flit(0, TYPE_HEAD, encode_head(head)))
-        tails = self.monitor.boundary_reset()
-        self.assertEqual(tails, [Flit(VC_REQUEST, TYPE_TAIL, ERROR_TAIL_DATA)])
+        self.monitor.boundary_reset()
+        self.assertEqual(self.monitor.packet_open, [False, False])
         self.assertEqual(self.monitor.generation, 1)
         out = send(self.monitor, read_flit(0x100000))
         self.assertEqual(decode_head(out.forwarded.data).generation, 1)
+
+
+def packet(vc, length, tag):
+    opcode = OP_WRITE if vc == VC_REQUEST else OP_READ_DATA
+    head = Head(dest=PEER, src=ME, opcode=opcode, length=length, tag=tag, address=0x100040)
+    flits = [Flit(vc, TYPE_HEAD, encode_head(head))]
+    for index in range(length + 1):
+        flit_type = TYPE_TAIL if index == length else TYPE_BODY
+        flits.append(Flit(vc, flit_type, (tag << 16) | (vc << 8) | index))
+    return flits
+
+
+class Pipeline:
+    """The monitor and the local input stage, stepped together once per fabric cycle."""
+
+    def __init__(self):
+        self.monitor = Monitor(ME)
+        program(self.monitor, 0, 0x100, 0x1FF)
+        self.stage = LocalInputStage()
+        self.link_up = True
+        self.written = []
+
+    def step(self, flit=None):
+        out = self.monitor.step(flit=flit, record_ack=True)
+        forwarded = out.forwarded if out is not None else None
+        written = self.stage.step(forwarded, link_up=self.link_up)
+        if written is not None:
+            self.written.append(written)
+        return written
+
+    def send(self, flits, gap=0):
+        for flit in flits:
+            self.step(flit)
+            for _ in range(gap):
+                self.step()
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def boundary_reset(self, cycles=6):
+        self.monitor.boundary_reset()
+        dropped = self.stage.boundary_reset()
+        self.link_up = False
+        self.idle(cycles)
+        assert not self.stage.closing, "closing tails still due when the link comes up"
+        self.link_up = True
+        return dropped
+
+    def expected(self, flits):
+        """The flits as the monitor forwards them, request heads stamped."""
+        head, *rest = flits
+        data = head.data
+        if head.vc == VC_REQUEST:
+            data = stamp_generation(data, self.monitor.generation)
+        return [Flit(head.vc, head.flit_type, data)] + rest
+
+    def packets(self, vc):
+        """The local input buffer's writes on one VC, split at the tails."""
+        packets = [[]]
+        for flit in self.written:
+            if flit.vc == vc:
+                packets[-1].append(flit)
+                if flit.tail:
+                    packets.append([])
+        return packets[:-1] if not packets[-1] else packets
+
+
+class LocalInputStageTest(unittest.TestCase):
+    def test_whole_packets_reach_buffer_in_order(self):
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            for length in (0, 1, 3, 7):
+                for gap in (0, 1, 3):
+                    with self.subTest(vc=vc, length=length, gap=gap):
+                        pipeline = Pipeline()
+                        flits = packet(vc, length, tag=0x20 + length)
+                        pipeline.send(flits, gap=gap)
+                        pipeline.idle(3)
+                        self.assertEqual(pipeline.written, pipeline.expected(flits))
+                        self.assertEqual(pipeline.stage.staged, [None, None])
+                        self.assertFalse(pipeline.stage.closing)
+
+    def test_back_to_back_packets_on_both_vcs(self):
+        pipeline = Pipeline()
+        streams = {vc: [] for vc in (VC_REQUEST, VC_RESPONSE)}
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            for number, length in enumerate((0, 7, 1, 0, 3)):
+                streams[vc] += pipeline.expected(packet(vc, length, tag=0x40 + 8 * vc + number))
+        request, response = list(streams[VC_REQUEST]), list(streams[VC_RESPONSE])
+        while request or response:
+            for queue in (request, response):
+                if queue:
+                    pipeline.step(queue.pop(0))
+        pipeline.idle(3)
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            with self.subTest(vc=vc):
+                self.assertEqual([flit for flit in pipeline.written if flit.vc == vc], streams[vc])
+
+    def test_arrival_writes_staged_flit_one_flit_a_cycle(self):
+        stage = LocalInputStage()
+        write = packet(VC_REQUEST, 1, tag=0x51)
+        acknowledge = Flit(VC_RESPONSE, TYPE_HEAD_TAIL,
+                           encode_head(Head(dest=PEER, src=ME, opcode=OP_WRITE_ACK, tag=0x52)))
+        data = packet(VC_RESPONSE, 2, tag=0x53)
+        arrivals = [write[0], write[1], acknowledge, None, write[2], data[0], data[1], data[2],
+                    None, data[3], None, None]
+        expected = [write[0], None, acknowledge, None, write[1], data[0], data[1], None,
+                    write[2], data[2], data[3], None]
+        self.assertEqual([stage.step(flit) for flit in arrivals], expected)
+
+    def test_staged_flits_leave_one_a_cycle_request_first(self):
+        stage = LocalInputStage()
+        request, response = packet(VC_REQUEST, 0, tag=0x61), packet(VC_RESPONSE, 0, tag=0x62)
+        arrivals = [response[0], request[0], response[1], request[1], None, None, None]
+        expected = [None, None, response[0], request[0], request[1], response[1], None]
+        self.assertEqual([stage.step(flit) for flit in arrivals], expected)
+
+    def test_staged_flit_released_without_arrival(self):
+        stage = LocalInputStage()
+        flits = packet(VC_REQUEST, 3, tag=0x71)
+        for flit in flits:
+            stage.step(flit)
+        self.assertEqual(stage.staged[VC_REQUEST], flits[-1])
+        self.assertEqual(stage.step(), flits[-1])
+        self.assertEqual(stage.staged, [None, None])
+
+    def test_staged_flit_ahead_of_closing_tail_and_link_down_error(self):
+        stage = LocalInputStage()
+        request, response = packet(VC_REQUEST, 0, tag=0x72), packet(VC_RESPONSE, 3, tag=0x73)
+        for flit in (response[0], response[1], request[0], request[1]):
+            stage.step(flit)
+        error = Flit(VC_RESPONSE, TYPE_HEAD_TAIL,
+                     encode_head(Head(dest=2, src=ME, opcode=OP_ERROR, tag=0x74)))
+        stage.boundary_reset()
+        stage.queue_link_down(error)
+        closing = Flit(VC_RESPONSE, TYPE_TAIL, ERROR_TAIL_DATA)
+        written = [stage.step(link_up=False) for _ in range(4)]
+        self.assertEqual(written, [request[1], closing, error, None])
+
+    def test_staged_tail_ahead_of_link_down_error_while_up(self):
+        stage = LocalInputStage()
+        flits = packet(VC_RESPONSE, 0, tag=0x75)
+        error = Flit(VC_RESPONSE, TYPE_HEAD_TAIL,
+                     encode_head(Head(dest=2, src=ME, opcode=OP_ERROR, tag=0x76)))
+        stage.step(flits[0])
+        stage.queue_link_down(error)
+        self.assertEqual(stage.step(), None)
+        self.assertEqual(stage.step(flits[1]), flits[0])
+        self.assertEqual([stage.step(), stage.step(), stage.step()], [flits[1], error, None])
+
+    def test_closing_tail_waits_for_free_slot(self):
+        stage = LocalInputStage()
+        flits = packet(VC_REQUEST, 3, tag=0x77)
+        for flit in flits[:2]:
+            stage.step(flit)
+        stage.boundary_reset()
+        self.assertIsNone(stage.step(link_up=False, slot_free=(False, True)))
+        self.assertTrue(stage.closing)
+        self.assertEqual(stage.step(link_up=False), Flit(VC_REQUEST, TYPE_TAIL, ERROR_TAIL_DATA))
+        self.assertFalse(stage.closing)
+
+    def test_head_of_one_word_packet_waits_for_its_tail(self):
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            with self.subTest(vc=vc):
+                pipeline = Pipeline()
+                flits = pipeline.expected(packet(vc, 0, tag=0x81))
+                pipeline.step(flits[0])
+                pipeline.idle(6)
+                self.assertEqual(pipeline.written, [])
+                pipeline.step(flits[1])
+                self.assertEqual(pipeline.step(), flits[0])
+                self.assertEqual(pipeline.step(), flits[1])
+
+    def test_word_before_last_waits_for_the_last(self):
+        pipeline = Pipeline()
+        flits = pipeline.expected(packet(VC_REQUEST, 3, tag=0x82))
+        pipeline.send(flits[:4])
+        pipeline.idle(6)
+        self.assertEqual(pipeline.written, flits[:3])
+        pipeline.step(flits[4])
+        self.assertEqual(pipeline.step(), flits[3])
+        self.assertEqual(pipeline.step(), flits[4])
+
+    def test_single_flit_packets_never_wait(self):
+        pipeline = Pipeline()
+        flits = [read_flit(0x100000, tag=0x83), Flit(VC_RESPONSE, TYPE_HEAD_TAIL, encode_head(
+            Head(dest=PEER, src=ME, opcode=OP_WRITE_ACK, length=0, tag=0x84)))]
+        expected = [pipeline.expected([flit])[0] for flit in flits]
+        pipeline.step(flits[0])
+        self.assertEqual(pipeline.step(flits[1]), expected[0])
+        self.assertEqual(pipeline.step(), expected[1])
+
+    def test_boundary_reset_at_each_point_of_a_packet(self):
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            for length in (0, 1, 3, 7):
+                for lead in (False, True):
+                    for sent in range(1, length + 3):
+                        for settle in range(4):
+                            with self.subTest(vc=vc, length=length, lead=lead, sent=sent,
+                                              settle=settle):
+                                self.cut_packet(vc, length, lead, sent, settle)
+
+    def cut_packet(self, vc, length, lead, sent, settle):
+        pipeline = Pipeline()
+        before = []
+        if lead:
+            before = pipeline.expected(packet(vc, 0, tag=0x90))
+            pipeline.send(packet(vc, 0, tag=0x90))
+        flits = packet(vc, length, tag=0x91)
+        expected = pipeline.expected(flits)
+        pipeline.send(flits[:sent])
+        pipeline.idle(settle)
+        pipeline.boundary_reset()
+        after = pipeline.expected(packet(vc, length, tag=0x92))
+        pipeline.send(packet(vc, length, tag=0x92))
+        pipeline.idle(3)
+
+        packets = pipeline.packets(vc)
+        if lead:
+            self.assertEqual(packets.pop(0), before)
+        self.assertEqual(packets[-1], after)
+        reached = packets[:-1]
+        self.assertLessEqual(len(reached), 1)
+        if sent == len(flits) and settle > 0:
+            self.assertEqual(reached, [expected])
+            return
+        if not reached:
+            self.assertFalse(length > 0 and not lead and (sent > 1 or settle > 0),
+                             "a head that went straight through is missing")
+            return
+        cut = reached[0]
+        self.assertGreater(length, 0, "a packet of one data flit reached the buffer")
+        self.assertEqual(cut[:-1], expected[:len(cut) - 1])
+        self.assertEqual(cut[-1], Flit(vc, TYPE_TAIL, ERROR_TAIL_DATA))
+        self.assertLessEqual(len(cut) - 2, length + 1 - 2)
+        self.assertLessEqual(len(cut) - 1, length)
+
+    def test_staged_tail_kept_across_reset(self):
+        pipeline = Pipeline()
+        request = pipeline.expected(packet(VC_REQUEST, 2, tag=0xA1))
+        response = packet(VC_RESPONSE, 0, tag=0xA2)
+        pipeline.send(request + response[:1])
+        pipeline.step()
+        self.assertEqual(pipeline.stage.staged, [request[-1], response[0]])
+        self.assertEqual(pipeline.boundary_reset(), [response[0]])
+        self.assertEqual(pipeline.packets(VC_REQUEST), [request])
+        self.assertEqual(pipeline.packets(VC_RESPONSE), [])
 
 
 class LocalOutputTest(unittest.TestCase):
