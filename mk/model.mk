@@ -106,17 +106,52 @@ $(MODEL_BAD_BUILD)/%.c: $(MODEL_BAD_BUILD)/%.m
 model-unit:
 	cd model && $(PYTHON) -m unittest -v
 
-# Show the lock's tests failing on a copy of the model whose lock guards no write
-model-unit-bad:
-	@rm -rf $(MODEL_BUILD)/unit_bad && mkdir -p $(MODEL_BUILD)/unit_bad
-	@cp model/*.py $(MODEL_BUILD)/unit_bad/
-	@sed -i 's/if self.lock and self.guarded(address):/if False:/' $(MODEL_BUILD)/unit_bad/noc_control.py
-	@if cmp -s model/noc_control.py $(MODEL_BUILD)/unit_bad/noc_control.py; then \
-	  echo "model-unit-bad: the sed left noc_control.py unchanged"; exit 1; fi
-	@if cd $(MODEL_BUILD)/unit_bad && $(PYTHON) -m unittest test_lock > unittest.log 2>&1; then \
-	  echo "model-unit-bad: the lock's tests passed a model whose lock guards nothing"; exit 1; fi
-	@grep -E "^(FAIL|ERROR):|^Ran|^FAILED" $(MODEL_BUILD)/unit_bad/unittest.log
-	@echo "model-unit-bad: the lock's tests failed as they should"
+# Broken copies of the Python model. Each is a sed on one file of a copy, and the
+# tests named beside it must fail there on their assertions, not on an error.
+MODEL_UNIT_BAD_BUILD := $(MODEL_BUILD)/unit_bad
+MODEL_UNIT_BAD := lock_open stage_at_once stage_keeps_body stage_drops_tail
+
+# lock that guards no write
+unit_bad_lock_open_file := noc_control.py
+unit_bad_lock_open_sed := s/if self.lock and self.guarded(address):/if False:/
+unit_bad_lock_open_tests := test_lock
+
+# local input stage that forwards every flit at once
+unit_bad_stage_at_once_file := noc_monitor.py
+unit_bad_stage_at_once_sed := s/if staged is None and not waits:/if True:/
+unit_bad_stage_at_once_tests := test_monitor.LocalInputStageTest
+
+# boundary reset that keeps every staged flit
+unit_bad_stage_keeps_body_file := noc_monitor.py
+unit_bad_stage_keeps_body_sed := s/if staged is not None and not staged.tail:/if False:/
+unit_bad_stage_keeps_body_tests := test_monitor.LocalInputStageTest
+
+# boundary reset that drops a staged tail too
+unit_bad_stage_drops_tail_file := noc_monitor.py
+unit_bad_stage_drops_tail_sed := s/if staged is not None and not staged.tail:/if staged is not None:/
+unit_bad_stage_drops_tail_tests := test_monitor.LocalInputStageTest
+
+.PHONY: $(MODEL_UNIT_BAD:%=model-unit-bad-%)
+
+model-unit-bad: $(MODEL_UNIT_BAD:%=model-unit-bad-%)
+
+$(MODEL_UNIT_BAD:%=model-unit-bad-%): model-unit-bad-%:
+	@echo "model-unit-bad: $* ($(unit_bad_$*_file): $(unit_bad_$*_sed))"
+	@rm -rf $(MODEL_UNIT_BAD_BUILD)/$* && mkdir -p $(MODEL_UNIT_BAD_BUILD)/$*
+	@cp model/*.py $(MODEL_UNIT_BAD_BUILD)/$*/
+	@sed -i '$(unit_bad_$*_sed)' $(MODEL_UNIT_BAD_BUILD)/$*/$(unit_bad_$*_file)
+	@if cmp -s model/$(unit_bad_$*_file) $(MODEL_UNIT_BAD_BUILD)/$*/$(unit_bad_$*_file); then \
+	  echo "model-unit-bad: the sed left $(unit_bad_$*_file) unchanged for $*"; exit 1; fi
+	@if cd $(MODEL_UNIT_BAD_BUILD)/$* && $(PYTHON) -m unittest $(unit_bad_$*_tests) > unittest.log 2>&1; then \
+	  echo "model-unit-bad: $(unit_bad_$*_tests) passed the $* copy"; exit 1; fi
+	@grep -E "^FAIL:" $(MODEL_UNIT_BAD_BUILD)/$*/unittest.log | sed 's/ (.*//' | sort | uniq -c
+	@grep -E "^Ran|^FAILED" $(MODEL_UNIT_BAD_BUILD)/$*/unittest.log
+	@if grep -q -E "^ERROR:" $(MODEL_UNIT_BAD_BUILD)/$*/unittest.log; then \
+	  grep -E "^ERROR:" $(MODEL_UNIT_BAD_BUILD)/$*/unittest.log; \
+	  echo "model-unit-bad: $(unit_bad_$*_tests) raised errors on the $* copy"; exit 1; fi
+	@if ! grep -q -E "^FAIL:" $(MODEL_UNIT_BAD_BUILD)/$*/unittest.log; then \
+	  echo "model-unit-bad: $(unit_bad_$*_tests) failed on the $* copy without a failed assertion"; exit 1; fi
+	@echo "model-unit-bad: $(unit_bad_$*_tests) failed on the $* copy as they should"
 
 model-cases:
 	$(PYTHON) model/gen_cases.py
