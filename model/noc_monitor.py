@@ -210,6 +210,7 @@ class Monitor:
         self.tables = PolicyTables()
         self.generation = 0
         self.cfg_input = (None, False)
+        self.error_queue = deque()
         self.reset_pipeline()
         self.record_register = RecordRegister()
 
@@ -220,12 +221,11 @@ class Monitor:
         self.words_left = [0, 0]
         self.overrun = [False, False]
         self.open_head = [None, None]
-        self.error_queue = deque()
 
     def boundary_reset(self):
         """Chiplet-side reset seen by the fabric: clear the pipeline and move to the next generation.
 
-        The closing tails come from the local input stage.
+        The error queue survives, and the closing tails come from the local input stage.
         """
         self.reset_pipeline()
         self.generation = (self.generation + 1) & GENERATION_MASK

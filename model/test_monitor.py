@@ -260,6 +260,14 @@ class MonitorTest(unittest.TestCase):
         out = send(self.monitor, read_flit(0x100000))
         self.assertEqual(decode_head(out.forwarded.data).generation, 1)
 
+    def test_error_queue_survives_boundary_reset(self):
+        self.assertEqual(send(self.monitor, read_flit(0x900120, tag=0x78)).reason, REASON_NO_ENTRY)
+        self.monitor.boundary_reset()
+        self.assertEqual(self.monitor.held_slots(), 1)
+        answer = decode_head(self.monitor.pop_error().data)
+        self.assertEqual((answer.tag, answer.generation), (0x78, 0))
+        self.assertEqual(self.monitor.generation, 1)
+
 
 def packet(vc, length, tag):
     opcode = OP_WRITE if vc == VC_REQUEST else OP_READ_DATA
