@@ -1040,6 +1040,107 @@ The shift runs without timing, so hold between the phases rests on the shift
 mode's timing at sign-off. Capture with ``scan_en`` low is not simulated, and
 the PHYs hold no scan flops.
 
+Reference model
+===============
+
+The reference model has unit tests of its own. You run them with ``make
+model-unit``, and ``make model-cases-check`` fails when a file in
+``tests/cases/`` differs from what the model writes now. Each test follows a
+rule of *Porthcawl-NOC specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - What its tests check
+   * - ``test_monitor.py``
+     - The reason order, CLASS against the flit type, alignment and page
+       crossing, range-table staging, the token bucket, ERROR responses and
+       records, packet length and overruns, lost records, the monitor's
+       boundary reset, the local input stage, the link-down sink and the
+       generation filter of the local output, and the slot credits.
+   * - ``test_control.py``
+     - The control block's policy relay, violation log, interrupt and epoch
+       timer.
+   * - ``test_lock.py``
+     - The policy lock.
+   * - ``test_route.py``
+     - The flit and record fields, XY routing and the crossbar's legal pairs.
+   * - ``test_timing.py``
+     - The credit loop's rate against VC_DEPTH, and the header latency.
+   * - ``test_cases.py``
+     - The committed vectors against the generator, and a case for every
+       reason.
+
+Local input stage
+-----------------
+
+The stage's tests step the monitor model and the stage together once per
+fabric cycle, or the stage alone where a test needs a flit in an exact cycle.
+They check these rules of the specification's section Local input stage:
+
+- A WRITE or READ_DATA of length 0, 1, 3 or 7 reaches the local input buffer
+  whole and in order, with 0, 1 or 3 idle cycles between its flits. Packets
+  sent back to back on both VCs keep their order on each VC.
+- An arriving flit writes its VC's staged flit into the buffer and takes its
+  place, so one flit is written a cycle. An arrival on either VC holds a staged
+  flit back.
+- A staged flit that does not wait is written in the next cycle without an
+  arrival, VC 0 before VC 1, and ahead of a closing tail and of a link-down
+  ERROR response.
+- The head of a packet of one data flit, and data flit number length of a
+  longer packet, wait until the last data flit arrives. READ and WRITE_ACK
+  flits never wait.
+- A closing tail waits for a free slot in its VC.
+- A boundary reset is made at every point of a packet of each length on both
+  VCs, with and without a whole packet just ahead of it on the same VC. The
+  packet must be whole when its tail had reached the stage. Otherwise either
+  nothing of it reaches the buffer, or its first flits arrive in order, at
+  least two data flits short, followed by an error tail that leaves it at most
+  length data flits long. A packet of one data flit never reaches the buffer,
+  and the next packet on the VC arrives whole.
+- A staged tail is kept across the reset and written first, while a staged
+  head of a packet of one data flit is dropped and gets no closing tail.
+
+``make model-unit-bad`` runs the tests on broken copies of the model. Each copy
+is a sed on one file of a copy of ``model/``, and the target passes only when
+the named tests fail there on their assertions. A copy on which they pass or
+raise an error, or a sed that changes nothing, fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 18 12 12
+
+   * - Copy
+     - Change
+     - Tests
+     - Tests failed
+     - Failures
+   * - ``lock_open``
+     - The lock guards no write.
+     - ``test_lock``
+     - 3 of 9
+     - 3
+   * - ``stage_at_once``
+     - The stage forwards every flit at once.
+     - ``LocalInputStageTest``
+     - 9 of 13
+     - 73
+   * - ``stage_keeps_body``
+     - A boundary reset keeps every staged flit.
+     - ``LocalInputStageTest``
+     - 2 of 13
+     - 65
+   * - ``stage_drops_tail``
+     - A boundary reset drops a staged tail too.
+     - ``LocalInputStageTest``
+     - 3 of 13
+     - 26
+
+The failures count each failed case of a test that loops over lengths and
+reset points on its own.
+
 Model checking
 ==============
 
@@ -1068,3 +1169,8 @@ What is not covered
   run.
 - The drain property of the message model is checked by ``make model-drain``
   alone, outside ``make model``.
+- The reference model's local input stage is not compared with the RTL cycle
+  by cycle, and it is not tied to the model's slot credits. In the RTL, cut
+  packets are judged at the chiplet pins by ``cut_marker``.
+- The model's header latency is that of a head that does not wait in the local
+  input stage.
