@@ -512,8 +512,10 @@ next cycle without an arrival, ahead of closing tails and link-down ERROR
 responses. A staged flit keeps its slot, and the slot ledger counts it with the
 buffered flits.
 
-A boundary reset keeps a staged tail, which ends a whole packet, and drops any
-other staged flit. A packet that a chiplet reset cuts therefore reaches the
+A boundary reset keeps a staged tail, which ends a whole packet, and drops a
+staged flit that waits. In the reset's first cycle the stage still writes one
+staged flit that does not wait, VC 0's first, and drops the other VC's unless it
+is a tail. A packet that a chiplet reset cuts therefore reaches the
 buffer at least two data flits short, or not at all, and its error tail leaves
 it at most length data flits long. A packet of one data flit never reaches it,
 because its head waits in the stage.
@@ -651,8 +653,9 @@ the synchronized fabric reset.
        framing state of the chiplet stream, slot promises, egress credits and the
        router's local-output credit counters. The generation advances. The router,
        table, bucket, record register, error queues and the count of buffered
-       flits survive. A staged tail is written and any other staged flit is
-       dropped. A packet cut in the local input buffer is closed with an error
+       flits survive. A staged tail is written, a staged flit that waits is
+       dropped, and of the other staged flits the first cycle writes one (see
+       Local input stage). A packet cut in the local input buffer is closed with an error
        tail when its VC has a free slot, and the rest of a packet cut at the
        local output is discarded.
      - The whole chiplet domain is reset, including the open-packet flags on

@@ -1100,8 +1100,10 @@ They check these rules of the specification's section Local input stage:
   least two data flits short, followed by an error tail that leaves it at most
   length data flits long. A packet of one data flit never reaches the buffer,
   and the next packet on the VC arrives whole.
-- A staged tail is kept across the reset and written first, while a staged
-  head of a packet of one data flit is dropped and gets no closing tail.
+- In the reset's first cycle one staged flit that does not wait is written,
+  VC 0's first, and the other VC's is dropped unless it is a tail. A staged tail
+  is kept across the reset and written first, while a staged head of a packet
+  of one data flit is dropped and gets no closing tail.
 
 ``make model-unit-bad`` runs the tests on broken copies of the model. Each copy
 is a sed on one file of a copy of ``model/``, and the target passes only when
@@ -1125,18 +1127,23 @@ raise an error, or a sed that changes nothing, fails the target.
    * - ``stage_at_once``
      - The stage forwards every flit at once.
      - ``LocalInputStageTest``
-     - 9 of 13
-     - 73
+     - 10 of 14
+     - 74
    * - ``stage_keeps_body``
      - A boundary reset keeps every staged flit.
      - ``LocalInputStageTest``
-     - 2 of 13
+     - 2 of 14
      - 65
    * - ``stage_drops_tail``
      - A boundary reset drops a staged tail too.
      - ``LocalInputStageTest``
-     - 3 of 13
-     - 26
+     - 1 of 14
+     - 1
+   * - ``stage_drops_ready``
+     - A boundary reset drops the staged flit that its first cycle writes.
+     - ``LocalInputStageTest``
+     - 4 of 14
+     - 27
 
 The failures count each failed case of a test that loops over lengths and
 reset points on its own.

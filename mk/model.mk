@@ -109,7 +109,7 @@ model-unit:
 # Broken copies of the Python model. Each is a sed on one file of a copy, and the
 # tests named beside it must fail there on their assertions, not on an error.
 MODEL_UNIT_BAD_BUILD := $(MODEL_BUILD)/unit_bad
-MODEL_UNIT_BAD := lock_open stage_at_once stage_keeps_body stage_drops_tail
+MODEL_UNIT_BAD := lock_open stage_at_once stage_keeps_body stage_drops_tail stage_drops_ready
 
 # lock that guards no write
 unit_bad_lock_open_file := noc_control.py
@@ -130,6 +130,11 @@ unit_bad_stage_keeps_body_tests := test_monitor.LocalInputStageTest
 unit_bad_stage_drops_tail_file := noc_monitor.py
 unit_bad_stage_drops_tail_sed := s/if staged is not None and not staged.tail:/if staged is not None:/
 unit_bad_stage_drops_tail_tests := test_monitor.LocalInputStageTest
+
+# boundary reset that drops the staged flit it should write in its first cycle
+unit_bad_stage_drops_ready_file := noc_monitor.py
+unit_bad_stage_drops_ready_sed := s/written = self._write(self._release())/written = self._release() and None/
+unit_bad_stage_drops_ready_tests := test_monitor.LocalInputStageTest
 
 .PHONY: $(MODEL_UNIT_BAD:%=model-unit-bad-%)
 

@@ -375,12 +375,23 @@ class LocalInputStage:
 
     def step(self, forwarded=None, link_up=True, slot_free=(True, True)):
         """One fabric cycle; `forwarded` comes from the monitor. Returns the flit written, or None."""
-        written = self._select(forwarded, link_up, slot_free)
+        return self._write(self._select(forwarded, link_up, slot_free))
+
+    def _write(self, written):
         if written is not None and written.tail:
             self.buffer_open[written.vc] = False
         elif written is not None and written.head:
             self.buffer_open[written.vc] = True
         return written
+
+    def _release(self):
+        """Take a staged flit that does not wait, VC 0 first."""
+        for vc in (VC_REQUEST, VC_RESPONSE):
+            if self.staged[vc] is not None and not self.waiting[vc]:
+                staged = self.staged[vc]
+                self.staged[vc] = None
+                return staged
+        return None
 
     def _select(self, forwarded, link_up, slot_free):
         # an arrival goes straight through, or writes the staged flit and takes its place
@@ -396,11 +407,9 @@ class LocalInputStage:
             return staged
 
         # release a staged flit that does not wait, VC 0 first
-        for vc in (VC_REQUEST, VC_RESPONSE):
-            if self.staged[vc] is not None and not self.waiting[vc]:
-                staged = self.staged[vc]
-                self.staged[vc] = None
-                return staged
+        staged = self._release()
+        if staged is not None:
+            return staged
 
         # close the packets that the buffer holds open
         if not link_up:
@@ -415,7 +424,9 @@ class LocalInputStage:
         return None
 
     def boundary_reset(self):
-        """Keep a staged tail and drop any other staged flit; returns the dropped flits."""
+        """The reset's first cycle: write one staged flit that does not wait, keep a staged tail
+        and drop any other staged flit. Returns the flit written, or None, and the dropped flits."""
+        written = self._write(self._release())
         dropped = []
         for vc in (VC_REQUEST, VC_RESPONSE):
             staged = self.staged[vc]
@@ -425,7 +436,7 @@ class LocalInputStage:
             self.waiting[vc] = False
             self.length[vc] = 0
             self.words[vc] = 0
-        return dropped
+        return written, dropped
 
 
 class LocalOutput:

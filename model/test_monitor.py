@@ -309,7 +309,9 @@ class Pipeline:
 
     def boundary_reset(self, cycles=6):
         self.monitor.boundary_reset()
-        dropped = self.stage.boundary_reset()
+        written, dropped = self.stage.boundary_reset()
+        if written is not None:
+            self.written.append(written)
         self.link_up = False
         self.idle(cycles)
         assert not self.stage.closing, "closing tails still due when the link comes up"
@@ -400,11 +402,24 @@ class LocalInputStageTest(unittest.TestCase):
             stage.step(flit)
         error = Flit(VC_RESPONSE, TYPE_HEAD_TAIL,
                      encode_head(Head(dest=2, src=ME, opcode=OP_ERROR, tag=0x74)))
-        stage.boundary_reset()
+        self.assertEqual(stage.boundary_reset(), (request[1], []))
         stage.queue_link_down(error)
         closing = Flit(VC_RESPONSE, TYPE_TAIL, ERROR_TAIL_DATA)
-        written = [stage.step(link_up=False) for _ in range(4)]
-        self.assertEqual(written, [request[1], closing, error, None])
+        written = [stage.step(link_up=False) for _ in range(3)]
+        self.assertEqual(written, [closing, error, None])
+
+    def test_reset_writes_one_staged_flit_that_does_not_wait(self):
+        stage = LocalInputStage()
+        first, second = packet(VC_REQUEST, 0, tag=0x78), packet(VC_REQUEST, 3, tag=0x79)
+        third, fourth = packet(VC_RESPONSE, 0, tag=0x7A), packet(VC_RESPONSE, 3, tag=0x7B)
+        arrivals = [first[0], third[0], first[1], third[1], second[0], fourth[0]]
+        expected = [None, None, first[0], third[0], first[1], third[1]]
+        self.assertEqual([stage.step(flit) for flit in arrivals], expected)
+        self.assertEqual(stage.staged, [second[0], fourth[0]])
+        self.assertEqual(stage.boundary_reset(), (second[0], [fourth[0]]))
+        closing = Flit(VC_REQUEST, TYPE_TAIL, ERROR_TAIL_DATA)
+        self.assertEqual([stage.step(link_up=False) for _ in range(2)], [closing, None])
+        self.assertFalse(stage.closing)
 
     def test_staged_tail_ahead_of_link_down_error_while_up(self):
         stage = LocalInputStage()
@@ -505,16 +520,17 @@ class LocalInputStageTest(unittest.TestCase):
         self.assertLessEqual(len(cut) - 1, length)
 
     def test_staged_tail_kept_across_reset(self):
-        pipeline = Pipeline()
-        request = pipeline.expected(packet(VC_REQUEST, 2, tag=0xA1))
-        response = packet(VC_RESPONSE, 0, tag=0xA2)
-        pipeline.send(request + response[:1])
-        pipeline.step()
-        self.assertEqual(pipeline.stage.staged, [request[-1], response[0]])
-        self.assertEqual(pipeline.boundary_reset(), [response[0]])
-        self.assertEqual(pipeline.packets(VC_REQUEST), [request])
-        self.assertEqual(pipeline.packets(VC_RESPONSE), [])
-
+        stage = LocalInputStage()
+        first, second = packet(VC_REQUEST, 0, tag=0xA1), packet(VC_REQUEST, 3, tag=0xA2)
+        response = packet(VC_RESPONSE, 0, tag=0xA3)
+        arrivals = [first[0], response[0], first[1], response[1], second[0]]
+        expected = [None, None, first[0], response[0], first[1]]
+        self.assertEqual([stage.step(flit) for flit in arrivals], expected)
+        self.assertEqual(stage.boundary_reset(), (second[0], []))
+        self.assertEqual(stage.staged, [None, response[1]])
+        closing = Flit(VC_REQUEST, TYPE_TAIL, ERROR_TAIL_DATA)
+        self.assertEqual([stage.step(link_up=False) for _ in range(3)], [response[1], closing, None])
+        self.assertFalse(stage.closing)
 
 class LocalOutputTest(unittest.TestCase):
     def test_link_down_sink_answers_requests(self):
