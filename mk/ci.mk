@@ -47,7 +47,8 @@ $(addprefix ci-step-,$(filter-out lock_function,$(CI_FUNCTION_STEPS)) top_functi
 	  --only $(word 2,$(CI_FUNCTION_$*)) --out $(CI_OUT)/$*
 
 ci-step-lock_function:
-	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants bench-directed bench-cut-marker-phases
+	$(call ci_measure,lock_function) $(MAKE) bench-lock-sim lock-mutants bench-directed bench-cut-marker-phases \
+	  model-unit model-cases-check
 
 # Lay out every level of both products, each product's levels in turn and the two products
 # side by side
@@ -98,7 +99,8 @@ ci-logic-checks:
 ci-checks:
 	@echo "ci: own checks on bad inputs"
 	$(call ci_measure,checks_bad) $(MAKE) checks-bad check-floorplan-bad equiv-bad xprop-bad flow-gate-bad check-macros-bad check-tile-views-bad \
-	  check-spares-bad compare-masks-bad bench-lock-bad bench-lock-netlist-bad peak-memory-bad release-verdicts-bad design-defines-bad
+	  check-spares-bad compare-masks-bad bench-lock-bad bench-lock-netlist-bad peak-memory-bad release-verdicts-bad design-defines-bad \
+	  model-unit-bad
 
 .PHONY: flow-gate-bad
 flow-gate-bad:

@@ -153,6 +153,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make handoff` | the hand-off views of both levels in build/handoff/ (build/d6/handoff/ with `PRODUCT=d6`) with their manifest and sums (see *Porthcawl-NOC integration*) |
 | `make check-spares`, `make compare-masks` | each level's spare cells as the spare stage placed and tied them; a metal ECO's GDS (`MASKS_ECO`) against the base's, metal and via layers alone, for the next metal fix |
 | `make rollin-proofs`, `make rollin-proofs-bad` | rebuilds release 1.4 from its commit at 8 threads (or takes the build named by `RELEASE_BUILD`), proves main's top RTL equal to release 1.4's patched RTL both ways and release 1.4's ECO netlist equal to main's top RTL, each from the fabric reset; `RELEASE_REFERENCE` names another build of the release to compare by sums; the `-bad` target shows both proofs failing with the lock gate removed, and the release check and the comparison failing on changed inputs (runs/rollin_proofs.rst) |
+| `make model-unit`, `make model-unit-bad`, `make model-cases-check` | the reference model's unit tests, the same tests failing on five broken copies of the model (the lock, and four of the local input stage), and the committed vectors in tests/cases/ against what the model writes; CI runs all three |
 | `make model`, `make model-bad` | the Murphi models (outside CI, about 12 minutes), and the models failing on broken copies |
 
 Each own check has a `-bad` target that shows it failing on a bad input. The runs that decided something are recorded in runs/, with their figures in runs/runs.csv.
