@@ -20,9 +20,10 @@ signoff/pending lists, besides the `tool:` rows, `power_goal` (release 1.2's goa
 
 ### Since release 1.8
 
-- **Documents.** The specification's Security monitor section says that a head that waits in the local input stage takes as many more cycles as it waits there, the head of a packet of one data flit waiting for its tail; the stage table gives the cycles of a head that does not wait, and the header latency of 4 cycles is that of a READ request of one flit, which never waits (the `latency` run's probes). Its Local input stage section says that a packet cut by its chiplet's reset reaches the buffer at least two data flits short, or not at all, and its sizes and planned cell counts follow release 1.8's layouts.
+- **Documents.** The specification's Security monitor section says that a head that waits in the local input stage takes as many more cycles as it waits there, the head of a packet of one data flit waiting for its tail; the stage table gives the cycles of a head that does not wait, and the header latency of 4 cycles is that of a READ request of one flit, which never waits (the `latency` run's probes). Its Local input stage section says, as the RTL does it, that a boundary reset's first cycle still writes one staged flit that does not wait (VC 0's first) and drops a flit that waits, so that a packet cut by its chiplet's reset reaches the buffer at least two data flits short, or not at all; its sizes and planned cell counts follow release 1.8's layouts.
 - **The top's M6 straps clear of the tile edges.** The 72 router violations of top_45 (120.96 um tiles) came from the top's VDD M6 strap 0.105 um above the south row's north edges, where the channel's M5 straps began, so a tile pin that faced an M5 strap had no free M6 track outside the tile. The top's power grid stage now keeps every M6 strap 0.22 um from each tile's north and south edges and moves the tile's M6 offset by the M6 pitch where it would not (commit fc505ba, *Porthcawl-NOC specification*, Power). For both products the offset stays the tile's and the stage writes its database byte for byte as the clean run did, so layouts top_47 and top_d6_07 and their sign-off stand; the 120.96 um tiles laid out again (top_48) took another offset and routed with no violation (runs/top_10_m6_strap_clearance.rst).
 - **The cut packet test** resets the sender at five times after each cut packet's last flit, from the ingress path to the receiver's pins, and follows every cut with a whole packet on the same path that must be the next on its VC; it passes on the RTL at both depths and on both products' netlists and fails on commit 742d5d2. `make bench-cut-marker-phases` runs it again with the fabric clock's first edge at four phases, which the harness takes from `+fab_phase_ns` (its default unchanged): all 8 runs on the RTL pass and all 8 on commit 742d5d2 fail (runs/directed_02_cut_marker.rst). The locked top bench, run alone on the new harness (`signoff run --only bench`), printed release 1.8's figures.
+- **The reference model's local input stage.** model/noc_monitor.py has the stage as a class of its own between the monitor and the local input buffer, with the hold, swap and release rules, the boundary reset's first-cycle write and drops, and closing tails for the packets that the buffer holds open; its monitor now keeps the error queue across a boundary reset, as the RTL does. Fourteen tests of the stage follow the specification's rules, `make model-unit-bad` shows them failing on four broken copies of the stage, and the generated vectors are unchanged (`make model-cases-check`). The stage is not compared with the RTL cycle by cycle.
 - **Release runs and hand-offs of release 1.8.** `make release-runs` on the clean run's build: the three tiles pass with the release bars and the three tops fail on macros alone, 6 of 6 runs as expected; `make handoff` assembled both products' hand-offs, whose top views pass against the netlists at SS, TT and FF in both modes (runs/signoff/release.txt). The macros check, run alone again on top_47 and top_d6_07, reports the same 8 overlaps.
 
 ### Release 1.8
