@@ -106,8 +106,8 @@ Results
 
 Not checked: whether the flow's two-corner sessions can be made to pick sign-off's
 reference register, which would let the flow see this budget as sign-off does.
-The port budget helper that the SDC sources ranks each register by its largest
+The port budget procedure that the SDC sources ranks each register by its largest
 distance from the mean arrival over the corners loaded, so a session with both
 corners takes a register that suits both, while sign-off, with one corner a
-session, takes the nearest at each (read from the helper, not measured). The
+session, takes the nearest at each (read from the procedure, not measured). The
 lead stays a constant measured on this floorplan.
