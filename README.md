@@ -10,7 +10,7 @@ The pictures are drawn by flow/picture.tcl from the routed layouts of runs tile_
 
 ## Status
 
-**Release 1.8 is commit 5b65dea.** Its RTL, flow and sign-off configurations are those of commit f17f685, which the clean run below built; later commits add records, documents, pictures and the pending list's rows, and, after the release, a stronger cut packet test and the top's M6 strap clearance, which leaves both products' layouts byte for byte as they were (Since release 1.8, below). It mends the last of the three faults of the tile's local port that release 1.7 left open: a whole packet whose last data word is all ones is kept, and a cut packet is told by where its tail comes (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
+**Release 1.8 is commit 5b65dea.** Its RTL, flow and sign-off configurations are those of commit f17f685, which the clean run below built; later commits add records, documents, pictures and the pending list's rows, and, after the release, document fixes, a stronger cut packet test, the reference model's local input stage and the top's M6 strap clearance, which leaves both products' layouts byte for byte as they were (Since release 1.8, below). No RTL changed after the release, and no clean `make signoff` was run of those commits: the release's sign-off stands for them because CI rebuilt the four layouts byte for byte. It mends the last of the three faults of the tile's local port that release 1.7 left open: a whole packet whose last data word is all ones is kept, and a cut packet is told by where its tail comes (below). **The tile of each product is signed off. Each top passes every check of the sign-off command but macros, which is open on a fault of the command at all three tops.**
 
 - One `make signoff` from a clean checkout of commit f17f685, with build/ empty and at 8 threads, rebuilt both levels of both products (runs tile_26, top_47, tile_d6_04 and top_d6_07) and ran `signoff run --record` on the six configurations: **SIGNOFF PASS** at `noc_tile`, `noc_tile_1333` and `noc_tile_d6` (27 checks each), and **SIGNOFF OPEN** at `noc_top`, `noc_top_1333` and `noc_top_d6` (27 passed each, open: macros, the `tool:` rows, tried again with signoff 1.6d alone on top_44 and in this run, with the same 8 overlaps). Each product's own checks then ran (`make own-checks`, `make PRODUCT=d6 own-checks`), and every one passed: the floorplan and scan-group check, the tile's views, flat timing and the clock report, the power reports, IR at shift activity, the policy gate and the lock's bench on the netlists with their bad runs, the spares, the full-log bench on the RTL, its bad run and its netlist run, the seed sweep, the directed tests (the cut packet test among them) on the RTL at both depths with their bad runs on the RTL of commit 742d5d2 and on each product's netlists, the four-state run, the shift of every chain at both levels, equivalence and the grade's runs; `make compare-products` passed. The run ended with every step passed (exit status 0) after 3 hours 57 minutes. The lines of each run are in runs/signoff/, and all six runs wrote their figures to runs/signoff.csv.
 - CI (`.ci/run`) passed from a fresh clone of commit 60370f8 (release 1.8 with the changes below; later commits change documents only) with an empty HOME in 1,463 s (24.4 minutes), inside its 30-minute aim. It ran the directed tests, the cut packet test's reset sweep and its four fabric phases among them, on the RTL at both depths and on both products' final netlists, the reference model's unit tests with their five broken copies and the vector check, proved every final netlist equal to its RTL, and passed the flow gate of both products with no listed miss. The finished DEFs of its four layouts are byte for byte those of the clean run of commit f17f685, as they were in CI's run of commit 3f3a149 (1,410 s, alone), so the flow with the M6 strap clearance rebuilds release 1.8's layouts from an empty build.
